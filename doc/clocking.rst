@@ -1,0 +1,190 @@
+Clocks, resets and reference loss
+=================================
+
+The prototype runs the engine and the two DAC ports from the rack's 150 MHz
+LVDS reference, and the host port and SDRAM from a local 25 MHz oscillator.
+When the reference is lost, the DAC ports move to clocks made from the
+oscillator and send mid-scale, while the host port keeps running and reports
+the loss. This document gives the clock tree, the port synchronization that
+makes both ports agree on time, the reset of every domain and the
+reference-loss sequence. The engine's use of time is in ``doc/engine.rst``.
+
+Clock tree
+----------
+
+============  =========  ======================================  =========================================
+Clock         Frequency  Source                                  Used by
+============  =========  ======================================  =========================================
+ref_clk       150 MHz    LVDS pin, dedicated PLL input, bank 7   PLL_REF, phase check, reference monitor
+osc_25m       25 MHz     LVCMOS33 pin, top                       PLL_LOC, PLL_HOST
+edge clock    300 MHz    PLL_REF or PLL_LOC through ECLKBRIDGECS ODDRX2F of both ports
+port_clk_a/b  150 MHz    CLKDIVF by 2 of each side's ECLKSYNCB   gearbox, bridge read, time base, trigger
+engine_clk    37.5 MHz   PLL_REF                                 engine
+host_clk      125 MHz    PLL_HOST                                host port, SDRAM, reference monitor
+rgmii_rxc     125 MHz    PHY                                     RGMII receive
+============  =========  ======================================  =========================================
+
+PLL_REF and PLL_LOC both run their VCO at 600 MHz and give the 300 MHz edge
+clock. PLL_REF also gives the 37.5 MHz engine clock, which stands in for the
+ASIC's divide-by-4 of the port clock. PLL_HOST runs at 500 MHz and gives the
+125 MHz host clock with a 90 degree copy for the SDRAM clock pin. The edge
+clock select of ECLKBRIDGECS moves both sides at once. The engine's channel
+clock gates map to DCCA buffers. The ASIC's divider cell is not used in the
+prototype because the engine clock comes straight from PLL_REF, and the engine
+and the bridges only meet the port clocks through the trigger stream and the
+time-addressed bridge, which need no phase relation.
+
+The clock-tree choices were tried on small designs before the top level was
+written. Their results are in ``runs/`` and summarized in
+``doc/design_review.rst``.
+
+Time bases and synchronization
+------------------------------
+
+Each port keeps a 16-bit time base of its port clock. Both are held at zero
+while a synchronization runs and start counting on the same port cycle. Every
+synchronization also increments a 3-bit epoch, which tags the trigger-stream
+entries and the bridge rows so that a row left from an earlier epoch never
+matches.
+
+A synchronization runs in the host clock domain under the reference-loss
+reset, with the engine on ``hold`` and both port domains in reset.
+
+#. Assert STOP on both ECLKSYNCB and RST on both CLKDIVF for 8 host cycles.
+#. Release RST, then STOP 4 host cycles later.
+#. On PLL_REF only, check both port clocks against the reference. Each port
+   samples ``ref_clk`` on its own rising edge 16 times, and the port passes
+   when every sample equals ``REF_PHASE`` (1 here, set by the board's delays).
+   A port that fails gets one ALIGNWD pulse on its CLKDIVF, which moves it by
+   one edge-clock cycle, and is checked again. After 3 failed attempts the
+   synchronization is given up and counted as reference loss.
+#. Release both port resets. Port A raises one start signal, which port B
+   takes as a related-clock transfer, and both time bases leave zero on the
+   same port cycle.
+#. Compare the time bases. Port A captures port B's time base each cycle,
+   again as a related-clock transfer, and checks it against its own, delayed
+   to match. A mismatch within 64 port cycles fails the attempt.
+#. Release ``hold``. The engine re-arms every channel that was armed.
+
+On PLL_LOC there is no reference to check, so steps 3 and 5 are skipped. The
+comparison of step 5 goes on while the ports run, and a later mismatch starts
+a new synchronization.
+
+Holding both time bases until both dividers pass means a slip on one side
+cannot leave it a count behind the other. The start and the comparison cross
+between the two port clocks, which come from one edge clock through two
+dividers, so the routed delay of those paths is bounded in the release run.
+
+Trigger capture and stream
+--------------------------
+
+The trigger pin (LVDS) is sampled by the input register of its pin on
+``port_clk_a``. The port cycle ``T`` of a trigger is the time base at the edge
+that samples it high. Port A collects four samples per entry and writes the
+entry (time base of the first sample, epoch, four bits) into a dual-clock FIFO
+of 8 entries when the time base reaches ``t + 3``. The engine side starts
+taking entries once the FIFO holds 2, then takes one per engine cycle. The
+clocks are locked 4:1, so the fill stays constant. An empty FIFO while
+entries are being taken drops ``tick_valid`` for that cycle, which faults any
+waiting or running channel.
+
+Latency
+-------
+
+Sample ``k`` of a run anchored at ``T`` is read from the bridge at time base
+``T + L + k`` and reaches the pins a fixed number of port cycles later, the
+output delay of the port. The trigger-to-first-sample latency at the pins is
+therefore ``L`` plus that delay plus the trigger pin's input register, the same
+after every reset and relock. ``L`` must cover the worst path from a trigger
+to its row in the bridge.
+
+==================================================  ============  ============
+Step                                                Port cycles   Worst case
+==================================================  ============  ============
+Entry completes (trigger in its first port cycle)   3 + 1         4
+FIFO write and pointer synchronization (2 engine)   1 + 8         9
+Engine side fill of 2 entries                       8             8
+Engine pipeline to the row (16 engine cycles max)   64            64
+Bridge write and read set-up                        4 + 2         6
+Total                                                             91
+==================================================  ============  ============
+
+``L`` is 128, which leaves 37 port cycles of margin, so the FIFO fill and the
+pipeline can vary without moving a sample.
+
+DAC port format
+---------------
+
+Each port drives eight data pairs, a clock pair and a frame pair at 600 Mb/s
+through ODDRX2F. A port cycle carries one sample of each of its two channels
+in four bit times. Bit times 0 and 1 carry the lower channel and bit times 2
+and 3 the upper one.
+
+==============  ==========  ==========  ==========  ==========
+Pair            Bit time 0  Bit time 1  Bit time 2  Bit time 3
+==============  ==========  ==========  ==========  ==========
+data ``i``      low[i]      low[i + 8]  high[i]     high[i + 8]
+frame           1           1           0           0
+clock           1           0           1           0
+==============  ==========  ==========  ==========  ==========
+
+Codes are two's complement, so mid-scale is zero. A port in reset sends zero
+with its frame and clock running whenever its port clock runs.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released through
+a synchronizer on its own clock. No port accepts a transfer while the logic
+behind it is in reset.
+
+==============  ==================================  ===============================================================
+Domain          Reset source                        A reset of this domain alone
+==============  ==================================  ===============================================================
+reference       power-on and PLL_HOST lock only     clock select returns to PLL_LOC, a synchronization follows
+monitor
+host            ``rst_n`` pin, host port command    host port and SDRAM restart, new loader session, the DAC clocks
+                                                    and loss detection are unaffected
+engine          power-on, host register             channels idle, registers to reset values, memories kept, rows
+                                                    stop so the ports send zero, pending host requests are
+                                                    answered with an error and never executed later
+port A, port B  synchronization only                time base held at zero, port sends zero, trigger entries stop
+rgmii receive   host reset, loss of ``rgmii_rxc``   frames in flight are dropped
+==============  ==================================  ===============================================================
+
+A port reset outside a synchronization (for example by a fault in its own
+synchronizer) restarts its time base, the comparison fails, and a full
+synchronization follows with the channels re-armed.
+
+The host-to-engine crossing tags every request with the engine's reset count,
+which lives in a register cleared by power-on only. The engine side executes
+a request only if its tag equals the count, and the host side answers with an
+error at once while the engine is in reset or held, so a request answered with
+an error never executes later.
+
+Reference loss
+--------------
+
+The reference monitor runs on the host clock, which never depends on the
+reference. A bit toggled every 4 reference cycles crosses a two-stage
+synchronizer, and loss is declared when it has not changed for 38 host cycles
+(304 ns) or PLL_REF lock falls.
+
+================================================  ===========
+Step                                              Worst time
+================================================  ===========
+Last toggle to declared loss (26.7 + 16 + 304)    347 ns
+Hold, port resets, edge clock select to PLL_LOC   24 ns
+Synchronization on PLL_LOC (no check)             128 ns
+Port reset release to mid-scale at the pins       40 ns
+Total                                             539 ns
+================================================  ===========
+
+That is inside the 1 µs the requirements allow, with 461 ns to spare. The
+host port keeps running and reports the loss in its status and broadcast.
+
+After the reference toggles again and PLL_REF has held lock for 16,384 host
+cycles (131 µs), the monitor puts the engine on hold, selects PLL_REF, runs a
+synchronization with the phase check and releases the engine, which re-arms
+and waits for a trigger. Because every sample's time comes from the time
+bases, the latency after a relock equals the latency before it.

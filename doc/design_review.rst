@@ -1,0 +1,145 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and saw only the requirements and the architecture. Each finding
+below was shown on a concrete case. A second reading of the architecture added
+rows S1 to S5, and rows from later work follow them. The last column names the
+test or run that covers each row. Where that test is not built yet, the row
+says so, and the README lists it among the open items.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Trigger times crossed to the engine by a request and acknowledge handshake
+       cannot keep up with one-word jump segments triggered every 4 port cycles.
+       Each round trip takes 8 to 16 port cycles, so by about the tenth trigger a
+       jump lands a word late or a trigger is dropped.
+     - high
+     - Port A sends the trigger as a stream of one entry per engine cycle (four
+       trigger bits and their time base) through a dual-clock FIFO.
+     - ``tests/cases/engine`` trigger-chain cases (1,000 triggers at each anchor
+       phase) in ``make test-engine``; top-level trigger test
+   * - R2
+     - The engine's lead depended on how fast the start time crossed. With a
+       start crossing of 8 cycles and a later one of 13, a jump lands two words
+       late, and after a relock with other delays it lands on time.
+     - medium
+     - The entry paces the engine. A word issued with entry ``n`` is due at
+       ``t + L``, and a trigger acts on the word whose window holds it.
+     - Engine harness repeats a case under drawn port phases and FIFO delays and
+       requires identical port samples
+   * - R3
+     - The port phase check could loop for ever. On PLL_LOC there is no reference
+       to match, so mid-scale is never sent, and a mismatch that recurs after a
+       relock never releases the engine.
+     - high
+     - No check on PLL_LOC. On PLL_REF a mismatch gets one ALIGNWD slip, at most 3
+       attempts, loss is watched throughout, and running out of attempts counts
+       as reference loss.
+     - Top-level test removing the reference before, during and after a
+       synchronization, and a divider model that always starts on the wrong edge
+       (not built yet)
+   * - R4
+     - Only one port divider was checked. A right-side restart one or two edges
+       late leaves port B half or one port cycle behind port A.
+     - medium
+     - Both port clocks are checked against the reference and the two time bases
+       are compared over a related-clock path.
+     - Top-level test with drawn left-right restart skew (not built yet), and the
+       routed delay of the comparison path in the release run
+   * - R5
+     - After a host-port reset the loader forgot the expected sequence number, so
+       a resent command was refused for ever or executed twice.
+     - high
+     - Each loader reset starts a new session, carried in every response and
+       broadcast, and old-session commands are refused with the current session
+       and next number.
+     - Murphi model of the command protocol (``make model``) and the protocol cases
+       in ``make test-host-protocol``
+   * - R6
+     - A host-port reset cleared the reference-loss response. A loss 0.05 µs into
+       a 1 µs host reset was declared at 1.25 µs, and the edge clock select moved
+       back.
+     - medium
+     - The reference monitor, clock select and synchronization sequencer have
+       their own reset from power-on and PLL_HOST lock only.
+     - Top-level test resetting the host port before and during a loss (not built
+       yet)
+   * - R7
+     - A host request answered with an error could still execute after an engine
+       reset, because the engine saw the old request as new.
+     - medium
+     - Every request carries the engine's reset count, and the engine executes
+       only a request whose tag equals the count.
+     - Top-level test resetting the engine at every cycle offset around a write
+       (not built yet)
+   * - R8
+     - Two EBR per DAC port could not take 128 bits per engine cycle, because one
+       write port is at most 36 bits wide.
+     - high
+     - Four EBR per bridge, written as 144-bit rows.
+     - Rate run of 1,000,000 engine cycles on all four channels (``make rate-run``)
+   * - R9
+     - Trace words packed to 32 bits before the crossing needed 2.125 writes per
+       engine cycle into a 32-bit port, so records were lost.
+     - medium
+     - Whole 68-bit records cross in 72-bit entries and the host side packs them.
+     - Trace capture test at full rate with readback (not built yet)
+   * - R10
+     - A readout branch with its own descriptor copy would cost a third of the
+       sequencer's RAM, far over a tenth of its size.
+     - medium
+     - Decision copies hold only the 64 bits a boundary needs. The readout branch
+       reuses the jump candidate's read port with the state added to the target.
+     - Resource report of the sequencer before and after the readout branch (not
+       built yet)
+   * - S1
+     - A jump out of a loop left its counter on the stack, so the loop ran 7
+       passes instead of 10 when entered again. Clearing the stack on every jump
+       instead made a loop re-entered by triggers never end.
+     - high
+     - Stack entries keep the loop's range. On a jump, entries are popped from the
+       top while the destination lies outside their range.
+     - Model cases for a jump out of a loop and back, and a jump inside a loop
+       (``make test-model``), run on the RTL by ``make test-engine``
+   * - S2
+     - An ALIGNWD slip corrected port B's phase but left its time base one count
+       behind port A, and every retry failed alike.
+     - high
+     - Both time bases stay at zero until both dividers pass, then start on one
+       signal from port A and are compared.
+     - Top-level test with a right-side divider that restarts one edge late (not
+       built yet)
+   * - S3
+     - A trigger early in a wait started a new run that overlapped the last word
+       of the old run, so two samples were due in one port cycle.
+     - medium
+     - A wait accepts only a trigger after the last cycle of the old run's last
+       window, so at least one zero sample lies between runs.
+     - Model case with a trigger inside and just after the last window
+   * - S4
+     - The NCO stepped by whole words while runs move by single samples, so a hop
+       after a wait with a trigger at phase 2 started half a turn off.
+     - medium
+     - The NCO runs in port-cycle time through waits, with the hop taking effect
+       at the hop word's first sample.
+     - Model case with a hop on a waiting descriptor, checked at the hop sample,
+       and the phase-error figure of ``make nco-metrics``
+   * - S5
+     - The crossfade continuation past the end of the old segment read the next
+       segment's words or a word past the end of memory.
+     - medium
+     - The continuation wraps to the old segment's first word and never leaves it.
+       Descriptors whose segment would pass word 6,143 are refused on write.
+     - Model cases for crossfades after a normal end and after a jump

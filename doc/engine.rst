@@ -1,0 +1,332 @@
+Segment waveform engine
+=======================
+
+The engine is the ASIC's four-channel waveform core. It runs on one clock of
+37.5 MHz and, for every channel, produces one row of four 16-bit samples per
+cycle, which is 150 MS/s per channel. Each channel has its own sequencer,
+waveform memory, crossfade stage, NCO and mixer, and gain and offset stage.
+The engine ends at two speed bridges, one for each DAC port, which hand the
+rows to the 150 MHz port clocks. The sequence-memory scheme we extend is the
+one in "High Performance and Scalable AWG for Superconducting Quantum
+Computer", section II.C: a sequence memory of descriptors that point into a
+waveform memory, with the next descriptor prefetched while the current one
+plays. Unlike that design, a segment here may be one word long.
+
+Everything in this document is ASIC source and is modelled bit for bit by the
+reference model in ``model/``. Where this document and the model disagree, the
+document is right and the model is wrong.
+
+Numbers
+-------
+
+========================================  ==========================
+Quantity                                  Value
+========================================  ==========================
+Channels                                  4
+Engine clock                              37.5 MHz
+Samples per word and per row              4 (16-bit two's complement)
+Waveform memory per channel               6,144 words (24,576 samples)
+Waveform banks per channel                6 of 1,024 words of 72 bits
+Descriptors per channel                   512
+Loop stack depth per channel              4
+Latency constant L                        128 port cycles
+NCO phase accumulator                     32 bits
+NCO table                                 1,024 entries of 16 bits
+Bridge depth                              512 rows
+========================================  ==========================
+
+Time, entries and rows
+----------------------
+
+All trigger behaviour is defined in port cycles of 150 MHz. Each DAC port
+counts its own port clock in a 16-bit time base, and the two time bases are
+equal after every port synchronization (see ``doc/clocking.rst``). The engine
+sees time through the trigger stream. Every engine cycle it takes one entry,
+which holds the time base ``t`` of its first port cycle (a multiple of 4) and
+four trigger bits, bit ``q`` for port cycle ``t + q``. Entry ``n`` has
+``t = 4n`` counted from the last synchronization, modulo 2^16.
+
+Whatever the sequencer issues while it holds entry ``n`` is due at the ports
+``L`` cycles after ``t``. The engine turns the words of each channel into
+*rows*: row ``n`` holds the four samples due at port cycles ``t + L`` to
+``t + L + 3``. The ports read row samples by their own time base, so a sample
+leaves both ports in the port cycle its time says, whatever the crossings took.
+A sample that no run covers is zero, which is mid-scale for the DACs.
+
+Runs and anchors
+~~~~~~~~~~~~~~~~
+
+A *run* is a gapless stretch of words that starts on one trigger. The trigger's
+port cycle ``T`` is the run's anchor ``A``, and its phase ``p = A mod 4`` is the
+lane at which every word of the run starts. Word ``j`` of the run (counting
+from 0) covers samples ``A + 4j`` to ``A + 4j + 3`` before the latency ``L`` is
+added, and the sequencer issues it while it holds the entry with
+``t = A - p + 4j``. So the first word of a run is issued in the same cycle as
+the entry that holds its trigger.
+
+Each word ``j >= 1`` has a *trigger window*, the port cycles
+``A + 4j - 3`` to ``A + 4j``. A trigger in that window acts on word ``j`` (a
+jump lands on it, or it counts toward a conditional jump). In entry terms the
+window is the bits ``q > p`` of the previous entry and the bits ``q <= p`` of
+the current one. Windows do not overlap, so no trigger acts twice.
+
+Descriptors
+-----------
+
+A descriptor is 128 bits, written by the host as two 64-bit halves (bits 63:0
+first). It keeps the fields of the reference sequence memory (control, trigger
+source, repeat count, length and start address) and adds a jump target, a loop
+target and a frequency word.
+
+============  ========  ==================================================
+Field         Bits      Meaning
+============  ========  ==================================================
+control       7:0       flags below
+source        15:8      bit 8 selects the trigger input, bits 15:9 must be 0
+repeat        31:16     passes through the loop that ends here
+length        47:32     segment length in words, 1 to 6,144
+start         63:48     first word of the segment, 0 to 6,143
+jump          79:64     descriptor taken on a jump, 0 to 511
+loop          95:80     descriptor at which the loop restarts, 0 to 511
+frequency     127:96    NCO phase increment per sample, loaded on a hop
+============  ========  ==================================================
+
+===  ===============  ====================================================
+Bit  Flag             Meaning
+===  ===============  ====================================================
+0    last             the sequence ends where it would fall through
+1    wait             wait for a trigger before the first word
+2    jump_trigger     a trigger in any window jumps at once
+3    jump_end         a trigger during the segment jumps at its end
+4    loop_end         this descriptor ends a loop
+5    hop              load the frequency word at the first sample
+7:6  crossfade        0 none, 1, 2 or 3 for a window of 1, 2 or 4 words
+===  ===============  ====================================================
+
+A descriptor write is refused with the bad-data status, and memory is left as
+it was, when the length is 0 or above 6,144, the start is above 6,143, the
+segment would end past word 6,143 (``start + length > 6144``), a target is
+above 511, or a reserved source bit is set. A segment therefore never runs
+past the end of memory. A repeat count of 0 is taken as 1.
+
+Sequencing
+----------
+
+A channel is idle after reset. The host writes its descriptors, waveforms and
+registers, then arms it. An armed channel waits for a trigger at its start
+descriptor exactly as if that descriptor had the wait flag, and the first
+trigger selected by the start descriptor's source begins the first run.
+
+Each cycle the sequencer issues one word. Within a segment it issues the words
+``start`` to ``start + length - 1`` in order. When it has issued word ``j - 1``
+of descriptor ``D``, it decides word ``j`` by the first rule that applies:
+
+#. ``D`` has ``jump_trigger`` and a trigger selected by ``D`` lies in word
+   ``j``'s window. Word ``j`` is the first word of ``D.jump``.
+#. Word ``j - 1`` was the last word of ``D``, ``D`` has ``jump_end``, and a
+   trigger selected by ``D`` lay in the window of any word of ``D`` after its
+   first, or lies in word ``j``'s window. Word ``j`` is the first word of
+   ``D.jump``.
+#. Word ``j - 1`` was the last word of ``D`` and ``D`` has ``loop_end``.
+   The loop stack decides (below) between ``D.loop`` and falling through.
+#. Word ``j - 1`` was the last word of ``D`` and ``D`` has ``last``. The
+   sequence ends and the channel goes idle.
+#. Word ``j - 1`` was the last word of ``D``. Word ``j`` is the first word of
+   ``D + 1`` (511 is followed by 0).
+#. Otherwise word ``j`` is the next word of ``D``.
+
+Rules 1 and 2 are *jumps*. A descriptor reached by rules 1, 2, 3 or 5 becomes
+current, and its first word is issued in word ``j``'s slot unless it has the
+wait flag. A segment of one word is handled like any other, so one-word
+segments can follow each other with a branch at every word.
+
+Waits
+~~~~~
+
+When the descriptor chosen for word ``j`` has the wait flag, the run ends
+after word ``j - 1`` and the channel waits. The wait accepts the first trigger
+selected by the waiting descriptor at a port cycle after ``A + 4j``, the last
+cycle of word ``j``'s window. That trigger is the anchor of a new run whose
+first word is the waiting descriptor's first word. Because it must come after
+the window, a new run never overlaps the last word of the old one, and at
+least one sample of zero lies between them. A trigger inside the old run's
+last window is used by that window only. The first run after arming accepts
+any trigger from the first entry after the arm.
+
+Loops
+~~~~~
+
+A loop is the descriptors from a loop target ``X`` to a loop end ``E``. The
+loop stack holds up to four entries of ``(E, X, count)``, the innermost on top.
+At the end of a loop end ``E``:
+
+* If the top entry belongs to ``E`` and its count is above 0, the channel loops
+  to ``X`` and the count drops by one.
+* If the top entry belongs to ``E`` and its count is 0, the entry is popped and
+  the channel falls through (rule 4 or 5).
+* Otherwise, if ``E.repeat`` is above 1, an entry ``(E, E.loop, repeat - 2)`` is
+  pushed and the channel loops to ``E.loop``. A push onto a full stack is an
+  overflow, which faults the channel.
+* Otherwise the channel falls through.
+
+So a loop end with repeat count ``R`` plays its loop ``R`` times in all.
+
+On every jump to a descriptor ``Y``, entries are popped from the top while the
+top entry's range excludes ``Y`` (``Y < X`` or ``Y > E``). A jump out of a loop
+therefore forgets its count, and the loop starts afresh with its full count
+when it is entered again. A jump that stays inside a loop keeps the count, so
+a loop that is re-entered by triggers still ends. Loops must nest for this to
+keep outer counts, and a jump to self restarts the segment and keeps every
+count. Loop-backs and fall-throughs do not pop by range.
+
+Faults
+~~~~~~
+
+A channel faults on a loop stack overflow, on an uncorrectable error in a
+descriptor record it is about to use, and when the trigger stream runs dry
+while it waits or runs. A faulted channel issues nothing, reports the cause in
+its status register and stays faulted until it is stopped. Stop returns any
+channel to idle.
+
+Crossfade
+---------
+
+A descriptor with a crossfade window of ``W`` words (1, 2 or 4) blends its
+first ``W`` words with the *continuation* of the segment it follows. The
+continuation is what the previous segment would have played had it gone on:
+the word after the one it last issued, wrapping from its last word to its own
+first word. It never reads outside the previous segment, so no tail words
+need be stored after a segment. The first segment of a run has no crossfade.
+
+Sample ``s = 4i + l`` of the window (word ``i``, lane ``l``) is
+
+::
+
+   weight = (2s + 1) * 16384 / (4W)             (exact, 16-bit unsigned)
+   out    = old + floor(((new - old) * weight + 16384) / 32768)
+
+where ``new`` is the sample of the new segment, ``old`` the continuation's
+sample and ``floor`` rounds toward minus infinity. For ``W = 1`` the weights
+are 4096, 12288, 20480 and 28672. The result always lies between ``old`` and
+``new``.
+
+A segment boundary that arrives inside a window cuts the crossfade off. The
+new segment then blends with the continuation of the cut segment's own
+samples, and the older continuation is dropped.
+
+Error correction
+----------------
+
+Waveform words and descriptor records are stored as (72,64) SECDED words.
+Bits 63:0 are data and bits 71:64 are check bits. Data bit ``d`` is given the
+``d``-th code position of the list 3, 5, 6, 7, 9, 10, ..., 71 (the integers
+from 3 to 71 that are not powers of two). Check bit ``k`` for ``k`` from 0 to 6
+is the XOR of the data bits whose position has bit ``k`` set, and check bit 7
+is the XOR of all 64 data bits and check bits 0 to 6.
+
+On a read the syndrome is the XOR of the stored check bits 6:0 with those
+recomputed from the stored data, and the parity is the XOR of all 72 stored
+bits.
+
+==========  ========  ===============================================
+Syndrome    Parity    Outcome
+==========  ========  ===============================================
+0           0         no error
+any         1         single error: flip the data bit whose position
+                      equals the syndrome, if there is one, and count
+                      a corrected error
+non-zero    0         double error: uncorrectable
+==========  ========  ===============================================
+
+A single error with a syndrome above 71, which no single error produces, is
+treated as uncorrectable. An uncorrectable waveform word is passed on with its
+data bits as stored and counted. An uncorrectable descriptor record faults the
+channel when the record is used. Errors are counted only in words and records
+that are used.
+
+Host writes compute the check bits. For tests, the global registers
+``ecc_flip_data`` and ``ecc_flip_check`` are XORed into every word that the
+host writes to a waveform or descriptor memory while they are not zero.
+
+NCO and mixer
+-------------
+
+The NCO keeps a 32-bit phase per channel and advances it by the current
+frequency word at every sample, in port-cycle time. It runs through waits, so
+its phase is a function of the trigger times and the frequency words alone.
+When a channel is armed, its frequency is set from the ``frequency`` register,
+and at the first run's anchor its phase is 0. A descriptor with the hop flag
+loads its frequency word at its first sample, so the phase at that sample is
+still the old phase advanced by the old frequency, and only the slope changes.
+Formally, with ``f(x)`` the frequency in force at sample ``x``::
+
+   phase(A0) = 0,   phase(x + 1) = phase(x) + f(x)   (mod 2^32)
+
+The table holds a quarter sine sampled at the centres of 1,024 bins,
+``Q[k] = round(32767 * sin(2 * pi * (k + 0.5) / 4096))``. A sample's cosine uses
+the top 12 phase bits plus a quarter turn, ``i = (phase >> 20) + 1024 mod
+4096``, and ``cos = Q[k]``, ``Q[1023 - k]``, ``-Q[k]`` or ``-Q[1023 - k]`` for
+quadrant ``i >> 10`` of 0, 1, 2 or 3, where ``k = i mod 1024``. The table is
+generated by ``model/gen_nco_table.py`` and is the same in the RTL and the
+model.
+
+With the mixer enabled, ``mixed = floor((sample * cos + 16384) / 32768)``,
+which always fits 16 bits. With the mixer disabled, ``mixed = sample``.
+
+Targets
+~~~~~~~
+
+Phase error across hops must not exceed ``pi / 4096`` rad (0.044 degree),
+which is half a table bin. The worst spur of the NCO output over the test
+frequencies of the model's spur test must be at least 70 dB below the carrier.
+Both figures are computed by the model's tests from its own output, and the
+results are recorded in ``runs/``.
+
+Gain, offset and saturation
+---------------------------
+
+``out = sat16(floor((mixed * gain + 8192) / 16384) + offset)``, where ``gain`` is
+a signed 16-bit value with 16,384 for unity and ``offset`` is signed 16-bit.
+``sat16`` clamps to -32,768 and 32,767. Samples that no run covers bypass this
+stage and stay zero.
+
+Rows and trace
+--------------
+
+Row ``n`` of a channel is built from the word issued at entry ``n`` and the
+word issued at entry ``n - 1``. Lane ``l`` holds lane ``l - p`` of the current
+word if ``l >= p``, or lane ``l - p' + 4`` of the previous word if ``l < p'``,
+where ``p`` and ``p'`` are the anchor phases of the two words, and zero when no
+issued word covers it. The rules for waits make the two ranges disjoint.
+
+Each word carries a 4-bit event tag, and each row carries the tag of the word
+that starts in it (the word issued at its own entry), or zero.
+
+===  ==============================================
+Bit  Event
+===  ==============================================
+0    first word of a segment
+1    first word after a jump (rules 1 and 2)
+2    first word after a loop-back
+3    first word of a run
+===  ==============================================
+
+The trace records one selected channel. A record is the 16-bit output codes
+of a row, lane 0 in bits 15:0, and its tag in bits 67:64. When capture is
+enabled, recording starts at the first row that carries a run-start tag and
+then takes every row until capture is disabled or the buffer is full.
+
+Bridge
+------
+
+Each bridge serves one DAC port and its two channels (0 and 1 for port A, 2 and
+3 for port B). The engine writes row ``n`` to address ``(t + L) / 4 mod 512``
+with the upper time bits ``(t + L) >> 11`` as a tag. The port reads the row of
+its time base ``τ`` at address ``τ / 4 mod 512`` and checks the tag. A tag that
+does not match means the row was not written in time: the port sends zero for
+those samples and counts an underflow, once per run of misses, if the previous
+row it read matched. Rows are written for every entry, so after the first match
+every later row must match while the engine runs.
+
+The generic set models the bridge memory as a dual-clock SRAM of 512 words of
+144 bits (128 data bits, 5 tag bits and a valid bit).

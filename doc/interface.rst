@@ -1,0 +1,157 @@
+Interfaces and registers
+========================
+
+This document gives what is seen at the ports and registers of the engine and
+of the prototype top. The behaviour behind them is in ``doc/engine.rst`` and
+``doc/clocking.rst``, and the host's packets are in ``doc/host_protocol.rst``.
+
+Engine boundary
+---------------
+
+The engine (``awg_engine``) is ASIC source. Every port is synchronous to
+``clk`` except the resets, which are asserted asynchronously and released
+synchronously to ``clk``.
+
+==================  ===  ======  =================================================
+Port                Dir  Width   Function
+==================  ===  ======  =================================================
+clk                 in   1       engine clock, 37.5 MHz
+rst_n               in   1       engine reset, clears every register, keeps memories
+hold                in   1       resynchronization hold (below)
+bus_valid           in   1       request present
+bus_ready           out  1       request accepted when both are high
+bus_write           in   1       1 for a write
+bus_address         in   20      word address (register map below)
+bus_wdata           in   64      write data
+bus_response        out  1       response present, one cycle
+bus_status          out  2       0 ok, 1 busy, 2 bad address, 3 bad data
+bus_rdata           out  64      read data, zero for a write
+tick_valid          in   1       trigger-stream entry present
+tick_time           in   16      time base of the entry's first port cycle
+tick_epoch          in   3       synchronization epoch of the entry
+tick_trigger        in   4       trigger bit per port cycle, bit 0 first
+row_valid           out  1       row present
+row_time            out  16      time base of the row's lane 0, ``tick_time + L``
+row_epoch           out  3       epoch of the row
+row_samples         out  4x64    one row per channel, lane 0 in bits 15:0
+trace_valid         out  1       trace record present
+trace_record        out  68      codes in bits 63:0, tag in bits 67:64
+channel_state       out  4x2     0 idle, 1 waiting, 2 running, 3 faulted
+==================  ===  ======  =================================================
+
+The bus takes one request at a time. ``bus_ready`` is low in reset and from an
+accepted request until its response, which comes between 1 and 16 cycles
+later. Exactly one response is given per accepted request.
+
+While ``hold`` is high the engine takes no entries and issues nothing, and
+every channel that is waiting, running or faulted goes back to waiting at its
+start descriptor, as if it had just been armed. Registers and memories are
+kept. When ``hold`` falls, the channels take entries again and wait for their
+first trigger. The clocking unit raises ``hold`` through every port
+synchronization, so a relock re-arms the channels.
+
+The engine takes one entry per cycle while ``tick_valid`` is high and produces
+one row per entry, ``row_valid`` following ``tick_valid`` after a fixed
+pipeline delay. A cycle without an entry while a channel waits or runs faults
+that channel.
+
+Bridge boundary
+---------------
+
+Each bridge (``awg_bridge``) is ASIC source with a write side on ``clk`` and a
+read side on its port clock.
+
+===================  ===  ======  ==============================================
+Port                 Dir  Width   Function
+===================  ===  ======  ==============================================
+clk                  in   1       engine clock
+row_valid            in   1       from the engine
+row_time             in   16      from the engine
+row_epoch            in   3       from the engine
+row_samples          in   2x64    the port's two channels, lower channel first
+port_clk             in   1       port clock, 150 MHz
+port_rst_n           in   1       port reset
+time_base            in   16      port time base
+epoch                in   3       port epoch
+time_running         in   1       the time base counts
+sample               out  2x16    codes for the port cycle ``time_base - 2``
+underflow            out  1       one-cycle pulse per run of misses
+===================  ===  ======  ==============================================
+
+The read side has a fixed delay of two port cycles. It sends zero, and checks
+nothing, until the time base has reached ``L`` after it starts counting.
+
+Engine register map
+-------------------
+
+Bus addresses are of 64-bit words. Bits 19:18 select the channel and bits
+17:16 the region.
+
+=======  ===================  ===============================================
+Region   Name                 Contents
+=======  ===================  ===============================================
+0        channel registers    bits 7:0 select the register
+1        descriptors          bits 9:1 the index, bit 0 the half (0 is 63:0)
+2        waveform             bits 12:0 the word, 0 to 6,143
+3        global registers     bits 7:0 select the register, channel ignored
+=======  ===================  ===============================================
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+======  ===========  ====  ====================================================
+Offset  Name         R/W   Contents
+======  ===========  ====  ====================================================
+0x00    command      W     bit 0 arm, bit 1 stop (stop wins), reads zero
+0x01    status       R     bits 1:0 state, bits 6:4 fault cause, bit 8 done
+0x02    start        RW    start descriptor, bits 8:0
+0x03    frequency    RW    initial frequency word, bits 31:0
+0x04    gain         RW    bits 15:0, signed, 16,384 is unity (reset value)
+0x05    offset       RW    bits 15:0, signed
+0x06    mix          RW    bit 0 mixer enable
+0x08    corrected    R     corrected single errors, 32 bits, saturating
+0x09    uncorrected  R     uncorrectable errors, 32 bits, saturating
+0x0A    words        R     words issued since the last arm, 48 bits
+======  ===========  ====  ====================================================
+
+Fault causes are 1 loop stack overflow, 2 uncorrectable descriptor record and
+3 trigger stream empty. Done is set when a sequence ends through ``last`` and
+cleared by the next arm.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+======  ==============  ====  ================================================
+Offset  Name            R/W   Contents
+======  ==============  ====  ================================================
+0x00    identity        R     0x5741_4C44_0001_0000
+0x01    enable          RW    bits 3:0 channel clock enables (reset 0xF)
+0x02    trace           RW    bits 1:0 channel, bit 8 capture enable
+0x03    ecc_flip_data   RW    XORed into data bits of host memory writes
+0x04    ecc_flip_check  RW    bits 7:0 XORed into check bits of host writes
+0x05    tick_misses     R     entries missed while a channel ran, 32 bits
+======  ==============  ====  ================================================
+
+A disabled channel's clock is gated off behind its memories, so its rows are
+zero, but its registers and memories stay accessible.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===============================================  ==========================================
+Meeting                                          Outcome
+===============================================  ==========================================
+Host write or read of a waiting or running       refused with busy, memory unchanged
+channel's descriptors or waveform
+Host write of a waiting or running channel's     refused with busy
+start, frequency, gain, offset or mix register
+Arm and stop in one write                        stop
+Arm of a waiting or running channel              ignored, status ok
+Stop at the same cycle as a word boundary        the channel is idle from the next entry
+Trigger in consecutive port cycles               each acts in its own window, rule order
+                                                 decides within a window
+Two triggers in one window                       one event, the window is the unit
+Descriptor write while the channel is idle       takes effect at the next arm
+Register read at any time                        allowed, value of the cycle it is taken
+Request during engine reset                      not accepted (``bus_ready`` low)
+===============================================  ==========================================

@@ -1,0 +1,85 @@
+Reference model and test cases
+==============================
+
+The reference model in ``model/`` is a bit-exact C++ model of the engine as
+``doc/engine.rst`` defines it: sequencer, loop stack, waveform and descriptor
+memories with SECDED, crossfade, NCO and mixer, gain and offset, rows and
+trace tags. It steps one engine cycle at a time, so the same code serves the
+command-line tool that turns a test case into expected samples and the
+Verilator harnesses that compare the RTL with it cycle by cycle.
+
+Library
+-------
+
+``model/awg_model.h`` declares the model in namespace ``awg``.
+
+================================================  ===================================================
+Call                                              Effect
+================================================  ===================================================
+``Engine()``, ``reset()``                         state after ``rst_n``
+``set_hold(bool)``                                the engine's ``hold`` input
+``BusResult bus(bool write, uint32_t address,     one bus request, executed at once, returns status
+uint64_t data)``                                  and read data
+``Row step(const Entry *entry)``                  one engine cycle with an entry, or none for null
+================================================  ===================================================
+
+``Entry`` holds ``time``, ``epoch`` and ``trigger`` (bit 0 first). ``Row`` holds
+``valid``, ``time`` (``entry.time + L``), ``epoch``, ``samples[4]`` (one 64-bit
+row per channel, lane 0 in bits 15:0), and the trace output ``trace_valid``,
+``trace_codes`` and ``trace_tag``. The RTL gives the same rows, later by its
+pipeline delay, so harnesses match rows by time.
+
+Test cases
+----------
+
+A case file in ``tests/cases/`` is plain text, one statement a line, with ``#``
+starting a comment. Numbers are decimal (negative allowed) or ``0x`` hex. The
+statements before the first ``trigger`` set the engine up and are turned into
+bus writes in file order, all before the first entry, which has time 0.
+
+================================================  =============================================
+Statement                                         Meaning
+================================================  =============================================
+``wave CH WORD S0 S1 S2 S3``                      one waveform word
+``fill CH WORD COUNT ramp FIRST STEP``            sample ``k`` is ``FIRST + k * STEP`` (16 bits)
+``fill CH WORD COUNT random SEED``                samples from xorshift32 (below)
+``fill CH WORD COUNT sine AMPLITUDE PERIOD``      ``round(AMPLITUDE * sin(2 pi k / PERIOD))``
+``desc CH INDEX FLAG... KEY=VALUE...``            one descriptor (below)
+``reg CH NAME VALUE``                             channel register by name
+``global NAME VALUE``                             global register by name
+``arm CH``                                        arm command
+``stop CH TIME``                                  stop command before the entry at ``TIME``
+``trigger TIME...``                               triggers at port cycles, ascending
+``trigger_every FIRST PERIOD COUNT``              ``COUNT`` triggers from ``FIRST``
+``end TIME``                                      last port cycle simulated, exclusive
+``check CH TIME CODE``                            expected output code of a channel
+``check_tag TIME TAG``                            expected trace tag of the row at ``TIME``
+================================================  =============================================
+
+Descriptor flags are ``last``, ``wait``, ``jump_trigger``, ``jump_end``,
+``loop_end`` and ``hop``. Keys are ``xfade`` (0 to 3), ``source`` (default 1),
+``repeat``, ``length``, ``start``, ``jump``, ``loop`` and ``freq``, each 0 when
+not given except ``source``. Register names are those of
+``doc/interface.rst``. Sample ``k`` of a ``fill`` counts from the first sample
+of its first word. The xorshift32 generator starts from ``SEED`` (not 0) and
+for each sample does ``x ^= x << 13; x ^= x >> 17; x ^= x << 5`` on 32 bits and
+takes ``x & 0xFFFF``.
+
+Model tool
+----------
+
+``awg_model CASE --out PREFIX`` runs a case and writes three files, then checks
+every ``check`` and ``check_tag`` of the case and exits non-zero on a miss.
+
+=================  ===================================================================
+File               Lines
+=================  ===================================================================
+``PREFIX.load``    ``W ADDRESS DATA`` bus writes, ``T TIME`` triggers, ``S TIME CH``
+                   stops and a final ``E TIME``, addresses and data in hex
+``PREFIX.expect``  ``TIME C0 C1 C2 C3`` for every port cycle from ``L`` to ``end``,
+                   codes as four hex digits
+``PREFIX.trace``   ``TIME TAG CODES`` for each trace record, in hex
+=================  ===================================================================
+
+The testbenches read the ``.load`` and ``.expect`` files and need no other part
+of the model.
