@@ -17,7 +17,7 @@ Clock         Frequency  Source                                  Used by
 ============  =========  ======================================  =========================================
 ref_clk       150 MHz    LVDS pin, dedicated PLL input, bank 7   PLL_REF, phase check, reference monitor
 osc_25m       25 MHz     LVCMOS33 pin, top                       PLL_LOC, PLL_HOST
-edge clock    300 MHz    PLL_REF or PLL_LOC through ECLKBRIDGECS ODDRX2F of both ports
+edge clock    300 MHz    PLL_REF or PLL_LOC, ECLKBRIDGECS        ODDRX2F of both ports
 port_clk_a/b  150 MHz    CLKDIVF by 2 of each side's ECLKSYNCB   gearbox, bridge read, time base, trigger
 engine_clk    37.5 MHz   PLL_REF                                 engine
 host_clk      125 MHz    PLL_HOST                                host port, SDRAM, reference monitor

@@ -133,7 +133,13 @@ Offset  Name            R/W   Contents
 ======  ==============  ====  ================================================
 
 A disabled channel's clock is gated off behind its memories, so its rows are
-zero, but its registers and memories stay accessible.
+zero, but its registers and memories stay accessible. It takes no entries, so
+it neither advances nor faults, and arm, stop and hold still act on its state.
+A host read of waveform or descriptor memory returns corrected data and is not
+counted. A write to a read-only register is refused with bad address, and bits
+above a register's width are ignored. ``tick_misses`` counts each missing entry
+once if any enabled channel waits or runs. Capture looks for a new run start
+each time its enable bit is set.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -146,7 +152,7 @@ channel's descriptors or waveform
 Host write of a waiting or running channel's     refused with busy
 start, frequency, gain, offset or mix register
 Arm and stop in one write                        stop
-Arm of a waiting or running channel              ignored, status ok
+Arm of a waiting, running or faulted channel     ignored, status ok
 Stop at the same cycle as a word boundary        the channel is idle from the next entry
 Trigger in consecutive port cycles               each acts in its own window, rule order
                                                  decides within a window

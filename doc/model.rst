@@ -18,8 +18,8 @@ Call                                              Effect
 ================================================  ===================================================
 ``Engine()``, ``reset()``                         state after ``rst_n``
 ``set_hold(bool)``                                the engine's ``hold`` input
-``BusResult bus(bool write, uint32_t address,     one bus request, executed at once, returns status
-uint64_t data)``                                  and read data
+``bus(write, address, data)``                     one bus request, executed at once, returns a
+                                                  ``BusResult`` with status and read data
 ``Row step(const Entry *entry)``                  one engine cycle with an entry, or none for null
 ================================================  ===================================================
 
@@ -60,7 +60,8 @@ Descriptor flags are ``last``, ``wait``, ``jump_trigger``, ``jump_end``,
 ``loop_end`` and ``hop``. Keys are ``xfade`` (0 to 3), ``source`` (default 1),
 ``repeat``, ``length``, ``start``, ``jump``, ``loop`` and ``freq``, each 0 when
 not given except ``source``. Register names are those of
-``doc/interface.rst``. Sample ``k`` of a ``fill`` counts from the first sample
+``doc/interface.rst``. ``fill`` counts words, ``stop`` times must be multiples
+of 4, and a set-up statement after the first trigger is an error. Sample ``k`` of a ``fill`` counts from the first sample
 of its first word. The xorshift32 generator starts from ``SEED`` (not 0) and
 for each sample does ``x ^= x << 13; x ^= x >> 17; x ^= x << 5`` on 32 bits and
 takes ``x & 0xFFFF``.
@@ -78,8 +79,13 @@ File               Lines
                    stops and a final ``E TIME``, addresses and data in hex
 ``PREFIX.expect``  ``TIME C0 C1 C2 C3`` for every port cycle from ``L`` to ``end``,
                    codes as four hex digits
-``PREFIX.trace``   ``TIME TAG CODES`` for each trace record, in hex
+``PREFIX.trace``   ``TIME TAG CODES`` for each trace record, codes as one
+                   64-bit hex value
 =================  ===================================================================
 
-The testbenches read the ``.load`` and ``.expect`` files and need no other part
-of the model.
+Times are decimal in every output file, and codes, tags, addresses and data
+are hex. The ``TIME`` of ``check`` and ``check_tag`` is the port cycle at which
+the sample leaves the port (the anchor plus ``L`` plus the sample's index), and
+``CODE`` is compared as a 16-bit value, so -1 and 0xFFFF are the same. The
+testbenches read the ``.load`` and ``.expect`` files and need no other part of
+the model.

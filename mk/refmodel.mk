@@ -1,0 +1,45 @@
+# Reference model, its command-line tool and the NCO figures
+MODEL_OUT := $(BUILD)/model
+MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror
+MODEL_HEADERS := model/awg_model.h model/nco_table.h
+
+.PHONY: model-build model-smoke model-bench nco-metrics
+
+model-build: $(MODEL_OUT)/awg_model $(MODEL_OUT)/libawgmodel.a $(MODEL_OUT)/nco_metrics
+
+test: model-smoke
+
+$(MODEL_OUT):
+	mkdir -p $@
+
+# The committed table must be what its generator writes
+$(MODEL_OUT)/nco_table.ok: model/gen_nco_table.py model/nco_table.h | $(MODEL_OUT)
+	$(PYTHON) model/gen_nco_table.py $(MODEL_OUT)/nco_table.h
+	cmp $(MODEL_OUT)/nco_table.h model/nco_table.h
+	touch $@
+
+$(MODEL_OUT)/awg_model.o: model/awg_model.cpp $(MODEL_HEADERS) $(MODEL_OUT)/nco_table.ok
+	$(CXX) $(MODEL_CXXFLAGS) -c -o $@ model/awg_model.cpp
+
+$(MODEL_OUT)/libawgmodel.a: $(MODEL_OUT)/awg_model.o
+	rm -f $@
+	$(AR) rcs $@ $^
+
+$(MODEL_OUT)/awg_model: model/awg_model_cli.cpp $(MODEL_HEADERS) $(MODEL_OUT)/libawgmodel.a
+	$(CXX) $(MODEL_CXXFLAGS) -o $@ model/awg_model_cli.cpp $(MODEL_OUT)/libawgmodel.a
+
+$(MODEL_OUT)/nco_metrics: model/nco_metrics.cpp $(MODEL_HEADERS) $(MODEL_OUT)/libawgmodel.a
+	$(CXX) $(MODEL_CXXFLAGS) -o $@ model/nco_metrics.cpp $(MODEL_OUT)/libawgmodel.a
+
+model-smoke: $(MODEL_OUT)/awg_model
+	mkdir -p $(MODEL_OUT)/smoke
+	for case in tests/cases/smoke/*.case; do \
+	  $(MODEL_OUT)/awg_model $$case --out $(MODEL_OUT)/smoke/$$(basename $$case .case) || exit 1; \
+	done
+
+nco-metrics: $(MODEL_OUT)/nco_metrics
+	$(MODEL_OUT)/nco_metrics 16 1 > $(MODEL_OUT)/nco_metrics.txt; status=$$?; \
+	  cat $(MODEL_OUT)/nco_metrics.txt; exit $$status
+
+model-bench: $(MODEL_OUT)/awg_model
+	$(MODEL_OUT)/awg_model tests/cases/bench/four_channels.case --bench

@@ -1,0 +1,689 @@
+// Reference model of the segment waveform engine
+#include "awg_model.h"
+
+#include "nco_table.h"
+
+#include <algorithm>
+
+namespace awg {
+
+namespace {
+
+// Code positions 3, 5, 6, 7, 9, ... 71 of the data bits and the masks of
+// data bits behind each check bit
+struct SecdedTables {
+    uint64_t masks[7] = {};
+    int data_bit[128];
+
+    SecdedTables()
+    {
+        for (int &bit : data_bit)
+            bit = -1;
+        int position = 3;
+        for (int d = 0; d < 64; ++d, ++position) {
+            while ((position & (position - 1)) == 0)
+                ++position;
+            data_bit[position] = d;
+            for (int k = 0; k < 7; ++k)
+                if (position >> k & 1)
+                    masks[k] |= 1ull << d;
+        }
+    }
+};
+
+const SecdedTables secded;
+
+unsigned parity(uint64_t value)
+{
+    return unsigned(__builtin_parityll(value));
+}
+
+uint8_t low_check(uint64_t data)
+{
+    uint8_t check = 0;
+    for (int k = 0; k < 7; ++k)
+        check |= uint8_t(parity(data & secded.masks[k]) << k);
+    return check;
+}
+
+// g++ shifts signed values arithmetically, which is the floor division we need
+int64_t floor_shift(int64_t value, int bits)
+{
+    return value >> bits;
+}
+
+uint16_t lane(uint64_t word, unsigned index)
+{
+    return uint16_t(word >> (16 * index));
+}
+
+int16_t saturate(int64_t value)
+{
+    return int16_t(std::min<int64_t>(std::max<int64_t>(value, -32768), 32767));
+}
+
+} // namespace
+
+uint8_t secded_check(uint64_t data)
+{
+    uint8_t check = low_check(data);
+    uint8_t overall = uint8_t(parity(data) ^ parity(check));
+    return uint8_t(check | overall << 7);
+}
+
+Decoded secded_decode(uint64_t data, uint8_t check)
+{
+    unsigned syndrome = (check ^ low_check(data)) & 0x7F;
+    unsigned overall = parity(data) ^ parity(check);
+    if (syndrome == 0 && overall == 0)
+        return {data, ecc_clean};
+    if (overall == 0 || syndrome > 71)
+        return {data, ecc_uncorrectable};
+    int bit = secded.data_bit[syndrome];
+    if (bit >= 0)
+        data ^= 1ull << bit;
+    return {data, ecc_corrected};
+}
+
+int16_t nco_cosine(unsigned index)
+{
+    unsigned k = index & 2047;
+    switch ((index >> 11) & 3) {
+    case 0:
+        return nco_quarter_sine[k];
+    case 1:
+        return nco_quarter_sine[2047 - k];
+    case 2:
+        return int16_t(-nco_quarter_sine[k]);
+    default:
+        return int16_t(-nco_quarter_sine[2047 - k]);
+    }
+}
+
+uint64_t DescriptorFields::low() const
+{
+    return uint64_t(control & 0xFF) | uint64_t(source & 0xFF) << 8 | uint64_t(repeat & 0xFFFF) << 16
+        | uint64_t(length & 0xFFFF) << 32 | uint64_t(start & 0xFFFF) << 48;
+}
+
+uint64_t DescriptorFields::high() const
+{
+    return uint64_t(jump & 0xFFFF) | uint64_t(loop & 0xFFFF) << 16 | uint64_t(frequency) << 32;
+}
+
+DescriptorFields DescriptorFields::unpack(uint64_t low, uint64_t high)
+{
+    DescriptorFields fields;
+    fields.control = unsigned(low & 0xFF);
+    fields.source = unsigned(low >> 8 & 0xFF);
+    fields.repeat = unsigned(low >> 16 & 0xFFFF);
+    fields.length = unsigned(low >> 32 & 0xFFFF);
+    fields.start = unsigned(low >> 48 & 0xFFFF);
+    fields.jump = unsigned(high & 0xFFFF);
+    fields.loop = unsigned(high >> 16 & 0xFFFF);
+    fields.frequency = uint32_t(high >> 32);
+    return fields;
+}
+
+bool DescriptorFields::valid() const
+{
+    return length >= 1 && length <= unsigned(wave_words) && start < unsigned(wave_words)
+        && start + length <= unsigned(wave_words) && jump < unsigned(descriptor_count)
+        && loop < unsigned(descriptor_count) && (source & 0xFE) == 0;
+}
+
+Engine::Engine()
+{
+    // Memories power up as zero words, whose check bits are zero too
+    for (Channel &channel : channels_) {
+        channel.wave.assign(wave_words, WaveWord{});
+        channel.records.assign(descriptor_count, Record{});
+        for (Record &record : channel.records) {
+            record.fields = DescriptorFields::unpack(0, 0);
+            record.usable = false;
+        }
+    }
+    reset();
+}
+
+void Engine::reset()
+{
+    for (Channel &channel : channels_) {
+        std::vector<WaveWord> wave = std::move(channel.wave);
+        std::vector<Record> records = std::move(channel.records);
+        channel = Channel{};
+        channel.wave = std::move(wave);
+        channel.records = std::move(records);
+    }
+    enable_ = 0xF;
+    trace_ = 0;
+    tracing_ = false;
+    flip_data_ = 0;
+    flip_check_ = 0;
+    tick_misses_ = 0;
+    previous_trigger_ = 0;
+    timed_ = false;
+    last_time_ = 0;
+    cycle_ = 0;
+}
+
+void Engine::set_hold(bool hold)
+{
+    if (hold) {
+        for (Channel &channel : channels_) {
+            if (channel.state != state_idle)
+                rearm(channel);
+            channel.previous_valid = false;
+        }
+        previous_trigger_ = 0;
+        timed_ = false;
+    }
+    hold_ = hold;
+}
+
+void Engine::rearm(Channel &channel)
+{
+    channel.state = state_waiting;
+    channel.cause = 0;
+    channel.done = false;
+    channel.words = 0;
+    channel.armed_entry = true;
+    channel.current = channel.start;
+    channel.accept_from = 0;
+    channel.pending_tag = 0;
+    channel.jump_latch = false;
+    channel.depth = 0;
+    channel.fade_words = 0;
+    channel.nco_running = false;
+    channel.nco_step = channel.frequency;
+}
+
+void Engine::fault(Channel &channel, int cause)
+{
+    channel.state = state_faulted;
+    channel.cause = cause;
+}
+
+void Engine::count_error(Channel &channel, int outcome)
+{
+    if (outcome == ecc_corrected && channel.corrected != UINT32_MAX)
+        ++channel.corrected;
+    if (outcome == ecc_uncorrectable && channel.uncorrected != UINT32_MAX)
+        ++channel.uncorrected;
+}
+
+// A descriptor record is used when the sequencer selects its descriptor:
+// the start descriptor at the first entry after an arm, any other one at the
+// decision that makes it current, whether or not it then waits. Both of its
+// words are decoded and counted at every use. The RTL's decision copies are
+// an implementation of this and are not seen separately.
+bool Engine::use_record(Channel &channel, unsigned index)
+{
+    const Record &record = channel.records[index];
+    count_error(channel, record.outcome[0]);
+    count_error(channel, record.outcome[1]);
+    if (!record.usable) {
+        fault(channel, fault_descriptor);
+        return false;
+    }
+    channel.current = index;
+    channel.descriptor = record.fields;
+    return true;
+}
+
+Row Engine::step(const Entry *entry)
+{
+    Row row;
+    if (hold_)
+        return row;
+
+    // Missing entry
+    if (!entry) {
+        bool active = false;
+        for (int index = 0; index < channel_count; ++index) {
+            Channel &channel = channels_[index];
+            if (!(enable_ >> index & 1))
+                continue;
+            if (channel.state == state_waiting || channel.state == state_running) {
+                fault(channel, fault_empty);
+                active = true;
+            }
+        }
+        if (active && tick_misses_ != UINT32_MAX)
+            ++tick_misses_;
+        previous_trigger_ = 0;
+        return row;
+    }
+
+    // Unwrapped port time
+    if (timed_)
+        cycle_ += uint16_t(entry->time - last_time_);
+    else
+        cycle_ = entry->time;
+    timed_ = true;
+    last_time_ = entry->time;
+
+    uint8_t trigger = entry->trigger & 0xF;
+    row.valid = true;
+    row.time = uint16_t(entry->time + latency);
+    row.epoch = entry->epoch;
+
+    uint8_t tags[channel_count] = {};
+    for (int index = 0; index < channel_count; ++index) {
+        Channel &channel = channels_[index];
+        if (!(enable_ >> index & 1))
+            continue;
+        run_channel(index, trigger);
+
+        // Lanes from this word and the one before
+        uint64_t samples = 0;
+        for (unsigned l = 0; l < 4; ++l) {
+            uint16_t code = 0;
+            if (channel.issued && l >= channel.phase)
+                code = channel.codes[l - channel.phase];
+            else if (channel.previous_valid && l < channel.previous_phase)
+                code = channel.previous_codes[l - channel.previous_phase + 4];
+            samples |= uint64_t(code) << (16 * l);
+        }
+        row.samples[index] = samples;
+        tags[index] = uint8_t(channel.issued ? channel.tag : 0);
+
+        channel.previous_valid = channel.issued;
+        if (channel.issued) {
+            channel.previous_phase = channel.phase;
+            for (int l = 0; l < 4; ++l)
+                channel.previous_codes[l] = channel.codes[l];
+        }
+    }
+    previous_trigger_ = trigger;
+
+    // Trace
+    unsigned traced = trace_ & 3;
+    row.trace_codes = row.samples[traced];
+    row.trace_tag = tags[traced];
+    if ((trace_ >> 8 & 1) && !tracing_ && (tags[traced] & tag_run))
+        tracing_ = true;
+    row.trace_valid = tracing_;
+    return row;
+}
+
+void Engine::run_channel(int index, uint8_t trigger)
+{
+    Channel &channel = channels_[index];
+    channel.issued = false;
+    uint32_t step_before = channel.nco_step;
+
+    if (channel.state == state_waiting && channel.armed_entry) {
+        channel.armed_entry = false;
+        if (!use_record(channel, channel.current))
+            return;
+    }
+    if (channel.state == state_running)
+        decide(channel, trigger);
+    if (channel.state == state_waiting)
+        try_start(channel, trigger);
+
+    if (channel.issued)
+        issue(index, channel, channel.word == 0);
+
+    // NCO to the next entry, with a hop taking effect at the word's first sample
+    if (channel.nco_running) {
+        if (channel.nco_step != step_before && channel.issued)
+            channel.nco_phase += channel.phase * step_before + (4 - channel.phase) * channel.nco_step;
+        else
+            channel.nco_phase += 4 * channel.nco_step;
+    }
+}
+
+void Engine::decide(Channel &channel, uint8_t trigger)
+{
+    const DescriptorFields &d = channel.descriptor;
+    unsigned p = channel.phase;
+    uint8_t selected_now = (d.source & 1) ? trigger : 0;
+    uint8_t selected_before = (d.source & 1) ? previous_trigger_ : 0;
+    bool window = ((selected_before >> (p + 1)) | (selected_now & ((2u << p) - 1))) != 0;
+    bool last = channel.word + 1 == d.length;
+
+    // Rules 1 and 2
+    if ((d.control & flag_jump_trigger) && window) {
+        select(channel, d.jump, tag_jump, true);
+        return;
+    }
+    if (last && (d.control & flag_jump_end) && (channel.jump_latch || window)) {
+        select(channel, d.jump, tag_jump, true);
+        return;
+    }
+
+    // Rule 6
+    if (!last) {
+        channel.jump_latch = channel.jump_latch || window;
+        ++channel.word;
+        channel.tag = 0;
+        channel.issued = true;
+        return;
+    }
+
+    // Rule 3
+    if (d.control & flag_loop_end) {
+        unsigned end = channel.current;
+        if (channel.depth > 0 && channel.stack[channel.depth - 1].end == end) {
+            LoopEntry &top = channel.stack[channel.depth - 1];
+            if (top.count > 0) {
+                --top.count;
+                select(channel, top.target, tag_loop, false);
+                return;
+            }
+            --channel.depth;
+        } else if (d.repeat > 1) {
+            if (channel.depth == stack_depth) {
+                fault(channel, fault_overflow);
+                return;
+            }
+            channel.stack[channel.depth++] = LoopEntry{end, d.loop, d.repeat - 2};
+            select(channel, d.loop, tag_loop, false);
+            return;
+        }
+    }
+
+    // Rules 4 and 5
+    if (d.control & flag_last) {
+        channel.state = state_idle;
+        channel.done = true;
+        return;
+    }
+    select(channel, (channel.current + 1) % descriptor_count, 0, false);
+}
+
+void Engine::select(Channel &channel, unsigned next, unsigned reason, bool jump)
+{
+    // Jumps forget the loops they leave
+    if (jump) {
+        while (channel.depth > 0) {
+            const LoopEntry &top = channel.stack[channel.depth - 1];
+            if (next >= top.target && next <= top.end)
+                break;
+            --channel.depth;
+        }
+    }
+
+    unsigned previous_start = channel.descriptor.start;
+    unsigned previous_length = channel.descriptor.length;
+    unsigned previous_word = channel.word;
+    if (!use_record(channel, next))
+        return;
+    channel.word = 0;
+    channel.jump_latch = false;
+
+    if (channel.descriptor.control & flag_wait) {
+        channel.state = state_waiting;
+        channel.accept_from = channel.phase + 1;
+        channel.pending_tag = reason;
+        channel.fade_words = 0;
+        return;
+    }
+
+    // Crossfade against the continuation of the segment we leave
+    unsigned window = channel.descriptor.control >> 6 & 3;
+    channel.fade_words = window ? 1u << (window - 1) : 0;
+    channel.fade_index = 0;
+    channel.continuation_start = previous_start;
+    channel.continuation_length = previous_length;
+    channel.continuation_word = (previous_word + 1) % previous_length;
+
+    channel.tag = tag_segment | reason;
+    channel.issued = true;
+}
+
+void Engine::try_start(Channel &channel, uint8_t trigger)
+{
+    uint8_t selected = (channel.descriptor.source & 1) ? trigger : 0;
+    selected &= uint8_t(0xF << channel.accept_from) & 0xF;
+    channel.accept_from = 0;
+    if (!selected)
+        return;
+
+    unsigned q = unsigned(__builtin_ctz(selected));
+    channel.state = state_running;
+    channel.phase = q;
+    channel.word = 0;
+    channel.jump_latch = false;
+    channel.fade_words = 0;
+    channel.tag = tag_segment | tag_run | channel.pending_tag;
+    channel.pending_tag = 0;
+    channel.issued = true;
+
+    // NCO phase is zero at the first anchor after an arm
+    if (!channel.nco_running) {
+        channel.nco_running = true;
+        channel.nco_phase = 0u - q * channel.nco_step;
+    }
+}
+
+void Engine::issue(int index, Channel &channel, bool first)
+{
+    const DescriptorFields &d = channel.descriptor;
+    if (channel.words < (1ull << 48) - 1)
+        ++channel.words;
+
+    // Fetch
+    const WaveWord &word = channel.wave[d.start + channel.word];
+    count_error(channel, word.outcome);
+    uint64_t fetched = word.outcome == ecc_uncorrectable ? word.stored : word.data;
+    int32_t samples[4];
+    for (unsigned l = 0; l < 4; ++l)
+        samples[l] = int16_t(lane(fetched, l));
+
+    // Crossfade
+    if (channel.fade_index < channel.fade_words) {
+        const WaveWord &old_word
+            = channel.wave[channel.continuation_start + channel.continuation_word];
+        count_error(channel, old_word.outcome);
+        uint64_t old_data = old_word.outcome == ecc_uncorrectable ? old_word.stored : old_word.data;
+        for (unsigned l = 0; l < 4; ++l) {
+            int32_t old_sample = int16_t(lane(old_data, l));
+            int64_t s = 4 * channel.fade_index + l;
+            int64_t weight = (2 * s + 1) * 4096 / channel.fade_words;
+            samples[l] = int32_t(old_sample
+                + floor_shift((int64_t(samples[l]) - old_sample) * weight + 16384, 15));
+        }
+        ++channel.fade_index;
+        channel.continuation_word = (channel.continuation_word + 1) % channel.continuation_length;
+    }
+
+    // NCO and mixer
+    uint32_t phase = channel.nco_phase + channel.phase * channel.nco_step;
+    if (first && (d.control & flag_hop))
+        channel.nco_step = d.frequency;
+    for (unsigned l = 0; l < 4; ++l) {
+        uint32_t sample_phase = phase + l * channel.nco_step;
+        unsigned table_index = nco_index(sample_phase);
+        if (nco_probe_)
+            nco_probe_(index, cycle_ + channel.phase + l, table_index);
+        int64_t mixed = samples[l];
+        if (channel.mix)
+            mixed = floor_shift(mixed * nco_cosine(table_index) + 16384, 15);
+
+        // Gain, offset and saturation
+        int64_t scaled = floor_shift(mixed * channel.gain + 8192, 14) + channel.offset;
+        channel.codes[l] = uint16_t(saturate(scaled));
+    }
+}
+
+BusResult Engine::bus(bool write, uint32_t address, uint64_t data)
+{
+    if (address >> 20)
+        return {status_bad_address, 0};
+    Channel &channel = channels_[address >> 18 & 3];
+    uint32_t field = address & 0xFFFF;
+    switch (address >> 16 & 3) {
+    case region_registers:
+        return channel_register(channel, write, field, data);
+    case region_descriptors:
+        return descriptor_access(channel, write, field, data);
+    case region_wave:
+        return wave_access(channel, write, field, data);
+    default:
+        return global_register(write, field, data);
+    }
+}
+
+BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset, uint64_t data)
+{
+    bool busy = channel.state == state_waiting || channel.state == state_running;
+    switch (offset) {
+    case reg_command:
+        if (write) {
+            if (data & 2) {
+                channel.state = state_idle;
+            } else if ((data & 1) && channel.state == state_idle) {
+                rearm(channel);
+            }
+        }
+        return {status_ok, 0};
+    case reg_status:
+        if (write)
+            return {status_bad_address, 0};
+        return {status_ok, uint64_t(channel.state) | uint64_t(channel.cause) << 4
+                               | uint64_t(channel.done) << 8};
+    case reg_start:
+    case reg_frequency:
+    case reg_gain:
+    case reg_offset:
+    case reg_mix:
+        break;
+    case reg_corrected:
+        return write ? BusResult{status_bad_address, 0} : BusResult{status_ok, channel.corrected};
+    case reg_uncorrected:
+        return write ? BusResult{status_bad_address, 0} : BusResult{status_ok, channel.uncorrected};
+    case reg_words:
+        return write ? BusResult{status_bad_address, 0} : BusResult{status_ok, channel.words};
+    default:
+        return {status_bad_address, 0};
+    }
+
+    // Set-up registers
+    if (write && busy)
+        return {status_busy, 0};
+    switch (offset) {
+    case reg_start:
+        if (write)
+            channel.start = unsigned(data & 0x1FF);
+        return {status_ok, write ? 0 : uint64_t(channel.start)};
+    case reg_frequency:
+        if (write)
+            channel.frequency = uint32_t(data);
+        return {status_ok, write ? 0 : uint64_t(channel.frequency)};
+    case reg_gain:
+        if (write)
+            channel.gain = int16_t(uint16_t(data));
+        return {status_ok, write ? 0 : uint64_t(uint16_t(channel.gain))};
+    case reg_offset:
+        if (write)
+            channel.offset = int16_t(uint16_t(data));
+        return {status_ok, write ? 0 : uint64_t(uint16_t(channel.offset))};
+    default:
+        if (write)
+            channel.mix = data & 1;
+        return {status_ok, write ? 0 : uint64_t(channel.mix)};
+    }
+}
+
+BusResult Engine::global_register(bool write, uint32_t offset, uint64_t data)
+{
+    switch (offset) {
+    case global_identity:
+        return write ? BusResult{status_bad_address, 0} : BusResult{status_ok, identity_value};
+    case global_enable:
+        if (write)
+            enable_ = unsigned(data & 0xF);
+        return {status_ok, write ? 0 : uint64_t(enable_)};
+    case global_trace:
+        if (write) {
+            unsigned value = unsigned(data & 0x103);
+            if (!(value & 0x100) || !(trace_ & 0x100))
+                tracing_ = false;
+            trace_ = value;
+        }
+        return {status_ok, write ? 0 : uint64_t(trace_)};
+    case global_ecc_flip_data:
+        if (write)
+            flip_data_ = data;
+        return {status_ok, write ? 0 : flip_data_};
+    case global_ecc_flip_check:
+        if (write)
+            flip_check_ = uint8_t(data);
+        return {status_ok, write ? 0 : uint64_t(flip_check_)};
+    case global_tick_misses:
+        return write ? BusResult{status_bad_address, 0} : BusResult{status_ok, tick_misses_};
+    default:
+        return {status_bad_address, 0};
+    }
+}
+
+BusResult Engine::descriptor_access(Channel &channel, bool write, uint32_t field, uint64_t data)
+{
+    if (field >> 10)
+        return {status_bad_address, 0};
+    if (channel.state == state_waiting || channel.state == state_running)
+        return {status_busy, 0};
+    unsigned index = field >> 1;
+    unsigned half = field & 1;
+    Record &record = channel.records[index];
+
+    if (!write) {
+        Decoded word = secded_decode(record.stored[half], record.check[half]);
+        return {status_ok, word.data};
+    }
+
+    // The low half waits in a staging register for the high half of the
+    // same descriptor, which validates the pair and writes both words.
+    if (half == 0) {
+        channel.staged = true;
+        channel.staged_index = index;
+        channel.staged_low = data;
+        return {status_ok, 0};
+    }
+    bool paired = channel.staged && channel.staged_index == index;
+    uint64_t low = channel.staged_low;
+    channel.staged = false;
+    if (!paired || !DescriptorFields::unpack(low, data).valid())
+        return {status_bad_data, 0};
+
+    uint64_t words[2] = {low, data};
+    for (int h = 0; h < 2; ++h) {
+        record.stored[h] = words[h] ^ flip_data_;
+        record.check[h] = secded_check(words[h]) ^ flip_check_;
+    }
+
+    // Decode once here, since the memory cannot change while the channel runs.
+    // A record whose corrected fields fail the write checks can only come
+    // from a multiple error, so it is treated as uncorrectable.
+    Decoded low_word = secded_decode(record.stored[0], record.check[0]);
+    Decoded high_word = secded_decode(record.stored[1], record.check[1]);
+    record.outcome[0] = uint8_t(low_word.outcome);
+    record.outcome[1] = uint8_t(high_word.outcome);
+    record.fields = DescriptorFields::unpack(low_word.data, high_word.data);
+    record.usable = low_word.outcome != ecc_uncorrectable && high_word.outcome != ecc_uncorrectable
+        && record.fields.valid();
+    return {status_ok, 0};
+}
+
+BusResult Engine::wave_access(Channel &channel, bool write, uint32_t field, uint64_t data)
+{
+    if (field >= unsigned(wave_words))
+        return {status_bad_address, 0};
+    if (channel.state == state_waiting || channel.state == state_running)
+        return {status_busy, 0};
+    WaveWord &word = channel.wave[field];
+    if (!write)
+        return {status_ok, word.outcome == ecc_uncorrectable ? word.stored : word.data};
+
+    word.stored = data ^ flip_data_;
+    word.check = secded_check(data) ^ flip_check_;
+    Decoded decoded = secded_decode(word.stored, word.check);
+    word.data = decoded.data;
+    word.outcome = uint8_t(decoded.outcome);
+    return {status_ok, 0};
+}
+
+} // namespace awg

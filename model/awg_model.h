@@ -1,0 +1,273 @@
+// Bit-exact reference model of the segment waveform engine
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <functional>
+#include <vector>
+
+namespace awg {
+
+constexpr int channel_count = 4;
+constexpr int latency = 128;
+constexpr int wave_words = 6144;
+constexpr int descriptor_count = 512;
+constexpr int stack_depth = 4;
+
+// Bus status
+constexpr uint8_t status_ok = 0;
+constexpr uint8_t status_busy = 1;
+constexpr uint8_t status_bad_address = 2;
+constexpr uint8_t status_bad_data = 3;
+
+// Channel state
+constexpr int state_idle = 0;
+constexpr int state_waiting = 1;
+constexpr int state_running = 2;
+constexpr int state_faulted = 3;
+
+// Fault causes
+constexpr int fault_overflow = 1;
+constexpr int fault_descriptor = 2;
+constexpr int fault_empty = 3;
+
+// Regions and register offsets
+constexpr uint32_t region_registers = 0;
+constexpr uint32_t region_descriptors = 1;
+constexpr uint32_t region_wave = 2;
+constexpr uint32_t region_global = 3;
+
+constexpr uint32_t reg_command = 0x00;
+constexpr uint32_t reg_status = 0x01;
+constexpr uint32_t reg_start = 0x02;
+constexpr uint32_t reg_frequency = 0x03;
+constexpr uint32_t reg_gain = 0x04;
+constexpr uint32_t reg_offset = 0x05;
+constexpr uint32_t reg_mix = 0x06;
+constexpr uint32_t reg_corrected = 0x08;
+constexpr uint32_t reg_uncorrected = 0x09;
+constexpr uint32_t reg_words = 0x0A;
+
+constexpr uint32_t global_identity = 0x00;
+constexpr uint32_t global_enable = 0x01;
+constexpr uint32_t global_trace = 0x02;
+constexpr uint32_t global_ecc_flip_data = 0x03;
+constexpr uint32_t global_ecc_flip_check = 0x04;
+constexpr uint32_t global_tick_misses = 0x05;
+
+constexpr uint64_t identity_value = 0x57414C4400010000ull;
+
+// Descriptor control flags
+constexpr unsigned flag_last = 1u << 0;
+constexpr unsigned flag_wait = 1u << 1;
+constexpr unsigned flag_jump_trigger = 1u << 2;
+constexpr unsigned flag_jump_end = 1u << 3;
+constexpr unsigned flag_loop_end = 1u << 4;
+constexpr unsigned flag_hop = 1u << 5;
+
+// Row event tags
+constexpr unsigned tag_segment = 1u << 0;
+constexpr unsigned tag_jump = 1u << 1;
+constexpr unsigned tag_loop = 1u << 2;
+constexpr unsigned tag_run = 1u << 3;
+
+inline uint32_t register_address(int channel, uint32_t offset)
+{
+    return uint32_t(channel) << 18 | region_registers << 16 | offset;
+}
+
+inline uint32_t descriptor_address(int channel, int index, int half)
+{
+    return uint32_t(channel) << 18 | region_descriptors << 16 | uint32_t(index) << 1 | uint32_t(half);
+}
+
+inline uint32_t wave_address(int channel, int word)
+{
+    return uint32_t(channel) << 18 | region_wave << 16 | uint32_t(word);
+}
+
+inline uint32_t global_address(uint32_t offset)
+{
+    return region_global << 16 | offset;
+}
+
+// Descriptor fields in host order
+struct DescriptorFields {
+    unsigned control = 0;
+    unsigned source = 1;
+    unsigned repeat = 0;
+    unsigned length = 0;
+    unsigned start = 0;
+    unsigned jump = 0;
+    unsigned loop = 0;
+    uint32_t frequency = 0;
+
+    uint64_t low() const;
+    uint64_t high() const;
+    static DescriptorFields unpack(uint64_t low, uint64_t high);
+    bool valid() const;
+};
+
+// SECDED
+constexpr int ecc_clean = 0;
+constexpr int ecc_corrected = 1;
+constexpr int ecc_uncorrectable = 2;
+
+struct Decoded {
+    uint64_t data;
+    int outcome;
+};
+
+uint8_t secded_check(uint64_t data);
+Decoded secded_decode(uint64_t data, uint8_t check);
+
+// NCO
+int16_t nco_cosine(unsigned index);
+inline unsigned nco_index(uint32_t phase)
+{
+    return ((phase >> 19) + 2048) & 8191;
+}
+
+struct Entry {
+    uint16_t time = 0;
+    uint8_t epoch = 0;
+    uint8_t trigger = 0;
+};
+
+struct Row {
+    bool valid = false;
+    uint16_t time = 0;
+    uint8_t epoch = 0;
+    uint64_t samples[channel_count] = {};
+    bool trace_valid = false;
+    uint64_t trace_codes = 0;
+    uint8_t trace_tag = 0;
+};
+
+struct BusResult {
+    uint8_t status = status_ok;
+    uint64_t data = 0;
+};
+
+class Engine {
+public:
+    Engine();
+
+    void reset();
+    void set_hold(bool hold);
+    BusResult bus(bool write, uint32_t address, uint64_t data);
+    Row step(const Entry *entry);
+
+    int state(int channel) const { return channels_[channel].state; }
+
+    // Called for every covered sample with the channel, its port cycle
+    // (unwrapped from the entry times) and the NCO table index it used.
+    using NcoProbe = std::function<void(int channel, uint64_t cycle, unsigned index)>;
+    void set_nco_probe(NcoProbe probe) { nco_probe_ = std::move(probe); }
+
+private:
+    struct WaveWord {
+        uint64_t stored = 0;
+        uint8_t check = 0;
+        uint64_t data = 0;
+        uint8_t outcome = ecc_clean;
+    };
+
+    struct Record {
+        uint64_t stored[2] = {};
+        uint8_t check[2] = {};
+        uint8_t outcome[2] = {};
+        bool usable = true;
+        DescriptorFields fields;
+    };
+
+    struct LoopEntry {
+        unsigned end;
+        unsigned target;
+        unsigned count;
+    };
+
+    struct Channel {
+        // Registers
+        unsigned start = 0;
+        uint32_t frequency = 0;
+        int16_t gain = 16384;
+        int16_t offset = 0;
+        bool mix = false;
+        uint32_t corrected = 0;
+        uint32_t uncorrected = 0;
+        uint64_t words = 0;
+        int state = state_idle;
+        int cause = 0;
+        bool done = false;
+
+        // Memories and staged low half
+        std::vector<WaveWord> wave;
+        std::vector<Record> records;
+        bool staged = false;
+        unsigned staged_index = 0;
+        uint64_t staged_low = 0;
+
+        // Sequencer
+        bool armed_entry = false;
+        unsigned current = 0;
+        DescriptorFields descriptor;
+        unsigned word = 0;
+        unsigned phase = 0;
+        unsigned accept_from = 0;
+        unsigned pending_tag = 0;
+        bool jump_latch = false;
+        std::array<LoopEntry, stack_depth> stack{};
+        int depth = 0;
+
+        // Crossfade
+        unsigned fade_words = 0;
+        unsigned fade_index = 0;
+        unsigned continuation_start = 0;
+        unsigned continuation_length = 1;
+        unsigned continuation_word = 0;
+
+        // NCO
+        bool nco_running = false;
+        uint32_t nco_phase = 0;
+        uint32_t nco_step = 0;
+
+        // Words of this entry and the one before
+        bool issued = false;
+        unsigned tag = 0;
+        uint16_t codes[4] = {};
+        bool previous_valid = false;
+        unsigned previous_phase = 0;
+        uint16_t previous_codes[4] = {};
+    };
+
+    void rearm(Channel &channel);
+    void count_error(Channel &channel, int outcome);
+    bool use_record(Channel &channel, unsigned index);
+    void fault(Channel &channel, int cause);
+    void run_channel(int index, uint8_t trigger);
+    void decide(Channel &channel, uint8_t trigger);
+    void select(Channel &channel, unsigned next, unsigned reason, bool jump);
+    void try_start(Channel &channel, uint8_t trigger);
+    void issue(int index, Channel &channel, bool first);
+    BusResult channel_register(Channel &channel, bool write, uint32_t offset, uint64_t data);
+    BusResult global_register(bool write, uint32_t offset, uint64_t data);
+    BusResult descriptor_access(Channel &channel, bool write, uint32_t field, uint64_t data);
+    BusResult wave_access(Channel &channel, bool write, uint32_t field, uint64_t data);
+
+    std::array<Channel, channel_count> channels_;
+    bool hold_ = false;
+    unsigned enable_ = 0xF;
+    unsigned trace_ = 0;
+    bool tracing_ = false;
+    uint64_t flip_data_ = 0;
+    uint8_t flip_check_ = 0;
+    uint32_t tick_misses_ = 0;
+    uint8_t previous_trigger_ = 0;
+    bool timed_ = false;
+    uint16_t last_time_ = 0;
+    uint64_t cycle_ = 0;
+    NcoProbe nco_probe_;
+};
+
+} // namespace awg

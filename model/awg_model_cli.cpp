@@ -1,0 +1,528 @@
+// awg_model: runs a test case through the reference model
+#include "awg_model.h"
+
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <set>
+#include <sstream>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+namespace {
+
+using awg::Engine;
+
+struct CaseError : std::runtime_error {
+    using std::runtime_error::runtime_error;
+};
+
+struct Write {
+    uint32_t address;
+    uint64_t data;
+    int line;
+};
+
+struct Check {
+    int line;
+    int channel;
+    uint64_t time;
+    uint16_t code;
+    bool tag;
+    bool seen = false;
+};
+
+struct Case {
+    std::vector<Write> writes;
+    std::set<uint64_t> triggers;
+    std::multimap<uint64_t, int> stops;
+    uint64_t end = 0;
+    bool has_end = false;
+    std::vector<Check> checks;
+};
+
+const std::map<std::string, uint32_t> channel_registers = {
+    {"command", awg::reg_command},     {"status", awg::reg_status},
+    {"start", awg::reg_start},         {"frequency", awg::reg_frequency},
+    {"gain", awg::reg_gain},           {"offset", awg::reg_offset},
+    {"mix", awg::reg_mix},             {"corrected", awg::reg_corrected},
+    {"uncorrected", awg::reg_uncorrected}, {"words", awg::reg_words},
+};
+
+const std::map<std::string, uint32_t> global_registers = {
+    {"identity", awg::global_identity},
+    {"enable", awg::global_enable},
+    {"trace", awg::global_trace},
+    {"ecc_flip_data", awg::global_ecc_flip_data},
+    {"ecc_flip_check", awg::global_ecc_flip_check},
+    {"tick_misses", awg::global_tick_misses},
+};
+
+const std::map<std::string, unsigned> descriptor_flags = {
+    {"last", awg::flag_last},           {"wait", awg::flag_wait},
+    {"jump_trigger", awg::flag_jump_trigger}, {"jump_end", awg::flag_jump_end},
+    {"loop_end", awg::flag_loop_end},   {"hop", awg::flag_hop},
+};
+
+class Parser {
+public:
+    explicit Parser(const std::string &path) : path_(path) {}
+
+    Case parse();
+
+private:
+    [[noreturn]] void fail(const std::string &message) const
+    {
+        throw CaseError(path_ + ":" + std::to_string(line_) + ": " + message);
+    }
+
+    __int128 number(const std::string &text) const;
+    int64_t ranged(const std::string &text, __int128 low, __int128 high, const char *what) const;
+    void need(const std::vector<std::string> &words, size_t low, size_t high) const;
+    void setup(const std::vector<std::string> &words);
+    void fill(const std::vector<std::string> &words);
+    void descriptor(const std::vector<std::string> &words);
+    void add_write(uint32_t address, uint64_t data) { case_.writes.push_back({address, data, line_}); }
+
+    std::string path_;
+    int line_ = 0;
+    Case case_;
+};
+
+__int128 Parser::number(const std::string &text) const
+{
+    const char *p = text.c_str();
+    bool negative = *p == '-';
+    if (negative)
+        ++p;
+    unsigned base = 10;
+    if (p[0] == '0' && (p[1] == 'x' || p[1] == 'X')) {
+        base = 16;
+        p += 2;
+    }
+    if (!*p)
+        fail("bad number '" + text + "'");
+    __int128 value = 0;
+    for (; *p; ++p) {
+        unsigned digit;
+        if (*p >= '0' && *p <= '9')
+            digit = unsigned(*p - '0');
+        else if (base == 16 && *p >= 'a' && *p <= 'f')
+            digit = unsigned(*p - 'a' + 10);
+        else if (base == 16 && *p >= 'A' && *p <= 'F')
+            digit = unsigned(*p - 'A' + 10);
+        else if (*p == '_' && base == 16)
+            continue;
+        else
+            fail("bad number '" + text + "'");
+        value = value * base + digit;
+        if (value > (__int128(1) << 80))
+            fail("number out of range '" + text + "'");
+    }
+    return negative ? -value : value;
+}
+
+int64_t Parser::ranged(const std::string &text, __int128 low, __int128 high, const char *what) const
+{
+    __int128 value = number(text);
+    if (value < low || value > high)
+        fail(std::string(what) + " out of range: " + text);
+    return int64_t(value);
+}
+
+void Parser::need(const std::vector<std::string> &words, size_t low, size_t high) const
+{
+    if (words.size() < low || words.size() > high)
+        fail("wrong number of operands for '" + words[0] + "'");
+}
+
+Case Parser::parse()
+{
+    std::ifstream in(path_);
+    if (!in)
+        throw CaseError("cannot open " + path_);
+
+    bool timed = false;
+    std::string text;
+    while (std::getline(in, text)) {
+        ++line_;
+        size_t hash = text.find('#');
+        if (hash != std::string::npos)
+            text.resize(hash);
+        std::istringstream split(text);
+        std::vector<std::string> words;
+        for (std::string word; split >> word;)
+            words.push_back(word);
+        if (words.empty())
+            continue;
+        const std::string &keyword = words[0];
+
+        if (keyword == "trigger") {
+            timed = true;
+            uint64_t previous = 0;
+            for (size_t k = 1; k < words.size(); ++k) {
+                uint64_t time = uint64_t(ranged(words[k], 0, INT64_MAX, "trigger time"));
+                if (k > 1 && time <= previous)
+                    fail("trigger times must ascend");
+                previous = time;
+                case_.triggers.insert(time);
+            }
+        } else if (keyword == "trigger_every") {
+            timed = true;
+            need(words, 4, 4);
+            uint64_t first = uint64_t(ranged(words[1], 0, INT64_MAX, "time"));
+            uint64_t period = uint64_t(ranged(words[2], 1, INT64_MAX, "period"));
+            uint64_t count = uint64_t(ranged(words[3], 0, 1ll << 32, "count"));
+            for (uint64_t k = 0; k < count; ++k)
+                case_.triggers.insert(first + k * period);
+        } else if (keyword == "stop") {
+            need(words, 3, 3);
+            int channel = int(ranged(words[1], 0, 3, "channel"));
+            uint64_t time = uint64_t(ranged(words[2], 0, INT64_MAX, "time"));
+            if (time % 4)
+                fail("stop time must be an entry time, a multiple of 4");
+            case_.stops.emplace(time, channel);
+        } else if (keyword == "end") {
+            need(words, 2, 2);
+            case_.end = uint64_t(ranged(words[1], 1, INT64_MAX, "end time"));
+            case_.has_end = true;
+        } else if (keyword == "check") {
+            need(words, 4, 4);
+            Check check{line_, int(ranged(words[1], 0, 3, "channel")),
+                        uint64_t(ranged(words[2], 0, INT64_MAX, "time")),
+                        uint16_t(ranged(words[3], -32768, 65535, "code")), false};
+            case_.checks.push_back(check);
+        } else if (keyword == "check_tag") {
+            need(words, 3, 3);
+            Check check{line_, 0, uint64_t(ranged(words[1], 0, INT64_MAX, "time")),
+                        uint16_t(ranged(words[2], 0, 15, "tag")), true};
+            if (check.time % 4)
+                fail("check_tag time must be a row time, a multiple of 4");
+            case_.checks.push_back(check);
+        } else {
+            if (timed)
+                fail("set-up statement '" + keyword + "' after the first trigger");
+            setup(words);
+        }
+    }
+    if (!case_.has_end)
+        throw CaseError(path_ + ": no end statement");
+    for (const Check &check : case_.checks) {
+        if (check.time < uint64_t(awg::latency) || check.time >= case_.end)
+            throw CaseError(path_ + ":" + std::to_string(check.line)
+                            + ": check time outside the simulated port cycles "
+                            + std::to_string(awg::latency) + " to " + std::to_string(case_.end));
+    }
+    return case_;
+}
+
+void Parser::setup(const std::vector<std::string> &words)
+{
+    const std::string &keyword = words[0];
+    if (keyword == "wave") {
+        need(words, 7, 7);
+        int channel = int(ranged(words[1], 0, 3, "channel"));
+        int word = int(ranged(words[2], 0, awg::wave_words - 1, "word"));
+        uint64_t data = 0;
+        for (int l = 0; l < 4; ++l)
+            data |= uint64_t(uint16_t(ranged(words[3 + l], -32768, 65535, "sample"))) << (16 * l);
+        add_write(awg::wave_address(channel, word), data);
+    } else if (keyword == "fill") {
+        fill(words);
+    } else if (keyword == "desc") {
+        descriptor(words);
+    } else if (keyword == "reg") {
+        need(words, 4, 4);
+        int channel = int(ranged(words[1], 0, 3, "channel"));
+        auto found = channel_registers.find(words[2]);
+        if (found == channel_registers.end())
+            fail("unknown channel register '" + words[2] + "'");
+        uint64_t value = uint64_t(ranged(words[3], INT64_MIN, UINT64_MAX, "value"));
+        add_write(awg::register_address(channel, found->second), value);
+    } else if (keyword == "global") {
+        need(words, 3, 3);
+        auto found = global_registers.find(words[1]);
+        if (found == global_registers.end())
+            fail("unknown global register '" + words[1] + "'");
+        uint64_t value = uint64_t(ranged(words[2], INT64_MIN, UINT64_MAX, "value"));
+        add_write(awg::global_address(found->second), value);
+    } else if (keyword == "arm") {
+        need(words, 2, 2);
+        int channel = int(ranged(words[1], 0, 3, "channel"));
+        add_write(awg::register_address(channel, awg::reg_command), 1);
+    } else {
+        fail("unknown statement '" + keyword + "'");
+    }
+}
+
+void Parser::fill(const std::vector<std::string> &words)
+{
+    need(words, 6, 7);
+    int channel = int(ranged(words[1], 0, 3, "channel"));
+    int first_word = int(ranged(words[2], 0, awg::wave_words - 1, "word"));
+    int count = int(ranged(words[3], 1, awg::wave_words - first_word, "word count"));
+    const std::string &kind = words[4];
+
+    std::vector<uint16_t> samples(size_t(count) * 4);
+    if (kind == "ramp") {
+        need(words, 7, 7);
+        int64_t first = ranged(words[5], -32768, 65535, "first sample");
+        int64_t step = ranged(words[6], -65535, 65535, "step");
+        for (size_t k = 0; k < samples.size(); ++k)
+            samples[k] = uint16_t(first + int64_t(k) * step);
+    } else if (kind == "random") {
+        need(words, 6, 6);
+        uint32_t x = uint32_t(ranged(words[5], 1, UINT32_MAX, "seed"));
+        for (uint16_t &sample : samples) {
+            x ^= x << 13;
+            x ^= x >> 17;
+            x ^= x << 5;
+            sample = uint16_t(x & 0xFFFF);
+        }
+    } else if (kind == "sine") {
+        need(words, 7, 7);
+        int64_t amplitude = ranged(words[5], -32768, 32767, "amplitude");
+        int64_t period = ranged(words[6], 1, INT64_MAX, "period");
+        for (size_t k = 0; k < samples.size(); ++k)
+            samples[k] = uint16_t(int64_t(std::llround(
+                double(amplitude) * std::sin(2 * M_PI * double(k) / double(period)))));
+    } else {
+        fail("unknown fill kind '" + kind + "'");
+    }
+
+    for (int w = 0; w < count; ++w) {
+        uint64_t data = 0;
+        for (int l = 0; l < 4; ++l)
+            data |= uint64_t(samples[size_t(w) * 4 + size_t(l)]) << (16 * l);
+        add_write(awg::wave_address(channel, first_word + w), data);
+    }
+}
+
+void Parser::descriptor(const std::vector<std::string> &words)
+{
+    need(words, 3, 64);
+    int channel = int(ranged(words[1], 0, 3, "channel"));
+    int index = int(ranged(words[2], 0, awg::descriptor_count - 1, "descriptor index"));
+    awg::DescriptorFields fields;
+    fields.source = 1;
+    unsigned crossfade = 0;
+    for (size_t k = 3; k < words.size(); ++k) {
+        const std::string &word = words[k];
+        size_t equals = word.find('=');
+        if (equals == std::string::npos) {
+            auto found = descriptor_flags.find(word);
+            if (found == descriptor_flags.end())
+                fail("unknown descriptor flag '" + word + "'");
+            fields.control |= found->second;
+            continue;
+        }
+        std::string key = word.substr(0, equals);
+        std::string value = word.substr(equals + 1);
+        if (key == "xfade")
+            crossfade = unsigned(ranged(value, 0, 3, "xfade"));
+        else if (key == "source")
+            fields.source = unsigned(ranged(value, 0, 255, "source"));
+        else if (key == "repeat")
+            fields.repeat = unsigned(ranged(value, 0, 65535, "repeat"));
+        else if (key == "length")
+            fields.length = unsigned(ranged(value, 0, 65535, "length"));
+        else if (key == "start")
+            fields.start = unsigned(ranged(value, 0, 65535, "start"));
+        else if (key == "jump")
+            fields.jump = unsigned(ranged(value, 0, 65535, "jump"));
+        else if (key == "loop")
+            fields.loop = unsigned(ranged(value, 0, 65535, "loop"));
+        else if (key == "freq")
+            fields.frequency = uint32_t(ranged(value, INT32_MIN, UINT32_MAX, "freq"));
+        else
+            fail("unknown descriptor key '" + key + "'");
+    }
+    fields.control |= crossfade << 6;
+    add_write(awg::descriptor_address(channel, index, 0), fields.low());
+    add_write(awg::descriptor_address(channel, index, 1), fields.high());
+}
+
+// Buffered text output
+class Output {
+public:
+    explicit Output(const std::string &path) : file_(std::fopen(path.c_str(), "w"))
+    {
+        if (!file_)
+            throw CaseError("cannot write " + path);
+        std::setvbuf(file_, nullptr, _IOFBF, 1 << 20);
+    }
+    ~Output()
+    {
+        if (file_)
+            std::fclose(file_);
+    }
+    Output(const Output &) = delete;
+    Output &operator=(const Output &) = delete;
+
+    template <typename... Args> void print(const char *format, Args... args)
+    {
+        std::fprintf(file_, format, args...);
+    }
+
+    void close()
+    {
+        bool failed = std::ferror(file_) != 0;
+        failed |= std::fclose(file_) != 0;
+        file_ = nullptr;
+        if (failed)
+            throw CaseError("write error");
+    }
+
+private:
+    std::FILE *file_;
+};
+
+int usage()
+{
+    std::fprintf(stderr, "usage: awg_model CASE --out PREFIX\n"
+                         "       awg_model CASE --bench\n");
+    return 2;
+}
+
+int run(int argc, char **argv)
+{
+    std::string case_path;
+    std::string prefix;
+    bool bench = false;
+    for (int k = 1; k < argc; ++k) {
+        std::string argument = argv[k];
+        if (argument == "--out" && k + 1 < argc)
+            prefix = argv[++k];
+        else if (argument == "--bench")
+            bench = true;
+        else if (case_path.empty() && argument[0] != '-')
+            case_path = argument;
+        else
+            return usage();
+    }
+    if (case_path.empty() || (prefix.empty() && !bench))
+        return usage();
+
+    Case test = Parser(case_path).parse();
+    Engine engine;
+
+    // Set-up writes
+    for (const Write &write : test.writes) {
+        awg::BusResult result = engine.bus(true, write.address, write.data);
+        if (result.status != awg::status_ok)
+            std::printf("%s:%d: write %05x refused with status %u\n", case_path.c_str(), write.line,
+                        unsigned(write.address), unsigned(result.status));
+    }
+
+    // Checks by time
+    std::multimap<uint64_t, Check *> checks;
+    for (Check &check : test.checks)
+        checks.emplace(check.time, &check);
+    int misses = 0;
+
+    std::unique_ptr<Output> load, expect, trace;
+    if (!bench) {
+        load = std::make_unique<Output>(prefix + ".load");
+        expect = std::make_unique<Output>(prefix + ".expect");
+        trace = std::make_unique<Output>(prefix + ".trace");
+        for (const Write &write : test.writes)
+            load->print("W %05x %016llx\n", unsigned(write.address),
+                        static_cast<unsigned long long>(write.data));
+        for (uint64_t time : test.triggers)
+            if (time < test.end)
+                load->print("T %llu\n", static_cast<unsigned long long>(time));
+        for (const auto &stop : test.stops)
+            if (stop.first < test.end)
+                load->print("S %llu %d\n", static_cast<unsigned long long>(stop.first), stop.second);
+        load->print("E %llu\n", static_cast<unsigned long long>(test.end));
+    }
+
+    auto next_trigger = test.triggers.begin();
+    auto next_stop = test.stops.begin();
+    auto started = std::chrono::steady_clock::now();
+    uint64_t entries = 0;
+    for (uint64_t time = 0; time < test.end; time += 4, ++entries) {
+        for (; next_stop != test.stops.end() && next_stop->first <= time; ++next_stop)
+            engine.bus(true, awg::register_address(next_stop->second, awg::reg_command), 2);
+
+        awg::Entry entry;
+        entry.time = uint16_t(time);
+        for (; next_trigger != test.triggers.end() && *next_trigger < time + 4; ++next_trigger)
+            entry.trigger |= uint8_t(1u << (*next_trigger - time));
+        awg::Row row = engine.step(&entry);
+
+        uint64_t row_time = time + awg::latency;
+        if (bench || row_time >= test.end)
+            continue;
+
+        // Expected codes, trace records and checks
+        for (uint64_t l = 0; l < 4 && row_time + l < test.end; ++l) {
+            unsigned codes[4];
+            for (int c = 0; c < 4; ++c)
+                codes[c] = unsigned(row.samples[c] >> (16 * l) & 0xFFFF);
+            expect->print("%llu %04x %04x %04x %04x\n",
+                          static_cast<unsigned long long>(row_time + l), codes[0], codes[1],
+                          codes[2], codes[3]);
+        }
+        if (row.trace_valid)
+            trace->print("%llu %x %016llx\n", static_cast<unsigned long long>(row_time),
+                         unsigned(row.trace_tag), static_cast<unsigned long long>(row.trace_codes));
+
+        auto upper = checks.lower_bound(row_time + 4);
+        for (auto it = checks.lower_bound(row_time); it != upper; ++it) {
+            Check &check = *it->second;
+            check.seen = true;
+            unsigned got;
+            if (check.tag) {
+                if (check.time != row_time)
+                    continue;
+                got = row.trace_tag;
+            } else {
+                got = unsigned(row.samples[check.channel] >> (16 * (check.time - row_time)) & 0xFFFF);
+            }
+            if (got != check.code) {
+                ++misses;
+                std::printf("%s:%d: %s at %llu: expected %x, model gives %x\n", case_path.c_str(),
+                            check.line, check.tag ? "tag" : ("channel " + std::to_string(check.channel)).c_str(),
+                            static_cast<unsigned long long>(check.time), unsigned(check.code), got);
+            }
+        }
+    }
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+
+    if (bench) {
+        std::printf("%llu engine cycles in %.3f s, %.0f cycles per second\n",
+                    static_cast<unsigned long long>(entries), seconds, double(entries) / seconds);
+        return 0;
+    }
+    load->close();
+    expect->close();
+    trace->close();
+
+    for (const Check &check : test.checks) {
+        if (!check.seen) {
+            ++misses;
+            std::printf("%s:%d: check not reached\n", case_path.c_str(), check.line);
+        }
+    }
+    std::printf("%s: %zu checks, %d missed\n", case_path.c_str(), test.checks.size(), misses);
+    return misses ? 1 : 0;
+}
+
+} // namespace
+
+int main(int argc, char **argv)
+{
+    try {
+        return run(argc, argv);
+    } catch (const CaseError &error) {
+        std::fprintf(stderr, "awg_model: %s\n", error.what());
+        return 2;
+    }
+}
