@@ -18,68 +18,71 @@ Clock         Frequency  Source                                  Used by
 ref_clk       150 MHz    LVDS pin, dedicated PLL input, bank 7   PLL_REF, phase check, reference monitor
 osc_25m       25 MHz     LVCMOS33 pin, top                       PLL_LOC, PLL_HOST
 edge clock    300 MHz    PLL_REF or PLL_LOC, ECLKBRIDGECS        ODDRX2F of both ports
-port_clk_a/b  150 MHz    CLKDIVF by 2 of each side's ECLKSYNCB   gearbox, bridge read, time base, trigger
+port_clk      150 MHz    CLKDIVF by 2 of the edge clock          gearbox, bridge read, time base, trigger
 engine_clk    37.5 MHz   PLL_REF                                 engine
 host_clk      125 MHz    PLL_HOST                                host port, SDRAM, reference monitor
 rgmii_rxc     125 MHz    PHY                                     RGMII receive
 ============  =========  ======================================  =========================================
 
-PLL_REF and PLL_LOC both run their VCO at 600 MHz and give the 300 MHz edge
-clock. PLL_REF also gives the 37.5 MHz engine clock, which stands in for the
-ASIC's divide-by-4 of the port clock. PLL_HOST runs at 500 MHz and gives the
-125 MHz host clock with a 90 degree copy for the SDRAM clock pin. The edge
-clock select of ECLKBRIDGECS moves both sides at once. The engine's channel
-clock gates map to DCCA buffers. The ASIC's divider cell is not used in the
-prototype because the engine clock comes straight from PLL_REF, and the engine
-and the bridges only meet the port clocks through the trigger stream and the
-time-addressed bridge, which need no phase relation.
+PLL_REF (upper left, on the reference's dedicated input) and PLL_LOC (lower
+left, fed from the oscillator through fabric) both run their VCO at 600 MHz and
+give the 300 MHz edge clock. They meet in the left ECLKBRIDGECS, whose select
+moves both sides at once. One ECLKSYNCB after the bridge drives the edge clock
+of banks 7 and 2, and one CLKDIVF divides it by 2 into the port clock, which
+reaches the gearboxes of both sides on the primary clock network. So both DAC
+ports share one port clock and one time base. PLL_REF also gives the 37.5 MHz
+engine clock, which stands in for the ASIC's divide-by-4 of the port clock.
+PLL_HOST (upper right, on the oscillator's dedicated input) runs at 500 MHz and
+gives the 125 MHz host clock with a 90 degree copy for the SDRAM clock pin.
 
-The clock-tree choices were tried on small designs before the top level was
-written. Their results are in ``runs/`` and summarized in
-``doc/design_review.rst``.
+The engine's channel clock gates map to flip-flop clock enables in the
+prototype. The ECP5 wrapper of the gate cell passes the clock through, and the
+gated registers also hold on their enable, so the logic behaves the same with
+either wrapper set. A DCCA would make its output a clock of its own, which
+nextpnr does not time against the ungated clock. The ASIC's divider cell is not
+used in the prototype because the engine clock comes straight from PLL_REF, and
+the engine and the bridges only meet the port clock through the trigger stream
+and the time-addressed bridge, which need no phase relation.
 
-Time bases and synchronization
-------------------------------
+These choices were tried on small designs before the top level was written
+(``proofs/clocktree/``, run records ``runs/clocktree-*.md``). The edge-clock
+bridge works only between PLLs of its own side, with one synchronizer and one
+divider after it, which is why the two ports share their clock. nextpnr leaves
+the bridge's mode unset, so the flow sets it in the configuration before
+``ecppack``. nextpnr reports hold only when it fails and does not constrain
+paths between clocks, so every crossing is bounded by our own check of the
+routed delays.
 
-Each port keeps a 16-bit time base of its port clock. Both are held at zero
-while a synchronization runs and start counting on the same port cycle. Every
-synchronization also increments a 3-bit epoch, which tags the trigger-stream
-entries and the bridge rows so that a row left from an earlier epoch never
-matches.
+Time base and synchronization
+-----------------------------
+
+The port domain keeps a 16-bit time base of the port clock, shared by both
+ports, so both emit a sample index in the same port cycle by construction. It
+is held at zero while a synchronization runs. Every synchronization also
+increments a 3-bit epoch, which tags the trigger-stream entries and the bridge
+rows so that a row left from an earlier epoch never matches.
 
 A synchronization runs in the host clock domain under the reference-loss
-reset, with the engine on ``hold`` and both port domains in reset.
+reset, with the engine on ``hold`` and the port domain in reset.
 
-#. Assert STOP on both ECLKSYNCB and RST on both CLKDIVF for 8 host cycles.
+#. Assert STOP on the ECLKSYNCB and RST on the CLKDIVF for 8 host cycles.
 #. Release RST, then STOP 4 host cycles later.
-#. On PLL_REF only, check both port clocks against the reference. Each port
-   samples ``ref_clk`` on its own rising edge 16 times, and the port passes
+#. On PLL_REF only, check the port clock against the reference. The port
+   domain samples ``ref_clk`` on its rising edge 16 times, and the check passes
    when every sample equals ``REF_PHASE`` (1 here, set by the board's delays).
-   A port that fails gets one ALIGNWD pulse on its CLKDIVF, which moves it by
-   one edge-clock cycle, and is checked again. After 3 failed attempts the
-   synchronization is given up and counted as reference loss.
-#. Release both port resets. Port A raises one start signal, which port B
-   takes as a related-clock transfer, and both time bases leave zero on the
-   same port cycle.
-#. Compare the time bases. Port A captures port B's time base each cycle,
-   again as a related-clock transfer, and checks it against its own, delayed
-   to match. A mismatch within 64 port cycles fails the attempt.
+   On a failure the CLKDIVF gets one ALIGNWD pulse, which moves the port clock
+   by one edge-clock cycle, and the check is repeated. After 3 failed attempts
+   the synchronization is given up and counted as reference loss.
+#. Release the port reset. The time base leaves zero on the next port cycle.
 #. Release ``hold``. The engine re-arms every channel that was armed.
 
-On PLL_LOC there is no reference to check, so steps 3 and 5 are skipped. The
-comparison of step 5 goes on while the ports run, and a later mismatch starts
-a new synchronization.
-
-Holding both time bases until both dividers pass means a slip on one side
-cannot leave it a count behind the other. The start and the comparison cross
-between the two port clocks, which come from one edge clock through two
-dividers, so the routed delay of those paths is bounded in the release run.
+On PLL_LOC there is no reference to check, so step 3 is skipped.
 
 Trigger capture and stream
 --------------------------
 
 The trigger pin (LVDS) is sampled by the input register of its pin on
-``port_clk_a``. The port cycle ``T`` of a trigger is the time base at the edge
+``port_clk``. The port cycle ``T`` of a trigger is the time base at the edge
 that samples it high. Port A collects four samples per entry and writes the
 entry (time base of the first sample, epoch, four bits) into a dual-clock FIFO
 of 8 entries when the time base reaches ``t + 3``. The engine side starts
@@ -148,13 +151,15 @@ host            ``rst_n`` pin, host port command    host port and SDRAM restart,
 engine          power-on, host register             channels idle, registers to reset values, memories kept, rows
                                                     stop so the ports send zero, pending host requests are
                                                     answered with an error and never executed later
-port A, port B  synchronization only                time base held at zero, port sends zero, trigger entries stop
+port            synchronization only                time base held at zero, ports send zero, trigger entries stop
 rgmii receive   host reset, loss of ``rgmii_rxc``   frames in flight are dropped
 ==============  ==================================  ===============================================================
 
-A port reset outside a synchronization (for example by a fault in its own
-synchronizer) restarts its time base, the comparison fails, and a full
-synchronization follows with the channels re-armed.
+A port-domain reset outside a synchronization (for example by a fault in its
+own synchronizer) restarts the time base at zero, so the trigger stream jumps
+back in time. The engine side of the FIFO sees an entry whose time is not the
+previous one plus 4, stops taking entries and asks the clocking unit for a
+synchronization, which re-arms the channels.
 
 The host-to-engine crossing tags every request with the engine's reset count,
 which lives in a register cleared by power-on only. The engine side executes

@@ -54,10 +54,10 @@ Findings
      - Only one port divider was checked. A right-side restart one or two edges
        late leaves port B half or one port cycle behind port A.
      - medium
-     - Both port clocks are checked against the reference and the two time bases
-       are compared over a related-clock path.
-     - Top-level test with drawn left-right restart skew (not built yet), and the
-       routed delay of the comparison path in the release run
+     - Superseded by C1. One divider and one time base serve both ports, so they
+       cannot drift apart, and the one divider is checked against the reference.
+     - Top-level test requiring both ports to emit each sample index in the same
+       reference cycle (not built yet)
    * - R5
      - After a host-port reset the loader forgot the expected sequence number, so
        a resent command was refused for ever or executed twice.
@@ -117,10 +117,9 @@ Findings
      - An ALIGNWD slip corrected port B's phase but left its time base one count
        behind port A, and every retry failed alike.
      - high
-     - Both time bases stay at zero until both dividers pass, then start on one
-       signal from port A and are compared.
-     - Top-level test with a right-side divider that restarts one edge late (not
-       built yet)
+     - Superseded by C1. The time base is held at zero until the one divider
+       passes its check, and both ports read it.
+     - Top-level test with a divider that starts on the wrong edge (not built yet)
    * - S3
      - A trigger early in a wait started a new run that overlapped the last word
        of the old run, so two samples were due in one port cycle.
@@ -143,3 +142,42 @@ Findings
      - The continuation wraps to the old segment's first word and never leaves it.
        Descriptors whose segment would pass word 6,143 are refused on write.
      - Model cases for crossfades after a normal end and after a jump
+   * - C1
+     - The clock-tree proof could not build an edge-clock bridge between PLL_REF
+       and a PLL_LOC at the top right, nor a synchronizer or divider per side
+       after the bridge. nextpnr reports ``Unable to route edge clock source``
+       and ``already bound to cell 'left_sync'``.
+     - high
+     - PLL_LOC moves to the lower left, fed from the oscillator through fabric.
+       One ECLKSYNCB and one CLKDIVF after the bridge give one port clock for
+       both sides, and the time-base comparison is dropped.
+     - ``make proof-clocktree`` (``runs/clocktree-edge-bridge.md``)
+   * - C2
+     - Paths between a clock and its DCCA copy are reported only as unconstrained
+       cross-domain delays, so a gated channel's paths would go unchecked.
+     - medium
+     - The ECP5 clock-gate wrapper passes the clock through, and the gated
+       registers hold on the same enable, which the prototype times as one domain.
+     - ``make proof-clocktree`` (``runs/clocktree-timing.md``), wrapper test
+       ``make test-cells``
+   * - C3
+     - nextpnr passes a design whose crossings take 15.4 ns against a 6.67 ns
+       capture clock, because paths between clocks are not constrained.
+     - high
+     - Every crossing is listed and its routed delay is checked against its own
+       bound by a script on the routed report.
+     - Crossing check of the release run (not built yet)
+   * - C4
+     - nextpnr prints hold only on a violation, so a report without the line
+       cannot be told from one where hold was not checked.
+     - medium
+     - The release check requires the timing section of the log and fails on any
+       hold violation line.
+     - ``make proof-clocktree`` (``runs/clocktree-timing.md``), release report check
+   * - C5
+     - nextpnr never writes the edge-clock bridge's mode, which stays at its
+       default and may pass only one input.
+     - medium
+     - The flow writes the bridge mode into the configuration before ``ecppack``
+       and reads it back from the bitstream.
+     - ``make proof-clocktree`` (``runs/clocktree-edge-bridge.md``), full build

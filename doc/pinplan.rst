@@ -1,0 +1,96 @@
+Pin and bank plan
+=================
+
+The prototype uses the LFE5U-85F-8 in the 756-ball package. The two DAC ports sit on the left and
+right sides at 2.5 V, because true LVDS outputs exist only there. The host port, oscillator, reset and
+status pins use the top, and the SDRAM uses the bottom and the lower right at 3.3 V. Every pin site,
+bank and pin function is read from the Trellis database
+(``/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json``), and ``constraints/pins.lpf`` is
+generated from it by ``flow/pinplan.py``.
+
+Banks
+-----
+
+The counts below are printed by ``python3 flow/pinplan.py`` (run record ``runs/clocktree-pincheck.md``).
+
+====  =====================  ==========  ====  ====  ========  ====  ===============================================
+Bank  Side                   VCCIO       Pins  Used  Reserved  Free  Contents
+====  =====================  ==========  ====  ====  ========  ====  ===============================================
+0     top                    3.3 V       56    15    0         41    RGMII receive and transmit, PHY management
+1     top                    3.3 V       48    6     0         42    oscillator, reset and status
+2     right, upper           2.5 V       48    20    0         28    DAC port B
+3     right, lower           3.3 V       64    33    0         31    SDRAM
+4     bottom                 3.3 V       24    24    0         0     SDRAM
+6     left, lower            set by use  64    0     2         62    readout state (reserved)
+7     left, upper            2.5 V       48    24    0         24    reference, trigger, DAC port A
+8     bottom                 set by use  13    0     0         13    configuration only
+====  =====================  ==========  ====  ====  ========  ====  ===============================================
+
+An LVDS port names only its positive leg, and the negative leg (the B or D pin of the pair) is counted
+as used. Bank 7 therefore holds 24 used pins for 12 ports. Pins T6 and U7 in bank 6 are kept free for
+the two-bit readout-state input, and its VCCIO will be set when that input is specified.
+
+Clock and differential pins
+---------------------------
+
+==========================  ====  ======================================  ========  ===============================================
+Port                        Bank  Pins                                    Standard  Note
+==========================  ====  ======================================  ========  ===============================================
+ref_clk_p                   7     C5                                      LVDS in   ULC_GPLL0T_IN, dedicated input of the upper-left PLL
+trig_p                      7     C4                                      LVDS in   C/D pair
+dac_a_clk_p, dac_a_frame_p  7     D4, B1                                  LVDS out
+dac_a_d_p[7:0]              7     N3, K6, H6, L2, K2, H2, F2, F3          LVDS out
+dac_b_clk_p, dac_b_frame_p  2     D29, B32                                LVDS out
+dac_b_d_p[7:0]              2     N30, K27, H27, L31, K31, H31, F31, F30  LVDS out
+osc_25m                     1     A18                                     LVCMOS33  PCLKT1_0, dedicated input of the upper-right PLL
+rgmii_rxc                   0     C17                                     LVCMOS33  PCLKT0_0, primary clock input
+==========================  ====  ======================================  ========  ===============================================
+
+Each DAC output is on the A pin of an A/B pair, the only pair with a true LVDS output driver. Both
+ports use the pairs of rows 14 to 41, so the two sides mirror each other. The spare pair of row 44 in
+bank 7 (PCLKT7_1) and the pairs of rows 11 and 44 in bank 2 (URC_GPLL0 and PCLKT2_1) stay free.
+
+The oscillator pin feeds PLL_HOST in the upper right on its dedicated route and PLL_LOC in the lower
+left through fabric. No top pin has a dedicated route into two PLLs. PLL_LOC must sit on the left
+because the edge-clock bridge selects only between clocks of its own side (run record
+``runs/clocktree-pll-inputs.md``).
+
+SDRAM
+-----
+
+The x32 SDR SDRAM needs 57 signals: 32 DQ, 13 address, 2 bank address, 4 DQM, and clock, CKE, CS#,
+RAS#, CAS# and WE#. The bottom side has 37 pins, of which the 13 in bank 8 are configuration pins, so
+only the 24 pins of bank 4 are available. We fill bank 4 and put the other 33 signals on bank 3, from
+the bottom corner up.
+
+======  ==================================================  =======
+Bank    Signals                                             Count
+======  ==================================================  =======
+4       clock, CKE, CS#, RAS#, CAS#, WE#                    6
+4       DQ[15:0], DQM[1:0]                                  18
+3       A[12:0], BA[1:0]                                    15
+3       DQ[31:16], DQM[3:2]                                 18
+======  ==================================================  =======
+
+That is 24 signals in bank 4 and 33 in bank 3, 57 in all. Each byte lane keeps its DQM in the same bank.
+
+Generating and checking
+-----------------------
+
+``make pinplan`` runs ``flow/pinplan.py``, writes ``build/pinplan/pins.lpf`` and fails if it differs from
+the committed ``constraints/pins.lpf``. The choice is deterministic. Named pin functions fix the
+reference, oscillator and receive clock, pairs are taken in row order, the PHY pins are the free pins
+of bank 0 nearest the receive clock, and the SDRAM takes bank 4 and then bank 3 from the bottom row up.
+Pins with a special function (PLL inputs, PCLK, VREF) are never used for ordinary signals.
+
+Before it writes anything the script checks that no pin is used twice, including the negative legs,
+that each LVDS port is on a left or right bank and on the A pin of its pair (an input may also use the
+C pin), that the bank VCCIO matches the standard, that no port uses bank 8, that the three clock pins
+have their dedicated functions, and that each interface is on its own banks. Any failure stops the
+script with exit status 1 and a list of the faults. ``make pinplan`` also moves one DAC pair onto a top
+pin and requires the script to refuse it. nextpnr does not enforce these rules, and it places an LVDS
+output on a C pin or a top-bank pin without a warning.
+
+``make pincheck`` places and routes ``proofs/clocktree/pin_top.v``, which has every top-level port, with
+the committed constraints, then checks with ``flow/pinplan.py --check-placed`` that each port landed on
+its planned pin.

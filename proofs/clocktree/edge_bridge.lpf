@@ -1,0 +1,22 @@
+# edge_bridge pins and clocks
+FREQUENCY PORT "ref_clk_p" 150 MHZ;
+FREQUENCY PORT "osc_25m" 25 MHZ;
+
+LOCATE COMP "ref_clk_p" SITE "C5";
+IOBUF PORT "ref_clk_p" IO_TYPE=LVDS;
+LOCATE COMP "osc_25m" SITE "A18";
+IOBUF PORT "osc_25m" IO_TYPE=LVCMOS33;
+
+LOCATE COMP "dac_a_clk_p" SITE "D4";
+IOBUF PORT "dac_a_clk_p" IO_TYPE=LVDS;
+LOCATE COMP "dac_a_d_p" SITE "F3";
+IOBUF PORT "dac_a_d_p" IO_TYPE=LVDS;
+LOCATE COMP "dac_b_clk_p" SITE "D29";
+IOBUF PORT "dac_b_clk_p" IO_TYPE=LVDS;
+LOCATE COMP "dac_b_d_p" SITE "F30";
+IOBUF PORT "dac_b_d_p" IO_TYPE=LVDS;
+
+LOCATE COMP "led[0]" SITE "A24";
+LOCATE COMP "led[1]" SITE "C24";
+IOBUF PORT "led[0]" IO_TYPE=LVCMOS33;
+IOBUF PORT "led[1]" IO_TYPE=LVCMOS33;
