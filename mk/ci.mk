@@ -1,0 +1,10 @@
+# CI and documentation checks
+.PHONY: doc-check
+
+doc-check:
+	@for file in $(sort $(wildcard doc/*.rst)); do \
+	  $(PYTHON) -m docutils --halt=warning --report=warning $$file /dev/null >/dev/null || { echo "doc-check: $$file"; exit 1; }; \
+	done
+	@echo "doc-check: $(words $(wildcard doc/*.rst)) documents"
+
+ci: doc-check pinplan test-model model-smoke test-host-protocol
