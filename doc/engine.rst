@@ -110,9 +110,12 @@ same index is refused with the bad-data status. A descriptor write is also
 refused with the bad-data status, and memory is left as it was, when the length is 0 or above 6,144, the start is above 6,143, the
 segment would end past word 6,143 (``start + length > 6144``), a target is
 above 511, or a reserved source bit is set. A segment therefore never runs
-past the end of memory. A repeat count of 0 is taken as 1. A descriptor that
-has not been written since power-on faults the channel when it is used, as an
-uncorrectable record does. Any high-half write consumes the held low half,
+past the end of memory. A repeat count of 0 is taken as 1. An engine reset
+clears every descriptor to an unwritten zero record and keeps the waveform
+memory. The clearing takes 512 cycles, during which the bus accepts no
+request. A descriptor that has not been written since the last engine reset
+faults the channel when it is used, as an uncorrectable record does, and
+counts no error. A host read of it returns zero. Any high-half write consumes the held low half,
 whether it is accepted or refused.
 
 Sequencing

@@ -16,7 +16,7 @@ synchronously to ``clk``.
 Port                Dir  Width   Function
 ==================  ===  ======  =================================================
 clk                 in   1       engine clock, 37.5 MHz
-rst_n               in   1       engine reset, clears every register, keeps memories
+rst_n               in   1       engine reset, clears registers and descriptors
 hold                in   1       resynchronization hold (below)
 bus_valid           in   1       request present
 bus_ready           out  1       request accepted when both are high
@@ -39,9 +39,11 @@ trace_record        out  68      codes in bits 63:0, tag in bits 67:64
 channel_state       out  4x2     0 idle, 1 waiting, 2 running, 3 faulted
 ==================  ===  ======  =================================================
 
-The bus takes one request at a time. ``bus_ready`` is low in reset and from an
-accepted request until its response, which comes between 1 and 16 cycles
-later. Exactly one response is given per accepted request.
+The bus takes one request at a time. ``bus_ready`` is low in reset, while the
+descriptors are cleared after reset, and from an accepted request until its
+response, which comes between 1 and 16 cycles later. Exactly one response is
+given per accepted request. A request accepted in the cycle that takes entry
+``n`` acts after that entry and before entry ``n + 1``.
 
 While ``hold`` is high the engine takes no entries and issues nothing, and
 every channel that is waiting, running or faulted goes back to waiting at its

@@ -35,7 +35,9 @@ Test cases
 A case file in ``tests/cases/`` is plain text, one statement a line, with ``#``
 starting a comment. Numbers are decimal (negative allowed) or ``0x`` hex. The
 statements before the first ``trigger`` set the engine up and are turned into
-bus writes in file order, all before the first entry, which has time 0.
+bus writes in file order, all before the first entry, which has time 0. A
+testbench applies the set-up writes with ``hold`` high and lowers ``hold`` in
+the cycle that presents the first entry.
 
 ================================================  =============================================
 Statement                                         Meaning

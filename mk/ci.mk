@@ -1,5 +1,8 @@
 # CI and documentation checks
-.PHONY: doc-check
+.PHONY: doc-check check-constraints
+
+check-constraints:
+	$(PYTHON) flow/check_constraints.py
 
 doc-check:
 	@for file in $(sort $(wildcard doc/*.rst)); do \
@@ -7,4 +10,4 @@ doc-check:
 	done
 	@echo "doc-check: $(words $(wildcard doc/*.rst)) documents"
 
-ci: doc-check pinplan test-model model-smoke test-host-protocol
+ci: doc-check check-constraints pinplan test-model model-smoke test-host-protocol

@@ -134,26 +134,24 @@ bool DescriptorFields::valid() const
 
 Engine::Engine()
 {
-    // Memories power up as zero words, whose check bits are zero too
-    for (Channel &channel : channels_) {
+    for (Channel &channel : channels_)
         channel.wave.assign(wave_words, WaveWord{});
-        channel.records.assign(descriptor_count, Record{});
-        for (Record &record : channel.records) {
-            record.fields = DescriptorFields::unpack(0, 0);
-            record.usable = false;
-        }
-    }
     reset();
 }
 
 void Engine::reset()
 {
+    // Reset clears the descriptor memories to unwritten zero records and keeps
+    // the waveform memory
     for (Channel &channel : channels_) {
         std::vector<WaveWord> wave = std::move(channel.wave);
-        std::vector<Record> records = std::move(channel.records);
         channel = Channel{};
         channel.wave = std::move(wave);
-        channel.records = std::move(records);
+        channel.records.assign(descriptor_count, Record{});
+        for (Record &record : channel.records) {
+            record.fields = DescriptorFields::unpack(0, 0);
+            record.usable = false;
+        }
     }
     enable_ = 0xF;
     trace_ = 0;

@@ -95,12 +95,12 @@ package awg_pkg;
 
   function automatic secded_result_t secded_decode(input logic [71:0] word);
     secded_result_t result;
-    logic [7:0] check;
+    logic [6:0] check;
     logic [6:0] syndrome;
     logic       parity;
     logic [63:0] data;
-    check    = secded_check(word[63:0]);
-    syndrome = check[6:0] ^ word[70:64];
+    check    = 7'(secded_check(word[63:0]));
+    syndrome = check ^ word[70:64];
     parity   = ^word;
     data                 = word[63:0];
     result.corrected     = 1'b0;

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Summarize a full-size run: utilization, clocks against targets, hold and crossings."""
+import json
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = [
+    ("LUT", "TRELLIS_COMB"),
+    ("FF", "TRELLIS_FF"),
+    ("EBR", "DP16KD"),
+    ("MULT18", "MULT18X18D"),
+    ("PLL", "EHXPLLL"),
+    ("IO", "TRELLIS_IO"),
+]
+
+MAX_FREQUENCY = re.compile(r"^Info: Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+MAX_DELAY = re.compile(r"^Info: Max delay (posedge|negedge) (\S+) +-> (posedge|negedge) (\S+) *: ([0-9.]+) ns")
+
+
+def fail(message):
+    print(f"full_report: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: full_report.py <run folder> <yosys log>")
+    run = Path(sys.argv[1])
+    report_path, log_path = run / "report.json", run / "nextpnr.log"
+    for path in (report_path, log_path, Path(sys.argv[2])):
+        if not path.is_file():
+            fail(f"missing {path}")
+    report = json.loads(report_path.read_text())
+    log = log_path.read_text().splitlines()
+    problems = []
+
+    # only the timing report after routing counts
+    finished = [index for index, line in enumerate(log) if line.startswith("Info: Routing complete")]
+    if not finished:
+        fail("log does not show a finished route")
+    routed = log[finished[-1]:]
+
+    # utilization
+    if "utilization" not in report:
+        fail("report has no utilization section")
+    print("Resource  Used    Available")
+    for name, cell in UTILIZATION:
+        entry = report["utilization"].get(cell)
+        if entry is None:
+            fail(f"utilization has no {cell}")
+        print(f"{name:<8}  {entry['used']:<6}  {entry['available']}")
+
+    # clocks against their targets, from the last report of the log
+    if "fmax" not in report or not report["fmax"]:
+        fail("report has no fmax section")
+    logged = {}
+    for line in routed:
+        match = MAX_FREQUENCY.match(line)
+        if match:
+            logged[match.group(1)] = match.groups()
+    if not logged:
+        fail("log has no max frequency lines")
+    print()
+    print("Clock                                     Target MHz  Achieved MHz  Result")
+    for clock, figures in sorted(report["fmax"].items()):
+        achieved, target = figures["achieved"], figures["constraint"]
+        result = "pass" if achieved >= target else "FAIL"
+        if result == "FAIL":
+            problems.append(f"clock {clock} at {achieved:.2f} MHz against {target:.2f} MHz")
+        print(f"{clock:<40}  {target:>10.2f}  {achieved:>12.2f}  {result}")
+    for clock, (_, achieved, verdict, target) in logged.items():
+        if verdict == "FAIL" and not any(p.startswith(f"clock {clock} ") for p in problems):
+            problems.append(f"clock {clock} logged as FAIL at {achieved} MHz against {target} MHz")
+
+    # hold, printed by nextpnr only when violated
+    hold = [line for line in log if "Hold/min time violation" in line]
+    print()
+    if hold:
+        problems.append(f"{len(hold)} hold lines")
+        print("Hold: violations reported")
+        for line in hold[:10]:
+            print("  " + line)
+    else:
+        print("Hold: no violation reported")
+
+    # crossings carry no requirement, so each is held to the capture period
+    periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
+    print()
+    print("Crossing                                                       Delay ns  Capture period ns")
+    crossings = [MAX_DELAY.match(line) for line in routed]
+    for match in filter(None, crossings):
+        source, destination, delay = match.group(2), match.group(4), float(match.group(5))
+        period = periods.get(destination)
+        if period is None:
+            mark = "no target"
+            problems.append(f"crossing into {destination} has no clock target")
+        elif delay > period:
+            mark = f"{period:.2f} exceeded"
+            problems.append(f"crossing {source} -> {destination} at {delay:.2f} ns")
+        else:
+            mark = f"{period:.2f}"
+        print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  {mark}")
+
+    if problems:
+        print()
+        for problem in problems:
+            print("problem: " + problem)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

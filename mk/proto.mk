@@ -1,0 +1,77 @@
+# Prototype top level: full-size synthesis, place and route, and packing
+FULL_BUILD := $(BUILD)/full
+YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+PROTO_SOURCES := $(shell cat rtl/engine/files.f rtl/proto/files.f 2>/dev/null) $(wildcard rtl/cells/ecp5/*.sv)
+PROTO_LPF := constraints/pins.lpf constraints/timing.lpf
+FULL_SEEDS := 1 2 3 4
+
+.PHONY: full-synth full-build full-seeds full-picture
+full: full-build
+
+# DP16KD and TRELLIS_IO are missing from cells_bb.v, and read_slang needs
+# their parameters, so their declarations are cut from the installed models
+# and named as blackboxes, because read_slang drops an empty module otherwise.
+$(FULL_BUILD)/ecp5_extra.v: $(YOSYS_SHARE)/cells_sim.v $(YOSYS_SHARE)/common_sim.vh
+	mkdir -p $(@D)
+	sed -n '/^module DP16KD(/,/^endmodule/p' $(YOSYS_SHARE)/cells_sim.v > $@.tmp
+	sed -n '/^module TRELLIS_IO(/,/^endmodule/p' $(YOSYS_SHARE)/common_sim.vh >> $@.tmp
+	test $$(grep -c '^module' $@.tmp) -eq 2
+	mv $@.tmp $@
+
+# The host port is read on its own, so that its idle registers stay behind a
+# kept module boundary and do not fold the engine away.
+SYNTH_READ_HOST := read_slang rtl/proto/awg_host_port.sv
+SYNTH_READ_DESIGN := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.v --empty-blackboxes \
+	--blackboxed-module DP16KD --blackboxed-module TRELLIS_IO --top awg_top $(shell cat rtl/engine/files.f) $(wildcard rtl/cells/ecp5/*.sv) \
+	$(shell grep -v awg_host_port rtl/proto/files.f)
+
+$(FULL_BUILD)/awg_top.json: $(PROTO_SOURCES) rtl/engine/files.f rtl/proto/files.f mk/proto.mk $(FULL_BUILD)/ecp5_extra.v
+	yosys -l $(FULL_BUILD)/yosys.log -p '$(SYNTH_READ_HOST); $(SYNTH_READ_DESIGN); synth_ecp5 -nowidelut -top awg_top -json $@.tmp; stat' > /dev/null
+	mv $@.tmp $@
+
+full-synth: $(FULL_BUILD)/awg_top.json
+
+# place and route for one seed, into build/full/seed<N>
+$(FULL_BUILD)/seed%/awg_top.bit: $(FULL_BUILD)/awg_top.json $(PROTO_LPF) flow/full_pnr.sh
+	flow/full_pnr.sh $< $* $(@D)
+
+full-build: $(FULL_BUILD)/seed1/awg_top.bit
+	cp $(FULL_BUILD)/seed1/report.json $(FULL_BUILD)/report.json
+	$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed1 $(FULL_BUILD)/yosys.log
+
+# seeds side by side, each reported whether it passed or not
+full-seeds: $(FULL_BUILD)/awg_top.json $(PROTO_LPF)
+	status=0; \
+	for seed in $(FULL_SEEDS); do \
+		flow/full_pnr.sh $< $$seed $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
+	done; \
+	wait; \
+	for seed in $(FULL_SEEDS); do \
+		echo "seed $$seed"; \
+		$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed$$seed $(FULL_BUILD)/yosys.log || status=1; \
+		test -f $(FULL_BUILD)/seed$$seed/awg_top.bit || { echo "seed $$seed: no bitstream"; status=1; }; \
+	done; \
+	exit $$status
+
+full-picture: $(FULL_BUILD)/seed1/awg_top.bit
+	$(PYTHON) flow/placement_png.py $(FULL_BUILD)/seed1/routed.json $(FULL_BUILD)/placement.png
+
+# Out-of-context port: time base, bridge read side and gearbox with the port
+# clock tightened to 200 MHz
+OOC_BUILD := $(BUILD)/ooc_port
+OOC_SOURCES := rtl/engine/awg_pkg.sv rtl/engine/awg_bridge.sv $(wildcard rtl/cells/ecp5/*.sv) \
+	rtl/proto/awg_sync_bit.sv rtl/proto/awg_reset_sync.sv rtl/proto/awg_clock_tree.sv \
+	rtl/proto/awg_port_timing.sv rtl/proto/awg_dac_port.sv flow/ooc_port.sv
+OOC_READ := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.v --empty-blackboxes \
+	--blackboxed-module DP16KD --blackboxed-module TRELLIS_IO --top ooc_port $(OOC_SOURCES)
+
+.PHONY: ooc-port
+ooc-port: $(OOC_SOURCES) $(FULL_BUILD)/ecp5_extra.v constraints/pins.lpf
+	mkdir -p $(OOC_BUILD)
+	yosys -l $(OOC_BUILD)/yosys.log -p '$(OOC_READ); synth_ecp5 -nowidelut -top ooc_port -json $(OOC_BUILD)/ooc_port.json' > /dev/null
+	grep -E '"(ref_clk_p|osc_25m|trig_p|dac_a_(d|clk|frame)_p[][0-9]*)"' constraints/pins.lpf > $(OOC_BUILD)/ooc_port.lpf
+	echo 'FREQUENCY NET "port_clk" 200 MHZ;' >> $(OOC_BUILD)/ooc_port.lpf
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --json $(OOC_BUILD)/ooc_port.json \
+		--lpf $(OOC_BUILD)/ooc_port.lpf --seed 1 --report $(OOC_BUILD)/report.json \
+		-l $(OOC_BUILD)/nextpnr.log > /dev/null 2>&1
+	grep -E 'Max frequency|Max delay|Hold' $(OOC_BUILD)/nextpnr.log

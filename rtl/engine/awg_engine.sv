@@ -1,0 +1,461 @@
+// Four-channel segment waveform engine.
+// The bus decodes one request at a time into channel registers, descriptor and
+// waveform memory accesses and the global registers. Trigger-stream entries are
+// registered once and handed to the four sequencers, whose issues feed the
+// sample paths. Rows leave with the time of their entry, and the trace follows
+// the selected channel from its first run-start row.
+module awg_engine
+  import awg_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           hold,
+
+  input  logic                           bus_valid,
+  output logic                           bus_ready,
+  input  logic                           bus_write,
+  input  logic [19:0]                    bus_address,
+  input  logic [63:0]                    bus_wdata,
+  output logic                           bus_response,
+  output logic [1:0]                     bus_status,
+  output logic [63:0]                    bus_rdata,
+
+  input  logic                           tick_valid,
+  input  logic [15:0]                    tick_time,
+  input  logic [2:0]                     tick_epoch,
+  input  logic [3:0]                     tick_trigger,
+
+  output logic                           row_valid,
+  output logic [15:0]                    row_time,
+  output logic [2:0]                     row_epoch,
+  output logic [CHANNELS-1:0][63:0]      row_samples,
+  output logic                           trace_valid,
+  output logic [67:0]                    trace_record,
+  output logic [CHANNELS-1:0][1:0]       channel_state
+);
+
+  localparam logic [63:0] IDENTITY = 64'h5741_4C44_0001_0000;
+
+  // channel register offsets
+  localparam logic [7:0] REG_COMMAND     = 8'h00;
+  localparam logic [7:0] REG_STATUS      = 8'h01;
+  localparam logic [7:0] REG_START       = 8'h02;
+  localparam logic [7:0] REG_FREQUENCY   = 8'h03;
+  localparam logic [7:0] REG_GAIN        = 8'h04;
+  localparam logic [7:0] REG_OFFSET      = 8'h05;
+  localparam logic [7:0] REG_MIX         = 8'h06;
+  localparam logic [7:0] REG_CORRECTED   = 8'h08;
+  localparam logic [7:0] REG_UNCORRECTED = 8'h09;
+  localparam logic [7:0] REG_WORDS       = 8'h0A;
+
+  // global register offsets
+  localparam logic [7:0] REG_IDENTITY    = 8'h00;
+  localparam logic [7:0] REG_ENABLE      = 8'h01;
+  localparam logic [7:0] REG_TRACE       = 8'h02;
+  localparam logic [7:0] REG_FLIP_DATA   = 8'h03;
+  localparam logic [7:0] REG_FLIP_CHECK  = 8'h04;
+  localparam logic [7:0] REG_TICK_MISSES = 8'h05;
+
+  localparam logic [1:0] REGION_CHANNEL  = 2'd0;
+  localparam logic [1:0] REGION_DESCRIPTOR = 2'd1;
+  localparam logic [1:0] REGION_WAVEFORM = 2'd2;
+  localparam logic [1:0] REGION_GLOBAL   = 2'd3;
+
+  function automatic logic [31:0] add_saturating(input logic [31:0] count, input logic [2:0] events);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(events);
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  // entry stage
+  logic        entry_valid;
+  logic [15:0] entry_time;
+  logic [2:0]  entry_epoch;
+  logic [3:0]  entry_trigger;
+  logic        held;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      held        <= 1'b0;
+    end else begin
+      entry_valid <= tick_valid && !hold;
+      held        <= hold;
+    end
+
+  always_ff @(posedge clk) begin
+    entry_time    <= tick_time;
+    entry_epoch   <= tick_epoch;
+    entry_trigger <= tick_trigger;
+  end
+
+  // registers
+  logic [CHANNELS-1:0][INDEX_BITS-1:0] start;
+  logic [CHANNELS-1:0][31:0]           frequency;
+  logic [CHANNELS-1:0][15:0]           gain;
+  logic [CHANNELS-1:0][15:0]           offset;
+  logic [CHANNELS-1:0]                 mix;
+  logic [CHANNELS-1:0][31:0]           corrected_count;
+  logic [CHANNELS-1:0][31:0]           uncorrected_count;
+  logic [CHANNELS-1:0][47:0]           words;
+  logic [CHANNELS-1:0]                 enable;
+  logic [1:0]                          trace_channel;
+  logic                                capture;
+  logic [63:0]                         flip_data;
+  logic [7:0]                          flip_check;
+  logic [31:0]                         tick_misses;
+
+  // channel ports
+  logic [CHANNELS-1:0]                 arm, stop, arm_done;
+  logic [CHANNELS-1:0]                 host_valid, host_response, host_refused;
+  logic [CHANNELS-1:0][63:0]           host_rdata;
+  logic [CHANNELS-1:0][1:0]            state;
+  logic [CHANNELS-1:0][2:0]            fault_cause;
+  logic [CHANNELS-1:0]                 done, missed;
+  logic [CHANNELS-1:0][1:0]            sequencer_corrected, sequencer_uncorrectable;
+  issue_t [CHANNELS-1:0]               issue;
+  logic [CHANNELS-1:0]                 flush;
+  logic [CHANNELS-1:0]                 wave_valid, wave_response;
+  logic [CHANNELS-1:0][63:0]           wave_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CHANNELS-1:0]                 path_valid;
+  logic [CHANNELS-1:0][15:0]           path_time;
+  logic [CHANNELS-1:0][2:0]            path_epoch;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CHANNELS-1:0][63:0]           path_samples;
+  logic [CHANNELS-1:0][3:0]            path_tag;
+  logic [CHANNELS-1:0]                 path_corrected, path_uncorrectable;
+
+  // request decode
+  logic        accept;
+  logic [1:0]  channel, region;
+  logic [15:0] location;
+  logic [7:0]  register;
+  logic        busy_channel;
+
+  assign accept       = bus_valid && bus_ready;
+  assign channel      = bus_address[19:18];
+  assign region       = bus_address[17:16];
+  assign location     = bus_address[15:0];
+  assign register     = location[7:0];
+  assign busy_channel = state[channel] == STATE_WAITING || state[channel] == STATE_RUNNING;
+
+  logic        bad_address, refused_busy, takes_memory, arming;
+  logic [63:0] read_value;
+
+  always_comb begin
+    bad_address = 1'b0;
+    read_value  = '0;
+    unique case (region)
+      REGION_CHANNEL: begin
+        bad_address = location[15:8] != 8'd0;
+        unique case (register)
+          REG_COMMAND:     ;
+          REG_STATUS:      read_value = 64'({done[channel], 1'b0, fault_cause[channel], 2'b00,
+                                             state[channel]});
+          REG_START:       read_value = 64'(start[channel]);
+          REG_FREQUENCY:   read_value = 64'(frequency[channel]);
+          REG_GAIN:        read_value = 64'(gain[channel]);
+          REG_OFFSET:      read_value = 64'(offset[channel]);
+          REG_MIX:         read_value = 64'(mix[channel]);
+          REG_CORRECTED:   read_value = 64'(corrected_count[channel]);
+          REG_UNCORRECTED: read_value = 64'(uncorrected_count[channel]);
+          REG_WORDS:       read_value = 64'(words[channel]);
+          default:         bad_address = 1'b1;
+        endcase
+        if (bus_write && register inside {REG_STATUS, REG_CORRECTED, REG_UNCORRECTED, REG_WORDS})
+          bad_address = 1'b1;
+      end
+      REGION_DESCRIPTOR:
+        bad_address = location[15:INDEX_BITS+1] != '0;
+      REGION_WAVEFORM:
+        bad_address = location[15:WORD_BITS] != '0 || location[WORD_BITS-1:0] >= WORD_BITS'(WORDS);
+      default: begin
+        bad_address = location[15:8] != 8'd0;
+        unique case (register)
+          REG_IDENTITY:    read_value = IDENTITY;
+          REG_ENABLE:      read_value = 64'(enable);
+          REG_TRACE:       read_value = 64'({capture, 6'd0, trace_channel});
+          REG_FLIP_DATA:   read_value = flip_data;
+          REG_FLIP_CHECK:  read_value = 64'(flip_check);
+          REG_TICK_MISSES: read_value = 64'(tick_misses);
+          default:         bad_address = 1'b1;
+        endcase
+        if (bus_write && register inside {REG_IDENTITY, REG_TICK_MISSES}) bad_address = 1'b1;
+      end
+    endcase
+  end
+
+  assign takes_memory = region == REGION_DESCRIPTOR || region == REGION_WAVEFORM;
+  assign refused_busy = busy_channel
+                        && (takes_memory
+                            || (region == REGION_CHANNEL && bus_write
+                                && register inside {REG_START, REG_FREQUENCY, REG_GAIN,
+                                                    REG_OFFSET, REG_MIX}));
+  assign arming = region == REGION_CHANNEL && register == REG_COMMAND && bus_write
+                  && bus_wdata[0] && !bus_wdata[1] && state[channel] == STATE_IDLE;
+
+  // bus sequence
+  typedef enum logic [1:0] {
+    BUS_READY,
+    BUS_ARM,
+    BUS_MEMORY
+  } bus_step_t;
+
+  bus_step_t  bus_step;
+  logic       alive;
+  logic [1:0] pending_channel;
+  logic       pending_descriptor;
+  logic       pending_read;
+
+  assign bus_ready = alive && bus_step == BUS_READY;
+
+  logic executes;
+  assign executes = accept && !bad_address && !refused_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      alive              <= 1'b0;
+      bus_step           <= BUS_READY;
+      bus_response       <= 1'b0;
+      bus_status         <= STATUS_OK;
+      bus_rdata          <= '0;
+      pending_channel    <= '0;
+      pending_descriptor <= 1'b0;
+      pending_read       <= 1'b0;
+    end else begin
+      alive        <= 1'b1;
+      bus_response <= 1'b0;
+
+      unique case (bus_step)
+        BUS_READY:
+          if (accept) begin
+            pending_channel    <= channel;
+            pending_descriptor <= region == REGION_DESCRIPTOR;
+            pending_read       <= !bus_write;
+            if (bad_address || refused_busy) begin
+              bus_response <= 1'b1;
+              bus_status   <= bad_address ? STATUS_BAD_ADDRESS : STATUS_BUSY;
+              bus_rdata    <= '0;
+            end else if (arming) begin
+              bus_step <= BUS_ARM;
+            end else if (takes_memory) begin
+              bus_step <= BUS_MEMORY;
+            end else begin
+              bus_response <= 1'b1;
+              bus_status   <= STATUS_OK;
+              bus_rdata    <= bus_write ? '0 : read_value;
+            end
+          end
+        BUS_ARM:
+          if (arm_done[pending_channel]) begin
+            bus_step     <= BUS_READY;
+            bus_response <= 1'b1;
+            bus_status   <= STATUS_OK;
+            bus_rdata    <= '0;
+          end
+        default:
+          if (pending_descriptor && host_response[pending_channel]) begin
+            bus_step     <= BUS_READY;
+            bus_response <= 1'b1;
+            bus_status   <= host_refused[pending_channel] ? STATUS_BAD_DATA : STATUS_OK;
+            bus_rdata    <= pending_read ? host_rdata[pending_channel] : '0;
+          end else if (!pending_descriptor && wave_response[pending_channel]) begin
+            bus_step     <= BUS_READY;
+            bus_response <= 1'b1;
+            bus_status   <= STATUS_OK;
+            bus_rdata    <= pending_read ? wave_rdata[pending_channel] : '0;
+          end
+      endcase
+    end
+
+  // memory requests
+  logic        wave_write;
+  logic [12:0] wave_address;
+  logic [71:0] wave_wdata;
+  logic        host_write;
+  logic [9:0]  host_address;
+  logic [63:0] host_wdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      wave_valid <= '0;
+      host_valid <= '0;
+    end else begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        wave_valid[ch] <= executes && region == REGION_WAVEFORM && channel == 2'(ch);
+        host_valid[ch] <= executes && region == REGION_DESCRIPTOR && channel == 2'(ch);
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      wave_write   <= bus_write;
+      wave_address <= location[WORD_BITS-1:0];
+      wave_wdata   <= {secded_check(bus_wdata) ^ flip_check, bus_wdata ^ flip_data};
+      host_write   <= bus_write;
+      host_address <= location[INDEX_BITS:0];
+      host_wdata   <= bus_wdata;
+    end
+
+  // register writes and commands
+  logic channel_write, global_write;
+
+  assign channel_write = executes && bus_write && region == REGION_CHANNEL;
+  assign global_write  = executes && bus_write && region == REGION_GLOBAL;
+
+  // The arm goes straight to the sequencer, which needs two cycles to read
+  // the start descriptor, while the stop waits a cycle. Both then act from the
+  // entry after the one that arrived with the request.
+  always_comb
+    for (int ch = 0; ch < CHANNELS; ch++)
+      arm[ch] = executes && arming && channel == 2'(ch);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) stop <= '0;
+    else
+      for (int ch = 0; ch < CHANNELS; ch++)
+        stop[ch] <= channel_write && channel == 2'(ch) && register == REG_COMMAND && bus_wdata[1];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start         <= '0;
+      frequency     <= '0;
+      gain          <= {CHANNELS{16'd16384}};
+      offset        <= '0;
+      mix           <= '0;
+      enable        <= '1;
+      trace_channel <= '0;
+      capture       <= 1'b0;
+      flip_data     <= '0;
+      flip_check    <= '0;
+    end else begin
+      if (channel_write)
+        unique case (register)
+          REG_START:     start[channel]     <= bus_wdata[INDEX_BITS-1:0];
+          REG_FREQUENCY: frequency[channel] <= bus_wdata[31:0];
+          REG_GAIN:      gain[channel]      <= bus_wdata[15:0];
+          REG_OFFSET:    offset[channel]    <= bus_wdata[15:0];
+          REG_MIX:       mix[channel]       <= bus_wdata[0];
+          default: ;
+        endcase
+      if (global_write)
+        unique case (register)
+          REG_ENABLE:     enable     <= bus_wdata[CHANNELS-1:0];
+          REG_TRACE: begin
+            trace_channel <= bus_wdata[1:0];
+            capture       <= bus_wdata[8];
+          end
+          REG_FLIP_DATA:  flip_data  <= bus_wdata;
+          REG_FLIP_CHECK: flip_check <= bus_wdata[7:0];
+          default: ;
+        endcase
+    end
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      corrected_count   <= '0;
+      uncorrected_count <= '0;
+      words             <= '0;
+      tick_misses       <= '0;
+    end else begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        corrected_count[ch]   <= add_saturating(corrected_count[ch],
+                                                3'(sequencer_corrected[ch]) + 3'(path_corrected[ch]));
+        uncorrected_count[ch] <= add_saturating(uncorrected_count[ch],
+                                                3'(sequencer_uncorrectable[ch]) + 3'(path_uncorrectable[ch]));
+        if (arm[ch])             words[ch] <= '0;
+        else if (issue[ch].valid) words[ch] <= words[ch] + 48'd1;
+      end
+      tick_misses <= add_saturating(tick_misses, 3'(|missed));
+    end
+
+  // channels
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
+    awg_sequencer u_sequencer (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .entry_valid   (entry_valid),
+      .entry_time    (entry_time),
+      .entry_epoch   (entry_epoch),
+      .entry_trigger (entry_trigger),
+      .next_trigger  (tick_trigger),
+      .hold          (held),
+      .arm           (arm[ch]),
+      .stop          (stop[ch]),
+      .start_index   (start[ch]),
+      .arm_done      (arm_done[ch]),
+      .host_valid    (host_valid[ch]),
+      .host_write    (host_write),
+      .host_address  (host_address),
+      .host_wdata    (host_wdata),
+      .flip_data     (flip_data),
+      .flip_check    (flip_check),
+      .host_response (host_response[ch]),
+      .host_refused  (host_refused[ch]),
+      .host_rdata    (host_rdata[ch]),
+      .state         (state[ch]),
+      .fault_cause   (fault_cause[ch]),
+      .done          (done[ch]),
+      .missed        (missed[ch]),
+      .corrected     (sequencer_corrected[ch]),
+      .uncorrectable (sequencer_uncorrectable[ch]),
+      .issue         (issue[ch]),
+      .flush         (flush[ch])
+    );
+
+    awg_sample_path u_path (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .enable         (enable[ch]),
+      .flush          (flush[ch]),
+      .issue          (issue[ch]),
+      .frequency_init (frequency[ch]),
+      .gain           (gain[ch]),
+      .offset         (offset[ch]),
+      .mix_enable     (mix[ch]),
+      .wave_valid     (wave_valid[ch]),
+      .wave_write     (wave_write),
+      .wave_address   (wave_address),
+      .wave_wdata     (wave_wdata),
+      .wave_response  (wave_response[ch]),
+      .wave_rdata     (wave_rdata[ch]),
+      .row_valid      (path_valid[ch]),
+      .row_time       (path_time[ch]),
+      .row_epoch      (path_epoch[ch]),
+      .row_samples    (path_samples[ch]),
+      .row_tag        (path_tag[ch]),
+      .corrected      (path_corrected[ch]),
+      .uncorrectable  (path_uncorrectable[ch])
+    );
+  end
+
+  assign channel_state = state;
+
+  // Every sample path has the same depth and keeps its row label running while
+  // its clock is gated, so channel 0 gives the row timing for all four.
+  assign row_valid   = path_valid[0];
+  assign row_time    = path_time[0];
+  assign row_epoch   = path_epoch[0];
+  assign row_samples = path_samples;
+
+  // trace capture
+  logic       capturing;
+  logic [3:0] trace_tag;
+
+  assign trace_tag = path_tag[trace_channel];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      capturing    <= 1'b0;
+      trace_valid  <= 1'b0;
+      trace_record <= '0;
+    end else begin
+      if (!capture)                                   capturing <= 1'b0;
+      else if (row_valid && trace_tag[TAG_RUN])       capturing <= 1'b1;
+      trace_valid  <= row_valid && capture && (capturing || trace_tag[TAG_RUN]);
+      trace_record <= {trace_tag, path_samples[trace_channel]};
+    end
+
+endmodule

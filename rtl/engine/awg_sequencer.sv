@@ -1,0 +1,721 @@
+// Segment sequencer of one channel.
+// Every cycle it takes the trigger-stream entry and issues at most one waveform
+// word for it. The three decision copies are always addressed with the current
+// descriptor's successors (D + 1, D.jump and D.loop), so at a boundary we correct
+// the three records, pick one with conditions that were registered a cycle
+// earlier, and drive the new descriptor's successors straight back into the
+// address pins. The full record of the new descriptor arrives a cycle later with
+// the repeat count and frequency word, and an uncorrectable one still cancels
+// the word that was issued for it.
+module awg_sequencer
+  import awg_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // entry stream
+  input  logic                  entry_valid,
+  input  logic [15:0]           entry_time,
+  input  logic [2:0]            entry_epoch,
+  input  logic [3:0]            entry_trigger,
+  input  logic [3:0]            next_trigger,
+  input  logic                  hold,
+
+  // commands
+  input  logic                  arm,
+  input  logic                  stop,
+  input  logic [INDEX_BITS-1:0] start_index,
+  output logic                  arm_done,
+
+  // host descriptor access
+  input  logic                  host_valid,
+  input  logic                  host_write,
+  input  logic [INDEX_BITS:0]   host_address,
+  input  logic [63:0]           host_wdata,
+  input  logic [63:0]           flip_data,
+  input  logic [7:0]            flip_check,
+  output logic                  host_response,
+  output logic                  host_refused,
+  output logic [63:0]           host_rdata,
+
+  // status
+  output logic [1:0]            state,
+  output logic [2:0]            fault_cause,
+  output logic                  done,
+  output logic                  missed,
+  output logic [1:0]            corrected,
+  output logic [1:0]            uncorrectable,
+
+  output issue_t                issue,
+  output logic                  flush
+);
+
+  typedef enum logic [2:0] {
+    MODE_IDLE,
+    MODE_FETCH,
+    MODE_LOAD,
+    MODE_WAIT,
+    MODE_RUN,
+    MODE_FAULT
+  } mode_t;
+
+  // decision record, the low bits of one SECDED word
+  typedef struct packed {
+    logic                  written;
+    logic [INDEX_BITS-1:0] loop;
+    logic [INDEX_BITS-1:0] jump;
+    logic [WORD_BITS-1:0]  last;
+    logic [WORD_BITS-1:0]  start;
+    logic                  one_word;
+    logic                  repeat_above_one;
+    logic                  source;
+    logic [7:0]            control;
+  } decision_t;
+
+  localparam int RECORD_BITS = $bits(decision_t);
+
+  typedef enum logic [2:0] {
+    HOST_IDLE,
+    HOST_READ,
+    HOST_DECODE,
+    HOST_BUILD,
+    HOST_WRITE
+  } host_step_t;
+
+  function automatic logic [3:0] at_or_below(input logic [1:0] lane);
+    return 4'((5'd2 << lane) - 5'd1);
+  endfunction
+
+  function automatic logic [1:0] lowest(input logic [2:0] bits);
+    if (bits[0])      return 2'd0;
+    else if (bits[1]) return 2'd1;
+    else if (bits[2]) return 2'd2;
+    else              return 2'd3;
+  endfunction
+
+  function automatic logic [6:0] syndrome_of(input logic [70:0] word);
+    return 7'(secded_check(word[63:0])) ^ word[70:64];
+  endfunction
+
+  // We flip on the syndrome alone and leave the parity tree off the boundary
+  // path. A flip with even parity is a double error, which marks the record
+  // uncorrectable and faults the channel, so the wrong data is never used.
+  function automatic decision_t record_data(input logic [71:0] word);
+    logic [6:0]             syndrome;
+    logic [RECORD_BITS-1:0] data;
+    syndrome = syndrome_of(word[70:0]);
+    data     = word[RECORD_BITS-1:0];
+    for (int d = 0; d < RECORD_BITS; d++)
+      if (secded_position(d) == syndrome) data[d] = ~word[d];
+    return decision_t'(data);
+  endfunction
+
+  // corrected and uncorrectable flags, as secded_decode gives them
+  function automatic logic [1:0] record_status(input logic [71:0] word);
+    logic [6:0] syndrome;
+    logic       parity;
+    syndrome = syndrome_of(word[70:0]);
+    parity   = ^word;
+    if (parity)               return syndrome > 7'd71 ? 2'b01 : 2'b10;
+    else if (syndrome != '0)  return 2'b01;
+    else                      return 2'b00;
+  endfunction
+
+  function automatic logic [3:0] crossfade_words(input logic [1:0] code);
+    return code == 2'd3 ? 4'd4 : 4'(code);
+  endfunction
+
+  // memories
+  logic                  copy_read;
+  logic [INDEX_BITS-1:0] copy_address [3];
+  logic [71:0]           copy_rdata [3];
+  logic                  full_read;
+  logic [INDEX_BITS-1:0] full_address;
+  logic [71:0]           full_rdata [2];
+  logic                  record_write;
+  logic [INDEX_BITS-1:0] host_index;
+  logic [71:0]           record_word;
+  logic [71:0]           full_word [2];
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+    awg_cell_sram_1r1w #(
+      .ADDR_WIDTH (INDEX_BITS),
+      .DATA_WIDTH (72)
+    ) u_decision (
+      .clk           (clk),
+      .read_enable   (copy_read),
+      .read_address  (copy_address[copy]),
+      .read_data     (copy_rdata[copy]),
+      .write_enable  (record_write),
+      .write_address (host_index),
+      .write_data    (record_word)
+    );
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_full
+    awg_cell_sram_1r1w #(
+      .ADDR_WIDTH (INDEX_BITS),
+      .DATA_WIDTH (72)
+    ) u_full (
+      .clk           (clk),
+      .read_enable   (full_read),
+      .read_address  (full_address),
+      .read_data     (full_rdata[half]),
+      .write_enable  (record_write),
+      .write_address (host_index),
+      .write_data    (full_word[half])
+    );
+  end
+
+  // channel state
+  mode_t                 mode;
+  logic                  held_setup;
+  logic                  stream_seen;
+  logic                  first_run;
+  logic [1:0]            carried_tag;
+
+  // current descriptor, whose written bit was checked on entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  decision_t             current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [INDEX_BITS-1:0] current_index;
+  logic [INDEX_BITS-1:0] successor;
+  logic [WORD_BITS-1:0]  address;
+  logic [1:0]            phase;
+  logic                  at_last;
+  logic                  pending;
+  logic [3:0]            window;
+
+  // crossfade
+  logic                  blending;
+  logic [1:0]            blend_word;
+  logic [1:0]            blend_window;
+  logic [WORD_BITS-1:0]  continuation;
+  logic [WORD_BITS-1:0]  continuation_start;
+  logic [WORD_BITS-1:0]  continuation_last;
+
+  // loop stack, entry 0 on top
+  logic [STACK_DEPTH-1:0] stack_valid;
+  logic [INDEX_BITS-1:0]  stack_end    [STACK_DEPTH];
+  logic [INDEX_BITS-1:0]  stack_target [STACK_DEPTH];
+  logic [15:0]            stack_count  [STACK_DEPTH];
+  logic                   top_match;
+  logic                   top_zero;
+  logic                   stack_full;
+
+  // stage 1
+  issue_t                staged;
+  logic                  staged_fresh;
+  logic                  staged_flush;
+
+  // full record of the descriptor issued last cycle
+  secded_result_t        full_low;
+  secded_result_t        full_high;
+  logic                  full_fault;
+
+  assign full_low   = secded_decode(full_rdata[0]);
+  assign full_high  = secded_decode(full_rdata[1]);
+  assign full_fault = staged_fresh && (mode == MODE_RUN || mode == MODE_WAIT)
+                      && (full_low.uncorrectable || full_high.uncorrectable);
+
+  // candidate records
+  decision_t             candidate [3];
+  logic [2:0]            candidate_corrected;
+  logic [2:0]            candidate_uncorrectable;
+  logic [INDEX_BITS-1:0] candidate_index [3];
+  logic [INDEX_BITS-1:0] candidate_after [3];
+
+  always_comb
+    for (int k = 0; k < 3; k++) begin
+      candidate[k] = record_data(copy_rdata[k]);
+      {candidate_corrected[k], candidate_uncorrectable[k]} = record_status(copy_rdata[k]);
+    end
+
+  assign candidate_index[0] = successor;
+  assign candidate_index[1] = current.jump;
+  assign candidate_index[2] = current.loop;
+
+  for (genvar k = 0; k < 3; k++) begin : g_after
+    assign candidate_after[k] = candidate_index[k] + 1'b1;
+  end
+
+  // boundary rules
+  logic hit, jump_taken, loop_end, loop_taken, overflow, fall_through;
+  logic deciding, loading;
+
+  assign hit          = current.source && window[phase];
+  assign jump_taken   = (current.control[FLAG_JUMP_TRIGGER] && hit)
+                        || (at_last && current.control[FLAG_JUMP_END] && (pending || hit));
+  assign loop_end     = at_last && current.control[FLAG_LOOP_END] && !jump_taken;
+  assign loop_taken   = loop_end && (top_match ? !top_zero : current.repeat_above_one && !stack_full);
+  assign overflow     = loop_end && !top_match && current.repeat_above_one && stack_full;
+  assign fall_through = at_last && !jump_taken && !loop_taken && !overflow;
+
+  assign deciding = mode == MODE_RUN && entry_valid;
+  assign loading  = mode == MODE_LOAD;
+
+  // candidate select
+  logic [2:0]            pick;
+  logic                  boundary;
+  logic [1:0]            choice;
+  decision_t             chosen;
+  logic [INDEX_BITS-1:0] chosen_index;
+  logic                  chosen_corrected;
+  logic                  chosen_uncorrectable;
+  logic                  chosen_bad;
+
+  assign pick[0]  = loading || (deciding && fall_through && !current.control[FLAG_LAST]);
+  assign pick[1]  = deciding && jump_taken;
+  assign pick[2]  = deciding && loop_taken;
+  assign boundary = |pick;
+  assign choice   = pick[1] ? 2'd1 : pick[2] ? 2'd2 : 2'd0;
+
+  assign chosen               = candidate[choice];
+  assign chosen_index         = candidate_index[choice];
+  assign chosen_corrected     = boundary && candidate_corrected[choice];
+  assign chosen_uncorrectable = boundary && candidate_uncorrectable[choice];
+
+  // Memory powers up as zero words, which decode cleanly but lack the written
+  // bit, so a descriptor never written since power-on faults like a bad one.
+  assign chosen_bad           = chosen_uncorrectable || (boundary && !chosen.written);
+
+  // The boundary path: RAM output, syndrome, select and back to the address pins.
+  assign copy_read       = boundary || mode == MODE_FETCH;
+  assign copy_address[0] = mode == MODE_FETCH ? successor : candidate_after[choice];
+  assign copy_address[1] = chosen.jump;
+  assign copy_address[2] = chosen.loop;
+
+  // run start
+  logic [3:0] wait_bits, late_bits;
+  logic       run_start, late_start;
+
+  // A freshly loaded start descriptor takes a trigger anywhere in the entry.
+  assign wait_bits  = entry_trigger & {4{current.source}};
+  assign late_bits  = entry_trigger & (loading ? 4'b1111 : ~at_or_below(phase)) & {4{chosen.source}};
+  assign run_start  = mode == MODE_WAIT && entry_valid && wait_bits != 4'd0;
+  assign late_start = boundary && entry_valid && (loading || chosen.control[FLAG_WAIT])
+                      && late_bits != 4'd0;
+
+  // stack update
+  logic [STACK_DEPTH-1:0] outside;
+  logic [2:0]             pops;
+  logic [STACK_DEPTH-1:0] stack_valid_next;
+  logic [INDEX_BITS-1:0]  stack_end_next    [STACK_DEPTH];
+  logic [INDEX_BITS-1:0]  stack_target_next [STACK_DEPTH];
+  logic [15:0]            stack_count_next  [STACK_DEPTH];
+  logic [INDEX_BITS-1:0]  index_next;
+
+  always_comb begin
+    for (int i = 0; i < STACK_DEPTH; i++)
+      outside[i] = stack_valid[i]
+                   && (current.jump < stack_target[i] || current.jump > stack_end[i]);
+
+    pops = 3'd0;
+    for (int i = STACK_DEPTH - 1; i >= 0; i--)
+      pops = outside[i] ? pops + 3'd1 : 3'd0;
+
+    stack_valid_next  = stack_valid;
+    stack_end_next    = stack_end;
+    stack_target_next = stack_target;
+    stack_count_next  = stack_count;
+
+    if (pick[1]) begin
+      for (int i = 0; i < STACK_DEPTH; i++) begin
+        stack_valid_next[i]  = i + int'(pops) < STACK_DEPTH && stack_valid[(i + int'(pops)) % STACK_DEPTH];
+        stack_end_next[i]    = stack_end[(i + int'(pops)) % STACK_DEPTH];
+        stack_target_next[i] = stack_target[(i + int'(pops)) % STACK_DEPTH];
+        stack_count_next[i]  = stack_count[(i + int'(pops)) % STACK_DEPTH];
+      end
+    end else if (pick[2] && top_match) begin
+      stack_count_next[0] = stack_count[0] - 16'd1;
+    end else if (pick[2]) begin
+      for (int i = 1; i < STACK_DEPTH; i++) begin
+        stack_valid_next[i]  = stack_valid[i - 1];
+        stack_end_next[i]    = stack_end[i - 1];
+        stack_target_next[i] = stack_target[i - 1];
+        stack_count_next[i]  = stack_count[i - 1];
+      end
+      stack_valid_next[0]  = 1'b1;
+      stack_end_next[0]    = current_index;
+      stack_target_next[0] = current.loop;
+      stack_count_next[0]  = full_low.data[31:16] - 16'd2;
+    end else if (deciding && loop_end && top_match) begin
+      for (int i = 0; i < STACK_DEPTH - 1; i++) begin
+        stack_valid_next[i]  = stack_valid[i + 1];
+        stack_end_next[i]    = stack_end[i + 1];
+        stack_target_next[i] = stack_target[i + 1];
+        stack_count_next[i]  = stack_count[i + 1];
+      end
+      stack_valid_next[STACK_DEPTH - 1] = 1'b0;
+    end
+
+    if (loading) stack_valid_next = '0;
+  end
+
+  assign index_next = boundary ? chosen_index : current_index;
+
+  // full copy port, shared with host access while the channel is stopped
+  host_step_t host_step;
+
+  assign full_read    = boundary || host_step == HOST_READ;
+  assign full_address = host_step == HOST_READ ? host_index : chosen_index;
+
+  // stage 0 issue
+  issue_t issue_now;
+  logic   crossfade_on;
+
+  assign crossfade_on = chosen.control[7:6] != 2'd0;
+
+  always_comb begin
+    issue_now            = '0;
+    issue_now.entry      = entry_valid;
+    issue_now.time_base  = entry_time;
+    issue_now.epoch      = entry_epoch;
+    issue_now.phase      = phase;
+    issue_now.first_run  = first_run;
+    issue_now.address    = address + 1'b1;
+    issue_now.continuation = continuation == continuation_last ? continuation_start
+                                                               : continuation + 1'b1;
+    issue_now.window     = blend_window;
+    issue_now.blend_word = blend_word + 1'b1;
+    issue_now.blend      = blending && 4'(blend_word) + 4'd1 < crossfade_words(blend_window);
+
+    if (run_start) begin
+      issue_now.valid     = 1'b1;
+      issue_now.address   = current.start;
+      issue_now.phase     = lowest(wait_bits[2:0]);
+      issue_now.run_start = 1'b1;
+      issue_now.tag       = {1'b1, carried_tag, 1'b1};
+      issue_now.hop       = current.control[FLAG_HOP];
+      issue_now.blend     = 1'b0;
+    end else if (late_start) begin
+      issue_now.valid     = 1'b1;
+      issue_now.address   = chosen.start;
+      issue_now.phase     = lowest(late_bits[2:0]);
+      issue_now.run_start = 1'b1;
+      issue_now.tag       = {1'b1, pick[2] && !loading, pick[1], 1'b1};
+      issue_now.hop       = chosen.control[FLAG_HOP];
+      issue_now.blend     = 1'b0;
+    end else if (boundary && !loading) begin
+      issue_now.valid        = !chosen.control[FLAG_WAIT];
+      issue_now.address      = chosen.start;
+      issue_now.tag          = {1'b0, pick[2], pick[1], 1'b1};
+      issue_now.hop          = chosen.control[FLAG_HOP];
+      issue_now.blend        = crossfade_on;
+      issue_now.window       = chosen.control[7:6];
+      issue_now.blend_word   = 2'd0;
+      issue_now.continuation = at_last ? current.start : address + 1'b1;
+    end else if (deciding && !at_last && !jump_taken) begin
+      issue_now.valid = 1'b1;
+    end
+
+    if (chosen_bad) issue_now.valid = 1'b0;
+    if (!issue_now.valid) issue_now.blend = 1'b0;
+    if (!issue_now.run_start) issue_now.first_run = 1'b0;
+  end
+
+  // sequencing
+  logic entered;
+  logic miss;
+
+  assign entered = boundary && !chosen_bad;
+  assign miss    = (mode == MODE_RUN || (mode == MODE_WAIT && stream_seen)) && !entry_valid && !hold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mode         <= MODE_IDLE;
+      held_setup   <= 1'b0;
+      stream_seen  <= 1'b0;
+      first_run    <= 1'b0;
+      carried_tag  <= '0;
+      fault_cause  <= '0;
+      done         <= 1'b0;
+      current      <= '0;
+      current_index <= '0;
+      successor    <= '0;
+      address      <= '0;
+      phase        <= '0;
+      at_last      <= 1'b0;
+      pending      <= 1'b0;
+      window       <= '0;
+      blending     <= 1'b0;
+      blend_word   <= '0;
+      blend_window <= '0;
+      continuation <= '0;
+      continuation_start <= '0;
+      continuation_last  <= '0;
+      stack_valid  <= '0;
+      top_match    <= 1'b0;
+      top_zero     <= 1'b0;
+      stack_full   <= 1'b0;
+    end else begin
+
+      // windows for every phase, from this entry and the next
+      for (int lane = 0; lane < 4; lane++)
+        window[lane] <= |(entry_trigger & ~at_or_below(2'(lane)))
+                        || |(next_trigger & at_or_below(2'(lane)));
+
+      if (entry_valid) stream_seen <= 1'b1;
+
+      // descriptor entry
+      if (entered) begin
+        current       <= chosen;
+        current_index <= chosen_index;
+        successor     <= candidate_after[choice];
+        carried_tag   <= loading ? 2'b00 : {pick[2], pick[1]};
+        pending       <= 1'b0;
+        at_last       <= chosen.one_word;
+      end
+
+      stack_valid <= stack_valid_next;
+      for (int i = 0; i < STACK_DEPTH; i++) begin
+        stack_end[i]    <= stack_end_next[i];
+        stack_target[i] <= stack_target_next[i];
+        stack_count[i]  <= stack_count_next[i];
+      end
+      top_match  <= stack_valid_next[0] && stack_end_next[0] == index_next;
+      top_zero   <= stack_count_next[0] == 16'd0;
+      stack_full <= stack_valid_next[STACK_DEPTH - 1];
+
+      // word issue
+      if (issue_now.valid) begin
+        address <= issue_now.address;
+        phase   <= issue_now.phase;
+        if (!boundary && !run_start) begin
+          at_last <= issue_now.address == current.last;
+          pending <= pending || hit;
+        end
+        if (run_start) at_last <= current.one_word;
+      end
+
+      blending     <= issue_now.blend;
+      blend_word   <= issue_now.blend_word;
+      blend_window <= issue_now.window;
+      continuation <= issue_now.continuation;
+      if (boundary && !loading) begin
+        continuation_start <= current.start;
+        continuation_last  <= current.last;
+      end
+
+      // mode
+      if (stop) begin
+        mode <= MODE_IDLE;
+      end else if (full_fault) begin
+        mode        <= MODE_FAULT;
+        fault_cause <= FAULT_RECORD;
+      end else if (hold && (mode == MODE_RUN || mode == MODE_FAULT
+                            || (mode == MODE_WAIT && stream_seen))) begin
+        mode        <= MODE_FETCH;
+        held_setup  <= 1'b1;
+        successor   <= start_index;
+        fault_cause <= '0;
+        first_run   <= 1'b1;
+        stream_seen <= 1'b0;
+      end else begin
+        unique case (mode)
+          MODE_IDLE:
+            if (arm) begin
+              mode        <= MODE_FETCH;
+              held_setup  <= 1'b0;
+              successor   <= start_index;
+              fault_cause <= '0;
+              done        <= 1'b0;
+              first_run   <= 1'b1;
+              stream_seen <= 1'b0;
+            end
+          MODE_FETCH:
+            mode <= MODE_LOAD;
+          MODE_LOAD:
+            if (chosen_bad) begin
+              mode        <= MODE_FAULT;
+              fault_cause <= FAULT_RECORD;
+            end else if (late_start) begin
+              mode      <= MODE_RUN;
+              first_run <= 1'b0;
+            end else begin
+              mode <= MODE_WAIT;
+            end
+          MODE_WAIT:
+            if (miss) begin
+              mode        <= MODE_FAULT;
+              fault_cause <= FAULT_TICK;
+            end else if (run_start) begin
+              mode      <= MODE_RUN;
+              first_run <= 1'b0;
+            end
+          MODE_RUN:
+            if (miss) begin
+              mode        <= MODE_FAULT;
+              fault_cause <= FAULT_TICK;
+            end else if (chosen_bad) begin
+              mode        <= MODE_FAULT;
+              fault_cause <= FAULT_RECORD;
+            end else if (deciding && overflow) begin
+              mode        <= MODE_FAULT;
+              fault_cause <= FAULT_STACK;
+            end else if (deciding && fall_through && current.control[FLAG_LAST]) begin
+              mode <= MODE_IDLE;
+              done <= 1'b1;
+            end else if (boundary && chosen.control[FLAG_WAIT] && !late_start) begin
+              mode <= MODE_WAIT;
+            end
+          default: ;
+        endcase
+      end
+    end
+
+  // stage 1: full record check and frequency word
+  issue_t staged_next, issue_next;
+
+  always_comb begin
+    staged_next       = issue_now;
+    staged_next.valid = issue_now.valid && !full_fault;
+    issue_next           = staged;
+    issue_next.valid     = staged.valid && !full_fault;
+    issue_next.frequency = full_high.data[63:32];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      staged        <= '0;
+      staged_fresh  <= 1'b0;
+      staged_flush  <= 1'b0;
+      issue         <= '0;
+      flush         <= 1'b0;
+      missed        <= 1'b0;
+      corrected     <= '0;
+      uncorrectable <= '0;
+    end else begin
+      staged       <= staged_next;
+      staged_fresh <= entered && !full_fault;
+      staged_flush <= hold;
+      issue        <= issue_next;
+      flush        <= staged_flush;
+
+      missed        <= miss && !stop;
+      corrected     <= 2'(chosen_corrected && !full_fault)
+                       + 2'(staged_fresh && full_low.corrected)
+                       + 2'(staged_fresh && full_high.corrected);
+      uncorrectable <= 2'(chosen_uncorrectable && !full_fault)
+                       + 2'(staged_fresh && full_low.uncorrectable)
+                       + 2'(staged_fresh && full_high.uncorrectable);
+    end
+
+  assign arm_done = loading && !held_setup;
+
+  always_comb
+    unique case (mode)
+      MODE_IDLE:             state = STATE_IDLE;
+      MODE_FETCH, MODE_LOAD: state = held_setup ? STATE_WAITING : STATE_IDLE;
+      MODE_WAIT:             state = STATE_WAITING;
+      MODE_RUN:              state = STATE_RUNNING;
+      default:               state = STATE_FAULTED;
+    endcase
+
+  // host access
+  logic                  host_half;
+  logic [63:0]           host_data;
+  logic                  staged_low_valid;
+  logic [INDEX_BITS-1:0] staged_low_index;
+  logic [63:0]           staged_low;
+  logic                  low_ok, high_ok, paired;
+  logic [16:0]           segment_end;
+
+  // The low half waits here for the high half of the same descriptor, which
+  // checks both and writes the descriptor whole, so a refused pair leaves
+  // memory as it was.
+  assign segment_end = {1'b0, staged_low[63:48]} + {1'b0, staged_low[47:32]};
+  assign low_ok      = staged_low[15:9] == 7'd0
+                       && staged_low[47:32] != 16'd0
+                       && staged_low[63:48] < 16'(WORDS)
+                       && staged_low[47:32] <= 16'(WORDS)
+                       && segment_end <= 17'(WORDS);
+  assign high_ok     = host_wdata[15:0] < 16'(DESCRIPTORS) && host_wdata[31:16] < 16'(DESCRIPTORS);
+  assign paired      = staged_low_valid && staged_low_index == host_address[INDEX_BITS:1];
+
+  // record build
+  decision_t   record;
+  logic [15:0] repeat_count, length;
+
+  assign repeat_count = staged_low[31:16];
+  assign length       = staged_low[47:32];
+
+  always_comb begin
+    record.written          = 1'b1;
+    record.control          = staged_low[7:0];
+    record.source           = staged_low[8];
+    record.repeat_above_one = repeat_count > 16'd1;
+    record.one_word         = length == 16'd1;
+    record.start            = staged_low[WORD_BITS+47:48];
+    record.last             = staged_low[WORD_BITS+47:48] + length[WORD_BITS-1:0] - 1'b1;
+    record.jump             = host_data[INDEX_BITS-1:0];
+    record.loop             = host_data[INDEX_BITS+15:16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      host_step        <= HOST_IDLE;
+      host_response    <= 1'b0;
+      host_refused     <= 1'b0;
+      host_rdata       <= '0;
+      record_write     <= 1'b0;
+      staged_low_valid <= 1'b0;
+    end else begin
+      host_response <= 1'b0;
+      host_refused  <= 1'b0;
+      record_write  <= 1'b0;
+      unique case (host_step)
+        HOST_IDLE:
+          if (host_valid && !host_write) begin
+            host_step <= HOST_READ;
+          end else if (host_valid && !host_address[0]) begin
+            staged_low_valid <= 1'b1;
+            host_response    <= 1'b1;
+            host_rdata       <= '0;
+          end else if (host_valid) begin
+            staged_low_valid <= 1'b0;
+            if (paired && low_ok && high_ok) begin
+              host_step <= HOST_BUILD;
+            end else begin
+              host_response <= 1'b1;
+              host_refused  <= 1'b1;
+              host_rdata    <= '0;
+            end
+          end
+        HOST_READ:
+          host_step <= HOST_DECODE;
+        HOST_DECODE: begin
+          host_step     <= HOST_IDLE;
+          host_response <= 1'b1;
+          host_rdata    <= host_half ? full_high.data : full_low.data;
+        end
+        HOST_BUILD: begin
+          host_step    <= HOST_WRITE;
+          record_write <= 1'b1;
+        end
+        default: begin
+          host_step     <= HOST_IDLE;
+          host_response <= 1'b1;
+          host_rdata    <= '0;
+        end
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (host_step == HOST_IDLE && host_valid) begin
+      host_index    <= host_address[INDEX_BITS:1];
+      host_half     <= host_address[0];
+      host_data     <= host_wdata;
+      if (host_write && !host_address[0]) begin
+        staged_low_index <= host_address[INDEX_BITS:1];
+        staged_low       <= host_wdata;
+      end
+    end
+    if (host_step == HOST_BUILD) begin
+      record_word   <= {secded_check(64'(record)), 64'(record)};
+      full_word[0]  <= {secded_check(staged_low) ^ flip_check, staged_low ^ flip_data};
+      full_word[1]  <= {secded_check(host_data) ^ flip_check, host_data ^ flip_data};
+    end
+  end
+
+endmodule

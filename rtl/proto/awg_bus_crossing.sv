@@ -1,0 +1,211 @@
+// Host-to-engine bus crossing.
+// A request is held in host registers and announced by a gray sequence number,
+// and the engine side answers by echoing that number once its response is in
+// its own registers. Every request carries the count of engine resets and
+// holds, and the engine side drops one whose count is stale. While the engine
+// is in reset or held the host side answers busy at once, so it never waits on
+// an engine whose clock may have stopped.
+module awg_bus_crossing (
+  // host side
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+  input  logic        monitor_rst_n,
+  input  logic        engine_reset_request,
+  input  logic        hold,
+
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [19:0] bus_address,
+  input  logic [63:0] bus_wdata,
+  output logic        bus_ready,
+  output logic        bus_response,
+  output logic [1:0]  bus_status,
+  output logic [63:0] bus_rdata,
+
+  // engine side
+  input  logic        engine_clk,
+  input  logic        engine_por_n,
+  input  logic        engine_run_n,
+
+  output logic        engine_valid,
+  input  logic        engine_ready,
+  output logic        engine_write,
+  output logic [19:0] engine_address,
+  output logic [63:0] engine_wdata,
+  input  logic        engine_response,
+  input  logic [1:0]  engine_status,
+  input  logic [63:0] engine_rdata
+);
+
+  localparam logic [1:0] STATUS_BUSY = 2'd1;
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
+    return gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
+  endfunction
+
+  function automatic logic [3:0] binary_to_gray(input logic [3:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // reset count, cleared by power-on only
+  logic       blocking, blocking_last;
+  logic [3:0] reset_count;
+
+  assign blocking = engine_reset_request || hold;
+
+  always_ff @(posedge host_clk or negedge monitor_rst_n)
+    if (!monitor_rst_n) begin
+      blocking_last <= 1'b1;
+      reset_count   <= '0;
+    end else begin
+      blocking_last <= blocking;
+      if (blocking && !blocking_last)
+        reset_count <= binary_to_gray(gray_to_binary(reset_count) + 1'b1);
+    end
+
+  // host request registers
+  logic [1:0]  request_sequence, acknowledge_sync;
+  logic [3:0]  request_count;
+  logic        request_write;
+  logic [19:0] request_address;
+  logic [63:0] request_wdata;
+  logic        outstanding, engine_alive;
+
+  logic [1:0]  acknowledge_sequence;
+  logic [1:0]  response_status;
+  logic [63:0] response_rdata;
+
+  awg_sync_bit #(.WIDTH(2)) acknowledge_synchronizer (
+    .clk(host_clk), .rst_n(monitor_rst_n), .d(acknowledge_sequence), .q(acknowledge_sync)
+  );
+
+  logic engine_running;
+
+  awg_sync_bit alive_synchronizer (.clk(host_clk), .rst_n(host_rst_n), .d(engine_running), .q(engine_alive));
+
+  assign bus_ready = !outstanding;
+
+  always_ff @(posedge host_clk or negedge monitor_rst_n)
+    if (!monitor_rst_n) begin
+      request_sequence <= '0;
+      request_count    <= '0;
+      request_write    <= 1'b0;
+      request_address  <= '0;
+      request_wdata    <= '0;
+    end else if (bus_valid && !outstanding && !blocking && engine_alive) begin
+      request_sequence <= {request_sequence[0], ~request_sequence[1]};
+      request_count    <= reset_count;
+      request_write    <= bus_write;
+      request_address  <= bus_address;
+      request_wdata    <= bus_wdata;
+    end
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      outstanding  <= 1'b0;
+      bus_response <= 1'b0;
+      bus_status   <= '0;
+      bus_rdata    <= '0;
+    end else begin
+      bus_response <= 1'b0;
+      if (!outstanding) begin
+        if (bus_valid && (blocking || !engine_alive)) begin
+          bus_response <= 1'b1;
+          bus_status   <= STATUS_BUSY;
+          bus_rdata    <= '0;
+        end else if (bus_valid) begin
+          outstanding <= 1'b1;
+        end
+      end else if (blocking || !engine_alive) begin
+        outstanding  <= 1'b0;
+        bus_response <= 1'b1;
+        bus_status   <= STATUS_BUSY;
+        bus_rdata    <= '0;
+      end else if (acknowledge_sync == request_sequence) begin
+        // response registers were loaded a cycle before the echo changed
+        outstanding  <= 1'b0;
+        bus_response <= 1'b1;
+        bus_status   <= response_status;
+        bus_rdata    <= response_rdata;
+      end
+    end
+
+  // engine side
+  logic [1:0] request_sync, serving;
+  logic [3:0] count_sync;
+  logic       run;
+
+  awg_sync_bit #(.WIDTH(2)) request_synchronizer (
+    .clk(engine_clk), .rst_n(engine_por_n), .d(request_sequence), .q(request_sync)
+  );
+  awg_sync_bit #(.WIDTH(4)) count_synchronizer (
+    .clk(engine_clk), .rst_n(engine_por_n), .d(reset_count), .q(count_sync)
+  );
+
+  // engine_run_n falls at once with reset or hold, so retime it before use
+  always_ff @(posedge engine_clk or negedge engine_por_n)
+    if (!engine_por_n) run <= 1'b0;
+    else               run <= engine_run_n;
+
+  always_ff @(posedge engine_clk or negedge engine_run_n)
+    if (!engine_run_n) engine_running <= 1'b0;
+    else               engine_running <= run;
+
+  typedef enum logic [1:0] {IDLE, PRESENT, WAIT, ACKNOWLEDGE} engine_state_t;
+
+  engine_state_t engine_state;
+
+  always_ff @(posedge engine_clk or negedge engine_run_n)
+    if (!engine_run_n) begin
+      engine_state   <= IDLE;
+      engine_valid   <= 1'b0;
+      engine_write   <= 1'b0;
+      engine_address <= '0;
+      engine_wdata   <= '0;
+      serving        <= '0;
+    end else
+      case (engine_state)
+        IDLE:
+          if (run && request_sync != acknowledge_sequence && request_count == count_sync) begin
+            serving        <= request_sync;
+            engine_valid   <= 1'b1;
+            engine_write   <= request_write;
+            engine_address <= request_address;
+            engine_wdata   <= request_wdata;
+            engine_state   <= PRESENT;
+          end
+
+        PRESENT:
+          if (engine_ready) begin
+            engine_valid <= 1'b0;
+            engine_state <= WAIT;
+          end
+
+        WAIT:
+          if (engine_response) engine_state <= ACKNOWLEDGE;
+
+        ACKNOWLEDGE: engine_state <= IDLE;
+
+        default: engine_state <= IDLE;
+      endcase
+
+  // The echo is not reset with the engine. While the engine is blocked it
+  // follows the request number, which drops whatever was announced, and a stale
+  // request is dropped the same way.
+  always_ff @(posedge engine_clk or negedge engine_por_n)
+    if (!engine_por_n) begin
+      acknowledge_sequence <= '0;
+      response_status      <= '0;
+      response_rdata       <= '0;
+    end else if (!run) begin
+      acknowledge_sequence <= request_sync;
+    end else if (engine_state == IDLE && request_sync != acknowledge_sequence && request_count != count_sync) begin
+      acknowledge_sequence <= request_sync;
+    end else if (engine_state == WAIT && engine_response) begin
+      response_status <= engine_status;
+      response_rdata  <= engine_rdata;
+    end else if (engine_state == ACKNOWLEDGE) begin
+      acknowledge_sequence <= serving;
+    end
+
+endmodule

@@ -1,0 +1,19 @@
+// Reset synchronizer, asserted asynchronously and released on clk
+module awg_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n
+);
+
+  (* async_reg = "true" *) logic meta;
+
+  always_ff @(posedge clk or negedge arst_n)
+    if (!arst_n) begin
+      meta  <= 1'b0;
+      rst_n <= 1'b0;
+    end else begin
+      meta  <= 1'b1;
+      rst_n <= meta;
+    end
+
+endmodule

@@ -1,0 +1,85 @@
+// Trace records from the engine clock to the host clock, 512 entries of 72 bits
+module awg_trace_fifo (
+  input  logic        engine_clk,
+  input  logic        engine_rst_n,
+  input  logic        trace_valid,
+  input  logic [67:0] trace_record,
+  output logic        trace_dropped,
+
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+  input  logic        read,
+  output logic        read_valid,
+  output logic [71:0] read_data,
+  output logic        empty
+);
+
+  localparam int ADDR_WIDTH = 9;
+
+  function automatic logic [ADDR_WIDTH:0] to_gray(input logic [ADDR_WIDTH:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [ADDR_WIDTH:0] to_binary(input logic [ADDR_WIDTH:0] gray);
+    logic [ADDR_WIDTH:0] binary;
+    binary[ADDR_WIDTH] = gray[ADDR_WIDTH];
+    for (int i = ADDR_WIDTH - 1; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
+    return binary;
+  endfunction
+
+  logic [ADDR_WIDTH:0] write_pointer, write_gray, write_gray_sync;
+  logic [ADDR_WIDTH:0] read_pointer, read_gray, read_gray_sync;
+  logic                full, write_enable, read_enable;
+
+  awg_sync_bit #(.WIDTH(ADDR_WIDTH + 1)) write_sync (.clk(host_clk),   .rst_n(host_rst_n),   .d(write_gray), .q(write_gray_sync));
+  awg_sync_bit #(.WIDTH(ADDR_WIDTH + 1)) read_sync  (.clk(engine_clk), .rst_n(engine_rst_n), .d(read_gray),  .q(read_gray_sync));
+
+  // write side
+  assign full         = (ADDR_WIDTH + 1)'(write_pointer - to_binary(read_gray_sync)) == (ADDR_WIDTH + 1)'(1 << ADDR_WIDTH);
+  assign write_enable = trace_valid && !full;
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+      trace_dropped <= 1'b0;
+    end else begin
+      trace_dropped <= trace_valid && full;
+      if (write_enable) begin
+        write_pointer <= write_pointer + 1'b1;
+        write_gray    <= to_gray(write_pointer + 1'b1);
+      end
+    end
+
+  // The wrapper reads on the falling edge, so the enable comes from a
+  // registered empty flag to keep the half-cycle path short.
+  logic [ADDR_WIDTH:0] read_pointer_next;
+
+  assign read_enable       = read && !empty;
+  assign read_pointer_next = read_pointer + (ADDR_WIDTH + 1)'(read_enable);
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      read_valid   <= 1'b0;
+      empty        <= 1'b1;
+    end else begin
+      read_valid   <= read_enable;
+      read_pointer <= read_pointer_next;
+      read_gray    <= to_gray(read_pointer_next);
+      empty        <= to_binary(write_gray_sync) == read_pointer_next;
+    end
+
+  awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(ADDR_WIDTH), .DATA_WIDTH(72)) storage (
+    .write_clk    (engine_clk),
+    .write_enable (write_enable),
+    .write_address(write_pointer[ADDR_WIDTH-1:0]),
+    .write_data   ({4'b0, trace_record}),
+    .read_clk     (host_clk),
+    .read_enable  (read_enable),
+    .read_address (read_pointer[ADDR_WIDTH-1:0]),
+    .read_data    (read_data)
+  );
+
+endmodule

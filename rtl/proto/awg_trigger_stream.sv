@@ -1,0 +1,159 @@
+// Trigger capture on port A and the trigger-stream FIFO into the engine.
+// The pin is sampled in its input register every port cycle and four samples
+// make one entry, written with the time base of the first into an 8-entry
+// dual-clock FIFO with gray pointers. The engine side restarts from the write
+// pointer after a reset or hold, waits for a fill of 2 and then takes one entry
+// per engine cycle, which the 4:1 clock ratio keeps level. An entry whose time
+// does not follow the last one by 4 stops the stream and asks the clocking unit
+// for a synchronization.
+module awg_trigger_stream (
+  // port A side
+  input  logic        port_clk,
+  input  logic        port_rst_n,
+  input  logic        trigger_pin,
+  input  logic [15:0] time_base,
+  input  logic        time_running,
+  input  logic [2:0]  epoch,
+
+  // engine side
+  input  logic        engine_clk,
+  input  logic        engine_por_n,
+  input  logic        engine_run_n,
+  output logic        tick_valid,
+  output logic [15:0] tick_time,
+  output logic [2:0]  tick_epoch,
+  output logic [3:0]  tick_trigger,
+  output logic        resync_request
+);
+
+  localparam int DEPTH      = 8;
+  localparam int START_FILL = 2;
+
+  // IDDRX1F gives the rising-edge sample on Q0 one port cycle after the edge,
+  // and the fabric register adds one, so a sample reaches the entry 3 cycles
+  // after its own port cycle.
+  localparam int INPUT_DELAY = 3;
+
+  // input register
+  logic trigger_input, trigger_sample;
+
+  IDDRX1F input_register (
+    .D(trigger_pin), .SCLK(port_clk), .RST(1'b0), .Q0(trigger_input), .Q1()
+  );
+
+  always_ff @(posedge port_clk or negedge port_rst_n)
+    if (!port_rst_n) trigger_sample <= 1'b0;
+    else             trigger_sample <= trigger_input;
+
+  // entry assembly
+  logic [15:0] sample_time;
+  logic [1:0]  warm_up;
+  logic [2:0]  trigger_bits;
+  logic        entry_write;
+  logic [22:0] entry;
+
+  assign sample_time = time_base - 16'(INPUT_DELAY);
+
+  always_ff @(posedge port_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      warm_up      <= '0;
+      trigger_bits <= '0;
+      entry_write  <= 1'b0;
+      entry        <= '0;
+    end else begin
+      if (time_running && warm_up != 2'(INPUT_DELAY)) warm_up <= warm_up + 1'b1;
+      entry_write <= 1'b0;
+      if (warm_up == 2'(INPUT_DELAY)) begin
+        if (sample_time[1:0] != 2'd3) trigger_bits[sample_time[1:0]] <= trigger_sample;
+        if (sample_time[1:0] == 2'd3) begin
+          entry_write <= 1'b1;
+          entry       <= {sample_time[15:2], 2'b00, epoch, trigger_sample, trigger_bits[2:0]};
+        end
+      end
+    end
+
+  // write side
+  logic [DEPTH-1:0][22:0] storage;
+  logic [3:0]             write_pointer, write_gray, read_gray_sync, read_pointer_seen;
+
+  assign read_pointer_seen = read_gray_sync ^ (read_gray_sync >> 1) ^ (read_gray_sync >> 2) ^ (read_gray_sync >> 3);
+
+  // entries are dropped while the FIFO is full, which happens only while the
+  // engine is held or its clock is stopped
+  logic entry_taken;
+
+  assign entry_taken = entry_write && 4'(write_pointer - read_pointer_seen) != 4'(DEPTH);
+
+  always_ff @(posedge port_clk)
+    if (entry_taken) storage[write_pointer[2:0]] <= entry;
+
+  always_ff @(posedge port_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (entry_taken) begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray    <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
+    end
+
+  // read side
+  typedef enum logic [1:0] {TRACK, FILL, STREAM, STOPPED} read_state_t;
+
+  read_state_t read_state;
+  logic [3:0]  read_pointer, read_gray, write_gray_sync, write_pointer_seen;
+  logic [22:0] head;
+  logic        first_entry;
+
+  assign head = storage[read_pointer[2:0]];
+
+  assign write_pointer_seen = write_gray_sync ^ (write_gray_sync >> 1) ^ (write_gray_sync >> 2) ^ (write_gray_sync >> 3);
+
+  awg_sync_bit #(.WIDTH(4)) write_sync (.clk(engine_clk), .rst_n(engine_por_n), .d(write_gray), .q(write_gray_sync));
+  awg_sync_bit #(.WIDTH(4)) read_sync  (.clk(port_clk),   .rst_n(port_rst_n),   .d(read_gray),  .q(read_gray_sync));
+
+  // engine_run_n is low through engine reset and hold
+  always_ff @(posedge engine_clk or negedge engine_run_n)
+    if (!engine_run_n) begin
+      read_state     <= TRACK;
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      first_entry    <= 1'b1;
+      resync_request <= 1'b0;
+      tick_valid     <= 1'b0;
+      tick_time      <= '0;
+      tick_epoch     <= '0;
+      tick_trigger   <= '0;
+    end else begin
+      tick_valid <= 1'b0;
+      case (read_state)
+        TRACK: begin
+          read_pointer <= write_pointer_seen;
+          read_gray    <= write_gray_sync;
+          read_state   <= FILL;
+        end
+
+        FILL:
+          if (4'(write_pointer_seen - read_pointer) >= 4'(START_FILL)) read_state <= STREAM;
+
+        STREAM:
+          if (write_pointer_seen != read_pointer) begin
+            if (!first_entry && head[22:7] != tick_time + 16'd4) begin
+              resync_request <= 1'b1;
+              read_state     <= STOPPED;
+            end else begin
+              {tick_time, tick_epoch, tick_trigger} <= head;
+              tick_valid   <= 1'b1;
+              first_entry  <= 1'b0;
+              read_pointer <= read_pointer + 1'b1;
+              read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+            end
+          end
+
+        // left only through hold or reset
+        STOPPED: ;
+
+        default: read_state <= TRACK;
+      endcase
+    end
+
+endmodule
