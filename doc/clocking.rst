@@ -82,8 +82,8 @@ Trigger capture and stream
 --------------------------
 
 The trigger pin (LVDS) is sampled by the input register of its pin on
-``port_clk``. The port cycle ``T`` of a trigger is the time base at the edge
-that samples it high. Port A collects four samples per entry and writes the
+``port_clk``. The port cycle ``T`` of a trigger is the value the time base
+holds just before the rising edge that samples the pin high. Port A collects four samples per entry and writes the
 entry (time base of the first sample, epoch, four bits) into a dual-clock FIFO
 of 8 entries when the time base reaches ``t + 3``. The engine side starts
 taking entries once the FIFO holds 2, then takes one per engine cycle. The
@@ -162,10 +162,17 @@ previous one plus 4, stops taking entries and asks the clocking unit for a
 synchronization, which re-arms the channels.
 
 The host-to-engine crossing tags every request with the engine's reset count,
-which lives in a register cleared by power-on only. The engine side executes
-a request only if its tag equals the count, and the host side answers with an
-error at once while the engine is in reset or held, so a request answered with
-an error never executes later.
+which lives in a register cleared by power-on only and also counts every rise
+of ``hold``. The engine side executes a request only if its tag equals the
+count, and the host side answers with an error at once while the engine is in
+reset or held, so a request answered with an error never executes later. An
+engine reset requested by the host port waits for the response of the request
+in flight, so the answer always matches what the engine did. Only a hold (a
+synchronization or a reference loss) can overtake a request that the engine may
+already have executed. That request is answered with the error too, because
+its response cannot cross back, so after a hold the error means that the
+request may have executed once and will not execute again, and the host reads
+the state back before repeating it.
 
 Reference loss
 --------------

@@ -81,9 +81,12 @@ Findings
        reset, because the engine saw the old request as new.
      - medium
      - Every request carries the engine's reset count, and the engine executes
-       only a request whose tag equals the count.
-     - Top-level test resetting the engine at every cycle offset around a write
-       (not built yet)
+       only a request whose tag equals the count. A host-requested engine reset
+       waits for the request in flight. A hold that overtakes a request is
+       answered with the error, which then means "may have executed once, never
+       again", and the host reads back.
+     - Top-level test ``write_reset`` resetting the engine at every host-cycle
+       offset from -8 to 48 around a write, checking memory against the response
    * - R8
      - Two EBR per DAC port could not take 128 bits per engine cycle, because one
        write port is at most 36 bits wide.

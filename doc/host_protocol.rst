@@ -102,7 +102,8 @@ Code  Name              Meaning
 3     bad-length        length field, count or payload size is wrong
 4     bad-session       the request's session is not the current one, not executed
 5     bad-sequence      the sequence number is neither the next nor a repeat, not executed
-6     engine-in-reset   the engine was in reset at the word where the command stopped
+6     engine-in-reset   the engine was in reset at the word where the command stopped,
+                        which may have executed once (read it back)
 7     engine-error      the engine answered "bad data" or did not answer
 8     bad-command       unknown command code or capture action
 ====  ================  ==============================================================

@@ -4,7 +4,9 @@
 // its own registers. Every request carries the count of engine resets and
 // holds, and the engine side drops one whose count is stale. While the engine
 // is in reset or held the host side answers busy at once, so it never waits on
-// an engine whose clock may have stopped.
+// an engine whose clock may have stopped. A reset request from the host port
+// waits for the outstanding request's response, so only a hold can overtake a
+// request that the engine may already have executed.
 module awg_bus_crossing (
   // host side
   input  logic        host_clk,
@@ -12,6 +14,7 @@ module awg_bus_crossing (
   input  logic        monitor_rst_n,
   input  logic        engine_reset_request,
   input  logic        hold,
+  output logic        engine_reset_granted,
 
   input  logic        bus_valid,
   input  logic        bus_write,
@@ -48,18 +51,21 @@ module awg_bus_crossing (
   endfunction
 
   // reset count, cleared by power-on only
-  logic       blocking, blocking_last;
+  logic       blocking, stopping, stopping_last, outstanding;
   logic [3:0] reset_count;
 
   assign blocking = engine_reset_request || hold;
+  assign stopping = engine_reset_granted || hold;
 
   always_ff @(posedge host_clk or negedge monitor_rst_n)
     if (!monitor_rst_n) begin
-      blocking_last <= 1'b1;
-      reset_count   <= '0;
+      engine_reset_granted <= 1'b0;
+      stopping_last        <= 1'b1;
+      reset_count          <= '0;
     end else begin
-      blocking_last <= blocking;
-      if (blocking && !blocking_last)
+      engine_reset_granted <= engine_reset_request && (engine_reset_granted || !outstanding);
+      stopping_last        <= stopping;
+      if (stopping && !stopping_last)
         reset_count <= binary_to_gray(gray_to_binary(reset_count) + 1'b1);
     end
 
@@ -69,7 +75,7 @@ module awg_bus_crossing (
   logic        request_write;
   logic [19:0] request_address;
   logic [63:0] request_wdata;
-  logic        outstanding, engine_alive;
+  logic        engine_alive;
 
   logic [1:0]  acknowledge_sequence;
   logic [1:0]  response_status;
@@ -81,7 +87,8 @@ module awg_bus_crossing (
 
   logic engine_running;
 
-  awg_sync_bit alive_synchronizer (.clk(host_clk), .rst_n(host_rst_n), .d(engine_running), .q(engine_alive));
+  // Not under the host reset, so a request in the first cycle after it sees the engine as it is
+  awg_sync_bit alive_synchronizer (.clk(host_clk), .rst_n(monitor_rst_n), .d(engine_running), .q(engine_alive));
 
   assign bus_ready = !outstanding;
 
@@ -116,7 +123,7 @@ module awg_bus_crossing (
         end else if (bus_valid) begin
           outstanding <= 1'b1;
         end
-      end else if (blocking || !engine_alive) begin
+      end else if (hold || !engine_alive) begin
         outstanding  <= 1'b0;
         bus_response <= 1'b1;
         bus_status   <= STATUS_BUSY;

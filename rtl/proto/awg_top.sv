@@ -59,14 +59,14 @@ module awg_top (
   );
 
   // host resets
-  logic host_reset, host_rst_n, engine_reset;
+  logic host_reset, host_rst_n, engine_reset, engine_reset_granted;
 
   awg_reset_sync host_reset_sync (.clk(host_clk), .arst_n(rst_n && monitor_rst_n && !host_reset), .rst_n(host_rst_n));
 
   // engine resets, hold and the blocked state seen by the crossings
   logic engine_arst_n, engine_rst_n, engine_run_n, engine_por_n, engine_hold;
 
-  assign engine_arst_n = monitor_rst_n && !engine_reset;
+  assign engine_arst_n = monitor_rst_n && !engine_reset_granted;
 
   awg_reset_sync engine_reset_sync (.clk(engine_clk), .arst_n(engine_arst_n),          .rst_n(engine_rst_n));
   awg_reset_sync engine_run_sync   (.clk(engine_clk), .arst_n(engine_arst_n && !hold), .rst_n(engine_run_n));
@@ -128,7 +128,7 @@ module awg_top (
   logic [1:0]  engine_status;
 
   awg_bus_crossing bus_crossing (
-    .host_clk, .host_rst_n, .monitor_rst_n, .engine_reset_request(engine_reset), .hold,
+    .host_clk, .host_rst_n, .monitor_rst_n, .engine_reset_request(engine_reset), .hold, .engine_reset_granted,
     .bus_valid, .bus_write, .bus_address, .bus_wdata,
     .bus_ready, .bus_response, .bus_status, .bus_rdata,
     .engine_clk, .engine_por_n, .engine_run_n,

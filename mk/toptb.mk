@@ -1,0 +1,54 @@
+# Self-checking top-level testbench against the reference model
+TOPTB_OUT := $(BUILD)/toptb
+TOPTB_RTL := tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv \
+	$(sort $(wildcard rtl/cells/ecp5/*.sv)) $(shell cat rtl/engine/files.f) $(shell cat rtl/proto/files.f)
+TOPTB_BENCH := tb/top/dac_receiver.sv tb/top/tb_top.sv
+TOPTB_SOURCES := $(TOPTB_RTL) $(TOPTB_BENCH) tb/top/tb_top_tests.svh rtl/engine/files.f rtl/proto/files.f
+TOPTB_BIN := $(TOPTB_OUT)/verilator/tb_top
+TOPTB_X_BIN := $(TOPTB_OUT)/verilator_x/tb_top
+TOPTB_PRIMITIVES_BIN := $(TOPTB_OUT)/primitives/primitives_check
+TOPTB_VVP := $(TOPTB_OUT)/icarus/tb_top.vvp
+TOPTB_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-WAITCONST -Wno-ZERODLY -Wno-MULTIDRIVEN
+TOPTB_JOBS ?= $(shell nproc)
+
+.PHONY: toptb-build test-top test-top-long test-top-icarus
+test: test-top
+full: test-top-long
+
+toptb-build: $(TOPTB_BIN) $(TOPTB_X_BIN) $(TOPTB_PRIMITIVES_BIN)
+
+$(TOPTB_BIN): $(TOPTB_SOURCES)
+	mkdir -p $(TOPTB_OUT)/verilator
+	verilator --binary --timing -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+		--top-module tb_top -Itb/top --Mdir $(TOPTB_OUT)/verilator -o tb_top \
+		$(TOPTB_RTL) $(TOPTB_BENCH)
+
+# Every register and memory starts from a value drawn at run time
+$(TOPTB_X_BIN): $(TOPTB_SOURCES)
+	mkdir -p $(TOPTB_OUT)/verilator_x
+	verilator --binary --timing -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+		--x-initial unique --x-assign unique \
+		--top-module tb_top -Itb/top --Mdir $(TOPTB_OUT)/verilator_x -o tb_top \
+		$(TOPTB_RTL) $(TOPTB_BENCH)
+
+$(TOPTB_PRIMITIVES_BIN): tb/primitives/ecp5_clocking.sv tb/top/dac_receiver.sv tb/top/primitives_check.sv
+	mkdir -p $(TOPTB_OUT)/primitives
+	verilator --binary --timing -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+		--top-module primitives_check --Mdir $(TOPTB_OUT)/primitives -o primitives_check $^
+
+TOPTB_RUN = $(PYTHON) tb/top/run_tests.py --list tb/top/tests.list --tool $(BUILD)/model/awg_model \
+	--verilator-binary $(TOPTB_BIN) --verilator-x-binary $(TOPTB_X_BIN) \
+	--primitives-binary $(TOPTB_PRIMITIVES_BIN) --icarus-binary $(TOPTB_VVP) \
+	--out $(TOPTB_OUT) --jobs $(TOPTB_JOBS)
+
+test-top: $(BUILD)/model/awg_model toptb-build
+	$(TOPTB_RUN) --group ci
+
+test-top-long: $(BUILD)/model/awg_model toptb-build
+	$(TOPTB_RUN) --group long
+
+# Four-state run under Icarus, which does not take the engine source yet
+test-top-icarus: $(BUILD)/model/awg_model
+	mkdir -p $(TOPTB_OUT)/icarus
+	iverilog -g2012 -o $(TOPTB_VVP) -s tb_top -Itb/top $(TOPTB_RTL) $(TOPTB_BENCH)
+	$(TOPTB_RUN) --group icarus

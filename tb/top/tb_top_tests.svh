@@ -1,0 +1,630 @@
+// Tests of tb_top, included in its module body
+
+  task automatic read_case(input string load_path, input string expect_path, output bit ok);
+    bit load_ok, expect_ok;
+    read_load(load_path, load_ok);
+    check(load_ok, {"read ", load_path});
+    read_expect(expect_path, expect_ok);
+    check(expect_ok, {"read ", expect_path});
+    ok = load_ok && expect_ok;
+  endtask
+
+  // Trigger pulse one reference cycle long, launched 1.5 ns after a rising
+  // reference edge. Returns that edge's count and the port A time base that
+  // samples the pulse.
+  task automatic trigger_on_reference(output longint edge_count, output longint sampled_time);
+    triggers_by_time = 1'b0;
+    @(posedge ref_clk_p);
+    edge_count = reference_cycles;
+    #1500 trig_p = 1'b1;
+    // the same falling edge may or may not have updated time_a yet
+    @(negedge `PORT_CLK);
+    sampled_time = time_a + longint'(16'(`TIME_BASE - time_a_last));
+    @(posedge ref_clk_p);
+    #1500 trig_p = 1'b0;
+    triggers_by_time = 1'b1;
+  endtask
+
+  // Last time either port sent anything but a framed zero, and whether both
+  // kept sending frames through the window
+  task automatic watch_mid_scale(input longint since, input realtime window, input string what);
+    int unsigned cycles_a, cycles_b, errors_a, errors_b;
+    longint settled;
+    #(since + 1.0e6 - $realtime);
+    cycles_a = receiver_a.cycles;
+    cycles_b = receiver_b.cycles;
+    errors_a = receiver_a.framing_errors;
+    errors_b = receiver_b.framing_errors;
+    #(window);
+    settled = last_nonzero[0] > last_nonzero[1] ? last_nonzero[0] : last_nonzero[1];
+    if (resumed[0] < 0 && resumed[1] < 0)
+      $display("%s: last sample other than zero %0d ns after the last reference edge, frames never stopped",
+               what, settled > since ? (settled - since) / 1000 : 0);
+    else
+      $display("%s: last sample other than zero %0d ns, framed zeros from %0d and %0d ns after the last reference edge",
+               what, settled > since ? (settled - since) / 1000 : 0, (resumed[0] - since) / 1000, (resumed[1] - since) / 1000);
+    // no resumption means the port clock never stopped
+    check(resumed[0] <= since + 1000000 && resumed[1] <= since + 1000000,
+          {what, ": framed zeros at both ports within 1 us"});
+    check(settled <= since + 1000000, {what, ": mid-scale at both ports within 1 us"});
+    check(receiver_a.cycles - cycles_a > int'(0.95 * window / 6666.7)
+          && receiver_b.cycles - cycles_b > int'(0.95 * window / 6666.7),
+          {what, ": frames keep running on both ports"});
+    check(receiver_a.framing_errors == errors_a && receiver_b.framing_errors == errors_b,
+          {what, ": no framing errors while on the oscillator"});
+  endtask
+
+  task automatic remove_reference(output longint last_edge);
+    resume_mark = longint'($realtime);
+    resumed = '{-1, -1};
+    reference_on = 1'b0;
+    #20000;
+    last_edge = reference_last_edge;
+  endtask
+
+  // 1: a case through the top
+  task automatic test_case(input string load_path, input string expect_path);
+    bit ok;
+    longint base;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+    mark_pins();
+    load_case(ok);
+    $display("%0d set-up writes, %0d refused, loaded at %0.1f us", load_address.size(), write_refusals, $realtime / 1.0e6);
+    start_case(base);
+    finish_case(base, "case");
+    check_pins_clean("case");
+    check(bus_requests == bus_responses, "one response per request");
+  endtask
+
+  // 4: trigger-to-first-sample latency over engine resets and relocks
+  task automatic test_latency(input string load_path, input string expect_path);
+    bit ok;
+    longint edge_count, sampled_time, base;
+    longint latency [2][$];
+    longint phases [2][$];
+    int iterations;
+    if (!$value$plusargs("iterations=%d", iterations)) iterations = 12;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+    mark_pins();
+
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      load_case(ok);
+      #(1.0e6 * fraction("tb.latency", iteration));
+      scoreboard_clear();
+      trigger_on_reference(edge_count, sampled_time);
+      base = sampled_time - load_triggers[0];
+      case_base = 16'(base);
+      comparing = 1'b1;
+      while (time_a < base + load_end + 64) #100000;
+      comparing = 1'b0;
+      check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == expected.size() && compared[1] == expected.size(),
+            $sformatf("iteration %0d: samples match the model by time base", iteration));
+      check_pins_clean($sformatf("iteration %0d", iteration));
+      for (int p = 0; p < 2; p++) begin
+        latency[p].push_back(first_nonzero_reference[p] - edge_count);
+        phases[p].push_back(first_nonzero_phase[p]);
+      end
+      $display("iteration %0d: trigger at reference cycle %0d, time base %0d, first sample %0d and %0d reference cycles later, %0d and %0d ps after the edge",
+               iteration, edge_count, 16'(sampled_time), latency[0][iteration], latency[1][iteration],
+               phases[0][iteration], phases[1][iteration]);
+      check(latency[0][iteration] == latency[0][0] && latency[1][iteration] == latency[0][0],
+            $sformatf("iteration %0d: latency in reference cycles as before on both ports", iteration));
+      check(phases[0][iteration] - phases[1][iteration] < 200 && phases[1][iteration] - phases[0][iteration] < 200,
+            $sformatf("iteration %0d: both ports emit in the same part of the reference cycle", iteration));
+
+      // engine reset on even iterations, reference removed and restored on odd ones
+      if (iteration % 2 == 0) begin
+        force dut.host_port.engine_reset = 1'b1;
+        #(200000 + 800000 * fraction("tb.latency.reset", iteration));
+        release dut.host_port.engine_reset;
+
+        // the rows missed across the reset show as one underflow up to L port cycles later
+        #2.0e6;
+        wait_engine_ready(ok);
+      end else begin
+        longint last_edge;
+        remove_reference(last_edge);
+        #(2.0e6 + 3.0e6 * fraction("tb.latency.loss", iteration));
+        reference_on = 1'b1;
+        #1.0e6;
+        wait_on_reference(400.0e6, ok);
+        check(ok, $sformatf("iteration %0d: back on the reference", iteration));
+        if (!ok) return;
+        wait_engine_ready(ok);
+      end
+      mark_pins();
+    end
+    $display("latency %0d reference cycles, %0d iterations", latency[0][0], iterations);
+  endtask
+
+  // 5: reference loss before, during and after a synchronization, and with
+  // host-port resets around it
+  task automatic tone_from_now(output longint base);
+    longint edge_count, sampled_time;
+    logic [1:0] status;
+    bit ok;
+    for (int channel = 0; channel < 4; channel++) bus_write(channel_register(channel, 0), 64'd2, status);
+    load_case(ok);
+    scoreboard_clear();
+    trigger_on_reference(edge_count, sampled_time);
+    base = sampled_time - load_triggers[0];
+  endtask
+
+  task automatic test_reference_loss(input string load_path, input string expect_path);
+    bit ok;
+    longint base, last_edge;
+    int unsigned losses;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+
+    // while running
+    tone_from_now(base);
+    #(3.0e6 + 2.0e6 * fraction("tb.loss", 0));
+    check(last_nonzero[0] > longint'($realtime) - 100000, "tone playing before the loss");
+    losses = dut.loss_count;
+    host_period_clear();
+    remove_reference(last_edge);
+    fork
+      watch_mid_scale(last_edge, 3.0e6, "loss while running");
+      begin
+        #(last_edge + 1.0e6 - $realtime);
+        check(led[1] === 1'b1 && led[0] === 1'b0, "loss shown on the LEDs within 1 us");
+      end
+    join
+    check(dut.loss_count == 8'(losses + 1), "loss counted once");
+    check(host_period_low > 7990 && host_period_high < 8010, "host clock unaffected");
+
+    // before a synchronization: lost again just before the settling time ends
+    reference_on = 1'b1;
+    begin
+      realtime start;
+      start = $realtime;
+      while (!(dut.clock_unit.monitor.settle_count > 14'd16330) && $realtime - start < 400.0e6) #20000;
+      check(dut.clock_unit.monitor.settle_count > 14'd16330, "settling time nearly over");
+    end
+    remove_reference(last_edge);
+    watch_mid_scale(last_edge, 3.0e6, "loss before a synchronization");
+    check(dut.clock_unit.select_local === 1'b1, "edge clock stays on PLL_LOC");
+
+    // during a synchronization, at a drawn state of the sequence
+    reference_on = 1'b1;
+    begin
+      string stages [3];
+      string stage;
+      realtime start;
+      stages = '{"DIVIDER_RELEASE", "CLOCK_SETTLE", "CHECK"};
+      stage = stages[pick("tb.loss", 1, 3)];
+      start = $realtime;
+      while (!(dut.clock_unit.sequencer.state.name() == "STOP" && dut.clock_unit.sequencer.target_local == 1'b0)
+             && $realtime - start < 400.0e6) #10000;
+      while (dut.clock_unit.sequencer.state.name() != stage && $realtime - start < 400.0e6) #1000;
+      $display("reference removed in sequencer state %s", dut.clock_unit.sequencer.state.name());
+      check(dut.clock_unit.sequencer.state.name() == stage, {"synchronization reached ", stage});
+    end
+    remove_reference(last_edge);
+    watch_mid_scale(last_edge, 3.0e6, "loss during a synchronization");
+
+    // after a synchronization, with a tone playing
+    reference_on = 1'b1;
+    wait_on_reference(400.0e6, ok);
+    check(ok, "back on the reference");
+    tone_from_now(base);
+    #(2.0e6 + 2.0e6 * fraction("tb.loss", 2));
+    check(last_nonzero[0] > longint'($realtime) - 100000, "tone playing after relock");
+    remove_reference(last_edge);
+    watch_mid_scale(last_edge, 3.0e6, "loss after a synchronization");
+
+    // host-port reset 50 ns before the loss, held for 1 us
+    reference_on = 1'b1;
+    wait_on_reference(400.0e6, ok);
+    tone_from_now(base);
+    #3.0e6;
+    rst_n = 1'b0;
+    #50000;
+    remove_reference(last_edge);
+    fork
+      begin
+        #(last_edge + 1.0e6 - 50000 - $realtime);
+        rst_n = 1'b1;
+      end
+      watch_mid_scale(last_edge, 3.0e6, "host reset just before a loss");
+      begin
+        #(last_edge + 1.0e6 - $realtime);
+        check(dut.clock_unit.select_local === 1'b1, "edge clock on PLL_LOC within 1 us despite a host reset");
+      end
+    join
+
+    // host-port reset during the loss
+    begin
+      int unsigned cycles;
+      cycles = receiver_a.cycles;
+      rst_n = 1'b0;
+      #1.0e6;
+      check(dut.clock_unit.select_local === 1'b1, "edge clock stays on PLL_LOC through a host reset");
+      rst_n = 1'b1;
+      #1.0e6;
+      check(last_nonzero[0] < last_edge + 1000000 && last_nonzero[1] < last_edge + 1000000,
+            "mid-scale through a host reset during a loss");
+      check(receiver_a.cycles - cycles > 280, "frames keep running through a host reset");
+    end
+
+    // relock, the same samples by time base
+    reference_on = 1'b1;
+    wait_on_reference(400.0e6, ok);
+    check(ok, "back on the reference at the end");
+    tone_from_now(base);
+    compare_limit = 2000;
+    case_base = 16'(base);
+    comparing = 1'b1;
+    while (time_a < base + expect_first + compare_limit + 64) #100000;
+    comparing = 1'b0;
+    check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == compare_limit && compared[1] == compare_limit,
+          "samples after the last relock match the model");
+    check(bus_requests == bus_responses, "one response per request");
+  endtask
+
+  // 5: a divider that always starts on the wrong edge
+  task automatic test_wrong_divider();
+    bit ok;
+    realtime start;
+    rst_n = 1'b0;
+    #1.0e6;
+    rst_n = 1'b1;
+    start = $realtime;
+    while (dut.failure_count == 0 && $realtime - start < 400.0e6) begin
+      check(led[0] !== 1'b1, "never on the reference with a wrong divider");
+      #1.0e6;
+    end
+    check(dut.failure_count == 1, "synchronization given up and counted");
+    check(dut.loss_count >= 1, "given-up synchronization counted as loss");
+    #5.0e6;
+    check(dut.clock_unit.select_local === 1'b1 && led[0] === 1'b0, "back on PLL_LOC after giving up");
+    begin
+      int unsigned cycles;
+      cycles = receiver_a.cycles;
+      #2.0e6;
+      check(receiver_a.cycles - cycles > 280 && last_nonzero[0] == 0 && last_nonzero[1] == 0,
+            "mid-scale frames on both ports");
+    end
+    $display("given up after %0.1f us", ($realtime - start) / 1.0e6);
+  endtask
+
+  // 6: each domain's reset alone in mid-traffic, with an access in the first
+  // cycle after the reset ends
+  bit traffic_on = 1'b0;
+  int unsigned traffic_errors = 0;
+  int unsigned traffic_reads = 0;
+
+  task automatic traffic();
+    logic [63:0] rdata;
+    logic [1:0] status;
+    bit answered;
+    while (traffic_on) begin
+      bus_dropped = 1'b0;
+      bus_access(1'b0, global_register(0), '0, status, rdata, answered);
+      traffic_reads++;
+      if (!bus_dropped && (!answered || (status === STATUS_OK && rdata !== 64'h5741_4C44_0001_0000))) begin
+        traffic_errors++;
+        $display("traffic read at %0t ps: answered %0d, status %0d, data %016h", $realtime, answered, status, rdata);
+      end
+    end
+  endtask
+
+  task automatic first_access(input string what, input bit expect_ok, input bit now = 1'b0);
+    logic [63:0] rdata;
+    logic [1:0] status;
+    bit answered;
+    bus_access(1'b0, global_register(0), '0, status, rdata, answered, now);
+    $display("%s: first access answered %0d, status %0d, data %016h", what, answered, status, rdata);
+    check(answered, {what, ": first access answered"});
+    if (expect_ok) check(status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000, {what, ": first access served"});
+    else check(status === STATUS_BUSY || (status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000),
+               {what, ": first access served or refused busy"});
+  endtask
+
+  task automatic compare_run(input int samples, input string what);
+    longint base;
+    tone_from_now(base);
+    compare_limit = samples;
+    case_base = 16'(base);
+    comparing = 1'b1;
+    while (time_a < base + expect_first + samples + 64) #100000;
+    comparing = 1'b0;
+    check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == samples && compared[1] == samples,
+          $sformatf("%s: %0d samples match the model (%0d, %0d mismatches)", what, samples, mismatches[0], mismatches[1]));
+  endtask
+
+  task automatic test_resets(input string load_path, input string expect_path);
+    bit ok;
+    longint base;
+    logic [63:0] rdata;
+    logic [1:0] status;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+
+    // host reset from the pin, with samples compared throughout
+    begin
+      int unsigned errors;
+      tone_from_now(base);
+      compare_limit = 4000;
+      case_base = 16'(base);
+      comparing = 1'b1;
+      traffic_on = 1'b1;
+      fork
+        traffic();
+        begin
+          #(8.0e6 + 2.0e6 * fraction("tb.resets", 0));
+          errors = receiver_a.framing_errors + receiver_b.framing_errors;
+          host_period_clear();
+          traffic_on = 1'b0;
+          rst_n = 1'b0;
+          #(50000 + 450000 * fraction("tb.resets", 1));
+          rst_n = 1'b1;
+          @(posedge dut.host_rst_n);
+          first_access("host reset from rst_n", 1'b1);
+        end
+      join
+      while (time_a < base + expect_first + compare_limit + 64) #100000;
+      comparing = 1'b0;
+      check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == compare_limit && compared[1] == compare_limit,
+            "host reset: the DAC ports play on unchanged");
+      check(led[0] === 1'b1 && errors == receiver_a.framing_errors + receiver_b.framing_errors,
+            "host reset: the DAC clocks and loss detection are unaffected");
+      check(host_period_low > 7990 && host_period_high < 8010, "host reset: host clock keeps running");
+      $display("traffic: %0d reads, %0d errors", traffic_reads, traffic_errors);
+    end
+
+    // host reset by the host port's own request
+    traffic_on = 1'b1;
+    fork
+      traffic();
+      begin
+        #2.0e6;
+        @(negedge dut.host_clk);
+        traffic_on = 1'b0;
+        force dut.host_port.host_reset = 1'b1;
+        @(negedge dut.host_clk);
+        force dut.host_port.host_reset = 1'b0;
+        @(posedge dut.host_rst_n);
+        release dut.host_port.host_reset;
+        first_access("host reset by request", 1'b1);
+      end
+    join
+    check(led[0] === 1'b1, "host reset by request: ports stay on the reference");
+
+    // engine reset in a running tone
+    begin
+      tone_from_now(base);
+      #(3.0e6 + 1.0e6 * fraction("tb.resets", 2));
+      check(last_nonzero[0] > longint'($realtime) - 100000, "engine reset: tone playing before");
+      traffic_on = 1'b1;
+      fork
+        traffic();
+        begin
+          #1.0e6;
+          @(negedge dut.host_clk);
+          force dut.host_port.engine_reset = 1'b1;
+          #(200000 + 300000 * fraction("tb.resets", 3));
+          traffic_on = 1'b0;
+        end
+      join
+      @(negedge dut.host_clk);
+      release dut.host_port.engine_reset;
+      first_access("engine reset request released", 1'b0, 1'b1);
+      if (dut.engine_rst_n !== 1'b1) @(posedge dut.engine_rst_n);
+      first_access("engine reset ended", 1'b0);
+      #3.0e6;
+      check(last_nonzero[0] < longint'($realtime) - 1500000 && last_nonzero[1] < longint'($realtime) - 1500000,
+            "engine reset: rows stop and both ports send zero");
+      bus_read(channel_register(0, 1), rdata, status);
+      check(status === STATUS_OK && rdata[1:0] == 2'd0, "engine reset: channel idle");
+      bus_read(channel_register(0, 4), rdata, status);
+      check(status === STATUS_OK && rdata[15:0] == 16'd16384, "engine reset: gain back to its reset value");
+      bus_read(load_address[0], rdata, status);
+      check(status === STATUS_OK && rdata === load_data[0], "engine reset: waveform memory kept");
+      compare_run(2000, "engine reset: a new run");
+    end
+
+    // the port domain's reset by force, outside a synchronization
+    begin
+      logic [2:0] epoch;
+      tone_from_now(base);
+      #3.0e6;
+      epoch = dut.epoch;
+      traffic_on = 1'b1;
+      fork
+        traffic();
+        begin
+          #1.0e6;
+          @(posedge `PORT_CLK);
+          force `PORT_RESET = 1'b0;
+          repeat (8 + pick("tb.resets", 4, 16)) @(posedge `PORT_CLK);
+          #1000;
+          check(`TIME_BASE == 0, "port reset: time base held at zero");
+          check(last_nonzero[0] < longint'($realtime) - 20000 && last_nonzero[1] < longint'($realtime) - 20000,
+                "port reset: ports send zero");
+          traffic_on = 1'b0;
+        end
+      join
+      @(negedge dut.host_clk);
+      release `PORT_RESET;
+      first_access("port reset", 1'b0, 1'b1);
+      #5.0e6;
+      check(dut.epoch != epoch, "port reset: a full synchronization followed");
+      check(led[0] === 1'b1, "port reset: back on the reference");
+      bus_read(channel_register(0, 1), rdata, status);
+      check(status === STATUS_OK && rdata[1:0] == 2'd1, "port reset: channel re-armed and waiting");
+      mark_pins();
+      compare_run(2000, "port reset: a new run");
+      check_pins_clean("port reset: a new run");
+    end
+
+    // RGMII receive clock lost in mid-frame
+    begin
+      tone_from_now(base);
+      compare_limit = 3000;
+      case_base = 16'(base);
+      comparing = 1'b1;
+      rgmii_traffic = 1'b1;
+      host_period_clear();
+      #2.0e6;
+      rgmii_on = 1'b0;
+      #1.0e6;
+      rgmii_on = 1'b1;
+      rgmii_traffic = 1'b0;
+      @(posedge rgmii_rxc);
+      first_access("RGMII receive", 1'b1);
+      while (time_a < base + expect_first + compare_limit + 64) #100000;
+      comparing = 1'b0;
+      check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == compare_limit && compared[1] == compare_limit,
+            "RGMII receive loss: the DAC ports play on unchanged");
+      check(host_period_low > 7990 && host_period_high < 8010, "RGMII receive loss: host clock unaffected");
+    end
+
+    check(traffic_errors == 0, $sformatf("traffic reads answered correctly (%0d errors)", traffic_errors));
+  endtask
+
+  // 6: engine reset at every host-cycle offset around a write (R7)
+  task automatic test_write_reset();
+    bit ok;
+    logic [63:0] rdata, old_value, new_value;
+    logic [1:0] status, write_status;
+    int served, refused, first_offset, last_offset;
+    if (!$value$plusargs("first_offset=%d", first_offset)) first_offset = -8;
+    if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 48;
+    power_up(ok);
+    if (!ok) return;
+    served = 0;
+    refused = 0;
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [19:0] address;
+      address = wave_address(3, 100 + offset - first_offset);
+      old_value = {32'hA5A5_0000, 32'(offset)};
+      new_value = {32'h5A5A_0000, 32'(offset)};
+      bus_write(address, old_value, status);
+      check(status === STATUS_OK, $sformatf("offset %0d: first write served", offset));
+
+      // reset request of 4 host cycles, offset from the write's request cycle
+      fork
+        begin
+          if (offset < 0) repeat (-offset) @(negedge dut.host_clk);
+          bus_write(address, new_value, write_status);
+        end
+        begin
+          if (offset > 0) repeat (offset) @(negedge dut.host_clk);
+          @(negedge dut.host_clk);
+          force dut.host_port.engine_reset = 1'b1;
+          repeat (4) @(negedge dut.host_clk);
+          release dut.host_port.engine_reset;
+        end
+      join
+
+      // wait for the engine, then read back
+      for (int k = 0; k < 50; k++) begin
+        bus_read(global_register(0), rdata, status);
+        if (status === STATUS_OK) break;
+      end
+      bus_read(address, rdata, status);
+      check(status === STATUS_OK, $sformatf("offset %0d: read back served", offset));
+      if (write_status === STATUS_OK) served++;
+      else refused++;
+      check(write_status === STATUS_OK ? rdata === new_value : rdata === old_value,
+            $sformatf("offset %0d: memory %016h matches the response %0d", offset, rdata, write_status));
+    end
+    $display("%0d writes served, %0d refused", served, refused);
+    if (last_offset > first_offset) check(served > 0 && refused > 0, "both outcomes seen");
+  endtask
+
+  // 7: no unknown control output after reset, four-state
+  int unsigned unknown_outputs = 0;
+  bit watching_unknowns = 1'b0;
+
+  always @(led or phy_rst_n or sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n
+           or sdram_ba or sdram_a or sdram_dqm or sdram_clk or dac_a_clk_p or dac_a_frame_p
+           or dac_b_clk_p or dac_b_frame_p or rgmii_txc or rgmii_tx_ctl or mdc)
+    if (watching_unknowns && $isunknown({led, phy_rst_n, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                                         sdram_we_n, sdram_ba, sdram_a, sdram_dqm, sdram_clk, dac_a_clk_p,
+                                         dac_a_frame_p, dac_b_clk_p, dac_b_frame_p, rgmii_txc, rgmii_tx_ctl, mdc})) begin
+      unknown_outputs++;
+      if (unknown_outputs <= 8)
+        $display("unknown control output at %0t ps: led %b phy_rst_n %b sdram %b%b%b%b%b clk %b dac_a %b%b dac_b %b%b",
+                 $realtime, led, phy_rst_n, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_clk,
+                 dac_a_clk_p, dac_a_frame_p, dac_b_clk_p, dac_b_frame_p);
+    end
+
+  // Without four states, the same outputs from any random start value stand in
+  // for outputs that never depend on an unknown
+  longint unsigned control_digest = 64'hCBF2_9CE4_8422_2325;
+  longint unsigned dac_digest = 64'hCBF2_9CE4_8422_2325;
+
+  bit digesting = 1'b0;
+
+  always @(posedge dut.host_clk)
+    if (digesting) begin
+      control_digest = digest_step(control_digest, 48'({led, phy_rst_n, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                                                        sdram_we_n, sdram_ba, sdram_a, sdram_dqm, sdram_clk, rgmii_txc,
+                                                        rgmii_tx_ctl, rgmii_txd, mdc}));
+      dac_digest = digest_step(dac_digest, 48'({dac_a_clk_p, dac_a_frame_p, dac_b_clk_p, dac_b_frame_p,
+                                                dac_a_d_p, dac_b_d_p}));
+      if ($test$plusargs("output_trace"))
+        $display("%0t outputs %b %b %b%b%b%b%b %b %b %b %b %b %b %b %b | %b %b %b %b %h %h", $realtime, led, phy_rst_n,
+                 sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, sdram_clk,
+                 rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, dac_a_clk_p, dac_a_frame_p, dac_b_clk_p, dac_b_frame_p,
+                 dac_a_d_p, dac_b_d_p);
+    end
+
+  always @(dut.clock_unit.sequencer.state or dut.clock_unit.reference_settled or dut.clock_unit.reference_lost
+           or dut.clock_unit.monitor.lock or dut.clock_unit.monitor.idle)
+    if ($test$plusargs("sequence_trace"))
+      $display("%0t sequence %s settled %b lost %b lock %b idle %b", $realtime, dut.clock_unit.sequencer.state.name(),
+               dut.clock_unit.reference_settled, dut.clock_unit.reference_lost, dut.clock_unit.monitor.lock,
+               dut.clock_unit.monitor.idle);
+
+  task automatic test_unknowns(input string load_path, input string expect_path);
+    bit ok;
+    longint base;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    // fixed times, so that runs from different start values sample alike
+    rst_n = 1'b0;
+    #20.0e6;
+    check(dut.monitor_rst_n === 1'b1, "PLL_HOST locked within 20 us");
+    rst_n = 1'b1;
+    #2.0e6;
+    check(dut.host_rst_n === 1'b1, "host reset over 2 us after rst_n");
+    watching_unknowns = 1'b1;
+
+    // The window ends before the first synchronization on PLL_REF, whose
+    // length depends on the drawn divider start.
+    fork
+      begin
+        digesting = 1'b1;
+        #98.0e6;
+        digesting = 1'b0;
+      end
+    join_none
+    check(!$isunknown({led, phy_rst_n, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                       sdram_ba, sdram_a, sdram_dqm}), "control outputs known when the host reset ends");
+    wait_on_reference(400.0e6, ok);
+    check(ok, "ports on the reference");
+    if (!ok) return;
+    wait_engine_ready(ok);
+    load_case(ok);
+    start_case(base);
+    finish_case(base, "case");
+    watching_unknowns = 1'b0;
+    $display("DIGEST outputs %016h %016h", control_digest, dac_digest);
+    check(unknown_outputs == 0, $sformatf("no unknown control output after reset (%0d seen)", unknown_outputs));
+    check(receiver_a.unknown_bits == 0 && receiver_b.unknown_bits == 0, "no unknown DAC bits after lock");
+  endtask
