@@ -90,3 +90,19 @@ bench's output delay of 4 port cycles rests on it.
 `make test-top` closed with `29 passed, 2 failed` in 55 s of simulation, and
 `make test-top-long` closed with `39 passed, 6 failed` (the six runs of the two failing tests) in 81 s
 of simulation on 15 jobs, 2 min 21 s with the build.
+
+## After the fix
+
+The crossing now holds a host-requested engine reset until the request in flight has its response,
+and the synchronizer of the engine's alive flag is reset by the reference-monitor reset instead of
+the host reset. Both failing tests pass with the same checks.
+
+| Test | Before | After |
+|---|---|---|
+| `write_reset` (seed 64) | fail, offsets 15 to 33 answered busy with the new word in memory | pass |
+| `resets` (seed 61) | fail, first read after a host reset answered busy | pass |
+| `make test-top` | 29 passed, 2 failed | 31 passed, 0 failed (64 s wall on 15 jobs) |
+
+A hold (synchronization or reference loss) can still overtake a request the engine has executed,
+and that request is answered with an error, as doc/clocking.rst "Resets" now says. No test covers
+that window yet.
