@@ -11,3 +11,8 @@ doc-check:
 	@echo "doc-check: $(words $(wildcard doc/*.rst)) documents"
 
 ci: doc-check check-constraints pinplan test-model model-smoke test-host-protocol
+
+# planted faults, each of which its check must catch
+.PHONY: mutants
+mutants:
+	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants
