@@ -136,24 +136,49 @@ def draw(group, seed, count):
     print(f"mutants: {added} rows added to {TABLE.relative_to(ROOT)}")
 
 
+def copy_tree(files, copy):
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in files:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if (ROOT / name).is_file():
+            shutil.copy2(ROOT / name, target)
+
+
+def run_check(copy, check, log):
+    with log.open("w") as handle:
+        result = subprocess.run(["make", check, f"BUILD={copy / 'build'}"], cwd=copy,
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=900)
+    return result.returncode == 0
+
+
 def run(selected, build):
     rows = [row for row in read_table() if not selected or row["id"] in selected]
     if not rows:
         sys.exit("mutants: no rows to run")
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                            check=True).stdout.split()
+
+    # A check that fails on the design as it is catches nothing
     caught = missed = 0
+    for check in sorted({row["check"] for row in rows}):
+        copy = build / f"baseline-{check}"
+        copy_tree(files, copy)
+        if run_check(copy, check, build / f"baseline-{check}.log"):
+            print(f"baseline: {check} passes on the design as it is")
+        else:
+            print(f"baseline: {check} FAILS on the design as it is, see {build}/baseline-{check}.log")
+            missed += 1
+    if missed:
+        print(f"{caught} passed, {missed} failed")
+        return False
+
     for row in rows:
         if row["note"].startswith("equivalent"):
             print(f"mutant {row['id']}: listed as equivalent, not run")
             continue
         copy = build / f"mutant{row['id']}"
-        shutil.rmtree(copy, ignore_errors=True)
-        for name in files:
-            target = copy / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            if (ROOT / name).is_file():
-                shutil.copy2(ROOT / name, target)
+        copy_tree(files, copy)
         path = copy / row["file"]
         lines = path.read_text().splitlines(keepends=True)
         number = int(row["line"]) - 1
@@ -163,16 +188,12 @@ def run(selected, build):
             continue
         lines[number] = row["mutant"] + "\n"
         path.write_text("".join(lines))
-        log = build / f"mutant{row['id']}.log"
-        with log.open("w") as handle:
-            result = subprocess.run(["make", row["check"], f"BUILD={copy / 'build'}"], cwd=copy,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=900)
-        if result.returncode != 0:
-            caught += 1
-            print(f"mutant {row['id']}: caught by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
-        else:
+        if run_check(copy, row["check"], build / f"mutant{row['id']}.log"):
             missed += 1
             print(f"mutant {row['id']}: MISSED by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
+        else:
+            caught += 1
+            print(f"mutant {row['id']}: caught by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
     print(f"{caught} passed, {missed} failed")
     return missed == 0
 

@@ -376,6 +376,7 @@ module awg_engine
     awg_sequencer u_sequencer (
       .clk           (clk),
       .rst_n         (rst_n),
+      .enable        (enable[ch]),
       .entry_valid   (entry_valid),
       .entry_time    (entry_time),
       .entry_epoch   (entry_epoch),

@@ -14,6 +14,7 @@ module awg_sequencer
   input  logic                  rst_n,
 
   // entry stream
+  input  logic                  enable,
   input  logic                  entry_valid,
   input  logic [15:0]           entry_time,
   input  logic [2:0]            entry_epoch,
@@ -251,7 +252,11 @@ module awg_sequencer
   assign overflow     = loop_end && !top_match && current.repeat_above_one && stack_full;
   assign fall_through = at_last && !jump_taken && !loop_taken && !overflow;
 
-  assign deciding = mode == MODE_RUN && entry_valid;
+  // A disabled channel lets entries pass for its rows but takes none itself.
+  logic taken;
+
+  assign taken    = entry_valid && enable;
+  assign deciding = mode == MODE_RUN && taken;
   assign loading  = mode == MODE_LOAD;
 
   // candidate select
@@ -292,8 +297,8 @@ module awg_sequencer
   // A freshly loaded start descriptor takes a trigger anywhere in the entry.
   assign wait_bits  = entry_trigger & {4{current.source}};
   assign late_bits  = entry_trigger & (loading ? 4'b1111 : ~at_or_below(phase)) & {4{chosen.source}};
-  assign run_start  = mode == MODE_WAIT && entry_valid && wait_bits != 4'd0;
-  assign late_start = boundary && entry_valid && (loading || chosen.control[FLAG_WAIT])
+  assign run_start  = mode == MODE_WAIT && taken && wait_bits != 4'd0;
+  assign late_start = boundary && taken && (loading || chosen.control[FLAG_WAIT])
                       && late_bits != 4'd0;
 
   // stack update
@@ -419,7 +424,7 @@ module awg_sequencer
   logic miss;
 
   assign entered = boundary && !chosen_bad;
-  assign miss    = (mode == MODE_RUN || (mode == MODE_WAIT && stream_seen)) && !entry_valid && !hold;
+  assign miss    = (mode == MODE_RUN || mode == MODE_WAIT) && enable && !entry_valid && !hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -455,7 +460,7 @@ module awg_sequencer
         window[lane] <= |(entry_trigger & ~at_or_below(2'(lane)))
                         || |(next_trigger & at_or_below(2'(lane)));
 
-      if (entry_valid) stream_seen <= 1'b1;
+      if (taken) stream_seen <= 1'b1;
 
       // descriptor entry
       if (entered) begin
