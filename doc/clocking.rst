@@ -148,8 +148,9 @@ reference       power-on and PLL_HOST lock only     clock select returns to PLL_
 monitor
 host            ``rst_n`` pin, host port command    host port and SDRAM restart, new loader session, the DAC clocks
                                                     and loss detection are unaffected
-engine          power-on, host register             channels idle, registers to reset values, memories kept, rows
-                                                    stop so the ports send zero, pending host requests are
+engine          power-on, host register             channels idle, registers to reset values, descriptors
+                                                    cleared over 512 cycles, waveform memory kept, rows stop
+                                                    so the ports send zero, pending host requests are
                                                     answered with an error and never executed later
 port            synchronization only                time base held at zero, ports send zero, trigger entries stop
 rgmii receive   host reset, loss of ``rgmii_rxc``   frames in flight are dropped

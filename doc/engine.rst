@@ -197,7 +197,9 @@ while it waits or runs. A descriptor record is used when its descriptor is
 selected: the start descriptor at the first entry after an arm, any other at
 the decision that makes it current, even if it then waits. A record whose
 corrected fields would fail the write checks, which only three or more bit
-errors can cause, faults the channel like an uncorrectable one. A faulted
+errors can cause, faults the channel like an uncorrectable one. A record with
+three or more bit errors whose corrected fields pass the write checks is
+beyond the code, and what the channel then plays is not specified. A faulted
 channel issues nothing, reports the cause in its status register and stays
 faulted until it is stopped. Stop returns any channel to idle, and the fault
 cause stays readable until the next arm. Arm of a faulted channel is ignored.

@@ -163,7 +163,8 @@ module awg_engine
           REG_WORDS:       read_value = 64'(words[channel]);
           default:         bad_address = 1'b1;
         endcase
-        if (bus_write && register inside {REG_STATUS, REG_CORRECTED, REG_UNCORRECTED, REG_WORDS})
+        if (bus_write && (register == REG_STATUS || register == REG_CORRECTED
+                          || register == REG_UNCORRECTED || register == REG_WORDS))
           bad_address = 1'b1;
       end
       REGION_DESCRIPTOR:
@@ -181,7 +182,8 @@ module awg_engine
           REG_TICK_MISSES: read_value = 64'(tick_misses);
           default:         bad_address = 1'b1;
         endcase
-        if (bus_write && register inside {REG_IDENTITY, REG_TICK_MISSES}) bad_address = 1'b1;
+        if (bus_write && (register == REG_IDENTITY || register == REG_TICK_MISSES))
+          bad_address = 1'b1;
       end
     endcase
   end
@@ -190,8 +192,7 @@ module awg_engine
   assign refused_busy = busy_channel
                         && (takes_memory
                             || (region == REGION_CHANNEL && bus_write
-                                && register inside {REG_START, REG_FREQUENCY, REG_GAIN,
-                                                    REG_OFFSET, REG_MIX}));
+                                && register >= REG_START && register <= REG_MIX));
   assign arming = region == REGION_CHANNEL && register == REG_COMMAND && bus_write
                   && bus_wdata[0] && !bus_wdata[1] && state[channel] == STATE_IDLE;
 
@@ -203,19 +204,27 @@ module awg_engine
   } bus_step_t;
 
   bus_step_t  bus_step;
-  logic       alive;
   logic [1:0] pending_channel;
   logic       pending_descriptor;
   logic       pending_read;
 
-  assign bus_ready = alive && bus_step == BUS_READY;
+  // descriptor clearing after reset
+  logic [INDEX_BITS:0] clear_count;
+  logic                clearing;
+
+  assign clearing = !clear_count[INDEX_BITS];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        clear_count <= '0;
+    else if (clearing) clear_count <= clear_count + 1'b1;
+
+  assign bus_ready = !clearing && bus_step == BUS_READY;
 
   logic executes;
   assign executes = accept && !bad_address && !refused_busy;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      alive              <= 1'b0;
       bus_step           <= BUS_READY;
       bus_response       <= 1'b0;
       bus_status         <= STATUS_OK;
@@ -224,7 +233,6 @@ module awg_engine
       pending_descriptor <= 1'b0;
       pending_read       <= 1'b0;
     end else begin
-      alive        <= 1'b1;
       bus_response <= 1'b0;
 
       unique case (bus_step)
@@ -387,6 +395,8 @@ module awg_engine
       .stop          (stop[ch]),
       .start_index   (start[ch]),
       .arm_done      (arm_done[ch]),
+      .clear         (clearing),
+      .clear_index   (clear_count[INDEX_BITS-1:0]),
       .host_valid    (host_valid[ch]),
       .host_write    (host_write),
       .host_address  (host_address),

@@ -28,7 +28,9 @@ module awg_sequencer
   input  logic [INDEX_BITS-1:0] start_index,
   output logic                  arm_done,
 
-  // host descriptor access
+  // descriptor clearing and host access
+  input  logic                  clear,
+  input  logic [INDEX_BITS-1:0] clear_index,
   input  logic                  host_valid,
   input  logic                  host_write,
   input  logic [INDEX_BITS:0]   host_address,
@@ -121,6 +123,16 @@ module awg_sequencer
     else if (syndrome != '0)  return 2'b01;
     else                      return 2'b00;
   endfunction
+
+  // write checks on the two halves of a descriptor
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic fields_ok(input logic [63:0] low, input logic [63:0] high);
+    logic [16:0] segment_end;
+    segment_end = {1'b0, low[63:48]} + {1'b0, low[47:32]};
+    return low[15:9] == 7'd0 && low[47:32] != 16'd0 && segment_end <= 17'(WORDS)
+           && high[15:INDEX_BITS] == '0 && high[31:16+INDEX_BITS] == '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [3:0] crossfade_words(input logic [1:0] code);
     return code == 2'd3 ? 4'd4 : 4'(code);
@@ -216,8 +228,13 @@ module awg_sequencer
 
   assign full_low   = secded_decode(full_rdata[0]);
   assign full_high  = secded_decode(full_rdata[1]);
+
+  // Three or more bit errors can miscorrect a record into fields that the write
+  // checks refuse. We check the full record here, a cycle after the decision,
+  // and cancel as for an uncorrectable one, which keeps the adder off the loop.
   assign full_fault = staged_fresh && (mode == MODE_RUN || mode == MODE_WAIT)
-                      && (full_low.uncorrectable || full_high.uncorrectable);
+                      && (full_low.uncorrectable || full_high.uncorrectable
+                          || !fields_ok(full_low.data, full_high.data));
 
   // candidate records
   decision_t             candidate [3];
@@ -280,8 +297,8 @@ module awg_sequencer
   assign chosen_corrected     = boundary && candidate_corrected[choice];
   assign chosen_uncorrectable = boundary && candidate_uncorrectable[choice];
 
-  // Memory powers up as zero words, which decode cleanly but lack the written
-  // bit, so a descriptor never written since power-on faults like a bad one.
+  // The clearing after reset leaves zero records, which decode cleanly but lack
+  // the written bit, so an unwritten descriptor faults without counting an error.
   assign chosen_bad           = chosen_uncorrectable || (boundary && !chosen.written);
 
   // The boundary path: RAM output, syndrome, select and back to the address pins.
@@ -319,10 +336,12 @@ module awg_sequencer
     for (int i = STACK_DEPTH - 1; i >= 0; i--)
       pops = outside[i] ? pops + 3'd1 : 3'd0;
 
-    stack_valid_next  = stack_valid;
-    stack_end_next    = stack_end;
-    stack_target_next = stack_target;
-    stack_count_next  = stack_count;
+    stack_valid_next = stack_valid;
+    for (int i = 0; i < STACK_DEPTH; i++) begin
+      stack_end_next[i]    = stack_end[i];
+      stack_target_next[i] = stack_target[i];
+      stack_count_next[i]  = stack_count[i];
+    end
 
     if (pick[1]) begin
       for (int i = 0; i < STACK_DEPTH; i++) begin
@@ -623,20 +642,12 @@ module awg_sequencer
   logic                  staged_low_valid;
   logic [INDEX_BITS-1:0] staged_low_index;
   logic [63:0]           staged_low;
-  logic                  low_ok, high_ok, paired;
-  logic [16:0]           segment_end;
+  logic                  paired;
 
   // The low half waits here for the high half of the same descriptor, which
   // checks both and writes the descriptor whole, so a refused pair leaves
   // memory as it was.
-  assign segment_end = {1'b0, staged_low[63:48]} + {1'b0, staged_low[47:32]};
-  assign low_ok      = staged_low[15:9] == 7'd0
-                       && staged_low[47:32] != 16'd0
-                       && staged_low[63:48] < 16'(WORDS)
-                       && staged_low[47:32] <= 16'(WORDS)
-                       && segment_end <= 17'(WORDS);
-  assign high_ok     = host_wdata[15:0] < 16'(DESCRIPTORS) && host_wdata[31:16] < 16'(DESCRIPTORS);
-  assign paired      = staged_low_valid && staged_low_index == host_address[INDEX_BITS:1];
+  assign paired = staged_low_valid && staged_low_index == host_address[INDEX_BITS:1];
 
   // record build
   decision_t   record;
@@ -668,7 +679,7 @@ module awg_sequencer
     end else begin
       host_response <= 1'b0;
       host_refused  <= 1'b0;
-      record_write  <= 1'b0;
+      record_write  <= clear;
       unique case (host_step)
         HOST_IDLE:
           if (host_valid && !host_write) begin
@@ -679,7 +690,7 @@ module awg_sequencer
             host_rdata       <= '0;
           end else if (host_valid) begin
             staged_low_valid <= 1'b0;
-            if (paired && low_ok && high_ok) begin
+            if (paired && fields_ok(staged_low, host_wdata)) begin
               host_step <= HOST_BUILD;
             end else begin
               host_response <= 1'b1;
@@ -706,7 +717,15 @@ module awg_sequencer
       endcase
     end
 
+  // The clearing writes the zero record into every copy a cycle after it
+  // passes the index, through the same registers as a host write.
   always_ff @(posedge clk) begin
+    if (clear) begin
+      host_index   <= clear_index;
+      record_word  <= '0;
+      full_word[0] <= '0;
+      full_word[1] <= '0;
+    end
     if (host_step == HOST_IDLE && host_valid) begin
       host_index    <= host_address[INDEX_BITS:1];
       host_half     <= host_address[0];

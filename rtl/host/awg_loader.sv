@@ -485,7 +485,7 @@ module awg_loader #(
             after_skip    <= P_IDLE;
           end else if (unsequenced) begin
             generated_status <= empty_request ? OK : BAD_LENGTH;
-            generated_body   <= !empty_request ? BODY_NONE : command == PING ? BODY_STATE : BODY_STATUS;
+            generated_body   <= body_t'(!empty_request ? BODY_NONE : command == PING ? BODY_STATE : BODY_STATUS);
           end else if (!session_match) begin
             generated_status <= BAD_SESSION;
           end else if (sequence_next) begin
@@ -499,7 +499,7 @@ module awg_loader #(
         P_EXECUTE: begin
           status <= OK;
           done   <= '0;
-          result <= command == WRITE_WORDS || command == READ_WORDS ? RESULT_COUNT : RESULT_NONE;
+          result <= result_t'(command == WRITE_WORDS || command == READ_WORDS ? RESULT_COUNT : RESULT_NONE);
           state  <= P_FINISH;
           store_index <= '0;
           case (command)

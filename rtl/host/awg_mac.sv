@@ -63,7 +63,7 @@ module awg_mac (
       case (receive_state)
         R_IDLE:
           if (receive_valid)
-            receive_state <= receive_data == 8'h55 && !receive_error ? R_PREAMBLE : R_WAIT;
+            receive_state <= receive_state_t'(receive_data == 8'h55 && !receive_error ? R_PREAMBLE : R_WAIT);
 
         R_PREAMBLE:
           if (!receive_valid)
@@ -147,7 +147,7 @@ module awg_mac (
           if (transmit_count != '1) transmit_count <= transmit_count + 1'b1;
           if (!send_valid) send_underrun <= 1'b1;
           if (send_last || !send_valid) begin
-            transmit_state <= transmit_count >= 6'd59 ? T_FCS : T_PAD;
+            transmit_state <= transmit_state_t'(transmit_count >= 6'd59 ? T_FCS : T_PAD);
             transmit_count <= transmit_count >= 6'd59 ? 6'd0 : transmit_count + 1'b1;
           end
         end

@@ -567,7 +567,8 @@ private:
     uint64_t transfer(const Request &request)
     {
         queue_.push_back(request);
-        uint64_t limit = counters_.engine_cycles + 200;
+        // the descriptor clearing after reset holds bus_ready low for 512 cycles
+        uint64_t limit = counters_.engine_cycles + 512 + 200;
         while (!queue_.empty() || outstanding_) {
             cycle();
             if (counters_.engine_cycles > limit)

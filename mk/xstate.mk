@@ -1,0 +1,31 @@
+# Four-state run of the prototype top under Icarus
+XSTATE_OUT := $(BUILD)/xstate
+XSTATE_CASE ?= tests/cases/engine/one_word_back_to_back.case
+XSTATE_RTL := tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv \
+	$(sort $(wildcard rtl/cells/ecp5/*.sv)) $(shell cat rtl/engine/files.f) $(shell cat rtl/proto/files.f)
+XSTATE_VVP := $(XSTATE_OUT)/tb_xstate.vvp
+
+.PHONY: test-xstate
+test: test-xstate
+full: test-xstate
+
+# Icarus warns on every constant select in an always_comb and every unique
+# case, so only its other messages are kept.
+$(XSTATE_VVP): $(XSTATE_RTL) tb/xstate/tb_xstate.sv rtl/engine/files.f rtl/proto/files.f
+	mkdir -p $(XSTATE_OUT)
+	iverilog -g2012 -o $@.tmp -s tb_xstate $(XSTATE_RTL) tb/xstate/tb_xstate.sv > $(XSTATE_OUT)/iverilog.log 2>&1 \
+	  || { grep -v "sorry: constant selects\|unique/unique0" $(XSTATE_OUT)/iverilog.log; exit 1; }
+	mv $@.tmp $@
+
+$(XSTATE_OUT)/case.load: $(XSTATE_CASE) $(BUILD)/model/awg_model
+	mkdir -p $(XSTATE_OUT)
+	$(BUILD)/model/awg_model $(XSTATE_CASE) --out $(XSTATE_OUT)/case > /dev/null
+
+# Every check prints PASS or FAIL, and a run that stops early counts as one more failure.
+test-xstate: $(XSTATE_VVP) $(XSTATE_OUT)/case.load
+	vvp -n $(XSTATE_VVP) +load=$(XSTATE_OUT)/case.load > $(XSTATE_OUT)/run.log 2>&1; status=$$?; \
+	grep -v "^PASS" $(XSTATE_OUT)/run.log; \
+	passed=$$(grep -c "^PASS" $(XSTATE_OUT)/run.log); failed=$$(grep -c "^FAIL" $(XSTATE_OUT)/run.log); \
+	if [ $$status -ne 0 ] || ! grep -q "^finished at" $(XSTATE_OUT)/run.log; then failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -41,21 +41,44 @@ the read address and enable pins. About 600 endpoints fail, with slack from
 address pins) runs falling edge to falling edge and does not appear among the
 failing paths.
 
-| Run | Netlist | LUT4 (logic + carry) | FF | EBR | MULT18 | Fmax placed | Fmax routed |
-|---|---|---|---|---|---|---|---|
-| 0 | banks lost | 19,985 | 8,839 | 56 | 48 | not placed | not routed |
-| 1 | complete | 25,975 | 11,154 | 152 | 48 | 31.31 MHz | 32.23 MHz |
+The sequencer alone (one channel, `synth_ecp5 -nowidelut`) took 2,401 LUT4,
+120 CCU2C, 858 FF and 10 PDPW16KD in this run.
 
-The sequencer alone (one channel, `synth_ecp5 -nowidelut`) takes 2,401 LUT4,
-120 CCU2C, 858 FF and 10 PDPW16KD.
+## Attempt 2: rising-edge cells
+
+The prototype `awg_cell_sram_1r1w` now registers its output on the rising edge, so every descriptor
+memory path has a whole cycle again and the array access time of 4.26 ns sits at the start of the
+decision loop. This netlist also has the descriptor clearing after reset and the field check on the
+full record. The flow and seed are as before.
+
+```
+Info: Max frequency for clock 'clk': 49.58 MHz (FAIL at 50.00 MHz)    (placed)
+Info: Max frequency for clock 'clk': 51.08 MHz (PASS at 50.00 MHz)    (routed)
+Info: Critical path report for clock 'clk' (posedge -> posedge):
+Info:   clk-to-q  4.26  4.26 Source g_channel[3].u_sequencer.g_full[0].u_full.g_wide.g_slice[1].u_block.DOB4
+Info:      setup  0.00  19.58 Source channel_state_LUT4_Z_3_D_TRELLIS_FF_Q.CE
+Info: 7.63 ns logic, 11.94 ns routing
+```
+
+The worst path no longer belongs to the decision loop. It starts at the low half of the full copy of
+channel 3, runs through the SECDED decode, the carry chain of the `start + length` check and the
+cancel of a bad full record, and ends at the enable of a sequencer state register. That is 23 logic
+stages with 0.42 ns of slack. The decision loop (decision copy output, syndrome, candidate select and
+back into the read address pins) is shorter and does not appear in the report, so it needed no change.
+All 152 EBR are in place, and the sequencer memories map to 40 PDPW16KD as before.
+
+| Run | Netlist | LUT4 | CCU2C | FF | EBR | MULT18 | Fmax placed | Fmax routed |
+|---|---|---|---|---|---|---|---|---|
+| 0 | banks lost | 19,985 (logic + carry) | | 8,839 | 56 | 48 | not placed | not routed |
+| 1 | falling-edge descriptor reads | 25,975 (logic + carry) | | 11,154 | 152 | 48 | 31.31 MHz | 32.23 MHz |
+| 2 | rising-edge reads, clearing, field check | 21,016 | 2,638 | 11,171 | 152 | 48 | 49.58 MHz | 51.08 MHz |
+
+nextpnr counts 27,494 TRELLIS_COMB for run 2. Placement and routing took 36 minutes on one core.
 
 ## Not done
 
-No restructured attempt has been run, so 50 MHz is not met and the engine also
-misses 37.5 MHz in this configuration. The next attempt has two options. The
-first is to give the one-cycle cell a rising-edge output register in the
-prototype set, which puts the array access time back on the decision loop. The
-second is to keep the falling-edge read and move every use of a descriptor
-memory output other than the address loop behind a rising-edge register. That
-needs the push count and the first-word fields one cycle later than now. Only
-seed 1 was run, and hold was not reported separately.
+Only seed 1 was run, and hold was not reported separately, because nextpnr-ecp5 prints no hold
+figure for this run. The 0.42 ns of slack belongs to one seed and one placement, and the full device
+will add its own routing, so the field check is the first path to move if the engine misses
+37.5 MHz in the top. The figures of run 2 include the sample path and NCO cells as they stood in the
+working tree at the time of the run.
