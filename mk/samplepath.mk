@@ -1,6 +1,6 @@
 # Sample path, bridge and prototype cell wrappers
 SAMPLEPATH_OUT := $(BUILD)/samplepath
-SAMPLEPATH_SOURCES := rtl/engine/awg_pkg.sv rtl/engine/awg_nco_rom.sv rtl/engine/awg_event_merge.sv \
+SAMPLEPATH_SOURCES := rtl/engine/awg_pkg.sv rtl/engine/awg_event_merge.sv \
 	rtl/engine/awg_fetch.sv rtl/engine/awg_crossfade.sv rtl/engine/awg_realign.sv \
 	rtl/engine/awg_nco.sv rtl/engine/awg_gain.sv rtl/engine/awg_sample_path.sv
 BRIDGE_SOURCES := rtl/engine/awg_pkg.sv rtl/engine/awg_bridge.sv

@@ -41,11 +41,11 @@ module awg_bridge
   assign write_entry.time_tag = row_time[15 -: TIME_TAG_BITS];
   assign write_entry.samples  = row_samples;
 
-  // The read runs one port cycle ahead of the time base, because the row is
-  // held for a cycle straight off the memory before it is checked. The memory
-  // clock-to-output leaves no room for logic on that path at the port rate.
-  // The address is registered from two ahead, which holds while the time
-  // base counts and is checked against nothing otherwise.
+  // The memory reads with its output register (latency 2), because the
+  // array's own clock-to-output leaves no room for the tag check at the port
+  // rate. The address is registered from two ahead of the time base, which
+  // holds while the time base counts and is checked against nothing
+  // otherwise.
   logic [15:0]             ahead;
   logic [ADDRESS_BITS-1:0] read_address;
 
@@ -55,8 +55,9 @@ module awg_bridge
     read_address <= 9'((time_base + 16'd2) >> 2);
 
   awg_cell_sram_1r1w_2clk #(
-    .ADDR_WIDTH (ADDRESS_BITS),
-    .DATA_WIDTH ($bits(entry_t))
+    .ADDR_WIDTH   (ADDRESS_BITS),
+    .DATA_WIDTH   ($bits(entry_t)),
+    .READ_LATENCY (2)
   ) u_buffer (
     .write_clk     (clk),
     .write_enable  (row_valid),
@@ -87,7 +88,6 @@ module awg_bridge
   } expect_t;
 
   expect_t expect_q, expect_r;
-  entry_t  row_q;
 
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) begin
@@ -98,14 +98,11 @@ module awg_bridge
       expect_r <= expect_q;
     end
 
-  always_ff @(posedge port_clk)
-    row_q <= read_entry;
-
   // tag check and lane select
   logic hit, matched;
 
-  assign hit = expect_r.checking && row_q.valid && row_q.epoch == expect_r.epoch
-            && row_q.time_tag == expect_r.time_tag;
+  assign hit = expect_r.checking && read_entry.valid && read_entry.epoch == expect_r.epoch
+            && read_entry.time_tag == expect_r.time_tag;
 
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) begin
@@ -119,7 +116,7 @@ module awg_bridge
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     logic [63:0] row;
 
-    assign row = row_q.samples[channel];
+    assign row = read_entry.samples[channel];
 
     always_ff @(posedge port_clk or negedge port_rst_n)
       if (!port_rst_n) sample[channel] <= '0;

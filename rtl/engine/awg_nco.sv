@@ -123,7 +123,7 @@ module awg_nco (
   end
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_table
-    awg_nco_rom u_rom (
+    awg_cell_rom_nco u_rom (
       .clk            (clk),
       .first_address  (address[2*pair]),
       .first_data     (magnitude[2*pair]),

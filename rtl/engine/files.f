@@ -1,7 +1,6 @@
 rtl/engine/awg_pkg.sv
 rtl/engine/awg_event_merge.sv
 rtl/engine/awg_fetch.sv
-rtl/engine/awg_nco_rom.sv
 rtl/engine/awg_nco.sv
 rtl/engine/awg_crossfade.sv
 rtl/engine/awg_realign.sv

@@ -1,4 +1,4 @@
-// Random traffic through every SRAM, clock gate and divider cell, logged so
+// Random traffic through every SRAM, ROM, clock gate and divider cell, logged so
 // that the generic and the prototype wrapper sets can be compared line by line
 `timescale 1ns / 1ps
 
@@ -64,24 +64,56 @@ module tb_cells;
     .write_enable (write_enable), .write_address (write_address), .write_data (write_data[39:0])
   );
 
-  // dual-clock memories
+  // dual-clock memories, read latency 1 and 2
   logic         cross_read_enable;
-  logic [8:0]   cross_read_address;
+  logic [9:0]   cross_read_address;
   logic [143:0] cross_data_full;
-  logic [136:0] cross_data_bridge;
+  logic [136:0] cross_data_bridge, cross_data_bridge_late;
+  logic [39:0]  cross_data_deep, cross_data_deep_late;
 
   awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(9), .DATA_WIDTH(144)) u_2clk_full (
     .write_clk (clk), .write_enable (write_enable), .write_address (write_address[8:0]),
     .write_data (write_data),
-    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address),
+    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address[8:0]),
     .read_data (cross_data_full)
   );
 
   awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(9), .DATA_WIDTH(137)) u_2clk_bridge (
     .write_clk (clk), .write_enable (write_enable), .write_address (write_address[8:0]),
     .write_data (write_data[136:0]),
-    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address),
+    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address[8:0]),
     .read_data (cross_data_bridge)
+  );
+
+  awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(9), .DATA_WIDTH(137), .READ_LATENCY(2)) u_2clk_bridge_late (
+    .write_clk (clk), .write_enable (write_enable), .write_address (write_address[8:0]),
+    .write_data (write_data[136:0]),
+    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address[8:0]),
+    .read_data (cross_data_bridge_late)
+  );
+
+  awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(10), .DATA_WIDTH(40)) u_2clk_deep (
+    .write_clk (clk), .write_enable (write_enable), .write_address (write_address),
+    .write_data (write_data[39:0]),
+    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address),
+    .read_data (cross_data_deep)
+  );
+
+  awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(10), .DATA_WIDTH(40), .READ_LATENCY(2)) u_2clk_deep_late (
+    .write_clk (clk), .write_enable (write_enable), .write_address (write_address),
+    .write_data (write_data[39:0]),
+    .read_clk (read_clk), .read_enable (cross_read_enable), .read_address (cross_read_address),
+    .read_data (cross_data_deep_late)
+  );
+
+  // NCO table
+  logic [10:0] rom_first_address = '0, rom_second_address = '0;
+  logic [15:0] rom_first_data, rom_second_data;
+
+  awg_cell_rom_nco u_rom_nco (
+    .clk (clk),
+    .first_address (rom_first_address), .first_data (rom_first_data),
+    .second_address (rom_second_address), .second_data (rom_second_data)
   );
 
   // clock gate and divider
@@ -125,6 +157,9 @@ module tb_cells;
         && (a_address == b_address || a_address[6:0] == b_address[6:0]))
       b_address = {a_address[9:7], ~a_address[6:0]};
 
+    rom_first_address  = 11'($urandom);
+    rom_second_address = $urandom_range(3) == 0 ? rom_first_address : 11'($urandom);
+
     read_enable   = $urandom_range(3) != 0;
     write_enable  = $urandom_range(1);
     read_address  = random_address();
@@ -132,7 +167,7 @@ module tb_cells;
     write_data    = random_wide();
     if (write_enable && read_enable && read_address[8:0] == write_address[8:0])
       read_address = {~read_address[9], read_address[8:1], ~read_address[0]};
-    if (write_enable && write_address[8:0] == cross_read_address)
+    if (write_enable && write_address[8:0] == cross_read_address[8:0])
       write_address[8:0] = write_address[8:0] + 9'd1;
     if (write_enable && read_enable && read_address[8:0] == write_address[8:0])
       read_address = {~read_address[9], read_address[8:1], ~read_address[0]};
@@ -183,10 +218,10 @@ module tb_cells;
     $finish;
   end
 
-  // The prototype wrapper samples a dual-clock read half a read cycle early,
-  // so reads keep off the words written in the last two write cycles, as any
-  // crossing must. Inputs move just after the read clock rises, clear of both
-  // sampling edges.
+  // The prototype wrapper samples a latency-1 dual-clock read half a read
+  // cycle early, so reads keep off the words written in the last two write
+  // cycles, as any crossing must. Inputs move just after the read clock rises,
+  // clear of both sampling edges.
   logic [8:0] recent_write [2];
 
   always @(posedge clk)
@@ -201,23 +236,25 @@ module tb_cells;
       @(posedge read_clk);
       #1;
       cross_read_enable  = $urandom_range(3) != 0;
-      cross_read_address = 9'(random_address());
-      while (cross_read_address == recent_write[0] || cross_read_address == recent_write[1]
-             || (write_enable && cross_read_address == write_address[8:0]))
-        cross_read_address = cross_read_address + 9'd1;
+      cross_read_address = random_address();
+      while (cross_read_address[8:0] == recent_write[0] || cross_read_address[8:0] == recent_write[1]
+             || (write_enable && cross_read_address[8:0] == write_address[8:0]))
+        cross_read_address = cross_read_address + 10'd1;
     end
   end
 
   // logs
   always @(posedge clk)
     if (logging)
-      #1 $fdisplay(log_file, "2rw %h %h %h %h 1r1w %h %h", a_rdata_wide, b_rdata_wide,
-                   a_rdata_narrow, b_rdata_narrow, read_data_wide, read_data_deep);
+      #1 $fdisplay(log_file, "2rw %h %h %h %h 1r1w %h %h rom %h %h", a_rdata_wide, b_rdata_wide,
+                   a_rdata_narrow, b_rdata_narrow, read_data_wide, read_data_deep,
+                   rom_first_data, rom_second_data);
 
   // dual-clock data as a register on the next rising read edge sees it
   always @(negedge read_clk)
     if (logging)
-      #3 $fdisplay(log_file, "2clk %h %h", cross_data_full, cross_data_bridge);
+      #3 $fdisplay(log_file, "2clk %h %h %h %h %h", cross_data_full, cross_data_bridge,
+                   cross_data_deep, cross_data_bridge_late, cross_data_deep_late);
 
   // Gate enable moves on clk and, in test mode, at random times off the clock
   // edges.

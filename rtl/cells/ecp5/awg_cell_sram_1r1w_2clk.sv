@@ -1,8 +1,9 @@
 // Prototype SRAM with a write and a read clock, on PDPW16KD blocks in 512 x 36
 // mode, or on DP16KD blocks in 1,024 x 18 mode for 1,024 words
 module awg_cell_sram_1r1w_2clk #(
-  parameter int ADDR_WIDTH = 9,
-  parameter int DATA_WIDTH = 144
+  parameter int ADDR_WIDTH   = 9,
+  parameter int DATA_WIDTH   = 144,
+  parameter int READ_LATENCY = 1
 ) (
   input  logic                  write_clk,
   input  logic                  write_enable,
@@ -22,9 +23,14 @@ module awg_cell_sram_1r1w_2clk #(
     $error("awg_cell_sram_1r1w_2clk: the prototype set maps at most 1,024 words");
   end
 
-  // The read side runs on the falling edge of read_clk with the output
-  // register on, so the data still lands one cycle after the address but
-  // leaves the block about 4 ns earlier than straight from the array. The
+  if (READ_LATENCY != 1 && READ_LATENCY != 2) begin : g_bad_latency
+    $error("awg_cell_sram_1r1w_2clk: READ_LATENCY must be 1 or 2");
+  end
+
+  // The output register is always on. For a read latency of 2 the read side
+  // runs on the rising edge of read_clk. For a latency of 1 it runs on the
+  // falling edge, so the data still lands one cycle after the address but
+  // leaves the block about 3.5 ns earlier than straight from the array. The
   // read address and enable then have half a cycle to arrive, and a word
   // written within half a read cycle of its read is seen a cycle later than
   // in the generic cell.
@@ -51,7 +57,7 @@ module awg_cell_sram_1r1w_2clk #(
         .DATA_WIDTH_W (36),
         .DATA_WIDTH_R (36),
         .REGMODE      ("OUTREG"),
-        .CLKRMUX      ("INV"),
+        .CLKRMUX      (READ_LATENCY == 2 ? "CLKR" : "INV"),
         .CSDECODE_W   ("0b000"),
         .CSDECODE_R   ("0b000"),
         .RESETMODE    ("SYNC"),
@@ -104,7 +110,7 @@ module awg_cell_sram_1r1w_2clk #(
         .DATA_WIDTH_B (18),
         .REGMODE_A    ("NOREG"),
         .REGMODE_B    ("OUTREG"),
-        .CLKBMUX      ("INV"),
+        .CLKBMUX      (READ_LATENCY == 2 ? "CLKB" : "INV"),
         .WRITEMODE_A  ("NORMAL"),
         .WRITEMODE_B  ("NORMAL"),
         .CSDECODE_A   ("0b000"),
