@@ -163,3 +163,73 @@ Descriptor write while the channel is idle       takes effect at the next arm
 Register read at any time                        allowed, value of the cycle it is taken
 Request during engine reset                      not accepted (``bus_ready`` low)
 ===============================================  ==========================================
+
+Host port registers
+-------------------
+
+The host port (``awg_host_port``) serves global offsets 0x80 to 0xFF itself.
+They are reached with the ordinary write and read commands, whatever the
+channel bits, and never go through the bus crossing, so they answer while the
+engine is in reset or held. Any other offset of this range is refused with bad
+address, and so is a write to a read-only register.
+
+======  =============  ====  =================  ==========================================================
+Offset  Name           R/W   Reset value        Contents
+======  =============  ====  =================  ==========================================================
+0x80    control        RW    0x4, then 0        bit 0 engine reset, bit 1 host-port reset, bit 2 PHY reset
+                                                (below)
+0x81    reference      R     counts 0           bits 7:0 reference losses, bits 15:8 synchronizations
+                                                given up, bit 16 reference lost, bit 17 DAC ports on
+                                                PLL_REF, bit 18 PLL_LOC locked
+0x82    underflows     R     0                  bits 15:0 bridge underflows of port A, bits 31:16 of
+                                                port B
+0x83    station MAC    R     0x0200_5741_0001   MAC address of the host port
+0x84    station IPv4   R     0xC0A8_4A02        IPv4 address of the host port (192.168.74.2)
+======  =============  ====  =================  ==========================================================
+
+The counts of 0x81 and 0x82 wrap and are cleared only by power-on and the loss
+of PLL_HOST lock, so a host-port or engine reset keeps them. The status
+broadcast carries the reference-loss count of 0x81 as its 16-bit field, so it
+wraps there at 256.
+
+Writing a 1 to a bit of the control register starts that reset. Writing 0
+does nothing, and bits above 2 are ignored. A read shows each reset that is
+waiting or in progress.
+
+===  ===============  =============================================================================
+Bit  Reset            Effect of writing 1
+===  ===============  =============================================================================
+0    engine           The engine reset is requested for 16 host cycles. The loader moves one word
+                      at a time, so no engine request is in flight and the crossing grants it at
+                      once. The engine then clears its descriptors for 512 engine cycles.
+                      Commands that reach the engine meanwhile end with engine-in-reset, and the
+                      status flag "engine in reset" is set.
+1    host port        The host domain (host port, trace store and the host side of the crossings)
+                      is reset for 16 host cycles, starting 4,096 host cycles (32.8 µs) after the
+                      write is answered. A new loader session follows, with its first broadcast.
+2    PHY              ``phy_rst_n`` is held low for 1,250,000 host cycles (10 ms), starting
+                      4,096 host cycles after the write is answered. It is also held low for
+                      that long after power-on, which is why the control register reads 0x4 then.
+===  ===============  =============================================================================
+
+The delay of bits 1 and 2 lets the response of the write command leave the
+port before the reset. It covers a largest frame already on the wire
+(12.3 µs), a status broadcast and the response itself. A host that sets bit 1
+must send nothing more until it sees the first broadcast of the new session,
+because a command sent within the delay could execute and lose its response to
+the reset. After bit 2 the session is kept, and the host resends on its
+time-out once the PHY has its link again.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==============================================
+Meeting                                        Outcome
+=============================================  ==============================================
+Bits 0 and 1 in one write                      engine reset at once, host-port reset after
+                                               the delay
+Bit 1 or 2 written again while a reset waits   the delay starts again and both requests are
+                                               kept
+Host reset from ``rst_n`` while a reset waits  the waiting request is dropped
+Read of 0x81 or 0x82                           value of the cycle it is taken
+=============================================  ==============================================

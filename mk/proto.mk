@@ -18,15 +18,26 @@ $(FULL_BUILD)/ecp5_extra.v: $(YOSYS_SHARE)/cells_sim.v $(YOSYS_SHARE)/common_sim
 	test $$(grep -c '^module' $@.tmp) -eq 2
 	mv $@.tmp $@
 
-# The host port is read on its own, so that its idle registers stay behind a
-# kept module boundary and do not fold the engine away.
-SYNTH_READ_HOST := read_slang rtl/proto/awg_host_port.sv
-SYNTH_READ_DESIGN := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.v --empty-blackboxes \
-	--blackboxed-module DP16KD --blackboxed-module TRELLIS_IO --top awg_top $(shell cat rtl/engine/files.f) $(wildcard rtl/cells/ecp5/*.sv) \
-	$(shell grep -v awg_host_port rtl/proto/files.f)
+# The bridge is read on its own and kept, because both ports share one time
+# base and yosys would otherwise merge the two read address registers into one
+# that drives the EBR of both sides of the die.
+SYNTH_READ_BRIDGE := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.v --empty-blackboxes \
+	--blackboxed-module DP16KD --top awg_bridge rtl/engine/awg_pkg.sv rtl/cells/ecp5/awg_cell_sram_1r1w_2clk.sv \
+	rtl/engine/awg_bridge.sv; setattr -mod -set keep_hierarchy 1 awg_bridge
 
-$(FULL_BUILD)/awg_top.json: $(PROTO_SOURCES) rtl/engine/files.f rtl/proto/files.f mk/proto.mk $(FULL_BUILD)/ecp5_extra.v
-	yosys -l $(FULL_BUILD)/yosys.log -p '$(SYNTH_READ_HOST); $(SYNTH_READ_DESIGN); synth_ecp5 -nowidelut -top awg_top -json $@.tmp; stat' > /dev/null
+SYNTH_READ_DESIGN := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.v --empty-blackboxes \
+	--blackboxed-module DP16KD --blackboxed-module TRELLIS_IO --top awg_top \
+	$(shell grep -v awg_bridge rtl/engine/files.f) $(wildcard rtl/cells/ecp5/*.sv) $(shell cat rtl/proto/files.f)
+
+# The top's list also names the host port and trace store sources, for the
+# benches that compile it, so it must hold every line of their own lists.
+PROTO_UNIT_LISTS := rtl/host/files.f rtl/trace/files.f
+PROTO_MISSING := $(filter-out $(shell cat rtl/proto/files.f),$(shell cat $(PROTO_UNIT_LISTS)))
+
+$(FULL_BUILD)/awg_top.json: $(PROTO_SOURCES) rtl/engine/files.f rtl/proto/files.f $(PROTO_UNIT_LISTS) mk/proto.mk \
+		$(FULL_BUILD)/ecp5_extra.v
+	test -z "$(PROTO_MISSING)" || { echo "rtl/proto/files.f lacks $(PROTO_MISSING)"; exit 1; }
+	yosys -l $(FULL_BUILD)/yosys.log -p '$(SYNTH_READ_BRIDGE); $(SYNTH_READ_DESIGN); synth_ecp5 -nowidelut -top awg_top -json $@.tmp; stat' > /dev/null
 	mv $@.tmp $@
 
 full-synth: $(FULL_BUILD)/awg_top.json

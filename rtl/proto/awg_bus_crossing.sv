@@ -15,6 +15,7 @@ module awg_bus_crossing (
   input  logic        engine_reset_request,
   input  logic        hold,
   output logic        engine_reset_granted,
+  output logic        engine_blocked,
 
   input  logic        bus_valid,
   input  logic        bus_write,
@@ -90,7 +91,8 @@ module awg_bus_crossing (
   // Not under the host reset, so a request in the first cycle after it sees the engine as it is
   awg_sync_bit alive_synchronizer (.clk(host_clk), .rst_n(monitor_rst_n), .d(engine_running), .q(engine_alive));
 
-  assign bus_ready = !outstanding;
+  assign bus_ready      = !outstanding;
+  assign engine_blocked = blocking || !engine_alive;
 
   always_ff @(posedge host_clk or negedge monitor_rst_n)
     if (!monitor_rst_n) begin

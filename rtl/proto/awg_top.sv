@@ -127,8 +127,11 @@ module awg_top (
   logic [63:0] engine_wdata, engine_rdata;
   logic [1:0]  engine_status;
 
+  logic engine_blocked;
+
   awg_bus_crossing bus_crossing (
     .host_clk, .host_rst_n, .monitor_rst_n, .engine_reset_request(engine_reset), .hold, .engine_reset_granted,
+    .engine_blocked,
     .bus_valid, .bus_write, .bus_address, .bus_wdata,
     .bus_ready, .bus_response, .bus_status, .bus_rdata,
     .engine_clk, .engine_por_n, .engine_run_n,
@@ -151,14 +154,17 @@ module awg_top (
     .trace_valid, .trace_record, .channel_state
   );
 
-  // trace records into the host clock
-  logic        trace_read, trace_read_valid, trace_empty;
+  // The FIFO's write side takes the engine's power-on reset and not the
+  // engine reset. A write pointer cleared under entries that the host side
+  // still counts would make old entries look new, and the engine holds
+  // trace_valid low in its reset anyway.
+  logic        trace_read, trace_empty;
   logic [71:0] trace_data;
 
   awg_trace_fifo trace_fifo (
-    .engine_clk, .engine_rst_n, .trace_valid, .trace_record, .trace_dropped(),
+    .engine_clk, .engine_rst_n(engine_por_n), .trace_valid, .trace_record, .trace_dropped(),
     .host_clk, .host_rst_n, .read(trace_read),
-    .read_valid(trace_read_valid), .read_data(trace_data), .empty(trace_empty)
+    .read_valid(), .read_data(trace_data), .empty(trace_empty)
   );
 
   // underflow counts into the host clock
@@ -173,43 +179,73 @@ module awg_top (
       underflow_count_b[i] = ^(underflow_sync_b >> i);
     end
 
-  // host port and its pins
-  logic       phy_reset_n, mdio_in;
-  logic [9:0] receive_data;
+  // channel states into the host clock
+  logic [3:0] channel_running, channel_faulted, running_sync;
 
-  awg_host_port host_port (
-    .host_clk, .host_rst_n,
-    .bus_valid, .bus_write, .bus_address, .bus_wdata,
-    .bus_ready, .bus_response, .bus_status, .bus_rdata,
-    .engine_reset, .host_reset, .phy_reset_n,
-    .reference_lost, .on_reference, .local_lock, .loss_count, .failure_count,
-    .underflow_count_a, .underflow_count_b,
-    .trace_read, .trace_valid(trace_read_valid), .trace_data, .trace_empty,
-    .receive_data, .mdio_in
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) begin
+      channel_running <= '0;
+      channel_faulted <= '0;
+    end else
+      for (int ch = 0; ch < 4; ch++) begin
+        channel_running[ch] <= channel_state[ch] == 2'd2;
+        channel_faulted[ch] <= channel_state[ch] == 2'd3;
+      end
+
+  awg_sync_bit #(.WIDTH(4)) running_host_sync (.clk(host_clk), .rst_n(host_rst_n), .d(channel_running), .q(running_sync));
+
+  // trace store
+  logic        readback_request, readback_ready, readback_valid, readback_last, readback_refused;
+  logic [15:0] readback_packet;
+  logic [31:0] readback_data;
+  logic        capture_start, capture_stop, capture_running, capture_full;
+  logic [23:0] capture_packets;
+
+  logic        sdram_cke_out, sdram_cs_n_out, sdram_ras_n_out, sdram_cas_n_out, sdram_we_n_out, sdram_dq_oe;
+  logic [1:0]  sdram_ba_out;
+  logic [12:0] sdram_a_out;
+  logic [3:0]  sdram_dqm_out;
+  logic [31:0] sdram_dq_out, sdram_dq_in;
+
+  awg_trace trace_store (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .trace_read, .trace_data, .trace_empty,
+    .readback_request, .readback_packet, .readback_ready, .readback_valid,
+    .readback_data, .readback_last, .readback_refused,
+    .capture_start, .capture_stop, .capture_running, .capture_full, .capture_packets,
+    .sdram_cke(sdram_cke_out), .sdram_cs_n(sdram_cs_n_out), .sdram_ras_n(sdram_ras_n_out),
+    .sdram_cas_n(sdram_cas_n_out), .sdram_we_n(sdram_we_n_out), .sdram_ba(sdram_ba_out), .sdram_a(sdram_a_out),
+    .sdram_dqm(sdram_dqm_out), .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );
 
-  awg_host_pins host_pins (
-    .host_clk, .host_clk_90, .phy_reset_n, .receive_data, .mdio_in,
-    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
-    .mdc, .mdio, .phy_rst_n,
+  awg_sdram_pins trace_pins (
+    .host_clk, .host_clk_90,
+    .cke(sdram_cke_out), .cs_n(sdram_cs_n_out), .ras_n(sdram_ras_n_out), .cas_n(sdram_cas_n_out),
+    .we_n(sdram_we_n_out), .ba(sdram_ba_out), .a(sdram_a_out), .dqm(sdram_dqm_out),
+    .dq_out(sdram_dq_out), .dq_oe(sdram_dq_oe), .dq_in(sdram_dq_in),
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
 
+  // host port, with management and PHY reset pins beside it
+  logic phy_reset_n;
+
+  awg_host_port host_port (
+    .host_clk, .host_clk_90, .host_rst_n, .monitor_rst_n,
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .bus_valid, .bus_write, .bus_address, .bus_wdata,
+    .bus_ready, .bus_response, .bus_status, .bus_rdata,
+    .engine_reset, .host_reset, .phy_reset_n,
+    .reference_lost, .on_reference, .local_lock, .loss_count, .failure_count,
+    .underflow_count_a, .underflow_count_b, .engine_in_reset(engine_blocked), .channel_running(running_sync),
+    .readback_request, .readback_packet, .readback_ready, .readback_valid, .readback_data,
+    .readback_last, .readback_refused,
+    .capture_start, .capture_stop, .capture_running, .capture_full, .capture_packets
+  );
+
+  awg_host_pins host_pins (.phy_reset_n, .mdc, .mdio, .phy_rst_n);
+
   // status LEDs
-  logic channel_running, channel_faulted;
-
-  always_ff @(posedge engine_clk or negedge engine_rst_n)
-    if (!engine_rst_n) begin
-      channel_running <= 1'b0;
-      channel_faulted <= 1'b0;
-    end else begin
-      channel_running <= channel_state[0] == 2'd2 || channel_state[1] == 2'd2
-                      || channel_state[2] == 2'd2 || channel_state[3] == 2'd2;
-      channel_faulted <= channel_state[0] == 2'd3 || channel_state[1] == 2'd3
-                      || channel_state[2] == 2'd3 || channel_state[3] == 2'd3;
-    end
-
-  assign led = {channel_faulted, channel_running, reference_lost, on_reference};
+  assign led = {|channel_faulted, |channel_running, reference_lost, on_reference};
 
 endmodule

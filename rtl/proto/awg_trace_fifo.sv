@@ -31,15 +31,24 @@ module awg_trace_fifo (
   logic [ADDR_WIDTH:0] read_pointer, read_gray, read_gray_sync;
   logic                full, write_enable, read_enable;
 
-  awg_sync_bit #(.WIDTH(ADDR_WIDTH + 1)) write_sync (.clk(host_clk),   .rst_n(host_rst_n),   .d(write_gray), .q(write_gray_sync));
-  awg_sync_bit #(.WIDTH(ADDR_WIDTH + 1)) read_sync  (.clk(engine_clk), .rst_n(engine_rst_n), .d(read_gray),  .q(read_gray_sync));
+  // The write side also takes the host reset, synchronized. A host reset that
+  // cleared the read pointer alone would leave the old entries ahead of it,
+  // and the trace store would take them as new records.
+  logic host_sync_rst_n, write_rst_n;
+
+  awg_reset_sync host_reset_sync (.clk(engine_clk), .arst_n(host_rst_n), .rst_n(host_sync_rst_n));
+
+  assign write_rst_n = engine_rst_n && host_sync_rst_n;
+
+  awg_sync_bit #(.WIDTH(ADDR_WIDTH + 1)) write_sync (.clk(host_clk),   .rst_n(host_rst_n),  .d(write_gray), .q(write_gray_sync));
+  awg_sync_bit #(.WIDTH(ADDR_WIDTH + 1)) read_sync  (.clk(engine_clk), .rst_n(write_rst_n), .d(read_gray),  .q(read_gray_sync));
 
   // write side
   assign full         = (ADDR_WIDTH + 1)'(write_pointer - to_binary(read_gray_sync)) == (ADDR_WIDTH + 1)'(1 << ADDR_WIDTH);
   assign write_enable = trace_valid && !full;
 
-  always_ff @(posedge engine_clk or negedge engine_rst_n)
-    if (!engine_rst_n) begin
+  always_ff @(posedge engine_clk or negedge write_rst_n)
+    if (!write_rst_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
       trace_dropped <= 1'b0;

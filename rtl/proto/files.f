@@ -1,3 +1,14 @@
+rtl/host/awg_mac.sv
+rtl/host/awg_udp.sv
+rtl/host/awg_frame_fifo.sv
+rtl/host/awg_loader.sv
+rtl/host/awg_host_core.sv
+rtl/host/awg_rgmii.sv
+rtl/host/awg_host.sv
+rtl/trace/awg_trace_packer.sv
+rtl/trace/awg_sdram.sv
+rtl/trace/awg_trace.sv
+rtl/trace/awg_sdram_pins.sv
 rtl/proto/awg_host_port.sv
 rtl/proto/awg_sync_bit.sv
 rtl/proto/awg_reset_sync.sv

@@ -1,4 +1,5 @@
 // Self-checking testbench of the prototype top, driven through its pins
+`include "../trace/sdram_model.sv"
 `timescale 1ps / 1ps
 
 // hierarchy of the top
@@ -139,6 +140,13 @@ module tb_top;
                            .time_base(`TIME_BASE), .reference_cycles, .reference_edge);
   dac_receiver receiver_b (.data(dac_b_d_p), .frame(dac_b_frame_p), .clock(dac_b_clk_p),
                            .time_base(`TIME_BASE), .reference_cycles, .reference_edge);
+
+  // SDRAM on the trace store's pins
+  sdram_model sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq),
+    .controller_drives(dut.trace_pins.drive)
+  );
 
   // Divider slips and synchronizations, for the run logs
   int unsigned divider_slips = 0;
@@ -586,6 +594,8 @@ module tb_top;
       "resets":    test_resets(load_path, expect_path);
       "write_reset": test_write_reset();
       "xcheck":    test_unknowns(load_path, expect_path);
+      "trace":     test_trace(load_path, expect_path);
+      "host_registers": test_host_registers();
       default:     check(1'b0, $sformatf("known test name '%s'", test_name));
     endcase
 

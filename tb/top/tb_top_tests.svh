@@ -628,3 +628,306 @@
     check(unknown_outputs == 0, $sformatf("no unknown control output after reset (%0d seen)", unknown_outputs));
     check(receiver_a.unknown_bits == 0 && receiver_b.unknown_bits == 0, "no unknown DAC bits after lock");
   endtask
+
+  // 8: trace capture at full rate, read back during capture and compared with
+  // the model record for record (R9)
+  logic [67:0] trace_expected [$];
+  logic [31:0] trace_words [$];
+  int unsigned trace_packets_read = 0;
+  int unsigned trace_packets_early = 0;
+  int unsigned trace_dropped = 0;
+  bit          trace_reading = 1'b0;
+
+  always @(posedge dut.engine_clk)
+    if (dut.trace_fifo.trace_dropped === 1'b1) trace_dropped++;
+
+  task automatic read_trace_file(input string path, output bit ok);
+    int file;
+    string line;
+    longint time_value;
+    logic [3:0] tag;
+    logic [63:0] codes;
+    ok = 1'b1;
+    trace_expected.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR cannot open %s", path);
+      ok = 1'b0;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2) continue;
+      if ($sscanf(line, "%d %h %h", time_value, tag, codes) != 3) begin
+        $display("ERROR unparsed line in %s: %s", path, line);
+        ok = 1'b0;
+        continue;
+      end
+      trace_expected.push_back({tag, codes});
+    end
+    $fclose(file);
+    if (trace_expected.size() == 0) ok = 1'b0;
+  endtask
+
+  // One cycle on a signal of the host port's trace boundary, driven by force
+  // as the bus is
+  task automatic pulse_capture(input bit stop);
+    @(negedge dut.host_clk);
+    if (stop) force dut.host_port.capture_stop = 1'b1;
+    else force dut.host_port.capture_start = 1'b1;
+    @(negedge dut.host_clk);
+    force dut.host_port.capture_stop = 1'b0;
+    force dut.host_port.capture_start = 1'b0;
+    @(negedge dut.host_clk);
+    release dut.host_port.capture_stop;
+    release dut.host_port.capture_start;
+  endtask
+
+  // One packet into trace_words, or a refusal. Words are taken after each
+  // rising host clock edge from the request's own edge on.
+  task automatic read_packet(input int packet, output bit refused, output bit ok);
+    int count;
+    ok = 1'b0;
+    refused = 1'b0;
+    for (int waited = 0; dut.readback_ready !== 1'b1; waited++) begin
+      if (waited > 100000) begin
+        check(1'b0, $sformatf("readback ready for packet %0d", packet));
+        return;
+      end
+      @(negedge dut.host_clk);
+    end
+    force dut.host_port.readback_request = 1'b1;
+    force dut.host_port.readback_packet = 16'(packet);
+    count = 0;
+    for (int cycle = 0; cycle < 100000; cycle++) begin
+      @(posedge dut.host_clk);
+      #1;
+      if (cycle == 0) force dut.host_port.readback_request = 1'b0;
+      if (cycle == 1) begin
+        release dut.host_port.readback_request;
+        release dut.host_port.readback_packet;
+      end
+      if (dut.readback_valid === 1'b1) begin
+        if (dut.readback_refused === 1'b1) begin
+          refused = 1'b1;
+          ok = count == 0 && dut.readback_last === 1'b1;
+          break;
+        end
+        if (trace_words.size() != packet * 256 + count) begin
+          $display("ERROR packet %0d word %0d lands at %0d", packet, count, trace_words.size());
+          break;
+        end
+        trace_words.push_back(dut.readback_data);
+        count++;
+        if (dut.readback_last === 1'b1) begin
+          ok = count == 256;
+          break;
+        end
+      end
+    end
+    release dut.host_port.readback_request;
+    release dut.host_port.readback_packet;
+  endtask
+
+  // Reads every packet that capture completes while it runs
+  task automatic trace_reader();
+    bit refused, ok;
+    while (trace_reading) begin
+      if (dut.capture_packets > trace_packets_read) begin
+        read_packet(trace_packets_read, refused, ok);
+        check(ok && !refused, $sformatf("packet %0d read during capture", trace_packets_read));
+        if (!ok || refused) return;
+        trace_packets_read++;
+        trace_packets_early++;
+      end else begin
+        @(negedge dut.host_clk);
+      end
+    end
+  endtask
+
+  function automatic logic [67:0] trace_record_at(input int index);
+    int first = index * 68 / 32;
+    logic [127:0] window = '1;
+    for (int k = 0; k < 4; k++)
+      if (first + k < trace_words.size()) window[32 * k +: 32] = trace_words[first + k];
+    return 68'(window >> (index * 68 % 32));
+  endfunction
+
+  task automatic test_trace(input string load_path, input string expect_path);
+    bit ok, refused;
+    longint base;
+    int records, mismatches_seen, last_packet;
+    string trace_path;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    trace_path = {expect_path.substr(0, expect_path.len() - 8), ".trace"};
+    read_trace_file(trace_path, ok);
+    check(ok, {"read ", trace_path});
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+    mark_pins();
+    load_case(ok);
+    $display("%0d set-up writes, %0d refused, loaded at %0.1f us", load_address.size(), write_refusals, $realtime / 1.0e6);
+    check(write_refusals == 0, "set-up writes served");
+
+    // the SDRAM is set up 200 us after the host reset
+    while (dut.readback_ready !== 1'b1) @(negedge dut.host_clk);
+    pulse_capture(1'b0);
+    start_case(base);
+
+    // a packet that capture has not completed is refused
+    while (dut.capture_running !== 1'b1) @(negedge dut.host_clk);
+    read_packet(0, refused, ok);
+    check(ok && refused, "packet 0 refused before capture completes it");
+
+    trace_reading = 1'b1;
+    fork
+      trace_reader();
+      begin
+        finish_case(base, "trace");
+        trace_reading = 1'b0;
+      end
+    join
+    pulse_capture(1'b1);
+    while (dut.capture_running === 1'b1) @(negedge dut.host_clk);
+    last_packet = int'(dut.capture_packets);
+    for (int packet = trace_packets_read; packet < last_packet; packet++) begin
+      read_packet(packet, refused, ok);
+      check(ok && !refused, $sformatf("packet %0d read after capture", packet));
+      if (!ok || refused) break;
+      trace_packets_read++;
+    end
+    check_pins_clean("trace");
+
+    // records up to the first one of all ones, which fills after the stop
+    records = 0;
+    while (records * 68 + 68 <= trace_words.size() * 32 && trace_record_at(records) !== '1) records++;
+    $display("%0d packets, %0d read during capture, %0d records captured, %0d from the model",
+             trace_packets_read, trace_packets_early, records, trace_expected.size());
+    check(trace_packets_early >= 8, "readback ran during capture");
+    check(records >= trace_expected.size(), "capture holds every record of the model");
+    mismatches_seen = 0;
+    for (int i = 0; i < trace_expected.size() && i < records; i++)
+      if (trace_record_at(i) !== trace_expected[i]) begin
+        mismatches_seen++;
+        if (mismatches_seen <= 8)
+          $display("MISMATCH trace record %0d: tag %h codes %016h, expected tag %h codes %016h", i,
+                   trace_record_at(i)[67:64], trace_record_at(i)[63:0], trace_expected[i][67:64], trace_expected[i][63:0]);
+      end
+    check(mismatches_seen == 0, $sformatf("trace records match the model (%0d mismatches)", mismatches_seen));
+    check(trace_dropped == 0, "no trace FIFO overflow");
+    check(sdram.errors == 0, $sformatf("SDRAM model saw no timing error (%0d)", sdram.errors));
+    check(bus_requests == bus_responses, "one response per request");
+  endtask
+
+  // 9: host-port registers and the resets they give, driven by force on the
+  // loader's side of the bus split
+  task automatic port_access(input bit write, input logic [19:0] address, input logic [63:0] data,
+                             output logic [1:0] status, output logic [63:0] rdata, output bit answered);
+    answered = 1'b0;
+    status = 2'bxx;
+    rdata = 'x;
+    @(negedge dut.host_clk);
+    force dut.host_port.loader_valid = 1'b1;
+    force dut.host_port.loader_write = write;
+    force dut.host_port.loader_address = address;
+    force dut.host_port.loader_wdata = data;
+    for (int cycle = 0; dut.host_port.loader_ready !== 1'b1; cycle++) begin
+      if (cycle == 4000) begin
+        release dut.host_port.loader_valid;
+        return;
+      end
+      @(negedge dut.host_clk);
+    end
+    @(posedge dut.host_clk);
+    #1;
+    force dut.host_port.loader_valid = 1'b0;
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      if (dut.host_port.loader_response === 1'b1) begin
+        answered = 1'b1;
+        status = dut.host_port.loader_status;
+        rdata = dut.host_port.loader_rdata;
+        break;
+      end
+      @(posedge dut.host_clk);
+      #1;
+    end
+    @(negedge dut.host_clk);
+    release dut.host_port.loader_valid;
+    release dut.host_port.loader_write;
+    release dut.host_port.loader_address;
+    release dut.host_port.loader_wdata;
+  endtask
+
+  task automatic port_expect(input bit write, input logic [19:0] address, input logic [63:0] data,
+                             input logic [1:0] want_status, input logic [63:0] want_rdata, input string what);
+    logic [1:0] status;
+    logic [63:0] rdata;
+    bit answered;
+    port_access(write, address, data, status, rdata, answered);
+    check(answered && status === want_status && rdata === want_rdata,
+          $sformatf("%s: answered %0d, status %0d, data %016h", what, answered, status, rdata));
+  endtask
+
+  task automatic test_host_registers();
+    bit ok, answered;
+    logic [1:0] status;
+    logic [63:0] rdata;
+    logic [15:0] session;
+    int cycles;
+    power_up(ok);
+    if (!ok) return;
+
+    // reads and refusals, whatever the channel bits
+    port_expect(1'b0, 20'h3_0083, '0, 2'd0, 64'h0000_0200_5741_0001, "station MAC");
+    port_expect(1'b0, 20'hF_0084, '0, 2'd0, 64'h0000_0000_C0A8_4A02, "station IPv4 with channel bits 3");
+    port_expect(1'b0, 20'h3_0081, '0, 2'd0,
+                64'({dut.local_lock, 1'b1, 1'b0, dut.failure_count, dut.loss_count}), "reference register");
+    port_expect(1'b0, 20'h3_0082, '0, 2'd0, 64'({dut.underflow_count_b, dut.underflow_count_a}), "underflow counts");
+    port_expect(1'b0, 20'h3_0080, '0, 2'd0, 64'h4, "control shows the PHY reset of power-on");
+    check(phy_rst_n === 1'b0, "PHY held in reset after power-on");
+    port_expect(1'b0, 20'h3_0085, '0, 2'd2, 64'h0, "unused offset refused");
+    port_expect(1'b1, 20'h3_0081, 64'h1, 2'd2, 64'h0, "write of a read-only register refused");
+    port_expect(1'b0, 20'h3_0000, '0, 2'd0, 64'h5741_4C44_0001_0000, "identity from the engine through the split");
+    port_expect(1'b1, 20'h3_0080, 64'h0, 2'd0, 64'h0, "control write of zero");
+    check(dut.engine_rst_n === 1'b1 && dut.host_rst_n === 1'b1, "a write of zero resets nothing");
+
+    // engine reset, and engine requests answered busy until it runs again
+    port_expect(1'b1, 20'h3_0080, 64'h1, 2'd0, 64'h0, "engine reset written");
+    cycles = 0;
+    while (dut.engine_rst_n === 1'b1 && cycles < 100) begin
+      @(negedge dut.host_clk);
+      cycles++;
+    end
+    check(dut.engine_rst_n === 1'b0, $sformatf("engine in reset %0d host cycles after the write", cycles));
+    check(dut.host_port.engine_in_reset === 1'b1, "engine in reset shown to the loader");
+    port_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
+    check(answered && status === STATUS_BUSY, "engine request during its reset answered busy");
+    ok = 1'b0;
+    for (int k = 0; k < 50 && !ok; k++) begin
+      port_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
+      ok = answered && status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000;
+    end
+    check(ok, "engine answers again after its reset");
+    check(dut.host_rst_n === 1'b1, "engine reset leaves the host port running");
+
+    // host-port reset, the response first
+    session = dut.host_port.host.core.loader.session;
+    port_expect(1'b1, 20'h3_0080, 64'h2, 2'd0, 64'h0, "host-port reset written");
+    port_expect(1'b0, 20'h3_0080, '0, 2'd0, 64'h6, "control shows the waiting host-port reset");
+    cycles = 0;
+    while (dut.host_rst_n === 1'b1 && cycles < 5000) begin
+      @(posedge dut.host_clk);
+      cycles++;
+    end
+    check(cycles >= 4090 && cycles <= 4100, $sformatf("host reset %0d host cycles after the write", cycles));
+    @(posedge dut.host_rst_n);
+    port_expect(1'b0, 20'h3_0083, '0, 2'd0, 64'h0000_0200_5741_0001, "access in the first cycle after the host reset");
+    check(dut.host_port.host.core.loader.session == session + 16'd1, "new loader session after the host-port reset");
+    check(dut.engine_rst_n === 1'b1 && led[0] === 1'b1, "host-port reset leaves the engine and the ports running");
+
+    // PHY reset, restarted after the delay
+    port_expect(1'b1, 20'h3_0080, 64'h4, 2'd0, 64'h0, "PHY reset written");
+    repeat (4100) @(posedge dut.host_clk);
+    check(dut.host_port.phy_reset_count > 1_249_000 && phy_rst_n === 1'b0, "PHY reset started again after the delay");
+  endtask
