@@ -156,9 +156,19 @@ module awg_bus_crossing (
     if (!engine_por_n) run <= 1'b0;
     else               run <= engine_run_n;
 
+  // The engine clears its descriptors for 512 cycles after a reset, so the
+  // host side keeps answering busy until then rather than wait 13.7 us on a
+  // request that the loader would time out.
+  logic [9:0] settle;
+
   always_ff @(posedge engine_clk or negedge engine_run_n)
-    if (!engine_run_n) engine_running <= 1'b0;
-    else               engine_running <= run;
+    if (!engine_run_n) begin
+      settle         <= '0;
+      engine_running <= 1'b0;
+    end else begin
+      if (run && settle != 10'd520) settle <= settle + 1'b1;
+      engine_running <= run && settle == 10'd520;
+    end
 
   typedef enum logic [1:0] {IDLE, PRESENT, WAIT, ACKNOWLEDGE} engine_state_t;
 

@@ -502,15 +502,17 @@ module tb_top;
     if (ok) wait_engine_ready(ok);
   endtask
 
-  // The bus answers busy until the engine leaves hold, so a host polls first
+  // The bus answers busy until the engine leaves hold and has cleared its
+  // descriptors (512 engine cycles), so a host polls first, with a gap
   task automatic wait_engine_ready(output bit ok);
     logic [63:0] rdata;
     logic [1:0] status;
     bit answered;
     ok = 1'b0;
-    for (int k = 0; k < 100 && !ok; k++) begin
+    for (int k = 0; k < 200 && !ok; k++) begin
       bus_access(1'b0, global_register(0), '0, status, rdata, answered);
       ok = answered && status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000;
+      if (!ok) repeat (64) @(negedge dut.host_clk);
     end
     check(ok, "identity read once the engine runs");
   endtask

@@ -330,6 +330,20 @@
                {what, ": first access served or refused busy"});
   endtask
 
+  // The engine clears its descriptors for 512 engine cycles after a reset and
+  // is answered busy until then, so this polls with a gap for up to 100 us.
+  task automatic wait_engine(input string what);
+    logic [63:0] rdata;
+    logic [1:0] status;
+    bit answered;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      bus_access(1'b0, global_register(0), '0, status, rdata, answered);
+      if (answered && status === STATUS_OK) return;
+      repeat (64) @(negedge dut.host_clk);
+    end
+    check(1'b0, {what, ": engine answers again"});
+  endtask
+
   task automatic compare_run(input int samples, input string what);
     longint base;
     tone_from_now(base);
@@ -423,6 +437,7 @@
       first_access("engine reset request released", 1'b0, 1'b1);
       if (dut.engine_rst_n !== 1'b1) @(posedge dut.engine_rst_n);
       first_access("engine reset ended", 1'b0);
+      wait_engine("engine reset");
       #3.0e6;
       check(last_nonzero[0] < longint'($realtime) - 1500000 && last_nonzero[1] < longint'($realtime) - 1500000,
             "engine reset: rows stop and both ports send zero");
@@ -531,10 +546,7 @@
       join
 
       // wait for the engine, then read back
-      for (int k = 0; k < 50; k++) begin
-        bus_read(global_register(0), rdata, status);
-        if (status === STATUS_OK) break;
-      end
+      wait_engine($sformatf("offset %0d", offset));
       bus_read(address, rdata, status);
       check(status === STATUS_OK, $sformatf("offset %0d: read back served", offset));
       if (write_status === STATUS_OK) served++;
@@ -904,9 +916,10 @@
     port_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
     check(answered && status === STATUS_BUSY, "engine request during its reset answered busy");
     ok = 1'b0;
-    for (int k = 0; k < 50 && !ok; k++) begin
+    for (int k = 0; k < 200 && !ok; k++) begin
       port_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
       ok = answered && status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000;
+      if (!ok) repeat (64) @(negedge dut.host_clk);
     end
     check(ok, "engine answers again after its reset");
     check(dut.host_rst_n === 1'b1, "engine reset leaves the host port running");
