@@ -166,8 +166,8 @@ The host-to-engine crossing tags every request with the engine's reset count,
 which lives in a register cleared by power-on only and also counts every rise
 of ``hold``. The engine side executes a request only if its tag equals the
 count, and the host side answers with an error at once while the engine is in
-reset, held, or clearing its descriptors (520 engine cycles after a reset or
-hold ends), so a request answered with an error never executes later. An
+reset, held, or clearing its descriptors (520 engine cycles after a reset
+ends), so a request answered with an error never executes later. An
 engine reset requested by the host port waits for the response of the request
 in flight, so the answer always matches what the engine did. Only a hold (a
 synchronization or a reference loss) can overtake a request that the engine may

@@ -193,7 +193,9 @@ Faults
 
 A channel faults on a loop stack overflow, on an uncorrectable error in a
 descriptor record it is about to use, and when the trigger stream runs dry
-while it waits or runs. A descriptor record is used when its descriptor is
+while it runs, or while it waits after taking an entry since the last hold or
+reset. The stream restarts with a gap of a few cycles after every hold, which
+must not fault the re-armed channels. A descriptor record is used when its descriptor is
 selected: the start descriptor at the first entry after an arm, any other at
 the decision that makes it current, even if it then waits. A record whose
 corrected fields would fail the write checks, which only three or more bit

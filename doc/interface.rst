@@ -54,8 +54,8 @@ synchronization, so a relock re-arms the channels.
 
 The engine takes one entry per cycle while ``tick_valid`` is high and produces
 one row per entry, ``row_valid`` following ``tick_valid`` after a fixed
-pipeline delay. A cycle without an entry while a channel waits or runs faults
-that channel.
+pipeline delay. A cycle without an entry faults a channel that runs, or that
+waits and has taken an entry since the last hold or reset.
 
 Bridge boundary
 ---------------
@@ -140,7 +140,7 @@ it neither advances nor faults, and arm, stop and hold still act on its state.
 A host read of waveform or descriptor memory returns corrected data and is not
 counted. A write to a read-only register is refused with bad address, and bits
 above a register's width are ignored. ``tick_misses`` counts each missing entry
-once if any enabled channel waits or runs. Capture looks for a new run start
+once if it faults any channel. Capture looks for a new run start
 each time its enable bit is set.
 
 Where requests meet

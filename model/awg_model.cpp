@@ -172,6 +172,7 @@ void Engine::set_hold(bool hold)
             if (channel.state != state_idle)
                 rearm(channel);
             channel.previous_valid = false;
+            channel.stream_seen = false;
         }
         previous_trigger_ = 0;
         timed_ = false;
@@ -242,7 +243,9 @@ Row Engine::step(const Entry *entry)
             Channel &channel = channels_[index];
             if (!(enable_ >> index & 1))
                 continue;
-            if (channel.state == state_waiting || channel.state == state_running) {
+            // The stream restarts with a gap after a hold, so a waiting
+            // channel counts a miss only once it has taken an entry since
+            if (channel.state == state_running || (channel.state == state_waiting && channel.stream_seen)) {
                 fault(channel, fault_empty);
                 active = true;
             }
@@ -271,6 +274,7 @@ Row Engine::step(const Entry *entry)
         Channel &channel = channels_[index];
         if (!(enable_ >> index & 1))
             continue;
+        channel.stream_seen = true;
         run_channel(index, trigger);
 
         // Lanes from this word and the one before

@@ -198,6 +198,7 @@ private:
         uint32_t uncorrected = 0;
         uint64_t words = 0;
         int state = state_idle;
+        bool stream_seen = false;
         int cause = 0;
         bool done = false;
 

@@ -443,7 +443,9 @@ module awg_sequencer
   logic miss;
 
   assign entered = boundary && !chosen_bad;
-  assign miss    = (mode == MODE_RUN || mode == MODE_WAIT) && enable && !entry_valid && !hold;
+  // The stream restarts with a gap after hold, so a waiting channel counts a
+  // miss only once it has taken an entry since its arm or hold.
+  assign miss    = (mode == MODE_RUN || (mode == MODE_WAIT && stream_seen)) && enable && !entry_valid && !hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -29,6 +29,7 @@ module awg_bus_crossing (
   // engine side
   input  logic        engine_clk,
   input  logic        engine_por_n,
+  input  logic        engine_rst_n,
   input  logic        engine_run_n,
 
   output logic        engine_valid,
@@ -158,17 +159,16 @@ module awg_bus_crossing (
 
   // The engine clears its descriptors for 512 cycles after a reset, so the
   // host side keeps answering busy until then rather than wait 13.7 us on a
-  // request that the loader would time out.
+  // request that the loader would time out. A hold clears nothing.
   logic [9:0] settle;
 
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n)            settle <= '0;
+    else if (settle != 10'd520)   settle <= settle + 1'b1;
+
   always_ff @(posedge engine_clk or negedge engine_run_n)
-    if (!engine_run_n) begin
-      settle         <= '0;
-      engine_running <= 1'b0;
-    end else begin
-      if (run && settle != 10'd520) settle <= settle + 1'b1;
-      engine_running <= run && settle == 10'd520;
-    end
+    if (!engine_run_n) engine_running <= 1'b0;
+    else               engine_running <= run && settle == 10'd520;
 
   typedef enum logic [1:0] {IDLE, PRESENT, WAIT, ACKNOWLEDGE} engine_state_t;
 

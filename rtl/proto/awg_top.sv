@@ -134,7 +134,7 @@ module awg_top (
     .engine_blocked,
     .bus_valid, .bus_write, .bus_address, .bus_wdata,
     .bus_ready, .bus_response, .bus_status, .bus_rdata,
-    .engine_clk, .engine_por_n, .engine_run_n,
+    .engine_clk, .engine_por_n, .engine_rst_n, .engine_run_n,
     .engine_valid, .engine_ready, .engine_write, .engine_address, .engine_wdata,
     .engine_response, .engine_status, .engine_rdata
   );
