@@ -273,6 +273,13 @@ Host writes compute the check bits. For tests, the global registers
 ``ecc_flip_data`` and ``ecc_flip_check`` are XORed into every word that the
 host writes to a waveform or descriptor memory while they are not zero.
 
+The engine keeps a descriptor as two SECDED words of its own: the decision
+record and a record of the repeat count and the frequency word. The test flips
+are XORed into both, so one or two flipped bits count and fault as they would
+in the written halves. What three or more flipped bits in a descriptor do is
+not specified, and a host read of a descriptor whose stored words hold an
+uncorrectable error returns data that is not specified.
+
 NCO and mixer
 -------------
 

@@ -4,9 +4,10 @@
 // descriptor's successors (D + 1, D.jump and D.loop), so at a boundary we correct
 // the three records, pick one with conditions that were registered a cycle
 // earlier, and drive the new descriptor's successors straight back into the
-// address pins. The full record of the new descriptor arrives a cycle later with
-// the repeat count and frequency word, and an uncorrectable one still cancels
-// the word that was issued for it.
+// address pins. The full record of the new descriptor, which holds only the
+// repeat count and frequency word, arrives a cycle later, and an uncorrectable
+// one still cancels the word that was issued for it. A host read rebuilds the
+// descriptor from decision copy 0 and the full record.
 module awg_sequencer
   import awg_pkg::*;
 (
@@ -124,8 +125,26 @@ module awg_sequencer
     else                      return 2'b00;
   endfunction
 
-  // write checks on the two halves of a descriptor
+  // The write checks make a descriptor exactly recoverable from its decision
+  // record and the repeat and frequency of its full record.
   /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [63:0] descriptor_half(input decision_t record, input logic [63:0] full,
+                                                  input logic half);
+    logic [15:0] length;
+    length = 16'(record.last) - 16'(record.start) + 16'd1;
+    if (!record.written) return '0;
+    else if (half)       return {full[63:32], 7'd0, record.loop, 7'd0, record.jump};
+    else                 return {3'd0, record.start, length, full[31:16], 7'd0, record.source,
+                                 record.control};
+  endfunction
+
+  // Only three or more bit errors can leave a record whose segment fails the
+  // write checks. Source and targets fit their stored widths whatever the bits.
+  function automatic logic segment_ok(input decision_t record);
+    return record.last >= record.start && record.last < WORD_BITS'(WORDS);
+  endfunction
+
+  // write checks on the two halves of a descriptor
   function automatic logic fields_ok(input logic [63:0] low, input logic [63:0] high);
     logic [16:0] segment_end;
     segment_end = {1'b0, low[63:48]} + {1'b0, low[47:32]};
@@ -144,11 +163,18 @@ module awg_sequencer
   logic [71:0]           copy_rdata [3];
   logic                  full_read;
   logic [INDEX_BITS-1:0] full_address;
-  logic [71:0]           full_rdata [2];
+  logic [71:0]           full_rdata;
   logic                  record_write;
   logic [INDEX_BITS-1:0] host_index;
   logic [71:0]           record_word;
-  logic [71:0]           full_word [2];
+  logic [71:0]           full_word;
+  host_step_t            host_step;
+  logic                  host_fetch;
+
+  // A host read takes decision copy 0 and the full copy in the cycle its
+  // request arrives. The channel is then idle or faulted, or at most in the
+  // fetch that a hold started, which waits a cycle for it.
+  assign host_fetch = host_step == HOST_IDLE && host_valid && !host_write;
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_copy
     awg_cell_sram_1r1w #(
@@ -165,20 +191,18 @@ module awg_sequencer
     );
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_full
-    awg_cell_sram_1r1w #(
-      .ADDR_WIDTH (INDEX_BITS),
-      .DATA_WIDTH (72)
-    ) u_full (
-      .clk           (clk),
-      .read_enable   (full_read),
-      .read_address  (full_address),
-      .read_data     (full_rdata[half]),
-      .write_enable  (record_write),
-      .write_address (host_index),
-      .write_data    (full_word[half])
-    );
-  end
+  awg_cell_sram_1r1w #(
+    .ADDR_WIDTH (INDEX_BITS),
+    .DATA_WIDTH (72)
+  ) u_full (
+    .clk           (clk),
+    .read_enable   (full_read),
+    .read_address  (full_address),
+    .read_data     (full_rdata),
+    .write_enable  (record_write),
+    .write_address (host_index),
+    .write_data    (full_word)
+  );
 
   // channel state
   mode_t                 mode;
@@ -219,22 +243,20 @@ module awg_sequencer
   // stage 1
   issue_t                staged;
   logic                  staged_fresh;
+  logic                  staged_used;
   logic                  staged_flush;
 
-  // full record of the descriptor issued last cycle
-  secded_result_t        full_low;
-  secded_result_t        full_high;
+  // full record of the descriptor selected last cycle
+  secded_result_t        full;
   logic                  full_fault;
 
-  assign full_low   = secded_decode(full_rdata[0]);
-  assign full_high  = secded_decode(full_rdata[1]);
+  assign full = secded_decode(full_rdata);
 
-  // Three or more bit errors can miscorrect a record into fields that the write
-  // checks refuse. We check the full record here, a cycle after the decision,
-  // and cancel as for an uncorrectable one, which keeps the adder off the loop.
+  // We check the segment of the entered record here, a cycle after the
+  // decision, and cancel as for an uncorrectable full record, which keeps the
+  // compare off the loop.
   assign full_fault = staged_fresh && (mode == MODE_RUN || mode == MODE_WAIT)
-                      && (full_low.uncorrectable || full_high.uncorrectable
-                          || !fields_ok(full_low.data, full_high.data));
+                      && (full.uncorrectable || !segment_ok(current));
 
   // candidate records
   decision_t             candidate [3];
@@ -302,8 +324,11 @@ module awg_sequencer
   assign chosen_bad           = chosen_uncorrectable || (boundary && !chosen.written);
 
   // The boundary path: RAM output, syndrome, select and back to the address pins.
-  assign copy_read       = boundary || mode == MODE_FETCH;
-  assign copy_address[0] = mode == MODE_FETCH ? successor : candidate_after[choice];
+  logic [INDEX_BITS-1:0] fetch_index;
+
+  assign fetch_index     = host_fetch ? host_address[INDEX_BITS:1] : successor;
+  assign copy_read       = boundary || mode == MODE_FETCH || host_fetch;
+  assign copy_address[0] = mode == MODE_FETCH || host_fetch ? fetch_index : candidate_after[choice];
   assign copy_address[1] = chosen.jump;
   assign copy_address[2] = chosen.loop;
 
@@ -362,7 +387,7 @@ module awg_sequencer
       stack_valid_next[0]  = 1'b1;
       stack_end_next[0]    = current_index;
       stack_target_next[0] = current.loop;
-      stack_count_next[0]  = full_low.data[31:16] - 16'd2;
+      stack_count_next[0]  = full.data[31:16] - 16'd2;
     end else if (deciding && loop_end && top_match) begin
       for (int i = 0; i < STACK_DEPTH - 1; i++) begin
         stack_valid_next[i]  = stack_valid[i + 1];
@@ -378,11 +403,9 @@ module awg_sequencer
 
   assign index_next = boundary ? chosen_index : current_index;
 
-  // full copy port, shared with host access while the channel is stopped
-  host_step_t host_step;
-
-  assign full_read    = boundary || host_step == HOST_READ;
-  assign full_address = host_step == HOST_READ ? host_index : chosen_index;
+  // full copy port, shared with host reads while the channel is stopped
+  assign full_read    = boundary || host_fetch;
+  assign full_address = host_fetch ? host_address[INDEX_BITS:1] : chosen_index;
 
   // stage 0 issue
   issue_t issue_now;
@@ -550,7 +573,7 @@ module awg_sequencer
               stream_seen <= 1'b0;
             end
           MODE_FETCH:
-            mode <= MODE_LOAD;
+            if (!host_fetch) mode <= MODE_LOAD;
           MODE_LOAD:
             if (chosen_bad) begin
               mode        <= MODE_FAULT;
@@ -598,13 +621,14 @@ module awg_sequencer
     staged_next.valid = issue_now.valid && !full_fault;
     issue_next           = staged;
     issue_next.valid     = staged.valid && !full_fault;
-    issue_next.frequency = full_high.data[63:32];
+    issue_next.frequency = full.data[63:32];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       staged        <= '0;
       staged_fresh  <= 1'b0;
+      staged_used   <= 1'b0;
       staged_flush  <= 1'b0;
       issue         <= '0;
       flush         <= 1'b0;
@@ -614,17 +638,16 @@ module awg_sequencer
     end else begin
       staged       <= staged_next;
       staged_fresh <= entered && !full_fault;
+      staged_used  <= boundary && !full_fault;
       staged_flush <= hold;
       issue        <= issue_next;
       flush        <= staged_flush;
 
+      // A used record counts both of its words, even when the decision record
+      // alone already faults the channel.
       missed        <= miss && !stop;
-      corrected     <= 2'(chosen_corrected && !full_fault)
-                       + 2'(staged_fresh && full_low.corrected)
-                       + 2'(staged_fresh && full_high.corrected);
-      uncorrectable <= 2'(chosen_uncorrectable && !full_fault)
-                       + 2'(staged_fresh && full_low.uncorrectable)
-                       + 2'(staged_fresh && full_high.uncorrectable);
+      corrected     <= 2'(chosen_corrected && !full_fault) + 2'(staged_used && full.corrected);
+      uncorrectable <= 2'(chosen_uncorrectable && !full_fault) + 2'(staged_used && full.uncorrectable);
     end
 
   assign arm_done = loading && !held_setup;
@@ -640,10 +663,17 @@ module awg_sequencer
 
   // host access
   logic                  host_half;
+  logic [71:0]           host_record;
+  logic [71:0]           host_full;
+  /* verilator lint_off UNUSEDSIGNAL */
+  secded_result_t        host_record_decoded;
+  secded_result_t        host_full_decoded;
   logic [63:0]           host_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  staged_low_valid;
   logic [INDEX_BITS-1:0] staged_low_index;
   logic [63:0]           staged_low;
+  logic [63:0]           full_record;
   logic                  paired;
 
   // The low half waits here for the high half of the same descriptor, which
@@ -656,6 +686,7 @@ module awg_sequencer
   logic [15:0] repeat_count, length;
 
   assign repeat_count = staged_low[31:16];
+  assign full_record  = {host_data[63:32], repeat_count, 16'd0};
   assign length       = staged_low[47:32];
 
   always_comb begin
@@ -705,7 +736,8 @@ module awg_sequencer
         HOST_DECODE: begin
           host_step     <= HOST_IDLE;
           host_response <= 1'b1;
-          host_rdata    <= host_half ? full_high.data : full_low.data;
+          host_rdata    <= descriptor_half(decision_t'(host_record_decoded.data[RECORD_BITS-1:0]),
+                                           host_full_decoded.data, host_half);
         end
         HOST_BUILD: begin
           host_step    <= HOST_WRITE;
@@ -719,14 +751,23 @@ module awg_sequencer
       endcase
     end
 
+  // read words, held from the cycle after the read
+  assign host_record_decoded = secded_decode(host_record);
+  assign host_full_decoded   = secded_decode(host_full);
+
+  always_ff @(posedge clk)
+    if (host_step == HOST_READ) begin
+      host_record <= copy_rdata[0];
+      host_full   <= full_rdata;
+    end
+
   // The clearing writes the zero record into every copy a cycle after it
   // passes the index, through the same registers as a host write.
   always_ff @(posedge clk) begin
     if (clear) begin
-      host_index   <= clear_index;
-      record_word  <= '0;
-      full_word[0] <= '0;
-      full_word[1] <= '0;
+      host_index  <= clear_index;
+      record_word <= '0;
+      full_word   <= '0;
     end
     if (host_step == HOST_IDLE && host_valid) begin
       host_index    <= host_address[INDEX_BITS:1];
@@ -737,10 +778,12 @@ module awg_sequencer
         staged_low       <= host_wdata;
       end
     end
+    // The test flips go into both stored words, the decision record and the
+    // full record, so a flip pattern is counted and faults as it would in the
+    // two halves that the host wrote.
     if (host_step == HOST_BUILD) begin
-      record_word   <= {secded_check(64'(record)), 64'(record)};
-      full_word[0]  <= {secded_check(staged_low) ^ flip_check, staged_low ^ flip_data};
-      full_word[1]  <= {secded_check(host_data) ^ flip_check, host_data ^ flip_data};
+      record_word <= {secded_check(64'(record)) ^ flip_check, 64'(record) ^ flip_data};
+      full_word   <= {secded_check(full_record) ^ flip_check, full_record ^ flip_data};
     end
   end
 
