@@ -78,6 +78,38 @@ reset, with the engine on ``hold`` and the port domain in reset.
 
 On PLL_LOC there is no reference to check, so step 3 is skipped.
 
+Clock crossings
+---------------
+
+Every signal that crosses between clocks is listed below. nextpnr reports a
+crossing only as an unconstrained maximum delay, so ``flow/full_report.py``
+holds each reported crossing to the period of its capture clock and fails the
+run on any that is longer.
+
+=====================  ================================  ==========================================
+From, to               Signals                           Synchronization and bound
+=====================  ================================  ==========================================
+reference, host        activity bit, PLL_REF lock        two flip-flops, single bits
+reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit
+                       phase check
+host, port             check request, port reset,        four-phase handshake, reset synchronizer,
+                       epoch                             epoch changes only while the port is reset
+port, host             check done and pass, underflow    two flip-flops, pass settles before done,
+                       counts                            counts gray-coded
+host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL
+                                                         moved only while STOP is held
+port, engine           trigger entries                   8-entry FIFO, gray pointers
+engine, host           resynchronization request         two flip-flops, sticky until hold
+host, engine           hold, engine reset, power-on      two flip-flops, reset synchronizers
+                       reset
+host, engine           bus request and reset count       held stable, announced by a gray sequence
+engine, host           bus response, alive flag          held stable, announced by a gray echo
+engine, port           bridge rows                       time-addressed memory, ``L`` = 128 covers
+                                                         the write-to-read time
+engine, host           trace records                     512-entry FIFO, gray pointers
+rgmii receive, host    received frames                   frame FIFO, gray pointers
+=====================  ================================  ==========================================
+
 Trigger capture and stream
 --------------------------
 
