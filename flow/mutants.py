@@ -2,6 +2,7 @@
 """Planted faults: draws rows into tests/mutants/table.tsv and checks that each is caught."""
 
 import argparse
+import concurrent.futures
 import random
 import re
 import shutil
@@ -18,6 +19,9 @@ GROUPS = {
     "engine": (["rtl/engine/*.sv"], "test-engine"),
     "constraints": (["constraints/timing.lpf"], "check-constraints"),
 }
+
+# A mutant must build before its check counts: the target that shows it does
+BUILDS = {"test-engine": "lint-engine"}
 
 # Fixed operator list, tried in this order on a drawn line
 SWAPS = [
@@ -159,20 +163,13 @@ def run(selected, build):
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                            check=True).stdout.split()
 
-    # A check that fails on the design as it is catches nothing
-    caught = missed = 0
+    # Every copy is prepared first, then the checks run side by side
+    jobs = []
     for check in sorted({row["check"] for row in rows}):
         copy = build / f"baseline-{check}"
         copy_tree(files, copy)
-        if run_check(copy, check, build / f"baseline-{check}.log"):
-            print(f"baseline: {check} passes on the design as it is")
-        else:
-            print(f"baseline: {check} FAILS on the design as it is, see {build}/baseline-{check}.log")
-            missed += 1
-    if missed:
-        print(f"{caught} passed, {missed} failed")
-        return False
-
+        jobs.append(("baseline", check, copy, build / f"baseline-{check}.log", None))
+    missed = 0
     for row in rows:
         if row["note"].startswith("equivalent"):
             print(f"mutant {row['id']}: listed as equivalent, not run")
@@ -188,12 +185,40 @@ def run(selected, build):
             continue
         lines[number] = row["mutant"] + "\n"
         path.write_text("".join(lines))
-        if run_check(copy, row["check"], build / f"mutant{row['id']}.log"):
+        jobs.append(("mutant", row["check"], copy, build / f"mutant{row['id']}.log", row))
+
+    def build_and_check(job):
+        kind, check, copy, log, row = job
+        if kind == "mutant" and check in BUILDS:
+            if not run_check(copy, BUILDS[check], log.with_suffix(".build.log")):
+                return None
+        return run_check(copy, check, log)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(jobs)) as pool:
+        results = list(pool.map(build_and_check, jobs))
+
+    # A check that fails on the design as it is catches nothing
+    caught = 0
+    for (kind, check, _, log, row), passed in zip(jobs, results):
+        if kind == "baseline":
+            if passed:
+                print(f"baseline: {check} passes on the design as it is")
+            else:
+                print(f"baseline: {check} FAILS on the design as it is, see {log}")
+                missed += 1
+    for (kind, check, _, log, row), passed in zip(jobs, results):
+        if kind != "mutant":
+            continue
+        where = f"{row['file']}:{row['line']} {row['operator']}"
+        if passed is None:
             missed += 1
-            print(f"mutant {row['id']}: MISSED by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
+            print(f"mutant {row['id']}: does not build ({where}), remove the row and draw another")
+        elif passed:
+            missed += 1
+            print(f"mutant {row['id']}: MISSED by {check} ({where})")
         else:
             caught += 1
-            print(f"mutant {row['id']}: caught by {row['check']} ({row['file']}:{row['line']} {row['operator']})")
+            print(f"mutant {row['id']}: caught by {check} ({where}), see {log}")
     print(f"{caught} passed, {missed} failed")
     return missed == 0
 

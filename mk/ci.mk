@@ -10,9 +10,27 @@ doc-check:
 	done
 	@echo "doc-check: $(words $(wildcard doc/*.rst)) documents"
 
-ci: doc-check check-constraints pinplan test-model model-smoke test-host-protocol
+ci:
+	BUILD=$(BUILD) flow/ci.sh
+
+# whole top with the prototype cells and the primitive models
+.PHONY: lint-top
+lint-top:
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME --top-module awg_top \
+	  tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv $(sort $(wildcard rtl/cells/ecp5/*.sv)) \
+	  $(shell cat rtl/engine/files.f rtl/proto/files.f) > $(BUILD)/lint-top.log 2>&1 || { cat $(BUILD)/lint-top.log; exit 1; }
+	@grep -c "%Warning" $(BUILD)/lint-top.log | sed 's/^/lint-top: warnings /'
 
 # planted faults, each of which its check must catch
 .PHONY: mutants
 mutants:
 	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants
+
+# whole design synthesized and packed for the device, without placement
+.PHONY: synth-pack
+synth-pack: $(BUILD)/full/awg_top.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
+	  --lpf constraints/pins.lpf --lpf constraints/timing.lpf --pack-only \
+	  --log $(BUILD)/full/pack.log > /dev/null 2>&1 || { tail -20 $(BUILD)/full/pack.log; exit 1; }
+	grep -q "Info: Device utilisation" $(BUILD)/full/pack.log
+	grep -A30 "Device utilisation" $(BUILD)/full/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|TRELLIS_IO"

@@ -10,7 +10,7 @@ MURPHI_RUNS := $(addprefix murphi-run-,$(MURPHI_NAMES))
 
 .PHONY: murphi-check murphi-selfcheck test-host-protocol $(MURPHI_RUNS)
 model: murphi-check murphi-selfcheck
-test ci: test-host-protocol
+test: test-host-protocol
 
 murphi-check: $(MURPHI_RUNS)
 	@test -n "$(MURPHI_NAMES)" || { echo "no models in model/murphi"; exit 1; }
