@@ -128,7 +128,8 @@ def draw(group, seed, count):
         for operator in operators_for(group):
             mutant = mutate(line, operator)
             if mutant and mutant != line:
-                rows.append({"id": str(len(rows) + 1), "file": name, "line": str(number + 1),
+                next_id = max((int(row["id"]) for row in rows), default=0) + 1
+                rows.append({"id": str(next_id), "file": name, "line": str(number + 1),
                              "operator": operator, "original": line, "mutant": mutant,
                              "check": check, "note": ""})
                 taken.add((name, str(number + 1)))
