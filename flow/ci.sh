@@ -30,7 +30,7 @@ done
 if wait $synth; then
   passed=$((passed + 1))
   echo "ci: synth-pack passed"
-  grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|TRELLIS_IO" "$build/ci/synth-pack.log" | sed 's/^/    /'
+  grep -E "Info:.*(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|TRELLIS_IO):" "$build/ci/synth-pack.log" | sed 's/^/    /'
 else
   failed=$((failed + 1))
   echo "ci: synth-pack FAILED, last lines of $build/ci/synth-pack.log:"

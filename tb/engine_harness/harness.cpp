@@ -2,6 +2,9 @@
 
 #include "Vengine_harness.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include "awg_model.h"
 
@@ -179,6 +182,7 @@ struct Options {
     std::string tool = "build/model/awg_model";
     std::string work = "build/engine_harness/work";
     std::string digest;
+    std::string coverage;
     std::vector<Write> model_writes;
     bool report = false;
     bool use_expect = true;
@@ -232,6 +236,17 @@ public:
         next_engine_event_ = engine_period;
         next_port_event_ = phase_;
     }
+
+    // The coverage counters belong to the model, so they are written before it is destroyed.
+    ~Bench()
+    {
+#if VM_COVERAGE
+        if (!coverage_file.empty())
+            context_->coveragep()->write(coverage_file);
+#endif
+    }
+
+    std::string coverage_file;
 
     unsigned phase() const { return phase_; }
     unsigned delay() const { return delay_; }
@@ -735,6 +750,8 @@ bool run_case(const Options &options, const std::string &path)
             expect = std::make_unique<ExpectReader>(prefix + ".expect");
 
         Bench bench(options, load, seed, expect.get());
+        if (!options.coverage.empty())
+            bench.coverage_file = options.coverage + "/" + name + "_" + std::to_string(seed) + ".dat";
         Counters counters = bench.run();
         double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
 
@@ -804,6 +821,8 @@ int main(int argc, char **argv)
             options.tool = argv[++i];
         } else if (argument == "--work" && more) {
             options.work = argv[++i];
+        } else if (argument == "--coverage" && more) {
+            options.coverage = argv[++i];
         } else if (argument == "--digest" && more) {
             options.digest = argv[++i];
         } else if (argument == "--model-write" && more) {
@@ -821,12 +840,19 @@ int main(int argc, char **argv)
             options.use_expect = false;
         } else if (argument.rfind("--", 0) == 0) {
             fprintf(stderr, "usage: engine_harness [--seed N] [--tool PATH] [--work DIR] [--digest FILE]\n"
-                            "       [--model-write ADDRESS=DATA] [--report] [--no-expect] CASE...\n");
+                            "       [--coverage DIR] [--model-write ADDRESS=DATA] [--report] [--no-expect] CASE...\n");
             return 2;
         } else {
             cases.push_back(argument);
         }
     }
+
+#if !VM_COVERAGE
+    if (!options.coverage.empty()) {
+        fprintf(stderr, "engine_harness: --coverage needs a build with --coverage-line\n");
+        return 2;
+    }
+#endif
 
     int passed = 0, failed = 0;
     for (const std::string &path : cases) {
