@@ -28,8 +28,8 @@ Findings
      - high
      - Port A sends the trigger as a stream of one entry per engine cycle (four
        trigger bits and their time base) through a dual-clock FIFO.
-     - ``tests/cases/engine`` trigger-chain cases (1,000 triggers at each anchor
-       phase) in ``make test-engine``; top-level trigger test
+     - ``tests/cases/engine`` trigger-chain cases (1,200 triggers at each anchor
+       phase) in ``make test-engine`` and through the top in ``make test-top``
    * - R2
      - The engine's lead depended on how fast the start time crossed. With a
        start crossing of 8 cycles and a later one of 13, a jump lands two words
@@ -47,17 +47,17 @@ Findings
      - No check on PLL_LOC. On PLL_REF a mismatch gets one ALIGNWD slip, at most 3
        attempts, loss is watched throughout, and running out of attempts counts
        as reference loss.
-     - Top-level test removing the reference before, during and after a
-       synchronization, and a divider model that always starts on the wrong edge
-       (not built yet)
+     - Top-level tests ``reference_loss`` (reference removed while running, before,
+       during and after a synchronization) and ``wrong_divider`` (a divider that
+       always starts on the wrong edge), ``runs/top-1.md``
    * - R4
      - Only one port divider was checked. A right-side restart one or two edges
        late leaves port B half or one port cycle behind port A.
      - medium
      - Superseded by C1. One divider and one time base serve both ports, so they
        cannot drift apart, and the one divider is checked against the reference.
-     - Top-level test requiring both ports to emit each sample index in the same
-       reference cycle (not built yet)
+     - Top-level test ``latency``, which requires both ports to emit each sample
+       index in the same reference cycle, ``runs/top-1.md``
    * - R5
      - After a host-port reset the loader forgot the expected sequence number, so
        a resent command was refused for ever or executed twice.
@@ -74,8 +74,8 @@ Findings
      - medium
      - The reference monitor, clock select and synchronization sequencer have
        their own reset from power-on and PLL_HOST lock only.
-     - Top-level test resetting the host port before and during a loss (not built
-       yet)
+     - Top-level test ``reference_loss``, host reset just before and during a loss,
+       ``runs/top-1.md``
    * - R7
      - A host request answered with an error could still execute after an engine
        reset, because the engine saw the old request as new.
@@ -98,7 +98,8 @@ Findings
        engine cycle into a 32-bit port, so records were lost.
      - medium
      - Whole 68-bit records cross in 72-bit entries and the host side packs them.
-     - Trace capture test at full rate with readback (not built yet)
+     - Top-level test ``trace_capture`` at full rate with readback during capture,
+       compared with the model record for record, ``runs/top-2.md``
    * - R10
      - A readout branch with its own descriptor copy would cost a third of the
        sequencer's RAM, far over a tenth of its size.
@@ -122,7 +123,7 @@ Findings
      - high
      - Superseded by C1. The time base is held at zero until the one divider
        passes its check, and both ports read it.
-     - Top-level test with a divider that starts on the wrong edge (not built yet)
+     - Top-level tests ``wrong_divider`` and ``latency_late_restart``, ``runs/top-1.md``
    * - S3
      - A trigger early in a wait started a new run that overlapped the last word
        of the old run, so two samples were due in one port cycle.
@@ -169,7 +170,7 @@ Findings
      - high
      - Every crossing is listed and its routed delay is checked against its own
        bound by a script on the routed report.
-     - Crossing check of the release run (not built yet)
+     - ``flow/full_report.py`` on every full-size run, ``runs/full-*.md``
    * - C4
      - nextpnr prints hold only on a violation, so a report without the line
        cannot be told from one where hold was not checked.
