@@ -34,3 +34,6 @@ synth-pack: $(BUILD)/full/awg_top.json
 	  --log $(BUILD)/full/pack.log > /dev/null 2>&1 || { tail -20 $(BUILD)/full/pack.log; exit 1; }
 	grep -q "Info: Device utilisation" $(BUILD)/full/pack.log
 	grep -A30 "Device utilisation" $(BUILD)/full/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|TRELLIS_IO"
+
+# full-size runs outside CI, all from committed files
+full: full-seeds rate-run test-top-long nco-metrics coverage gatesim

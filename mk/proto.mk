@@ -3,7 +3,10 @@ FULL_BUILD := $(BUILD)/full
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 PROTO_SOURCES := $(shell cat rtl/engine/files.f rtl/proto/files.f 2>/dev/null) $(wildcard rtl/cells/ecp5/*.sv)
 PROTO_LPF := constraints/pins.lpf constraints/timing.lpf
-FULL_SEEDS := 1 2 3 4
+# The committed seed comes first. Seed 1 stalls in the static placer at this
+# block RAM use (runs/full-2026-12-20-3.md), so seed 2 is the committed one.
+FULL_SEED := 2
+FULL_SEEDS := 2 1 3 4
 
 .PHONY: full-synth full-build full-seeds full-picture
 full: full-build
@@ -46,9 +49,9 @@ full-synth: $(FULL_BUILD)/awg_top.json
 $(FULL_BUILD)/seed%/awg_top.bit: $(FULL_BUILD)/awg_top.json $(PROTO_LPF) flow/full_pnr.sh
 	flow/full_pnr.sh $< $* $(@D)
 
-full-build: $(FULL_BUILD)/seed1/awg_top.bit
-	cp $(FULL_BUILD)/seed1/report.json $(FULL_BUILD)/report.json
-	$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed1 $(FULL_BUILD)/yosys.log
+full-build: $(FULL_BUILD)/seed$(FULL_SEED)/awg_top.bit
+	cp $(FULL_BUILD)/seed$(FULL_SEED)/report.json $(FULL_BUILD)/report.json
+	$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed$(FULL_SEED) $(FULL_BUILD)/yosys.log
 
 # seeds side by side, each reported whether it passed or not
 full-seeds: $(FULL_BUILD)/awg_top.json $(PROTO_LPF)
@@ -64,8 +67,8 @@ full-seeds: $(FULL_BUILD)/awg_top.json $(PROTO_LPF)
 	done; \
 	exit $$status
 
-full-picture: $(FULL_BUILD)/seed1/awg_top.bit
-	$(PYTHON) flow/placement_png.py $(FULL_BUILD)/seed1/routed.json $(FULL_BUILD)/placement.png
+full-picture: $(FULL_BUILD)/seed$(FULL_SEED)/awg_top.bit
+	$(PYTHON) flow/placement_png.py $(FULL_BUILD)/seed$(FULL_SEED)/routed.json $(FULL_BUILD)/placement.png
 
 # Out-of-context port: time base, bridge read side and gearbox with the port
 # clock tightened to 200 MHz

@@ -91,34 +91,67 @@ module awg_host_port #(
     .command_executed(), .command_replayed(), .transmit_underrun()
   );
 
-  // bus split, the channel bits are ignored in the global region
-  logic        local_select, local_response;
-  logic [1:0]  local_status;
-  logic [63:0] local_rdata;
-
-  assign local_select = loader_address[17:16] == 2'd3 && loader_address[7];
-
-  assign bus_valid   = loader_valid && !local_select;
-  assign bus_write   = loader_write;
-  assign bus_address = loader_address;
-  assign bus_wdata   = loader_wdata;
-
-  assign loader_ready    = local_select || bus_ready;
-  assign loader_response = local_response || bus_response;
-  assign loader_status   = local_response ? local_status : bus_status;
-  assign loader_rdata    = local_response ? local_rdata : bus_rdata;
-
-  // host-port registers
+  // The split is registered, so the address decode sits between the loader's
+  // registers and ours and never in front of far logic. One request is taken
+  // at a time, and the next only after its response has gone back. The channel
+  // bits are ignored in the global region.
   localparam int PULSE_CYCLES = 16;
 
-  logic       local_access;
-  logic [7:0] local_register;
-  logic [2:0] control_written;
-  logic       host_reset_requested, phy_reset_requested, phy_reset_active;
+  logic        pending, take, local_select;
+  logic        local_valid, local_write, local_response;
+  logic [7:0]  local_register;
+  logic [1:0]  local_status;
+  logic [63:0] local_rdata;
+  logic [2:0]  control_written;
 
-  assign local_access    = loader_valid && local_select;
-  assign local_register  = loader_address[7:0];
-  assign control_written = local_access && loader_write && local_register == REG_CONTROL ? loader_wdata[2:0] : 3'b000;
+  assign local_select = loader_address[17:16] == 2'd3 && loader_address[7];
+  assign take         = loader_valid && !pending;
+  assign loader_ready = !pending;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      pending         <= 1'b0;
+      bus_valid       <= 1'b0;
+      local_valid     <= 1'b0;
+      control_written <= '0;
+    end else begin
+      bus_valid       <= take && !local_select || bus_valid && !bus_ready;
+      local_valid     <= take && local_select;
+      control_written <= take && local_select && loader_write && loader_address[7:0] == REG_CONTROL
+                         ? loader_wdata[2:0] : 3'b000;
+      if (take)                                pending <= 1'b1;
+      else if (local_response || bus_response) pending <= 1'b0;
+    end
+
+  always_ff @(posedge host_clk)
+    if (take) begin
+      bus_write      <= loader_write;
+      bus_address    <= loader_address;
+      bus_wdata      <= loader_wdata;
+      local_write    <= loader_write;
+      local_register <= loader_address[7:0];
+    end
+
+  // Only a response to our own request reaches the loader, because the
+  // testbench can drive the crossing directly.
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      loader_response <= 1'b0;
+      loader_status   <= STATUS_OK;
+      loader_rdata    <= '0;
+    end else begin
+      loader_response <= pending && (local_response || bus_response);
+      if (local_response) begin
+        loader_status <= local_status;
+        loader_rdata  <= local_rdata;
+      end else if (bus_response) begin
+        loader_status <= bus_status;
+        loader_rdata  <= bus_rdata;
+      end
+    end
+
+  // host-port registers
+  logic host_reset_requested, phy_reset_requested, phy_reset_active;
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
@@ -126,13 +159,13 @@ module awg_host_port #(
       local_status   <= STATUS_OK;
       local_rdata    <= '0;
     end else begin
-      local_response <= local_access;
-      if (local_access) begin
+      local_response <= local_valid;
+      if (local_valid) begin
         local_status <= STATUS_OK;
         local_rdata  <= '0;
-        if (loader_write && local_register != REG_CONTROL)
+        if (local_write && local_register != REG_CONTROL)
           local_status <= STATUS_BAD_ADDRESS;
-        else if (!loader_write)
+        else if (!local_write)
           case (local_register)
             REG_CONTROL:    local_rdata <= 64'({phy_reset_active || phy_reset_requested, host_reset_requested, engine_reset});
             REG_REFERENCE:  local_rdata <= 64'({local_lock, on_reference, reference_lost, failure_count, loss_count});

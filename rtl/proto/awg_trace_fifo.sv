@@ -1,4 +1,10 @@
 // Trace records from the engine clock to the host clock, 512 entries of 72 bits
+//
+// The memory is read on the rising host edge through its output register, so
+// a word arrives two cycles after its fetch. Words are fetched ahead into a
+// buffer of four entries in fabric, and the read port serves that buffer with
+// data one cycle after a read. A fetch depends only on registers of this
+// module, so the packer's combinational read never reaches the block RAM.
 module awg_trace_fifo (
   input  logic        engine_clk,
   input  logic        engine_rst_n,
@@ -15,6 +21,7 @@ module awg_trace_fifo (
 );
 
   localparam int ADDR_WIDTH = 9;
+  localparam int PREFETCH   = 4;
 
   function automatic logic [ADDR_WIDTH:0] to_gray(input logic [ADDR_WIDTH:0] binary);
     return binary ^ (binary >> 1);
@@ -29,7 +36,7 @@ module awg_trace_fifo (
 
   logic [ADDR_WIDTH:0] write_pointer, write_gray, write_gray_sync;
   logic [ADDR_WIDTH:0] read_pointer, read_gray, read_gray_sync;
-  logic                full, write_enable, read_enable;
+  logic                full, write_enable;
 
   // The write side also takes the host reset, synchronized. A host reset that
   // cleared the read pointer alone would leave the old entries ahead of it,
@@ -60,35 +67,74 @@ module awg_trace_fifo (
       end
     end
 
-  // The wrapper reads on the falling edge, so the enable comes from a
-  // registered empty flag to keep the half-cycle path short.
+  // Fetch while the buffer has room for every word still in the memory
+  // pipeline. The read pointer moves on the fetch, which frees the entry for
+  // the write side once the block has latched it.
+  logic                memory_empty, fetch;
+  logic [1:0]          in_flight;
+  logic [2:0]          claimed;
   logic [ADDR_WIDTH:0] read_pointer_next;
+  logic [71:0]         memory_data;
 
-  assign read_enable       = read && !empty;
-  assign read_pointer_next = read_pointer + (ADDR_WIDTH + 1)'(read_enable);
+  assign fetch             = !memory_empty && claimed != 3'(PREFETCH);
+  assign read_pointer_next = read_pointer + (ADDR_WIDTH + 1)'(fetch);
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      read_valid   <= 1'b0;
-      empty        <= 1'b1;
+      memory_empty <= 1'b1;
+      in_flight    <= '0;
     end else begin
-      read_valid   <= read_enable;
       read_pointer <= read_pointer_next;
       read_gray    <= to_gray(read_pointer_next);
-      empty        <= to_binary(write_gray_sync) == read_pointer_next;
+      memory_empty <= to_binary(write_gray_sync) == read_pointer_next;
+      in_flight    <= {in_flight[0], fetch};
     end
 
-  awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(ADDR_WIDTH), .DATA_WIDTH(72)) storage (
+  awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(ADDR_WIDTH), .DATA_WIDTH(72), .READ_LATENCY(2)) storage (
     .write_clk    (engine_clk),
     .write_enable (write_enable),
     .write_address(write_pointer[ADDR_WIDTH-1:0]),
     .write_data   ({4'b0, trace_record}),
     .read_clk     (host_clk),
-    .read_enable  (read_enable),
+    .read_enable  (fetch),
     .read_address (read_pointer[ADDR_WIDTH-1:0]),
-    .read_data    (read_data)
+    .read_data    (memory_data)
   );
+
+  // prefetch buffer
+  logic [71:0] buffer [PREFETCH];
+  logic [1:0]  buffer_head, buffer_tail;
+  logic [2:0]  buffered, buffered_next;
+  logic        arrive, read_enable;
+
+  assign arrive        = in_flight[1];
+  assign read_enable   = read && !empty;
+  assign buffered_next = buffered + 3'(arrive) - 3'(read_enable);
+
+  always_ff @(posedge host_clk)
+    if (arrive) buffer[buffer_tail] <= memory_data;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffered    <= '0;
+      claimed     <= '0;
+      empty       <= 1'b1;
+      read_valid  <= 1'b0;
+    end else begin
+      if (arrive)      buffer_tail <= buffer_tail + 1'b1;
+      if (read_enable) buffer_head <= buffer_head + 1'b1;
+      buffered   <= buffered_next;
+      claimed    <= claimed + 3'(fetch) - 3'(read_enable);
+      empty      <= buffered_next == '0;
+      read_valid <= read_enable;
+    end
+
+  // read port
+  always_ff @(posedge host_clk)
+    if (read_enable) read_data <= buffer[buffer_head];
 
 endmodule
