@@ -167,8 +167,11 @@ module DP16KD #(
     return {text[23:16] == "1", text[15:8] == "1", text[7:0] == "1"};
   endfunction
 
-  // Contents after configuration
+  // Contents after configuration. Both ports write this one array, as the
+  // block's two ports do, each on its own clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [8:0] memory [2048];
+  /* verilator lint_on MULTIDRIVEN */
 
   function automatic logic [319:0] initval(input logic [5:0] row);
     case (row)
