@@ -160,15 +160,17 @@ module awg_bus_crossing (
   // The engine clears its descriptors for 512 cycles after a reset, so the
   // host side keeps answering busy until then rather than wait 13.7 us on a
   // request that the loader would time out. A hold clears nothing.
+  localparam logic [9:0] SETTLE_CYCLES = 10'(awg_pkg::DESCRIPTORS + 8);
+
   logic [9:0] settle;
 
   always_ff @(posedge engine_clk or negedge engine_rst_n)
-    if (!engine_rst_n)            settle <= '0;
-    else if (settle != 10'd520)   settle <= settle + 1'b1;
+    if (!engine_rst_n)                 settle <= '0;
+    else if (settle != SETTLE_CYCLES)  settle <= settle + 1'b1;
 
   always_ff @(posedge engine_clk or negedge engine_run_n)
     if (!engine_run_n) engine_running <= 1'b0;
-    else               engine_running <= run && settle == 10'd520;
+    else               engine_running <= run && settle == SETTLE_CYCLES;
 
   typedef enum logic [1:0] {IDLE, PRESENT, WAIT, ACKNOWLEDGE} engine_state_t;
 
