@@ -47,8 +47,29 @@ rgmii_rxc                   0     C17                                     LVCMOS
 ==========================  ====  ======================================  ========  ===============================================
 
 Each DAC output is on the A pin of an A/B pair, the only pair with a true LVDS output driver. Both
-ports use the pairs of rows 14 to 41, so the two sides mirror each other. The spare pair of row 44 in
+ports use the pairs of rows 14 to 41, so the two sides mirror each other. The pair of row 44 in
 bank 7 (PCLKT7_1) and the pairs of rows 11 and 44 in bank 2 (URC_GPLL0 and PCLKT2_1) stay free.
+
+Special-function pins
+---------------------
+
+Pins with a special function (PLL inputs, PCLK, GR_PCLK, VREF) carry only that function. Two pins
+break the rule, and the script lists them as waived each time it runs.
+
+====  ==========  ===============  ================================================================
+Pin   Function    Port             Reason
+====  ==========  ===============  ================================================================
+N3    GR_PCLK7_1  dac_a_d_p[7]     bank 7 has nine A/B pairs without a special function, for ten
+N30   GR_PCLK2_1  dac_b_d_p[7]     bank 2 has nine A/B pairs without a special function, for ten
+====  ==========  ===============  ================================================================
+
+Each side bank has twelve A/B pairs. Rows 14 to 38 give nine ordinary ones, and a DAC port needs ten
+true LVDS outputs. The other three rows hold a corner PLL input (row 11), a general-routing primary
+clock input (row 41) and a PCLKT pair (row 44). In bank 7 the PLL input takes the reference, and the
+PCLKT pins of both banks have a dedicated route into their corner PLL
+(``runs/clocktree-pll-inputs.md``), so we give up the general-routing clock input of row 41, which
+has none. No legal pin of the same bank and pairing exists, so the rule is unmet on these two pins,
+and moving one pair to another bank would need an edge clock there.
 
 The oscillator pin feeds PLL_HOST in the upper right on its dedicated route and PLL_LOC in the lower
 left through fabric. No top pin has a dedicated route into two PLLs. PLL_LOC must sit on the left
@@ -81,14 +102,18 @@ Generating and checking
 the committed ``constraints/pins.lpf``. The choice is deterministic. Named pin functions fix the
 reference, oscillator and receive clock, pairs are taken in row order, the PHY pins are the free pins
 of bank 0 nearest the receive clock, and the SDRAM takes bank 4 and then bank 3 from the bottom row up.
-Pins with a special function (PLL inputs, PCLK, VREF) are never used for ordinary signals.
+Pins with a special function are passed over, except the two waived pins above.
 
 Before it writes anything the script checks that no pin is used twice, including the negative legs,
 that each LVDS port is on a left or right bank and on the A pin of its pair (an input may also use the
 C pin), that the bank VCCIO matches the standard, that no port uses bank 8, that the three clock pins
-have their dedicated functions, and that each interface is on its own banks. Any failure stops the
+have their dedicated functions, that no other port or negative leg is on a special-function pin
+unless it is waived, and that each interface is on its own banks. Any failure stops the
 script with exit status 1 and a list of the faults. ``make pinplan`` also moves one DAC pair onto a top
-pin and requires the script to refuse it. nextpnr does not enforce these rules, and it places an LVDS
+pin and requires the script to refuse it. With ``--no-waivers`` the script checks the two waived
+pins like any other and stops with ``dac_a_d_p[7]: N3 is a special-function pin (GR_PCLK7_1)`` and
+the same for N30, and ``--override 'dac_a_d_p[6]=N6'`` stops with ``N6 is a special-function pin
+(PCLKT7_1)``. Before this check was added the committed plan passed with N3 and N30 unremarked. nextpnr does not enforce these rules, and it places an LVDS
 output on a C pin or a top-bank pin without a warning.
 
 ``make pincheck`` places and routes ``proofs/clocktree/pin_top.v``, which has every top-level port, with
