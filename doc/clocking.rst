@@ -136,16 +136,22 @@ to its row in the bridge.
 ==================================================  ============  ============
 Step                                                Port cycles   Worst case
 ==================================================  ============  ============
+Input register and fabric register (IDDRX1F Q0)     3             3
 Entry completes (trigger in its first port cycle)   3 + 1         4
 FIFO write and pointer synchronization (2 engine)   1 + 8         9
+Engine clock edge after the pointer moves           0 to 4        4
 Engine side fill of 2 entries                       8             8
 Engine pipeline to the row (16 engine cycles max)   64            64
 Bridge write and read set-up                        4 + 2         6
-Total                                                             91
+Total                                                             98
 ==================================================  ============  ============
 
-``L`` is 128, which leaves 37 port cycles of margin, so the FIFO fill and the
-pipeline can vary without moving a sample.
+The first row is ``INPUT_DELAY`` of the trigger stream. The fourth is the
+sampling phase. The engine and port clocks are locked 4:1, but their phase is
+set anew on every lock, so a write pointer can change just after an engine
+edge and wait up to one engine cycle for the next. ``L`` is 128, which leaves
+30 port cycles of margin, so the FIFO fill and the pipeline can vary without
+moving a sample.
 
 DAC port format
 ---------------
