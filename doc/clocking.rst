@@ -172,6 +172,102 @@ clock           1           0           1           0
 Codes are two's complement, so mid-scale is zero. A port in reset sends zero
 with its frame and clock running whenever its port clock runs.
 
+Gearbox window
+--------------
+
+Each ODDRX2F takes its word on the port clock (SCLK) and shifts it out on the
+edge clock (ECLK), so the port clock must reach the gearbox inside a window
+after the ECLK edge that starts its port cycle. We call the delay of the
+rising SCLK edge behind that ECLK edge, measured at the gearbox, the lag ``d``.
+
+The ECLKSYNCB sits at the left edge (``X0/Y46``) and the only CLKDIVF at the
+right (``X126/Y46/CLKDIV1``), because nextpnr places the divider of the
+bridged ECLK1 there (``runs/clocktree-edge-bridge.md``). The port clock
+reaches both sides over the primary network.
+
+============  ==================================  ==========================================
+Bank          ECLK path                           SCLK path
+============  ==================================  ==========================================
+2 (port B)    ECLKSYNCB, bridge wire, bank 2      ECLKSYNCB, bridge wire, CLKDIVF, primary
+7 (port A)    ECLKSYNCB, bank 7                   ECLKSYNCB, bridge wire, CLKDIVF, primary
+============  ==================================  ==========================================
+
+At bank 2 the die-wide bridge wire is in both paths and cancels. At bank 7 it
+is only in the SCLK path, so bank 7 (port A) is the far side, and its lag
+exceeds bank 2's by the delay of the bridge wire.
+
+The Trellis timing database (``speed_8/cells.json``, cell
+``IOLOGIC:MODE=ODDRX2F``) holds these entries for the gearbox, with the same
+value at all three of its corners unless three are given.
+
+=============================================  ==================================
+Entry                                          Value
+=============================================  ==================================
+``Width``, posedge and negedge ECLK            1,250 ps minimum
+``SetupHold``, TXDATA0 to 3 at posedge CLK     set-up 92 ps, hold 0 ps
+``SetupHold``, posedge CLK at posedge ECLK     set-up 0 ps, hold 0 ps
+``IOPath``, ECLK to IOLDO                      973, 975, 977 ps
+=============================================  ==================================
+
+The database has no check of CLK against the falling ECLK edge and no limit
+on the skew between CLK and ECLK. It gives no delay for ECLKSYNCB,
+ECLKBRIDGECS, CLKDIVF, the bridge wire, the edge-clock spines or the primary
+network either. ``cells.json`` has no cell for the clock primitives, and the
+371 classes of ``interconnect.json`` are all fabric spans and slice inputs.
+nextpnr does not time the CLK to ECLK entry and models no clock network delay
+(``runs/clocktree-timing.md``), so no report of ours contains ``d``.
+
+The one entry that ties the two clocks checks the rising CLK edge against the
+rising ECLK edge with zero set-up and hold. We read it as the handover of the
+bench model in ``tb/primitives/ecp5_clocking.sv``. A rising ECLK edge that
+finds SCLK low loads the word and sends D0, and a falling ECLK edge that finds
+SCLK high loads the D1 and D3 pair and sends D1. Both decisions are right while
+SCLK rises after the ECLK edge that starts the cycle and before the falling
+edge that follows it, so the window is 0 < ``d`` < 1.667 ns, half the
+3.333 ns ECLK period. With an assumed 50 ps of jitter between the two clocks
+and an assumed 5 % duty-cycle distortion of ECLK (167 ps), it shrinks to
+0.05 to 1.45 ns.
+
+====================  ==========================================================
+``d``                 What the port sends
+====================  ==========================================================
+0 to 1.667 ns         every bit in its own bit time
+1.667 to 3.333 ns     bit time 1 carries the previous word's D3 and bit time 3
+                      the current D1, so the frame pair sends 1001 and the DAC
+                      loses its frame
+3.333 to 5 ns         the whole word, one ECLK cycle (half a port cycle) late,
+                      so port A emits each sample index after port B
+====================  ==========================================================
+
+The window cannot be shown for either bank, because ``d`` is made of delays
+that neither the database nor nextpnr gives. At the far side it also contains
+the bridge wire, which the design review's failing case takes as 2 ns. This is
+an open issue. A divider on the left would only make bank 2 the far side,
+with its SCLK ahead of its ECLK by the bridge wire.
+
+The bench gives every gearbox 100 ps of lag (the CLKDIVF model's output
+delay), and ``+sclk_lag=port_a +sclk_lag_ps=N`` adds N ps at port A's
+gearboxes. The ``lag_format_*`` and ``lag_latency_*`` entries of
+``tb/top/tests.list`` step N from 0 to 3,500 ps on random codes in every bit
+(``tests/cases/top/dac_format.case``) and on the latency test with one engine
+reset and one relock. Steps past the window are listed as expected failures.
+The figures below are from ``make test-top-long`` on those entries.
+
+===================  ===========================  =========================================
+Added lag N          Random codes (seed 101)      Latency test (seed 102)
+===================  ===========================  =========================================
+0 to 1,550 ps        pass                         pass (0 to 1,500 ps), 134 reference
+                                                  cycles, both ports 1,100 ps after the edge
+1,600 to 3,200 ps    fail, port A never frames    fail, port A never frames (2,000 to
+                                                  3,000 ps)
+3,250 and 3,500 ps   fail, 769 samples of port A  fail, port A 4,433 ps after the edge and
+                     one time base late           port B 1,100 ps
+===================  ===========================  =========================================
+
+The bench's window thus ends between 1,550 and 1,600 ps of added lag, where
+``d`` passes 1.667 ns, and the whole-cycle move starts between 3,200 and
+3,250 ps, where ``d`` passes 3.333 ns.
+
 Resets
 ------
 

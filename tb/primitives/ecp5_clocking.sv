@@ -425,7 +425,11 @@ module DCCA (
 endmodule
 
 // 4:1 output gearbox. D0 to D3 are taken at the rising SCLK edge and leave on
-// the following SCLK cycle, D0 first, one per ECLK edge.
+// the following SCLK cycle, D0 first, one per ECLK edge. A rising ECLK edge
+// that finds SCLK low loads the word, and a falling edge that finds SCLK high
+// loads the D1 and D3 pair, so the gearbox decodes its bit time from the SCLK
+// level. On instances selected by +sclk_lag, SCLK and the word reach the
+// gearbox +sclk_lag_ps later than ECLK, as at the bank far from the divider.
 module ODDRX2F #(
   parameter GSR = "ENABLED"
 ) (
@@ -440,27 +444,95 @@ module ODDRX2F #(
 );
 
   logic [3:0] held = '0;
-  logic [3:0] shift = '0;
+  logic [3:0] word = '0;
+  logic [1:0] odd = '0;
   logic out = 1'b0;
 
   always @(posedge SCLK or posedge RST)
     if (RST === 1'b1) held <= '0;
     else              held <= {D3, D2, D1, D0};
 
-  // SCLK is still low at the ECLK edge that starts its cycle
-  always @(posedge ECLK or posedge RST)
-    if (RST === 1'b1) begin
-      shift = '0;
-      out = 1'b0;
-    end else if (SCLK !== 1'b1) begin
-      shift = held;
-      out = shift[0];
-    end else begin
-      out = shift[2];
+  // port clock lag at this bank
+  realtime lag = 0;
+
+  initial begin
+    int value;
+    if (ecp5_sim::selected("sclk_lag", $sformatf("%m")) && $value$plusargs("sclk_lag_ps=%d", value)) begin
+      if (value < 0 || value > 6000) $fatal(1, "%m: sclk_lag_ps %0d outside 0 to 6000", value);
+      lag = value;
+    end
+  end
+
+  // History of SCLK and the word it took, read back lag ps late at each ECLK
+  // edge. Verilator evaluates the right side of an intra-assignment delay when
+  // the delay ends, so a delayed copy of SCLK would be wrong.
+  localparam int DEPTH = 16;
+  realtime    history_time [DEPTH];
+  logic       history_sclk [DEPTH];
+  logic [3:0] history_word [DEPTH];
+  int         history_next = 0;
+
+  initial
+    for (int k = 0; k < DEPTH; k++) begin
+      history_time[k] = -1.0;
+      history_sclk[k] = 1'b0;
+      history_word[k] = '0;
     end
 
+  always @(SCLK or held) begin
+    history_time[history_next] = $realtime;
+    history_sclk[history_next] = SCLK === 1'b1;
+    history_word[history_next] = held;
+    history_next = (history_next + 1) % DEPTH;
+  end
+
+  function automatic void look_back(output logic sclk_level, output logic [3:0] word_level);
+    int index;
+    sclk_level = SCLK === 1'b1;
+    word_level = held;
+    if (lag == 0) return;
+    sclk_level = 1'b0;
+    word_level = '0;
+    for (int k = 1; k <= DEPTH; k++) begin
+      index = (history_next - k + DEPTH) % DEPTH;
+      if (history_time[index] >= 0 && history_time[index] <= $realtime - lag) begin
+        sclk_level = history_sclk[index];
+        word_level = history_word[index];
+        break;
+      end
+    end
+  endfunction
+
+  logic       rise_sclk, fall_sclk;
+  logic [3:0] rise_word, fall_word;
+
+  always @(posedge ECLK or posedge RST)
+    if (RST === 1'b1) begin
+      word = '0;
+      odd = '0;
+      out = 1'b0;
+    end else begin
+      look_back(rise_sclk, rise_word);
+      if (rise_sclk !== 1'b1) begin
+        word = rise_word;
+        out = word[0];
+      end else begin
+        out = word[2];
+      end
+    end
+
+  // The pair is reloaded only while SCLK is high, so with SCLK more than half
+  // an ECLK period late bit time 1 carries the previous word's D3.
   always @(negedge ECLK)
-    if (RST !== 1'b1) out = (SCLK === 1'b1) ? shift[1] : shift[3];
+    if (RST !== 1'b1) begin
+      look_back(fall_sclk, fall_word);
+      if (fall_sclk === 1'b1) begin
+        odd = {word[3], word[1]};
+        out = word[1];
+      end else begin
+        out = odd[1];
+      end
+    end
 
   assign Q = out;
 

@@ -35,6 +35,7 @@ def read_list(path, group):
             "seeds": [int(seed) for seed in seeds.split(",")],
             "same": "same" in options,
             "corrupt": "corrupt" in options,
+            "fails": "fails" in options,
             "xinitial": "xinitial" in options,
             "plusargs": [option for option in options if option.startswith("+")],
             "limit": next((int(option[8:]) for option in options if option.startswith("timeout=")), 600),
@@ -90,8 +91,12 @@ def run_one(test, seed, prefix, arguments):
     simulated = re.search(r"simulated ([0-9.]+) us", output)
     digest = re.findall(r"^DIGEST .*$", output, re.MULTILINE)
     failures = [line for line in output.splitlines() if line.startswith(("FAIL", "MISMATCH", "ERROR", "%Error"))]
+    # a check that failed, as opposed to a crash, a time-out or the watchdog
+    checked_failure = (code != -1 and "RESULT FAIL" in output and "FAIL watchdog" not in output
+                       and any(line.startswith(("FAIL", "MISMATCH")) for line in failures))
     return {
         "passed": passed,
+        "checked_failure": checked_failure,
         "wall": wall,
         "simulated": float(simulated.group(1)) if simulated else None,
         "digest": digest,
@@ -145,9 +150,14 @@ def main():
             if test["corrupt"]:
                 # a corrupted expectation must be caught as a mismatch
                 ok = not result["passed"] and any(line.startswith("MISMATCH") for line in result["failures"])
+            elif test["fails"]:
+                # an expected failure must fail a check of the bench
+                ok = not result["passed"] and result["checked_failure"]
             simulated = f"{result['simulated']:.1f} us" if result["simulated"] is not None else "no end"
-            print(f"{'PASS' if ok else 'FAIL'} {test['name']} seed {seed}: {simulated} simulated, {result['wall']:.0f} s")
-            if not ok or test["corrupt"]:
+            expected = ", expected failure" if test["fails"] else ""
+            print(f"{'PASS' if ok else 'FAIL'} {test['name']} seed {seed}{expected}: {simulated} simulated, "
+                  f"{result['wall']:.0f} s")
+            if not ok or test["corrupt"] or test["fails"]:
                 for line in result["failures"][:10]:
                     print(f"    {line}")
                 print(f"    log {result['log']}")
