@@ -1,0 +1,236 @@
+I/O timing
+==========
+
+The prototype has five external interfaces: the two LVDS DAC ports, the
+reference and trigger inputs in bank 7, RGMII to the PHY in bank 0, and the
+SDRAM on the bottom and lower right. Their data leave from I/O registers and
+are taken by them, so each budget below runs from an I/O register's clock pin
+to the far end of the board trace. nextpnr times none of these paths, because
+the constraints give only clock frequencies and nextpnr models no clock skew
+on the global network (``runs/clocktree-timing.md``).
+
+Device figures come from the Trellis timing database for speed grade 8
+(``/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json``), named
+by cell and entry. Where the database gives three values they are its three
+corners. The database holds no delay for the clock networks (edge clocks,
+bridge, primary network), no metastability constants and no PLL jitter
+figures, so those are assumed. Every board, DAC and PHY figure is assumed,
+because the prototype names no board or part. An assumed figure is marked
+"(assumed)" wherever it is used.
+
+================================================  =====================================
+Database cell and entry                           Value
+================================================  =====================================
+``IOLOGIC:MODE=ODDRX2F``, IOPath ECLK to IOLDO    973, 975, 977 ps
+``IOLOGIC:MODE=ODDRX2F``, SetupHold TXDATA0 to    set-up 92 ps, hold 0 ps
+3 at posedge CLK
+``IOLOGIC:MODE=ODDRX2F``, Width ECLK              1,250 ps minimum, each phase
+``IOLOGIC:MODE=ODDRX1F``, IOPath CLK to IOLDO     739, 741, 743 ps
+``IOLOGIC:MODE=IDDRX1F``, SetupHold DI at         set-up 305 ps, hold 197 ps
+posedge CLK
+``PIO:IOTYPE=LVDS``, IOPath PADDO to PAD          957, 958, 959 ps
+``PIO:IOTYPE=LVDS``, IOPath PAD to PADDI          437 ps
+``PIO:IOTYPE=LVCMOS33``, IOPath PADDO to PAD      1,819, 2,006, 2,193 ps
+``PIO:IOTYPE=LVCMOS33``, IOPath PAD to PADDI      921, 945, 970 ps
+``SLOGICB``, SetupHold M0 at posedge CLK          set-up 0 ps, hold 196, 213, 232 ps
+================================================  =====================================
+
+DAC ports
+---------
+
+Each port sends eight data pairs, a frame pair and a clock pair at 600 Mb/s,
+one bit per ECLK edge, so a unit interval (UI) is 1,667 ps. The clock pair
+carries 1010 and the frame pair 1100 through the same ODDRX2F and LVDS buffer
+as the data, so all ten pairs of a port leave on the same ECLK edges and the
+forwarded clock is edge-aligned with the data. The database's clock-to-out
+(ECLK to IOLDO plus PADDO to PAD, 1,930 to 1,936 ps) is the same for every
+pair and cancels. We take the DAC to sample each pin half a UI after each
+edge of the clock pair, as the testbench's receiver does. Each ECLK phase
+lasts 1,667 ps against the ODDRX2F's minimum width of 1,250 ps.
+
+===============================================  ==========================
+Figure                                           Value
+===============================================  ==========================
+ECLK skew across the gearboxes of one bank       100 ps (assumed)
+LVDS buffer and package skew between pairs       50 ps (assumed)
+board skew between the clock and any data pair   50 ps (assumed)
+pair-to-pair skew in a bank, sum of the above    200 ps
+jitter between clock and data pairs              50 ps peak to peak (assumed)
+ECLK duty-cycle distortion, 5 %                  167 ps (assumed)
+DAC sample point after a clock edge              833 ps ± 100 ps (assumed)
+DAC set-up and hold                              250 ps, 250 ps (assumed)
+===============================================  ==========================
+
+Data changes at the clock edge ± 225 ps (skew and half the jitter). Set-up at
+the earliest sample point is 833 - 100 - 225 = 508 ps against 250 ps, so
+258 ps of margin. The next change comes at the end of the shorter UI, 1,667 -
+167 = 1,500 ps, at the earliest 1,275 ps after the edge, so hold at the latest
+sample point is 1,275 - 933 = 342 ps against 250 ps, 92 ps of margin. The
+budget closes on assumed figures only, and the DAC's own set-up, hold and
+sampling delay will replace them once the part is chosen. The frame pair
+takes the same budget as the data.
+
+Both ports emit sample ``k`` at the same port clock edge, and the pins of
+port B follow those of port A by the delay of the bridge wire, which the
+database does not give. The requirement that both ports emit a sample index in
+the same 150 MHz cycle holds while each gearbox keeps its window (next
+section), because the window already limits that delay to less than
+1.667 ns.
+
+Gearbox window
+--------------
+
+The handover from the port clock to the edge clock inside every ODDRX2F is
+derived in ``doc/clocking.rst`` ("Gearbox window"). SCLK must rise less than
+1.667 ns (1.45 ns with assumed jitter and duty-cycle distortion) after the ECLK
+edge that starts its cycle. At port A, the far side from the divider, the lag
+contains the die-wide bridge wire, and no figure for it exists in the database
+or in nextpnr's reports. This budget does not close, and the bench shows the
+failure from 1.6 ns of added lag on.
+
+Reference input
+---------------
+
+The 150 MHz reference enters PLL_REF on its dedicated input (C5,
+ULC_GPLL0T_IN) and also reaches the fabric through the LVDS input buffer
+(PAD to PADDI 437 ps), where the phase check and the reference monitor sample
+it. The PLL's input jitter limit is a datasheet figure that the database does
+not hold. We assume 200 ps peak to peak for it against 50 ps peak to peak at
+the pin (both assumed), which closes only on those assumptions.
+
+The phase check samples the reference in a fabric flip-flop on the port clock
+(``reference_sync`` in ``awg_port_timing``). Its sample point ``s`` is the
+port clock's insertion delay (PLL, bridge, ECLKSYNCB, bridge wire, CLKDIVF,
+primary network) less the reference's route from the pad to the flip-flop,
+measured from the reference's rising edge. Both start at the same pad, so no
+board delay enters. With ``REF_PHASE`` 1 the sample must fall in the high
+phase, and the other divider phase then falls in the low phase with the same
+margins.
+
+===============================================  ============================
+Figure                                           Value
+===============================================  ============================
+reference high phase, 45 % duty cycle            3,000 ps (assumed)
+reference jitter, half of peak to peak           25 ps (assumed)
+drift of ``s`` between relocks and over          250 ps (assumed)
+temperature
+flip-flop set-up and hold (``SLOGICB`` M0)       0 ps, 232 ps
+===============================================  ============================
+
+So ``s`` must lie at least 25 + 250 + 0 = 275 ps after the rising edge and at
+least 25 + 250 + 232 = 507 ps before the earliest falling edge, which is the
+margin rule: 0.275 ns <= ``s`` <= 2.493 ns. The bench runs at 1.2 ns (the PLL
+model's 1.1 ns insertion and the divider model's 0.1 ns). The routed figure is
+not reported yet. It is to come from the sample-point report of the full-size
+flow (``make full-seeds``), one figure per seed, and goes in this table with
+the name of its run record.
+
+=================  =========================  ======================
+Run                Routed ``s``               Inside 0.275 to 2.493 ns
+=================  =========================  ======================
+none yet           not reported               not checked
+=================  =========================  ======================
+
+Trigger input
+-------------
+
+The trigger (C4, LVDS input) is taken by an IDDRX1F on the port clock (set-up
+305 ps, hold 197 ps). Its rising-edge sample appears on Q0 one port cycle
+later and passes one fabric register, which is the ``INPUT_DELAY`` of 3 port
+cycles in the latency budget. A trigger lands in port cycle ``T``, the time
+base just before the first rising edge that samples it high.
+
+A trigger launched by the rack in step with the reference lands in the same
+``T`` after every relock if it never changes near the sample point at its own
+register, ``s'``. Taking the jitter and drift of the reference budget, the pin
+must keep still from ``s'`` - 305 - 275 ps to ``s'`` + 197 + 275 ps, a
+1,052 ps keep-out in each 6,667 ps port cycle, placed by the routed ``s'``,
+which is not reported yet either. The bench does not model set-up and hold on
+this register, and its latency test launches the trigger 1.5 ns after a
+reference edge, 0.3 ns after its own sample point, which on the device would
+sit inside the keep-out.
+
+A trigger with no fixed phase to the reference lands in one of two adjacent
+port cycles, so its latency varies by one port cycle, and it can leave the
+first stage of the IDDRX1F metastable. That stage has one port cycle less the
+next stage's set-up to resolve, 6,667 - 305 = 6,362 ps (the set-up taken as the
+DI figure, assumed). With a resolution constant of 50 ps and a window of 1 ns
+(both assumed), the port clock at 150 MHz and the trigger changing at up to
+75 MHz, the MTBF is e^(6,362 / 50) / (1 ns x 150 MHz x 75 MHz), about
+1.6e48 s. It stays above 1,000 years for any resolution constant below about
+157 ps.
+
+RGMII
+-----
+
+The PHY is assumed to meet the RGMII timing of its specification (version
+2.0). On transmit the data and control pins leave from ODDRX1F on ``host_clk``
+and TXC from an ODDRX1F on ``host_clk_90``, two PLL_HOST outputs one VCO
+cycle (2 ns, 90 degrees) apart, so the FPGA centres TXC in the data eye and the
+PHY's internal transmit delay must be off. On receive the IDDRX1F registers
+take RXD and RX_CTL on ``rgmii_rxc`` as it arrives, with no input delay. The
+management pins are idle (``mdc`` held low), so the PHY's delay settings come
+from its strap pins on the board.
+
+===============================================  ============================
+Figure                                           Value
+===============================================  ============================
+pin-to-pin skew of two ODDRX1F outputs           200 ps (assumed)
+skew between ``host_clk`` and ``host_clk_90``    200 ps (assumed)
+at bank 0
+error of the 90 degree phase                     100 ps (assumed)
+duty-cycle distortion at the pins                150 ps (assumed)
+board skew, any pin against its clock            50 ps (assumed)
+PHY input set-up and hold, transmit              1.0 ns, 1.0 ns (assumed)
+PHY output valid around RXC, delay on            1.2 ns either side (assumed)
+PHY output skew to RXC, delay off                ± 0.5 ns (assumed)
+insertion delay ``G``, C17 pad to the            not in the database or in
+receive IDDRX1F clock, beyond the data pads'     nextpnr's reports
+===============================================  ============================
+
+Transmit. Data changes at each ``host_clk`` edge and TXC changes 2 ns later,
+early by up to 300 ps (phase error and clock skew). Set-up at the PHY is
+2,000 - 300 - 200 - 50 = 1,450 ps against 1.0 ns, and hold is 4,000 - 150 -
+2,300 - 200 - 50 = 1,300 ps against 1.0 ns. Transmit closes with 300 ps of
+margin on assumed figures.
+
+Receive. The clock reaches the IDDRX1F ``G`` later than the data, because it
+goes through the PCLK input onto the primary network and the data pads feed
+their registers directly. The pad figures differ by up to 49 ps (921 to
+970 ps). With the PHY's receive delay on, the data is valid 1.2 ns either side
+of RXC, and hold needs ``G`` <= 1,200 - 197 - 50 - 49 = 904 ps. With the delay
+off, the data is valid from 0.5 ns after one RXC edge to 0.5 ns before the next
+(4 ns later), and the register needs 500 + 305 + 50 + 49 = 904 ps <= ``G`` <=
+4,000 - 500 - 197 - 50 - 49 = 3,204 ps. Receive therefore closes with one strap
+setting or the other, but which one is not known until ``G`` is, and no
+report of ours gives it. The budget is open. An input delay on the data pins
+would move the window, but the design has none.
+
+SDRAM
+-----
+
+The SDRAM budget is in ``doc/trace.rst`` ("I/O timing"), with every device and
+board figure assumed. It closes for a board round trip of 4.0 to 8.1 ns. The
+database's clock-to-pad figure for an SDRAM output (ODDRX1F CLK to IOLDO plus
+LVCMOS33 PADDO to PAD) is 2,558 to 2,936 ps from the register's clock pin, to
+which the host clock's insertion delay adds an unknown amount.
+
+Summary
+-------
+
+=================  ========================  ==========================================
+Interface          Result                    Open item
+=================  ========================  ==========================================
+DAC data, frame    closes, 92 ps on hold     every figure but the clock-to-out is
+and clock pairs                              assumed
+gearbox handover   does not close            bridge wire delay unknown, far side
+                                             fails from 1.6 ns in the bench
+reference          rule stated               routed sample point not reported
+trigger            rule stated, MTBF 1.6e48  routed sample point of the trigger
+                   s if asynchronous         register not reported
+RGMII transmit     closes, 300 ps            PHY transmit delay off by strap
+RGMII receive      open                      insertion delay ``G`` unknown, PHY strap
+                                             follows from it
+SDRAM              closes for a 4.0 to       board round trip
+                   8.1 ns round trip
+=================  ========================  ==========================================
