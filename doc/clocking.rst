@@ -214,8 +214,9 @@ on the skew between CLK and ECLK. It gives no delay for ECLKSYNCB,
 ECLKBRIDGECS, CLKDIVF, the bridge wire, the edge-clock spines or the primary
 network either. ``cells.json`` has no cell for the clock primitives, and the
 371 classes of ``interconnect.json`` are all fabric spans and slice inputs.
-nextpnr does not time the CLK to ECLK entry and models no clock network delay
-(``runs/clocktree-timing.md``), so no report of ours contains ``d``.
+nextpnr does not time the CLK to ECLK entry and models no clock skew on the
+global network (``runs/clocktree-timing.md``), so no report of ours contains
+``d``.
 
 The one entry that ties the two clocks checks the rising CLK edge against the
 rising ECLK edge with zero set-up and hold. We read it as the handover of the

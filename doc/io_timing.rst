@@ -3,9 +3,10 @@ I/O timing
 
 The prototype has five external interfaces: the two LVDS DAC ports, the
 reference and trigger inputs in bank 7, RGMII to the PHY in bank 0, and the
-SDRAM on the bottom and lower right. Their data leave from I/O registers and
-are taken by them, so each budget below runs from an I/O register's clock pin
-to the far end of the board trace. nextpnr times none of these paths, because
+SDRAM on the bottom and lower right. Apart from the reference, which drives a
+PLL and a fabric flip-flop, their pins leave from I/O registers or are taken by
+them, so each budget below runs from an I/O register's clock pin to the far
+end of the board trace. nextpnr times none of these paths, because
 the constraints give only clock frequencies and nextpnr models no clock skew
 on the global network (``runs/clocktree-timing.md``).
 
