@@ -261,8 +261,8 @@ Added lag N          Random codes (seed 101)      Latency test (seed 102)
                                                   cycles, both ports 1,100 ps after the edge
 1,600 to 3,200 ps    fail, port A never frames    fail, port A never frames (2,000 to
                                                   3,000 ps)
-3,250 and 3,500 ps   fail, 769 samples of port A  fail, port A 4,433 ps after the edge and
-                     one time base late           port B 1,100 ps
+3,250 and 3,500 ps   fail, 769 samples of port A  fail, port A 4,433 to 4,434 ps after the
+                     one time base late           edge and port B 1,100 ps (3,500 ps)
 ===================  ===========================  =========================================
 
 The bench's window thus ends between 1,550 and 1,600 ps of added lag, where
