@@ -56,6 +56,11 @@ Statement                                         Meaning
 ``end TIME``                                      last port cycle simulated, exclusive
 ``check CH TIME CODE``                            expected output code of a channel
 ``check_tag TIME TAG``                            expected trace tag of the row at ``TIME``
+``read_reg CH NAME STATUS DATA``                  set-up read of a channel register and its
+                                                  expected answer
+``read_desc CH INDEX HALF STATUS DATA``           set-up read of a descriptor half and its
+                                                  expected answer
+``check_reg CH NAME VALUE``                       channel register after the last entry
 ================================================  =============================================
 
 Descriptor flags are ``last``, ``wait``, ``jump_trigger``, ``jump_end``,
@@ -63,7 +68,9 @@ Descriptor flags are ``last``, ``wait``, ``jump_trigger``, ``jump_end``,
 ``repeat``, ``length``, ``start``, ``jump``, ``loop`` and ``freq``, each 0 when
 not given except ``source``. Register names are those of
 ``doc/interface.rst``. ``fill`` counts words, ``stop`` times must be multiples
-of 4, and a set-up statement after the first trigger is an error. Sample ``k`` of a ``fill`` counts from the first sample
+of 4, and a set-up statement after the first trigger is an error. A status is
+``ok``, ``busy``, ``bad_address`` or ``bad_data``, and reads are made in file
+order among the set-up writes. Sample ``k`` of a ``fill`` counts from the first sample
 of its first word. The xorshift32 generator starts from ``SEED`` (not 0) and
 for each sample does ``x ^= x << 13; x ^= x >> 17; x ^= x << 5`` on 32 bits and
 takes ``x & 0xFFFF``.
@@ -72,13 +79,14 @@ Model tool
 ----------
 
 ``awg_model CASE --out PREFIX`` runs a case and writes three files, then checks
-every ``check`` and ``check_tag`` of the case and exits non-zero on a miss.
+every check and expected read of the case and exits non-zero on a miss.
 
 =================  ===================================================================
 File               Lines
 =================  ===================================================================
-``PREFIX.load``    ``W ADDRESS DATA`` bus writes, ``T TIME`` triggers, ``S TIME CH``
-                   stops and a final ``E TIME``, addresses and data in hex
+``PREFIX.load``    ``W ADDRESS DATA`` bus writes, ``R ADDRESS`` bus reads, ``T TIME``
+                   triggers, ``S TIME CH`` stops and a final ``E TIME``, addresses
+                   and data in hex
 ``PREFIX.expect``  ``TIME C0 C1 C2 C3`` for every port cycle from ``L`` to ``end``,
                    codes as four hex digits
 ``PREFIX.trace``   ``TIME TAG CODES`` for each trace record, codes as one
@@ -90,4 +98,7 @@ are hex. The ``TIME`` of ``check`` and ``check_tag`` is the port cycle at which
 the sample leaves the port (the anchor plus ``L`` plus the sample's index), and
 ``CODE`` is compared as a 16-bit value, so -1 and 0xFFFF are the same. The
 testbenches read the ``.load`` and ``.expect`` files and need no other part of
-the model.
+the model. The engine harness makes each set-up read in its place and compares
+the RTL's status and data with those of the model it runs alongside. Only the
+model tool checks ``check_reg``, because the harness ends its stream with a
+missing entry, which faults every channel still waiting or running.

@@ -23,10 +23,19 @@ struct CaseError : std::runtime_error {
     using std::runtime_error::runtime_error;
 };
 
+// A set-up access, with the expected answer of a read
 struct Write {
     uint32_t address;
     uint64_t data;
     int line;
+    bool read = false;
+    uint8_t status = awg::status_ok;
+};
+
+struct RegisterCheck {
+    int line;
+    uint32_t address;
+    uint64_t value;
 };
 
 struct Check {
@@ -45,6 +54,7 @@ struct Case {
     uint64_t end = 0;
     bool has_end = false;
     std::vector<Check> checks;
+    std::vector<RegisterCheck> register_checks;
 };
 
 const std::map<std::string, uint32_t> channel_registers = {
@@ -62,6 +72,13 @@ const std::map<std::string, uint32_t> global_registers = {
     {"ecc_flip_data", awg::global_ecc_flip_data},
     {"ecc_flip_check", awg::global_ecc_flip_check},
     {"tick_misses", awg::global_tick_misses},
+};
+
+const std::map<std::string, uint8_t> status_names = {
+    {"ok", awg::status_ok},
+    {"busy", awg::status_busy},
+    {"bad_address", awg::status_bad_address},
+    {"bad_data", awg::status_bad_data},
 };
 
 const std::map<std::string, unsigned> descriptor_flags = {
@@ -88,7 +105,9 @@ private:
     void setup(const std::vector<std::string> &words);
     void fill(const std::vector<std::string> &words);
     void descriptor(const std::vector<std::string> &words);
+    uint32_t channel_register(const std::string &channel, const std::string &name) const;
     void add_write(uint32_t address, uint64_t data) { case_.writes.push_back({address, data, line_}); }
+    void add_read(uint32_t address, const std::string &status, const std::string &data);
 
     std::string path_;
     int line_ = 0;
@@ -198,6 +217,10 @@ Case Parser::parse()
                         uint64_t(ranged(words[2], 0, INT64_MAX, "time")),
                         uint16_t(ranged(words[3], -32768, 65535, "code")), false};
             case_.checks.push_back(check);
+        } else if (keyword == "check_reg") {
+            need(words, 4, 4);
+            case_.register_checks.push_back({line_, channel_register(words[1], words[2]),
+                                             uint64_t(ranged(words[3], 0, UINT64_MAX, "value"))});
         } else if (keyword == "check_tag") {
             need(words, 3, 3);
             Check check{line_, 0, uint64_t(ranged(words[1], 0, INT64_MAX, "time")),
@@ -220,6 +243,23 @@ Case Parser::parse()
                             + std::to_string(awg::latency) + " to " + std::to_string(case_.end));
     }
     return case_;
+}
+
+uint32_t Parser::channel_register(const std::string &channel, const std::string &name) const
+{
+    auto found = channel_registers.find(name);
+    if (found == channel_registers.end())
+        fail("unknown channel register '" + name + "'");
+    return awg::register_address(int(ranged(channel, 0, 3, "channel")), found->second);
+}
+
+void Parser::add_read(uint32_t address, const std::string &status, const std::string &data)
+{
+    auto found = status_names.find(status);
+    if (found == status_names.end())
+        fail("unknown status '" + status + "'");
+    Write read{address, uint64_t(ranged(data, 0, UINT64_MAX, "read data")), line_, true, found->second};
+    case_.writes.push_back(read);
 }
 
 void Parser::setup(const std::vector<std::string> &words)
@@ -245,6 +285,15 @@ void Parser::setup(const std::vector<std::string> &words)
             fail("unknown channel register '" + words[2] + "'");
         uint64_t value = uint64_t(ranged(words[3], INT64_MIN, UINT64_MAX, "value"));
         add_write(awg::register_address(channel, found->second), value);
+    } else if (keyword == "read_reg") {
+        need(words, 5, 5);
+        add_read(channel_register(words[1], words[2]), words[3], words[4]);
+    } else if (keyword == "read_desc") {
+        need(words, 6, 6);
+        int channel = int(ranged(words[1], 0, 3, "channel"));
+        int index = int(ranged(words[2], 0, awg::descriptor_count - 1, "descriptor index"));
+        int half = int(ranged(words[3], 0, 1, "half"));
+        add_read(awg::descriptor_address(channel, index, half), words[4], words[5]);
     } else if (keyword == "global") {
         need(words, 3, 3);
         auto found = global_registers.find(words[1]);
@@ -412,28 +461,39 @@ int run(int argc, char **argv)
     Case test = Parser(case_path).parse();
     Engine engine;
 
-    // Set-up writes
+    // Set-up writes and reads
+    int misses = 0;
     for (const Write &write : test.writes) {
-        awg::BusResult result = engine.bus(true, write.address, write.data);
-        if (result.status != awg::status_ok)
+        awg::BusResult result = engine.bus(!write.read, write.address, write.read ? 0 : write.data);
+        if (write.read && (result.status != write.status || result.data != write.data)) {
+            ++misses;
+            std::printf("%s:%d: read %05x: expected status %u data %016llx, model gives status %u data %016llx\n",
+                        case_path.c_str(), write.line, unsigned(write.address), unsigned(write.status),
+                        static_cast<unsigned long long>(write.data), unsigned(result.status),
+                        static_cast<unsigned long long>(result.data));
+        } else if (!write.read && result.status != awg::status_ok) {
             std::printf("%s:%d: write %05x refused with status %u\n", case_path.c_str(), write.line,
                         unsigned(write.address), unsigned(result.status));
+        }
     }
 
     // Checks by time
     std::multimap<uint64_t, Check *> checks;
     for (Check &check : test.checks)
         checks.emplace(check.time, &check);
-    int misses = 0;
 
     std::unique_ptr<Output> load, expect, trace;
     if (!bench) {
         load = std::make_unique<Output>(prefix + ".load");
         expect = std::make_unique<Output>(prefix + ".expect");
         trace = std::make_unique<Output>(prefix + ".trace");
-        for (const Write &write : test.writes)
-            load->print("W %05x %016llx\n", unsigned(write.address),
-                        static_cast<unsigned long long>(write.data));
+        for (const Write &write : test.writes) {
+            if (write.read)
+                load->print("R %05x\n", unsigned(write.address));
+            else
+                load->print("W %05x %016llx\n", unsigned(write.address),
+                            static_cast<unsigned long long>(write.data));
+        }
         for (uint64_t time : test.triggers)
             if (time < test.end)
                 load->print("T %llu\n", static_cast<unsigned long long>(time));
@@ -511,7 +571,20 @@ int run(int argc, char **argv)
             std::printf("%s:%d: check not reached\n", case_path.c_str(), check.line);
         }
     }
-    std::printf("%s: %zu checks, %d missed\n", case_path.c_str(), test.checks.size(), misses);
+    for (const RegisterCheck &check : test.register_checks) {
+        uint64_t value = engine.bus(false, check.address, 0).data;
+        if (value != check.value) {
+            ++misses;
+            std::printf("%s:%d: register %05x after the last entry: expected %llx, model gives %llx\n",
+                        case_path.c_str(), check.line, unsigned(check.address),
+                        static_cast<unsigned long long>(check.value), static_cast<unsigned long long>(value));
+        }
+    }
+    size_t reads = 0;
+    for (const Write &write : test.writes)
+        reads += write.read;
+    std::printf("%s: %zu checks, %d missed\n", case_path.c_str(),
+                test.checks.size() + test.register_checks.size() + reads, misses);
     return misses ? 1 : 0;
 }
 

@@ -86,6 +86,7 @@ std::string base_name(const std::string &path)
 struct Write {
     uint32_t address;
     uint64_t data;
+    bool read = false;
 };
 
 struct Stop {
@@ -118,6 +119,10 @@ Load read_load(const std::string &path)
             Write write;
             good = bool(words >> std::hex >> write.address >> write.data);
             load.writes.push_back(write);
+        } else if (kind == "R") {
+            Write read{0, 0, true};
+            good = bool(words >> std::hex >> read.address);
+            load.writes.push_back(read);
         } else if (kind == "T") {
             uint64_t time;
             good = bool(words >> std::dec >> time);
@@ -284,11 +289,11 @@ public:
             if (model_.bus(true, write.address, write.data).status != awg::status_ok)
                 fail(text("model refused the model-only write to 0x%05x", write.address));
 
-        // Setup writes
+        // Set-up writes and reads, each answered as the model answers it
         for (const Write &write : load_.writes) {
             for (uint64_t gap = splitmix(gap_state_) % 3; gap > 0; --gap)
                 cycle();
-            transfer({true, write.address, write.data, -1, "setup write"});
+            transfer({!write.read, write.address, write.data, -1, write.read ? "setup read" : "setup write"});
         }
         for (const Stop &stop : load_.stops)
             if (stop.time == 0)
