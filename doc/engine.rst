@@ -195,9 +195,15 @@ A channel faults on a loop stack overflow, on an uncorrectable error in a
 descriptor record it is about to use, and when the trigger stream runs dry
 while it runs, or while it waits after taking an entry since the last hold or
 reset. The stream restarts with a gap of a few cycles after every hold, which
-must not fault the re-armed channels. A descriptor record is used when its descriptor is
-selected: the start descriptor at the first entry after an arm, any other at
-the decision that makes it current, even if it then waits. A record whose
+must not fault the re-armed channels. A descriptor record is used when its
+descriptor is selected: the start descriptor at the first entry after an arm
+or hold, any other at the decision that makes it current, even if it then
+waits. Each use counts the outcome of both stored words of the record. Because
+a hold takes no entries, a start record is used once per arm and once per
+hold, however long the hold lasts. For example, a start record with two
+flipped bits armed while hold is high counts two uncorrectable errors and
+faults at the first entry after the hold, and again at the first entry after
+each later hold. A record whose
 corrected fields would fail the write checks, which only three or more bit
 errors can cause, faults the channel like an uncorrectable one. A record with
 three or more bit errors whose corrected fields pass the write checks is

@@ -207,6 +207,11 @@ module awg_sequencer
   // channel state
   mode_t                 mode;
   logic                  held_setup;
+  logic                  deferred;
+  logic                  deferred_fault;
+  logic [1:0]            deferred_corrected;
+  logic [1:0]            deferred_uncorrectable;
+  logic                  deferring;
   logic                  stream_seen;
   logic                  first_run;
   logic [1:0]            carried_tag;
@@ -339,7 +344,7 @@ module awg_sequencer
   // A freshly loaded start descriptor takes a trigger anywhere in the entry.
   assign wait_bits  = entry_trigger & {4{current.source}};
   assign late_bits  = entry_trigger & (loading ? 4'b1111 : ~at_or_below(phase)) & {4{chosen.source}};
-  assign run_start  = mode == MODE_WAIT && taken && wait_bits != 4'd0;
+  assign run_start  = mode == MODE_WAIT && taken && wait_bits != 4'd0 && !deferred_fault;
   assign late_start = boundary && taken && (loading || chosen.control[FLAG_WAIT])
                       && late_bits != 4'd0;
 
@@ -466,6 +471,12 @@ module awg_sequencer
   logic miss;
 
   assign entered = boundary && !chosen_bad;
+
+  // The start record is read as soon as the channel is armed, but it is used
+  // at the first entry after the arm. Until then its fault and its error
+  // counts are held back, so a hold that lasts cannot fault and count it again.
+  assign deferring = (loading || deferred) && !taken;
+
   // The stream restarts with a gap after hold, so a waiting channel counts a
   // miss only once it has taken an entry since its arm or hold.
   assign miss    = (mode == MODE_RUN || (mode == MODE_WAIT && stream_seen)) && enable && !entry_valid && !hold;
@@ -549,7 +560,7 @@ module awg_sequencer
       // mode
       if (stop) begin
         mode <= MODE_IDLE;
-      end else if (full_fault) begin
+      end else if (full_fault && !deferring) begin
         mode        <= MODE_FAULT;
         fault_cause <= FAULT_RECORD;
       end else if (hold && (mode == MODE_RUN || mode == MODE_FAULT
@@ -575,7 +586,7 @@ module awg_sequencer
           MODE_FETCH:
             if (!host_fetch) mode <= MODE_LOAD;
           MODE_LOAD:
-            if (chosen_bad) begin
+            if (chosen_bad && taken) begin
               mode        <= MODE_FAULT;
               fault_cause <= FAULT_RECORD;
             end else if (late_start) begin
@@ -588,6 +599,9 @@ module awg_sequencer
             if (miss) begin
               mode        <= MODE_FAULT;
               fault_cause <= FAULT_TICK;
+            end else if (deferred_fault && taken) begin
+              mode        <= MODE_FAULT;
+              fault_cause <= FAULT_RECORD;
             end else if (run_start) begin
               mode      <= MODE_RUN;
               first_run <= 1'b0;
@@ -613,8 +627,27 @@ module awg_sequencer
       end
     end
 
+  // deferred start record
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      deferred       <= 1'b0;
+      deferred_fault <= 1'b0;
+    end else if (stop || (deferred && taken)) begin
+      deferred       <= 1'b0;
+      deferred_fault <= 1'b0;
+    end else if (loading) begin
+      deferred       <= !taken;
+      deferred_fault <= chosen_bad && !taken;
+    end else if (deferred && full_fault) begin
+      deferred_fault <= 1'b1;
+    end
+
   // stage 1: full record check and frequency word
-  issue_t staged_next, issue_next;
+  issue_t     staged_next, issue_next;
+  logic [1:0] record_corrected, record_uncorrectable;
+
+  assign record_corrected     = 2'(chosen_corrected && !full_fault) + 2'(staged_used && full.corrected);
+  assign record_uncorrectable = 2'(chosen_uncorrectable && !full_fault) + 2'(staged_used && full.uncorrectable);
 
   always_comb begin
     staged_next       = issue_now;
@@ -635,6 +668,8 @@ module awg_sequencer
       missed        <= 1'b0;
       corrected     <= '0;
       uncorrectable <= '0;
+      deferred_corrected     <= '0;
+      deferred_uncorrectable <= '0;
     end else begin
       staged       <= staged_next;
       staged_fresh <= entered && !full_fault;
@@ -644,10 +679,18 @@ module awg_sequencer
       flush        <= staged_flush;
 
       // A used record counts both of its words, even when the decision record
-      // alone already faults the channel.
-      missed        <= miss && !stop;
-      corrected     <= 2'(chosen_corrected && !full_fault) + 2'(staged_used && full.corrected);
-      uncorrectable <= 2'(chosen_uncorrectable && !full_fault) + 2'(staged_used && full.uncorrectable);
+      // alone already faults the channel. Held-back counts are at most two and
+      // are released when no other record is counted, so two bits hold the sum.
+      missed <= miss && !stop;
+      if (deferring) begin
+        corrected              <= '0;
+        uncorrectable          <= '0;
+        deferred_corrected     <= (loading ? 2'd0 : deferred_corrected) + record_corrected;
+        deferred_uncorrectable <= (loading ? 2'd0 : deferred_uncorrectable) + record_uncorrectable;
+      end else begin
+        corrected     <= record_corrected + (deferred ? deferred_corrected : 2'd0);
+        uncorrectable <= record_uncorrectable + (deferred ? deferred_uncorrectable : 2'd0);
+      end
     end
 
   assign arm_done = loading && !held_setup;
