@@ -191,26 +191,24 @@ count. Loop-backs and fall-throughs do not pop by range.
 Faults
 ~~~~~~
 
-A channel faults on a loop stack overflow, on an uncorrectable error in a
-descriptor record it is about to use, and when the trigger stream runs dry
-while it runs, or while it waits after taking an entry since the last hold or
-reset. The stream restarts with a gap of a few cycles after every hold, which
-must not fault the re-armed channels. A descriptor record is used when its
-descriptor is selected: the start descriptor at the first entry after an arm
-or hold, any other at the decision that makes it current, even if it then
-waits. Each use counts the outcome of both stored words of the record. Because
-a hold takes no entries, a start record is used once per arm and once per
-hold, however long the hold lasts. For example, a start record with two
-flipped bits armed while hold is high counts two uncorrectable errors and
-faults at the first entry after the hold, and again at the first entry after
-each later hold. A record whose
-corrected fields would fail the write checks, which only three or more bit
-errors can cause, faults the channel like an uncorrectable one. A record with
-three or more bit errors whose corrected fields pass the write checks is
-beyond the code, and what the channel then plays is not specified. A faulted
+A channel faults on a loop stack overflow, on a descriptor record it is about
+to use that is not usable (see "Descriptor records" below), and when the
+trigger stream runs dry while it runs, or while it waits after taking an entry
+since the last hold or reset. The stream restarts with a gap of a few cycles
+after every hold, which must not fault the re-armed channels. A faulted
 channel issues nothing, reports the cause in its status register and stays
 faulted until it is stopped. Stop returns any channel to idle, and the fault
 cause stays readable until the next arm. Arm of a faulted channel is ignored.
+
+A descriptor record is used when its descriptor is selected: the start
+descriptor at the first entry after an arm or hold, any other at the decision
+that makes it current, even if it then waits. Each use counts the outcome of
+both stored words of the record and faults the channel if the record is not
+usable. Because a hold takes no entries, a start record is used once per arm
+and once per hold, however long the hold lasts. For example, a start record
+with two flipped bits armed while hold is high counts two uncorrectable errors
+and faults at the first entry after the hold, and again at the first entry
+after each later hold.
 
 The last word issued before a stop, a fault or a missing entry still fills its
 lanes of the next row. Hold clears it. Hold re-arms a channel exactly as the arm
@@ -279,12 +277,83 @@ Host writes compute the check bits. For tests, the global registers
 ``ecc_flip_data`` and ``ecc_flip_check`` are XORed into every word that the
 host writes to a waveform or descriptor memory while they are not zero.
 
-The engine keeps a descriptor as two SECDED words of its own: the decision
-record and a record of the repeat count and the frequency word. The test flips
-are XORed into both, so one or two flipped bits count and fault as they would
-in the written halves. What three or more flipped bits in a descriptor do is
-not specified, and a host read of a descriptor whose stored words hold an
-uncorrectable error returns data that is not specified.
+Descriptor records
+~~~~~~~~~~~~~~~~~~
+
+The engine keeps a descriptor as two SECDED words of its own, not as the two
+halves the host wrote. The *decision record* holds what a boundary needs, with
+the segment's last word worked out at the write, and the *full record* holds
+the repeat count and the frequency word. Both are written when the high half
+is accepted.
+
+=======  ================================  ========  ==========
+Bits     Decision record                   Bits      Full record
+=======  ================================  ========  ==========
+7:0      control                           15:0      zero
+8        source bit 8                      31:16     repeat
+9        repeat above 1                    63:32     frequency
+10       length is 1
+23:11    start
+36:24    last word (start + length - 1)
+45:37    jump
+54:46    loop
+55       written, always 1
+63:56    zero
+=======  ================================  ========  ==========
+
+The test flips go into both words at the same bit positions. The syndrome and
+parity of a flip pattern do not depend on the data, so both words always have
+the same outcome, and one or two flipped bits count and fault exactly as they
+would in a single word.
+
+After decoding, bits 63:56 of the decision record and bits 15:0 of the full
+record are ignored. A record is *usable* when neither word is uncorrectable,
+the written bit is set, and the decoded decision record passes the record
+checks:
+
+* ``start <= last <= 6143``, and
+* the length-is-1 bit is set exactly when ``last = start``.
+
+A host write always gives a usable record, and one or two flipped bits either
+leave it usable with its written fields or make it uncorrectable. Three or
+more flipped bits give one of the outcomes below, the same in both words.
+
+====================================  ==========================  =========
+Flip pattern                          Decoding                    Counted
+====================================  ==========================  =========
+even weight, non-zero syndrome        uncorrectable               uncorrected
+odd weight, syndrome above 71         uncorrectable               uncorrected
+odd weight, syndrome of a data bit    miscorrected, so a fourth   corrected
+                                      data bit is flipped
+odd weight, syndrome 0 or a power     taken for a check-bit       corrected
+of two                                error, so every data flip
+                                      stays
+even weight, zero syndrome (a code    clean, every data flip      nothing
+word, four bits at least)             stays
+====================================  ==========================  =========
+
+In the last three rows SECDED cannot see that the record is wrong. The record
+checks catch every such record whose segment would reach past memory or never
+reach its last word, and it then faults the channel with cause 2 like an
+uncorrectable one, counting what its words' outcomes say. Any other such
+record is played as decoded. The channel issues the words ``start`` to
+``last``, takes control, source, targets and frequency as decoded, decides a
+loop by the repeat-above-1 bit and pushes the full record's repeat count
+minus 2, modulo 2^16. So a broken record can loop 65,535 times or jump to a
+wrong descriptor, but never reads outside the waveform memory.
+
+For example, data bits 11, 13 and 26 flipped in a descriptor with start 8 and
+length 8 give syndrome 35, so data bit 28 is flipped as well. The decision
+record then decodes as start 13 and last word 27, which passes the checks, and
+the channel plays 15 words from word 13 and counts two corrected errors. With
+bit 28 flipped too, the four bits form a code word, the same segment is played
+and nothing is counted.
+
+A host read of either half rebuilds the descriptor from the two decoded words,
+with ``length = last - start + 1``, and returns it as the host would have
+written it, reserved bits zero. A descriptor whose record is written but not
+usable is refused with the bad-data status and zero data, and an unwritten
+one reads as zero. Neither is counted.
 
 NCO and mixer
 -------------

@@ -137,8 +137,13 @@ Offset  Name            R/W   Contents
 A disabled channel's clock is gated off behind its memories, so its rows are
 zero, but its registers and memories stay accessible. It takes no entries, so
 it neither advances nor faults, and arm, stop and hold still act on its state.
-A host read of waveform or descriptor memory returns corrected data and is not
-counted. A write to a read-only register is refused with bad address, and bits
+A host read of waveform memory returns corrected data and is not counted. A
+host read of a descriptor half returns the descriptor rebuilt from the
+engine's two stored words (``doc/engine.rst``, "Descriptor records"), reserved
+bits zero, and is not counted either. An unwritten descriptor reads as zero.
+A descriptor that is written but whose record is not usable, because a word is
+uncorrectable or the record fails its checks, is refused with bad data and
+zero data, so the host port ends a read command at that word. A write to a read-only register is refused with bad address, and bits
 above a register's width are ignored. ``tick_misses`` counts each missing entry
 once if it faults any channel. Capture looks for a new run start
 each time its enable bit is set.

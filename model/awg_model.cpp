@@ -132,6 +132,75 @@ bool DescriptorFields::valid() const
         && loop < unsigned(descriptor_count) && (source & 0xFE) == 0;
 }
 
+StoredDescriptor StoredDescriptor::from_fields(const DescriptorFields &fields)
+{
+    StoredDescriptor stored;
+    stored.control = fields.control & 0xFF;
+    stored.source = fields.source & 1;
+    stored.repeat_above_one = fields.repeat > 1;
+    stored.one_word = fields.length == 1;
+    stored.start = fields.start & 0x1FFF;
+    stored.last = (fields.start + fields.length - 1) & 0x1FFF;
+    stored.jump = fields.jump & 0x1FF;
+    stored.loop = fields.loop & 0x1FF;
+    stored.written = true;
+    stored.repeat = fields.repeat & 0xFFFF;
+    stored.frequency = fields.frequency;
+    return stored;
+}
+
+// Decision record bits 63:56 and full record bits 15:0 are stored as zero and
+// ignored on a read.
+StoredDescriptor StoredDescriptor::unpack(uint64_t decision, uint64_t full)
+{
+    StoredDescriptor stored;
+    stored.control = unsigned(decision & 0xFF);
+    stored.source = unsigned(decision >> 8 & 1);
+    stored.repeat_above_one = decision >> 9 & 1;
+    stored.one_word = decision >> 10 & 1;
+    stored.start = unsigned(decision >> 11 & 0x1FFF);
+    stored.last = unsigned(decision >> 24 & 0x1FFF);
+    stored.jump = unsigned(decision >> 37 & 0x1FF);
+    stored.loop = unsigned(decision >> 46 & 0x1FF);
+    stored.written = decision >> 55 & 1;
+    stored.repeat = unsigned(full >> 16 & 0xFFFF);
+    stored.frequency = uint32_t(full >> 32);
+    return stored;
+}
+
+uint64_t StoredDescriptor::decision() const
+{
+    return uint64_t(control & 0xFF) | uint64_t(source & 1) << 8 | uint64_t(repeat_above_one) << 9
+        | uint64_t(one_word) << 10 | uint64_t(start & 0x1FFF) << 11 | uint64_t(last & 0x1FFF) << 24
+        | uint64_t(jump & 0x1FF) << 37 | uint64_t(loop & 0x1FF) << 46 | uint64_t(written) << 55;
+}
+
+uint64_t StoredDescriptor::full() const
+{
+    return uint64_t(repeat & 0xFFFF) << 16 | uint64_t(frequency) << 32;
+}
+
+// What a written record must satisfy to be used. Only errors of three or
+// more bits can break it, since a host write is checked.
+bool StoredDescriptor::consistent() const
+{
+    return start <= last && last < unsigned(wave_words) && one_word == (start == last);
+}
+
+DescriptorFields StoredDescriptor::fields() const
+{
+    DescriptorFields fields;
+    fields.control = control;
+    fields.source = source;
+    fields.repeat = repeat;
+    fields.length = (last - start + 1) & 0xFFFF;
+    fields.start = start;
+    fields.jump = jump;
+    fields.loop = loop;
+    fields.frequency = frequency;
+    return fields;
+}
+
 Engine::Engine()
 {
     for (Channel &channel : channels_)
@@ -148,10 +217,6 @@ void Engine::reset()
         channel = Channel{};
         channel.wave = std::move(wave);
         channel.records.assign(descriptor_count, Record{});
-        for (Record &record : channel.records) {
-            record.fields = DescriptorFields::unpack(0, 0);
-            record.usable = false;
-        }
     }
     enable_ = 0xF;
     trace_ = 0;
@@ -212,10 +277,10 @@ void Engine::count_error(Channel &channel, int outcome)
 }
 
 // A descriptor record is used when the sequencer selects its descriptor:
-// the start descriptor at the first entry after an arm, any other one at the
-// decision that makes it current, whether or not it then waits. Both of its
-// words are decoded and counted at every use. The RTL's decision copies are
-// an implementation of this and are not seen separately.
+// the start descriptor at the first entry after an arm or hold, any other one
+// at the decision that makes it current, whether or not it then waits. Both of
+// its words are counted at every use. The RTL keeps three copies of the
+// decision record, which hold the same word and are not seen separately.
 bool Engine::use_record(Channel &channel, unsigned index)
 {
     const Record &record = channel.records[index];
@@ -227,6 +292,7 @@ bool Engine::use_record(Channel &channel, unsigned index)
     }
     channel.current = index;
     channel.descriptor = record.fields;
+    channel.repeat_above_one = record.repeat_above_one;
     return true;
 }
 
@@ -376,12 +442,15 @@ void Engine::decide(Channel &channel, uint8_t trigger)
                 return;
             }
             --channel.depth;
-        } else if (d.repeat > 1) {
+        } else if (channel.repeat_above_one) {
             if (channel.depth == stack_depth) {
                 fault(channel, fault_overflow);
                 return;
             }
-            channel.stack[channel.depth++] = LoopEntry{end, d.loop, d.repeat - 2};
+            // The count comes from the full record and the decision from the
+            // decision record, so a record broken by three or more bit errors
+            // can push a count that wraps.
+            channel.stack[channel.depth++] = LoopEntry{end, d.loop, (d.repeat - 2) & 0xFFFF};
             select(channel, d.loop, tag_loop, false);
             return;
         }
@@ -632,9 +701,15 @@ BusResult Engine::descriptor_access(Channel &channel, bool write, uint32_t field
     unsigned half = field & 1;
     Record &record = channel.records[index];
 
+    // A read rebuilds the descriptor from its two words, and refuses one that
+    // would fault the channel for its record.
     if (!write) {
-        Decoded word = secded_decode(record.stored[half], record.check[half]);
-        return {status_ok, word.data};
+        if (record.outcome[0] == ecc_uncorrectable || record.outcome[1] == ecc_uncorrectable
+            || (record.written && !record.usable))
+            return {status_bad_data, 0};
+        if (!record.written)
+            return {status_ok, 0};
+        return {status_ok, half ? record.fields.high() : record.fields.low()};
     }
 
     // The low half waits in a staging register for the high half of the
@@ -651,22 +726,24 @@ BusResult Engine::descriptor_access(Channel &channel, bool write, uint32_t field
     if (!paired || !DescriptorFields::unpack(low, data).valid())
         return {status_bad_data, 0};
 
-    uint64_t words[2] = {low, data};
-    for (int h = 0; h < 2; ++h) {
-        record.stored[h] = words[h] ^ flip_data_;
-        record.check[h] = secded_check(words[h]) ^ flip_check_;
+    StoredDescriptor written = StoredDescriptor::from_fields(DescriptorFields::unpack(low, data));
+    uint64_t words[2] = {written.decision(), written.full()};
+    for (int w = 0; w < 2; ++w) {
+        record.stored[w] = words[w] ^ flip_data_;
+        record.check[w] = secded_check(words[w]) ^ flip_check_;
     }
 
     // Decode once here, since the memory cannot change while the channel runs.
-    // A record whose corrected fields fail the write checks can only come
-    // from a multiple error, so it is treated as uncorrectable.
-    Decoded low_word = secded_decode(record.stored[0], record.check[0]);
-    Decoded high_word = secded_decode(record.stored[1], record.check[1]);
-    record.outcome[0] = uint8_t(low_word.outcome);
-    record.outcome[1] = uint8_t(high_word.outcome);
-    record.fields = DescriptorFields::unpack(low_word.data, high_word.data);
-    record.usable = low_word.outcome != ecc_uncorrectable && high_word.outcome != ecc_uncorrectable
-        && record.fields.valid();
+    Decoded decision = secded_decode(record.stored[0], record.check[0]);
+    Decoded full = secded_decode(record.stored[1], record.check[1]);
+    StoredDescriptor decoded = StoredDescriptor::unpack(decision.data, full.data);
+    record.outcome[0] = uint8_t(decision.outcome);
+    record.outcome[1] = uint8_t(full.outcome);
+    record.written = decoded.written;
+    record.fields = decoded.fields();
+    record.repeat_above_one = decoded.repeat_above_one;
+    record.usable = decision.outcome != ecc_uncorrectable && full.outcome != ecc_uncorrectable
+        && decoded.written && decoded.consistent();
     return {status_ok, 0};
 }
 

@@ -108,6 +108,30 @@ struct DescriptorFields {
     bool valid() const;
 };
 
+// The two words in which the engine keeps a descriptor. The decision record
+// holds what a boundary needs, and the full record the repeat count and the
+// frequency word.
+struct StoredDescriptor {
+    unsigned control = 0;
+    unsigned source = 0;
+    bool repeat_above_one = false;
+    bool one_word = false;
+    unsigned start = 0;
+    unsigned last = 0;
+    unsigned jump = 0;
+    unsigned loop = 0;
+    bool written = false;
+    unsigned repeat = 0;
+    uint32_t frequency = 0;
+
+    static StoredDescriptor from_fields(const DescriptorFields &fields);
+    static StoredDescriptor unpack(uint64_t decision, uint64_t full);
+    uint64_t decision() const;
+    uint64_t full() const;
+    bool consistent() const;
+    DescriptorFields fields() const;
+};
+
 // SECDED
 constexpr int ecc_clean = 0;
 constexpr int ecc_corrected = 1;
@@ -173,12 +197,15 @@ private:
         uint8_t outcome = ecc_clean;
     };
 
+    // Word 0 is the decision record and word 1 the full record.
     struct Record {
         uint64_t stored[2] = {};
         uint8_t check[2] = {};
         uint8_t outcome[2] = {};
-        bool usable = true;
+        bool usable = false;
+        bool written = false;
         DescriptorFields fields;
+        bool repeat_above_one = false;
     };
 
     struct LoopEntry {
@@ -213,6 +240,7 @@ private:
         bool armed_entry = false;
         unsigned current = 0;
         DescriptorFields descriptor;
+        bool repeat_above_one = false;
         unsigned word = 0;
         unsigned phase = 0;
         unsigned accept_from = 0;

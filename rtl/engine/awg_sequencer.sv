@@ -138,10 +138,12 @@ module awg_sequencer
                                  record.control};
   endfunction
 
-  // Only three or more bit errors can leave a record whose segment fails the
-  // write checks. Source and targets fit their stored widths whatever the bits.
-  function automatic logic segment_ok(input decision_t record);
-    return record.last >= record.start && record.last < WORD_BITS'(WORDS);
+  // Only three or more bit errors can break a written record. Source and
+  // targets fit their stored widths whatever the bits, so the segment and the
+  // one-word bit are all there is to check.
+  function automatic logic record_ok(input decision_t record);
+    return record.last >= record.start && record.last < WORD_BITS'(WORDS)
+           && record.one_word == (record.last == record.start);
   endfunction
 
   // write checks on the two halves of a descriptor
@@ -257,11 +259,10 @@ module awg_sequencer
 
   assign full = secded_decode(full_rdata);
 
-  // We check the segment of the entered record here, a cycle after the
-  // decision, and cancel as for an uncorrectable full record, which keeps the
-  // compare off the loop.
+  // We check the entered record here, a cycle after the decision, and cancel
+  // as for an uncorrectable full record, which keeps the compares off the loop.
   assign full_fault = staged_fresh && (mode == MODE_RUN || mode == MODE_WAIT)
-                      && (full.uncorrectable || !segment_ok(current));
+                      && (full.uncorrectable || !record_ok(current));
 
   // candidate records
   decision_t             candidate [3];
@@ -718,6 +719,8 @@ module awg_sequencer
   logic [63:0]           staged_low;
   logic [63:0]           full_record;
   logic                  paired;
+  decision_t             host_decision;
+  logic                  host_unusable;
 
   // The low half waits here for the high half of the same descriptor, which
   // checks both and writes the descriptor whole, so a refused pair leaves
@@ -779,8 +782,12 @@ module awg_sequencer
         HOST_DECODE: begin
           host_step     <= HOST_IDLE;
           host_response <= 1'b1;
-          host_rdata    <= descriptor_half(decision_t'(host_record_decoded.data[RECORD_BITS-1:0]),
-                                           host_full_decoded.data, host_half);
+          if (host_unusable) begin
+            host_refused <= 1'b1;
+            host_rdata   <= '0;
+          end else begin
+            host_rdata <= descriptor_half(host_decision, host_full_decoded.data, host_half);
+          end
         end
         HOST_BUILD: begin
           host_step    <= HOST_WRITE;
@@ -797,6 +804,12 @@ module awg_sequencer
   // read words, held from the cycle after the read
   assign host_record_decoded = secded_decode(host_record);
   assign host_full_decoded   = secded_decode(host_full);
+  assign host_decision       = decision_t'(host_record_decoded.data[RECORD_BITS-1:0]);
+
+  // A read is refused when the record would fault the channel for itself.
+  // An unwritten record reads as zero instead.
+  assign host_unusable = host_record_decoded.uncorrectable || host_full_decoded.uncorrectable
+                         || (host_decision.written && !record_ok(host_decision));
 
   always_ff @(posedge clk)
     if (host_step == HOST_READ) begin
