@@ -314,9 +314,11 @@ checks:
 * ``start <= last <= 6143``, and
 * the length-is-1 bit is set exactly when ``last = start``.
 
-A host write always gives a usable record, and one or two flipped bits either
-leave it usable with its written fields or make it uncorrectable. Three or
-more flipped bits give one of the outcomes below, the same in both words.
+A host write always gives a usable record, and one or two flipped bits in a
+word either leave it usable with its written fields or make it uncorrectable.
+Three or more flipped bits in a word give one of the outcomes below. Each word
+is decoded on its own, so errors other than the test flips can give the two
+words different outcomes.
 
 ====================================  ==========================  =========
 Flip pattern                          Decoding                    Counted
@@ -333,14 +335,15 @@ word, four bits at least)             stays
 ====================================  ==========================  =========
 
 In the last three rows SECDED cannot see that the record is wrong. The record
-checks catch every such record whose segment would reach past memory or never
-reach its last word, and it then faults the channel with cause 2 like an
-uncorrectable one, counting what its words' outcomes say. Any other such
-record is played as decoded. The channel issues the words ``start`` to
-``last``, takes control, source, targets and frequency as decoded, decides a
-loop by the repeat-above-1 bit and pushes the full record's repeat count
-minus 2, modulo 2^16. So a broken record can loop 65,535 times or jump to a
-wrong descriptor, but never reads outside the waveform memory.
+checks catch every such record whose segment would reach past memory or whose
+length-is-1 bit disagrees with its segment, and it then faults the channel
+with cause 2 like an uncorrectable one, counting what its words' outcomes say.
+Any other such record is played as decoded. The channel issues the words
+``start`` to ``last``, takes control, source, targets and frequency as
+decoded, decides a loop by the repeat-above-1 bit and pushes the full record's
+repeat count minus 2, modulo 2^16. So a broken record can push a loop count of
+65,535 or jump to a wrong descriptor, but it never reads outside the waveform
+memory.
 
 For example, data bits 11, 13 and 26 flipped in a descriptor with start 8 and
 length 8 give syndrome 35, so data bit 28 is flipped as well. The decision
