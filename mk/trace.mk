@@ -38,7 +38,7 @@ lint-trace: $(TRACE_SOURCES) $(TRACE_OUT)/ecp5_extra.v mk/trace.vlt
 
 $(TRACE_BIN): $(TRACE_TB) mk/trace.vlt
 	mkdir -p $(TRACE_OUT)
-	verilator --binary --timing -j 8 -Wno-fatal --top-module tb_trace --Mdir $(TRACE_OUT)/obj -o tb_trace \
+	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_trace --Mdir $(TRACE_OUT)/obj -o tb_trace \
 		-CFLAGS "-O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" mk/trace.vlt $(TRACE_TB) \
 		> $(TRACE_OUT)/build.log
 

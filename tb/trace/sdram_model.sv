@@ -63,6 +63,17 @@ module sdram_model (
   int errors = 0;
   longint count_active = 0, count_read = 0, count_write = 0, count_refresh = 0;
 
+  // rows of each bank that saw a write or a read burst
+  logic [8191:0] row_written [4];
+  logic [8191:0] row_read [4];
+  int            rows_written = 0, rows_read = 0;
+
+  initial
+    for (int b = 0; b < 4; b++) begin
+      row_written[b] = '0;
+      row_read[b]    = '0;
+    end
+
   function automatic void violation(string rule, string detail);
     errors++;
     if (errors <= 20) $display("SDRAM ERROR at %.1f ns: %s %s", $realtime, rule, detail);
@@ -99,6 +110,13 @@ module sdram_model (
   logic   write_burst = 1'b0;
   longint write_first_edge;
   logic [23:0] write_base;
+  int          write_bank;
+  logic        write_auto_precharge;
+
+  // Auto precharge starts at an edge counted from its command: after the last
+  // write data plus tWR, or at the edge BURST after a read.
+  logic [3:0]  precharge_pending = '0;
+  longint      precharge_edge [4];
 
   initial
     for (int b = 0; b < 4; b++) begin
@@ -110,84 +128,91 @@ module sdram_model (
     end
 
   // Read bursts are driven as the FPGA pins see them, late by the board round
-  // trip, with a wrong word between tOH and tAC.
+  // trip, with a wrong word between tOH and tAC. Every change is timed from
+  // the clock edge it belongs to, so the window follows a drifting clock.
   localparam int READ_SLOTS = 4;
+  localparam int NO_WORD = -1;
+
+  typedef enum int {LOW_Z, WORD_START, WORD_END, HIGH_Z} read_action_t;
+
   logic        read_slot_valid [READ_SLOTS];
-  real         read_low_z [READ_SLOTS];
-  real         read_high_z [READ_SLOTS];
-  real         read_first_edge [READ_SLOTS];
+  longint      read_first_edge [READ_SLOTS];
+  logic        read_low_z [READ_SLOTS];
+  int          read_word [READ_SLOTS];
   logic [31:0] read_words [READ_SLOTS][BURST];
   int          read_next_slot = 0;
 
-  initial for (int s = 0; s < READ_SLOTS; s++) read_slot_valid[s] = 1'b0;
+  initial
+    for (int s = 0; s < READ_SLOTS; s++) begin
+      read_slot_valid[s] = 1'b0;
+      read_low_z[s]      = 1'b0;
+      read_word[s]       = NO_WORD;
+    end
 
   logic        model_drives = 1'b0;
   logic [31:0] model_value = '0;
 
   assign dq = model_drives ? model_value : 'z;
 
-  function automatic void update_output(real now);
+  function automatic void update_output();
     logic        drives = 1'b0;
+    int          words = 0;
     logic [31:0] value = 32'hDEAD_BEEF;
     for (int s = 0; s < READ_SLOTS; s++) begin
-      if (!read_slot_valid[s]) continue;
-      if (now + SLACK >= read_high_z[s]) begin
-        read_slot_valid[s] = 1'b0;
-        continue;
-      end
-      if (now + SLACK < read_low_z[s]) continue;
+      if (!read_slot_valid[s] || !read_low_z[s]) continue;
       drives = 1'b1;
-      for (int j = 0; j < BURST; j++) begin
-        real edge_time = read_first_edge[s] + j * clock_period;
-        if (now + SLACK >= edge_time - clock_period + t_ac + round_trip
-            && now + SLACK < edge_time + t_oh + round_trip)
-          value = read_words[s][j];
+      if (read_word[s] != NO_WORD) begin
+        words++;
+        value = read_words[s][read_word[s]];
       end
     end
     model_drives = drives;
-    model_value  = value;
+    model_value  = words == 1 ? value : 32'hDEAD_BEEF;
   endfunction
 
-  function automatic logic reads_pending();
-    for (int s = 0; s < READ_SLOTS; s++)
-      if (read_slot_valid[s]) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // Every change of the read drive falls at an edge plus one of these offsets,
-  // so the output is worked out again at each of them while a read is pending.
-  real offsets [4];
-
-  always @(posedge clk) begin
-    if (reads_pending()) begin
-      automatic real sorted [4];
-      automatic real now = $realtime;
-      automatic real waited = 0.0;
-      offsets[0] = t_oh + round_trip;
-      offsets[1] = t_ac + round_trip;
-      offsets[2] = t_lz + round_trip;
-      offsets[3] = t_hz + round_trip;
-      for (int i = 0; i < 4; i++) begin
-        automatic real reduced = offsets[i];
-        while (reduced >= clock_period - SLACK) reduced -= clock_period;
-        sorted[i] = reduced;
+  function automatic void apply_read(int slot, read_action_t action, int word);
+    case (action)
+      LOW_Z:      read_low_z[slot] = 1'b1;
+      WORD_START: read_word[slot] = word;
+      WORD_END:   if (read_word[slot] == word) read_word[slot] = NO_WORD;
+      HIGH_Z: begin
+        read_low_z[slot]      = 1'b0;
+        read_word[slot]       = NO_WORD;
+        read_slot_valid[slot] = 1'b0;
       end
-      for (int i = 0; i < 3; i++)
-        for (int j = 0; j < 3 - i; j++)
-          if (sorted[j] > sorted[j + 1]) begin
-            automatic real swap = sorted[j];
-            sorted[j] = sorted[j + 1];
-            sorted[j + 1] = swap;
-          end
-      for (int i = 0; i < 4; i++) begin
-        if (sorted[i] > waited) begin
-          #(sorted[i] - waited);
-          waited = sorted[i];
+      default: ;
+    endcase
+    update_output();
+  endfunction
+
+  task automatic schedule_read(int slot, read_action_t action, int word, real delay);
+    fork
+      begin
+        #(delay);
+        apply_read(slot, action, word);
+      end
+    join_none
+  endtask
+
+  // Word j of a burst is taken at edge first + j. It is valid from tAC after
+  // the edge before until tOH after its own edge, and the bus is driven from
+  // tLZ after the edge before the first word to tHZ after the edge that
+  // follows the last.
+  task automatic schedule_reads(longint edge_number);
+    for (int s = 0; s < READ_SLOTS; s++) begin
+      if (!read_slot_valid[s]) continue;
+      if (edge_number == read_first_edge[s] - 1) begin
+        schedule_read(s, LOW_Z, 0, t_lz + round_trip);
+        schedule_read(s, WORD_START, 0, t_ac + round_trip);
+      end
+      for (int j = 0; j < BURST; j++)
+        if (edge_number == read_first_edge[s] + longint'(j)) begin
+          schedule_read(s, WORD_END, j, t_oh + round_trip);
+          if (j + 1 < BURST) schedule_read(s, WORD_START, j + 1, t_ac + round_trip);
         end
-        update_output(now + waited);
-      end
+      if (edge_number == read_first_edge[s] + longint'(BURST)) schedule_read(s, HIGH_Z, 0, t_hz + round_trip);
     end
-  end
+  endtask
 
   // contention, seen at the FPGA pins
   always @(model_drives or controller_drives)
@@ -235,10 +260,20 @@ module sdram_model (
     bank_closed_by_write[b] = by_write;
   endfunction
 
+  // Per-edge values are static, so the block also compiles under Icarus.
+  real         now;
+  logic [3:0]  command;
+  int          b;
+  longint      beat;
+  logic [23:0] index;
+  logic        is_write;
+  logic [23:0] base;
+  int          new_slot;
+
   always @(posedge clk) begin
-    automatic real         now = $realtime;
-    automatic logic [3:0]  command = {cs_n, ras_n, cas_n, we_n};
-    automatic int          b = int'(ba);
+    now     = $realtime;
+    command = {cs_n, ras_n, cas_n, we_n};
+    b       = int'(ba);
 
     if (edge_index > 0) clock_period = now - last_edge;
     last_edge = now;
@@ -246,12 +281,23 @@ module sdram_model (
 
     // write data
     if (write_burst) begin
-      automatic longint beat = edge_index - write_first_edge;
-      automatic logic [23:0] index = {write_base[23:3], write_base[2:0] + 3'(beat)};
+      beat  = edge_index - write_first_edge;
+      index = {write_base[23:3], write_base[2:0] + 3'(beat)};
       for (int lane = 0; lane < 4; lane++)
         if (!dqm[lane]) memory[index][8*lane +: 8] = dq[8*lane +: 8];
-      if (beat == longint'(BURST) - 1) write_burst = 1'b0;
+      if (beat == longint'(BURST) - 1) begin
+        write_burst = 1'b0;
+        bank_write_end[write_bank] = now;
+        if (write_auto_precharge) close_bank(write_bank, now + t_wr, 1'b1);
+      end
     end
+
+    // read auto precharge
+    for (int i = 0; i < 4; i++)
+      if (precharge_pending[i] && edge_index == precharge_edge[i]) begin
+        precharge_pending[i] = 1'b0;
+        close_bank(i, now, 1'b0);
+      end
 
     // refresh interval
     if (init_state == READY && refresh_watch && !refresh_missed && now - last_refresh > t_refi + SLACK) begin
@@ -289,9 +335,17 @@ module sdram_model (
         end
 
         COMMAND_READ, COMMAND_WRITE: begin
-          automatic logic        is_write = command == COMMAND_WRITE;
-          automatic logic [23:0] base = {bank_row[b], ba, a[8:0]};
-          if (is_write) count_write++; else count_read++;
+          is_write = command == COMMAND_WRITE;
+          base     = {bank_row[b], ba, a[8:0]};
+          if (is_write) begin
+            count_write++;
+            if (!row_written[b][bank_row[b]]) rows_written++;
+            row_written[b][bank_row[b]] = 1'b1;
+          end else begin
+            count_read++;
+            if (!row_read[b][bank_row[b]]) rows_read++;
+            row_read[b][bank_row[b]] = 1'b1;
+          end
           if (!bank_active[b]) violation(is_write ? "write" : "read", $sformatf("%s is not open", bank_name(b)));
           if (now - bank_activated[b] + SLACK < t_rcd)
             violation("tRCD", $sformatf("%s %.1f ns after activate", is_write ? "write" : "read", now - bank_activated[b]));
@@ -299,25 +353,31 @@ module sdram_model (
           if (a[2:0] != 3'd0) violation("burst", "column not on a burst boundary");
 
           if (is_write) begin
-            write_burst      = 1'b1;
-            write_first_edge = edge_index;
-            write_base       = base;
-            burst_last_edge  = edge_index + longint'(BURST) - 1;
+            write_burst          = 1'b1;
+            write_first_edge     = edge_index;
+            write_base           = base;
+            write_bank           = b;
+            write_auto_precharge = a[10];
+            burst_last_edge      = edge_index + longint'(BURST) - 1;
             for (int lane = 0; lane < 4; lane++)
               if (!dqm[lane]) memory[base][8*lane +: 8] = dq[8*lane +: 8];
+            // the last data edge is not known yet, so an early precharge is
+            // judged against one at the current clock period
             bank_write_end[b] = now + (BURST - 1) * clock_period;
-            if (a[10]) close_bank(b, bank_write_end[b] + t_wr, 1'b1);
           end else begin
-            automatic int s = read_next_slot;
-            if (read_slot_valid[s]) violation("model", "too many reads in flight");
-            read_slot_valid[s] = 1'b1;
-            read_first_edge[s] = now + cas_latency * clock_period;
-            read_low_z[s]      = read_first_edge[s] - clock_period + t_lz + round_trip;
-            read_high_z[s]     = read_first_edge[s] + BURST * clock_period + t_hz + round_trip;
-            for (int j = 0; j < BURST; j++) read_words[s][j] = memory[{base[23:3], 3'(j)}];
-            read_next_slot  = (s + 1) % READ_SLOTS;
+            new_slot = read_next_slot;
+            if (read_slot_valid[new_slot]) violation("model", "too many reads in flight");
+            read_slot_valid[new_slot] = 1'b1;
+            read_low_z[new_slot]      = 1'b0;
+            read_word[new_slot]       = NO_WORD;
+            read_first_edge[new_slot] = edge_index + longint'(cas_latency);
+            for (int j = 0; j < BURST; j++) read_words[new_slot][j] = memory[{base[23:3], 3'(j)}];
+            read_next_slot  = (new_slot + 1) % READ_SLOTS;
             burst_last_edge = edge_index + longint'(BURST) - 1;
-            if (a[10]) close_bank(b, now + BURST * clock_period, 1'b0);
+            if (a[10]) begin
+              precharge_pending[b] = 1'b1;
+              precharge_edge[b]    = edge_index + longint'(BURST);
+            end
           end
         end
 
@@ -327,6 +387,7 @@ module sdram_model (
               if (now + SLACK < bank_write_end[i] + t_wr)
                 violation("tWR", $sformatf("precharge of %s %.1f ns after its last write data", bank_name(i), now - bank_write_end[i]));
               close_bank(i, now, 1'b0);
+              precharge_pending[i] = 1'b0;
             end
           if (init_state == POWER_UP) begin
             if (!a[10]) violation("init", "first command is not a precharge of all banks");
@@ -370,6 +431,8 @@ module sdram_model (
         default: ;
       endcase
     end
+
+    schedule_reads(edge_index);
   end
 
 endmodule

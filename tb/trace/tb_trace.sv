@@ -5,11 +5,24 @@ module tb_trace;
   // clocks, the engine clock a little fast
   logic host_clk = 1'b0, host_clk_90 = 1'b0, engine_clk = 1'b0;
 
-  always #4.0 host_clk = !host_clk;
+  // With +host_ppm the host clock runs off by that many ppm and wanders by
+  // 5 ppm more, so its edges slide against every fixed delay of the SDRAM model.
+  real host_ppm = 0.0;
+
   initial begin
-    #2.0;
-    forever #4.0 host_clk_90 = !host_clk_90;
+    if ($value$plusargs("host_ppm=%f", host_ppm)) begin
+      automatic real next = 4.0;
+      forever begin
+        #(next - $realtime);
+        host_clk = !host_clk;
+        next += 4.0 / (1.0 + 1.0e-6 * (host_ppm + 5.0 * $sin(6.2832 * $realtime / 20_000.0)));
+      end
+    end else begin
+      forever #4.0 host_clk = !host_clk;
+    end
   end
+
+  always @(host_clk) host_clk_90 <= #2.0 host_clk;
   always #13.333 engine_clk = !engine_clk;
 
   // resets
