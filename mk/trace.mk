@@ -27,7 +27,8 @@ $(TRACE_OUT)/ecp5_extra.v: $(TRACE_YOSYS_SHARE)/cells_sim.v $(TRACE_YOSYS_SHARE)
 TRACE_READ := read_slang -v $(TRACE_YOSYS_SHARE)/cells_bb.v -v $(TRACE_OUT)/ecp5_extra.v --empty-blackboxes \
 	--blackboxed-module TRELLIS_IO
 
-lint-trace: $(TRACE_SOURCES) $(TRACE_OUT)/ecp5_extra.v mk/trace.vlt
+lint-trace: $(TRACE_SOURCES) $(TRACE_OUT)/ecp5_extra.v mk/trace.vlt tb/trace/tb_trace.sv tb/trace/sdram_model.sv \
+	tb/trace_full/tb_trace_full.sv
 	verilator --lint-only -Wall rtl/cells/generic/awg_cell_sram_1r1w.sv $(TRACE_CORE) --top-module awg_trace
 	verilator --lint-only -Wall mk/trace.vlt tb/primitives/ecp5_clocking.sv rtl/trace/awg_sdram_pins.sv \
 		--top-module awg_sdram_pins
@@ -35,6 +36,11 @@ lint-trace: $(TRACE_SOURCES) $(TRACE_OUT)/ecp5_extra.v mk/trace.vlt
 		synth_ecp5 -nowidelut -top awg_trace"
 	yosys -q -l $(TRACE_OUT)/lint_pins.log -p "$(TRACE_READ) --top awg_sdram_pins rtl/trace/awg_sdram_pins.sv; \
 		synth_ecp5 -top awg_sdram_pins"
+	for top in tb_trace tb_trace_full; do \
+	  verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $$top mk/trace.vlt \
+	    $(TRACE_FULL_TB) tb/trace/tb_trace.sv > $(TRACE_OUT)/lint_$$top.log 2>&1 || { cat $(TRACE_OUT)/lint_$$top.log; exit 1; }; \
+	  if grep "%Warning.*tb/" $(TRACE_OUT)/lint_$$top.log; then exit 1; fi; \
+	done
 
 $(TRACE_BIN): $(TRACE_TB) mk/trace.vlt
 	mkdir -p $(TRACE_OUT)
@@ -67,3 +73,39 @@ $(TRACE_OUT)/ooc_report.json: $(TRACE_OUT)/trace_ooc.json $(TRACE_OUT)/ooc_clock
 	grep "Max frequency for clock" $(TRACE_OUT)/nextpnr.log | tail -1
 	grep -q "PASS at $(TRACE_CLOCK_MHZ)" $(TRACE_OUT)/nextpnr.log
 	mv $@.tmp $@
+
+# Full-depth run outside CI: one channel of the model's records captured until
+# the 64 MB are full, then read back over UDP through the host port and compared.
+# TRACE_FULL_PACKETS reads back fewer packets, for a short run.
+TRACE_FULL_OUT := $(TRACE_OUT)/full
+TRACE_FULL_BIN := $(TRACE_FULL_OUT)/obj/tb_trace_full
+TRACE_FULL_CASE := tests/cases/trace/full_depth.case
+TRACE_FULL_PACKETS ?= 65536
+TRACE_FULL_TB := tb/primitives/ecp5_clocking.sv rtl/cells/generic/awg_cell_sram_1r1w.sv \
+	rtl/cells/generic/awg_cell_sram_1r1w_2clk.sv rtl/proto/awg_sync_bit.sv rtl/proto/awg_reset_sync.sv \
+	rtl/proto/awg_trace_fifo.sv $(TRACE_SOURCES) $(shell cat rtl/host/files.f) rtl/proto/awg_host_port.sv \
+	tb/trace/sdram_model.sv tb/trace_full/tb_trace_full.sv
+
+.PHONY: trace-full
+
+$(TRACE_FULL_BIN): $(TRACE_FULL_TB) mk/trace.vlt
+	mkdir -p $(TRACE_FULL_OUT)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module tb_trace_full \
+		--Mdir $(TRACE_FULL_OUT)/obj -o tb_trace_full -CFLAGS "-O2" \
+		-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" mk/trace.vlt $(TRACE_FULL_TB) \
+		> $(TRACE_FULL_OUT)/build.log 2>&1 || { tail -20 $(TRACE_FULL_OUT)/build.log; exit 1; }
+
+# Only the trace records are used, so the per-sample expectation goes to /dev/null.
+$(TRACE_FULL_OUT)/model.trace: $(TRACE_FULL_CASE) $(BUILD)/model/awg_model
+	mkdir -p $(TRACE_FULL_OUT)
+	ln -sf /dev/null $(TRACE_FULL_OUT)/model.tmp.expect
+	$(BUILD)/model/awg_model $(TRACE_FULL_CASE) --out $(TRACE_FULL_OUT)/model.tmp
+	mv $(TRACE_FULL_OUT)/model.tmp.trace $@
+
+trace-full: $(TRACE_FULL_BIN) $(TRACE_FULL_OUT)/model.trace
+	@start=$$(date +%s); \
+	$(TRACE_FULL_BIN) +records=$(TRACE_FULL_OUT)/model.trace +packets=$(TRACE_FULL_PACKETS) \
+		> $(TRACE_FULL_OUT)/run.log 2>&1; status=$$?; \
+	grep -v "^progress" $(TRACE_FULL_OUT)/run.log; \
+	echo "trace-full: $$(( $$(date +%s) - start )) s wall, exit status $$status"; \
+	test $$status -eq 0 && grep -q "^PASS trace_full" $(TRACE_FULL_OUT)/run.log && ! grep -q "ERROR" $(TRACE_FULL_OUT)/run.log

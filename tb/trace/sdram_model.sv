@@ -170,7 +170,7 @@ module sdram_model (
     model_value  = words == 1 ? value : 32'hDEAD_BEEF;
   endfunction
 
-  function automatic void apply_read(int slot, read_action_t action, int word);
+  function automatic void apply_read(logic [1:0] slot, read_action_t action, int word);
     case (action)
       LOW_Z:      read_low_z[slot] = 1'b1;
       WORD_START: read_word[slot] = word;
@@ -185,7 +185,7 @@ module sdram_model (
     update_output();
   endfunction
 
-  task automatic schedule_read(int slot, read_action_t action, int word, real delay);
+  task automatic schedule_read(logic [1:0] slot, read_action_t action, int word, real delay);
     fork
       begin
         #(delay);
@@ -202,15 +202,15 @@ module sdram_model (
     for (int s = 0; s < READ_SLOTS; s++) begin
       if (!read_slot_valid[s]) continue;
       if (edge_number == read_first_edge[s] - 1) begin
-        schedule_read(s, LOW_Z, 0, t_lz + round_trip);
-        schedule_read(s, WORD_START, 0, t_ac + round_trip);
+        schedule_read(2'(s), LOW_Z, 0, t_lz + round_trip);
+        schedule_read(2'(s), WORD_START, 0, t_ac + round_trip);
       end
       for (int j = 0; j < BURST; j++)
         if (edge_number == read_first_edge[s] + longint'(j)) begin
-          schedule_read(s, WORD_END, j, t_oh + round_trip);
-          if (j + 1 < BURST) schedule_read(s, WORD_START, j + 1, t_ac + round_trip);
+          schedule_read(2'(s), WORD_END, j, t_oh + round_trip);
+          if (j + 1 < BURST) schedule_read(2'(s), WORD_START, j + 1, t_ac + round_trip);
         end
-      if (edge_number == read_first_edge[s] + longint'(BURST)) schedule_read(s, HIGH_Z, 0, t_hz + round_trip);
+      if (edge_number == read_first_edge[s] + longint'(BURST)) schedule_read(2'(s), HIGH_Z, 0, t_hz + round_trip);
     end
   endtask
 

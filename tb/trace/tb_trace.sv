@@ -64,7 +64,7 @@ module tb_trace;
   end
 
   // design
-  logic        trace_read, trace_read_valid, trace_empty, trace_dropped;
+  logic        trace_read, trace_empty, trace_dropped;
   logic [71:0] trace_data;
 
   // The FIFO's write side also takes the host reset here. A host reset of its
@@ -79,7 +79,7 @@ module tb_trace;
   awg_trace_fifo fifo (
     .engine_clk, .engine_rst_n(fifo_engine_rst_n), .trace_valid, .trace_record, .trace_dropped,
     .host_clk, .host_rst_n, .read(trace_read),
-    .read_valid(trace_read_valid), .read_data(trace_data), .empty(trace_empty)
+    .read_valid(), .read_data(trace_data), .empty(trace_empty)
   );
 
   logic        readback_request = 1'b0;
@@ -181,7 +181,7 @@ module tb_trace;
 
   function automatic logic [31:0] expected_word(longint seed, longint records, longint word);
     longint       first = word * 32 / 68;
-    int           offset = int'(word * 32 - first * 68);
+    logic [7:0]   offset = 8'(word * 32 - first * 68);
     logic [135:0] pair = {stored_record(seed, records, first + 1), stored_record(seed, records, first)};
     return pair[offset +: 32];
   endfunction
@@ -410,12 +410,13 @@ module tb_trace;
     for (int p = 0; p < int'(capture_packets); p++) begin
       logic refused;
       read_packet(p, refused);
+      if (refused) fail($sformatf("packet %0d refused after the stop", p));
       for (int i = 0; i < 256; i++) stream[p * 256 + i] = packet_words[i];
     end
     stored = 0;
     while ((stored + 1) * 68 <= longint'(stream.size()) * 32) begin
       longint       first = stored * 68 / 32;
-      logic [95:0]  words = {stream[first + 2 < stream.size() ? first + 2 : first], stream[first + 1], stream[first]};
+      logic [95:0]  words = {stream[first + 2 < longint'(stream.size()) ? first + 2 : first], stream[first + 1], stream[first]};
       logic [67:0]  record = 68'(words >> (stored * 68 - first * 32));
       if (record == '1) break;
       stored++;
@@ -451,7 +452,7 @@ module tb_trace;
       capture_start = 1'b0;
     end
     for (int i = 0; i < 256; i++)
-      if (packet_words[i] !== expected_word(11, 12000, longint'(5 * 256 + i)))
+      if (packet_words[i] !== expected_word(11, 12000, longint'(5 * 256) + longint'(i)))
         fail($sformatf("packet 5 word %0d changed by the new capture", i));
     while (capture_packets < 24'd8) tick();
     for (int p = 0; p < 8; p++) check_packet(p, 12, 64'h7FFF_FFFF_FFFF);
@@ -459,6 +460,7 @@ module tb_trace;
     pulse_stop();
     wait_stopped();
     read_packet(0, refused);
+    if (refused) fail("packet 0 refused after the stop");
   endtask
 
   // Host reset in mid-traffic, then a request and a start in the first cycle
@@ -506,12 +508,12 @@ module tb_trace;
 
     capture_exact(22, 3000);
     read_packet(0, refused);
+    if (refused) fail("packet 0 refused after the stop");
   endtask
 
   // Every packet of the memory, until capture stops by itself.
   task automatic test_fill_memory();
     longint records = 64'd65536 * 256 * 32 / 68 + 1;
-    logic   refused;
     pulse_start();
     source_start(31);
     window_open();
