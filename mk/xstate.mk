@@ -4,8 +4,10 @@ XSTATE_CASE ?= tests/cases/engine/one_word_back_to_back.case
 XSTATE_RTL := tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv \
 	$(sort $(wildcard rtl/cells/ecp5/*.sv)) $(shell cat rtl/engine/files.f) $(shell cat rtl/proto/files.f)
 XSTATE_VVP := $(XSTATE_OUT)/tb_xstate.vvp
+XSTATE_PLANTED_RTL := $(patsubst rtl/proto/awg_top.sv,$(XSTATE_OUT)/planted/awg_top.sv,$(XSTATE_RTL))
+XSTATE_PLANTED_VVP := $(XSTATE_OUT)/planted/tb_xstate.vvp
 
-.PHONY: test-xstate
+.PHONY: test-xstate test-xstate-planted
 test: test-xstate
 full: test-xstate
 
@@ -21,11 +23,34 @@ $(XSTATE_OUT)/case.load: $(XSTATE_CASE) $(BUILD)/model/awg_model
 	mkdir -p $(XSTATE_OUT)
 	$(BUILD)/model/awg_model $(XSTATE_CASE) --out $(XSTATE_OUT)/case > /dev/null
 
-# Every check prints PASS or FAIL, and a run that stops early counts as one more failure.
-test-xstate: $(XSTATE_VVP) $(XSTATE_OUT)/case.load
+# Every check prints PASS or FAIL, and a run that stops early counts as one
+# more failure. The planted copy runs first, because a watch that misses it
+# proves nothing.
+test-xstate: test-xstate-planted $(XSTATE_VVP) $(XSTATE_OUT)/case.load
 	vvp -n $(XSTATE_VVP) +load=$(XSTATE_OUT)/case.load > $(XSTATE_OUT)/run.log 2>&1; status=$$?; \
 	grep -v "^PASS" $(XSTATE_OUT)/run.log; \
 	passed=$$(grep -c "^PASS" $(XSTATE_OUT)/run.log); failed=$$(grep -c "^FAIL" $(XSTATE_OUT)/run.log); \
 	if [ $$status -ne 0 ] || ! grep -q "^finished at" $(XSTATE_OUT)/run.log; then failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# A copy of the top without the LED registers' reset must fail the power-up
+# part of the run on the LEDs, which stay unknown until the engine clock runs.
+$(XSTATE_OUT)/planted/awg_top.sv: rtl/proto/awg_top.sv tb/xstate/plant_led_reset.py
+	mkdir -p $(@D)
+	$(PYTHON) tb/xstate/plant_led_reset.py $< $@
+
+$(XSTATE_PLANTED_VVP): $(XSTATE_PLANTED_RTL) tb/xstate/tb_xstate.sv
+	iverilog -g2012 -o $@.tmp -s tb_xstate $(XSTATE_PLANTED_RTL) tb/xstate/tb_xstate.sv \
+	  > $(XSTATE_OUT)/planted/iverilog.log 2>&1 \
+	  || { grep -v "sorry: constant selects\|unique/unique0" $(XSTATE_OUT)/planted/iverilog.log; exit 1; }
+	mv $@.tmp $@
+
+test-xstate-planted: $(XSTATE_PLANTED_VVP) $(XSTATE_OUT)/case.load
+	vvp -n $(XSTATE_PLANTED_VVP) +load=$(XSTATE_OUT)/case.load +power_up_only > $(XSTATE_OUT)/planted/run.log 2>&1; \
+	grep -q "^finished after power-up" $(XSTATE_OUT)/planted/run.log \
+	  && grep -q "^FAIL control outputs known" $(XSTATE_OUT)/planted/run.log \
+	  && grep -q "^unknown control output at .*: led" $(XSTATE_OUT)/planted/run.log \
+	  || { cat $(XSTATE_OUT)/planted/run.log; echo "test-xstate-planted: the LED registers without reset were not caught"; exit 1; }
+	@grep -m1 "^unknown control output" $(XSTATE_OUT)/planted/run.log
+	@echo "test-xstate-planted: the LED registers without reset were caught"

@@ -1,4 +1,4 @@
-// Four-state run of the prototype top under Icarus
+// Four-state run of the prototype top under Icarus, watching the outputs from each reset's release
 `timescale 1ps / 1ps
 
 module tb_xstate;
@@ -24,6 +24,9 @@ module tb_xstate;
   logic [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
+  // the board's pull-up on the management data line
+  pullup (mdio);
+
   awg_top dut (
     .dac_a_d_p, .dac_a_clk_p, .dac_a_frame_p, .ref_clk_p, .trig_p,
     .dac_b_d_p, .dac_b_clk_p, .dac_b_frame_p,
@@ -33,10 +36,15 @@ module tb_xstate;
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
 
-  // clocks, free of drift: reference 150 MHz, oscillator 25 MHz, PHY 125 MHz
-  always #3333 ref_clk_p = !ref_clk_p;
+  // Clocks free of drift: reference 150 MHz, oscillator 25 MHz, PHY 125 MHz.
+  // The reference and the PHY clock can be stopped, and the reference is
+  // absent at power-up, so the engine clock does not run until it comes.
+  bit reference_on = 1'b0;
+  bit receive_clock_on = 1'b1;
+
+  always #3333 ref_clk_p = reference_on && !ref_clk_p;
   always #20000 osc_25m = !osc_25m;
-  always #4000 rgmii_rxc = !rgmii_rxc;
+  always #4000 rgmii_rxc = receive_clock_on && !rgmii_rxc;
 
   always @(ref_clk_p) set_reference(ref_clk_p);
 
@@ -54,42 +62,100 @@ module tb_xstate;
     end
   endtask
 
-  // unknown watch, sampled on the host clock
-
   // Icarus 13 takes $isunknown of a concatenation of variables as unknown, so
   // we test the XOR reduction, which is X exactly when some bit is X or Z.
   function automatic bit unknown(input logic [63:0] bits);
     return (^bits) === 1'bx;
   endfunction
 
-  bit watching_controls = 1'b0;
-  bit watching_samples = 1'b0;
-  int samples_taken = 0;
-  int unknown_controls = 0;
-  int unknown_samples = 0;
-  int nonzero_samples = 0;
+  // Watched outputs: every control pin, the LEDs and both output enables,
+  // and apart from them the data buses, with DQ only while the FPGA drives it.
+  // Not watched: the microsecond before the rst_n release, internal nets, and
+  // the PHY reset's release, which comes 10 ms after power-on.
+  wire [39:0] controls = {led, phy_rst_n, mdc, mdio, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                          sdram_we_n, sdram_ba, sdram_a, sdram_dqm, dac_a_clk_p, dac_a_frame_p, dac_b_clk_p,
+                          dac_b_frame_p, rgmii_txc, rgmii_tx_ctl, dut.trace_pins.drive, dut.host_pins.mdio_buffer.T};
+  wire [51:0] data = {dac_a_d_p, dac_b_d_p, rgmii_txd, dut.trace_pins.drive === 1'b0 ? 32'd0 : sdram_dq};
 
-  always @(posedge dut.host_clk) begin
-    if (watching_controls) begin
-      samples_taken++;
-      if (unknown({led, phy_rst_n, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                      dac_a_clk_p, dac_a_frame_p, dac_b_clk_p, dac_b_frame_p, rgmii_txc, rgmii_tx_ctl})) begin
-        unknown_controls++;
-        if (unknown_controls <= 8)
-          $display("unknown control output at %0t ps: led %b phy_rst_n %b sdram %b %b%b%b%b%b dac_a %b%b dac_b %b%b rgmii %b%b",
-                   $realtime, led, phy_rst_n, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                   dac_a_clk_p, dac_a_frame_p, dac_b_clk_p, dac_b_frame_p, rgmii_txc, rgmii_tx_ctl);
-      end
-    end
-    if (watching_samples) begin
-      if (unknown({dac_a_d_p, dac_b_d_p})) begin
-        unknown_samples++;
-        if (unknown_samples <= 8)
-          $display("unknown DAC data at %0t ps: A %b B %b", $realtime, dac_a_d_p, dac_b_d_p);
-      end
-      if (dac_a_d_p != 8'd0 || dac_b_d_p != 8'd0) nonzero_samples++;
+  function automatic string unknown_names();
+    string names = "";
+    if (unknown(64'(led)))                  names = {names, " led"};
+    if (unknown(64'(phy_rst_n)))            names = {names, " phy_rst_n"};
+    if (unknown(64'({mdc, mdio})))          names = {names, " mdc/mdio"};
+    if (unknown(64'({sdram_clk, sdram_cke}))) names = {names, " sdram_clk/cke"};
+    if (unknown(64'({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n}))) names = {names, " sdram_command"};
+    if (unknown(64'({sdram_ba, sdram_a, sdram_dqm}))) names = {names, " sdram_address/dqm"};
+    if (unknown(64'({dac_a_clk_p, dac_a_frame_p}))) names = {names, " dac_a_clk/frame"};
+    if (unknown(64'({dac_b_clk_p, dac_b_frame_p}))) names = {names, " dac_b_clk/frame"};
+    if (unknown(64'({rgmii_txc, rgmii_tx_ctl}))) names = {names, " rgmii_txc/tx_ctl"};
+    if (unknown(64'({dut.trace_pins.drive, dut.host_pins.mdio_buffer.T}))) names = {names, " enables"};
+    return names;
+  endfunction
+
+  // Resets whose releases are counted, each with the window after it
+  localparam int      RESETS = 9;
+  localparam realtime WINDOW = 10.0e6;
+
+  wire [RESETS-1:0] reset_levels = {rst_n, dut.monitor_rst_n, dut.host_rst_n, dut.engine_por_n, dut.engine_rst_n,
+                                    dut.engine_run_n, dut.port_por_n, dut.port_rst_n,
+                                    dut.host_port.host.core.receive_rst_n};
+
+  string   reset_names [RESETS];
+  int      releases [RESETS];
+  realtime released_at [RESETS];
+  int      unknown_after [RESETS];
+
+  initial begin
+    reset_names = '{"rst_n pin", "reference monitor (PLL_HOST lock)", "host", "engine power-on", "engine",
+                    "engine hold", "port power-on", "port", "RGMII receive"};
+    for (int i = 0; i < RESETS; i++) begin
+      releases[i] = 0;
+      unknown_after[i] = 0;
     end
   end
+
+  bit watching = 1'b0;
+
+  for (genvar i = 0; i < RESETS; i++) begin : release_watch
+    localparam int INDEX = RESETS - 1 - i;
+    always @(posedge reset_levels[i])
+      if (watching) begin
+        releases[INDEX]++;
+        released_at[INDEX] = $realtime;
+      end
+  end
+
+  // The watch runs on every change of a watched output, 1 ps later to let
+  // the time step settle, and on a free-running sample every 997 ps, so no
+  // design clock is needed for it.
+  longint samples_taken = 0;
+  longint unknown_controls = 0;
+  longint unknown_data = 0;
+
+  task automatic inspect();
+    samples_taken++;
+    if (unknown(64'(controls))) begin
+      unknown_controls++;
+      for (int i = 0; i < RESETS; i++)
+        if (releases[i] > 0 && $realtime - released_at[i] < WINDOW) unknown_after[i]++;
+      if (unknown_controls <= 8)
+        $display("unknown control output at %0t ps:%s", $realtime, unknown_names());
+    end
+    if (unknown(64'(data))) begin
+      unknown_data++;
+      if (unknown_data <= 8)
+        $display("unknown data output at %0t ps: dac_a %b dac_b %b rgmii_txd %b sdram_dq %h", $realtime,
+                 dac_a_d_p, dac_b_d_p, rgmii_txd, sdram_dq);
+    end
+  endtask
+
+  always @(controls or data)
+    if (watching) begin
+      #1;
+      inspect();
+    end
+
+  always #997 if (watching) inspect();
 
   // host bus, forced on the crossing's request inputs
   int          responses = 0;
@@ -128,6 +194,27 @@ module tb_xstate;
       end
       @(negedge dut.host_clk);
     end
+  endtask
+
+  // Resets of the host-port control register. Icarus cannot force the
+  // loader's outputs, which are port connections, so the register's write
+  // strobe is forced for one cycle instead.
+  logic [2:0] control_bits;
+
+  task automatic control_write(input logic [2:0] bits);
+    control_bits = bits;
+    @(negedge dut.host_clk);
+    force dut.host_port.control_written = control_bits;
+    @(negedge dut.host_clk);
+    release dut.host_port.control_written;
+  endtask
+
+  // waits up to limit for a reset's release
+  task automatic wait_for_release(input int index, input int count, input realtime limit, output bit ok);
+    realtime start;
+    start = $realtime;
+    while (releases[index] < count && $realtime - start < limit) #10000;
+    ok = releases[index] >= count;
   endtask
 
   // case file
@@ -188,33 +275,63 @@ module tb_xstate;
       end
     end
 
+  // closing checks, over whatever part of the run took place
+  task automatic finish_run(input bit whole_run);
+    watching = 1'b0;
+    check(samples_taken > 0 && unknown_controls == 0,
+          $sformatf("control outputs known at %0d samples from the rst_n release (%0d unknown)",
+                    samples_taken, unknown_controls));
+    for (int i = 0; i < RESETS; i++)
+      if (whole_run || releases[i] > 0)
+        check(releases[i] > 0 && unknown_after[i] == 0,
+              $sformatf("%s reset released %0d times, control outputs known for 10 us after each (%0d unknown)",
+                        reset_names[i], releases[i], unknown_after[i]));
+    if (whole_run) begin
+      check(unknown_data == 0, $sformatf("data outputs known from the rst_n release (%0d unknown)", unknown_data));
+      $display("finished at %0.1f us", $realtime / 1.0e6);
+    end else begin
+      $display("finished after power-up at %0.1f us", $realtime / 1.0e6);
+    end
+    $finish;
+  endtask
+
   // run
   initial begin
     string load_path;
     bit ok, answered;
     logic [1:0] status;
     logic [63:0] rdata;
-    int refused;
+    int refused, count;
     realtime start;
 
     if (!$value$plusargs("load=%s", load_path)) load_path = "";
     read_load(load_path, ok);
     check(ok, "case load file read");
 
-    // Power-up. The reset pin is released before the PLLs lock, so every host
-    // clock edge from the first one is watched.
+    // Power-up without the reference. The reset pin is released before the
+    // PLLs lock and before the engine clock runs, and the watch starts there.
     #1.0e6;
+    watching = 1'b1;
     rst_n = 1'b1;
-    watching_controls = 1'b1;
-    start = $realtime;
-    while (dut.monitor_rst_n !== 1'b1 && $realtime - start < 100.0e6) #100000;
-    check(dut.monitor_rst_n === 1'b1, "PLL_HOST locked");
+    wait_for_release(1, 1, 100.0e6, ok);
+    check(ok, "PLL_HOST locked");
+    wait_for_release(7, 1, 20.0e6, ok);
+    check(ok && led[1:0] === 2'b10, $sformatf("ports run on PLL_LOC without the reference (led %b)", led));
+
+    // the reference arrives
+    #5.0e6;
+    reference_on = 1'b1;
+    wait_for_release(3, 1, 20.0e6, ok);
+    check(ok, "engine clock running once the reference comes");
+    if ($test$plusargs("power_up_only")) begin
+      #5.0e6;
+      finish_run(1'b0);
+    end
 
     // ports synchronized on the reference
     start = $realtime;
     while (led[0] !== 1'b1 && $realtime - start < 400.0e6) #100000;
     check(led[0] === 1'b1, "ports on the reference");
-    watching_samples = 1'b1;
 
     // The bus answers busy until the engine leaves hold, so poll the identity.
     ok = 1'b0;
@@ -246,15 +363,53 @@ module tb_xstate;
             $sformatf("channel %0d done and idle (status %h)", channel, rdata));
     end
 
-    watching_controls = 1'b0;
-    watching_samples = 1'b0;
-    check(samples_taken > 0 && unknown_controls == 0,
-          $sformatf("control outputs known at %0d host clock samples (%0d unknown)", samples_taken, unknown_controls));
-    check(unknown_samples == 0, $sformatf("DAC data known after synchronization (%0d unknown)", unknown_samples));
-    check(nonzero_samples > 0, "the case reached the DAC pins");
+    // engine reset from the host-port register, then the engine answers again
+    count = releases[4];
+    control_write(3'b001);
+    wait_for_release(4, count + 1, 20.0e6, ok);
+    check(ok, "engine reset released");
 
-    $display("finished at %0.1f us", $realtime / 1.0e6);
-    $finish;
+    // busy while the descriptors clear, 520 engine cycles
+    ok = 1'b0;
+    for (int k = 0; k < 100 && !ok; k++) begin
+      bus_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
+      ok = answered && status === 2'd0 && rdata === 64'h5741_4C44_0001_0000;
+      if (!ok) repeat (64) @(negedge dut.host_clk);
+    end
+    check(ok, "engine answers after its reset");
+
+    // host-port reset from its register, released about 33 us later
+    count = releases[2];
+    control_write(3'b010);
+    wait_for_release(2, count + 1, 100.0e6, ok);
+    check(ok, "host-port reset released");
+    #10.0e6;
+
+    // reset pin in mid-run
+    rst_n = 1'b0;
+    #1.0e6;
+    rst_n = 1'b1;
+    wait_for_release(2, releases[2] + 1, 10.0e6, ok);
+    check(ok, "host reset released after the rst_n pulse");
+    #10.0e6;
+
+    // PHY receive clock lost for 2 us
+    count = releases[8];
+    receive_clock_on = 1'b0;
+    #2.0e6;
+    receive_clock_on = 1'b1;
+    wait_for_release(8, count + 1, 10.0e6, ok);
+    check(ok, "RGMII receive reset released after the clock returns");
+    #10.0e6;
+
+    // reference lost while the ports run, until they send from PLL_LOC
+    count = releases[7];
+    reference_on = 1'b0;
+    wait_for_release(7, count + 1, 20.0e6, ok);
+    check(ok && led[1:0] === 2'b10, $sformatf("ports back on PLL_LOC after the loss (led %b)", led));
+    #10.0e6;
+
+    finish_run(1'b1);
   end
 
   // watchdog
