@@ -23,10 +23,18 @@ $(XSTATE_OUT)/case.load: $(XSTATE_CASE) $(BUILD)/model/awg_model
 	mkdir -p $(XSTATE_OUT)
 	$(BUILD)/model/awg_model $(XSTATE_CASE) --out $(XSTATE_OUT)/case > /dev/null
 
+# The bench's own lint warnings must be fixed or waived in mk/xstate.vlt.
+$(XSTATE_OUT)/lint.ok: $(XSTATE_RTL) tb/xstate/tb_xstate.sv mk/xstate.vlt
+	mkdir -p $(XSTATE_OUT)
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ps/1ps --top-module tb_xstate mk/xstate.vlt \
+	  $(XSTATE_RTL) tb/xstate/tb_xstate.sv > $(XSTATE_OUT)/lint.log 2>&1 || { cat $(XSTATE_OUT)/lint.log; exit 1; }
+	if grep "%Warning.*tb/xstate" $(XSTATE_OUT)/lint.log; then exit 1; fi
+	touch $@
+
 # Every check prints PASS or FAIL, and a run that stops early counts as one
 # more failure. The planted copy runs first, because a watch that misses it
 # proves nothing.
-test-xstate: test-xstate-planted $(XSTATE_VVP) $(XSTATE_OUT)/case.load
+test-xstate: $(XSTATE_OUT)/lint.ok test-xstate-planted $(XSTATE_VVP) $(XSTATE_OUT)/case.load
 	vvp -n $(XSTATE_VVP) +load=$(XSTATE_OUT)/case.load > $(XSTATE_OUT)/run.log 2>&1; status=$$?; \
 	grep -v "^PASS" $(XSTATE_OUT)/run.log; \
 	passed=$$(grep -c "^PASS" $(XSTATE_OUT)/run.log); failed=$$(grep -c "^FAIL" $(XSTATE_OUT)/run.log); \

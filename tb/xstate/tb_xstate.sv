@@ -166,7 +166,7 @@ module tb_xstate;
   always @(posedge dut.host_clk)
     if (dut.bus_response === 1'b1) responses++;
 
-  task automatic bus_access(input bit write, input logic [19:0] address, input logic [63:0] data,
+  task automatic bus_access(input bit write, input logic [19:0] address, input logic [63:0] wdata,
                             output logic [1:0] status, output logic [63:0] rdata, output bit answered);
     int responses_before;
     responses_before = responses;
@@ -175,7 +175,7 @@ module tb_xstate;
     rdata = 'x;
     request_write = write;
     request_address = address;
-    request_wdata = data;
+    request_wdata = wdata;
     @(negedge dut.host_clk);
     force dut.bus_crossing.bus_valid = 1'b1;
     force dut.bus_crossing.bus_write = request_write;
@@ -210,7 +210,7 @@ module tb_xstate;
   endtask
 
   // waits up to limit for a reset's release
-  task automatic wait_for_release(input int index, input int count, input realtime limit, output bit ok);
+  task automatic wait_for_release(input logic [3:0] index, input int count, input realtime limit, output bit ok);
     realtime start;
     start = $realtime;
     while (releases[index] < count && $realtime - start < limit) #10000;
