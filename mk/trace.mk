@@ -87,6 +87,7 @@ TRACE_FULL_TB := tb/primitives/ecp5_clocking.sv rtl/cells/generic/awg_cell_sram_
 	tb/trace/sdram_model.sv tb/trace_full/tb_trace_full.sv
 
 .PHONY: trace-full
+full: trace-full
 
 $(TRACE_FULL_BIN): $(TRACE_FULL_TB) mk/trace.vlt
 	mkdir -p $(TRACE_FULL_OUT)
