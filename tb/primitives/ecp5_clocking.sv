@@ -486,7 +486,8 @@ module ODDRX2F #(
     history_next = (history_next + 1) % DEPTH;
   end
 
-  function automatic void look_back(output logic sclk_level, output logic [3:0] word_level);
+  // A task rather than a void function with outputs, which Icarus refuses
+  task automatic look_back(output logic sclk_level, output logic [3:0] word_level);
     int index;
     sclk_level = SCLK === 1'b1;
     word_level = held;
@@ -501,7 +502,7 @@ module ODDRX2F #(
         break;
       end
     end
-  endfunction
+  endtask
 
   logic       rise_sclk, fall_sclk;
   logic [3:0] rise_word, fall_word;
