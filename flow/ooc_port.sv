@@ -35,7 +35,7 @@ module ooc_port (
 
   awg_dac_port port (
     .port_clk, .edge_clk, .divider_reset(control[2]), .port_por_n, .port_rst_n, .time_base, .time_running,
-    .epoch(row[134:132]),
+    .epoch(row[134:132]), .port_local(control[0]),
     .engine_clk, .row_valid(row[131]), .row_time(row[130:115]), .row_epoch(row[114:112]),
     .row_samples({row[111:0], row[127:112]}),
     .underflow_count_gray(),

@@ -3,6 +3,8 @@
 // tag of its valid bit, epoch and upper time bits. The port reads the row of
 // its own time base and sends a lane of it only when the tag matches, so a
 // late or missing row gives zero and one underflow pulse per run of misses.
+// In every cycle without a row the write side invalidates the row that would
+// have come next, so no row outlives a lap of the 16-bit time base.
 module awg_bridge
   import awg_pkg::*;
 (
@@ -19,6 +21,7 @@ module awg_bridge
   input  logic [15:0]     time_base,
   input  logic [2:0]      epoch,
   input  logic            time_running,
+  input  logic            local_clock,
   output logic [1:0][15:0] sample,
   output logic            underflow
 );
@@ -35,8 +38,17 @@ module awg_bridge
 
   entry_t write_entry, read_entry;
 
-  // write side
-  assign write_entry.valid    = 1'b1;
+  // Write side. The scrub address follows the last row at one row per cycle,
+  // the pace of the rows themselves, so it only reaches rows the port has
+  // already read.
+  logic [ADDRESS_BITS-1:0] write_address, scrub_address;
+
+  assign write_address = row_valid ? row_time[2 +: ADDRESS_BITS] : scrub_address;
+
+  always_ff @(posedge clk)
+    scrub_address <= write_address + 1'b1;
+
+  assign write_entry.valid    = row_valid;
   assign write_entry.epoch    = row_epoch;
   assign write_entry.time_tag = row_time[15 -: TIME_TAG_BITS];
   assign write_entry.samples  = row_samples;
@@ -60,8 +72,8 @@ module awg_bridge
     .READ_LATENCY (2)
   ) u_buffer (
     .write_clk     (clk),
-    .write_enable  (row_valid),
-    .write_address (row_time[2 +: ADDRESS_BITS]),
+    .write_enable  (1'b1),
+    .write_address (write_address),
     .write_data    (write_entry),
     .read_clk      (port_clk),
     .read_enable   (1'b1),
@@ -70,10 +82,11 @@ module awg_bridge
   );
 
   // Checking starts when the time base passes L after a restart, because no
-  // row can be due before then.
+  // row can be due before then. No row is due while the port clock comes
+  // from the local clock either, and local_clock changes only in port reset.
   logic started, checking;
 
-  assign checking = time_running && (started || ahead == 16'(LATENCY));
+  assign checking = time_running && !local_clock && (started || ahead == 16'(LATENCY));
 
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) started <= 1'b0;
@@ -112,6 +125,46 @@ module awg_bridge
       underflow <= expect_r.checking && !hit && matched;
       matched   <= hit;
     end
+
+`ifndef SYNTHESIS
+  // Old rows. A hit must read a row written since the port reset last ended
+  // and less than a lap of the memory before, and never while on the local
+  // clock. Every write is stamped with counts of port cycles and port resets,
+  // and the stamp follows the read pipeline.
+  longint port_cycles, port_runs;
+  longint written_at [BRIDGE_ROWS];
+  longint written_in [BRIDGE_ROWS];
+  longint stamp_word, stamp_read, run_word, run_read;
+  logic [ADDRESS_BITS-1:0] address_word, address_read;
+
+  initial begin
+    port_cycles = 0;
+    port_runs = 0;
+  end
+
+  always @(posedge port_clk) port_cycles <= port_cycles + 1;
+  always @(posedge port_rst_n) port_runs <= port_runs + 1;
+
+  always @(posedge clk) begin
+    written_at[write_address] <= port_cycles;
+    written_in[write_address] <= port_runs;
+  end
+
+  always @(posedge port_clk) begin
+    stamp_word   <= written_at[read_address];
+    stamp_read   <= stamp_word;
+    run_word     <= written_in[read_address];
+    run_read     <= run_word;
+    address_word <= read_address;
+    address_read <= address_word;
+    if (hit && local_clock)
+      $error("%m: row %0d taken on the local clock", address_read);
+    if (hit && run_read != port_runs)
+      $error("%m: row %0d taken after a port reset that followed its write", address_read);
+    if (hit && port_cycles - stamp_read >= 4 * BRIDGE_ROWS)
+      $error("%m: row %0d taken %0d port cycles after its write", address_read, port_cycles - stamp_read);
+  end
+`endif
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     logic [63:0] row;

@@ -29,6 +29,7 @@ module awg_core
   input  logic [15:0]               time_base_a,
   input  logic [2:0]                epoch_a,
   input  logic                      time_running_a,
+  input  logic                      local_clock_a,
   output logic [1:0][15:0]          sample_a,
   output logic                      underflow_a,
 
@@ -36,6 +37,7 @@ module awg_core
   input  logic [15:0]               time_base_b,
   input  logic [2:0]                epoch_b,
   input  logic                      time_running_b,
+  input  logic                      local_clock_b,
   output logic [1:0][15:0]          sample_b,
   output logic                      underflow_b
 );
@@ -99,6 +101,7 @@ module awg_core
     .time_base    (time_base_a),
     .epoch        (epoch_a),
     .time_running (time_running_a),
+    .local_clock  (local_clock_a),
     .sample       (sample_a),
     .underflow    (underflow_a)
   );
@@ -114,6 +117,7 @@ module awg_core
     .time_base    (time_base_b),
     .epoch        (epoch_b),
     .time_running (time_running_b),
+    .local_clock  (local_clock_b),
     .sample       (sample_b),
     .underflow    (underflow_b)
   );

@@ -14,10 +14,12 @@ module awg_clocking (
   // port domains
   output logic       divider_reset,
   output logic       port_reset,
+  output logic       port_local,
   output logic       check_request,
   output logic [2:0] epoch,
   input  logic       check_done,
   input  logic       check_pass,
+  input  logic       check_refused,
   input  logic       resync_request,
 
   // engine and status, host clock
@@ -49,19 +51,25 @@ module awg_clocking (
   );
 
   // port and engine status into the host clock
-  logic check_done_sync, check_pass_sync, resync_request_sync;
+  logic check_done_sync, check_pass_sync, check_refused_sync, resync_request_sync;
 
   awg_sync_bit done_sync   (.clk(host_clk), .rst_n(monitor_rst_n), .d(check_done),     .q(check_done_sync));
   awg_sync_bit pass_sync   (.clk(host_clk), .rst_n(monitor_rst_n), .d(check_pass),     .q(check_pass_sync));
+  awg_sync_bit refuse_sync (.clk(host_clk), .rst_n(monitor_rst_n), .d(check_refused),  .q(check_refused_sync));
   awg_sync_bit resync_sync (.clk(host_clk), .rst_n(monitor_rst_n), .d(resync_request), .q(resync_request_sync));
 
   awg_port_sequencer sequencer (
     .host_clk, .monitor_rst_n,
     .reference_lost, .reference_settled,
-    .check_done(check_done_sync), .check_pass(check_pass_sync), .resync_request(resync_request_sync),
+    .check_done(check_done_sync), .check_pass(check_pass_sync), .check_refused(check_refused_sync),
+    .resync_request(resync_request_sync),
     .select_local, .edge_stop, .divider_reset, .align,
     .port_reset, .check_request, .epoch, .hold,
     .restart_settle, .on_reference, .loss_count, .failure_count
   );
+
+  // The select changes only while the port domain is in reset, so the port
+  // takes it as a steady level.
+  assign port_local = select_local;
 
 endmodule

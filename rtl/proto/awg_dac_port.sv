@@ -8,6 +8,7 @@ module awg_dac_port (
   input  logic [15:0]      time_base,
   input  logic             time_running,
   input  logic [2:0]       epoch,
+  input  logic             port_local,
 
   // engine rows
   input  logic             engine_clk,
@@ -38,6 +39,7 @@ module awg_dac_port (
     .time_base   (time_base),
     .epoch       (epoch),
     .time_running(time_running),
+    .local_clock (port_local),
     .sample      (sample),
     .underflow   (underflow)
   );

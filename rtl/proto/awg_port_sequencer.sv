@@ -3,7 +3,8 @@
 // PLL_REF check the port clock against the reference and slip a wrong divider
 // with ALIGNWD. Reference loss moves the edge clock to PLL_LOC, where one
 // synchronization without the check runs, and a settled relock moves it back.
-// The engine stays on hold until a synchronization on PLL_REF has passed.
+// The engine stays on hold until a synchronization on PLL_REF has passed, and
+// only such a synchronization advances the epoch.
 module awg_port_sequencer #(
   parameter int ATTEMPTS = 3
 ) (
@@ -16,6 +17,7 @@ module awg_port_sequencer #(
   // synchronized to host_clk
   input  logic       check_done,
   input  logic       check_pass,
+  input  logic       check_refused,
   input  logic       resync_request,
 
   // clock tree
@@ -44,11 +46,12 @@ module awg_port_sequencer #(
     CHECK,
     CHECK_CLEAR,
     ALIGN,
+    RELEASE,
     RUN
   } state_t;
 
   state_t                      state;
-  logic                        target_local, passed;
+  logic                        target_local, passed, refused;
   logic [$clog2(ATTEMPTS)-1:0] attempt;
   logic [3:0]                  count;
 
@@ -66,6 +69,7 @@ module awg_port_sequencer #(
       hold           <= 1'b1;
       restart_settle <= 1'b0;
       passed         <= 1'b0;
+      refused        <= 1'b0;
       attempt        <= '0;
       count          <= '0;
       loss_count     <= '0;
@@ -112,20 +116,22 @@ module awg_port_sequencer #(
             state         <= CHECK_CLEAR;
           end
 
-        // The result is taken a cycle after done, because the two bits cross
-        // separately. A given-up synchronization counts as a loss and restarts
-        // the settling time, so the next try on PLL_REF is 131 us later.
+        // The result is taken a cycle after done, because the bits cross
+        // separately. A refusal or the last failed attempt gives up, which
+        // counts as a loss and restarts the settling time, so the next try on
+        // PLL_REF is 131 us later. The epoch moves a cycle ahead of the port
+        // reset release, so it is steady before the port leaves reset.
         CHECK_CLEAR:
           if (count == 4'd0) begin
-            passed <= check_pass;
+            passed  <= check_pass;
+            refused <= check_refused;
           end else if (!check_done) begin
             count <= '0;
             if (passed) begin
-              attempt    <= '0;
-              port_reset <= 1'b0;
-              hold       <= 1'b0;
-              state      <= RUN;
-            end else if (attempt == $bits(attempt)'(ATTEMPTS - 1)) begin
+              attempt <= '0;
+              epoch   <= epoch + 1'b1;
+              state   <= RELEASE;
+            end else if (refused || attempt == $bits(attempt)'(ATTEMPTS - 1)) begin
               attempt        <= '0;
               failure_count  <= failure_count + 1'b1;
               loss_count     <= loss_count + 1'b1;
@@ -139,12 +145,17 @@ module awg_port_sequencer #(
             end
           end
 
+        RELEASE: begin
+          port_reset <= 1'b0;
+          hold       <= 1'b0;
+          state      <= RUN;
+        end
+
         RUN:
           if (target_local ? reference_settled : resync_request) begin
             target_local <= 1'b0;
             hold         <= 1'b1;
             port_reset   <= 1'b1;
-            epoch        <= epoch + 1'b1;
             count        <= '0;
             state        <= STOP;
           end
@@ -162,7 +173,6 @@ module awg_port_sequencer #(
         attempt       <= '0;
         count         <= '0;
         loss_count    <= loss_count + 1'b1;
-        if (!port_reset) epoch <= epoch + 1'b1;
         state         <= STOP;
       end
     end

@@ -1,6 +1,7 @@
 // Port domain: reset, time base and the phase check against the reference
 module awg_port_timing #(
-  parameter logic REF_PHASE = 1'b1
+  parameter logic REF_PHASE     = 1'b1,
+  parameter int   CHECK_SAMPLES = 64
 ) (
   input  logic        port_clk,
   input  logic        monitor_rst_n,
@@ -10,6 +11,7 @@ module awg_port_timing #(
   input  logic        check_request,
   output logic        check_done,
   output logic        check_pass,
+  output logic        check_refused,
 
   output logic        port_por_n,
   output logic        port_rst_n,
@@ -30,30 +32,38 @@ module awg_port_timing #(
       if (time_running) time_base <= time_base + 1'b1;
     end
 
-  // phase check, 16 samples of the reference on the port clock
-  logic       check_request_sync, reference_sample, check_matched;
-  logic [4:0] check_count;
+  // Phase check. All samples at REF_PHASE pass and all at the other level ask
+  // for a slip. A mix means the sample point lies within the jitter of a
+  // reference edge, and the check refuses rather than pick a phase that the
+  // next relock might not pick. reference_sync.meta is the sampling flop, whose
+  // routed sample point the flow reports, so it keeps its name.
+  logic check_request_sync, reference_sample, seen_expected, seen_other;
+  logic [$clog2(CHECK_SAMPLES + 1)-1:0] check_count;
 
   awg_sync_bit request_sync   (.clk(port_clk), .rst_n(port_por_n), .d(check_request), .q(check_request_sync));
   awg_sync_bit reference_sync (.clk(port_clk), .rst_n(port_por_n), .d(ref_clk),       .q(reference_sample));
 
-  // check_pass settles a cycle before check_done rises
+  // pass and refusal settle a cycle before check_done rises
   always_ff @(posedge port_clk or negedge port_por_n)
     if (!port_por_n) begin
       check_count   <= '0;
-      check_matched <= 1'b1;
+      seen_expected <= 1'b0;
+      seen_other    <= 1'b0;
       check_done    <= 1'b0;
     end else if (!check_request_sync) begin
       check_count   <= '0;
-      check_matched <= 1'b1;
+      seen_expected <= 1'b0;
+      seen_other    <= 1'b0;
       check_done    <= 1'b0;
-    end else if (check_count != 5'd16) begin
-      check_count   <= check_count + 1'b1;
-      check_matched <= check_matched && reference_sample == REF_PHASE;
+    end else if (check_count != $bits(check_count)'(CHECK_SAMPLES)) begin
+      check_count <= check_count + 1'b1;
+      if (reference_sample == REF_PHASE) seen_expected <= 1'b1;
+      else                               seen_other    <= 1'b1;
     end else begin
       check_done <= 1'b1;
     end
 
-  assign check_pass = check_matched;
+  assign check_pass    = seen_expected && !seen_other;
+  assign check_refused = seen_expected && seen_other;
 
 endmodule

@@ -43,7 +43,7 @@ module awg_top (
   logic       engine_clk, host_clk, host_clk_90;
   logic       edge_clk, port_clk;
   logic       local_lock, monitor_rst_n;
-  logic       divider_reset, port_reset, check_request, check_done, check_pass, hold;
+  logic       divider_reset, port_reset, port_local, check_request, check_done, check_pass, check_refused, hold;
   logic [2:0] epoch;
   logic       resync_request, reference_lost, on_reference;
   logic [7:0] loss_count, failure_count;
@@ -53,8 +53,8 @@ module awg_top (
     .engine_clk, .host_clk, .host_clk_90,
     .edge_clk, .port_clk,
     .local_lock, .monitor_rst_n,
-    .divider_reset, .port_reset, .check_request, .epoch,
-    .check_done, .check_pass, .resync_request,
+    .divider_reset, .port_reset, .port_local, .check_request, .epoch,
+    .check_done, .check_pass, .check_refused, .resync_request,
     .hold, .reference_lost, .on_reference, .loss_count, .failure_count
   );
 
@@ -80,7 +80,7 @@ module awg_top (
 
   awg_port_timing port_timing (
     .port_clk, .monitor_rst_n, .port_reset,
-    .ref_clk(ref_clk_p), .check_request, .check_done, .check_pass,
+    .ref_clk(ref_clk_p), .check_request, .check_done, .check_pass, .check_refused,
     .port_por_n, .port_rst_n, .time_base, .time_running
   );
 
@@ -91,14 +91,14 @@ module awg_top (
   logic [3:0][63:0] row_samples;
 
   awg_dac_port port_a (
-    .port_clk, .edge_clk, .divider_reset, .port_por_n, .port_rst_n, .time_base, .time_running, .epoch,
+    .port_clk, .edge_clk, .divider_reset, .port_por_n, .port_rst_n, .time_base, .time_running, .epoch, .port_local,
     .engine_clk, .row_valid, .row_time, .row_epoch, .row_samples(row_samples[1:0]),
     .underflow_count_gray(underflow_gray_a),
     .dac_d(dac_a_d_p), .dac_clk(dac_a_clk_p), .dac_frame(dac_a_frame_p)
   );
 
   awg_dac_port port_b (
-    .port_clk, .edge_clk, .divider_reset, .port_por_n, .port_rst_n, .time_base, .time_running, .epoch,
+    .port_clk, .edge_clk, .divider_reset, .port_por_n, .port_rst_n, .time_base, .time_running, .epoch, .port_local,
     .engine_clk, .row_valid, .row_time, .row_epoch, .row_samples(row_samples[3:2]),
     .underflow_count_gray(underflow_gray_b),
     .dac_d(dac_b_d_p), .dac_clk(dac_b_clk_p), .dac_frame(dac_b_frame_p)

@@ -85,6 +85,7 @@ module engine_harness
     .time_base    (time_base_a),
     .epoch,
     .time_running,
+    .local_clock  (1'b0),
     .sample       (sample_a),
     .underflow    (underflow_a)
   );
@@ -100,6 +101,7 @@ module engine_harness
     .time_base    (time_base_b),
     .epoch,
     .time_running,
+    .local_clock  (1'b0),
     .sample       (sample_b),
     .underflow    (underflow_b)
   );

@@ -6,6 +6,15 @@ package ecp5_sim;
   // Reference level as the testbench drives it, read only by a faulty CLKDIVF
   bit reference_level;
 
+  // A CLKDIVF selected by +clkdivf_wrong misbehaves only while this is set
+  bit divider_fault_on = 1'b1;
+
+  // Port clock's delay after the CLKDIVF, and the peak jitter of the
+  // reference against the port clock. The PLL does not follow that jitter, so
+  // it is put on the port clock's edges. Both may be changed between relocks.
+  realtime port_insertion = 100.0;
+  realtime reference_jitter = 0.0;
+
   function automatic void set_reference(input bit level);
     reference_level = level;
   endfunction
@@ -319,7 +328,10 @@ endmodule
 // first or second rising input edge, drawn. An ALIGNWD rising edge holds the
 // output for one input cycle. An instance selected by +clkdivf_wrong always
 // starts on an edge that samples the reference low and slips by two cycles,
-// so its phase can never be corrected.
+// so its phase can never be corrected, while ecp5_sim::divider_fault_on is
+// set at its reset. The output follows after ecp5_sim::port_insertion
+// (+port_insertion_ps), each edge moved by a uniform draw within
+// ecp5_sim::reference_jitter (+reference_jitter_ps).
 module CLKDIVF #(
   parameter GSR = "DISABLED",
   parameter DIV = "2.0"
@@ -332,7 +344,7 @@ module CLKDIVF #(
 
   string path;
   int unsigned draws = 0;
-  bit wrong;
+  bit wrong, faulty;
   logic divided = 1'b0;
   bit started = 1'b0;
   int start_wait = 0;
@@ -340,8 +352,12 @@ module CLKDIVF #(
   logic align_previous = 1'b0;
 
   initial begin
+    int value;
     path = $sformatf("%m");
     wrong = ecp5_sim::selected("clkdivf_wrong", path);
+    faulty = wrong && ecp5_sim::divider_fault_on;
+    if ($value$plusargs("port_insertion_ps=%d", value)) ecp5_sim::port_insertion = real'(value);
+    if ($value$plusargs("reference_jitter_ps=%d", value)) ecp5_sim::reference_jitter = real'(value);
     if (DIV != "2.0") $fatal(1, "%s: CLKDIVF model supports DIV 2.0 only", path);
   end
 
@@ -350,14 +366,15 @@ module CLKDIVF #(
       divided = 1'b0;
       started = 1'b0;
       hold = 0;
+      faulty = wrong && ecp5_sim::divider_fault_on;
       start_wait = int'(ecp5_sim::draw(path, draws, 2));
       draws = draws + 1;
     end else begin
-      if (ALIGNWD === 1'b1 && align_previous !== 1'b1) hold = hold + (wrong ? 2 : 1);
+      if (ALIGNWD === 1'b1 && align_previous !== 1'b1) hold = hold + (faulty ? 2 : 1);
       align_previous = ALIGNWD;
 
       if (!started) begin
-        if (wrong ? ecp5_sim::reference_level == 1'b0 : start_wait == 0) begin
+        if (faulty ? ecp5_sim::reference_level == 1'b0 : start_wait == 0) begin
           started = 1'b1;
           divided = 1'b1;
         end else begin
@@ -371,7 +388,22 @@ module CLKDIVF #(
     end
   end
 
-  assign #100 CDIVX = divided;
+  // insertion and jitter, as a transport delay
+  logic out = 1'b0;
+  int unsigned jitter_draws = 0;
+
+  always @(divided) begin : launch
+    realtime delay;
+    delay = ecp5_sim::port_insertion;
+    if (ecp5_sim::reference_jitter > 0) begin
+      delay = delay + ecp5_sim::reference_jitter
+                      * (real'(ecp5_sim::draw({path, ".jitter"}, jitter_draws, 2001)) / 1000.0 - 1.0);
+      jitter_draws = jitter_draws + 1;
+    end
+    out <= #(delay) divided;
+  end
+
+  assign CDIVX = out;
 
 endmodule
 

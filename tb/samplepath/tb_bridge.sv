@@ -14,6 +14,7 @@ module tb_bridge;
   logic [15:0]      time_base = '0;
   logic [2:0]       epoch = '0;
   logic             time_running = 1'b0;
+  logic             local_clock = 1'b0;
   logic [1:0][15:0] sample;
   logic             underflow;
 

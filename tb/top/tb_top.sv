@@ -598,6 +598,9 @@ module tb_top;
       "xcheck":    test_unknowns(load_path, expect_path);
       "trace":     test_trace(load_path, expect_path);
       "host_registers": test_host_registers();
+      "epoch_wrap": test_epoch_wrap(load_path, expect_path);
+      "stale_rows": test_stale_rows(load_path, expect_path);
+      "phase_sweep": test_phase_sweep();
       default:     check(1'b0, $sformatf("known test name '%s'", test_name));
     endcase
 

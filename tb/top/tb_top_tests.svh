@@ -944,3 +944,204 @@
     repeat (4100) @(posedge dut.host_clk);
     check(dut.host_port.phy_reset_count > 1_249_000 && phy_rst_n === 1'b0, "PHY reset started again after the delay");
   endtask
+
+  // 10: reference loss with channels running, at a time base that one stay on
+  // PLL_LOC passes, followed by eight relocks that fail their phase check.
+  // Rows of the epoch that ran must never reach the pins.
+  task automatic restart_time_base(input string what, output bit ok);
+    logic [2:0] epoch;
+    epoch = dut.epoch;
+    @(posedge `PORT_CLK);
+    force `PORT_RESET = 1'b0;
+    repeat (12) @(posedge `PORT_CLK);
+    @(negedge dut.host_clk);
+    release `PORT_RESET;
+    #5.0e6;
+    wait_on_reference(400.0e6, ok);
+    check(ok && dut.epoch != epoch, {what, ": time base restarted by a synchronization"});
+  endtask
+
+  task automatic test_epoch_wrap(input string load_path, input string expect_path);
+    bit ok;
+    longint base, edge_count, sampled_time, last_edge, loss_time;
+    int unsigned failures, underflows [2];
+    int unsigned local_samples, local_same_epoch;
+    int local_time_high;
+    logic [2:0] epoch;
+    realtime start;
+    ecp5_sim::divider_fault_on = 1'b0;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+    tone_from_now(base);
+    restart_time_base("epoch wrap", ok);
+    if (!ok) return;
+    trigger_on_reference(edge_count, sampled_time);
+
+    // loss at a drawn time base, rows up to L beyond it in the bridge
+    loss_time = 4000 + 4 * longint'(pick("tb.epoch", 0, 2500));
+    while (time_a < sampled_time + 300 || 16'(`TIME_BASE) < 16'(loss_time)) @(negedge `PORT_CLK);
+    check(last_nonzero[0] > longint'($realtime) - 100000 && last_nonzero[1] > longint'($realtime) - 100000,
+          "epoch wrap: channels playing before the loss");
+    epoch = dut.epoch;
+    failures = dut.failure_count;
+    underflows = '{dut.underflow_count_a, dut.underflow_count_b};
+    $display("epoch wrap: reference lost at time base %0d in epoch %0d", `TIME_BASE, epoch);
+    remove_reference(last_edge);
+    ecp5_sim::divider_fault_on = 1'b1;
+    #3.0e6;
+    reference_on = 1'b1;
+
+    // eight relocks given up, each followed by a stay on PLL_LOC
+    local_samples = 0;
+    local_same_epoch = 0;
+    local_time_high = 0;
+    start = $realtime;
+    while (dut.failure_count - 8'(failures) < 8'd8 && $realtime - start < 2.0e9) begin
+      #1.0e6;
+      if (dut.clock_unit.select_local === 1'b1 && dut.port_rst_n === 1'b1) begin
+        local_samples++;
+        if (dut.epoch == epoch) local_same_epoch++;
+        if (int'(`TIME_BASE) > local_time_high) local_time_high = int'(`TIME_BASE);
+      end
+    end
+    $display("epoch wrap: %0d relocks given up in %0.1f us, time base up to %0d on PLL_LOC, %0d of %0d samples there in epoch %0d",
+             dut.failure_count - 8'(failures), ($realtime - start) / 1.0e6, local_time_high, local_same_epoch,
+             local_samples, epoch);
+    check(dut.failure_count - 8'(failures) >= 8'd8, "epoch wrap: eight relocks given up");
+    check(local_time_high > int'(loss_time) + awg_pkg::LATENCY, "epoch wrap: a stay on PLL_LOC passed the time base of the loss");
+    check(last_nonzero[0] <= last_edge + 1000000 && last_nonzero[1] <= last_edge + 1000000,
+          $sformatf("epoch wrap: zero at both ports throughout (last other sample %0d and %0d ns after the loss)",
+                    (last_nonzero[0] - last_edge) / 1000, (last_nonzero[1] - last_edge) / 1000));
+    check(dut.underflow_count_a == 16'(underflows[0]) && dut.underflow_count_b == 16'(underflows[1]),
+          $sformatf("epoch wrap: no underflow counted (%0d, %0d)", dut.underflow_count_a - 16'(underflows[0]),
+                    dut.underflow_count_b - 16'(underflows[1])));
+    check(dut.epoch == epoch, "epoch wrap: epoch unchanged by relocks that release nothing");
+
+    // a good divider again, and the next relock releases the engine in the next epoch
+    ecp5_sim::divider_fault_on = 1'b0;
+    wait_on_reference(400.0e6, ok);
+    check(ok && dut.epoch == epoch + 3'd1, "epoch wrap: relock with a good divider advances the epoch once");
+  endtask
+
+  // 11: rows stopped for longer than a lap of the time base without a
+  // synchronization, by an engine reset held for 68,096 port cycles. The rows
+  // left in the bridge must not match their tags again.
+  task automatic test_stale_rows(input string load_path, input string expect_path);
+    bit ok;
+    longint base, reset_time, reset_edge;
+    int unsigned underflows [2];
+    logic [2:0] epoch;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+    tone_from_now(base);
+    #(3.0e6 + 2.0e6 * fraction("tb.stale", 0));
+    check(last_nonzero[0] > longint'($realtime) - 100000 && last_nonzero[1] > longint'($realtime) - 100000,
+          "stale rows: channels playing before the engine reset");
+    epoch = dut.epoch;
+    underflows = '{dut.underflow_count_a, dut.underflow_count_b};
+
+    @(negedge dut.host_clk);
+    force dut.host_port.engine_reset = 1'b1;
+    reset_time = time_a;
+    reset_edge = longint'($realtime);
+    while (time_a < reset_time + 65536 + 2048 + 512) #100000;
+    $display("stale rows: engine reset from time base %0d for %0d port cycles", 16'(reset_time), time_a - reset_time);
+    @(negedge dut.host_clk);
+    release dut.host_port.engine_reset;
+    wait_engine("stale rows");
+    #5.0e6;
+
+    check(dut.epoch == epoch && led[0] === 1'b1, "stale rows: no synchronization during the reset");
+    check(last_nonzero[0] <= reset_edge + 1000000 && last_nonzero[1] <= reset_edge + 1000000,
+          $sformatf("stale rows: zero at both ports after the reset (last other sample %0d and %0d us after it)",
+                    (last_nonzero[0] - reset_edge) / 1000000, (last_nonzero[1] - reset_edge) / 1000000));
+    check(dut.underflow_count_a - 16'(underflows[0]) <= 16'd1 && dut.underflow_count_b - 16'(underflows[1]) <= 16'd1,
+          $sformatf("stale rows: one underflow at most where the rows stopped (%0d, %0d)",
+                    dut.underflow_count_a - 16'(underflows[0]), dut.underflow_count_b - 16'(underflows[1])));
+  endtask
+
+  // 12: the port clock's insertion delay swept over one reference period with
+  // the reference jittered against it, and relocks at every step. Within a
+  // step every relock must pick the same divider phase or refuse, and a
+  // picked phase must put the sample point in the reference's high half.
+  localparam realtime REFERENCE_PERIOD = 6666.667;
+
+  // Phase of the divider's output before insertion and jitter: 0 when it
+  // rises on the edge-clock edge in the reference's high half
+  task automatic divider_phase(output int phase, output realtime offset);
+    @(posedge dut.clock_unit.tree.divider.divided);
+    offset = $realtime - realtime'(reference_edge);
+    while (offset >= REFERENCE_PERIOD) offset -= REFERENCE_PERIOD;
+    phase = offset < REFERENCE_PERIOD / 2 ? 0 : 1;
+  endtask
+
+  // One synchronization on PLL_REF: -1 for a refusal or a given-up
+  // synchronization, -2 for no outcome, else the divider phase
+  task automatic relock_once(output int outcome, output realtime offset);
+    int unsigned failures;
+    realtime start;
+    failures = dut.failure_count;
+    offset = 0;
+    if (led[0] === 1'b1) begin
+      force dut.resync_request = 1'b1;
+      start = $realtime;
+      while (dut.clock_unit.sequencer.state.name() == "RUN" && $realtime - start < 10.0e6) #20000;
+      release dut.resync_request;
+    end
+    start = $realtime;
+    while (led[0] !== 1'b1 && dut.failure_count == failures && $realtime - start < 400.0e6) #50000;
+    if (dut.failure_count != failures) outcome = -1;
+    else if (led[0] === 1'b1) divider_phase(outcome, offset);
+    else outcome = -2;
+  endtask
+
+  task automatic test_phase_sweep();
+    bit ok;
+    int first, last, step, relocks, outcome, steps_refusing, steps_picking;
+    int picks [2];
+    int refusals, lost;
+    realtime offset, sample_point, jitter;
+    if (!$value$plusargs("sweep_first_ps=%d", first)) first = 0;
+    if (!$value$plusargs("sweep_last_ps=%d", last)) last = 6600;
+    if (!$value$plusargs("sweep_step_ps=%d", step)) step = 200;
+    if (!$value$plusargs("relocks=%d", relocks)) relocks = 10;
+    jitter = ecp5_sim::reference_jitter;
+    power_up(ok);
+    if (!ok) return;
+    steps_refusing = 0;
+    steps_picking = 0;
+
+    for (int insertion = first; insertion <= last; insertion += step) begin
+      ecp5_sim::port_insertion = realtime'(insertion);
+      picks = '{0, 0};
+      refusals = 0;
+      lost = 0;
+      for (int relock = 0; relock < relocks; relock++) begin
+        relock_once(outcome, offset);
+        if (outcome >= 0) begin
+          picks[outcome]++;
+          sample_point = offset + realtime'(insertion);
+          while (sample_point >= REFERENCE_PERIOD) sample_point -= REFERENCE_PERIOD;
+          if (sample_point > REFERENCE_PERIOD - jitter) sample_point -= REFERENCE_PERIOD;
+          check(sample_point > -jitter && sample_point < REFERENCE_PERIOD / 2 + jitter,
+                $sformatf("insertion %0d ps: picked phase samples the reference high (%0.0f ps after its edge)",
+                          insertion, sample_point));
+        end else if (outcome == -1) refusals++;
+        else lost++;
+      end
+      $display("insertion %0d ps: phase 0 %0d, phase 1 %0d, refused %0d, no outcome %0d",
+               insertion, picks[0], picks[1], refusals, lost);
+      check(lost == 0, $sformatf("insertion %0d ps: every relock has an outcome", insertion));
+      check(picks[0] == 0 || picks[1] == 0,
+            $sformatf("insertion %0d ps: every relock picks the same phase or refuses", insertion));
+      if (refusals > 0) steps_refusing++;
+      if (picks[0] + picks[1] > 0) steps_picking++;
+    end
+    $display("phase sweep: %0d steps with a picked phase, %0d with refusals, jitter %0.0f ps",
+             steps_picking, steps_refusing, jitter);
+    check(steps_picking > 0, "phase sweep: some step picks a phase");
+  endtask
