@@ -58,25 +58,130 @@ Time base and synchronization
 
 The port domain keeps a 16-bit time base of the port clock, shared by both
 ports, so both emit a sample index in the same port cycle by construction. It
-is held at zero while a synchronization runs. Every synchronization also
-increments a 3-bit epoch, which tags the trigger-stream entries and the bridge
-rows so that a row left from an earlier epoch never matches.
+is held at zero while a synchronization runs. A 3-bit epoch tags the
+trigger-stream entries and the bridge rows, so that a row left from an
+earlier run of the time base does not match. The epoch advances only on a
+synchronization that releases the engine, one host cycle before the port
+reset is released, so it is steady whenever the port domain runs.
 
 A synchronization runs in the host clock domain under the reference-loss
 reset, with the engine on ``hold`` and the port domain in reset.
 
 #. Assert STOP on the ECLKSYNCB and RST on the CLKDIVF for 8 host cycles.
+   The edge-clock select moves in this step, so it only changes while the
+   port domain is in reset.
 #. Release RST, then STOP 4 host cycles later.
-#. On PLL_REF only, check the port clock against the reference. The port
-   domain samples ``ref_clk`` on its rising edge 16 times, and the check passes
-   when every sample equals ``REF_PHASE`` (1 here, set by the board's delays).
-   On a failure the CLKDIVF gets one ALIGNWD pulse, which moves the port clock
-   by one edge-clock cycle, and the check is repeated. After 3 failed attempts
-   the synchronization is given up and counted as reference loss.
-#. Release the port reset. The time base leaves zero on the next port cycle.
+#. On PLL_REF only, check the port clock against the reference (see "Phase
+   check" below). A pass goes on to the next step. A wrong phase gets one
+   ALIGNWD pulse on the CLKDIVF, which moves the port clock by one edge-clock
+   cycle, and the check is repeated. A refusal, or a third wrong phase, gives
+   the synchronization up, which counts as a reference loss.
+#. Advance the epoch, then release the port reset. The time base leaves zero
+   on the next port cycle.
 #. Release ``hold``. The engine re-arms every channel that was armed.
 
-On PLL_LOC there is no reference to check, so step 3 is skipped.
+On PLL_LOC there is no reference to check, so step 3 is skipped, the epoch
+stays, and the engine stays on hold.
+
+Rows on the local clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the edge clock comes from PLL_LOC, the bridges check no row, so both
+ports send zero whatever the bridge memory holds. The select reaches the
+bridges as ``port_local``, a level that changes only while the port domain is
+in reset. This matters because the epoch does not move on the way to
+PLL_LOC. Without it, the rows written just before a loss (times up to ``L``
+past the loss, in the running epoch) would match as soon as the time base of
+the stay on PLL_LOC reached their times, and a stay lasts 131 µs, about 19,700
+port cycles. Each bridge has a simulation-only assertion that no row hits
+while ``port_local`` is high.
+
+When an old row can still match
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row matches when its valid bit, epoch and upper time bits equal those the
+port expects. Within one run of the time base the engine writes a row for
+every entry, ``L`` ahead, so every row the port reads was written in the same
+run unless the engine stopped writing (an engine reset, a hold, or a missing
+entry). Whenever the engine writes no row, the bridge's write side invalidates
+the row at the address after the last one written, and goes on at one address
+per engine cycle, the pace of the rows themselves. It therefore only reaches
+rows the port has already read, and 512 engine cycles (13.7 µs) after the rows
+stop every row is either new or invalid. So an old row can match only if
+
+* its address has had neither a write nor an invalidation for a whole lap of
+  the time base (65,536 port cycles), which needs the engine clock to stop
+  while the port clock runs on PLL_REF, and both come from PLL_REF, or
+* it comes from an earlier run of the time base in the same epoch. That needs
+  eight synchronizations that released the engine since the row was written,
+  with its address neither written nor invalidated in the runs between, and
+  then the engine must be late with the new row of that address, because a
+  running engine replaces the old row before the port reads it. The late row
+  then shows as old samples instead of zero and an underflow.
+
+A second simulation-only assertion in each bridge stamps every write with
+counts of port cycles and port resets, and fails when a row that hits was
+written before the port reset last ended, or 2,048 port cycles (a lap of the
+bridge) or more before.
+
+Phase check
+~~~~~~~~~~~
+
+The port clock is CLKDIVF's divide-by-2 of the 300 MHz edge clock, so it can
+start on either of two edge-clock edges, half a reference cycle apart. The
+check picks the one whose rising edge samples the reference at ``REF_PHASE``
+(1, the reference's high half). The sampling flop is
+``port_timing.reference_sync.meta`` in ``awg_top``. It samples ``ref_clk`` on
+the rising edge of the port clock, and a second flop takes the sample into
+the check, which looks at 64 consecutive samples.
+
+==========================  =========================================
+Samples                     Outcome
+==========================  =========================================
+all 64 at ``REF_PHASE``     pass
+all 64 at the other level   wrong phase, ALIGNWD and check again
+mixed                       refused, the synchronization is given up
+==========================  =========================================
+
+The *sample point* is the time from a rising edge of the reference at the
+flop's data input to the rising edge of the port clock at its clock input.
+Both start at the reference pin, so board delays do not enter. It is set by
+the port clock's insertion delay (PLL_REF, bridge, ECLKSYNCB, the wire to the
+CLKDIVF, the divider and the primary network) against the route from the pin
+to the flop, and it moves with every placement. A point inside the jitter of
+a reference edge gives mixed samples, which are refused. A mix is never taken
+as a wrong phase, because a slip on such a sample could land on the other
+phase on one relock and not on the next, and that phase would move both ports
+half a reference cycle against chassis that did not relock. A clean wrong
+phase needs all 64 samples at the wrong level, so a relock reaches the second
+phase only when the first one sits clearly in the reference's low half.
+
+The rule works only with margin, because refusals mean a good reference is
+reported as lost after every settling period, and drift between relocks is
+not caught by any sample count. The routed sample point must therefore lie
+at least ``M`` inside one half of the reference period (3,333 ps), away from
+both edges:
+
+=======================================================  ======  ========
+Contribution                                             ps      Figure
+=======================================================  ======  ========
+Reference jitter against the port clock, peak            50      assumed
+PLL_REF static phase error and output jitter             100     assumed
+Flop setup and hold window                               150     assumed
+Insertion delay drift, 10% of a 5 ns insertion           500     assumed
+``M``                                                    800
+=======================================================  ======  ========
+
+So the sample point must lie between 800 and 2,533 ps after a rising edge of
+the reference (``REF_PHASE`` 1) or between 800 and 2,533 ps after a falling
+edge (``REF_PHASE`` 0). The expected phase is derived from the routed figure:
+``REF_PHASE`` is 1 when the routed sample point modulo 6,667 ps lies in the
+first half of the period and 0 otherwise, and a run whose point lies within
+``M`` of either edge fails. In the testbench the point is 1,200 ps (the PLL
+model's 1,100 ps plus the divider's 100 ps). The ``phase_sweep`` test moves
+the port clock's insertion over one reference period in 200 ps steps with
+50 ps of jitter and 10 relocks a step, and requires every relock of a step to
+pick the same phase or refuse.
 
 Clock crossings
 ---------------
@@ -90,12 +195,13 @@ run on any that is longer.
 From, to               Signals                           Synchronization and bound
 =====================  ================================  ==========================================
 reference, host        activity bit, PLL_REF lock        two flip-flops, single bits
-reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit
-                       phase check
+reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit, 64 samples that
+                       phase check                       must agree
 host, port             check request, port reset,        four-phase handshake, reset synchronizer,
-                       epoch                             epoch changes only while the port is reset
-port, host             check done and pass, underflow    two flip-flops, pass settles before done,
-                       counts                            counts gray-coded
+                       epoch, ``port_local``             epoch and ``port_local`` change only while
+                                                         the port is reset
+port, host             check done, pass and refusal,     two flip-flops, pass and refusal settle
+                       underflow counts                  before done, counts gray-coded
 host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL
                                                          moved only while STOP is held
 port, engine           trigger entries                   8-entry FIFO, gray pointers
@@ -105,7 +211,8 @@ host, engine           hold, engine reset, power-on      two flip-flops, reset s
 host, engine           bus request and reset count       held stable, announced by a gray sequence
 engine, host           bus response, alive flag          held stable, announced by a gray echo
 engine, port           bridge rows                       time-addressed memory, ``L`` = 128 covers
-                                                         the write-to-read time
+                                                         the write-to-read time, rows invalidated
+                                                         while none are written
 engine, host           trace records                     512-entry FIFO, gray pointers
 rgmii receive, host    received frames                   frame FIFO, gray pointers
 =====================  ================================  ==========================================
@@ -331,9 +438,12 @@ Total                                             539 ns
 
 That is inside the 1 µs the requirements allow, with 461 ns to spare. The
 host port keeps running and reports the loss in its status and broadcast.
+Throughout the stay on PLL_LOC the bridges check no row, so the ports keep
+sending zero while the time base runs.
 
 After the reference toggles again and PLL_REF has held lock for 16,384 host
 cycles (131 µs), the monitor puts the engine on hold, selects PLL_REF, runs a
 synchronization with the phase check and releases the engine, which re-arms
-and waits for a trigger. Because every sample's time comes from the time
+and waits for a trigger. A synchronization that is given up returns to
+PLL_LOC and starts the 131 µs again, without moving the epoch. Because every sample's time comes from the time
 bases, the latency after a relock equals the latency before it.

@@ -442,5 +442,12 @@ those samples and counts an underflow, once per run of misses, if the previous
 row it read matched. Rows are written for every entry, so after the first match
 every later row must match while the engine runs.
 
+In every engine cycle without a row, the write side writes an invalid row at
+the address after the last one written, and moves on by one address a cycle.
+Rows left in the memory after the engine stops therefore never match their
+tags again a lap of the time base (65,536 port cycles) later. While
+``local_clock`` is high the port checks no row and sends zero. The conditions
+under which an old row can still match are given in ``doc/clocking.rst``.
+
 The generic set models the bridge memory as a dual-clock SRAM of 512 words of
 144 bits (128 data bits, 5 tag bits and a valid bit).

@@ -76,6 +76,8 @@ port_rst_n           in   1       port reset
 time_base            in   16      port time base
 epoch                in   3       port epoch
 time_running         in   1       the time base counts
+local_clock          in   1       port clock from the local oscillator, no row
+                                  is checked, changes only in port reset
 sample               out  2x16    codes for the port cycle ``time_base - 2``
 underflow            out  1       one-cycle pulse per run of misses
 ===================  ===  ======  ==============================================
