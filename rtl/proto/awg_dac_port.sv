@@ -2,7 +2,10 @@
 module awg_dac_port (
   input  logic             port_clk,
   input  logic             edge_clk,
+  // The ODDRX2F model reads its RST both as a reset and as a level.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             divider_reset,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic             port_por_n,
   input  logic             port_rst_n,
   input  logic [15:0]      time_base,

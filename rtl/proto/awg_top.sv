@@ -64,7 +64,12 @@ module awg_top (
   awg_reset_sync host_reset_sync (.clk(host_clk), .arst_n(rst_n && monitor_rst_n && !host_reset), .rst_n(host_rst_n));
 
   // engine resets, hold and the blocked state seen by the crossings
-  logic engine_arst_n, engine_rst_n, engine_run_n, engine_por_n, engine_hold;
+  // engine_run_n resets the trigger stream's engine side and is also
+  // registered by the bus crossing as a level, both on the engine clock.
+  logic engine_arst_n, engine_rst_n, engine_por_n, engine_hold;
+  /* verilator lint_off SYNCASYNCNET */
+  logic engine_run_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   assign engine_arst_n = monitor_rst_n && !engine_reset_granted;
 
@@ -161,11 +166,15 @@ module awg_top (
   logic        trace_read, trace_empty;
   logic [71:0] trace_data;
 
+  // The drop flag and read_valid serve the testbench, the trace store reads
+  // the FIFO by its empty flag.
+  /* verilator lint_off PINCONNECTEMPTY */
   awg_trace_fifo trace_fifo (
     .engine_clk, .engine_rst_n(engine_por_n), .trace_valid, .trace_record, .trace_dropped(),
     .host_clk, .host_rst_n, .read(trace_read),
     .read_valid(), .read_data(trace_data), .empty(trace_empty)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // underflow counts into the host clock
   logic [15:0] underflow_sync_a, underflow_sync_b, underflow_count_a, underflow_count_b;
