@@ -129,8 +129,8 @@ module awg_bridge
 `ifndef SYNTHESIS
   // Old rows. A hit must read a row written since the port reset last ended
   // and less than a lap of the memory before, and never while on the local
-  // clock. Every write is stamped with counts of port cycles and port resets,
-  // and the stamp follows the read pipeline.
+  // clock. Every row written is stamped with counts of port cycles and port
+  // resets, and the stamp follows the read pipeline.
   longint port_cycles, port_runs;
   longint written_at [BRIDGE_ROWS];
   longint written_in [BRIDGE_ROWS];
@@ -145,10 +145,11 @@ module awg_bridge
   always @(posedge port_clk) port_cycles <= port_cycles + 1;
   always @(posedge port_rst_n) port_runs <= port_runs + 1;
 
-  always @(posedge clk) begin
-    written_at[write_address] <= port_cycles;
-    written_in[write_address] <= port_runs;
-  end
+  always @(posedge clk)
+    if (row_valid) begin
+      written_at[write_address] <= port_cycles;
+      written_in[write_address] <= port_runs;
+    end
 
   always @(posedge port_clk) begin
     stamp_word   <= written_at[read_address];

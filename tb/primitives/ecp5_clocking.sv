@@ -1,4 +1,17 @@
 // Behavioural models of the ECP5 clocking and output primitives, with lock times and divider phases drawn per run
+
+// The models keep every port and parameter of the primitives, compare string
+// parameters with literals of other lengths, and are behavioural: blocking
+// assignments in clocked processes, start values, run-time delays and
+// resets that are also read as levels.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off WAITCONST */
+/* verilator lint_off SYNCASYNCNET */
 `timescale 1ps / 1ps
 
 package ecp5_sim;
@@ -347,6 +360,7 @@ module CLKDIVF #(
   bit wrong, faulty;
   logic divided = 1'b0;
   bit started = 1'b0;
+  bit drawn = 1'b0;
   int start_wait = 0;
   int hold = 0;
   logic align_previous = 1'b0;
@@ -367,9 +381,17 @@ module CLKDIVF #(
       started = 1'b0;
       hold = 0;
       faulty = wrong && ecp5_sim::divider_fault_on;
-      start_wait = int'(ecp5_sim::draw(path, draws, 2));
-      draws = draws + 1;
+      drawn = 1'b0;
     end else begin
+      // The start is drawn at the first edge after a release or after time
+      // zero. RST may already be high at time zero, which gives no rising
+      // edge, and it then draws exactly as a rising RST does.
+      if (!drawn) begin
+        start_wait = int'(ecp5_sim::draw(path, draws, 2));
+        draws = draws + 1;
+        drawn = 1'b1;
+      end
+
       if (ALIGNWD === 1'b1 && align_previous !== 1'b1) hold = hold + (faulty ? 2 : 1);
       align_previous = ALIGNWD;
 
@@ -647,3 +669,12 @@ module TRELLIS_IO #(
   end
 
 endmodule
+
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on WIDTHEXPAND */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on ZERODLY */
+/* verilator lint_on WAITCONST */
+/* verilator lint_on SYNCASYNCNET */

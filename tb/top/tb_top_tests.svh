@@ -947,7 +947,8 @@
 
   // 10: reference loss with channels running, at a time base that one stay on
   // PLL_LOC passes, followed by eight relocks that fail their phase check.
-  // Rows of the epoch that ran must never reach the pins.
+  // Rows of the epoch that ran must never reach the pins, neither while the
+  // reference is away nor in the stays after the failed relocks.
   task automatic restart_time_base(input string what, output bit ok);
     logic [2:0] epoch;
     epoch = dut.epoch;
@@ -990,7 +991,15 @@
     $display("epoch wrap: reference lost at time base %0d in epoch %0d", `TIME_BASE, epoch);
     remove_reference(last_edge);
     ecp5_sim::divider_fault_on = 1'b1;
-    #3.0e6;
+
+    // The reference stays away until the time base on PLL_LOC has passed the
+    // rows left from the loss. With the engine clock stopped no row is
+    // invalidated, so only the check held off on PLL_LOC keeps them out.
+    start = $realtime;
+    while (!(dut.clock_unit.select_local === 1'b1 && dut.port_rst_n === 1'b1
+             && int'(`TIME_BASE) > int'(loss_time) + awg_pkg::LATENCY + 64) && $realtime - start < 200.0e6) #1.0e6;
+    check(int'(`TIME_BASE) > int'(loss_time) + awg_pkg::LATENCY + 64,
+          "epoch wrap: time base on PLL_LOC passed the loss before the reference returned");
     reference_on = 1'b1;
 
     // eight relocks given up, each followed by a stay on PLL_LOC
