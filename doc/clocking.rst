@@ -93,8 +93,8 @@ in reset. This matters because the epoch does not move on the way to
 PLL_LOC. Without it, the rows written just before a loss (times up to ``L``
 past the loss, in the running epoch) would match as soon as the time base of
 the stay on PLL_LOC reached their times, and a stay lasts 131 µs, about 19,700
-port cycles. Each bridge has a simulation-only assertion that no row hits
-while ``port_local`` is high.
+port cycles. Each bridge takes ``port_local`` on its ``local_clock`` input and
+has a simulation-only assertion that no row hits while it is high.
 
 When an old row can still match
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,11 +176,11 @@ So the sample point must lie between 800 and 2,533 ps after a rising edge of
 the reference (``REF_PHASE`` 1) or between 800 and 2,533 ps after a falling
 edge (``REF_PHASE`` 0). The expected phase is derived from the routed figure:
 ``REF_PHASE`` is 1 when the routed sample point modulo 6,667 ps lies in the
-first half of the period and 0 otherwise, and a run whose point lies within
-``M`` of either edge fails. In the testbench the point is 1,200 ps (the PLL
+first half of the period and 0 otherwise, and a full-size run whose point
+lies within ``M`` of either edge fails. In the testbench the point is 1,200 ps (the PLL
 model's 1,100 ps plus the divider's 100 ps). The ``phase_sweep`` test moves
-the port clock's insertion over one reference period in 200 ps steps with
-50 ps of jitter and 10 relocks a step, and requires every relock of a step to
+the port clock's insertion from 200 to 6,800 ps in 200 ps steps with 50 ps
+of jitter and 10 relocks a step, and requires every relock of a step to
 pick the same phase or refuse.
 
 Clock crossings

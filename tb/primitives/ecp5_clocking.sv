@@ -410,19 +410,33 @@ module CLKDIVF #(
     end
   end
 
-  // insertion and jitter, as a transport delay
+  // Insertion and jitter, as a transport delay. Each edge gets a thread of
+  // its own with the level it carries, because an intra-assignment delay
+  // longer than a half period took the level at the end of the delay.
   logic out = 1'b0;
   int unsigned jitter_draws = 0;
 
   always @(divided) begin : launch
     realtime delay;
+    logic level;
+    level = divided;
     delay = ecp5_sim::port_insertion;
     if (ecp5_sim::reference_jitter > 0) begin
       delay = delay + ecp5_sim::reference_jitter
                       * (real'(ecp5_sim::draw({path, ".jitter"}, jitter_draws, 2001)) / 1000.0 - 1.0);
       jitter_draws = jitter_draws + 1;
     end
-    out <= #(delay) divided;
+    // Delays of a few ps after the jitter stopped the simulator with a
+    // missed time slot, so the insertion must stay clear of the jitter.
+    if (ecp5_sim::port_insertion < ecp5_sim::reference_jitter + 10.0)
+      $fatal(1, "%s: port insertion %0.0f ps within 10 ps of the jitter", path, ecp5_sim::port_insertion);
+    fork
+      automatic logic held = level;
+      automatic realtime wait_time = delay;
+      begin
+        #(wait_time) out = held;
+      end
+    join_none
   end
 
   assign CDIVX = out;

@@ -1114,13 +1114,13 @@
     int picks [2];
     int refusals, lost;
     realtime offset, sample_point, jitter;
-    if (!$value$plusargs("sweep_first_ps=%d", first)) first = 0;
-    if (!$value$plusargs("sweep_last_ps=%d", last)) last = 6600;
+    if (!$value$plusargs("sweep_first_ps=%d", first)) first = 200;
+    if (!$value$plusargs("sweep_last_ps=%d", last)) last = 6800;
     if (!$value$plusargs("sweep_step_ps=%d", step)) step = 200;
     if (!$value$plusargs("relocks=%d", relocks)) relocks = 10;
-    jitter = ecp5_sim::reference_jitter;
     power_up(ok);
     if (!ok) return;
+    jitter = ecp5_sim::reference_jitter;
     steps_refusing = 0;
     steps_picking = 0;
 
