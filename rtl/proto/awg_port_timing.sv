@@ -37,33 +37,42 @@ module awg_port_timing #(
   // reference edge, and the check refuses rather than pick a phase that the
   // next relock might not pick. reference_sync.meta is the sampling flop, whose
   // routed sample point the flow reports, so it keeps its name.
-  logic check_request_sync, reference_sample, seen_expected, seen_other;
+  logic check_request_sync, reference_sample, seen_expected, seen_other, result_ready;
   logic [$clog2(CHECK_SAMPLES + 1)-1:0] check_count;
 
   awg_sync_bit request_sync   (.clk(port_clk), .rst_n(port_por_n), .d(check_request), .q(check_request_sync));
   awg_sync_bit reference_sync (.clk(port_clk), .rst_n(port_por_n), .d(ref_clk),       .q(reference_sample));
 
-  // pass and refusal settle a cycle before check_done rises
+  // Pass and refusal are registered, because each crosses to the host clock
+  // through its own synchronizer, and they settle a cycle before check_done
+  // rises so the host never sees done with a stale result.
   always_ff @(posedge port_clk or negedge port_por_n)
     if (!port_por_n) begin
       check_count   <= '0;
       seen_expected <= 1'b0;
       seen_other    <= 1'b0;
+      result_ready  <= 1'b0;
+      check_pass    <= 1'b0;
+      check_refused <= 1'b0;
       check_done    <= 1'b0;
     end else if (!check_request_sync) begin
       check_count   <= '0;
       seen_expected <= 1'b0;
       seen_other    <= 1'b0;
+      result_ready  <= 1'b0;
+      check_pass    <= 1'b0;
+      check_refused <= 1'b0;
       check_done    <= 1'b0;
     end else if (check_count != $bits(check_count)'(CHECK_SAMPLES)) begin
       check_count <= check_count + 1'b1;
       if (reference_sample == REF_PHASE) seen_expected <= 1'b1;
       else                               seen_other    <= 1'b1;
+    end else if (!result_ready) begin
+      result_ready  <= 1'b1;
+      check_pass    <= seen_expected && !seen_other;
+      check_refused <= seen_expected && seen_other;
     end else begin
       check_done <= 1'b1;
     end
-
-  assign check_pass    = seen_expected && !seen_other;
-  assign check_refused = seen_expected && seen_other;
 
 endmodule

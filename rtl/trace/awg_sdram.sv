@@ -180,6 +180,11 @@ module awg_sdram #(
   assign issue_column   = column_pending && since == 5'(ACTIVATE_TO_COLUMN);
   assign issue_refresh  = phase == READY && refresh_due && banks_idle && refresh_clear;
 
+  // A refresh in READY excludes a start (refresh_due) and a column (banks_idle),
+  // so the refresh registers take this instead of decoding the command mux.
+  logic refresh_command;
+  assign refresh_command = issue_refresh || (phase == INIT_REFRESH && wait_count == '0);
+
   // commands
   logic [3:0]  command;
   logic [1:0]  bank;
@@ -220,6 +225,12 @@ module awg_sdram #(
         end
     endcase
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && refresh_command != (command == COMMAND_REFRESH))
+      $error("refresh decode disagrees with the command");
+`endif
 
   always_ff @(posedge clk)
     if (phase == READY) powered <= 1'b1;
@@ -295,7 +306,7 @@ module awg_sdram #(
         gap_bank  <= since >= 5'(BANK_BUSY - 1);
       end
 
-      if (command == COMMAND_REFRESH) begin
+      if (refresh_command) begin
         refresh_timer <= 10'(REFRESH_INTERVAL - 1);
         refresh_due   <= 1'b0;
         refresh_hold  <= 4'(REFRESH_CYCLES - 1);
