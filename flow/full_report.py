@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize a full-size run: utilization, clocks against targets, hold and crossings."""
+"""Summarize a full-size run: utilization, clocks against targets, hold, crossings and the phase-check sample point."""
 import json
 import re
 import sys
@@ -28,6 +28,14 @@ def main():
         fail("usage: full_report.py <run folder> <yosys log>")
     run = Path(sys.argv[1])
     report_path, log_path = run / "report.json", run / "nextpnr.log"
+    status_path = run / "status"
+    if not status_path.is_file():
+        fail(f"missing {status_path}")
+    status = status_path.read_text().strip()
+    print(f"Status: {status}")
+    if status.startswith("failed"):
+        print(f"problem: {status}")
+        sys.exit(1)
     for path in (report_path, log_path, Path(sys.argv[2])):
         if not path.is_file():
             fail(f"missing {path}")
@@ -84,23 +92,58 @@ def main():
     else:
         print("Hold: no violation reported")
 
-    # crossings carry no requirement, so each is held to the capture period
+    # A crossing has no requirement of its own. A gray pointer can step on every
+    # source edge, so each is held to the shorter of its two clock periods.
     periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
     print()
-    print("Crossing                                                       Delay ns  Capture period ns")
-    crossings = [MAX_DELAY.match(line) for line in routed]
-    for match in filter(None, crossings):
+    print("Crossing                                                       Delay ns  Bound ns")
+    for line in routed:
+        if not line.startswith("Info: Max delay"):
+            continue
+        match = MAX_DELAY.match(line)
+        if not match:
+            fail(f"unparsed crossing line: {line}")
         source, destination, delay = match.group(2), match.group(4), float(match.group(5))
-        period = periods.get(destination)
-        if period is None:
+        capture, launch = periods.get(destination), periods.get(source)
+        if capture is None or launch is None:
             mark = "no target"
-            problems.append(f"crossing into {destination} has no clock target")
-        elif delay > period:
-            mark = f"{period:.2f} exceeded"
-            problems.append(f"crossing {source} -> {destination} at {delay:.2f} ns")
+            problems.append(f"crossing {source} -> {destination} has no clock target")
         else:
-            mark = f"{period:.2f}"
+            bound = min(capture, launch)
+            mark = f"{bound:.2f}"
+            if delay > bound:
+                mark += " exceeded"
+                problems.append(f"crossing {source} -> {destination} at {delay:.2f} ns against {bound:.2f} ns")
         print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  {mark}")
+
+    # phase-check sample point
+    sample_path = run / "sample_point.json"
+    if not sample_path.is_file():
+        fail(f"missing {sample_path}")
+    sample = json.loads(sample_path.read_text())
+    if "error" in sample:
+        fail(f"sample point: {sample['error']}")
+    if not sample.get("flops"):
+        fail("sample point lists no flop")
+    required = sample["required_margin_ns"]
+    print()
+    print(f"Phase-check sample point, reference period {sample['reference_period_ns']:.3f} ns, "
+          f"margin required {required:.2f} ns (assumed allowances below)")
+    for name, value in sample["assumed_ns"].items():
+        print(f"  assumed {value:.2f} ns  {name}")
+    for flop in sample["flops"]:
+        verdict = "pass" if flop["margin_ns"] >= required else "FAIL"
+        print(f"  {flop['flop']} at {flop['site']}: data {flop['data_ns']:.3f} ns, clock insertion "
+              f"{flop['insertion_ns']:.3f} ns, sample {flop['sample_ns']:.3f} ns after the rising edge, "
+              f"margin {flop['margin_ns']:.3f} ns  {verdict}")
+        for arc in flop["clock_arcs"]:
+            print(f"      {arc['ns']:>7.3f} ns  {arc['net']} -> {arc['sink']}")
+        if verdict == "FAIL":
+            problems.append(f"sample point of {flop['flop']} {flop['margin_ns']:.3f} ns from a reference edge, "
+                            f"{required:.2f} ns required")
+
+    if not (run / "awg_top.bit").is_file():
+        problems.append("no bitstream")
 
     if problems:
         print()

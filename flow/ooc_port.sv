@@ -5,7 +5,8 @@ module ooc_port (
   input  logic       trig_p,
   output logic [7:0] dac_a_d_p,
   output logic       dac_a_clk_p,
-  output logic       dac_a_frame_p
+  output logic       dac_a_frame_p,
+  output logic       led
 );
 
   logic        engine_clk, host_clk, edge_clk, port_clk;
@@ -29,7 +30,7 @@ module ooc_port (
 
   awg_port_timing timing (
     .port_clk, .monitor_rst_n(control[4]), .port_reset(control[5]),
-    .ref_clk(ref_clk_p), .check_request(control[6]), .check_done(), .check_pass(),
+    .ref_clk(ref_clk_p), .check_request(control[6]), .check_done(), .check_pass(led),
     .port_por_n, .port_rst_n, .time_base, .time_running
   );
 

@@ -46,24 +46,27 @@ $(FULL_BUILD)/awg_top.json: $(PROTO_SOURCES) rtl/engine/files.f rtl/proto/files.
 full-synth: $(FULL_BUILD)/awg_top.json
 
 # place and route for one seed, into build/full/seed<N>
-$(FULL_BUILD)/seed%/awg_top.bit: $(FULL_BUILD)/awg_top.json $(PROTO_LPF) flow/full_pnr.sh
-	flow/full_pnr.sh $< $* $(@D)
+FULL_FLOW := $(PROTO_LPF) constraints/floorplan.tsv flow/full_pnr.sh flow/floorplan.py flow/sample_point.py
+
+$(FULL_BUILD)/seed%/awg_top.bit: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
+	flow/full_pnr.sh $< $* $(@D) || { cat $(@D)/status; exit 1; }
 
 full-build: $(FULL_BUILD)/seed$(FULL_SEED)/awg_top.bit
-	cp $(FULL_BUILD)/seed$(FULL_SEED)/report.json $(FULL_BUILD)/report.json
 	$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed$(FULL_SEED) $(FULL_BUILD)/yosys.log
 
-# seeds side by side, each reported whether it passed or not
-full-seeds: $(FULL_BUILD)/awg_top.json $(PROTO_LPF)
-	status=0; \
+# Every seed runs side by side under the time and stall bounds of full_pnr.sh,
+# and every one is reported, passed or not.
+full-seeds: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
 	for seed in $(FULL_SEEDS); do \
 		flow/full_pnr.sh $< $$seed $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
 	done; \
-	wait; \
+	wait
+	status=0; \
 	for seed in $(FULL_SEEDS); do \
-		echo "seed $$seed"; \
-		$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed$$seed $(FULL_BUILD)/yosys.log || status=1; \
-		test -f $(FULL_BUILD)/seed$$seed/awg_top.bit || { echo "seed $$seed: no bitstream"; status=1; }; \
+		echo "== seed $$seed"; \
+		$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed$$seed $(FULL_BUILD)/yosys.log > $(FULL_BUILD)/seed$$seed/summary.txt 2>&1 \
+			&& echo "seed $$seed: pass" || { status=1; echo "seed $$seed: FAIL"; }; \
+		cat $(FULL_BUILD)/seed$$seed/summary.txt; \
 	done; \
 	exit $$status
 
@@ -80,12 +83,16 @@ OOC_READ := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.
 	--blackboxed-module DP16KD --blackboxed-module TRELLIS_IO --top ooc_port $(OOC_SOURCES)
 
 .PHONY: ooc-port
-ooc-port: $(OOC_SOURCES) $(FULL_BUILD)/ecp5_extra.v constraints/pins.lpf
+ooc-port: $(OOC_SOURCES) $(FULL_BUILD)/ecp5_extra.v constraints/pins.lpf constraints/floorplan.tsv flow/floorplan.py flow/sample_point.py
 	mkdir -p $(OOC_BUILD)
 	yosys -l $(OOC_BUILD)/yosys.log -p '$(OOC_READ); synth_ecp5 -nowidelut -top ooc_port -json $(OOC_BUILD)/ooc_port.json' > /dev/null
 	grep -E '"(ref_clk_p|osc_25m|trig_p|dac_a_(d|clk|frame)_p[][0-9]*)"' constraints/pins.lpf > $(OOC_BUILD)/ooc_port.lpf
+	grep -E '"led\[0\]"' constraints/pins.lpf | sed 's/led\[0\]/led/' >> $(OOC_BUILD)/ooc_port.lpf
 	echo 'FREQUENCY NET "port_clk" 200 MHZ;' >> $(OOC_BUILD)/ooc_port.lpf
+	FLOORPLAN_UNITS="port A bridge,edge bridge,edge synchronizer,port divider,reference sample" FLOORPLAN_LIST=$(OOC_BUILD)/floorplan.txt \
+	SAMPLE_POINT=$(OOC_BUILD)/sample_point.json \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --json $(OOC_BUILD)/ooc_port.json \
 		--lpf $(OOC_BUILD)/ooc_port.lpf --seed 1 --report $(OOC_BUILD)/report.json \
-		-l $(OOC_BUILD)/nextpnr.log > /dev/null 2>&1
-	grep -E 'Max frequency|Max delay|Hold' $(OOC_BUILD)/nextpnr.log
+		--pre-place flow/floorplan.py --post-route flow/sample_point.py \
+		-l $(OOC_BUILD)/nextpnr.log > $(OOC_BUILD)/nextpnr.out 2>&1 || { tail -5 $(OOC_BUILD)/nextpnr.out; exit 1; }
+	grep -E 'floorplan:|sample_point:|Max frequency|Max delay|Hold' $(OOC_BUILD)/nextpnr.log

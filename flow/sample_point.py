@@ -1,0 +1,129 @@
+# nextpnr --post-route script: where the port clock samples the reference in the phase check
+import json
+import os
+import re
+
+OUTPUT = os.environ.get("SAMPLE_POINT", "sample_point.json")
+FLOP_PATTERN = re.compile(os.environ.get("SAMPLE_FLOPS", r"(^|\.)(port_)?timing\.reference"))
+REFERENCE_PERIOD = 1000.0 / 150.01
+
+# Allowances around the routed figure, in ns. None of them comes from the
+# timing data, so each is an assumption and is printed as one.
+ASSUMED = {
+    "reference jitter, peak": 0.05,
+    "drift between relocks (voltage, temperature)": 0.20,
+    "PLL static phase offset (nominal 0)": 0.20,
+    "bridge, synchronizer, divider and DCCA delays (nominal 0, not in the timing data)": 0.30,
+    "reference duty cycle (50 % nominal, 2 % of the period)": 0.02 * REFERENCE_PERIOD,
+}
+
+# clock input followed back through each clock primitive
+CLOCK_INPUT = {"DCCA": "CLKI", "CLKDIVF": "CLKI", "ECLKSYNCB": "ECLKI", "ECLKBRIDGECS": "CLK0", "EHXPLLL": "CLKI",
+               "TRELLIS_ECLKBUF": "ECLKI"}
+
+
+class Missing(Exception):
+    pass
+
+
+def all_cells():
+    cells = []
+    for _, cell in ctx.cells:
+        cells.append(cell)
+    return cells
+
+
+def port_names(cell):
+    names = []
+    for name, _ in cell.ports:
+        names.append(name)
+    return names
+
+
+def arc_delay(net, cell, port):
+    for user in net.users:
+        if user.cell.name == cell.name and user.port == port:
+            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    raise Missing(f"{cell.name}.{port} is not a sink of {net.name}")
+
+
+def reference_flops(net, path, found):
+    for user in net.users:
+        if user.cell.type == "DCCA":
+            reference_flops(user.cell.ports["CLKO"].net, path + [(net.name, user.cell.name, "CLKI")], found)
+        elif user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M"):
+            found.append((user.cell, path + [(net.name, user.cell.name, user.port)]))
+
+
+def clock_arcs(flop, pad):
+    arcs = []
+    cell, port = flop, "CLK"
+    while True:
+        net = cell.ports[port].net
+        if net is None or net.driver.cell is None:
+            raise Missing(f"{cell.name}.{port} has no driver")
+        arcs.append((net.name, cell.name, port, arc_delay(net, cell, port)))
+        driver = net.driver.cell
+        if driver.name == pad.name:
+            return arcs
+        if driver.type not in CLOCK_INPUT:
+            raise Missing(f"clock of {flop.name} passes {driver.name} ({driver.type}), not a clock primitive")
+        if driver.type == "EHXPLLL":
+            # the PLL lines CLKFB up with CLKI, so the feedback route comes off the insertion
+            feedback = driver.ports["CLKFB"].net
+            if feedback is not None:
+                arcs.append((feedback.name, driver.name, "CLKFB", -arc_delay(feedback, driver, "CLKFB")))
+        cell, port = driver, CLOCK_INPUT[driver.type]
+        if port not in port_names(cell):
+            raise Missing(f"{cell.name} ({cell.type}) has no port {port}, only {port_names(cell)}")
+
+
+def measure():
+    pads = [cell for cell in all_cells() if cell.type == "TRELLIS_IO" and cell.name.startswith("ref_clk_p")]
+    if len(pads) != 1:
+        raise Missing(f"expected one reference pad cell, found {len(pads)}")
+    pad = pads[0]
+    found = []
+    reference_flops(pad.ports["O"].net, [], found)
+    if not found:
+        raise Missing("no flop samples the reference")
+    unnamed = [cell.name for cell, _ in found if not FLOP_PATTERN.search(cell.name)]
+    if unnamed:
+        raise Missing(f"reference flops {unnamed} do not match {FLOP_PATTERN.pattern}")
+
+    flops = []
+    for flop, path in found:
+        data = sum(arc_delay(ctx.nets[net], ctx.cells[cell], port) for net, cell, port in path)
+        arcs = clock_arcs(flop, pad)
+        insertion = sum(delay for _, _, _, delay in arcs)
+        offset = (insertion - data) % REFERENCE_PERIOD
+        half = REFERENCE_PERIOD / 2
+        within = offset % half
+        flops.append({
+            "flop": flop.name, "site": str(flop.bel), "data_ns": round(data, 3),
+            "insertion_ns": round(insertion, 3),
+            "clock_arcs": [{"net": net, "sink": f"{cell}.{port}", "ns": round(delay, 3)} for net, cell, port, delay in reversed(arcs)],
+            "sample_ns": round(offset, 3),
+            "level_on_rising_phase": "high" if offset < half else "low",
+            "margin_ns": round(min(within, half - within), 3),
+        })
+    return flops
+
+
+def main():
+    result = {"reference_period_ns": round(REFERENCE_PERIOD, 4), "assumed_ns": ASSUMED,
+              "required_margin_ns": round(sum(ASSUMED.values()), 3)}
+    # any failure is written down for full_report.py, so the routed result is kept
+    try:
+        result["flops"] = measure()
+    except Exception as error:
+        result["error"] = f"{type(error).__name__}: {error}"
+        print(f"sample_point: {result['error']}")
+    with open(OUTPUT, "w") as handle:
+        json.dump(result, handle, indent=1)
+    for flop in result.get("flops", []):
+        print(f"sample_point: {flop['flop']} at {flop['site']}, sample {flop['sample_ns']} ns after the "
+              f"reference edge, margin {flop['margin_ns']} ns of {result['required_margin_ns']} ns required")
+
+
+main()
