@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 mkdir -p "$build/ci"
 
-checks="doc-check check-constraints pinplan lint-engine lint-samplepath lint-host lint-trace lint-top
+checks="doc-check check-constraints test-flow pinplan lint-engine lint-samplepath lint-host lint-trace lint-top
 test-model model-smoke test-host-protocol test-engine test-cells test-samplepath test-host test-trace
 test-top test-xstate test-trace-fifo test-ebr mutants"
 

@@ -15,7 +15,7 @@ UTILIZATION = [
 ]
 
 MAX_FREQUENCY = re.compile(r"^Info: Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-MAX_DELAY = re.compile(r"^Info: Max delay (posedge|negedge) (\S+) +-> (posedge|negedge) (\S+) *: ([0-9.]+) ns")
+MAX_DELAY = re.compile(r"^Info: Max delay (<async>|(?:posedge|negedge) \S+) +-> (<async>|(?:posedge|negedge) \S+) *: ([0-9.]+) ns$")
 
 
 def fail(message):
@@ -103,7 +103,11 @@ def main():
         match = MAX_DELAY.match(line)
         if not match:
             fail(f"unparsed crossing line: {line}")
-        source, destination, delay = match.group(2), match.group(4), float(match.group(5))
+        source, destination, delay = match.group(1).split()[-1], match.group(2).split()[-1], float(match.group(3))
+        if "<async>" in (source, destination):
+            # pad paths are budgeted with their interfaces, not here
+            print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  pad path")
+            continue
         capture, launch = periods.get(destination), periods.get(source)
         if capture is None or launch is None:
             mark = "no target"

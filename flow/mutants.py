@@ -18,6 +18,7 @@ COLUMNS = ["id", "file", "line", "operator", "original", "mutant", "check", "not
 GROUPS = {
     "engine": (["rtl/engine/*.sv"], "test-engine"),
     "constraints": (["constraints/timing.lpf"], "check-constraints"),
+    "flow": (["flow/full_report.py"], "test-flow"),
 }
 
 # A mutant must build before its check counts: the target that shows it does
@@ -61,6 +62,13 @@ def operator_negate(line):
     return line[:match.end()] + "!" + line[match.end():]
 
 
+def operator_minimum(line):
+    match = re.search(r"\bmin\((\w+), \w+\)", line.split("#")[0])
+    if not match:
+        return None
+    return line[:match.start()] + match.group(1) + line[match.end():]
+
+
 def mutate(line, operator):
     code = line.split("//")[0]
     for name, pairs in SWAPS:
@@ -71,12 +79,14 @@ def mutate(line, operator):
                     return line[:position] + new + line[position + len(old):]
             return None
     return {"constant": operator_constant, "negate": operator_negate,
-            "frequency": operator_frequency}[operator](line)
+            "frequency": operator_frequency, "minimum": operator_minimum}[operator](line)
 
 
 def operators_for(group):
     if group == "constraints":
         return ["frequency"]
+    if group == "flow":
+        return ["minimum"]
     return ["relational", "logical", "negate", "constant"]
 
 

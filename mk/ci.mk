@@ -1,14 +1,26 @@
 # CI and documentation checks
-.PHONY: doc-check check-constraints
+.PHONY: doc-check check-constraints test-flow
 
 check-constraints:
 	$(PYTHON) flow/check_constraints.py
 
+# the full-size run report on synthetic runs, bad ones included
+test-flow:
+	$(PYTHON) flow/check_report_cases.py
+
 doc-check:
 	@for file in $(sort $(wildcard doc/*.rst)); do \
-	  $(PYTHON) -m docutils --halt=warning --report=warning $$file /dev/null >/dev/null || { echo "doc-check: $$file"; exit 1; }; \
+	  $(PYTHON) -m docutils --halt=warning --report=warning $$file /dev/null >/dev/null || { echo "# the full-size run report on synthetic runs, bad ones included
+test-flow:
+	$(PYTHON) flow/check_report_cases.py
+
+doc-check: $$file"; exit 1; }; \
 	done
-	@echo "doc-check: $(words $(wildcard doc/*.rst)) documents"
+	@echo "# the full-size run report on synthetic runs, bad ones included
+test-flow:
+	$(PYTHON) flow/check_report_cases.py
+
+doc-check: $(words $(wildcard doc/*.rst)) documents"
 
 ci:
 	BUILD=$(BUILD) flow/ci.sh
