@@ -1,20 +1,72 @@
 Floorplan
 =========
 
-The prototype is placed on the LFE5U-85F by nextpnr's static placer without
-region constraints. Only the clock primitives and the I/O are at fixed sites,
-and everything else goes where the placer puts it. This document gives those
-fixed sites and the placement as built in the full-size run of
-``runs/full-2026-12-20-1.md`` (seed 1). Coordinates are nextpnr tile columns
-(X, 0 to 126, left to right) and rows (Y, 0 to 95, top to bottom).
+Every block RAM of the prototype is bound to a site before placement, by unit,
+so the placer only moves logic. Each channel's memories sit in the half of the
+die whose DAC port carries that channel, the host port's memories under the
+RGMII pins at the top, and the trace store's near the SDRAM pins at the lower
+right. The clock primitives of the port clock and the flip-flop that samples
+the reference for the phase check are at fixed sites as well. The rules are in
+``constraints/floorplan.tsv``, and ``flow/floorplan.py`` applies them as a
+nextpnr pre-place script. Coordinates are nextpnr tile columns (X, 0 to 126,
+left to right) and rows (Y, 0 to 95, top to bottom).
+
+Why the block RAMs are bound
+----------------------------
+
+nextpnr's static placer spreads each cell group towards a density target and
+legalizes only once the overlap has fallen low enough. At 159 of 208 block RAMs
+(76%) the RAM group stayed at 15 to 28% overlap for thousands of iterations on
+most seeds, both in the full design and in the engine alone, and those seeds
+never left the placer. With every DP16KD bound first, the RAM group is empty
+and the logic groups (41% of the LUTs) converge. The engine alone, with the
+same binding, left the placer after 507 iterations (``runs/ooc-engine-3.md``).
+
+Block RAM sites
+---------------
+
+The device has 208 DP16KD sites in four rows (Y 22, 46, 70 and 82) of 52. In
+each row 28 sites lie left of the centre gap (X 4 to 64) and 24 right of it
+(X 69 to 120). The design uses them as follows.
+
+=================  ====  ============================================  =======================
+Unit               EBR   Contents                                      Region
+=================  ====  ============================================  =======================
+channel 0          36    24 fetch bank slices, 4 NCO table, 6          left, Y 22 and 46
+                         decision copy, 2 full copy
+channel 1          36    as channel 0                                  left, Y 70 and 82
+channel 2          36    as channel 0                                  right, Y 22 and 46
+channel 3          36    as channel 0                                  right, Y 70 and 82
+port A bridge      4     bridge buffer                                 left end of Y 22
+port B bridge      4     bridge buffer                                 right end of Y 22
+host port          4     frame FIFO 2, loader 2                        Y 22 around the centre
+trace store        3     trace FIFO 2, SDRAM write buffer 1            right end of Y 82, 70
+=================  ====  ============================================  =======================
+
+Channels 0 and 1 leave on port A (left, bank 7) and channels 2 and 3 on port B
+(right, bank 2), so each side holds two channels and its own bridge. A channel
+region is two rows of one half, 56 sites on the left and 48 on the right, for
+36 memories. The left half then carries 76 memories of its 112 sites, and the
+right half 79 of 96 with the trace store. The host port's four memories take
+the sites nearest the centre of row 22, below the RGMII pins (X 65 to 71 at the
+top edge).
+
+Within a region the memories are sorted by name and laid out column by column
+from the named end, both rows of a column before the next, so a 72-bit fetch
+bank (four slices) covers two columns of two rows. The small units are bound
+first and the channels then take what is left of their rows. A DP16KD that no
+rule matches, a rule that matches nothing, or a region with too few free sites
+stops the run before placement. The sites used are written to
+``floorplan.txt`` in each run folder.
 
 Fixed sites
 -----------
 
-The clock tree follows the proofs in ``proofs/clocktree/``. PLL_REF sits next
-to the reference pin, and PLL_LOC is pinned to the lower left by a ``BEL``
-attribute in ``rtl/proto/awg_clock_tree.sv``, because the left edge-clock
-bridge only takes the PLLs of its own side.
+PLL_REF sits next to the reference pin, and PLL_LOC is pinned to the lower left
+by a ``BEL`` attribute in the clock tree, because the left edge-clock bridge
+only takes the PLLs of its own side. The bridge, its synchronizer and the
+divider are bound by the pre-place script at the sites nextpnr chose for them in
+the earlier runs, so no seed can move them.
 
 ==================  ======================  ==============================================
 Primitive           Site                    Placed by
@@ -22,52 +74,51 @@ Primitive           Site                    Placed by
 PLL_REF             X1/Y4/EHXPLL_UL         dedicated input of the reference pin (C5)
 PLL_LOC             X2/Y94/EHXPLL_LL        ``BEL`` attribute
 PLL_HOST            X125/Y4/EHXPLL_UR       dedicated input of the oscillator pin (A18)
-ECLKBRIDGECS        X0/Y46/ECLKBRIDGECS1    nextpnr, the only bridge both PLLs reach
-ECLKSYNCB           X0/Y46/BRGECLKSYNC1     nextpnr, after the bridge
-CLKDIVF             X126/Y46/CLKDIV1        nextpnr, on the right edge clock
+ECLKBRIDGECS        X0/Y46/ECLKBRIDGECS1    ``constraints/floorplan.tsv``
+ECLKSYNCB           X0/Y46/BRGECLKSYNC1     ``constraints/floorplan.tsv``
+CLKDIVF             X126/Y46/CLKDIV1        ``constraints/floorplan.tsv``
+reference sample    X2/Y11/SLICEA.FF0       ``constraints/floorplan.tsv``
 ==================  ======================  ==============================================
 
-The pins are set by ``constraints/pins.lpf``. DAC port A, the reference and the
-trigger are in bank 7 (left, upper), DAC port B in bank 2 (right, upper), the
-RGMII, MDIO, oscillator, reset and LEDs at the top, and the SDRAM at the bottom
-and the lower right. The serializers and the trigger's input register are in
-the IOLOGIC of their pins.
+Note that the divider is on the right edge, while the bridge and synchronizer
+are on the left. Port B's gearboxes therefore see the die-wide edge-clock wire
+in both their edge and port clock paths, and port A's only in the port clock
+path (see the clocking document, "Clock tree").
 
-Placement as built
-------------------
+The reference sample is every flip-flop whose data input is the reference
+pad's net. The pre-place script finds these by connection, requires that their
+names match ``(port_)?timing.reference`` (today the first flop of
+``port_timing.reference_sync``), and binds them to FF0 of slices A to D of
+tile X2/Y11 and the tiles to its right. A renamed or missing flop stops the run.
 
-The table gives, for each unit, the number of placed cells, their mean tile and
-the columns and rows they span. ``flow/placement_png.py`` prints it and draws
-the picture in the run record.
+Phase-check sample point
+------------------------
 
-================  ======  ===========  =========  =======
-Unit              Cells   Centre X,Y   Columns    Rows
-================  ======  ===========  =========  =======
-channel 0         8,271   35,35        4-93       2-84
-channel 1         8,261   77,28        10-117     2-84
-channel 2         7,940   49,27        8-118      2-71
-channel 3         7,944   93,32        4-124      2-84
-engine, shared    4,838   69,21        19-116     2-54
-port A            378     31,11        8-71       4-32
-port B            452     47,8         8-98       3-38
-trigger stream    485     33,4         26-52      2-45
-bus crossing      439     74,29        64-86      15-37
-clocking unit     227     49,3         0-126      2-94
-trace FIFO        103     45,3         41-107     2-22
-================  ======  ===========  =========  =======
+The phase check samples the reference with the port clock, so the sample point
+is the port clock's insertion from the reference pad, through PLL_REF, the
+bridge, the synchronizer, the divider and the primary network, less the
+reference's own route from the pad to the flop. Both start at the same pad, so
+no board delay enters. ``flow/sample_point.py`` runs after routing, adds up the
+routed delay of every arc on both paths, subtracts the PLL's feedback route
+(the PLL lines CLKFB up with CLKI), and writes ``sample_point.json``.
+``flow/full_report.py`` fails the run unless the sample point is at least the
+required margin away from both reference edges.
 
-The engine fills the upper two thirds of the die. Channels 0 and 2 lean to the
-left and channels 1 and 3 to the right, so each side holds one channel of each
-port, and their EBR columns are shared out the same way. The port logic sits
-near the top left, close to the trigger pin and port A, and port B's bridge
-reads its rows across the die. That long path is the one that fails the port
-clock in run 1, together with the half-cycle read of the EBR wrapper.
+nextpnr's timing data gives the routed arcs but not the delays through the
+PLL (its static phase offset), the bridge, the synchronizer, the divider or the
+DCCA, which are taken as zero. The allowances that make up the margin are all
+assumptions.
 
-Region constraints
-------------------
+==================================================  ==========
+Allowance (assumed)                                 ns
+==================================================  ==========
+reference jitter, peak                              0.05
+drift between relocks (voltage, temperature)        0.20
+PLL static phase offset                             0.20
+bridge, synchronizer, divider and DCCA delays       0.30
+reference duty cycle, 2% of the period              0.13
+required margin from either reference edge          0.88
+==================================================  ==========
 
-None are used. The engine closes at 37.5 MHz without them (18.0 ns of
-26.7 ns on seed 1), and nextpnr-ecp5 sets regions only from a Python script run
-before placement, which the flow does not have. If the port clock still fails
-once the bridge read no longer takes a half cycle, the first region to try is
-channels 2 and 3 with the port B bridge on the right half, next to bank 2.
+With a 6.67 ns reference, the sample point must therefore fall between 0.88
+and 2.45 ns after either edge.

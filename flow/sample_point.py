@@ -55,9 +55,9 @@ def reference_flops(net, path, found):
             found.append((user.cell, path + [(net.name, user.cell.name, user.port)]))
 
 
-def clock_arcs(flop, pad):
+def clock_arcs(flop, pad, first="CLK"):
     arcs = []
-    cell, port = flop, "CLK"
+    cell, port = flop, first
     while True:
         net = cell.ports[port].net
         if net is None or net.driver.cell is None:
@@ -110,6 +110,26 @@ def measure():
     return flops
 
 
+def gearbox_clocks():
+    # edge and port clock arrival at the first gearbox of each port, from the same pad
+    pads = [cell for cell in all_cells() if cell.type == "TRELLIS_IO" and cell.name.startswith("ref_clk_p")]
+    gearboxes = {}
+    for cell in sorted(all_cells(), key=lambda cell: cell.name):
+        names = port_names(cell)
+        if cell.type == "IOLOGIC" and "ECLK" in names and cell.ports["ECLK"].net is not None:
+            side = re.match(r"[^_$]+_[^_$]+", cell.name).group(0)
+            gearboxes.setdefault(side, cell)
+    if not gearboxes:
+        raise Missing("no IOLOGIC on the edge clock")
+    result = []
+    for side, cell in sorted(gearboxes.items()):
+        edge = sum(delay for _, _, _, delay in clock_arcs(cell, pads[0], "ECLK"))
+        port = sum(delay for _, _, _, delay in clock_arcs(cell, pads[0], "CLK"))
+        result.append({"gearbox": cell.name, "site": str(cell.bel), "edge_clock_ns": round(edge, 3),
+                       "port_clock_ns": round(port, 3), "port_lag_ns": round(port - edge, 3)})
+    return result
+
+
 def main():
     result = {"reference_period_ns": round(REFERENCE_PERIOD, 4), "assumed_ns": ASSUMED,
               "required_margin_ns": round(sum(ASSUMED.values()), 3)}
@@ -119,6 +139,11 @@ def main():
     except Exception as error:
         result["error"] = f"{type(error).__name__}: {error}"
         print(f"sample_point: {result['error']}")
+    try:
+        result["gearboxes"] = gearbox_clocks()
+    except Exception as error:
+        result["gearbox_error"] = f"{type(error).__name__}: {error}"
+        print(f"sample_point: gearbox clocks: {result['gearbox_error']}")
     with open(OUTPUT, "w") as handle:
         json.dump(result, handle, indent=1)
     for flop in result.get("flops", []):

@@ -10,17 +10,9 @@ test-flow:
 
 doc-check:
 	@for file in $(sort $(wildcard doc/*.rst)); do \
-	  $(PYTHON) -m docutils --halt=warning --report=warning $$file /dev/null >/dev/null || { echo "# the full-size run report on synthetic runs, bad ones included
-test-flow:
-	$(PYTHON) flow/check_report_cases.py
-
-doc-check: $$file"; exit 1; }; \
+	  $(PYTHON) -m docutils --halt=warning --report=warning $$file /dev/null >/dev/null || { echo "doc-check: $$file"; exit 1; }; \
 	done
-	@echo "# the full-size run report on synthetic runs, bad ones included
-test-flow:
-	$(PYTHON) flow/check_report_cases.py
-
-doc-check: $(words $(wildcard doc/*.rst)) documents"
+	@echo "doc-check: $(words $(wildcard doc/*.rst)) documents"
 
 ci:
 	BUILD=$(BUILD) flow/ci.sh

@@ -40,7 +40,12 @@ $(ENGINE_OUT)/ooc_clock.py:
 	mkdir -p $(ENGINE_OUT)
 	echo 'ctx.addClock("clk", $(ENGINE_CLOCK_MHZ))' > $@
 
-$(ENGINE_OUT)/ooc_report.json: $(ENGINE_OUT)/engine_ooc.json $(ENGINE_OUT)/ooc_clock.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-		--seed $(ENGINE_SEED) --json $< --pre-pack $(ENGINE_OUT)/ooc_clock.py \
-		--report $@ -l $(ENGINE_OUT)/nextpnr.log
+# The block RAMs are bound to the channel regions of the full design's
+# floorplan, because the static placer does not legalize them on its own.
+ENGINE_FLOORPLAN := FLOORPLAN_UNITS="channel 0,channel 1,channel 2,channel 3" FLOORPLAN_LIST=$(ENGINE_OUT)/floorplan.txt
+
+$(ENGINE_OUT)/ooc_report.json: $(ENGINE_OUT)/engine_ooc.json $(ENGINE_OUT)/ooc_clock.py constraints/floorplan.tsv flow/floorplan.py
+	$(ENGINE_FLOORPLAN) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+		--seed $(ENGINE_SEED) --json $< --pre-pack $(ENGINE_OUT)/ooc_clock.py --pre-place flow/floorplan.py \
+		--report $@.tmp -l $(ENGINE_OUT)/nextpnr.log
+	mv $@.tmp $@
