@@ -48,19 +48,17 @@ full-synth: $(FULL_BUILD)/awg_top.json
 # place and route for one seed, into build/full/seed<N>
 FULL_FLOW := $(PROTO_LPF) constraints/floorplan.tsv flow/full_pnr.sh flow/floorplan.py flow/sample_point.py
 
-$(FULL_BUILD)/seed%/awg_top.bit: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
-	flow/full_pnr.sh $< $* $(@D) || { cat $(@D)/status; exit 1; }
+# A seed's status file says whether it routed and packed, or why not
+$(FULL_BUILD)/seed%/status: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
+	flow/full_pnr.sh $< $* $(@D) > $(@D).out 2>&1 || test -f $@
 
-full-build: $(FULL_BUILD)/seed$(FULL_SEED)/awg_top.bit
+full-build: $(FULL_BUILD)/seed$(FULL_SEED)/status
 	$(PYTHON) flow/full_report.py $(FULL_BUILD)/seed$(FULL_SEED) $(FULL_BUILD)/yosys.log
 
 # Every seed runs side by side under the time and stall bounds of full_pnr.sh,
 # and every one is reported, passed or not.
 full-seeds: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
-	for seed in $(FULL_SEEDS); do \
-		flow/full_pnr.sh $< $$seed $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
-	done; \
-	wait
+	$(MAKE) -j4 $(foreach seed,$(FULL_SEEDS),$(FULL_BUILD)/seed$(seed)/status)
 	status=0; \
 	for seed in $(FULL_SEEDS); do \
 		echo "== seed $$seed"; \
@@ -70,7 +68,7 @@ full-seeds: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
 	done; \
 	exit $$status
 
-full-picture: $(FULL_BUILD)/seed$(FULL_SEED)/awg_top.bit
+full-picture: $(FULL_BUILD)/seed$(FULL_SEED)/status
 	$(PYTHON) flow/placement_png.py $(FULL_BUILD)/seed$(FULL_SEED)/routed.json $(FULL_BUILD)/placement.png
 
 # Out-of-context port: time base, bridge read side and gearbox with the port
