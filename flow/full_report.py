@@ -146,6 +146,17 @@ def main():
             problems.append(f"sample point of {flop['flop']} {flop['margin_ns']:.3f} ns from a reference edge, "
                             f"{required:.2f} ns required")
 
+    # gearbox clocks, printed for the clocking document's window and not judged here
+    if "gearbox_error" in sample:
+        fail(f"gearbox clocks: {sample['gearbox_error']}")
+    if not sample.get("gearboxes"):
+        fail("sample point lists no gearbox clocks")
+    print()
+    print("Gearbox                      Site              Edge clock ns  Port clock ns  Port lag ns")
+    for gearbox in sample.get("gearboxes", []):
+        print(f"{gearbox['gearbox']:<28} {gearbox['site']:<16} {gearbox['edge_clock_ns']:>14.3f} "
+              f"{gearbox['port_clock_ns']:>14.3f} {gearbox['port_lag_ns']:>12.3f}")
+
     if not (run / "awg_top.bit").is_file():
         problems.append("no bitstream")
 

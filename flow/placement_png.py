@@ -21,6 +21,8 @@ UNITS = [
     ("bus crossing", r"bus_crossing\.", (0, 0, 0)),
     ("clocking unit", r"clock_unit\.", (240, 220, 0)),
     ("trace FIFO", r"trace_fifo\.", (120, 0, 160)),
+    ("host port", r"host_port\.", (255, 120, 180)),
+    ("trace store", r"trace_store\.", (90, 90, 0)),
 ]
 OTHER = (200, 200, 200)
 BACKGROUND = (255, 255, 255)
