@@ -6,18 +6,18 @@ netlist=$1
 seed=$2
 out=$3
 mkdir -p "$out"
-rm -f "$out/awg_top.bit" "$out/report.json" "$out/sample_point.json" "$out/status" "$out/nextpnr.log"
+rm -f "$out/awg_top.bit" "$out/awg_top.config" "$out/report.json" "$out/post_route.json" "$out/status" "$out/nextpnr.log"
 
-# Bounds per seed. A converging static placement takes well under 2,000
-# iterations on this design, so a count past the stall limit means the placer
-# will not legalize and the seed is stopped early.
+# Bounds per seed. A converging static placement takes about 520 iterations
+# on this design, so a count past the stall limit means the placer will not
+# legalize and the seed is stopped early.
 time_limit=${FULL_TIME_LIMIT:-3600}
 stall_iterations=${FULL_STALL_ITERATIONS:-4000}
 
-FLOORPLAN_LIST="$out/floorplan.txt" SAMPLE_POINT="$out/sample_point.json" \
+FLOORPLAN_LIST="$out/floorplan.txt" POST_ROUTE="$out/post_route.json" \
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --json "$netlist" \
 	--lpf constraints/pins.lpf --lpf constraints/timing.lpf --seed "$seed" \
-	--pre-place flow/floorplan.py --post-route flow/sample_point.py \
+	--pre-place flow/floorplan.py --post-route flow/post_route.py \
 	--report "$out/report.json" --textcfg "$out/awg_top.config" --write "$out/routed.json" \
 	-l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 &
 pnr=$!
@@ -49,7 +49,7 @@ fi
 # nextpnr exits non-zero on a failed clock after it has routed and written
 # its outputs, so a routed seed is packed and full_report.py judges its timing
 if ! grep -q '^Info: Routing complete' "$out/nextpnr.log" || [ ! -f "$out/awg_top.config" ]; then
-	echo "failed: not routed, nextpnr exit $status, $(grep -h -m1 -E '^ERROR|floorplan:|sample_point:' "$out/nextpnr.out" "$out/nextpnr.log" | head -1)" > "$out/status"
+	echo "failed: not routed, nextpnr exit $status, $(grep -h -m1 -E '^ERROR|floorplan:|post_route:' "$out/nextpnr.out" "$out/nextpnr.log" | head -1)" > "$out/status"
 	exit 1
 fi
 echo "routed, nextpnr exit $status" > "$out/status"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize a full-size run: utilization, clocks against targets, hold, crossings and the phase-check sample point."""
+"""Summarize a full-size run: utilization, clocks against targets, hold, synchronizers, clock pairs, the phase-check sample point and gearbox clocks."""
 import json
 import re
 import sys
@@ -27,7 +27,7 @@ def main():
     if len(sys.argv) != 3:
         fail("usage: full_report.py <run folder> <yosys log>")
     run = Path(sys.argv[1])
-    report_path, log_path = run / "report.json", run / "nextpnr.log"
+    report_path, log_path, checks_path = run / "report.json", run / "nextpnr.log", run / "post_route.json"
     status_path = run / "status"
     if not status_path.is_file():
         fail(f"missing {status_path}")
@@ -36,7 +36,7 @@ def main():
     if status.startswith("failed"):
         print(f"problem: {status}")
         sys.exit(1)
-    for path in (report_path, log_path, Path(sys.argv[2])):
+    for path in (report_path, log_path, checks_path, Path(sys.argv[2])):
         if not path.is_file():
             fail(f"missing {path}")
     report = json.loads(report_path.read_text())
@@ -92,11 +92,38 @@ def main():
     else:
         print("Hold: no violation reported")
 
-    # A crossing has no requirement of its own. A gray pointer can step on every
-    # source edge, so each is held to the shorter of its two clock periods.
+    # Every synchronizer's first stage is a crossing. A gray word can step on
+    # each source edge, so its routed skew is held to the shorter of the two periods.
     periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
+    checks = json.loads(checks_path.read_text())
+    for key in ("error", "synchronizer_error", "gearbox_error"):
+        if key in checks:
+            fail(f"post-route check: {checks[key]}")
+    if not checks.get("synchronizers") or not checks.get("flops") or not checks.get("gearboxes"):
+        fail("post-route check lacks its synchronizers, sample flops or gearboxes")
     print()
-    print("Crossing                                                       Delay ns  Bound ns")
+    print("Synchronizer                                 Bits  Source -> capture                     Delay ns  Bound ns")
+    for row in checks["synchronizers"]:
+        if row["kind"] != ["register"]:
+            print(f"{row['instance']:<44} {row['bits']:>4}  {', '.join(row['kind'])}")
+            if "logic" in row["kind"]:
+                problems.append(f"synchronizer {row['instance']} is fed through logic")
+            continue
+        for source in row["sources"]:
+            capture, launch = periods.get(row["capture"]), periods.get(source)
+            if capture is None or launch is None:
+                fail(f"synchronizer {row['instance']} has a clock without a target")
+            bound = min(capture, launch)
+            mark = f"{bound:.2f}" + (" exceeded" if row["delay_ns"] > bound else "")
+            if row["delay_ns"] > bound:
+                problems.append(f"synchronizer {row['instance']} at {row['delay_ns']:.2f} ns against {bound:.2f} ns")
+            pair = f"{source} -> {row['capture']}"
+            print(f"{row['instance']:<44} {row['bits']:>4}  {pair:<36} {row['delay_ns']:>8.2f}  {mark}")
+
+    # The worst path of each clock pair also covers data held stable behind a
+    # synchronizer (FIFO storage, handshake words), so its bound is the capture period.
+    print()
+    print("Clock pair                                                     Delay ns  Bound ns")
     for line in routed:
         if not line.startswith("Info: Max delay"):
             continue
@@ -108,34 +135,23 @@ def main():
             # pad paths are budgeted with their interfaces, not here
             print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  pad path")
             continue
-        capture, launch = periods.get(destination), periods.get(source)
-        if capture is None or launch is None:
-            mark = "no target"
-            problems.append(f"crossing {source} -> {destination} has no clock target")
-        else:
-            bound = min(capture, launch)
-            mark = f"{bound:.2f}"
-            if delay > bound:
-                mark += " exceeded"
-                problems.append(f"crossing {source} -> {destination} at {delay:.2f} ns against {bound:.2f} ns")
-        print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  {mark}")
+        capture = periods.get(destination)
+        if capture is None or source not in periods:
+            problems.append(f"clock pair {source} -> {destination} has no clock target")
+            print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  no target")
+            continue
+        if delay > capture:
+            problems.append(f"clock pair {source} -> {destination} at {delay:.2f} ns against {capture:.2f} ns")
+        print(f"{source + ' -> ' + destination:<62} {delay:>8.2f}  {capture:.2f}" + (" exceeded" if delay > capture else ""))
 
     # phase-check sample point
-    sample_path = run / "sample_point.json"
-    if not sample_path.is_file():
-        fail(f"missing {sample_path}")
-    sample = json.loads(sample_path.read_text())
-    if "error" in sample:
-        fail(f"sample point: {sample['error']}")
-    if not sample.get("flops"):
-        fail("sample point lists no flop")
-    required = sample["required_margin_ns"]
+    required = checks["required_margin_ns"]
     print()
-    print(f"Phase-check sample point, reference period {sample['reference_period_ns']:.3f} ns, "
+    print(f"Phase-check sample point, reference period {checks['reference_period_ns']:.3f} ns, "
           f"margin required {required:.2f} ns (assumed allowances below)")
-    for name, value in sample["assumed_ns"].items():
+    for name, value in checks["assumed_ns"].items():
         print(f"  assumed {value:.2f} ns  {name}")
-    for flop in sample["flops"]:
+    for flop in checks["flops"]:
         verdict = "pass" if flop["margin_ns"] >= required else "FAIL"
         print(f"  {flop['flop']} at {flop['site']}: data {flop['data_ns']:.3f} ns, clock insertion "
               f"{flop['insertion_ns']:.3f} ns, sample {flop['sample_ns']:.3f} ns after the rising edge, "
@@ -147,13 +163,9 @@ def main():
                             f"{required:.2f} ns required")
 
     # gearbox clocks, printed for the clocking document's window and not judged here
-    if "gearbox_error" in sample:
-        fail(f"gearbox clocks: {sample['gearbox_error']}")
-    if not sample.get("gearboxes"):
-        fail("sample point lists no gearbox clocks")
     print()
     print("Gearbox                      Site              Edge clock ns  Port clock ns  Port lag ns")
-    for gearbox in sample.get("gearboxes", []):
+    for gearbox in checks["gearboxes"]:
         print(f"{gearbox['gearbox']:<28} {gearbox['site']:<16} {gearbox['edge_clock_ns']:>14.3f} "
               f"{gearbox['port_clock_ns']:>14.3f} {gearbox['port_lag_ns']:>12.3f}")
 

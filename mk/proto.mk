@@ -3,8 +3,7 @@ FULL_BUILD := $(BUILD)/full
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 PROTO_SOURCES := $(shell cat rtl/engine/files.f rtl/proto/files.f 2>/dev/null) $(wildcard rtl/cells/ecp5/*.sv)
 PROTO_LPF := constraints/pins.lpf constraints/timing.lpf
-# The committed seed comes first. Seed 1 stalls in the static placer at this
-# block RAM use (runs/full-2026-12-20-3.md), so seed 2 is the committed one.
+# The committed seed comes first
 FULL_SEED := 2
 FULL_SEEDS := 2 1 3 4
 
@@ -46,7 +45,7 @@ $(FULL_BUILD)/awg_top.json: $(PROTO_SOURCES) rtl/engine/files.f rtl/proto/files.
 full-synth: $(FULL_BUILD)/awg_top.json
 
 # place and route for one seed, into build/full/seed<N>
-FULL_FLOW := $(PROTO_LPF) constraints/floorplan.tsv flow/full_pnr.sh flow/floorplan.py flow/sample_point.py
+FULL_FLOW := $(PROTO_LPF) constraints/floorplan.tsv flow/full_pnr.sh flow/floorplan.py flow/post_route.py
 
 # A seed's status file says whether it routed and packed, or why not
 $(FULL_BUILD)/seed%/status: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
@@ -81,16 +80,17 @@ OOC_READ := read_slang -v $(YOSYS_SHARE)/cells_bb.v -v $(FULL_BUILD)/ecp5_extra.
 	--blackboxed-module DP16KD --blackboxed-module TRELLIS_IO --top ooc_port $(OOC_SOURCES)
 
 .PHONY: ooc-port
-ooc-port: $(OOC_SOURCES) $(FULL_BUILD)/ecp5_extra.v constraints/pins.lpf constraints/floorplan.tsv flow/floorplan.py flow/sample_point.py
+ooc-port: $(OOC_SOURCES) $(FULL_BUILD)/ecp5_extra.v constraints/pins.lpf constraints/floorplan.tsv flow/floorplan.py flow/post_route.py
 	mkdir -p $(OOC_BUILD)
 	yosys -l $(OOC_BUILD)/yosys.log -p '$(OOC_READ); synth_ecp5 -nowidelut -top ooc_port -json $(OOC_BUILD)/ooc_port.json' > /dev/null
 	grep -E '"(ref_clk_p|osc_25m|trig_p|dac_a_(d|clk|frame)_p[][0-9]*)"' constraints/pins.lpf > $(OOC_BUILD)/ooc_port.lpf
 	grep -E '"led\[0\]"' constraints/pins.lpf | sed 's/led\[0\]/led/' >> $(OOC_BUILD)/ooc_port.lpf
 	echo 'FREQUENCY NET "port_clk" 200 MHZ;' >> $(OOC_BUILD)/ooc_port.lpf
-	FLOORPLAN_UNITS="port A bridge,edge bridge,edge synchronizer,port divider,reference sample" FLOORPLAN_LIST=$(OOC_BUILD)/floorplan.txt \
-	SAMPLE_POINT=$(OOC_BUILD)/sample_point.json \
+	FLOORPLAN_UNITS="port A bridge,edge bridge,edge synchronizer,reference sample" FLOORPLAN_LIST=$(OOC_BUILD)/floorplan.txt \
+	POST_ROUTE=$(OOC_BUILD)/post_route.json \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --json $(OOC_BUILD)/ooc_port.json \
 		--lpf $(OOC_BUILD)/ooc_port.lpf --seed 1 --report $(OOC_BUILD)/report.json \
-		--pre-place flow/floorplan.py --post-route flow/sample_point.py \
+		--pre-place flow/floorplan.py --post-route flow/post_route.py \
 		-l $(OOC_BUILD)/nextpnr.log > $(OOC_BUILD)/nextpnr.out 2>&1 || { tail -5 $(OOC_BUILD)/nextpnr.out; exit 1; }
-	grep -E 'floorplan:|sample_point:|Max frequency|Max delay|Hold' $(OOC_BUILD)/nextpnr.log
+	grep -E 'Max frequency|Max delay|Hold' $(OOC_BUILD)/nextpnr.log
+	grep -E 'floorplan:|post_route:' $(OOC_BUILD)/nextpnr.out

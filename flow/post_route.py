@@ -1,9 +1,9 @@
-# nextpnr --post-route script: where the port clock samples the reference in the phase check
+# nextpnr --post-route script: phase-check sample point, gearbox clocks and synchronized crossings from routed delays
 import json
 import os
 import re
 
-OUTPUT = os.environ.get("SAMPLE_POINT", "sample_point.json")
+OUTPUT = os.environ.get("POST_ROUTE", "post_route.json")
 FLOP_PATTERN = re.compile(os.environ.get("SAMPLE_FLOPS", r"(^|\.)(port_)?timing\.reference"))
 REFERENCE_PERIOD = 1000.0 / 150.01
 
@@ -130,6 +130,50 @@ def gearbox_clocks():
     return result
 
 
+# First stage of every synchronizer (awg_sync_bit, awg_reset_sync). The routed
+# delay from its source flop is the crossing's skew-critical path.
+SYNCHRONIZER = re.compile(r"^(.*)\.meta(\[(\d+)\])?$")
+
+# TRELLIS_FF clock-to-output as nextpnr's own path reports give it, because
+# the Python API has no cell delays
+CLOCK_TO_Q = 0.40
+
+
+def synchronizers():
+    rows = {}
+    for cell in all_cells():
+        if cell.type != "TRELLIS_FF" or cell.ports["Q"].net is None:
+            continue
+        match = SYNCHRONIZER.match(cell.ports["Q"].net.name)
+        if not match:
+            continue
+        data = [(port, cell.ports[port].net) for port in ("M", "DI")
+                if port in port_names(cell) and cell.ports[port].net is not None]
+        if len(data) != 1:
+            raise Missing(f"{cell.name} has {len(data)} data inputs")
+        port, net = data[0]
+        driver = net.driver.cell
+        row = rows.setdefault(match.group(1), {"instance": match.group(1), "bits": 0,
+                                               "capture": cell.ports["CLK"].net.name, "sources": set(), "kind": set(),
+                                               "delay_ns": 0.0})
+        row["bits"] += 1
+        if driver is None or driver.name.startswith("$PACKER_"):
+            row["kind"].add("constant")
+        elif driver.type == "TRELLIS_FF":
+            row["kind"].add("register")
+            row["sources"].add(driver.ports["CLK"].net.name)
+            delay = CLOCK_TO_Q + arc_delay(net, cell, port)
+            row["delay_ns"] = round(max(row["delay_ns"], delay), 3)
+        elif driver.type == "TRELLIS_COMB":
+            row["kind"].add("logic")
+        else:
+            row["kind"].add(f"pin or primitive ({driver.type})")
+    for row in rows.values():
+        row["sources"] = sorted(row["sources"])
+        row["kind"] = sorted(row["kind"])
+    return sorted(rows.values(), key=lambda row: row["instance"])
+
+
 def main():
     result = {"reference_period_ns": round(REFERENCE_PERIOD, 4), "assumed_ns": ASSUMED,
               "required_margin_ns": round(sum(ASSUMED.values()), 3)}
@@ -138,16 +182,21 @@ def main():
         result["flops"] = measure()
     except Exception as error:
         result["error"] = f"{type(error).__name__}: {error}"
-        print(f"sample_point: {result['error']}")
+        print(f"post_route: {result['error']}")
+    try:
+        result["synchronizers"] = synchronizers()
+    except Exception as error:
+        result["synchronizer_error"] = f"{type(error).__name__}: {error}"
+        print(f"post_route: synchronizers: {result['synchronizer_error']}")
     try:
         result["gearboxes"] = gearbox_clocks()
     except Exception as error:
         result["gearbox_error"] = f"{type(error).__name__}: {error}"
-        print(f"sample_point: gearbox clocks: {result['gearbox_error']}")
+        print(f"post_route: gearbox clocks: {result['gearbox_error']}")
     with open(OUTPUT, "w") as handle:
         json.dump(result, handle, indent=1)
     for flop in result.get("flops", []):
-        print(f"sample_point: {flop['flop']} at {flop['site']}, sample {flop['sample_ns']} ns after the "
+        print(f"post_route: {flop['flop']} at {flop['site']}, sample {flop['sample_ns']} ns after the "
               f"reference edge, margin {flop['margin_ns']} ns of {result['required_margin_ns']} ns required")
 
 
