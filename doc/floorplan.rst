@@ -65,8 +65,10 @@ Fixed sites
 PLL_REF sits next to the reference pin, and PLL_LOC is pinned to the lower left
 by a ``BEL`` attribute in the clock tree, because the left edge-clock bridge
 only takes the PLLs of its own side. The bridge, its synchronizer and the
-divider are bound by the pre-place script at the sites nextpnr chose for them in
-the earlier runs, so no seed can move them.
+divider are bound by the pre-place script at the sites nextpnr chose for them
+in the earlier runs. The port clock's DCCA is placed by the packer, which does
+not use the seed, so the script only checks that it is at its site. A cell
+found anywhere else stops the run, so no seed can move any of them.
 
 ==================  ======================  ==============================================
 Primitive           Site                    Placed by
@@ -77,19 +79,21 @@ PLL_HOST            X125/Y4/EHXPLL_UR       dedicated input of the oscillator pi
 ECLKBRIDGECS        X0/Y46/ECLKBRIDGECS1    ``constraints/floorplan.tsv``
 ECLKSYNCB           X0/Y46/BRGECLKSYNC1     ``constraints/floorplan.tsv``
 CLKDIVF             X126/Y46/CLKDIV1        ``constraints/floorplan.tsv``
-reference sample    X2/Y11/SLICEA.FF0       ``constraints/floorplan.tsv``
+DCCA of port_clk    X123/Y46/RDCC1          packer, checked by ``constraints/floorplan.tsv``
+reference sample    X2/Y45/SLICEA.FF0       ``constraints/floorplan.tsv``
 ==================  ======================  ==============================================
 
-Note that the divider is on the right edge, while the bridge and synchronizer
-are on the left. Port B's gearboxes therefore see the die-wide edge-clock wire
-in both their edge and port clock paths, and port A's only in the port clock
-path (see the clocking document, "Clock tree").
+Note that the divider and the port clock's DCCA are on the right edge, while
+the bridge and synchronizer are on the left. In nextpnr's figures the port
+clock reaches both ports' gearboxes 0.15 ns after their edge clock, but the
+delays through the divider and the DCCA are not in its timing data (see the
+clocking document, "Clock tree", for the gearbox window).
 
 The reference sample is every flip-flop whose data input is the reference
 pad's net. The pre-place script finds these by connection, requires that their
 names match ``(port_)?timing.reference`` (today the first flop of
 ``port_timing.reference_sync``), and binds them to FF0 of slices A to D of
-tile X2/Y11 and the tiles to its right. A renamed or missing flop stops the run.
+tile X2/Y45 and the tiles to its right. A renamed or missing flop stops the run.
 
 Phase-check sample point
 ------------------------
@@ -98,9 +102,9 @@ The phase check samples the reference with the port clock, so the sample point
 is the port clock's insertion from the reference pad, through PLL_REF, the
 bridge, the synchronizer, the divider and the primary network, less the
 reference's own route from the pad to the flop. Both start at the same pad, so
-no board delay enters. ``flow/sample_point.py`` runs after routing, adds up the
+no board delay enters. ``flow/post_route.py`` runs after routing, adds up the
 routed delay of every arc on both paths, subtracts the PLL's feedback route
-(the PLL lines CLKFB up with CLKI), and writes ``sample_point.json``.
+(the PLL lines CLKFB up with CLKI), and writes ``post_route.json``.
 ``flow/full_report.py`` fails the run unless the sample point is at least the
 required margin away from both reference edges.
 
@@ -122,3 +126,42 @@ required margin from either reference edge          0.88
 
 With a 6.67 ns reference, the sample point must therefore fall between 0.88
 and 2.45 ns after either edge.
+
+The routed clock insertion is only 0.10 ns, because the PLL's feedback route
+(0.70 ns) cancels most of the rest. With the flop next to the pad (X2/Y11, a
+0.40 ns route) the sample point fell 0.30 ns before the rising edge on all four
+seeds of the first pass of ``runs/full-2026-12-20-4.md``. We therefore moved
+the flop to X2/Y45, where the reference's route is about 1.9 ns. For example, a
+0.10 ns insertion and a 1.91 ns route give 0.10 - 1.91 + 6.67 = 4.86 ns, which
+is 1.53 ns from the falling edge and 1.80 ns from the next rising edge. The
+second pass measured 4.72 to 4.87 ns on the four seeds. The divider phase whose
+edge lines up with the reference's rising edge therefore samples low, and the
+check settles on the other phase.
+
+Placement as built
+------------------
+
+The table gives, for each unit, the number of placed cells, their mean tile and
+the columns and rows they span, from seed 2 of the second pass of
+``runs/full-2026-12-20-4.md``. ``flow/placement_png.py`` prints it and draws the
+picture in the run record.
+
+================  ======  ===========  =========  =======
+Unit              Cells   Centre X,Y   Columns    Rows
+================  ======  ===========  =========  =======
+channel 0         8,338   37,40        4-77       19-68
+channel 1         7,897   31,67        4-71       25-93
+channel 2         7,728   90,39        50-120     21-64
+channel 3         9,186   86,66        17-119     25-92
+engine, shared    4,389   63,52        20-117     19-85
+port A            301     19,23        2-59       17-28
+port B            301     99,24        58-121     21-35
+host port         6,449   63,16        41-108     2-72
+trace store       1,473   108,70       62-124     9-85
+trace FIFO        418     117,72       74-122     59-82
+================  ======  ===========  =========  =======
+
+Each channel now fills its own quadrant, and each port's logic sits beside its
+pins. The host port spreads from the top edge down the middle of the die,
+between the two upper channels, and the trace store and its FIFO sit in the
+lower right next to the SDRAM pins.
