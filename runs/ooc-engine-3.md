@@ -5,11 +5,11 @@ overlap of 27.8% (`runs/ooc-engine-2.md`). We now bind every DP16KD before
 placement with `flow/floorplan.py`, using the four channel regions of
 `constraints/floorplan.tsv`: channels 0 and 1 in the left half, rows Y 22 and
 46 and rows Y 70 and 82, channels 2 and 3 in the same rows of the right half.
-The netlist is the committed engine of commit 7d428ed, synthesized by
-`make ooc-engine` (`synth_ecp5 -nowidelut`), and placed and routed with
-nextpnr-0.11.1, `--out-of-context --placer static --seed 1`, `clk` at 50 MHz.
-The nextpnr command was the one the target now runs, started by hand with the
-same environment before the target was changed.
+The netlist is the engine of commit 7d428ed, synthesized by
+`make ooc-engine` (`synth_ecp5 -nowidelut`), and placed and routed by the same
+target with nextpnr-0.11.1, `--out-of-context --placer static --seed 1`, `clk`
+at 50 MHz. The same nextpnr command, run once by hand before the target took
+it, gave the same iteration count and the same figures.
 
 ## Cause and fix
 
@@ -37,8 +37,8 @@ at the sequencer's `entered` state, 17.77 ns in all.
 | Halved full copy, bound (this run) | bound by channel region | converged after 507 iterations | 56.26 MHz |
 
 Synthesis gave 20,693 LUT4, 2,662 CCU2C, 11,415 flip-flops, 112 DP16KD,
-32 PDPW16KD and 48 MULT18X18D. Placement took 273 s of simulated annealing
-refinement after the static placer, and routing 260 s. No hold violation was
+32 PDPW16KD and 48 MULT18X18D. Placement took 214 s of simulated annealing
+refinement after the static placer, and routing 205 s. No hold violation was
 reported.
 
 ## Not done
