@@ -46,10 +46,10 @@ trace store        3     trace FIFO 2, SDRAM write buffer 1            right end
 Channels 0 and 1 leave on port A (left, bank 7) and channels 2 and 3 on port B
 (right, bank 2), so each side holds two channels and its own bridge. A channel
 region is two rows of one half, 56 sites on the left and 48 on the right, for
-36 memories. The left half then carries 76 memories of its 112 sites, and the
-right half 79 of 96 with the trace store. The host port's four memories take
-the sites nearest the centre of row 22, below the RGMII pins (X 65 to 71 at the
-top edge).
+36 memories. The host port's four memories take the sites nearest the centre
+of row 22 (two on each side of the gap), below the RGMII pins (X 65 to 71 at
+the top edge). The left half then carries 78 memories of its 112 sites, and the
+right half 81 of 96.
 
 Within a region the memories are sorted by name and laid out column by column
 from the named end, both rows of a column before the next, so a 72-bit fetch
