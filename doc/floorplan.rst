@@ -15,9 +15,9 @@ Why the block RAMs are bound
 ----------------------------
 
 nextpnr's static placer spreads each cell group towards a density target and
-legalizes only once the overlap has fallen low enough. At 159 of 208 block RAMs
-(76%) the RAM group stayed at 15 to 28% overlap for thousands of iterations on
-most seeds, both in the full design and in the engine alone, and those seeds
+legalizes only once the overlap has fallen low enough. With 159 of 208 block
+RAMs in the full design, and 144 in the engine alone, the RAM group stayed at
+15 to 28% overlap for thousands of iterations on most seeds, and those seeds
 never left the placer. With every DP16KD bound first, the RAM group is empty
 and the logic groups (41% of the LUTs) converge. The engine alone, with the
 same binding, left the placer after 507 iterations (``runs/ooc-engine-3.md``).
