@@ -108,35 +108,25 @@ routed delay of every arc on both paths, subtracts the PLL's feedback route
 ``flow/full_report.py`` fails the run unless the sample point is at least the
 required margin away from both reference edges.
 
-nextpnr's timing data gives the routed arcs but not the delays through the
-PLL (its static phase offset), the bridge, the synchronizer, the divider or the
-DCCA, which are taken as zero. The allowances that make up the margin are all
-assumptions.
-
-==================================================  ==========
-Allowance (assumed)                                 ns
-==================================================  ==========
-reference jitter, peak                              0.05
-drift between relocks (voltage, temperature)        0.20
-PLL static phase offset                             0.20
-bridge, synchronizer, divider and DCCA delays       0.30
-reference duty cycle, 2% of the period              0.13
-required margin from either reference edge          0.88
-==================================================  ==========
-
-With a 6.67 ns reference, the sample point must therefore fall between 0.88
-and 2.45 ns after either edge.
+The required margin is ``M`` of the clocking document ("Clocks,
+resets and reference loss", section "Phase check"), whose parts are all
+assumed. nextpnr's timing data gives the routed arcs but not the delays
+through PLL_REF (its static phase error), the bridge, the synchronizer, the
+divider or the DCCA. The script takes them as zero, and ``M`` has no part for
+them beyond the PLL's and the drift.
 
 The routed clock insertion is only 0.10 ns, because the PLL's feedback route
 (0.70 ns) cancels most of the rest. With the flop next to the pad (X2/Y11, a
 0.40 ns route) the sample point fell 0.30 ns before the rising edge on all four
-seeds of the first pass of ``runs/full-2026-12-20-4.md``. We therefore moved
+seeds of the first pass of ``runs/full-2026-12-20-4.md``, inside ``M``. We therefore moved
 the flop to X2/Y45, where the reference's route is about 1.9 ns. For example, a
 0.10 ns insertion and a 1.91 ns route give 0.10 - 1.91 + 6.67 = 4.86 ns, which
 is 1.53 ns from the falling edge and 1.80 ns from the next rising edge. The
-second pass measured 4.72 to 4.87 ns on the four seeds. The divider phase whose
-edge lines up with the reference's rising edge therefore samples low, and the
-check settles on the other phase.
+second pass measured 4.72 to 4.87 ns on the four seeds, in the second half of
+the reference period. The divider phase whose edge lines up with the
+reference's rising edge therefore samples low, and with ``REF_PHASE`` at 1 the
+check settles on the other phase, whose sample point is 1.39 to 1.53 ns after
+the rising edge.
 
 Placement as built
 ------------------

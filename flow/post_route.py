@@ -7,14 +7,15 @@ OUTPUT = os.environ.get("POST_ROUTE", "post_route.json")
 FLOP_PATTERN = re.compile(os.environ.get("SAMPLE_FLOPS", r"(^|\.)(port_)?timing\.reference"))
 REFERENCE_PERIOD = 1000.0 / 150.01
 
-# Allowances around the routed figure, in ns. None of them comes from the
-# timing data, so each is an assumption and is printed as one.
+# The margin M of the clocking document's phase check, in ns. None of it comes
+# from the timing data, so each part is an assumption and is printed as one.
+# The delays through the bridge, synchronizer, divider and DCCA are not in the
+# timing data either and are taken as zero.
 ASSUMED = {
-    "reference jitter, peak": 0.05,
-    "drift between relocks (voltage, temperature)": 0.20,
-    "PLL static phase offset (nominal 0)": 0.20,
-    "bridge, synchronizer, divider and DCCA delays (nominal 0, not in the timing data)": 0.30,
-    "reference duty cycle (50 % nominal, 2 % of the period)": 0.02 * REFERENCE_PERIOD,
+    "reference jitter against the port clock, peak": 0.05,
+    "PLL_REF static phase error and output jitter": 0.10,
+    "flop setup and hold window": 0.15,
+    "insertion delay drift, 10% of a 5 ns insertion": 0.50,
 }
 
 # clock input followed back through each clock primitive

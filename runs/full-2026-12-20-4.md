@@ -33,7 +33,8 @@ Info: Router1 time 373.20s
 The first pass failed the phase-check sample point on every seed. With the
 flop next to the reference pin, its 0.40 ns route against a 0.10 ns clock
 insertion put the sample 0.30 ns before the reference's rising edge, inside
-the 0.88 ns of assumed allowances. The flop now sits at X2/Y45, where its
+the 0.88 ns of assumed allowances that the flow then required. The flop now
+sits at X2/Y45, where its
 route is 1.9 to 2.05 ns, and the sample falls 1.39 to 1.53 ns from the nearest
 edge.
 
@@ -93,7 +94,10 @@ after their edge clock in nextpnr's figures on every seed.
 
 The sample point leaves out the delays through PLL_REF, the bridge, the
 synchronizer, the divider and the DCCA, which nextpnr's timing data does not
-give, and its 0.88 ns margin is made of assumed allowances. The synchronizer
+give. Both passes required 0.88 ns of assumed allowances. The flow now
+requires the clocking document's margin `M` (0.80 ns, also assumed), which
+changes no verdict here, because every margin is either below 0.80 ns or above
+0.88 ns. The synchronizer
 skew uses a 0.40 ns clock-to-output taken from nextpnr's path reports, because
 the Python API gives no cell delays. The gearbox figures show no difference
 between the two sides, so the die-wide edge-clock wire is either short or not

@@ -53,7 +53,7 @@ the engine clock and 2.55 ns from the host clock.
 
 ## Sample point
 
-| Seed | Reference route ns | Clock insertion ns | Sample point ns | Margin ns (0.88 required) |
+| Seed | Reference route ns | Clock insertion ns | Sample point ns | Margin ns (0.88 then required, `M` 0.80 now) |
 |---|---|---|---|---|
 | 1 | 1.944 | 0.104 | 4.826 | 1.493 |
 | 2 | 2.087 | 0.104 | 4.683 | 1.350 |
