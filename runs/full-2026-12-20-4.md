@@ -90,6 +90,36 @@ after their edge clock in nextpnr's figures on every seed.
 
 ![Placement of seed 2, second pass](full-2026-12-20-4.png)
 
+## Third pass, on the merged tree
+
+The branch was then brought onto the tree that adds the three-way phase check
+(pass, wrong phase, refused over 64 samples) and the bridge and sequencer
+changes, and `make full-seeds` ran once more on seeds 2, 1, 3 and 4 with the
+margin `M`. The netlist grew to 34,488 LUTs and still uses 159 block RAMs, and
+the floorplan applied unchanged.
+
+| Seed | Placer iterations | engine_clk | port_clk | host_clk | rgmii_rxc | Hold | Worst synchronizer | Sample point, margin |
+|---|---|---|---|---|---|---|---|---|
+| 2 | 521 | 54.07 | 170.39 | 96.93 fail | 147.60 | none | 1.67 ns of 8.00 | 4.865 ns, 1.532 ns |
+| 1 | 523 | 56.40 | 168.27 | 100.20 fail | 137.01 | none | 1.68 ns of 8.00 | 4.826 ns, 1.493 ns |
+| 3 | 521 | 55.60 | 171.32 | 101.02 fail | 133.26 | none | 1.67 ns of 8.00 | 4.826 ns, 1.493 ns |
+| 4 | 522 | 56.49 | 161.47 | 97.87 fail | 140.21 | none | 2.14 ns of 8.00 | 4.865 ns, 1.532 ns |
+
+Besides the host clock, every seed now fails one new check. The phase check's
+pass and refusal reach their host-clock synchronizers through a LUT, because
+each is the AND of two flops (`seen_expected && !seen_other` and
+`seen_expected && seen_other`), and a synchronizer fed through logic can
+capture a glitch:
+
+```
+clock_unit.pass_sync                            1  logic
+clock_unit.refuse_sync                          1  logic
+problem: synchronizer clock_unit.pass_sync is fed through logic
+```
+
+Registering both in the port clock before they cross would clear it. All four
+seeds packed a bitstream.
+
 ## Not run or not checked
 
 The sample point leaves out the delays through PLL_REF, the bridge, the
