@@ -172,12 +172,17 @@ Insertion delay drift, 10% of a 5 ns insertion           500     assumed
 ``M``                                                    800
 =======================================================  ======  ========
 
-So the sample point must lie between 800 and 2,533 ps after a rising edge of
-the reference (``REF_PHASE`` 1) or between 800 and 2,533 ps after a falling
-edge (``REF_PHASE`` 0). The expected phase is derived from the routed figure:
-``REF_PHASE`` is 1 when the routed sample point modulo 6,667 ps lies in the
-first half of the period and 0 otherwise, and a full-size run whose point
-lies within ``M`` of either edge fails. In the testbench the point is 1,200 ps (the PLL
+So the sample point must lie between 800 and 2,533 ps after a rising or a
+falling edge of the reference. The flow reports the point of the divider
+phase whose port-clock edge follows the edge clock's first edge after the
+reference's rising edge. When that point lies in the reference's high half,
+this phase passes. Otherwise the other phase, 3,333 ps later, samples the high
+half and passes after one slip. Which phase passes is therefore fixed by the
+routed figure, and the margin is the same for both, so a full-size run whose
+point lies within ``M`` of either edge fails. The point of the full-size runs
+so far lies about 4.8 ns after the rising edge, so the device passes on the
+second phase, at about 1.5 ns into the high half, while the bench passes on
+the first. In the testbench the point is 1,200 ps (the PLL
 model's 1,100 ps plus the divider's 100 ps). The ``phase_sweep`` test moves
 the port clock's insertion from 200 to 6,800 ps in 200 ps steps with 50 ps
 of jitter and 10 relocks a step, and requires every relock of a step to
@@ -187,35 +192,49 @@ Clock crossings
 ---------------
 
 Every signal that crosses between clocks is listed below. nextpnr reports a
-crossing only as an unconstrained maximum delay, so ``flow/full_report.py``
-holds each reported crossing to the period of its capture clock and fails the
-run on any that is longer.
+crossing only as an unconstrained maximum delay, so the flow measures each
+synchronizer's routed delay from its source flop (``flow/post_route.py``) and
+``flow/full_report.py`` fails the run on any that is longer than its bound.
+A synchronized bit or gray pointer is bounded by the shorter of the capture
+period and the source clock's period, because a source that changes every
+cycle must not have two values in flight at once. A gray pointer from the
+8 ns host clock into the 26.67 ns engine clock is thus held to 8 ns, not
+26.67 ns. Words that are held stable until a synchronized flag announces them
+(FIFO entries, bus requests and responses) keep the capture period. The
+column gives the bound of the synchronized bits, in ns.
 
-=====================  ================================  ==========================================
-From, to               Signals                           Synchronization and bound
-=====================  ================================  ==========================================
-reference, host        activity bit, PLL_REF lock        two flip-flops, single bits
-reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit, 64 samples that
-                       phase check                       must agree
-host, port             check request, port reset,        four-phase handshake, reset synchronizer,
+=====================  ================================  ==========================================  =====
+From, to               Signals                           Synchronization                             Bound
+=====================  ================================  ==========================================  =====
+reference, host        activity bit, PLL_REF lock        two flip-flops, single bits                 6.67
+reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit, 64 samples      note
+                       phase check                       that must agree
+host, port             check request, port reset,        four-phase handshake, reset synchronizer,   6.67
                        epoch, ``port_local``             epoch and ``port_local`` change only while
                                                          the port is reset
-port, host             check done, pass and refusal,     two flip-flops, pass and refusal settle
-                       underflow counts                  before done, counts gray-coded
-host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL
+port, host             check done, pass and refusal,     two flip-flops, pass and refusal            6.67
+                       underflow counts                  registered and settled before done, counts
+                                                         gray-coded
+host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL     note
                                                          moved only while STOP is held
-port, engine           trigger entries                   8-entry FIFO, gray pointers
-engine, host           resynchronization request         two flip-flops, sticky until hold
-host, engine           hold, engine reset, power-on      two flip-flops, reset synchronizers
+port, engine           trigger entries                   8-entry FIFO, gray pointers                 6.67
+engine, host           resynchronization request         two flip-flops, sticky until hold           8.00
+host, engine           hold, engine reset, power-on      two flip-flops, reset synchronizers         8.00
                        reset
-host, engine           bus request and reset count       held stable, announced by a gray sequence
-engine, host           bus response, alive flag          held stable, announced by a gray echo
-engine, port           bridge rows                       time-addressed memory, ``L`` = 128 covers
+host, engine           bus request and reset count       held stable, announced by a gray sequence   8.00
+engine, host           bus response, alive flag          held stable, announced by a gray echo       8.00
+engine, port           bridge rows                       time-addressed memory, ``L`` = 128 covers   6.67
                                                          the write-to-read time, rows invalidated
                                                          while none are written
-engine, host           trace records                     512-entry FIFO, gray pointers
-rgmii receive, host    received frames                   frame FIFO, gray pointers
-=====================  ================================  ==========================================
+engine, host           trace records                     512-entry FIFO, gray pointers               8.00
+rgmii receive, host    received frames                   frame FIFO, gray pointers                   8.00
+=====================  ================================  ==========================================  =====
+
+The reference sample has no routed bound, because its data is the reference
+itself. Its sample point and margin are checked instead (Phase check above).
+The clock-cell controls end at primitive pins that nextpnr does not time, and
+each step is held for at least 32 ns. The routed delays of each full-size run
+are in its run record.
 
 Trigger capture and stream
 --------------------------
@@ -288,9 +307,10 @@ after the ECLK edge that starts its port cycle. We call the delay of the
 rising SCLK edge behind that ECLK edge, measured at the gearbox, the lag ``d``.
 
 The ECLKSYNCB sits at the left edge (``X0/Y46``) and the only CLKDIVF at the
-right (``X126/Y46/CLKDIV1``), because nextpnr places the divider of the
-bridged ECLK1 there (``runs/clocktree-edge-bridge.md``). The port clock
-reaches both sides over the primary network.
+right (``X126/Y46/CLKDIV1``), because only that divider can take the bridged
+ECLK1 (``runs/clocktree-edge-bridge.md``). The floorplan binds the bridge,
+synchronizer and divider to these sites, and every full-size run stops if one
+is elsewhere. The port clock reaches both sides over the primary network.
 
 ============  ==================================  ==========================================
 Bank          ECLK path                           SCLK path
