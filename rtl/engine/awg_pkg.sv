@@ -2,7 +2,6 @@
 package awg_pkg;
 
   localparam int CHANNELS      = 4;
-  localparam int LANES         = 4;
   localparam int WORDS         = 6144;
   localparam int WORD_BITS     = 13;
   localparam int BANKS         = 6;
@@ -37,10 +36,7 @@ package awg_pkg;
   localparam int FLAG_LOOP_END     = 4;
   localparam int FLAG_HOP          = 5;
 
-  // event tag bits
-  localparam int TAG_SEGMENT   = 0;
-  localparam int TAG_JUMP      = 1;
-  localparam int TAG_LOOP      = 2;
+  // event tag bit of a run start
   localparam int TAG_RUN       = 3;
 
   // One entry's issue, as the sequencer hands it to the sample path. Every

@@ -25,6 +25,7 @@ module awg_clock_tree (
   (* FREQUENCY_PIN_CLKOP = "300" *)
   (* FREQUENCY_PIN_CLKOS = "37.5" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  /* verilator lint_off PINCONNECTEMPTY */
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
@@ -37,6 +38,7 @@ module awg_clock_tree (
     .CLKOP(ref_edge), .CLKOS(engine_clk), .CLKOS2(), .CLKOS3(),
     .LOCK(ref_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // PLL_LOC, VCO 600 MHz from the oscillator. It is pinned to the lower left
   // corner because the bridge takes only the PLLs of its own side.
@@ -44,6 +46,7 @@ module awg_clock_tree (
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "300" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  /* verilator lint_off PINCONNECTEMPTY */
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(12), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0)
@@ -55,12 +58,14 @@ module awg_clock_tree (
     .CLKOP(local_edge), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(local_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // PLL_HOST, VCO 500 MHz, CLKOS one VCO cycle (90 degrees) after CLKOP
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "125" *)
   (* FREQUENCY_PIN_CLKOS = "125" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  /* verilator lint_off PINCONNECTEMPTY */
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
@@ -73,6 +78,7 @@ module awg_clock_tree (
     .CLKOP(host_clk), .CLKOS(host_clk_90), .CLKOS2(), .CLKOS3(),
     .LOCK(host_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Edge clock select, switched only while the edge clock is stopped. The bridge
   // reaches both sides through one BRGECLKSYNC, so one STOP serves both ports,

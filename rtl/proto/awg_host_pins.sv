@@ -10,6 +10,8 @@ module awg_host_pins (
   assign mdc       = 1'b0;
   assign phy_rst_n = phy_reset_n;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   TRELLIS_IO #(.DIR("BIDIR")) mdio_buffer (.B(mdio), .I(1'b0), .T(1'b1), .O());
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -16,7 +16,9 @@ module awg_reference_monitor #(
 
   // Activity bit on the reference. The reference domain has no reset, so the
   // counter starts from its initial value.
+  /* verilator lint_off PROCASSINIT */
   logic [2:0] ref_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge ref_clk)
     ref_count <= ref_count + 1'b1;

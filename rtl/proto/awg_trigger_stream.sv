@@ -37,9 +37,12 @@ module awg_trigger_stream (
   // input register
   logic trigger_input, trigger_sample;
 
+  // Only the rising-edge sample is used, so Q1 stays open
+  /* verilator lint_off PINCONNECTEMPTY */
   IDDRX1F input_register (
     .D(trigger_pin), .SCLK(port_clk), .RST(1'b0), .Q0(trigger_input), .Q1()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) trigger_sample <= 1'b0;

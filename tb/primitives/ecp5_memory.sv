@@ -1,4 +1,13 @@
 // Behavioural ECP5 EBR models for simulation, written from the primitives' documented behaviour
+
+// The models keep every port and parameter of the primitives, and are
+// behavioural: blocking assignments in clocked processes, start values and
+// byte lanes wider than some of the modes use.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off BLKSEQ */
 `timescale 1ns / 1ps
 
 // Dual-port 16 kbit block in every data width from 1 to 36 bits. The array is
@@ -502,3 +511,9 @@ module PDPW16KD #(
   );
 
 endmodule
+
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on WIDTHEXPAND */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on BLKSEQ */

@@ -21,7 +21,12 @@ module awg_cell_sram_1r1w #(
     $error("awg_cell_sram_1r1w: the prototype set maps at most 1,024 words");
   end
 
-  logic [WIDE-1:0] data_in, data_out;
+  // The blocks' width is a multiple of 36, so the top bits of a narrower cell
+  // are never read.
+  logic [WIDE-1:0] data_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDE-1:0] data_out;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign data_in   = WIDE'(write_data);
   assign read_data = data_out[DATA_WIDTH-1:0];
