@@ -228,7 +228,7 @@ module awg_sdram #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (rst_n && refresh_command != (command == COMMAND_REFRESH))
+    if (refresh_command != (command == COMMAND_REFRESH))
       $error("refresh decode disagrees with the command");
 `endif
 
