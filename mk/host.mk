@@ -8,7 +8,7 @@ HOST_SEED ?= 1
 HOST_OOC_MHZ ?= 166
 HOST_OOC_SEED ?= 1
 
-.PHONY: lint-host test-host ooc-host
+.PHONY: lint-host test-host ooc-host ooc-host-seeds
 lint: lint-host
 test: test-host
 
@@ -29,7 +29,7 @@ $(HOST_OUT)/core.json: $(HOST_CORE_SOURCES) rtl/host/files.f
 
 $(HOST_SIM): $(HOST_SOURCES) $(HOST_TB) rtl/host/files.f
 	mkdir -p $(HOST_OUT)/sim
-	verilator --binary --timing -Wno-fatal -O2 -j 8 --top-module tb_host --Mdir $(HOST_OUT)/sim/obj \
+	verilator --binary --timing -Wno-fatal -O2 -j 4 --top-module tb_host --Mdir $(HOST_OUT)/sim/obj \
 		$(HOST_TB) $(HOST_SOURCES) > $(HOST_OUT)/sim/build.log 2>&1 || { tail -20 $(HOST_OUT)/sim/build.log; exit 1; }
 	cp $(HOST_OUT)/sim/obj/Vtb_host $@
 
@@ -43,13 +43,52 @@ test-host: $(HOST_SIM)
 	grep -q "^FAIL write_read: .*status: expected bad-length, got ok" $(HOST_OUT)/corrupt.log
 	@echo "test-host: a wrong expectation is reported as a failure"
 
-# Both clocks of the core at 166 MHz, a third above the host clock
-$(HOST_OUT)/ooc_clocks.py:
-	mkdir -p $(HOST_OUT)
-	printf 'ctx.addClock("host_clk", $(HOST_OOC_MHZ))\nctx.addClock("receive_clk", $(HOST_OOC_MHZ))\n' > $@
+# Out of context: the host port with its register split, the trace FIFO and
+# the trace store, everything on the host clock in the top except the bus
+# crossing. The RGMII DDR registers are replaced by single-edge stand-ins,
+# because they place only on I/O sites. Flip-flops are named after the
+# registers they hold before LUT mapping, which otherwise loses those names.
+HOST_OOC_OUT := $(HOST_OUT)/ooc
+HOST_OOC_SOURCES := tb/host/ooc_ddr_cells.sv $(HOST_CORE_SOURCES) rtl/host/awg_rgmii.sv rtl/host/awg_host.sv \
+	rtl/proto/awg_sync_bit.sv rtl/proto/awg_reset_sync.sv rtl/proto/awg_host_port.sv rtl/proto/awg_trace_fifo.sv \
+	rtl/trace/awg_trace_packer.sv rtl/trace/awg_sdram.sv rtl/trace/awg_trace.sv \
+	rtl/cells/ecp5/awg_cell_sram_1r1w.sv rtl/cells/ecp5/awg_cell_sram_1r1w_2clk.sv tb/host/ooc_host.sv
+HOST_OOC_SEEDS ?= 1 2 3 4
 
-ooc-host: $(HOST_OUT)/core.json $(HOST_OUT)/ooc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $(HOST_OOC_SEED) \
-		--json $(HOST_OUT)/core.json --pre-pack $(HOST_OUT)/ooc_clocks.py \
-		--report $(HOST_OUT)/ooc_report.json -l $(HOST_OUT)/ooc_nextpnr.log
-	grep -A4 "Max frequency for clock" $(HOST_OUT)/ooc_nextpnr.log | tail -8
+# The installed blackboxes declare the DDR registers too, so only the two
+# block RAM primitives are taken from them.
+$(HOST_OOC_OUT)/block_ram.v: $(BUILD)/full/ecp5_extra.v
+	mkdir -p $(@D)
+	sed -n '/^module DP16KD(/,/^endmodule/p' $< > $@.tmp
+	sed -n '/^module PDPW16KD(/,/^endmodule/p' $(YOSYS_SHARE)/cells_bb.v >> $@.tmp
+	test $$(grep -c '^module' $@.tmp) -eq 2
+	mv $@.tmp $@
+
+$(HOST_OOC_OUT)/ooc_host.json: $(HOST_OOC_SOURCES) $(HOST_OOC_OUT)/block_ram.v
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang -v $(HOST_OOC_OUT)/block_ram.v --empty-blackboxes \
+		--blackboxed-module DP16KD --blackboxed-module PDPW16KD --top ooc_host $(HOST_OOC_SOURCES); \
+		synth_ecp5 -nowidelut -top ooc_host -run begin:map_luts; rename -wire -suffix _reg t:TRELLIS_FF; \
+		synth_ecp5 -nowidelut -top ooc_host -run map_luts: -json $@.tmp; tee -o $(@D)/stat.log stat"
+	mv $@.tmp $@
+
+# Every clock a third above its own, so host_clk and the RGMII clocks at 166 MHz
+$(HOST_OOC_OUT)/clocks.py:
+	mkdir -p $(@D)
+	printf 'for name in ("host_clk", "host_clk_90", "rgmii_rxc"):\n    ctx.addClock(name, $(HOST_OOC_MHZ))\nctx.addClock("engine_clk", 50)\n' > $@
+
+# nextpnr fails on a missed clock, so the target does too. The log keeps one
+# critical path per clock and the report each pair's.
+$(HOST_OOC_OUT)/seed%/report.json: $(HOST_OOC_OUT)/ooc_host.json $(HOST_OOC_OUT)/clocks.py
+	mkdir -p $(@D)
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $* \
+		--json $< --pre-pack $(HOST_OOC_OUT)/clocks.py --report $@.tmp -l $(@D)/nextpnr.log > /dev/null 2>&1 \
+		|| { grep "Max frequency for clock" $(@D)/nextpnr.log | tail -4; exit 1; }
+	grep "Max frequency for clock" $(@D)/nextpnr.log | tail -4
+	mv $@.tmp $@
+
+ooc-host: $(HOST_OOC_OUT)/seed$(HOST_OOC_SEED)/report.json
+
+# all seeds, three at a time, each printing its own figures
+ooc-host-seeds: $(HOST_OOC_OUT)/ooc_host.json $(HOST_OOC_OUT)/clocks.py
+	$(MAKE) -k -j 3 $(foreach seed,$(HOST_OOC_SEEDS),$(HOST_OOC_OUT)/seed$(seed)/report.json)
