@@ -32,10 +32,11 @@ module awg_frame_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
+  // Each bit is its own reduction, so that mapping builds trees and not one
+  // chain from the top bit down.
   function automatic pointer_t to_binary(input pointer_t gray);
     pointer_t binary;
-    binary[ADDRESS_WIDTH] = gray[ADDRESS_WIDTH];
-    for (int i = ADDRESS_WIDTH - 1; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
+    for (int i = 0; i <= ADDRESS_WIDTH; i++) binary[i] = ^(gray >> i);
     return binary;
   endfunction
 

@@ -180,7 +180,11 @@ module awg_loader #(
   // -------------------------------------------------------------------------
   // saved response RAM, 512 words of 32 bits
 
-  logic [31:0] saved_memory [512];
+  // Neither RAM is ever read at the address being written (a response is
+  // saved only while none is sent, and trace words go to the half not being
+  // sent), so yosys is told to leave out its collision bypass, which put an
+  // address compare in front of the output register.
+  (* no_rw_check *) logic [31:0] saved_memory [512];
   logic        saved_write;
   logic [8:0]  saved_write_address, saved_read_address;
   logic [31:0] saved_write_data, saved_read_data;
@@ -195,7 +199,7 @@ module awg_loader #(
   end
 
   // trace buffer RAM, two packets of 256 words
-  logic [31:0] trace_memory [512];
+  (* no_rw_check *) logic [31:0] trace_memory [512];
   logic        trace_write;
   logic [8:0]  trace_write_address, trace_read_address;
   logic [31:0] trace_read_data;
@@ -211,14 +215,17 @@ module awg_loader #(
 
   typedef enum logic [4:0] {
     P_IDLE, P_READ, P_RECORD, P_HEADER, P_DECIDE, P_EXECUTE, P_ACCESS, P_COMPARE, P_RANGE, P_CAPTURE,
-    P_TRACE, P_TRACE_COMPARE, P_TRACE_CHECK,
+    P_CAPTURE_CHECK, P_TRACE, P_TRACE_COMPARE, P_TRACE_CHECK,
     P_REQUEST, P_RESPONSE, P_STORE_HIGH, P_STORE_LOW, P_NEXT_WORD, P_FINISH,
     P_SKIP, P_SEND
   } processor_t;
 
   typedef enum logic [1:0] {RESULT_NONE, RESULT_COUNT, RESULT_ECHO} result_t;
 
-  processor_t  state, after_read, after_skip;
+  // The state register is recoded one-hot, which takes every next state as
+  // a constant, so P_READ picks its successor from after_read by a case.
+  (* fsm_encoding = "one-hot" *) processor_t state;
+  processor_t  after_read, after_skip;
   logic [10:0] read_count;
   logic        read_done, skip_done;
   logic        read_payload;
@@ -230,15 +237,15 @@ module awg_loader #(
   logic [15:0] source_port;
 
   logic [7:0]  command;
-  logic [15:0] request_session, request_length;
+  logic [15:0] request_session;
   logic [31:0] request_sequence;
 
   logic [31:0] access_address, trace_first, trace_count;
   logic [32:0] trace_end;
   logic        trace_empty, trace_beyond, trace_uncovered;
-  logic [15:0] access_count;
-  logic [7:0]  done;
-  logic        capture_action;
+  logic [7:0]  done, access_left;
+  logic        access_finished, count_good, write_fits;
+  logic        capture_action, capture_bad_command, capture_bad_channel;
   logic [1:0]  capture_target;
   logic [63:0] read_word;
   logic [3:0]  status;
@@ -248,6 +255,8 @@ module awg_loader #(
   logic        engine_reset_seen;
 
   logic        header_good, unsequenced, empty_request, session_match, sequence_next, sequence_repeat;
+  logic        length_match, remaining_short, remaining_eight, remaining_four;
+  logic        command_write, command_read, command_capture, command_trace, command_known, length_good;
   logic [31:0] previous_sequence;
 
   logic        saved_valid;
@@ -285,13 +294,15 @@ module awg_loader #(
   logic count_valid;
   assign count_valid = shift[31:24] == 8'd0 && (shift[23] ? shift[22:16] == 7'd0 : shift[22:16] != 7'd0);
 
-  // response payload bytes after the header
+  // Response payload bytes after the header, registered. The result and the
+  // word count are settled before P_FINISH, which reads this from its fourth
+  // cycle on.
   logic [10:0] result_length;
-  always_comb
+  always_ff @(posedge host_clk)
     case (result)
-      RESULT_COUNT: result_length = command == READ_WORDS ? 11'd8 + {done, 3'b000} : 11'd8;
-      RESULT_ECHO:  result_length = 11'd8;
-      default:      result_length = 11'd0;
+      RESULT_COUNT: result_length <= command_read ? 11'd8 + {done, 3'b000} : 11'd8;
+      RESULT_ECHO:  result_length <= 11'd8;
+      default:      result_length <= 11'd0;
     endcase
 
   // words of a saved response as they are stored
@@ -306,29 +317,30 @@ module awg_loader #(
       default: finish_word = result == RESULT_ECHO ? trace_count : 32'd0;
     endcase
 
-  always_comb begin
-    saved_write         = 1'b0;
-    saved_write_address = '0;
-    saved_write_data    = '0;
-    case (state)
-      P_STORE_HIGH: begin
-        saved_write         = 1'b1;
-        saved_write_address = 9'd6 + {done, 1'b0};
-        saved_write_data    = read_word[63:32];
-      end
-      P_STORE_LOW: begin
-        saved_write         = 1'b1;
-        saved_write_address = 9'd7 + {done, 1'b0};
-        saved_write_data    = read_word[31:0];
-      end
-      P_FINISH: begin
-        saved_write         = 1'b1;
-        saved_write_address = 9'(store_index);
-        saved_write_data    = finish_word;
-      end
-      default: ;
-    endcase
-  end
+  // The write into the saved response is registered. Nothing reads the
+  // response before P_SEND, several cycles after its last word.
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      saved_write         <= 1'b0;
+      saved_write_address <= '0;
+      saved_write_data    <= '0;
+    end else begin
+      saved_write <= state == P_STORE_HIGH || state == P_STORE_LOW || state == P_FINISH;
+      case (state)
+        P_STORE_HIGH: begin
+          saved_write_address <= 9'd6 + {done, 1'b0};
+          saved_write_data    <= read_word[63:32];
+        end
+        P_STORE_LOW: begin
+          saved_write_address <= 9'd7 + {done, 1'b0};
+          saved_write_data    <= read_word[31:0];
+        end
+        default: begin
+          saved_write_address <= 9'(store_index);
+          saved_write_data    <= finish_word;
+        end
+      endcase
+    end
 
   // engine answer as a status code
   logic [3:0] bus_outcome;
@@ -359,10 +371,12 @@ module awg_loader #(
       source_port       <= '0;
       command           <= '0;
       request_session   <= '0;
-      request_length    <= '0;
       request_sequence  <= '0;
       access_address    <= '0;
-      access_count      <= '0;
+      access_left       <= '0;
+      access_finished   <= 1'b0;
+      count_good        <= 1'b0;
+      write_fits        <= 1'b0;
       trace_first       <= '0;
       trace_count       <= '0;
       trace_end         <= '0;
@@ -373,6 +387,8 @@ module awg_loader #(
       range_good        <= 1'b0;
       done              <= '0;
       capture_action    <= 1'b0;
+      capture_bad_command <= 1'b0;
+      capture_bad_channel <= 1'b0;
       capture_target    <= '0;
       read_word         <= '0;
       status            <= OK;
@@ -391,6 +407,16 @@ module awg_loader #(
       session_match     <= 1'b0;
       sequence_next     <= 1'b0;
       sequence_repeat   <= 1'b0;
+      length_match      <= 1'b0;
+      command_write     <= 1'b0;
+      command_read      <= 1'b0;
+      command_capture   <= 1'b0;
+      command_trace     <= 1'b0;
+      command_known     <= 1'b0;
+      length_good       <= 1'b0;
+      remaining_short   <= 1'b0;
+      remaining_eight   <= 1'b0;
+      remaining_four    <= 1'b0;
       processor_job     <= J_NONE;
       generated_body    <= BODY_NONE;
       generated_status  <= OK;
@@ -436,7 +462,16 @@ module awg_loader #(
           end
 
         P_READ:
-          if (read_count == '0) state <= after_read;
+          if (read_count == '0)
+            case (after_read)
+              P_RECORD:  state <= P_RECORD;
+              P_HEADER:  state <= P_HEADER;
+              P_ACCESS:  state <= P_ACCESS;
+              P_CAPTURE: state <= P_CAPTURE;
+              P_TRACE:   state <= P_TRACE;
+              P_REQUEST: state <= P_REQUEST;
+              default:   state <= P_IDLE;
+            endcase
 
         // kind, source MAC, IP and port, payload length
         P_RECORD: begin
@@ -463,17 +498,29 @@ module awg_loader #(
           command          <= shift[103:96];
           request_session  <= shift[95:80];
           request_sequence <= shift[63:32];
-          request_length   <= shift[31:16];
           header_good      <= header_magic == MAGIC && header_version == VERSION;
           unsequenced      <= shift[103:96] == PING || shift[103:96] == READ_STATUS;
           empty_request    <= shift[31:16] == 16'd0 && remaining == 16'd0;
           session_match    <= shift[95:80] == session;
           sequence_next    <= shift[63:32] == next_sequence;
           sequence_repeat  <= saved_valid && shift[63:32] == previous_sequence && shift[103:96] == saved_command;
+          length_match     <= shift[31:16] == remaining;
+          command_write    <= shift[103:96] == WRITE_WORDS;
+          command_read     <= shift[103:96] == READ_WORDS;
+          command_capture  <= shift[103:96] == CAPTURE;
+          command_trace    <= shift[103:96] == TRACE_READ;
+          remaining_short  <= remaining < 16'd8;
+          remaining_eight  <= remaining == 16'd8;
+          remaining_four   <= remaining == 16'd4;
           state            <= P_DECIDE;
         end
 
+        // payload length rules of each command, for P_EXECUTE
         P_DECIDE: begin
+          command_known    <= command_write || command_read || command_capture || command_trace;
+          length_good      <= length_match && (command_capture ? remaining_four
+                                             : command_trace || command_read ? remaining_eight
+                                             : !remaining_short);
           processor_job    <= J_GENERATED;
           after_skip       <= P_SEND;
           state            <= P_SKIP;
@@ -499,73 +546,58 @@ module awg_loader #(
         P_EXECUTE: begin
           status <= OK;
           done   <= '0;
-          result <= result_t'(command == WRITE_WORDS || command == READ_WORDS ? RESULT_COUNT : RESULT_NONE);
+          result <= result_t'(command_write || command_read ? RESULT_COUNT : RESULT_NONE);
           state  <= P_FINISH;
           store_index <= '0;
-          case (command)
-            WRITE_WORDS, READ_WORDS:
-              if (request_length != remaining || remaining < 16'd8
-                  || (command == READ_WORDS && remaining != 16'd8))
-                status <= BAD_LENGTH;
-              else begin
-                state      <= P_READ;
-                read_count <= 11'd8;
-                after_read <= P_ACCESS;
-              end
-            CAPTURE:
-              if (request_length != remaining || remaining != 16'd4)
-                status <= BAD_LENGTH;
-              else begin
-                state      <= P_READ;
-                read_count <= 11'd4;
-                after_read <= P_CAPTURE;
-              end
-            TRACE_READ:
-              if (request_length != remaining || remaining != 16'd8)
-                status <= BAD_LENGTH;
-              else begin
-                state      <= P_READ;
-                read_count <= 11'd8;
-                after_read <= P_TRACE;
-              end
-            default: status <= BAD_COMMAND;
-          endcase
+          if (!command_known)
+            status <= BAD_COMMAND;
+          else if (!length_good)
+            status <= BAD_LENGTH;
+          else begin
+            state      <= P_READ;
+            read_count <= command_capture ? 11'd4 : 11'd8;
+            after_read <= command_capture ? P_CAPTURE : command_trace ? P_TRACE : P_ACCESS;
+          end
         end
 
         P_ACCESS: begin
           access_address <= shift[63:32];
-          access_count   <= shift[31:16];
+          access_left    <= shift[23:16];
           state          <= P_COMPARE;
           access_end     <= 17'(shift[47:32]) + 17'(shift[31:16]);
-          if (!count_valid || (command == WRITE_WORDS && remaining != {shift[28:16], 3'b000})) begin
-            status <= BAD_LENGTH;
-            state  <= P_FINISH;
-          end
+          count_good     <= count_valid;
+          write_fits     <= !command_write || remaining == {shift[28:16], 3'b000};
         end
 
         P_CAPTURE: begin
-          capture_action <= shift[24];
-          capture_target <= shift[17:16];
-          state          <= P_FINISH;
-          bus_write      <= 1'b1;
-          bus_address    <= TRACE_REGISTER;
-          timeout        <= '0;
-          if (shift[31:24] > 8'd1)
+          capture_action      <= shift[24];
+          capture_target      <= shift[17:16];
+          capture_bad_command <= shift[31:24] > 8'd1;
+          capture_bad_channel <= shift[23:16] > 8'd3;
+          state               <= P_CAPTURE_CHECK;
+        end
+
+        P_CAPTURE_CHECK: begin
+          state       <= P_FINISH;
+          bus_write   <= 1'b1;
+          bus_address <= TRACE_REGISTER;
+          timeout     <= '0;
+          if (capture_bad_command)
             status <= BAD_COMMAND;
-          else if (shift[23:16] > 8'd3)
+          else if (capture_bad_channel)
             status <= BAD_ADDRESS;
-          else if (shift[24] == 1'b0) begin
+          else if (!capture_action) begin
             // stop halts the writer whatever the register write gives
             capture_stop    <= 1'b1;
             capture_started <= 1'b0;
             bus_valid       <= 1'b1;
-            bus_wdata       <= 64'(shift[17:16]);
+            bus_wdata       <= 64'(capture_target);
             state           <= P_REQUEST;
           end else if (capture_busy)
             status <= REFUSED_BUSY;
           else begin
             bus_valid <= 1'b1;
-            bus_wdata <= 64'h100 | 64'(shift[17:16]);
+            bus_wdata <= 64'h100 | 64'(capture_target);
             state     <= P_REQUEST;
           end
         end
@@ -602,12 +634,16 @@ module awg_loader #(
         end
 
         P_COMPARE: begin
-          range_good <= access_address[31:20] == '0 && access_end <= region_words;
-          state      <= P_RANGE;
+          range_good      <= access_address[31:20] == '0 && access_end <= region_words;
+          access_finished <= 1'b0;
+          state           <= P_RANGE;
         end
 
         P_RANGE:
-          if (range_good) begin
+          if (!count_good || !write_fits) begin
+            status <= BAD_LENGTH;
+            state  <= P_FINISH;
+          end else if (range_good) begin
             state <= P_NEXT_WORD;
           end else begin
             status <= BAD_ADDRESS;
@@ -616,9 +652,9 @@ module awg_loader #(
 
         // the first word the engine does not take ends the command
         P_NEXT_WORD:
-          if (16'(done) == access_count) begin
+          if (access_finished) begin
             state <= P_FINISH;
-          end else if (command == WRITE_WORDS) begin
+          end else if (command_write) begin
             state      <= P_READ;
             read_count <= 11'd8;
             after_read <= P_REQUEST;
@@ -630,10 +666,10 @@ module awg_loader #(
           end
 
         P_REQUEST: begin
-          if (command != CAPTURE) begin
-            bus_write   <= command == WRITE_WORDS;
+          if (!command_capture) begin
+            bus_write   <= command_write;
             bus_address <= access_address[19:0] + 20'(done);
-            bus_wdata   <= command == WRITE_WORDS ? shift[63:0] : 64'd0;
+            bus_wdata   <= command_write ? shift[63:0] : 64'd0;
           end
           bus_valid <= 1'b1;
           timeout   <= timeout + 1'b1;
@@ -653,7 +689,7 @@ module awg_loader #(
           if (bus_response) begin
             read_word <= bus_rdata;
             status    <= bus_outcome;
-            if (command == CAPTURE) begin
+            if (command_capture) begin
               state <= P_FINISH;
               if (capture_action && bus_outcome == OK) begin
                 capture_start   <= 1'b1;
@@ -663,11 +699,13 @@ module awg_loader #(
               end
             end else if (bus_outcome != OK)
               state <= P_FINISH;
-            else if (command == READ_WORDS)
+            else if (command_read)
               state <= P_STORE_HIGH;
             else begin
-              done  <= done + 1'b1;
-              state <= P_NEXT_WORD;
+              done            <= done + 1'b1;
+              access_left     <= access_left - 1'b1;
+              access_finished <= access_left == 8'd1;
+              state           <= P_NEXT_WORD;
             end
           end else if (timeout == 11'(BUS_TIMEOUT_CYCLES - 1)) begin
             status <= ENGINE_ERROR;
@@ -678,8 +716,10 @@ module awg_loader #(
         P_STORE_HIGH: state <= P_STORE_LOW;
 
         P_STORE_LOW: begin
-          done  <= done + 1'b1;
-          state <= P_NEXT_WORD;
+          done            <= done + 1'b1;
+          access_left     <= access_left - 1'b1;
+          access_finished <= access_left == 8'd1;
+          state           <= P_NEXT_WORD;
         end
 
         // header and result words into the saved response
@@ -716,33 +756,39 @@ module awg_loader #(
 
   // header drops and records that found no room
   logic header_drop;
-  assign header_drop = (state == P_RECORD && !shift[112] && shift[15:0] < 16'd16)
-                    || (state == P_DECIDE && !header_good);
 
   always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) dropped <= '0;
-    else             dropped <= dropped + 16'(header_drop) + 16'(full_drop);
+    if (!host_rst_n) begin
+      header_drop <= 1'b0;
+      dropped     <= '0;
+    end else begin
+      header_drop <= (state == P_RECORD && !shift[112] && shift[15:0] < 16'd16)
+                  || (state == P_DECIDE && !header_good);
+      dropped     <= dropped + 16'(header_drop) + 16'(full_drop);
+    end
 
   // -------------------------------------------------------------------------
   // trace burst
 
-  logic       fetching, fetch_half, send_half, burst_refused, burst_cancelled, end_pending;
+  logic       fetching, fetch_half, send_half, burst_refused, burst_cancelled, end_pending, send_finished;
   logic [1:0] half_full;
   logic [7:0] fetch_word;
-  logic       data_pending, data_in_flight;
+  logic       data_pending, data_in_flight, fetch_allowed;
 
   assign data_in_flight = job == J_TRACE_DATA;
   assign data_pending   = burst_active && !burst_cancelled && half_full[send_half] && !data_in_flight;
 
-  assign readback_request = burst_active && !burst_refused && !burst_cancelled && !fetching
-                         && fetch_left != '0 && !half_full[fetch_half] && readback_ready;
+  // The fetch condition is registered, so only readback_ready meets it in
+  // the cycle of the request. A request or a cancel in this cycle clears it
+  // for the next, and every other input can only hold a fetch back a cycle.
+  assign readback_request = fetch_allowed && readback_ready;
   assign readback_packet  = burst_fetch[15:0];
 
   assign trace_write         = fetching && readback_valid && !readback_refused;
   assign trace_write_address = {fetch_half, fetch_word};
 
   assign end_pending = burst_active && !fetching && !data_in_flight && job != J_TRACE_END
-                    && (send_left == '0
+                    && (send_finished
                         || (burst_refused && !half_full[send_half])
                         || burst_cancelled);
 
@@ -758,15 +804,20 @@ module awg_loader #(
       burst_fetch     <= '0;
       fetch_left      <= '0;
       send_left       <= '0;
+      send_finished   <= 1'b0;
       burst_refused   <= 1'b0;
       burst_cancelled <= 1'b0;
       end_status      <= OK;
       fetching        <= 1'b0;
+      fetch_allowed   <= 1'b0;
       fetch_half      <= 1'b0;
       send_half       <= 1'b0;
       half_full       <= '0;
       fetch_word      <= '0;
     end else begin
+      fetch_allowed <= burst_active && !burst_refused && !burst_cancelled && !burst_cancel && !fetching
+                    && !readback_request && fetch_left != '0 && !half_full[fetch_half];
+
       if (burst_start) begin
         burst_active    <= 1'b1;
         burst_session   <= request_session;
@@ -778,6 +829,7 @@ module awg_loader #(
         burst_fetch     <= trace_first[16:0];
         fetch_left      <= trace_count[16:0];
         send_left       <= trace_count[16:0];
+        send_finished   <= trace_count[16:0] == '0;
         burst_refused   <= 1'b0;
         burst_cancelled <= 1'b0;
         end_status      <= OK;
@@ -816,6 +868,7 @@ module awg_loader #(
         send_half            <= !send_half;
         burst_send           <= burst_send + 1'b1;
         send_left            <= send_left - 1'b1;
+        send_finished        <= send_left == 17'd1;
       end
 
       if (job_done && job == J_TRACE_END) burst_active <= 1'b0;
@@ -861,7 +914,9 @@ module awg_loader #(
   logic [31:0] header_sequence;
   logic [10:0] header_length;
   body_t       body;
-  logic [31:0] generated_word, body_word;
+  logic [31:0] generated_word, body_word, generated_data;
+  logic        output_saved, output_trace, final_word;
+  job_t        choice;
 
   assign saved_read_address = word_index;
   assign trace_read_address = {send_half, 8'(word_index - 9'd6)};
@@ -898,8 +953,13 @@ module awg_loader #(
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       job             <= J_NONE;
+      choice          <= J_NONE;
       job_done        <= 1'b0;
       generator       <= G_IDLE;
+      generated_data  <= '0;
+      output_saved    <= 1'b0;
+      output_trace    <= 1'b0;
+      final_word      <= 1'b0;
       word_index      <= '0;
       last_word       <= '0;
       header_command  <= '0;
@@ -920,64 +980,63 @@ module awg_loader #(
       job_done <= 1'b0;
       if (job_done) job <= J_NONE;
 
-      // one job at a time, broadcasts first and trace data last
-      if (job == J_NONE && !job_done) begin
-        send_arp   <= 1'b0;
-        send_mac   <= source_mac;
-        send_ip    <= source_ip;
-        send_port  <= source_port;
-        word_index <= '0;
-        if (broadcast_pending) begin
-          job             <= J_BROADCAST;
-          send_request    <= 1'b1;
-          send_mac        <= '1;
-          send_ip         <= '1;
-          send_port       <= BROADCAST_PORT;
-          send_length     <= 11'd48;
-          header_command  <= BROADCAST;
-          header_session  <= session;
-          header_status   <= OK;
-          header_sequence <= broadcast_number;
-          header_length   <= 11'd32;
-        end else if (state == P_SEND && processor_job != J_NONE) begin
-          job             <= processor_job;
-          send_request    <= 1'b1;
-          send_arp        <= processor_job == J_ARP;
-          send_length     <= processor_job == J_SAVED ? saved_length
-                           : generated_body == BODY_STATE ? 11'd24
-                           : generated_body == BODY_STATUS ? 11'd48 : 11'd16;
-          header_command  <= command | 8'h80;
-          header_session  <= request_session;
-          header_status   <= generated_status;
-          header_sequence <= request_sequence;
-          header_length   <= generated_body == BODY_STATE ? 11'd8
-                           : generated_body == BODY_STATUS ? 11'd32 : 11'd0;
-          body            <= generated_body;
-        end else if (end_pending) begin
-          job             <= J_TRACE_END;
-          send_request    <= 1'b1;
-          send_mac        <= burst_mac;
-          send_ip         <= burst_ip;
-          send_port       <= burst_port;
-          send_length     <= 11'd24;
-          header_command  <= TRACE_DATA;
-          header_session  <= burst_session;
-          header_status   <= end_status;
-          header_sequence <= burst_sequence;
-          header_length   <= 11'd8;
-        end else if (data_pending) begin
-          job             <= J_TRACE_DATA;
-          send_request    <= 1'b1;
-          send_mac        <= burst_mac;
-          send_ip         <= burst_ip;
-          send_port       <= burst_port;
-          send_length     <= 11'd1048;
-          header_command  <= TRACE_DATA;
-          header_session  <= burst_session;
-          header_status   <= OK;
-          header_sequence <= burst_sequence;
-          header_length   <= 11'd1032;
-        end
+      // One job at a time, broadcasts first and trace data last. The job is
+      // chosen a cycle before its descriptor is loaded, so the choice and the
+      // wide load never meet in one cycle. A choice cannot go stale in that
+      // cycle, except trace data on a cancel, which is then not chosen.
+      choice <= J_NONE;
+      if (job == J_NONE && !job_done && choice == J_NONE) begin
+        if (broadcast_pending)                             choice <= J_BROADCAST;
+        else if (state == P_SEND && processor_job != J_NONE) choice <= processor_job;
+        else if (end_pending)                              choice <= J_TRACE_END;
+        else if (data_pending && !burst_cancel)            choice <= J_TRACE_DATA;
+      end
+
+      // descriptor load
+      if (choice != J_NONE) begin
+        job          <= choice;
+        send_request <= 1'b1;
+        send_arp     <= choice == J_ARP;
+        word_index   <= '0;
+        case (choice)
+          J_BROADCAST: begin
+            send_mac        <= '1;
+            send_ip         <= '1;
+            send_port       <= BROADCAST_PORT;
+            send_length     <= 11'd48;
+            header_command  <= BROADCAST;
+            header_session  <= session;
+            header_status   <= OK;
+            header_sequence <= broadcast_number;
+            header_length   <= 11'd32;
+          end
+          J_TRACE_END, J_TRACE_DATA: begin
+            send_mac        <= burst_mac;
+            send_ip         <= burst_ip;
+            send_port       <= burst_port;
+            send_length     <= choice == J_TRACE_END ? 11'd24 : 11'd1048;
+            header_command  <= TRACE_DATA;
+            header_session  <= burst_session;
+            header_status   <= choice == J_TRACE_END ? end_status : OK;
+            header_sequence <= burst_sequence;
+            header_length   <= choice == J_TRACE_END ? 11'd8 : 11'd1032;
+          end
+          default: begin
+            send_mac        <= source_mac;
+            send_ip         <= source_ip;
+            send_port       <= source_port;
+            send_length     <= choice == J_SAVED ? saved_length
+                             : generated_body == BODY_STATE ? 11'd24
+                             : generated_body == BODY_STATUS ? 11'd48 : 11'd16;
+            header_command  <= command | 8'h80;
+            header_session  <= request_session;
+            header_status   <= generated_status;
+            header_sequence <= request_sequence;
+            header_length   <= generated_body == BODY_STATE ? 11'd8
+                             : generated_body == BODY_STATUS ? 11'd32 : 11'd0;
+            body            <= generated_body;
+          end
+        endcase
       end
 
       if (send_request && send_accept) begin
@@ -990,24 +1049,31 @@ module awg_loader #(
       case (generator)
         G_ADDRESS: generator <= G_READ;
 
-        G_READ: generator <= G_OUTPUT;
+        // generated words and the source are settled while the RAMs read
+        G_READ: begin
+          generator      <= G_OUTPUT;
+          generated_data <= generated_word;
+          output_saved   <= job == J_SAVED;
+          output_trace   <= job == J_TRACE_DATA && word_index >= 9'd6;
+          final_word     <= word_index == last_word;
+        end
 
         // a word taken in cycle t is followed by the next in cycle t + 4
         G_OUTPUT: begin
           payload_valid <= 1'b1;
           generator     <= G_HOLD;
-          if (job == J_SAVED)
+          if (output_saved)
             payload_data <= saved_read_data;
-          else if (job == J_TRACE_DATA && word_index >= 9'd6)
+          else if (output_trace)
             payload_data <= byte_swap(trace_read_data);
           else
-            payload_data <= generated_word;
+            payload_data <= generated_data;
         end
 
         G_HOLD:
           if (payload_ready) begin
             payload_valid <= 1'b0;
-            if (word_index == last_word) begin
+            if (final_word) begin
               generator <= G_IDLE;
               job_done  <= 1'b1;
             end else begin

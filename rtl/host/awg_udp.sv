@@ -388,61 +388,87 @@ module awg_udp #(
   logic            advance, word_start;
   logic [7:0]      header_byte;
   logic [10:0]     next_index;
-  logic [5:0]      position;
   logic            in_header;
 
   assign send_accept = transmit_state == X_IDLE && send_request;
   assign advance     = mac_valid && mac_ready;
   assign word_start  = !in_header && next_index[1:0] == 2'b10;
-  assign position    = next_index[5:0];
 
   assign payload_ready = advance && !arp && !mac_last && word_start;
 
-  always_comb begin
-    header_byte = 8'h00;
-    if (position < 6'd6)
-      header_byte = mac_byte(destination_mac, position[2:0]);
-    else if (position < 6'd12)
-      header_byte = mac_byte(STATION_MAC, 3'(position - 6'd6));
+  // Header bytes are looked up a cycle ahead, both for this position and the
+  // one after, and the MAC's handshake only picks between the two. The
+  // position is also kept one-hot, so each lookup is an AND-OR of the bytes
+  // with no decode in front.
+  function automatic logic [7:0] header_at(input logic [5:0] at);
+    logic [7:0] value;
+    value = 8'h00;
+    if (at < 6'd6)
+      value = mac_byte(destination_mac, at[2:0]);
+    else if (at < 6'd12)
+      value = mac_byte(STATION_MAC, 3'(at - 6'd6));
     else if (arp)
-      case (position)
-        6'd12: header_byte = 8'h08;
-        6'd13: header_byte = 8'h06;
-        6'd15: header_byte = 8'h01;
-        6'd16: header_byte = 8'h08;
-        6'd18: header_byte = 8'h06;
-        6'd19: header_byte = 8'h04;
-        6'd21: header_byte = 8'h02;
+      case (at)
+        6'd12: value = 8'h08;
+        6'd13: value = 8'h06;
+        6'd15: value = 8'h01;
+        6'd16: value = 8'h08;
+        6'd18: value = 8'h06;
+        6'd19: value = 8'h04;
+        6'd21: value = 8'h02;
         6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-          header_byte = mac_byte(STATION_MAC, 3'(position - 6'd22));
-        6'd28, 6'd29, 6'd30, 6'd31: header_byte = ip_byte(STATION_IP, 2'(position - 6'd28));
+          value = mac_byte(STATION_MAC, 3'(at - 6'd22));
+        6'd28, 6'd29, 6'd30, 6'd31: value = ip_byte(STATION_IP, 2'(at - 6'd28));
         6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-          header_byte = mac_byte(destination_mac, 3'(position - 6'd32));
-        6'd38, 6'd39, 6'd40, 6'd41: header_byte = ip_byte(destination_ip, 2'(position - 6'd38));
-        default: header_byte = 8'h00;
+          value = mac_byte(destination_mac, 3'(at - 6'd32));
+        6'd38, 6'd39, 6'd40, 6'd41: value = ip_byte(destination_ip, 2'(at - 6'd38));
+        default: value = 8'h00;
       endcase
     else
-      case (position)
-        6'd12: header_byte = 8'h08;
-        6'd14: header_byte = 8'h45;
-        6'd16: header_byte = ip_length[15:8];
-        6'd17: header_byte = ip_length[7:0];
-        6'd20: header_byte = 8'h40;
-        6'd22: header_byte = 8'd64;
-        6'd23: header_byte = 8'd17;
-        6'd24: header_byte = header_checksum[15:8];
-        6'd25: header_byte = header_checksum[7:0];
-        6'd26, 6'd27, 6'd28, 6'd29: header_byte = ip_byte(STATION_IP, 2'(position - 6'd26));
-        6'd30, 6'd31, 6'd32, 6'd33: header_byte = ip_byte(destination_ip, 2'(position - 6'd30));
-        6'd34: header_byte = COMMAND_PORT[15:8];
-        6'd35: header_byte = COMMAND_PORT[7:0];
-        6'd36: header_byte = destination_port[15:8];
-        6'd37: header_byte = destination_port[7:0];
-        6'd38: header_byte = datagram_length[15:8];
-        6'd39: header_byte = datagram_length[7:0];
-        default: header_byte = 8'h00;
+      case (at)
+        6'd12: value = 8'h08;
+        6'd14: value = 8'h45;
+        6'd16: value = ip_length[15:8];
+        6'd17: value = ip_length[7:0];
+        6'd20: value = 8'h40;
+        6'd22: value = 8'd64;
+        6'd23: value = 8'd17;
+        6'd24: value = header_checksum[15:8];
+        6'd25: value = header_checksum[7:0];
+        6'd26, 6'd27, 6'd28, 6'd29: value = ip_byte(STATION_IP, 2'(at - 6'd26));
+        6'd30, 6'd31, 6'd32, 6'd33: value = ip_byte(destination_ip, 2'(at - 6'd30));
+        6'd34: value = COMMAND_PORT[15:8];
+        6'd35: value = COMMAND_PORT[7:0];
+        6'd36: value = destination_port[15:8];
+        6'd37: value = destination_port[7:0];
+        6'd38: value = datagram_length[15:8];
+        6'd39: value = datagram_length[7:0];
+        default: value = 8'h00;
       endcase
+    return value;
+  endfunction
+
+  localparam int HEADER_BYTES = 42;
+
+  function automatic logic [7:0] header_lookup(input logic [HEADER_BYTES-1:0] hot);
+    logic [7:0] value;
+    value = 8'h00;
+    for (int i = 0; i < HEADER_BYTES; i++)
+      if (hot[i]) value = value | header_at(6'(i));
+    return value;
+  endfunction
+
+  logic [HEADER_BYTES-1:0] position_hot;
+  logic [7:0]              header_here, header_after;
+  logic                    advanced;
+
+  always_ff @(posedge host_clk) begin
+    header_here  <= header_lookup(position_hot);
+    header_after <= header_lookup(position_hot << 1);
+    advanced     <= advance;
   end
+
+  assign header_byte = advanced ? header_after : header_here;
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
@@ -456,6 +482,7 @@ module awg_udp #(
       header_sum       <= '0;
       header_checksum  <= '0;
       next_index       <= 11'd1;
+      position_hot     <= HEADER_BYTES'(2);
       in_header        <= 1'b1;
       last_index       <= '0;
       word_rest        <= '0;
@@ -482,6 +509,7 @@ module awg_udp #(
             datagram_length  <= 16'd8 + 16'(send_length);
             last_index       <= send_arp ? 11'd41 : 11'd41 + send_length;
             next_index       <= 11'd1;
+            position_hot     <= HEADER_BYTES'(2);
             in_header        <= 1'b1;
             mac_valid        <= 1'b1;
             mac_data         <= mac_byte(send_mac, 3'd0);
@@ -490,8 +518,9 @@ module awg_udp #(
 
         X_HEADER, X_PAYLOAD:
           if (advance) begin
-            next_index <= next_index + 1'b1;
-            in_header  <= next_index < 11'd41;
+            next_index     <= next_index + 1'b1;
+            position_hot   <= position_hot << 1;
+            in_header      <= next_index < 11'd41;
             mac_last   <= next_index == last_index;
             if (mac_last) begin
               transmit_state <= X_IDLE;
