@@ -156,8 +156,16 @@ module awg_loader #(
   logic [16:0] burst_send, burst_fetch, fetch_left, send_left;
   logic [3:0]  end_status;
 
-  logic        capture_busy;
-  assign capture_busy = capture_running || capture_started;
+  // The trace store's running flag is registered here first. Busy cannot
+  // drop in between, because capture_started clears only once the flag was
+  // seen, and it stays up a cycle after a stop.
+  logic        capture_busy, capture_seen;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) capture_seen <= 1'b0;
+    else             capture_seen <= capture_running;
+
+  assign capture_busy = capture_seen || capture_started;
 
   // status block
   logic [15:0] flags;
@@ -317,15 +325,27 @@ module awg_loader #(
       default: finish_word = result == RESULT_ECHO ? trace_count : 32'd0;
     endcase
 
-  // The write into the saved response is registered. Nothing reads the
-  // response before P_SEND, several cycles after its last word.
+  // The write into the saved response is registered, and a finish word
+  // passes one more register of its own, so it is written two cycles after
+  // its P_FINISH cycle. That never meets a P_STORE write, and nothing reads
+  // the response before P_SEND, several cycles after its last word.
+  logic        finish_valid;
+  logic [3:0]  finish_index;
+  logic [31:0] finish_data;
+
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
+      finish_valid        <= 1'b0;
+      finish_index        <= '0;
+      finish_data         <= '0;
       saved_write         <= 1'b0;
       saved_write_address <= '0;
       saved_write_data    <= '0;
     end else begin
-      saved_write <= state == P_STORE_HIGH || state == P_STORE_LOW || state == P_FINISH;
+      finish_valid <= state == P_FINISH;
+      finish_index <= store_index;
+      finish_data  <= finish_word;
+      saved_write  <= state == P_STORE_HIGH || state == P_STORE_LOW || finish_valid;
       case (state)
         P_STORE_HIGH: begin
           saved_write_address <= 9'd6 + {done, 1'b0};
@@ -336,8 +356,8 @@ module awg_loader #(
           saved_write_data    <= read_word[31:0];
         end
         default: begin
-          saved_write_address <= 9'(store_index);
-          saved_write_data    <= finish_word;
+          saved_write_address <= 9'(finish_index);
+          saved_write_data    <= finish_data;
         end
       endcase
     end
@@ -483,7 +503,7 @@ module awg_loader #(
           if (shift[112]) begin
             processor_job <= J_ARP;
             state         <= P_SEND;
-          end else if (shift[15:0] < 16'd16) begin
+          end else if (shift[15:4] == '0) begin
             state      <= P_SKIP;
             after_skip <= P_IDLE;
           end else begin
@@ -762,7 +782,7 @@ module awg_loader #(
       header_drop <= 1'b0;
       dropped     <= '0;
     end else begin
-      header_drop <= (state == P_RECORD && !shift[112] && shift[15:0] < 16'd16)
+      header_drop <= (state == P_RECORD && !shift[112] && shift[15:4] == '0)
                   || (state == P_DECIDE && !header_good);
       dropped     <= dropped + 16'(header_drop) + 16'(full_drop);
     end
@@ -914,7 +934,7 @@ module awg_loader #(
   logic [31:0] header_sequence;
   logic [10:0] header_length;
   body_t       body;
-  logic [31:0] generated_word, body_word, generated_data;
+  logic [31:0] generated_word, body_word, body_data, generated_data;
   logic        output_saved, output_trace, final_word;
   job_t        choice;
 
@@ -940,7 +960,7 @@ module awg_loader #(
       9'd1:    generated_word = {job == J_BROADCAST ? session : header_session, 12'd0, header_status};
       9'd2:    generated_word = header_sequence;
       9'd3:    generated_word = {5'd0, header_length, 16'd0};
-      default: generated_word = body_word;
+      default: generated_word = body_data;
     endcase
   end
 
@@ -957,6 +977,7 @@ module awg_loader #(
       job_done        <= 1'b0;
       generator       <= G_IDLE;
       generated_data  <= '0;
+      body_data       <= '0;
       output_saved    <= 1'b0;
       output_trace    <= 1'b0;
       final_word      <= 1'b0;
@@ -1047,7 +1068,10 @@ module awg_loader #(
       end
 
       case (generator)
-        G_ADDRESS: generator <= G_READ;
+        G_ADDRESS: begin
+          generator <= G_READ;
+          body_data <= body_word;
+        end
 
         // generated words and the source are settled while the RAMs read
         G_READ: begin

@@ -385,14 +385,14 @@ module awg_udp #(
   logic [19:0]     header_sum;
   logic [10:0]     last_index;
   logic [23:0]     word_rest;
-  logic            advance, word_start;
+  logic            advance, word_start, word_due;
   logic [7:0]      header_byte;
   logic [10:0]     next_index;
   logic            in_header;
 
   assign send_accept = transmit_state == X_IDLE && send_request;
   assign advance     = mac_valid && mac_ready;
-  assign word_start  = !in_header && next_index[1:0] == 2'b10;
+  assign word_start  = word_due;
 
   assign payload_ready = advance && !arp && !mac_last && word_start;
 
@@ -484,6 +484,7 @@ module awg_udp #(
       next_index       <= 11'd1;
       position_hot     <= HEADER_BYTES'(2);
       in_header        <= 1'b1;
+      word_due         <= 1'b0;
       last_index       <= '0;
       word_rest        <= '0;
       mac_valid        <= 1'b0;
@@ -511,6 +512,7 @@ module awg_udp #(
             next_index       <= 11'd1;
             position_hot     <= HEADER_BYTES'(2);
             in_header        <= 1'b1;
+            word_due         <= 1'b0;
             mac_valid        <= 1'b1;
             mac_data         <= mac_byte(send_mac, 3'd0);
             mac_last         <= 1'b0;
@@ -521,6 +523,8 @@ module awg_udp #(
             next_index     <= next_index + 1'b1;
             position_hot   <= position_hot << 1;
             in_header      <= next_index < 11'd41;
+            // a payload word starts at every index 2 modulo 4 after the header
+            word_due       <= next_index >= 11'd41 && next_index[1:0] == 2'b01;
             mac_last   <= next_index == last_index;
             if (mac_last) begin
               transmit_state <= X_IDLE;

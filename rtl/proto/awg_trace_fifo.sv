@@ -29,8 +29,7 @@ module awg_trace_fifo (
 
   function automatic logic [ADDR_WIDTH:0] to_binary(input logic [ADDR_WIDTH:0] gray);
     logic [ADDR_WIDTH:0] binary;
-    binary[ADDR_WIDTH] = gray[ADDR_WIDTH];
-    for (int i = ADDR_WIDTH - 1; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
+    for (int i = 0; i <= ADDR_WIDTH; i++) binary[i] = ^(gray >> i);
     return binary;
   endfunction
 
@@ -69,27 +68,33 @@ module awg_trace_fifo (
 
   // Fetch while the buffer has room for every word still in the memory
   // pipeline. The read pointer moves on the fetch, which frees the entry for
-  // the write side once the block has latched it.
+  // the write side once the block has latched it. The write pointer is
+  // decoded from gray into a register of its own, a cycle later than it could
+  // be, which only makes the memory look empty for longer.
   logic                memory_empty, fetch;
   logic [1:0]          in_flight;
   logic [2:0]          claimed;
-  logic [ADDR_WIDTH:0] read_pointer_next;
+  logic [ADDR_WIDTH:0] read_pointer_next, read_pointer_ahead, write_seen;
   logic [71:0]         memory_data;
 
   assign fetch             = !memory_empty && claimed != 3'(PREFETCH);
-  assign read_pointer_next = read_pointer + (ADDR_WIDTH + 1)'(fetch);
+  assign read_pointer_next = fetch ? read_pointer_ahead : read_pointer;
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      memory_empty <= 1'b1;
-      in_flight    <= '0;
+      read_pointer       <= '0;
+      read_pointer_ahead <= (ADDR_WIDTH + 1)'(1);
+      read_gray          <= '0;
+      write_seen         <= '0;
+      memory_empty       <= 1'b1;
+      in_flight          <= '0;
     end else begin
-      read_pointer <= read_pointer_next;
-      read_gray    <= to_gray(read_pointer_next);
-      memory_empty <= to_binary(write_gray_sync) == read_pointer_next;
-      in_flight    <= {in_flight[0], fetch};
+      read_pointer       <= read_pointer_next;
+      read_pointer_ahead <= read_pointer_next + 1'b1;
+      read_gray          <= to_gray(read_pointer_next);
+      write_seen         <= to_binary(write_gray_sync);
+      memory_empty       <= fetch ? write_seen == read_pointer_ahead : write_seen == read_pointer;
+      in_flight          <= {in_flight[0], fetch};
     end
 
   awg_cell_sram_1r1w_2clk #(.ADDR_WIDTH(ADDR_WIDTH), .DATA_WIDTH(72), .READ_LATENCY(2)) storage (
@@ -106,12 +111,15 @@ module awg_trace_fifo (
   // prefetch buffer
   logic [71:0] buffer [PREFETCH];
   logic [1:0]  buffer_head, buffer_tail;
-  logic [2:0]  buffered, buffered_next;
+  logic [2:0]  buffered, buffered_arrived, claimed_fetched;
   logic        arrive, read_enable;
 
-  assign arrive        = in_flight[1];
-  assign read_enable   = read && !empty;
-  assign buffered_next = buffered + 3'(arrive) - 3'(read_enable);
+  // The packer's read comes late in the cycle, so it only selects between
+  // counts that are already formed.
+  assign arrive           = in_flight[1];
+  assign read_enable      = read && !empty;
+  assign buffered_arrived = buffered + 3'(arrive);
+  assign claimed_fetched  = claimed + 3'(fetch);
 
   always_ff @(posedge host_clk)
     if (arrive) buffer[buffer_tail] <= memory_data;
@@ -127,9 +135,9 @@ module awg_trace_fifo (
     end else begin
       if (arrive)      buffer_tail <= buffer_tail + 1'b1;
       if (read_enable) buffer_head <= buffer_head + 1'b1;
-      buffered   <= buffered_next;
-      claimed    <= claimed + 3'(fetch) - 3'(read_enable);
-      empty      <= buffered_next == '0;
+      buffered   <= read_enable ? buffered_arrived - 1'b1 : buffered_arrived;
+      claimed    <= read_enable ? claimed_fetched - 1'b1 : claimed_fetched;
+      empty      <= !arrive && (buffered == '0 || (buffered == 3'd1 && read_enable));
       read_valid <= read_enable;
     end
 
