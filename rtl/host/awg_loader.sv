@@ -222,7 +222,7 @@ module awg_loader #(
   // command processor
 
   typedef enum logic [4:0] {
-    P_IDLE, P_READ, P_RECORD, P_HEADER, P_DECIDE, P_EXECUTE, P_ACCESS, P_COMPARE, P_RANGE, P_CAPTURE,
+    P_IDLE, P_READ, P_RECORD, P_ROUTE, P_HEADER, P_DECIDE, P_EXECUTE, P_ACCESS, P_COMPARE, P_RANGE, P_CAPTURE,
     P_CAPTURE_CHECK, P_TRACE, P_TRACE_COMPARE, P_TRACE_CHECK,
     P_REQUEST, P_RESPONSE, P_STORE_HIGH, P_STORE_LOW, P_NEXT_WORD, P_FINISH,
     P_SKIP, P_SEND
@@ -238,6 +238,7 @@ module awg_loader #(
   logic        read_done, skip_done;
   logic        read_payload;
   logic [15:0] remaining;
+  logic        remaining_zero, remaining_one, record_arp, record_short;
   logic [127:0] shift;
 
   logic [47:0] source_mac;
@@ -385,6 +386,10 @@ module awg_loader #(
       skip_done         <= 1'b1;
       read_payload      <= 1'b0;
       remaining         <= '0;
+      remaining_zero    <= 1'b1;
+      remaining_one     <= 1'b0;
+      record_arp        <= 1'b0;
+      record_short      <= 1'b0;
       shift             <= '0;
       source_mac        <= '0;
       source_ip         <= '0;
@@ -464,11 +469,15 @@ module awg_loader #(
 
       // counters at zero, kept as flags to keep them off the read path
       read_done <= read_count == '0 || (read_count == 11'd1 && take);
-      skip_done <= remaining == '0 || (remaining == 16'd1 && take);
+      skip_done <= remaining_zero || (remaining_one && take);
 
       if (take) begin
         shift <= {shift[119:0], record_data};
-        if (state == P_SKIP || read_payload) remaining <= remaining - 1'b1;
+        if (state == P_SKIP || read_payload) begin
+          remaining      <= remaining - 1'b1;
+          remaining_zero <= remaining == 16'd1;
+          remaining_one  <= remaining == 16'd2;
+        end
         if (state == P_READ) read_count <= read_count - 1'b1;
       end
 
@@ -495,15 +504,23 @@ module awg_loader #(
 
         // kind, source MAC, IP and port, payload length
         P_RECORD: begin
-          source_mac   <= shift[111:64];
-          source_ip    <= shift[63:32];
-          source_port  <= shift[31:16];
-          remaining    <= shift[15:0];
-          read_payload <= 1'b1;
-          if (shift[112]) begin
+          source_mac     <= shift[111:64];
+          source_ip      <= shift[63:32];
+          source_port    <= shift[31:16];
+          remaining      <= shift[15:0];
+          remaining_zero <= shift[15:0] == 16'd0;
+          remaining_one  <= shift[15:0] == 16'd1;
+          record_arp     <= shift[112];
+          record_short   <= shift[15:4] == '0;
+          read_payload   <= 1'b1;
+          state          <= P_ROUTE;
+        end
+
+        P_ROUTE:
+          if (record_arp) begin
             processor_job <= J_ARP;
             state         <= P_SEND;
-          end else if (shift[15:4] == '0) begin
+          end else if (record_short) begin
             state      <= P_SKIP;
             after_skip <= P_IDLE;
           end else begin
@@ -511,7 +528,6 @@ module awg_loader #(
             read_count <= 11'd16;
             after_read <= P_HEADER;
           end
-        end
 
         // header compares a cycle ahead of the decision
         P_HEADER: begin
@@ -520,7 +536,7 @@ module awg_loader #(
           request_sequence <= shift[63:32];
           header_good      <= header_magic == MAGIC && header_version == VERSION;
           unsequenced      <= shift[103:96] == PING || shift[103:96] == READ_STATUS;
-          empty_request    <= shift[31:16] == 16'd0 && remaining == 16'd0;
+          empty_request    <= shift[31:16] == 16'd0 && remaining_zero;
           session_match    <= shift[95:80] == session;
           sequence_next    <= shift[63:32] == next_sequence;
           sequence_repeat  <= saved_valid && shift[63:32] == previous_sequence && shift[103:96] == saved_command;
@@ -759,7 +775,7 @@ module awg_loader #(
         end
 
         P_SKIP:
-          if (remaining == '0 || (remaining == 16'd1 && take)) begin
+          if (remaining_zero || (remaining_one && take)) begin
             if (after_skip == P_IDLE) state <= P_IDLE;
             else                      state <= P_SEND;
           end
@@ -782,7 +798,7 @@ module awg_loader #(
       header_drop <= 1'b0;
       dropped     <= '0;
     end else begin
-      header_drop <= (state == P_RECORD && !shift[112] && shift[15:4] == '0)
+      header_drop <= (state == P_ROUTE && !record_arp && record_short)
                   || (state == P_DECIDE && !header_good);
       dropped     <= dropped + 16'(header_drop) + 16'(full_drop);
     end

@@ -34,32 +34,37 @@ module awg_trace_packer (
   logic        boundary;
   logic        packing;
 
-  logic        full_word, pad_word, emit;
-  logic [4:0]  after, held_next;
+  logic        full_word, pad_word, emit, held_none;
+  logic [4:0]  held_next;
   logic [95:0] shifted, record_placed;
 
-  // words out, through a register
-  assign full_word = held >= 5'd8;
-  assign pad_word  = flush && !full_word && !packing && word_room && (held != 5'd0 || !boundary);
+  // Words out, through a register. The tests on held are written on its top
+  // bits and a flag, because as compares they were mapped to carry chains in
+  // front of the FIFO's read.
+  assign full_word = held[4:3] != 2'b00;
+  assign pad_word  = flush && !full_word && !packing && word_room && (!held_none || !boundary);
   assign emit      = full_word || pad_word;
-  assign flushed   = flush && !packing && !word_valid && held == 5'd0 && boundary;
+  assign flushed   = flush && !packing && !word_valid && held_none && boundary;
 
   // Next record goes in behind what is left. A word leaving takes eight
-  // nibbles and no pad comes with a record, so the shift is the low bits of held.
-  assign after         = full_word ? held - 5'd8 : pad_word ? 5'd0 : held;
+  // nibbles and no pad comes with a record, so the shift is the low bits of
+  // held. Every sum is formed from held alone, ahead of the selection.
   assign shifted       = full_word ? buffer >> 32 : pad_word ? 96'd0 : buffer;
   assign record_placed = 96'(fifo_data[67:0]) << {held[2:0], 2'b00};
-  assign held_next     = after + (packing ? 5'd17 : 5'd0);
+  assign held_next     = full_word ? (packing ? held + 5'd9 : held - 5'd8)
+                       : pad_word  ? (packing ? 5'd17 : 5'd0)
+                       :             (packing ? held + 5'd17 : held);
 
   // Read while enabled only if the record fits behind next cycle's word, that
   // is when no record arrives now and at most 23 nibbles are held. The FIFO
   // returns a record one cycle after the read.
-  assign fifo_read = !fifo_empty && !restart && (enable ? !packing && held <= 5'd23 && word_room : discard);
+  assign fifo_read = !fifo_empty && !restart && (enable ? !packing && held[4:3] != 2'b11 && word_room : discard);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       buffer     <= '0;
       held       <= '0;
+      held_none  <= 1'b1;
       word_count <= '0;
       boundary   <= 1'b1;
       packing    <= 1'b0;
@@ -68,6 +73,7 @@ module awg_trace_packer (
     end else if (restart) begin
       buffer     <= '0;
       held       <= '0;
+      held_none  <= 1'b1;
       word_count <= '0;
       boundary   <= 1'b1;
       packing    <= 1'b0;
@@ -75,6 +81,7 @@ module awg_trace_packer (
     end else begin
       buffer     <= packing ? shifted | record_placed : shifted;
       held       <= held_next;
+      held_none  <= held_next == 5'd0;
       if (emit) word_count <= word_count + 1'b1;
       boundary   <= emit ? word_count == 8'hFF : boundary;
       packing    <= fifo_read && enable;
