@@ -17,6 +17,9 @@ test: test-host
 lint-host: $(HOST_OUT)/core.json
 	verilator --lint-only -Wall -f rtl/host/files.f --top-module awg_host_core
 	verilator --lint-only -Wall mk/host.vlt tb/host/ecp5_ddr_models.sv -f rtl/host/files.f --top-module awg_host
+	for store in 0 1; do \
+		verilator --lint-only -Wall -GTRACE_STORE=$$store mk/host.vlt $(HOST_OOC_LINT) --top-module ooc_host || exit 1; \
+	done
 	! grep -n "^Warning" $(HOST_OUT)/synth.log
 
 # The core stops at the pin registers, because the DDR primitives cannot be
@@ -45,15 +48,19 @@ test-host: $(HOST_SIM)
 
 # Out of context: the host port with its register split, the trace FIFO and
 # the trace store, everything on the host clock in the top except the bus
-# crossing. The RGMII DDR registers are replaced by single-edge stand-ins,
-# because they place only on I/O sites. Flip-flops are named after the
-# registers they hold before LUT mapping, which otherwise loses those names.
-HOST_OOC_OUT := $(HOST_OUT)/ooc
+# crossing. HOST_OOC_STORE=0 leaves the trace store out. The RGMII DDR
+# registers are replaced by single-edge stand-ins, because they place only on
+# I/O sites. Flip-flops are named after the registers they hold before LUT
+# mapping, which otherwise loses those names.
+HOST_OOC_STORE ?= 1
+HOST_OOC_OUT := $(HOST_OUT)/$(if $(filter 0,$(HOST_OOC_STORE)),ooc-port,ooc)
 HOST_OOC_SOURCES := tb/host/ooc_ddr_cells.sv $(HOST_CORE_SOURCES) rtl/host/awg_rgmii.sv rtl/host/awg_host.sv \
 	rtl/proto/awg_sync_bit.sv rtl/proto/awg_reset_sync.sv rtl/proto/awg_host_port.sv rtl/proto/awg_trace_fifo.sv \
 	rtl/trace/awg_trace_packer.sv rtl/trace/awg_sdram.sv rtl/trace/awg_trace.sv \
 	rtl/cells/ecp5/awg_cell_sram_1r1w.sv rtl/cells/ecp5/awg_cell_sram_1r1w_2clk.sv tb/host/ooc_host.sv
 HOST_OOC_SEEDS ?= 1 2 3 4
+HOST_OOC_LINT = $(filter-out rtl/cells/ecp5/%,$(HOST_OOC_SOURCES)) rtl/cells/generic/awg_cell_sram_1r1w.sv \
+	rtl/cells/generic/awg_cell_sram_1r1w_2clk.sv
 
 # The installed blackboxes declare the DDR registers too, so only the two
 # block RAM primitives are taken from them.
@@ -67,7 +74,8 @@ $(HOST_OOC_OUT)/block_ram.v: $(BUILD)/full/ecp5_extra.v
 $(HOST_OOC_OUT)/ooc_host.json: $(HOST_OOC_SOURCES) $(HOST_OOC_OUT)/block_ram.v
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_slang -v $(HOST_OOC_OUT)/block_ram.v --empty-blackboxes \
-		--blackboxed-module DP16KD --blackboxed-module PDPW16KD --top ooc_host $(HOST_OOC_SOURCES); \
+		--blackboxed-module DP16KD --blackboxed-module PDPW16KD --top ooc_host -G TRACE_STORE=$(HOST_OOC_STORE) \
+		$(HOST_OOC_SOURCES); \
 		synth_ecp5 -nowidelut -top ooc_host -run begin:map_luts; rename -wire -suffix _reg t:TRELLIS_FF; \
 		synth_ecp5 -nowidelut -top ooc_host -run map_luts: -json $@.tmp; tee -o $(@D)/stat.log stat"
 	mv $@.tmp $@
@@ -79,12 +87,14 @@ $(HOST_OOC_OUT)/clocks.py:
 
 # nextpnr fails on a missed clock, so the target does too. The log keeps one
 # critical path per clock and the report each pair's.
+HOST_OOC_FIGURES = sed -n '/Routing complete/,$$p' $(@D)/nextpnr.log | grep "Max frequency for clock"
+
 $(HOST_OOC_OUT)/seed%/report.json: $(HOST_OOC_OUT)/ooc_host.json $(HOST_OOC_OUT)/clocks.py
 	mkdir -p $(@D)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $* \
 		--json $< --pre-pack $(HOST_OOC_OUT)/clocks.py --report $@.tmp -l $(@D)/nextpnr.log > /dev/null 2>&1 \
-		|| { grep "Max frequency for clock" $(@D)/nextpnr.log | tail -4; exit 1; }
-	grep "Max frequency for clock" $(@D)/nextpnr.log | tail -4
+		|| { $(HOST_OOC_FIGURES) || tail -3 $(@D)/nextpnr.log; echo "seed $*: failed"; exit 1; }
+	$(HOST_OOC_FIGURES)
 	mv $@.tmp $@
 
 ooc-host: $(HOST_OOC_OUT)/seed$(HOST_OOC_SEED)/report.json

@@ -1,7 +1,11 @@
 // Out-of-context top for everything that closes on the host clock beside the
 // bus crossing: the host port with its register split, the trace FIFO and the
-// trace store without its pins
-module ooc_host (
+// trace store without its pins. With TRACE_STORE at 0 the trace store is left
+// out and its side of the host port and the FIFO's read side go to the store
+// ports, so the host port's own paths can be seen.
+module ooc_host #(
+  parameter bit TRACE_STORE = 1'b1
+) (
   input  logic        host_clk,
   input  logic        host_clk_90,
   input  logic        host_rst_n,
@@ -57,7 +61,24 @@ module ooc_host (
   output logic [3:0]  sdram_dqm,
   output logic [31:0] sdram_dq_out,
   output logic        sdram_dq_oe,
-  input  logic [31:0] sdram_dq_in
+  input  logic [31:0] sdram_dq_in,
+
+  // trace store side, used only without the trace store
+  output logic        store_trace_empty,
+  output logic [71:0] store_trace_data,
+  input  logic        store_trace_read,
+  output logic        store_readback_request,
+  output logic [15:0] store_readback_packet,
+  input  logic        store_readback_ready,
+  input  logic        store_readback_valid,
+  input  logic [31:0] store_readback_data,
+  input  logic        store_readback_last,
+  input  logic        store_readback_refused,
+  output logic        store_capture_start,
+  output logic        store_capture_stop,
+  input  logic        store_capture_running,
+  input  logic        store_capture_full,
+  input  logic [23:0] store_capture_packets
 );
 
   // trace FIFO
@@ -77,15 +98,40 @@ module ooc_host (
   logic        capture_start, capture_stop, capture_running, capture_full;
   logic [23:0] capture_packets;
 
-  awg_trace trace_store (
-    .clk(host_clk), .rst_n(host_rst_n),
-    .trace_read, .trace_data, .trace_empty,
-    .readback_request, .readback_packet, .readback_ready, .readback_valid,
-    .readback_data, .readback_last, .readback_refused,
-    .capture_start, .capture_stop, .capture_running, .capture_full, .capture_packets,
-    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
-    .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
-  );
+  if (TRACE_STORE) begin : g_store
+    awg_trace trace_store (
+      .clk(host_clk), .rst_n(host_rst_n),
+      .trace_read, .trace_data, .trace_empty,
+      .readback_request, .readback_packet, .readback_ready, .readback_valid,
+      .readback_data, .readback_last, .readback_refused,
+      .capture_start, .capture_stop, .capture_running, .capture_full, .capture_packets,
+      .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+      .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+    );
+
+    assign {store_trace_empty, store_trace_data, store_readback_request, store_readback_packet,
+            store_capture_start, store_capture_stop} = '0;
+  end else begin : g_ports
+    assign trace_read        = store_trace_read;
+    assign store_trace_empty = trace_empty;
+    assign store_trace_data  = trace_data;
+
+    assign store_readback_request = readback_request;
+    assign store_readback_packet  = readback_packet;
+    assign readback_ready         = store_readback_ready;
+    assign readback_valid         = store_readback_valid;
+    assign readback_data          = store_readback_data;
+    assign readback_last          = store_readback_last;
+    assign readback_refused       = store_readback_refused;
+    assign store_capture_start    = capture_start;
+    assign store_capture_stop     = capture_stop;
+    assign capture_running        = store_capture_running;
+    assign capture_full           = store_capture_full;
+    assign capture_packets        = store_capture_packets;
+
+    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
+            sdram_dqm, sdram_dq_out, sdram_dq_oe} = '0;
+  end
 
   // host port
   awg_host_port host_port (
