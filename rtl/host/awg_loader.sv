@@ -950,7 +950,8 @@ module awg_loader #(
   logic [31:0] header_sequence;
   logic [10:0] header_length;
   body_t       body;
-  logic [31:0] generated_word, body_word, body_data, generated_data;
+  logic [31:0] generated_word, body_word, body_data, header_word, header_data, generated_data;
+  logic        header_select;
   logic        output_saved, output_trace, final_word;
   job_t        choice;
 
@@ -969,16 +970,17 @@ module awg_loader #(
       default:      body_word = 32'd0;
     endcase
 
-    case (word_index)
-      9'd0:    generated_word = {MAGIC, VERSION, header_command};
+    case (word_index[1:0])
+      2'd0:    header_word = {MAGIC, VERSION, header_command};
       // The session steps on the first cycle after a reset, which is also
       // when the session's first broadcast can be chosen, so it is read live.
-      9'd1:    generated_word = {job == J_BROADCAST ? session : header_session, 12'd0, header_status};
-      9'd2:    generated_word = header_sequence;
-      9'd3:    generated_word = {5'd0, header_length, 16'd0};
-      default: generated_word = body_data;
+      2'd1:    header_word = {job == J_BROADCAST ? session : header_session, 12'd0, header_status};
+      2'd2:    header_word = header_sequence;
+      default: header_word = {5'd0, header_length, 16'd0};
     endcase
   end
+
+  assign generated_word = header_select ? header_data : body_data;
 
   // Trace words arrive with the lowest address in bits 7:0, and the packet
   // carries the bytes in address order.
@@ -994,6 +996,8 @@ module awg_loader #(
       generator       <= G_IDLE;
       generated_data  <= '0;
       body_data       <= '0;
+      header_data     <= '0;
+      header_select   <= 1'b0;
       output_saved    <= 1'b0;
       output_trace    <= 1'b0;
       final_word      <= 1'b0;
@@ -1085,8 +1089,10 @@ module awg_loader #(
 
       case (generator)
         G_ADDRESS: begin
-          generator <= G_READ;
-          body_data <= body_word;
+          generator     <= G_READ;
+          body_data     <= body_word;
+          header_data   <= header_word;
+          header_select <= word_index[8:2] == '0;
         end
 
         // generated words and the source are settled while the RAMs read

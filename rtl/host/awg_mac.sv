@@ -30,11 +30,36 @@ module awg_mac (
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
-  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+  function automatic logic [31:0] crc_serial(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] next;
     next = crc;
     for (int i = 0; i < 8; i++)
       next = (next >> 1) ^ ((next[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+    return next;
+  endfunction
+
+  // The update is linear, so each bit is the parity of the state and data
+  // bits in a constant mask, found by running the serial form on single bits.
+  // Written as parities it maps to a tree, where the serial form was mapped
+  // to a chain of seven LUTs.
+  function automatic logic [32*40-1:0] crc_masks();
+    logic [32*40-1:0] masks;
+    logic [39:0]      unit;
+    logic [31:0]      next;
+    masks = '0;
+    for (int j = 0; j < 40; j++) begin
+      unit = 40'd1 << j;
+      next = crc_serial(unit[31:0], unit[39:32]);
+      for (int i = 0; i < 32; i++) masks[40 * i + j] = next[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*40-1:0] CRC_MASKS = crc_masks();
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] next;
+    for (int i = 0; i < 32; i++) next[i] = ^({data, crc} & CRC_MASKS[40 * i +: 40]);
     return next;
   endfunction
 

@@ -81,7 +81,7 @@ module awg_trace_packer (
     end else begin
       buffer     <= packing ? shifted | record_placed : shifted;
       held       <= held_next;
-      held_none  <= held_next == 5'd0;
+      held_none  <= !packing && (pad_word || (full_word ? held == 5'd8 : held_none));
       if (emit) word_count <= word_count + 1'b1;
       boundary   <= emit ? word_count == 8'hFF : boundary;
       packing    <= fifo_read && enable;
