@@ -263,7 +263,8 @@ module awg_loader #(
   logic [10:0] timeout;
   logic        engine_reset_seen;
 
-  logic        header_good, unsequenced, empty_request, session_match, sequence_next, sequence_repeat;
+  logic        header_good, unsequenced, empty_request, session_match;
+  logic [1:0]  sequence_next, sequence_repeat;
   logic        length_match, remaining_short, remaining_eight, remaining_four;
   logic        command_write, command_read, command_capture, command_trace, command_known, length_good;
   logic [31:0] previous_sequence;
@@ -430,8 +431,8 @@ module awg_loader #(
       unsequenced       <= 1'b0;
       empty_request     <= 1'b0;
       session_match     <= 1'b0;
-      sequence_next     <= 1'b0;
-      sequence_repeat   <= 1'b0;
+      sequence_next     <= '0;
+      sequence_repeat   <= '0;
       length_match      <= 1'b0;
       command_write     <= 1'b0;
       command_read      <= 1'b0;
@@ -538,8 +539,10 @@ module awg_loader #(
           unsequenced      <= shift[103:96] == PING || shift[103:96] == READ_STATUS;
           empty_request    <= shift[31:16] == 16'd0 && remaining_zero;
           session_match    <= shift[95:80] == session;
-          sequence_next    <= shift[63:32] == next_sequence;
-          sequence_repeat  <= saved_valid && shift[63:32] == previous_sequence && shift[103:96] == saved_command;
+          // sequence compares in halves, joined in P_DECIDE
+          sequence_next    <= {shift[63:48] == next_sequence[31:16], shift[47:32] == next_sequence[15:0]};
+          sequence_repeat  <= {saved_valid && shift[103:96] == saved_command && shift[63:48] == previous_sequence[31:16],
+                               shift[47:32] == previous_sequence[15:0]};
           length_match     <= shift[31:16] == remaining;
           command_write    <= shift[103:96] == WRITE_WORDS;
           command_read     <= shift[103:96] == READ_WORDS;
@@ -571,9 +574,9 @@ module awg_loader #(
             generated_body   <= body_t'(!empty_request ? BODY_NONE : command == PING ? BODY_STATE : BODY_STATUS);
           end else if (!session_match) begin
             generated_status <= BAD_SESSION;
-          end else if (sequence_next) begin
+          end else if (&sequence_next) begin
             state <= P_EXECUTE;
-          end else if (sequence_repeat) begin
+          end else if (&sequence_repeat) begin
             processor_job    <= J_SAVED;
             command_replayed <= 1'b1;
           end
