@@ -4,6 +4,7 @@ HOST_SOURCES := $(shell cat rtl/host/files.f)
 HOST_CORE_SOURCES := $(filter-out rtl/host/awg_rgmii.sv rtl/host/awg_host.sv,$(HOST_SOURCES))
 HOST_TB := tb/host/ecp5_ddr_models.sv tb/host/tb_host.sv
 HOST_SIM := $(HOST_OUT)/sim/Vtb_host
+HOST_PORT_SIM := $(HOST_OUT)/port_sim/Vtb_host_port
 HOST_SEED ?= 1
 HOST_OOC_MHZ ?= 166
 HOST_OOC_SEED ?= 1
@@ -36,15 +37,29 @@ $(HOST_SIM): $(HOST_SOURCES) $(HOST_TB) rtl/host/files.f
 		$(HOST_TB) $(HOST_SOURCES) > $(HOST_OUT)/sim/build.log 2>&1 || { tail -20 $(HOST_OUT)/sim/build.log; exit 1; }
 	cp $(HOST_OUT)/sim/obj/Vtb_host $@
 
+$(HOST_PORT_SIM): $(HOST_SOURCES) rtl/proto/awg_host_port.sv tb/host/ecp5_ddr_models.sv tb/host/tb_host_port.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -O1 -j 4 --top-module tb_host_port --Mdir $(@D)/obj \
+		tb/host/ecp5_ddr_models.sv $(HOST_SOURCES) rtl/proto/awg_host_port.sv tb/host/tb_host_port.sv \
+		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	cp $(@D)/obj/Vtb_host_port $@
+
 # Every protocol case and the port's own checks, then one case with an
-# expectation turned wrong, which the runner must report as a failure
-test-host: $(HOST_SIM)
+# expectation turned wrong, which the runner must report as a failure. The
+# host-port registers follow, once as they are and once with a wrong value.
+test-host: $(HOST_SIM) $(HOST_PORT_SIM)
 	$(PYTHON) tb/host/run_host_tests.py --sim $(HOST_SIM) --work $(HOST_OUT)/work --seed $(HOST_SEED) \
 		tests/cases/host_protocol
 	! $(PYTHON) tb/host/run_host_tests.py --sim $(HOST_SIM) --work $(HOST_OUT)/corrupt --corrupt \
 		tests/cases/host_protocol/write_read.case > $(HOST_OUT)/corrupt.log
 	grep -q "^FAIL write_read: .*status: expected bad-length, got ok" $(HOST_OUT)/corrupt.log
 	@echo "test-host: a wrong expectation is reported as a failure"
+	$(HOST_PORT_SIM) > $(HOST_OUT)/port.log
+	grep -v "^- " $(HOST_OUT)/port.log
+	grep -q "^host-port registers: 11 passed, 0 failed$$" $(HOST_OUT)/port.log
+	$(HOST_PORT_SIM) +corrupt > $(HOST_OUT)/port_corrupt.log
+	grep -q "^FAIL  *read 0x81: " $(HOST_OUT)/port_corrupt.log
+	@echo "test-host: a wrong host-port register value is reported as a failure"
 
 # Out of context: the host port with its register split, the trace FIFO and
 # the trace store, everything on the host clock in the top except the bus

@@ -99,7 +99,7 @@ module awg_host_port #(
 
   logic        pending, take, local_select;
   logic        local_valid, local_write, local_response;
-  logic [7:0]  local_register;
+  logic [4:0]  local_register;
   logic [1:0]  local_status;
   logic [63:0] local_rdata;
   logic [2:0]  control_written;
@@ -129,7 +129,10 @@ module awg_host_port #(
       bus_address    <= loader_address;
       bus_wdata      <= loader_wdata;
       local_write    <= loader_write;
-      local_register <= loader_address[7:0];
+      // decoded one-hot here, so the read below is a plain AND-OR
+      local_register <= {loader_address[7:0] == REG_IP, loader_address[7:0] == REG_MAC,
+                         loader_address[7:0] == REG_UNDERFLOWS, loader_address[7:0] == REG_REFERENCE,
+                         loader_address[7:0] == REG_CONTROL};
     end
 
   // Only a response to our own request reaches the loader, because the
@@ -163,17 +166,18 @@ module awg_host_port #(
       if (local_valid) begin
         local_status <= STATUS_OK;
         local_rdata  <= '0;
-        if (local_write && local_register != REG_CONTROL)
+        if (local_write && !local_register[0])
           local_status <= STATUS_BAD_ADDRESS;
-        else if (!local_write)
-          case (local_register)
-            REG_CONTROL:    local_rdata <= 64'({phy_reset_active || phy_reset_requested, host_reset_requested, engine_reset});
-            REG_REFERENCE:  local_rdata <= 64'({local_lock, on_reference, reference_lost, failure_count, loss_count});
-            REG_UNDERFLOWS: local_rdata <= 64'({underflow_count_b, underflow_count_a});
-            REG_MAC:        local_rdata <= 64'(STATION_MAC);
-            REG_IP:         local_rdata <= 64'(STATION_IP);
-            default:        local_status <= STATUS_BAD_ADDRESS;
-          endcase
+        else if (!local_write) begin
+          local_rdata <= (local_register[0] ? 64'({phy_reset_active || phy_reset_requested, host_reset_requested,
+                                                   engine_reset}) : 64'd0)
+                       | (local_register[1] ? 64'({local_lock, on_reference, reference_lost, failure_count,
+                                                   loss_count}) : 64'd0)
+                       | (local_register[2] ? 64'({underflow_count_b, underflow_count_a}) : 64'd0)
+                       | (local_register[3] ? 64'(STATION_MAC) : 64'd0)
+                       | (local_register[4] ? 64'(STATION_IP) : 64'd0);
+          if (local_register == '0) local_status <= STATUS_BAD_ADDRESS;
+        end
       end
     end
 
