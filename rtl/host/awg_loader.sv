@@ -953,7 +953,8 @@ module awg_loader #(
   logic [31:0] header_sequence;
   logic [10:0] header_length;
   body_t       body;
-  logic [31:0] generated_word, body_word, body_data, header_word, header_data, generated_data;
+  logic [31:0] generated_word, body_word, body_data, header_word, header_data, status_data, generated_data;
+  logic        body_status, status_select;
   logic        header_select;
   logic        output_saved, output_trace, final_word;
   job_t        choice;
@@ -962,12 +963,10 @@ module awg_loader #(
   assign trace_read_address = {send_half, 8'(word_index - 9'd6)};
 
   always_comb begin
-    body_word = 32'd0;
+    // a status block word, or one of the few other body words
+    body_status = (job == J_GENERATED && body != BODY_STATE) || job == J_BROADCAST;
     case (job)
-      J_GENERATED:
-        if (body == BODY_STATE) body_word = word_index == 9'd4 ? {session, 16'd0} : next_sequence;
-        else                    body_word = status_block[3'(word_index - 9'd4)];
-      J_BROADCAST:  body_word = status_block[3'(word_index - 9'd4)];
+      J_GENERATED:  body_word = word_index == 9'd4 ? {session, 16'd0} : next_sequence;
       J_TRACE_DATA: body_word = word_index == 9'd4 ? 32'(burst_send) : 32'd0;
       J_TRACE_END:  body_word = word_index == 9'd4 ? 32'(burst_send) : 32'd0;
       default:      body_word = 32'd0;
@@ -983,7 +982,7 @@ module awg_loader #(
     endcase
   end
 
-  assign generated_word = header_select ? header_data : body_data;
+  assign generated_word = header_select ? header_data : status_select ? status_data : body_data;
 
   // Trace words arrive with the lowest address in bits 7:0, and the packet
   // carries the bytes in address order.
@@ -999,6 +998,8 @@ module awg_loader #(
       generator       <= G_IDLE;
       generated_data  <= '0;
       body_data       <= '0;
+      status_data     <= '0;
+      status_select   <= 1'b0;
       header_data     <= '0;
       header_select   <= 1'b0;
       output_saved    <= 1'b0;
@@ -1094,6 +1095,8 @@ module awg_loader #(
         G_ADDRESS: begin
           generator     <= G_READ;
           body_data     <= body_word;
+          status_data   <= status_block[3'(word_index - 9'd4)];
+          status_select <= body_status;
           header_data   <= header_word;
           header_select <= word_index[8:2] == '0;
         end
