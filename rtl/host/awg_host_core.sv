@@ -149,16 +149,40 @@ module awg_host_core #(
   assign transmit_underrun = mac_underrun || payload_underrun;
 
   // frame FIFO into the host clock
-  logic       record_valid, record_ready;
-  logic [7:0] record_data;
+  logic       fifo_valid, fifo_ready;
+  logic [7:0] fifo_data;
 
   awg_frame_fifo #(.ADDRESS_WIDTH(FIFO_ADDRESS_WIDTH)) frame_fifo (
     .write_clk(receive_clk), .write_rst_n(pointer_rst_n),
     .write_enable(fifo_write_enable), .write_offset(fifo_write_offset), .write_data(fifo_write_data),
     .commit(fifo_commit), .commit_length(fifo_commit_length), .write_space(fifo_write_space),
     .read_clk(host_clk), .read_rst_n(host_rst_n),
-    .read_valid(record_valid), .read_data(record_data), .read_ready(record_ready)
+    .read_valid(fifo_valid), .read_data(fifo_data), .read_ready(fifo_ready)
   );
+
+  // Records reach the loader through a register with a skid entry, and the
+  // FIFO sees only the skid flag as its ready. Without it the loader's state
+  // ran through the FIFO's take, placed by its block RAM, and back into the
+  // loader, two long routes in one cycle on the full device.
+  logic       record_valid, record_ready, skid_valid;
+  logic [7:0] record_data, skid_data;
+
+  assign fifo_ready = !skid_valid;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      record_valid <= 1'b0;
+      record_data  <= '0;
+      skid_valid   <= 1'b0;
+      skid_data    <= '0;
+    end else if (!record_valid || record_ready) begin
+      record_valid <= skid_valid || fifo_valid;
+      record_data  <= skid_valid ? skid_data : fifo_data;
+      skid_valid   <= 1'b0;
+    end else if (fifo_valid && !skid_valid) begin
+      skid_valid <= 1'b1;
+      skid_data  <= fifo_data;
+    end
 
   // records dropped for room
   (* async_reg = "true" *) logic [1:0] drop_meta;
