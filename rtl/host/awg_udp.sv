@@ -66,7 +66,7 @@ module awg_udp #(
   logic        is_udp, is_arp, to_station, to_broadcast, mismatch;
   logic [47:0] source_mac;
   logic [31:0] source_ip;
-  logic [15:0] source_port, total_length, udp_length, udp_checksum;
+  logic [15:0] source_port, total_length, udp_length, udp_checksum, ip_datagram_length;
   logic [19:0] ip_sum;
   logic [25:0] udp_sum;
   logic        overflow;
@@ -158,6 +158,7 @@ module awg_udp #(
       source_port    <= '0;
       total_length   <= '0;
       udp_length     <= '0;
+      ip_datagram_length <= '0;
       udp_checksum   <= '0;
       ip_sum         <= '0;
       udp_sum        <= '0;
@@ -235,12 +236,14 @@ module awg_udp #(
           udp_left <= udp_left - 1'b1;
           udp_more <= udp_left != 16'd1;
         end
+        // the datagram length the IP header implies, long before the UDP header gives its own
+        if (slot[30]) ip_datagram_length <= total_length - 16'd20;
         if (slot[40]) begin
           udp_left       <= udp_length - 16'd8;
           udp_more       <= udp_length != 16'd8;
           payload_length <= udp_length - 16'd8;
           frame_needed   <= total_length + 16'd18;
-          length_match   <= total_length == udp_length + 16'd20 && udp_length >= 16'd8;
+          length_match   <= ip_datagram_length == udp_length && udp_length[15:3] != '0;
           pseudo_extra   <= 26'd17 + 26'(udp_length);
         end
         if (in_payload) begin

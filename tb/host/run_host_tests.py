@@ -52,11 +52,12 @@ def ethernet(destination, ethertype, body, pad=True, bad_fcs=False, source=HOST_
 
 def udp_frame(payload, destination_port=hp.COMMAND_PORT, destination_ip=STATION_IP,
               destination_mac=STATION_MAC, udp_checksum="good", bad_ip_checksum=False,
-              options=False, fragment=False, **ethernet_options):
+              options=False, fragment=False, udp_length_error=0, **ethernet_options):
     udp_length = 8 + len(payload)
-    udp = struct.pack(">HHHH", HOST_PORT, destination_port, udp_length, 0) + payload
+    udp_field = udp_length + udp_length_error
+    udp = struct.pack(">HHHH", HOST_PORT, destination_port, udp_field, 0) + payload
     if udp_checksum != "zero":
-        pseudo = HOST_IP + destination_ip + struct.pack(">BBH", 0, 17, udp_length)
+        pseudo = HOST_IP + destination_ip + struct.pack(">BBH", 0, 17, udp_field)
         value = (~ones_sum(pseudo + udp)) & 0xFFFF or 0xFFFF
         if udp_checksum == "bad":
             value ^= 0x0100
@@ -390,6 +391,7 @@ def test_bad_frames(run):
         "other-mac": udp_frame(write, destination_mac=bytes.fromhex("020057410002")),
         "runt": udp_frame(request("ping"), pad=False),
         "short-ip": udp_frame(write)[:50] + bytes(10),
+        "udp-shorter-than-ip": udp_frame(write, udp_checksum="zero", udp_length_error=-2),
     }
     script = [(tag, f"frame {frame.hex()}") for tag, frame in frames.items()]
     script += [("no-checksum", f"frame {udp_frame(write, udp_checksum='zero').hex()}"),
