@@ -595,7 +595,9 @@ module awg_loader #(
           else begin
             state      <= P_READ;
             read_count <= command_capture ? 11'd4 : 11'd8;
-            after_read <= command_capture ? P_CAPTURE : command_trace ? P_TRACE : P_ACCESS;
+            if (command_capture)    after_read <= P_CAPTURE;
+            else if (command_trace) after_read <= P_TRACE;
+            else                    after_read <= P_ACCESS;
           end
         end
 
