@@ -91,6 +91,10 @@ The fixes, in order:
    (159.29 MHz, 0a173f5, seed 1 without the store). The IP side is now reduced by 20 at
    byte 30. No case sent a UDP length that disagreed with the IP length, so the bad-frame
    test now sends one, and it failed with the length test taken out of the RTL.
+10. **Icarus** (86f5cfd). `make test-xstate` had failed to build since fbbb38b, because
+    Icarus refuses a conditional expression of enum values without a cast. The choice of
+    `after_read` is now an if chain. It is the same logic, but yosys maps
+    `awg_host_core` to 3,292 LUT4 where c2f922b gave 3,213, so the builds were rerun.
 
 Each step added latency only inside the chip. A record takes one cycle more through the
 skid register and one more to route, a capture command one more to check, a transmit
@@ -98,8 +102,11 @@ job one more to load, a trace fetch request can come one cycle later, and captur
 counts as busy for one host cycle after `capture_running` falls. On c2f922b
 `make test-host` (29 frame-level cases and the 11 register accesses),
 `make test-host-protocol` (20), `make test-trace` (18), `make test-trace-fifo` (15),
-`make test-top` (33) and `make lint-host` passed, and the host and trace benches passed
-after every step.
+`make test-top` (33) and `make lint-host` passed. On 86f5cfd `make test-xstate`
+(13 checks), `make test-host`, `make lint-host`, `make lint-trace`, `make test-ebr` and
+`make lint-top` (161 warnings, the same count as before the fix) passed. The host and
+trace benches passed after every step, `make test-top` ran on 26714c5 and c2f922b only,
+and `make test-xstate` was not run from fbbb38b to c2f922b.
 
 ## Results
 
@@ -119,6 +126,8 @@ after every step.
 | 0a173f5 | without store | 174.03 | **187.55** | **180.51** | **174.09** |
 | c2f922b | with store | 155.28 | 156.94 | 150.29 | 164.66 |
 | c2f922b | without store | **171.12** | **171.17** | **176.52** | **166.83** |
+| 86f5cfd | with store | 151.17 | **166.67** | 155.52 | 142.61 |
+| 86f5cfd | without store | **176.99** | **177.94** | **166.83** | 164.50 |
 
 Figures are `host_clk` in MHz after routing, bold where the build met every clock.
 `rgmii_rxc` met 166 MHz on every run but one (0a173f5 without the store, seed 1, 159.29
@@ -126,24 +135,26 @@ MHz, fixed in step 9), and `engine_clk` met 50 MHz on every run (134.68 MHz at t
 lowest).
 
 ```
-ERROR: Max frequency for clock   'host_clk': 150.29 MHz (FAIL at 166.00 MHz)   (c2f922b, with store, seed 3)
-Info: Max frequency for clock   'host_clk': 166.83 MHz (PASS at 166.00 MHz)    (c2f922b, without store, seed 4)
+ERROR: Max frequency for clock   'host_clk': 142.61 MHz (FAIL at 166.00 MHz)   (86f5cfd, with store, seed 4)
+Info: Max frequency for clock   'host_clk': 177.94 MHz (PASS at 166.00 MHz)    (86f5cfd, without store, seed 2)
 ```
 
 On c2f922b the host port and trace FIFO meet 166 MHz on all four seeds, with 0.5 % to
-6 % to spare. With the trace store in, every seed misses, and every worst path lies in
-the SDRAM controller: from its write and refresh state (`write_overflow`,
-`words_ready`) through the command choice into the enables of `refresh_hold` and
-`refresh_timer`, 6.07 to 6.65 ns with eight levels. On 808d211 and 0a173f5 two seeds
-each had their worst path instead from the packer's combinational `flushed` output
-through the controller's capture state into `capture_wait` (6.06 to 6.55 ns, eight
-levels), and on 0a173f5 the loader's trace range test (`trace_end` against
-`capture_packets` into `trace_uncovered`, 6.23 and 6.43 ns) was worst on seeds 1 and 3.
-None of these was changed here. `awg_sdram` and the packer's flush belong to the capture
-side, and the range test was left because it was no longer worst on c2f922b.
-Without the store, every seed's worst path on c2f922b is the frame FIFO's block RAM,
-which is read without its output register (4.26 ns clock to output), through the skid
-choice into `record_data`, 5.66 to 5.99 ns.
+6 % to spare, and on 86f5cfd on three. Seed 4 of 86f5cfd misses at 164.50 MHz, from the
+loader's state into `read_count` (6.08 ns, five levels, mostly routing). The other
+worst paths without the store are the frame FIFO's block RAM, which is read without its
+output register (4.26 ns clock to output), through the skid choice into `record_data`,
+5.62 to 5.99 ns. With the trace store in, every seed of c2f922b and 86f5cfd misses but
+seed 2 of 86f5cfd, and every worst path lies in the SDRAM controller: from its write,
+refresh and phase state (`write_overflow`, `words_ready`, `wait_count`, `phase`)
+through the command choice into the enables of `refresh_hold` and `refresh_timer`,
+6.07 to 7.01 ns with seven or eight levels, or from `pack_flush` through the packer's
+combinational `flushed` output and the capture state into `capture_wait` (6.00 to
+6.55 ns, eight levels, also on 808d211 and 0a173f5). On 0a173f5 the loader's trace
+range test (`trace_end` against `capture_packets` into `trace_uncovered`, 6.23 and
+6.43 ns) was worst on seeds 1 and 3. None of these was changed here. `awg_sdram` and
+the packer's flush belong to the capture side, and the range test was left because it
+was not worst again.
 
 Resources, from yosys on the whole build: 4,264 LUT4, 647 CCU2C and 3,760 flip-flops
 on 7641758 against 4,051, 649 and 3,614 on the baseline, with 4 DP16KD and 3 PDPW16KD
@@ -151,39 +162,48 @@ on both.
 
 ## Full device
 
-One full-size run was placed and routed with the committed flow (`flow/full_pnr.sh`,
-static placer) on 808d211, seed 1. The host clock rose from 107.87 MHz (seed 2 of run 3)
-to 120.44 MHz, still short of 125 MHz. Every other clock met its target, no hold
-violation was reported, and every crossing stayed below its capture period.
-
-| Clock | Target MHz | Achieved MHz |
-|---|---|---|
-| host_clk | 125.00 | 120.44 (fail) |
-| rgmii_rxc | 125.00 | 158.81 |
-| port_clk | 150.01 | 175.90 |
-| engine_clk | 37.50 | 53.38 |
-
-Its worst path was the loader-to-frame-FIFO round trip that step 8 removes, 8.30 ns
-with 1.29 ns of logic and 7.01 ns of routing:
+Full-size runs used the committed flow (`make BUILD=build build/full/seed<N>/awg_top.bit`,
+static placer, every clock at its own target). On 808d211, seed 1, the host clock rose
+from 107.87 MHz (seed 2 of run 3) to 120.44 MHz. Its worst path was the loader-to-FIFO
+round trip that step 8 removes, 8.30 ns with 1.29 ns of logic and 7.01 ns of routing:
 
 ```
 Info:    routing  2.78  4.03 Net host_port.host.core.frame_fifo.take_LUT4_Z_D[1] (71,74) -> (63,33)
 Info:    routing  2.60  6.81 Net host_port.host.core.frame_fifo.take (63,33) -> (71,73)
-Info:      setup  0.00  8.30 Source host_port.host.core.loader.state_TRELLIS_FF_Q_7_DI_..._TRELLIS_FF_Q_2.DI
 Info: 1.29 ns logic, 7.01 ns routing
 ```
 
-The static placer did not converge on the other seeds tried, so they gave no result:
-seed 2 on 26714c5 (stopped after 3,477 iterations with a block RAM overlap of 22.6 %),
-seeds 2 and 3 on 808d211 (about 2,970 iterations at 17.6 %) and seeds 1 and 4 on
-a4b8571 (about 1,750 iterations at 20.1 % and 15.1 %).
+On c2f922b, seed 2, every clock met its target, no hold violation was reported, every
+crossing stayed below its capture period and the bitstream was packed. The host
+clock's worst path is now inside the SDRAM controller, 7.97 ns with 2.02 ns of logic
+and 5.95 ns of routing, and the closest crossing is 6.19 ns from the host clock into
+the port clock against 6.67 ns.
+
+| Clock | Target MHz | 808d211, seed 1 | c2f922b, seed 2 |
+|---|---|---|---|
+| host_clk | 125.00 | 120.44 (fail) | 125.49 |
+| rgmii_rxc | 125.00 | 158.81 | 186.08 |
+| port_clk | 150.01 | 175.90 | 162.15 |
+| engine_clk | 37.50 | 53.38 | 56.00 |
+
+```
+$glbnet$host_clk                              125.00        125.49  pass
+Hold: no violation reported
+```
+
+The margin is 0.4 %, so it rests on this seed. The static placer did not converge on
+the other seeds tried, which gave no result: seed 2 on 26714c5 (stopped after 3,477
+iterations with a block RAM overlap of 22.6 %), seeds 2 and 3 on 808d211 (about 2,970
+iterations at 17.6 %), seeds 1 and 4 on a4b8571 (about 1,750 iterations at 20.1 % and
+15.1 %) and seed 4 on c2f922b (1,179 iterations at 17.6 %). Seed 1 on c2f922b placed
+but had not finished routing when this record was written.
 
 ## Not run or not checked
 
 Only the worst path of each clock is printed by nextpnr, so paths below it were ranked
-by LUT depth alone. Seed 4 was not run on the first four commits. No full-device run
-finished on a4b8571 or c2f922b, so the effect of steps 8 and 9 on the full device is
-not known. The bus crossing's host side, the clock sequencer and the status
+by LUT depth alone. Seed 4 was not run on the first four commits. The full-device
+figures are for c2f922b, not for 86f5cfd, whose one change maps to a different LUT
+count, and no full-device run was made on it. The bus crossing's host side, the clock sequencer and the status
 synchronizers on the host clock are not in the out-of-context build, and the DDR
 stand-ins stand for the RGMII I/O registers, so the paths from the pins into the fabric
 are only approximated. Cross-clock paths are reported without a requirement out of
