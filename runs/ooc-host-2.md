@@ -105,8 +105,9 @@ counts as busy for one host cycle after `capture_running` falls. On c2f922b
 `make test-top` (33) and `make lint-host` passed. On 86f5cfd `make test-xstate`
 (13 checks), `make test-host`, `make lint-host`, `make lint-trace`, `make test-ebr` and
 `make lint-top` (161 warnings, the same count as before the fix) passed. The host and
-trace benches passed after every step, `make test-top` ran on 26714c5 and c2f922b only,
-and `make test-xstate` was not run from fbbb38b to c2f922b.
+trace benches passed after every step, `make test-top` (33) passed on 26714c5, c2f922b
+and 86f5cfd and was not run on the other commits, and `make test-xstate` was not run
+from fbbb38b to c2f922b.
 
 ## Results
 
