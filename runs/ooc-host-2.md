@@ -196,8 +196,9 @@ The margin is 0.4 %, so it rests on this seed. The static placer did not converg
 the other seeds tried, which gave no result: seed 2 on 26714c5 (stopped after 3,477
 iterations with a block RAM overlap of 22.6 %), seeds 2 and 3 on 808d211 (about 2,970
 iterations at 17.6 %), seeds 1 and 4 on a4b8571 (about 1,750 iterations at 20.1 % and
-15.1 %) and seed 4 on c2f922b (1,179 iterations at 17.6 %). Seed 1 on c2f922b placed
-but had not finished routing when this record was written.
+15.1 %) and seed 4 on c2f922b (1,179 iterations at 17.6 %). Seed 1 on c2f922b placed,
+but its router still had about 36,500 overused wires after 269,000 iterations and was
+stopped, so it gave no result either.
 
 ## Not run or not checked
 
