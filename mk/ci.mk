@@ -23,7 +23,8 @@ lint-top:
 	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME --top-module awg_top \
 	  tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv $(sort $(wildcard rtl/cells/ecp5/*.sv)) \
 	  $(shell cat rtl/engine/files.f rtl/proto/files.f) > $(BUILD)/lint-top.log 2>&1 || { cat $(BUILD)/lint-top.log; exit 1; }
-	@grep -c "%Warning" $(BUILD)/lint-top.log | sed 's/^/lint-top: warnings /'
+	@if grep "%Warning" $(BUILD)/lint-top.log; then echo "lint-top: the warnings above are not waived"; exit 1; fi
+	@echo "lint-top: no warning outside the waivers"
 
 # planted faults, each of which its check must catch
 .PHONY: mutants

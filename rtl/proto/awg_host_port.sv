@@ -79,6 +79,8 @@ module awg_host_port #(
   logic [63:0] loader_wdata, loader_rdata;
   logic [1:0]  loader_status;
 
+  // The event strobes serve the host port's own bench only
+  /* verilator lint_off PINCONNECTEMPTY */
   awg_host #(.STATION_MAC(STATION_MAC), .STATION_IP(STATION_IP)) host (
     .host_clk, .host_clk_90, .host_rst_n,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
@@ -90,6 +92,7 @@ module awg_host_port #(
     .capture_start, .capture_stop, .capture_running, .capture_full, .capture_packets,
     .command_executed(), .command_replayed(), .transmit_underrun()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The split is registered, so the address decode sits between the loader's
   // registers and ours and never in front of far logic. One request is taken
