@@ -4,7 +4,10 @@ Design review
 The architecture was reviewed before any design work by reviewers who had no
 part in it and saw only the requirements and the architecture. Each finding
 below was shown on a concrete case. A second reading of the architecture added
-rows S1 to S5, and rows from later work follow them. The last column names the
+rows S1 to S5, and rows C1 to C5 came from the clock-tree proof. A reading of
+the clock plan as built added rows P1 to P4 and the minor points M1 and M2.
+Rows B1 and E1 to E3 are faults found in later work on the bridge and the
+descriptor records. The last column names the
 test or run that covers each row. Where that test is not built yet, the row
 says so, and the README lists it among the open items.
 
@@ -185,3 +188,108 @@ Findings
      - The flow writes the bridge mode into the configuration before ``ecppack``
        and reads it back from the bitstream.
      - ``make proof-clocktree`` (``runs/clocktree-edge-bridge.md``), full build
+   * - P1
+     - The far bank's gearboxes get their port clock later than their edge
+       clock. The bridge and synchronizer sit at the left edge and the only
+       CLKDIVF at the right, so at bank 7 (port A) the die-wide bridge wire is in
+       the port-clock path only. With 2 ns of lag bit time 1 carries the previous
+       word's D3, and past 3.33 ns port A leaves half a port cycle late.
+     - medium
+     - The far side is named (bank 7) and the window derived from the gearbox
+       entries of the device's timing data (0.05 to 1.45 ns with assumed jitter
+       and duty-cycle distortion, clocking document, "Gearbox window"). The
+       divider's site is fixed by the floorplan. No timing data here gives the
+       lag itself, so the window is not shown and stays a known issue.
+     - Top-level ``lag_format_*`` and ``lag_latency_*`` steps from 0 to 3.5 ns
+       at port A: the format case passes to 1.55 ns and fails from 1.6 ns, the
+       latency case passes to 1.5 ns and fails from 2.0 ns
+   * - P2
+     - The divider phase check's sample point is set by the port clock's
+       insertion delay against the reference's route, both on chip, and moves
+       with each placement. Within the jitter of a reference edge every attempt
+       failed, or one ALIGNWD slip passed on the other phase on some relocks,
+       moving both ports half a reference cycle.
+     - high
+     - The check takes 64 samples, slips only when all are at the wrong level
+       and refuses a mix. The sampling flop's site is fixed, and every full-size
+       run reports the routed sample point and fails unless it keeps the margin
+       ``M`` (800 ps, each part assumed) from both reference edges. The
+       clocking document says which divider phase the routed point selects.
+     - Top-level ``phase_sweep`` (200 to 6,800 ps in 200 ps steps, 50 ps jitter,
+       10 relocks a step, every step one phase or refused), ``phase_sweep_short``
+       in CI, ``runs/top-clock-1.md``. Routed point 4.72 to 4.87 ns, margin 1.39
+       to 1.53 ns on four seeds, ``runs/full-2026-12-20-4.md``
+   * - P3
+     - The 3-bit epoch advanced on every return to PLL_LOC, and the bridges
+       checked rows there. After a loss at time base 6,456 in epoch 2 and eight
+       failed relocks, the old waveform reached both ports 980 µs after the loss
+       with one underflow each.
+     - high
+     - The edge-clock select, which changes only in port reset, holds the
+       bridges' checking off on PLL_LOC. The epoch advances only on a
+       synchronization that releases the engine. A simulation assertion in the
+       bridge fails on any row taken on the local clock.
+     - Top-level test ``epoch_wrap`` (seed 101 in CI, 102 and 103 in the long
+       group), ``runs/top-clock-1.md``
+   * - P4
+     - Crossings were bounded by the capture period, so a gray pointer from the
+       8 ns host clock into the engine clock was allowed 26.67 ns, and a pointer
+       read across two moves could skip an entry.
+     - medium
+     - Each synchronizer's routed delay is bounded by the shorter of its
+       capture and source periods, and the bound is given for each crossing
+       (clocking document, "Clock crossings").
+     - ``make test-flow`` (synthetic reports, fails on a 12 ns host-to-engine
+       path), planted flow fault 7 restoring the capture-period rule, crossing
+       tables of every full-size run
+   * - M1
+     - DAC A data pin 7 (N3) is a primary-clock input (GR_PCLK7_1), against the
+       pin plan's rule for special-function pins, and DAC B data pin 7 (N30,
+       GR_PCLK2_1) has the same fault.
+     - low
+     - Not fixed. Each side bank has nine ordinary true-LVDS pairs for the ten a
+       port needs, so the two pins are waived by name with that reason, and the
+       check now refuses any other special-function pin.
+     - ``make pinplan``, and ``flow/pinplan.py --no-waivers``, which refuses both
+       pins
+   * - M2
+     - The latency table left out the trigger input register and one engine
+       cycle of sampling phase, which gave 37 port cycles of margin instead of 30.
+     - low
+     - Both are counted. The worst case is 98 port cycles, 30 below the lead.
+     - Top-level ``latency`` tests, 134 reference cycles over resets and relocks
+   * - B1
+     - A row matched its tag again one lap of the 16-bit time base later. With
+       the engine held in reset for 68,098 port cycles, old samples came back
+       437 µs after it with two underflows per port.
+     - medium
+     - The bridge writes an invalid row at the next address in every engine
+       cycle without a row, and an assertion fails on a row taken 2,048 or more
+       port cycles after its write.
+     - Top-level test ``stale_rows`` (long group), ``runs/top-clock-1.md``
+   * - E1
+     - What three or more flipped bits in a descriptor record do was not
+       specified. A miscorrected record with a broken length-is-1 bit was played.
+     - medium
+     - Every syndrome outcome is specified (engine document, "Error
+       correction"). A record that fails ``start <= last <= 6143`` or whose
+       length-is-1 bit disagrees faults with cause 2. The model keeps the same
+       two stored words.
+     - Model cases ``ecc_descriptor_one_two_bits``, ``ecc_descriptor_three_bits``
+       and ``ecc_descriptor_four_bits`` in ``make test-model`` and ``make
+       test-engine``
+   * - E2
+     - A host read of an uncorrectable descriptor returned status ok with the
+       corrupted data.
+     - medium
+     - The read is refused with the bad-data status and zero data.
+     - ``read_desc`` lines of the three ``ecc_descriptor_*`` cases
+   * - E3
+     - A start record with an uncorrectable error armed during hold faulted
+       again at every re-arm, so the RTL counted it 6 times where the model
+       counted 2.
+     - medium
+     - The start record is used, and its errors counted, at the first entry
+       after an arm or hold.
+     - Model case ``ecc_start_armed_in_hold`` (the old RTL counts 8 during the
+       hold)
