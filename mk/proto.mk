@@ -8,7 +8,6 @@ FULL_SEED := 2
 FULL_SEEDS := 2 1 3 4
 
 .PHONY: full-synth full-build full-seeds full-picture
-full: full-build
 
 # DP16KD and TRELLIS_IO are missing from cells_bb.v, and read_slang needs
 # their parameters, so their declarations are cut from the installed models
@@ -65,6 +64,7 @@ full-seeds: $(FULL_BUILD)/awg_top.json $(FULL_FLOW)
 			&& echo "seed $$seed: pass" || { status=1; echo "seed $$seed: FAIL"; }; \
 		cat $(FULL_BUILD)/seed$$seed/summary.txt; \
 	done; \
+	$(PYTHON) flow/placement_png.py $(FULL_BUILD)/seed$(FULL_SEED)/routed.json $(FULL_BUILD)/placement.png || status=1; \
 	exit $$status
 
 full-picture: $(FULL_BUILD)/seed$(FULL_SEED)/status
