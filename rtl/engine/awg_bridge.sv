@@ -58,7 +58,10 @@ module awg_bridge
   // rate. The address is registered from two ahead of the time base, which
   // holds while the time base counts and is checked against nothing
   // otherwise.
+  // Bits 10:2 of ahead are the row address, which is read a cycle earlier
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]             ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ADDRESS_BITS-1:0] read_address;
 
   assign ahead = time_base + 16'd1;
@@ -86,7 +89,9 @@ module awg_bridge
   // from the local clock either, and local_clock changes only in port reset.
   logic started, checking;
 
-  assign checking = time_running && !local_clock && (started || ahead == 16'(LATENCY));
+  // The start compare takes the time base itself, because ahead's adder in
+  // front of it made the longest port-clock path.
+  assign checking = time_running && !local_clock && (started || time_base == 16'(LATENCY - 1));
 
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) started <= 1'b0;

@@ -390,7 +390,7 @@ module awg_sdram #(
     end
 
   // readback port
-  logic reading, refusing;
+  logic reading, refusing, capture_active;
 
   assign readback_ready = phase == READY && !reading && !refusing;
 
@@ -413,7 +413,7 @@ module awg_sdram #(
       readback_refused <= 1'b0;
 
       if (readback_ready && readback_request) begin
-        if (capture_running && 17'(readback_packet) >= written[21:5]) begin
+        if (capture_active && 17'(readback_packet) >= written[21:5]) begin
           refusing <= 1'b1;
         end else begin
           reading        <= 1'b1;
@@ -452,7 +452,14 @@ module awg_sdram #(
   assign pack_discard    = (capture == CAPTURE_SETTLE && !start_pending) || capture == CAPTURE_FLUSH
                            || capture == CAPTURE_FULL;
   assign pack_flush      = capture == CAPTURE_FLUSH;
-  assign capture_running = capture == CAPTURE_RUN || capture == CAPTURE_DRAIN || capture == CAPTURE_FLUSH;
+  // The flag leaves through a register, because its decode fed both the host
+  // port at the top and the refusal logic here. The loader takes it a cycle
+  // later and keeps capture busy across that cycle.
+  assign capture_active = capture == CAPTURE_RUN || capture == CAPTURE_DRAIN || capture == CAPTURE_FLUSH;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) capture_running <= 1'b0;
+    else        capture_running <= capture_active;
   assign capture_full    = written[21];
   assign capture_packets = 24'(written[21:5]);
   assign starting        = (capture_start || start_pending) && !capture_stop && phase == READY
@@ -490,7 +497,7 @@ module awg_sdram #(
       if (read_remaining == '0 || (start_read && read_remaining == 6'd1)) hold_writes <= 1'b0;
 
       // a start that cannot be taken yet waits for the SDRAM or the end of a full capture
-      if (capture_start && !starting && !capture_stop && !capture_running) start_pending <= 1'b1;
+      if (capture_start && !starting && !capture_stop && !capture_active) start_pending <= 1'b1;
       if (capture_stop) start_pending <= 1'b0;
 
       if (starting) begin

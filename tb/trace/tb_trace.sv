@@ -497,7 +497,8 @@ module tb_trace;
     capture_start = 1'b0;
     if (readback_ready) fail("readback ready before the SDRAM is set up");
     while (!readback_ready) tick();
-    tick();
+    // the running flag leaves the controller through a register
+    tick(2);
     if (!capture_running) fail("start in the first cycle after reset was lost");
     pulse_stop();
     wait_stopped();
