@@ -3,7 +3,8 @@ TOPTB_OUT := $(BUILD)/toptb
 TOPTB_RTL := tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv \
 	$(sort $(wildcard rtl/cells/ecp5/*.sv)) $(shell cat rtl/engine/files.f) $(shell cat rtl/proto/files.f)
 TOPTB_BENCH := tb/top/dac_receiver.sv tb/top/tb_top.sv
-TOPTB_SOURCES := $(TOPTB_RTL) $(TOPTB_BENCH) tb/top/tb_top_tests.svh rtl/engine/files.f rtl/proto/files.f
+TOPTB_INCLUDES := tb/top/tb_top_tests.svh tb/common/bench_clocks.svh tb/common/host_link.svh
+TOPTB_SOURCES := $(TOPTB_RTL) $(TOPTB_BENCH) $(TOPTB_INCLUDES) rtl/engine/files.f rtl/proto/files.f
 TOPTB_BIN := $(TOPTB_OUT)/verilator/tb_top
 TOPTB_X_BIN := $(TOPTB_OUT)/verilator_x/tb_top
 TOPTB_PRIMITIVES_BIN := $(TOPTB_OUT)/primitives/primitives_check
@@ -19,21 +20,21 @@ toptb-build: $(TOPTB_BIN) $(TOPTB_X_BIN) $(TOPTB_PRIMITIVES_BIN)
 
 $(TOPTB_BIN): $(TOPTB_SOURCES)
 	mkdir -p $(TOPTB_OUT)/verilator
-	verilator --binary --timing -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing -j 4 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
 		--top-module tb_top -Itb/top --Mdir $(TOPTB_OUT)/verilator -o tb_top \
 		$(TOPTB_RTL) $(TOPTB_BENCH)
 
 # Every register and memory starts from a value drawn at run time
 $(TOPTB_X_BIN): $(TOPTB_SOURCES)
 	mkdir -p $(TOPTB_OUT)/verilator_x
-	verilator --binary --timing -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing -j 4 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
 		--x-initial unique --x-assign unique \
 		--top-module tb_top -Itb/top --Mdir $(TOPTB_OUT)/verilator_x -o tb_top \
 		$(TOPTB_RTL) $(TOPTB_BENCH)
 
 $(TOPTB_PRIMITIVES_BIN): tb/primitives/ecp5_clocking.sv tb/top/dac_receiver.sv tb/top/primitives_check.sv
 	mkdir -p $(TOPTB_OUT)/primitives
-	verilator --binary --timing -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing -j 4 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
 		--top-module primitives_check --Mdir $(TOPTB_OUT)/primitives -o primitives_check $^
 
 TOPTB_RUN = $(PYTHON) tb/top/run_tests.py --list tb/top/tests.list --tool $(BUILD)/model/awg_model \

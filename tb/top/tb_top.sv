@@ -9,8 +9,6 @@
 
 module tb_top;
 
-  import ecp5_sim::set_reference;
-
   // Port cycles from the time base at the pins' bit time 0 back to the
   // sample's own time: bridge read 2, gearbox register 1, ODDRX2F 1.
   localparam int OUTPUT_DELAY = 4;
@@ -49,91 +47,7 @@ module tb_top;
     end
   endtask
 
-  function automatic real fraction(input string name, input int unsigned count);
-    return real'(ecp5_sim::draw(name, count, 1000000)) / 1.0e6;
-  endfunction
-
-  function automatic int unsigned pick(input string name, input int unsigned count, input int unsigned range);
-    return ecp5_sim::draw(name, count, range);
-  endfunction
-
-  // Reference, 150 MHz with a static offset of up to 45 ppm and a 5 ppm wander
-  bit      reference_on = 1'b1;
-  real     reference_ppm, reference_wander_period;
-  realtime reference_next = 0;
-  longint  reference_cycles = 0;
-  longint  reference_edge = 0;
-  longint  reference_last_edge = 0;
-
-  initial begin
-    reference_ppm = 90.0 * fraction("tb.reference", 0) - 45.0;
-    reference_wander_period = 20.0e6 + 40.0e6 * fraction("tb.reference", 1);
-    #(6666.0 * fraction("tb.reference", 2));
-    reference_next = $realtime;
-    forever begin
-      if (!reference_on) begin
-        wait (reference_on);
-        reference_next = $realtime;
-      end
-      reference_next = reference_next + 3333.333
-                       / (1.0 + 1.0e-6 * (reference_ppm + 5.0 * $sin(6.2832 * $realtime / reference_wander_period)));
-      #(reference_next - $realtime);
-      if (reference_on) ref_clk_p = !ref_clk_p;
-    end
-  end
-
-  always @(ref_clk_p) begin
-    set_reference(ref_clk_p);
-    reference_last_edge = longint'($realtime);
-    if (ref_clk_p) begin
-      reference_cycles++;
-      reference_edge = longint'($realtime);
-    end
-  end
-
-  // Oscillator, 25 MHz with its own offset and wander
-  real oscillator_ppm, oscillator_wander_period;
-  realtime oscillator_next = 0;
-
-  initial begin
-    oscillator_ppm = 90.0 * fraction("tb.oscillator", 0) - 45.0;
-    oscillator_wander_period = 20.0e6 + 40.0e6 * fraction("tb.oscillator", 1);
-    #(40000.0 * fraction("tb.oscillator", 2));
-    oscillator_next = $realtime;
-    forever begin
-      oscillator_next = oscillator_next + 20000.0
-                        / (1.0 + 1.0e-6 * (oscillator_ppm + 5.0 * $sin(6.2832 * $realtime / oscillator_wander_period)));
-      #(oscillator_next - $realtime);
-      osc_25m = !osc_25m;
-    end
-  end
-
-  // RGMII receive clock, 125 MHz from the PHY, with idle-pattern traffic
-  bit  rgmii_on = 1'b1;
-  real rgmii_ppm;
-  realtime rgmii_next = 0;
-
-  initial begin
-    rgmii_ppm = 200.0 * fraction("tb.rgmii", 0) - 100.0;
-    #(8000.0 * fraction("tb.rgmii", 1));
-    rgmii_next = $realtime;
-    forever begin
-      if (!rgmii_on) begin
-        wait (rgmii_on);
-        rgmii_next = $realtime;
-      end
-      rgmii_next = rgmii_next + 4000.0 / (1.0 + 1.0e-6 * rgmii_ppm);
-      #(rgmii_next - $realtime);
-      if (rgmii_on) rgmii_rxc = !rgmii_rxc;
-    end
-  end
-
-  bit rgmii_traffic = 1'b0;
-  always @(rgmii_rxc) begin
-    #1000;
-    rgmii_rx_ctl = rgmii_traffic;
-    rgmii_rxd = rgmii_traffic ? rgmii_rxd + 4'd5 : 4'd0;
-  end
+  `include "../common/bench_clocks.svh"
 
   // DAC receivers
   dac_receiver receiver_a (.data(dac_a_d_p), .frame(dac_a_frame_p), .clock(dac_a_clk_p),
@@ -173,15 +87,28 @@ module tb_top;
     host_period_high = 0;
   endtask
 
-  // Host bus, driven by force on the host port's request registers
+  // Host, network and PHY on the RGMII pins
+  `include "../common/host_link.svh"
+
+  // The port is in reset from the start until its first release
+  initial link_reset_begin();
+  always @(negedge dut.host_rst_n) link_reset_begin();
+  always @(posedge dut.host_rst_n) link_reset_end();
+
+  // Requests and responses at the bus crossing, counted where the host port
+  // meets it. A host reset drops a request in flight.
   int unsigned bus_requests = 0;
   int unsigned bus_responses = 0;
 
-  always @(posedge dut.host_clk)
+  always @(posedge dut.host_clk) begin
+    if (dut.bus_valid === 1'b1 && dut.bus_ready === 1'b1) bus_requests++;
     if (dut.bus_response === 1'b1) begin
       bus_responses++;
       if ($test$plusargs("bus_trace")) $display("%0t response %0d status %0d", $realtime, bus_responses, dut.bus_status);
     end
+  end
+
+  always @(negedge dut.host_rst_n) bus_requests = bus_responses;
 
   localparam logic [1:0] STATUS_OK   = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd1;
@@ -198,15 +125,85 @@ module tb_top;
     return {2'(channel), 2'd2, 3'd0, 13'(word)};
   endfunction
 
-  // Presents one request for one host cycle and waits for its response.
-  // answered is 0 when none came within 400 host cycles, or when a host reset
-  // dropped the request, which sets bus_dropped. With now set the request goes out at once, which
-  // must be at a falling host clock edge.
-  bit bus_dropped = 1'b0;
+  // One word written or read with one command over the host port. The
+  // protocol's status comes back in bus_code and as the bus's two-bit status
+  // (busy for refused-busy and engine-in-reset, 3 for engine-error).
+  // answered is 0 when no answer came after every resend, or when a host
+  // reset took the command, which sets bus_dropped. With now set the frame
+  // goes out at once with the least gap and no network faults.
+  bit          bus_dropped = 1'b0;
+  logic [15:0] bus_code;
+  int unsigned bus_commands = 0;
 
   task automatic bus_access(input bit write, input logic [19:0] address, input logic [63:0] data,
                             output logic [1:0] status, output logic [63:0] rdata, output bit answered,
                             input bit now = 1'b0);
+    reply_t reply;
+    octets_t body;
+    int done;
+    body = access(address, 1);
+    if (write) put(body, data, 8);
+    if ($test$plusargs("bus_trace")) $display("%0t command %0d %s %05h", $realtime, bus_commands, write ? "write" : "read", address);
+    bus_commands++;
+    transact(write ? COMMAND_WRITE : COMMAND_READ, body, reply, answered, 6, now);
+    status = 2'bxx;
+    rdata = 'x;
+    bus_code = 16'hFFFF;
+    if (!answered) begin
+      if (dut.host_rst_n !== 1'b1 || model_in_reset) bus_dropped = 1'b1;
+      return;
+    end
+    bus_code = reply.status;
+    if (reply.status == CODE_BAD_SESSION || reply.status == CODE_BAD_SEQUENCE) begin
+      bus_dropped = 1'b1;
+      answered = 1'b0;
+      return;
+    end
+    done = int'(field(reply.payload, 0, 2));
+    check(reply.payload.size() == (write ? 8 : 8 + 8 * done) && done == (reply.status == CODE_OK ? 1 : 0),
+          $sformatf("%s of %05h: count %0d and %0d payload bytes with status %0d", write ? "write" : "read", address,
+                    done, reply.payload.size(), reply.status));
+    case (reply.status)
+      CODE_OK:              status = 2'd0;
+      CODE_BUSY:            status = 2'd1;
+      CODE_ENGINE_IN_RESET: status = 2'd1;
+      CODE_BAD_ADDRESS:     status = 2'd2;
+      CODE_ENGINE_ERROR:    status = 2'd3;
+      default: check(1'b0, $sformatf("status %0d for a one-word access to %05h", reply.status, address));
+    endcase
+    rdata = write || done == 0 ? 64'd0 : field64(reply.payload, 8);
+  endtask
+
+  task automatic bus_write(input logic [19:0] address, input logic [63:0] data, output logic [1:0] status);
+    logic [63:0] rdata;
+    bit answered;
+    bus_access(1'b1, address, data, status, rdata, answered);
+    if (!answered) check(1'b0, $sformatf("response to write %05h", address));
+  endtask
+
+  task automatic bus_read(input logic [19:0] address, output logic [63:0] rdata, output logic [1:0] status);
+    bit answered;
+    bus_access(1'b0, address, '0, status, rdata, answered);
+    if (!answered) check(1'b0, $sformatf("response to read %05h", address));
+  endtask
+
+  // A status block read over the port
+  task automatic read_status_block(output octets_t block, output bit ok);
+    reply_t reply;
+    octets_t none;
+    bit answered;
+    transact(COMMAND_STATUS, none, reply, answered);
+    ok = answered && reply.status == CODE_OK && reply.payload.size() == 32;
+    block = reply.payload;
+  endtask
+
+  // Only where a request must meet a reset in an exact host cycle: the
+  // loader's timing from a frame to its bus request varies with the receive
+  // clock's phase, so these accesses are forced on the host port's request
+  // registers as before.
+  task automatic bus_access_forced(input bit write, input logic [19:0] address, input logic [63:0] data,
+                                   output logic [1:0] status, output logic [63:0] rdata, output bit answered,
+                                   input bit now = 1'b0);
     int unsigned responses_before;
     responses_before = bus_responses;
     if (!now) @(negedge dut.host_clk);
@@ -214,8 +211,6 @@ module tb_top;
     force dut.host_port.bus_write = write;
     force dut.host_port.bus_address = address;
     force dut.host_port.bus_wdata = data;
-    bus_requests++;
-    if ($test$plusargs("bus_trace")) $display("%0t request %0d %s %05h", $realtime, bus_requests, write ? "write" : "read", address);
     // A released variable keeps the forced value until its register next
     // loads, so valid is forced low for a cycle before the release.
     @(negedge dut.host_clk);
@@ -223,7 +218,7 @@ module tb_top;
     answered = 1'b0;
     status = 2'bxx;
     rdata = 'x;
-    for (int cycle = 0; cycle < 400; cycle++) begin
+    for (int cycle = 0; cycle < 4000; cycle++) begin
       if (bus_responses != responses_before) begin
         answered = 1'b1;
         status = dut.bus_status;
@@ -232,7 +227,6 @@ module tb_top;
       end
       if (dut.host_rst_n !== 1'b1) begin
         bus_dropped = 1'b1;
-        bus_requests--;
         break;
       end
       @(negedge dut.host_clk);
@@ -247,22 +241,8 @@ module tb_top;
     release dut.host_port.bus_write;
     release dut.host_port.bus_address;
     release dut.host_port.bus_wdata;
-    // exactly one response
     repeat (4) @(negedge dut.host_clk);
     if (!bus_dropped && bus_responses - responses_before > 1) check(1'b0, $sformatf("one response per request to %05h", address));
-  endtask
-
-  task automatic bus_write(input logic [19:0] address, input logic [63:0] data, output logic [1:0] status);
-    logic [63:0] rdata;
-    bit answered;
-    bus_access(1'b1, address, data, status, rdata, answered);
-    if (!answered) check(1'b0, $sformatf("response to write %05h", address));
-  endtask
-
-  task automatic bus_read(input logic [19:0] address, output logic [63:0] rdata, output logic [1:0] status);
-    bit answered;
-    bus_access(1'b0, address, '0, status, rdata, answered);
-    if (!answered) check(1'b0, $sformatf("response to read %05h", address));
   endtask
 
   // Port A time base, extended past its 16 bits, and the trigger pin
@@ -493,12 +473,19 @@ module tb_top;
     end
   endtask
 
+  // The bench's PHY passes frames while phy_rst_n is still low, because the
+  // 10 ms that the port holds it after power-on would cost minutes of run time
+  // per test.
   task automatic power_up(output bit ok);
     rst_n = 1'b0;
     #(1.0e6 + 2.0e6 * fraction("tb.power", 0));
     rst_n = 1'b1;
     wait_on_reference(400.0e6, ok);
     check(ok, "ports on the reference after power-up");
+    if (ok) begin
+      learn_session(ok);
+      check(ok, $sformatf("ping answered, session %0d, next number %0d", host_session, host_next));
+    end
     if (ok) wait_engine_ready(ok);
   endtask
 
@@ -521,12 +508,39 @@ module tb_top;
   int unsigned write_refusals = 0;
   int unsigned case_draws = 0;
 
+  // Consecutive addresses go in one command of up to 128 words. The first
+  // word that the engine refuses ends its command, and the words after it in
+  // that command count as refused too.
+  int unsigned load_commands = 0;
+
   task automatic load_case(output bit ok);
-    logic [1:0] status;
+    reply_t reply;
+    octets_t body;
+    bit answered;
+    int first, count, done;
     write_refusals = 0;
-    for (int k = 0; k < load_address.size(); k++) begin
-      bus_write(load_address[k], load_data[k], status);
-      if (status !== STATUS_OK) write_refusals++;
+    first = 0;
+    while (first < load_address.size()) begin
+      count = 1;
+      while (first + count < load_address.size() && count < WORDS_PER_COMMAND
+             && load_address[first + count] == load_address[first] + 20'(count)
+             && load_address[first + count][17:16] == load_address[first][17:16])
+        count++;
+      body = access(load_address[first], count);
+      for (int k = 0; k < count; k++) put(body, load_data[first + k], 8);
+      transact(COMMAND_WRITE, body, reply, answered);
+      load_commands++;
+      if (!answered) begin
+        check(1'b0, $sformatf("answer to the write of %0d words at %05h", count, load_address[first]));
+        write_refusals += count;
+      end else begin
+        done = int'(field(reply.payload, 0, 2));
+        check(reply.payload.size() == 8 && (reply.status == CODE_OK ? done == count : done < count),
+              $sformatf("write of %0d words at %05h: %0d moved with status %0d", count, load_address[first], done,
+                        reply.status));
+        if (reply.status != CODE_OK) write_refusals += count - done;
+      end
+      first += count;
     end
     ok = 1'b1;
   endtask
@@ -601,9 +615,11 @@ module tb_top;
       "epoch_wrap": test_epoch_wrap(load_path, expect_path);
       "stale_rows": test_stale_rows(load_path, expect_path);
       "phase_sweep": test_phase_sweep();
+      "hold_overtake": test_hold_overtake();
       default:     check(1'b0, $sformatf("known test name '%s'", test_name));
     endcase
 
+    if (test_name != "divider") link_checks();
     $display("%0d synchronizations, %0d divider slips", synchronizations, divider_slips);
     $display("%s: %0d passed, %0d failed, simulated %0.1f us", test_name, passed, failed, $realtime / 1.0e6);
     if (failed > 0 || passed == 0) begin

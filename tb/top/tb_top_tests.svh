@@ -120,9 +120,8 @@
 
       // engine reset on even iterations, reference removed and restored on odd ones
       if (iteration % 2 == 0) begin
-        force dut.host_port.engine_reset = 1'b1;
         #(200000 + 800000 * fraction("tb.latency.reset", iteration));
-        release dut.host_port.engine_reset;
+        reset_command(3'b001, $sformatf("iteration %0d", iteration));
 
         // the rows missed across the reset show as one underflow up to L port cycles later
         #2.0e6;
@@ -299,23 +298,49 @@
 
   // 6: each domain's reset alone in mid-traffic, with an access in the first
   // cycle after the reset ends
+  localparam logic [63:0] IDENTITY = 64'h5741_4C44_0001_0000;
+  localparam logic [19:0] CONTROL_REGISTER = 20'h3_0080;
+
+  task automatic reset_command(input logic [2:0] bits, input string what);
+    logic [1:0] status;
+    bus_write(CONTROL_REGISTER, 64'(bits), status);
+    check(status === STATUS_OK, {what, ": reset written to the control register"});
+  endtask
+
+  // Reads of the identity. Each is answered with it, or with engine-in-reset
+  // while the engine is in reset, held or clearing, or taken by a host reset.
   bit traffic_on = 1'b0;
+  bit traffic_running = 1'b0;
   int unsigned traffic_errors = 0;
   int unsigned traffic_reads = 0;
+  int unsigned traffic_in_reset = 0;
+  int unsigned traffic_dropped = 0;
 
   task automatic traffic();
     logic [63:0] rdata;
     logic [1:0] status;
     bit answered;
+    traffic_running = 1'b1;
     while (traffic_on) begin
       bus_dropped = 1'b0;
       bus_access(1'b0, global_register(0), '0, status, rdata, answered);
       traffic_reads++;
-      if (!bus_dropped && (!answered || (status === STATUS_OK && rdata !== 64'h5741_4C44_0001_0000))) begin
+      if (bus_dropped || link_abort) traffic_dropped++;
+      else if (answered && bus_code == CODE_ENGINE_IN_RESET) traffic_in_reset++;
+      else if (!answered || status !== STATUS_OK || rdata !== IDENTITY) begin
         traffic_errors++;
-        $display("traffic read at %0t ps: answered %0d, status %0d, data %016h", $realtime, answered, status, rdata);
+        $display("traffic read at %0t ps: answered %0d, status %0d, data %016h", $realtime, answered, bus_code, rdata);
       end
     end
+    traffic_running = 1'b0;
+  endtask
+
+  // Traffic stops at once, as a host would lose the command in flight
+  task automatic traffic_cut();
+    traffic_on = 1'b0;
+    link_abort = 1'b1;
+    while (traffic_running) #20000;
+    link_abort = 1'b0;
   endtask
 
   task automatic first_access(input string what, input bit expect_ok, input bit now = 1'b0);
@@ -323,15 +348,54 @@
     logic [1:0] status;
     bit answered;
     bus_access(1'b0, global_register(0), '0, status, rdata, answered, now);
-    $display("%s: first access answered %0d, status %0d, data %016h", what, answered, status, rdata);
+    $display("%s: first access answered %0d, status %0d, data %016h", what, answered, bus_code, rdata);
     check(answered, {what, ": first access answered"});
-    if (expect_ok) check(status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000, {what, ": first access served"});
-    else check(status === STATUS_BUSY || (status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000),
-               {what, ": first access served or refused busy"});
+    if (expect_ok) check(status === STATUS_OK && rdata === IDENTITY, {what, ": first access served"});
+    else check(bus_code == CODE_ENGINE_IN_RESET || (status === STATUS_OK && rdata === IDENTITY),
+               {what, ": first access served or answered engine-in-reset"});
+  endtask
+
+  // Exactly in a given host cycle, forced on the host port's request registers
+  task automatic first_access_forced(input string what, input bit expect_ok);
+    logic [63:0] rdata;
+    logic [1:0] status;
+    bit answered;
+    bus_access_forced(1'b0, global_register(0), '0, status, rdata, answered, 1'b1);
+    $display("%s: forced access answered %0d, status %0d, data %016h", what, answered, status, rdata);
+    check(answered, {what, ": forced access answered"});
+    if (expect_ok) check(status === STATUS_OK && rdata === IDENTITY, {what, ": forced access served"});
+    else check(status === STATUS_BUSY, {what, ": forced access refused busy"});
+  endtask
+
+  // A frame in the first receive clock cycle after a host-port reset ends. It
+  // carries the old session, as from a host that has not yet seen the new
+  // session's broadcast, so it must be refused with bad-session and the new
+  // state. The next command, in the new session, must execute.
+  task automatic first_frame_after_host_reset(input string what, input logic [15:0] old_session);
+    reply_t reply;
+    bit answered;
+    logic [15:0] want_session;
+    logic [63:0] rdata;
+    logic [1:0] status;
+    phy_flush();
+    @(negedge rgmii_rxc);
+    host_session = old_session;
+    transact(COMMAND_READ, access(global_register(0), 1), reply, answered, 6, 1'b1);
+    want_session = old_session == 16'hFFFF ? 16'd1 : old_session + 16'd1;
+    $display("%s: first frame answered %0d, status %0d, session %0d, state %016h", what, answered, reply.status,
+             reply.session, field64(reply.payload, 0));
+    check(answered && reply.status == CODE_BAD_SESSION && reply.session == old_session
+          && state_payload(reply, want_session, 0),
+          {what, ": first frame refused with bad-session and the new session at number 0"});
+    bus_access(1'b0, 20'h3_0083, '0, status, rdata, answered);
+    check(answered && status === STATUS_OK && rdata === 64'h0000_0200_5741_0001 && host_session == want_session,
+          {what, ": first command of the new session executes"});
+    while ($realtime - model_release < 20.0e6) #1.0e6;
+    check(session_broadcasts >= 1, {what, ": broadcast at the start of the session"});
   endtask
 
   // The engine clears its descriptors for 512 engine cycles after a reset and
-  // is answered busy until then, so this polls with a gap for up to 100 us.
+  // answers engine-in-reset until then, so this polls with a gap for up to 100 us.
   task automatic wait_engine(input string what);
     logic [63:0] rdata;
     logic [1:0] status;
@@ -356,11 +420,19 @@
           $sformatf("%s: %0d samples match the model (%0d, %0d mismatches)", what, samples, mismatches[0], mismatches[1]));
   endtask
 
+  task automatic compare_to_end(input longint base, input string what);
+    while (time_a < base + expect_first + compare_limit + 64) #100000;
+    comparing = 1'b0;
+    check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == compare_limit && compared[1] == compare_limit,
+          $sformatf("%s: the DAC ports play on unchanged (%0d, %0d mismatches)", what, mismatches[0], mismatches[1]));
+  endtask
+
   task automatic test_resets(input string load_path, input string expect_path);
     bit ok;
     longint base;
     logic [63:0] rdata;
     logic [1:0] status;
+    logic [15:0] session;
     read_case(load_path, expect_path, ok);
     if (!ok) return;
     power_up(ok);
@@ -380,64 +452,71 @@
           #(8.0e6 + 2.0e6 * fraction("tb.resets", 0));
           errors = receiver_a.framing_errors + receiver_b.framing_errors;
           host_period_clear();
-          traffic_on = 1'b0;
+          session = host_session;
           rst_n = 1'b0;
+          traffic_cut();
           #(50000 + 450000 * fraction("tb.resets", 1));
           rst_n = 1'b1;
           @(posedge dut.host_rst_n);
-          first_access("host reset from rst_n", 1'b1);
+          first_frame_after_host_reset("host reset from rst_n", session);
         end
       join
-      while (time_a < base + expect_first + compare_limit + 64) #100000;
-      comparing = 1'b0;
-      check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == compare_limit && compared[1] == compare_limit,
-            "host reset: the DAC ports play on unchanged");
+      compare_to_end(base, "host reset from rst_n");
       check(led[0] === 1'b1 && errors == receiver_a.framing_errors + receiver_b.framing_errors,
             "host reset: the DAC clocks and loss detection are unaffected");
       check(host_period_low > 7990 && host_period_high < 8010, "host reset: host clock keeps running");
-      $display("traffic: %0d reads, %0d errors", traffic_reads, traffic_errors);
     end
 
-    // host reset by the host port's own request
-    traffic_on = 1'b1;
-    fork
-      traffic();
-      begin
-        #2.0e6;
-        @(negedge dut.host_clk);
-        traffic_on = 1'b0;
-        force dut.host_port.host_reset = 1'b1;
-        @(negedge dut.host_clk);
-        force dut.host_port.host_reset = 1'b0;
-        @(posedge dut.host_rst_n);
-        release dut.host_port.host_reset;
-        first_access("host reset by request", 1'b1);
-      end
-    join
-    check(led[0] === 1'b1, "host reset by request: ports stay on the reference");
-
-    // engine reset in a running tone
+    // host reset by a command, with traffic in the delay before it starts
     begin
-      tone_from_now(base);
-      #(3.0e6 + 1.0e6 * fraction("tb.resets", 2));
-      check(last_nonzero[0] > longint'($realtime) - 100000, "engine reset: tone playing before");
+      int cycles;
+      session = host_session;
+      reset_command(3'b010, "host reset by command");
       traffic_on = 1'b1;
       fork
         traffic();
         begin
-          #1.0e6;
+          cycles = 0;
           @(negedge dut.host_clk);
-          force dut.host_port.engine_reset = 1'b1;
-          #(200000 + 300000 * fraction("tb.resets", 3));
-          traffic_on = 1'b0;
+          while (dut.host_rst_n === 1'b1 && cycles < 5000) begin
+            @(posedge dut.host_clk);
+            cycles++;
+          end
+          traffic_cut();
+          @(posedge dut.host_rst_n);
+          first_frame_after_host_reset("host reset by command", session);
         end
       join
-      @(negedge dut.host_clk);
-      release dut.host_port.engine_reset;
-      first_access("engine reset request released", 1'b0, 1'b1);
-      if (dut.engine_rst_n !== 1'b1) @(posedge dut.engine_rst_n);
-      first_access("engine reset ended", 1'b0);
-      wait_engine("engine reset");
+      $display("host reset by command: %0d host cycles after its answer arrived", cycles);
+      check(cycles >= 1 && cycles <= 4096, "host reset by command: after the answer is out, within 4,096 cycles");
+      check(led[0] === 1'b1, "host reset by command: ports stay on the reference");
+    end
+
+    // engine reset by a command in a running tone, between reads
+    begin
+      octets_t block;
+      int unsigned in_reset_before;
+      bit ok_seen, order_kept;
+      tone_from_now(base);
+      #(3.0e6 + 1.0e6 * fraction("tb.resets", 2));
+      check(last_nonzero[0] > longint'($realtime) - 100000, "engine reset: tone playing before");
+      repeat (3) first_access("engine reset: before", 1'b1);
+      reset_command(3'b001, "engine reset");
+      read_status_block(block, ok);
+      check(ok && field(block, 2, 2) & 32'h2, "engine reset: status block shows the engine in reset");
+      in_reset_before = traffic_in_reset;
+      ok_seen = 1'b0;
+      order_kept = 1'b1;
+      for (int k = 0; k < 100 && !ok_seen; k++) begin
+        bus_access(1'b0, global_register(0), '0, status, rdata, ok);
+        if (ok && bus_code == CODE_ENGINE_IN_RESET) traffic_in_reset++;
+        else if (ok && status === STATUS_OK && rdata === IDENTITY) ok_seen = 1'b1;
+        else order_kept = 1'b0;
+      end
+      $display("engine reset: %0d reads answered engine-in-reset before the engine served again",
+               traffic_in_reset - in_reset_before);
+      check(ok_seen && order_kept && traffic_in_reset > in_reset_before,
+            "engine reset: reads answered engine-in-reset, then served");
       #3.0e6;
       check(last_nonzero[0] < longint'($realtime) - 1500000 && last_nonzero[1] < longint'($realtime) - 1500000,
             "engine reset: rows stop and both ports send zero");
@@ -447,10 +526,28 @@
       check(status === STATUS_OK && rdata[15:0] == 16'd16384, "engine reset: gain back to its reset value");
       bus_read(load_address[0], rdata, status);
       check(status === STATUS_OK && rdata === load_data[0], "engine reset: waveform memory kept");
+      check(dut.host_rst_n === 1'b1 && led[0] === 1'b1, "engine reset: host port and DAC clocks keep running");
       compare_run(2000, "engine reset: a new run");
     end
 
-    // the port domain's reset by force, outside a synchronization
+    // Accesses in the exact cycles where the engine reset's request ends, the
+    // engine leaves reset and the crossing takes requests again. The loader
+    // cannot place a request in a given cycle, so these are forced.
+    begin
+      reset_command(3'b001, "engine reset for the forced accesses");
+      if (dut.engine_reset === 1'b1) @(negedge dut.engine_reset);
+      @(negedge dut.host_clk);
+      first_access_forced("engine reset request ended", 1'b0);
+      if (dut.engine_rst_n !== 1'b1) @(posedge dut.engine_rst_n);
+      @(negedge dut.host_clk);
+      first_access_forced("engine reset ended", 1'b0);
+      if (dut.engine_blocked !== 1'b0) @(negedge dut.engine_blocked);
+      @(negedge dut.host_clk);
+      first_access_forced("engine descriptors cleared", 1'b1);
+    end
+
+    // the port domain's reset by force, outside a synchronization. Its only
+    // source is a synchronization, so no pin or frame reaches it alone.
     begin
       logic [2:0] epoch;
       tone_from_now(base);
@@ -468,11 +565,11 @@
           check(`TIME_BASE == 0, "port reset: time base held at zero");
           check(last_nonzero[0] < longint'($realtime) - 20000 && last_nonzero[1] < longint'($realtime) - 20000,
                 "port reset: ports send zero");
+          @(negedge dut.host_clk);
+          release `PORT_RESET;
           traffic_on = 1'b0;
         end
       join
-      @(negedge dut.host_clk);
-      release `PORT_RESET;
       first_access("port reset", 1'b0, 1'b1);
       #5.0e6;
       check(dut.epoch != epoch, "port reset: a full synchronization followed");
@@ -484,37 +581,112 @@
       check_pins_clean("port reset: a new run");
     end
 
-    // RGMII receive clock lost in mid-frame
+    // RGMII receive clock lost for 1 us in the middle of a command frame. The
+    // cut frame gets no answer, and the host's resend goes out in the first
+    // receive clock cycle after the receive side leaves its reset.
     begin
+      reply_t reply;
+      bit answered;
+      logic [31:0] number;
       tone_from_now(base);
       compare_limit = 3000;
       case_base = 16'(base);
       comparing = 1'b1;
-      rgmii_traffic = 1'b1;
       host_period_clear();
       #2.0e6;
-      rgmii_on = 1'b0;
-      #1.0e6;
-      rgmii_on = 1'b1;
-      rgmii_traffic = 1'b0;
-      @(posedge rgmii_rxc);
-      first_access("RGMII receive", 1'b1);
-      while (time_a < base + expect_first + compare_limit + 64) #100000;
-      comparing = 1'b0;
-      check(mismatches[0] == 0 && mismatches[1] == 0 && compared[0] == compare_limit && compared[1] == compare_limit,
-            "RGMII receive loss: the DAC ports play on unchanged");
+      number = host_next;
+      fork
+        transact(COMMAND_READ, access(global_register(0), 1), reply, answered, 6, 1'b1);
+        begin
+          while (!phy_in_frame) #1000;
+          #(200000 + 200000 * fraction("tb.resets", 5));
+          rgmii_on = 1'b0;
+          #1.0e6;
+          check(dut.host_port.host.core.receive_rst_n === 1'b0, "RGMII receive: receive side in reset without its clock");
+          link_abort = 1'b1;
+          rgmii_on = 1'b1;
+        end
+      join
+      link_abort = 1'b0;
+      check(!answered, "RGMII receive: the cut frame is not answered");
+      phy_flush();
+      if (dut.host_port.host.core.receive_rst_n !== 1'b1) @(posedge dut.host_port.host.core.receive_rst_n);
+      transact(COMMAND_READ, access(global_register(0), 1), reply, answered, 1, 1'b1);
+      check(answered && reply.sequence_number == number && reply.status == CODE_OK
+            && field64(reply.payload, 8) == IDENTITY,
+            "RGMII receive: the resend in the first cycle after the receive reset executes once");
+      compare_to_end(base, "RGMII receive loss");
       check(host_period_low > 7990 && host_period_high < 8010, "RGMII receive loss: host clock unaffected");
     end
 
+    // Oscillator stopped for 20 us: PLL_HOST loses lock, which resets the
+    // reference monitor and clock select, and with them every other domain
+    begin
+      octets_t block;
+      logic [31:0] uptime;
+      logic [63:0] reference_register;
+      read_status_block(block, ok);
+      uptime = field(block, 24, 4);
+      session = host_session;
+      oscillator_on = 1'b0;
+      #1000;
+      traffic_cut();
+      begin
+        realtime start = $realtime;
+        while (dut.monitor_rst_n !== 1'b0 && $realtime - start < 20.0e6) #100000;
+      end
+      check(dut.monitor_rst_n === 1'b0, "oscillator stop: monitor reset asserted");
+      #20.0e6;
+      oscillator_on = 1'b1;
+      @(posedge dut.monitor_rst_n);
+      #1000;
+      check(dut.clock_unit.select_local === 1'b1 && led[0] === 1'b0, "monitor reset: clock select back on PLL_LOC");
+      @(posedge dut.host_rst_n);
+      first_frame_after_host_reset("monitor reset", session);
+      read_status_block(block, ok);
+      check(ok && field(block, 24, 4) >= uptime, "monitor reset: uptime kept");
+      bus_read(20'h3_0081, reference_register, status);
+      check(status === STATUS_OK && reference_register[15:0] == 16'd0, "monitor reset: loss and failure counts cleared");
+      wait_on_reference(400.0e6, ok);
+      check(ok, "monitor reset: a synchronization back on the reference follows");
+      wait_engine("monitor reset");
+      bus_read(channel_register(0, 4), rdata, status);
+      check(status === STATUS_OK && rdata[15:0] == 16'd16384, "monitor reset: engine registers reset");
+      mark_pins();
+      compare_run(2000, "monitor reset: a new run");
+      check_pins_clean("monitor reset: a new run");
+    end
+
+    $display("traffic: %0d reads, %0d engine-in-reset, %0d dropped by resets, %0d errors", traffic_reads,
+             traffic_in_reset, traffic_dropped, traffic_errors);
     check(traffic_errors == 0, $sformatf("traffic reads answered correctly (%0d errors)", traffic_errors));
   endtask
 
-  // 6: engine reset at every host-cycle offset around a write (R7)
+  // 6: engine reset at every host-cycle offset around a write (R7). The write
+  // goes over the host port. Its bus request comes a number of host cycles
+  // after the frame's last byte that the write before it measures, and the
+  // reset, which the loader cannot place in a given cycle, is forced on the
+  // host port's request line at the drawn offset from there.
+  longint host_cycle = 0;
+  longint request_cycle = 0;
+  longint frame_end_cycle = 0;
+  bit     request_last = 1'b0;
+
+  always @(posedge dut.host_clk) begin
+    host_cycle++;
+    if (dut.bus_valid === 1'b1 && !request_last) request_cycle = host_cycle;
+    request_last = dut.bus_valid === 1'b1;
+  end
+
+  always @(phy_last_end) frame_end_cycle = host_cycle;
+
   task automatic test_write_reset();
     bit ok;
     logic [63:0] rdata, old_value, new_value;
     logic [1:0] status, write_status;
     int served, refused, first_offset, last_offset;
+    int unsigned rate;
+    longint lead, reset_cycle;
     if (!$value$plusargs("first_offset=%d", first_offset)) first_offset = -8;
     if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 48;
     power_up(ok);
@@ -522,6 +694,9 @@
     served = 0;
     refused = 0;
 
+    // the reset is timed from the frame on the wire, so no other frame may come first
+    rate = network_rate;
+    network_rate = 0;
     for (int offset = first_offset; offset <= last_offset; offset++) begin
       logic [19:0] address;
       address = wave_address(3, 100 + offset - first_offset);
@@ -529,17 +704,18 @@
       new_value = {32'h5A5A_0000, 32'(offset)};
       bus_write(address, old_value, status);
       check(status === STATUS_OK, $sformatf("offset %0d: first write served", offset));
+      lead = request_cycle - frame_end_cycle;
 
-      // reset request of 4 host cycles, offset from the write's request cycle
+      // reset request of 4 host cycles
       fork
+        bus_write(address, new_value, write_status);
         begin
-          if (offset < 0) repeat (-offset) @(negedge dut.host_clk);
-          bus_write(address, new_value, write_status);
-        end
-        begin
-          if (offset > 0) repeat (offset) @(negedge dut.host_clk);
-          @(negedge dut.host_clk);
+          realtime mark;
+          mark = phy_last_end;
+          while (phy_last_end == mark) @(negedge dut.host_clk);
+          repeat (lead + offset > 1 ? lead + offset - 1 : 0) @(negedge dut.host_clk);
           force dut.host_port.engine_reset = 1'b1;
+          reset_cycle = host_cycle;
           repeat (4) @(negedge dut.host_clk);
           release dut.host_port.engine_reset;
         end
@@ -551,11 +727,111 @@
       check(status === STATUS_OK, $sformatf("offset %0d: read back served", offset));
       if (write_status === STATUS_OK) served++;
       else refused++;
+      if ($test$plusargs("offset_trace"))
+        $display("offset %0d: reset %0d host cycles after the request, status %0d", offset,
+                 reset_cycle - request_cycle, bus_code);
       check(write_status === STATUS_OK ? rdata === new_value : rdata === old_value,
-            $sformatf("offset %0d: memory %016h matches the response %0d", offset, rdata, write_status));
+            $sformatf("offset %0d (reset %0d cycles after the request): memory %016h matches the response %0d",
+                      offset, reset_cycle - request_cycle, rdata, write_status));
     end
+    network_rate = rate;
     $display("%0d writes served, %0d refused", served, refused);
     if (last_offset > first_offset) check(served > 0 && refused > 0, "both outcomes seen");
+  endtask
+
+  // 6: a hold that overtakes a write the engine has executed (the clocking
+  // document, "Resets"). The write goes over the host port, and hold is
+  // forced at host-cycle offsets from the engine's acceptance of the word,
+  // because a reference loss cannot be placed to a cycle. The answer must be
+  // ok with the new value, or engine-in-reset with either value, and a word
+  // answered with the error must never be written later.
+  longint engine_accept_cycle = 0;
+
+  always @(posedge dut.engine_clk)
+    if (dut.engine_valid === 1'b1 && dut.engine_ready === 1'b1) engine_accept_cycle = host_cycle;
+
+  task automatic test_hold_overtake();
+    bit ok;
+    logic [63:0] rdata, later, old_value, new_value;
+    logic [1:0] status, write_status;
+    int served, refused_kept, refused_executed, first_offset, last_offset;
+    int unsigned rate;
+    longint lead;
+    if (!$value$plusargs("first_offset=%d", first_offset)) first_offset = -6;
+    if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 40;
+    power_up(ok);
+    if (!ok) return;
+    served = 0;
+    refused_kept = 0;
+    refused_executed = 0;
+    rate = network_rate;
+    network_rate = 0;
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [19:0] address;
+      logic [15:0] write_code;
+      longint accept_mark, hold_cycle, write_accept;
+      address = wave_address(2, 300 + offset - first_offset);
+      old_value = {32'hC3C3_0000, 32'(offset)};
+      new_value = {32'h3C3C_0000, 32'(offset)};
+      bus_write(address, old_value, status);
+      check(status === STATUS_OK, $sformatf("hold offset %0d: first write served", offset));
+      lead = request_cycle - frame_end_cycle;
+      accept_mark = engine_accept_cycle;
+
+      fork
+        begin
+          bus_write(address, new_value, write_status);
+          write_code = bus_code;
+          write_accept = engine_accept_cycle;
+        end
+        begin
+          // negative offsets count back from the host port's request
+          if (offset < 0) begin
+            realtime mark;
+            mark = phy_last_end;
+            while (phy_last_end == mark) @(negedge dut.host_clk);
+            repeat (lead + offset > 0 ? lead + offset : 0) @(negedge dut.host_clk);
+          end else begin
+            while (engine_accept_cycle == accept_mark) @(negedge dut.host_clk);
+            repeat (offset) @(negedge dut.host_clk);
+          end
+          force dut.hold = 1'b1;
+          hold_cycle = host_cycle;
+          repeat (40) @(negedge dut.host_clk);
+          // the sequencer's register keeps a released value until it next
+          // loads, so hold is forced low for a cycle first
+          force dut.hold = 1'b0;
+          @(negedge dut.host_clk);
+          release dut.hold;
+        end
+      join
+
+      wait_engine($sformatf("hold offset %0d", offset));
+      bus_read(address, rdata, status);
+      #2.0e6;
+      bus_read(address, later, status);
+      if (write_status === STATUS_OK) served++;
+      else if (rdata === new_value) refused_executed++;
+      else refused_kept++;
+      if (write_accept != accept_mark)
+        $display("hold offset %0d: hold %0d host cycles after the engine took the word, answer %0d, memory %s",
+                 offset, hold_cycle - write_accept, write_code,
+                 rdata === new_value ? "new" : rdata === old_value ? "old" : "other");
+      else
+        $display("hold offset %0d: the engine never took the word, answer %0d, memory %s", offset, write_code,
+                 rdata === new_value ? "new" : rdata === old_value ? "old" : "other");
+      check(write_status === STATUS_OK ? rdata === new_value
+                                       : write_code == CODE_ENGINE_IN_RESET && (rdata === new_value || rdata === old_value),
+            $sformatf("hold offset %0d: answer %0d and memory %016h agree", offset, write_code, rdata));
+      check(later === rdata, $sformatf("hold offset %0d: no later write", offset));
+    end
+    network_rate = rate;
+    $display("%0d writes served, %0d refused and not executed, %0d refused after the engine executed them",
+             served, refused_kept, refused_executed);
+    check(refused_executed > 0, "the window in which a hold overtakes an executed write was reached");
+    if (first_offset < 0 && last_offset > 30)
+      check(served > 0 && refused_kept > 0, "holds before the request and after the answer were reached too");
   endtask
 
   // 7: no unknown control output after reset, four-state
@@ -645,8 +921,8 @@
   // the model record for record (R9)
   logic [67:0] trace_expected [$];
   logic [31:0] trace_words [$];
-  int unsigned trace_packets_read = 0;
-  int unsigned trace_packets_early = 0;
+  int          trace_packets_read = 0;
+  int          trace_packets_early = 0;
   int unsigned trace_dropped = 0;
   bit          trace_reading = 1'b0;
 
@@ -680,78 +956,89 @@
     if (trace_expected.size() == 0) ok = 1'b0;
   endtask
 
-  // One cycle on a signal of the host port's trace boundary, driven by force
-  // as the bus is
-  task automatic pulse_capture(input bit stop);
-    @(negedge dut.host_clk);
-    if (stop) force dut.host_port.capture_stop = 1'b1;
-    else force dut.host_port.capture_start = 1'b1;
-    @(negedge dut.host_clk);
-    force dut.host_port.capture_stop = 1'b0;
-    force dut.host_port.capture_start = 1'b0;
-    @(negedge dut.host_clk);
-    release dut.host_port.capture_stop;
-    release dut.host_port.capture_start;
+  // Capture start and stop, and trace reads, over the host port
+  int trace_channel = 1;
+
+  task automatic capture_command(input bit start, output logic [15:0] code);
+    octets_t body;
+    reply_t reply;
+    bit answered;
+    put(body, start ? 8'd1 : 8'd0, 1);
+    put(body, 8'(trace_channel), 1);
+    put(body, 16'd0, 2);
+    transact(COMMAND_CAPTURE, body, reply, answered);
+    code = answered ? reply.status : 16'hFFFF;
+    check(answered && reply.payload.size() == 0,
+          $sformatf("capture %s answered with no payload (status %0d)", start ? "start" : "stop", code));
   endtask
 
-  // One packet into trace_words, or a refusal. Words are taken after each
-  // rising host clock edge from the request's own edge on.
-  task automatic read_packet(input int packet, output bit refused, output bit ok);
-    int count;
+  // Packets first to first + count - 1 into trace_words, or a refusal
+  task automatic read_packets(input int first, input int count, output bit refused, output bit ok);
+    octets_t body;
+    reply_t reply, packet;
+    bit answered;
+    realtime start;
+    int received;
+    put(body, 32'(first), 4);
+    put(body, 32'(count), 4);
+    transact(COMMAND_TRACE_READ, body, reply, answered);
     ok = 1'b0;
-    refused = 1'b0;
-    for (int waited = 0; dut.readback_ready !== 1'b1; waited++) begin
-      if (waited > 100000) begin
-        check(1'b0, $sformatf("readback ready for packet %0d", packet));
+    refused = answered && reply.status == CODE_BUSY;
+    if (!answered || refused) return;
+    if (reply.status != CODE_OK || reply.payload.size() != 8 || field(reply.payload, 0, 4) != 32'(first)
+        || field(reply.payload, 4, 4) != 32'(count)) begin
+      check(1'b0, $sformatf("trace read of %0d packets from %0d answered %0d", count, first, reply.status));
+      return;
+    end
+    received = 0;
+    start = $realtime;
+    while ($realtime - start < 50.0e6 + 20.0e6 * count) begin
+      if (trace_packets.size() == 0) begin
+        #100000;
+        continue;
+      end
+      packet = trace_packets.pop_front();
+      if (packet.session != reply.session || packet.sequence_number != reply.sequence_number) continue;
+      if (packet.payload.size() == 8) begin
+        ok = received == count && packet.status == CODE_OK && field(packet.payload, 0, 4) == 32'(first + count)
+             && field(packet.payload, 4, 4) == 0;
+        check(ok, $sformatf("end packet after %0d of %0d packets, status %0d, next %0d", received, count,
+                            packet.status, field(packet.payload, 0, 4)));
         return;
       end
-      @(negedge dut.host_clk);
-    end
-    force dut.host_port.readback_request = 1'b1;
-    force dut.host_port.readback_packet = 16'(packet);
-    count = 0;
-    for (int cycle = 0; cycle < 100000; cycle++) begin
-      @(posedge dut.host_clk);
-      #1;
-      if (cycle == 0) force dut.host_port.readback_request = 1'b0;
-      if (cycle == 1) begin
-        release dut.host_port.readback_request;
-        release dut.host_port.readback_packet;
+      if (packet.payload.size() != 1032 || packet.status != CODE_OK
+          || field(packet.payload, 0, 4) != 32'(first + received) || field(packet.payload, 4, 4) != 0
+          || trace_words.size() != (first + received) * 256) begin
+        check(1'b0, $sformatf("trace packet %0d of the read from %0d: %0d bytes, status %0d, %0d words before it",
+                              field(packet.payload, 0, 4), first, packet.payload.size(), packet.status,
+                              trace_words.size()));
+        return;
       end
-      if (dut.readback_valid === 1'b1) begin
-        if (dut.readback_refused === 1'b1) begin
-          refused = 1'b1;
-          ok = count == 0 && dut.readback_last === 1'b1;
-          break;
-        end
-        if (trace_words.size() != packet * 256 + count) begin
-          $display("ERROR packet %0d word %0d lands at %0d", packet, count, trace_words.size());
-          break;
-        end
-        trace_words.push_back(dut.readback_data);
-        count++;
-        if (dut.readback_last === 1'b1) begin
-          ok = count == 256;
-          break;
-        end
-      end
+      for (int k = 0; k < 256; k++)
+        trace_words.push_back({packet.payload[8 + 4 * k + 3], packet.payload[8 + 4 * k + 2],
+                               packet.payload[8 + 4 * k + 1], packet.payload[8 + 4 * k]});
+      received++;
     end
-    release dut.host_port.readback_request;
-    release dut.host_port.readback_packet;
+    check(1'b0, $sformatf("trace burst of %0d packets from %0d ended", count, first));
   endtask
 
-  // Reads every packet that capture completes while it runs
+  // Reads every packet that capture completes while it runs, as the status
+  // block gives the count
   task automatic trace_reader();
     bit refused, ok;
+    octets_t block;
+    int captured;
     while (trace_reading) begin
-      if (dut.capture_packets > trace_packets_read) begin
-        read_packet(trace_packets_read, refused, ok);
-        check(ok && !refused, $sformatf("packet %0d read during capture", trace_packets_read));
+      read_status_block(block, ok);
+      captured = ok ? int'(field(block, 8, 4)) : 0;
+      if (captured > int'(trace_packets_read)) begin
+        read_packets(trace_packets_read, captured - trace_packets_read, refused, ok);
+        check(ok && !refused, $sformatf("packets %0d to %0d read during capture", trace_packets_read, captured - 1));
         if (!ok || refused) return;
-        trace_packets_read++;
-        trace_packets_early++;
+        trace_packets_early += captured - trace_packets_read;
+        trace_packets_read = captured;
       end else begin
-        @(negedge dut.host_clk);
+        #5.0e6;
       end
     end
   endtask
@@ -766,6 +1053,8 @@
 
   task automatic test_trace(input string load_path, input string expect_path);
     bit ok, refused;
+    logic [15:0] code;
+    octets_t block;
     longint base;
     int records, mismatches_seen, last_packet;
     string trace_path;
@@ -783,14 +1072,19 @@
     check(write_refusals == 0, "set-up writes served");
 
     // the SDRAM is set up 200 us after the host reset
+    foreach (load_address[k])
+      if (load_address[k] == global_register(2)) trace_channel = int'(load_data[k][1:0]);
     while (dut.readback_ready !== 1'b1) @(negedge dut.host_clk);
-    pulse_capture(1'b0);
-    start_case(base);
+    capture_command(1'b1, code);
+    check(code == CODE_OK, "capture started");
 
     // a packet that capture has not completed is refused
-    while (dut.capture_running !== 1'b1) @(negedge dut.host_clk);
-    read_packet(0, refused, ok);
-    check(ok && refused, "packet 0 refused before capture completes it");
+    read_status_block(block, ok);
+    check(ok && field(block, 2, 2) & 32'h4, "status block shows capture running");
+    read_packets(0, 1, refused, ok);
+    check(refused, "packet 0 refused before capture completes it");
+    if (!refused && ok) trace_packets_read = 1;
+    start_case(base);
 
     trace_reading = 1'b1;
     fork
@@ -800,14 +1094,23 @@
         trace_reading = 1'b0;
       end
     join
-    pulse_capture(1'b1);
-    while (dut.capture_running === 1'b1) @(negedge dut.host_clk);
-    last_packet = int'(dut.capture_packets);
-    for (int packet = trace_packets_read; packet < last_packet; packet++) begin
-      read_packet(packet, refused, ok);
-      check(ok && !refused, $sformatf("packet %0d read after capture", packet));
+    capture_command(1'b0, code);
+    check(code == CODE_OK, "capture stopped");
+    for (int k = 0; k < 100; k++) begin
+      read_status_block(block, ok);
+      if (ok && !(field(block, 2, 2) & 32'h4)) break;
+      #2.0e6;
+    end
+    check(ok && !(field(block, 2, 2) & 32'h4), "status block shows capture stopped");
+    last_packet = int'(field(block, 8, 4));
+    while (trace_packets_read < last_packet) begin
+      int count;
+      count = last_packet - trace_packets_read > 16 ? 16 : last_packet - trace_packets_read;
+      read_packets(trace_packets_read, count, refused, ok);
+      check(ok && !refused, $sformatf("packets %0d to %0d read after capture", trace_packets_read,
+                                      trace_packets_read + count - 1));
       if (!ok || refused) break;
-      trace_packets_read++;
+      trace_packets_read += count;
     end
     check_pins_clean("trace");
 
@@ -832,53 +1135,15 @@
     check(bus_requests == bus_responses, "one response per request");
   endtask
 
-  // 9: host-port registers and the resets they give, driven by force on the
-  // loader's side of the bus split
-  task automatic port_access(input bit write, input logic [19:0] address, input logic [63:0] data,
-                             output logic [1:0] status, output logic [63:0] rdata, output bit answered);
-    answered = 1'b0;
-    status = 2'bxx;
-    rdata = 'x;
-    @(negedge dut.host_clk);
-    force dut.host_port.loader_valid = 1'b1;
-    force dut.host_port.loader_write = write;
-    force dut.host_port.loader_address = address;
-    force dut.host_port.loader_wdata = data;
-    for (int cycle = 0; dut.host_port.loader_ready !== 1'b1; cycle++) begin
-      if (cycle == 4000) begin
-        release dut.host_port.loader_valid;
-        return;
-      end
-      @(negedge dut.host_clk);
-    end
-    @(posedge dut.host_clk);
-    #1;
-    force dut.host_port.loader_valid = 1'b0;
-    for (int cycle = 0; cycle < 4000; cycle++) begin
-      if (dut.host_port.loader_response === 1'b1) begin
-        answered = 1'b1;
-        status = dut.host_port.loader_status;
-        rdata = dut.host_port.loader_rdata;
-        break;
-      end
-      @(posedge dut.host_clk);
-      #1;
-    end
-    @(negedge dut.host_clk);
-    release dut.host_port.loader_valid;
-    release dut.host_port.loader_write;
-    release dut.host_port.loader_address;
-    release dut.host_port.loader_wdata;
-  endtask
-
+  // 9: host-port registers and the resets they give, over the host port
   task automatic port_expect(input bit write, input logic [19:0] address, input logic [63:0] data,
                              input logic [1:0] want_status, input logic [63:0] want_rdata, input string what);
     logic [1:0] status;
     logic [63:0] rdata;
     bit answered;
-    port_access(write, address, data, status, rdata, answered);
+    bus_access(write, address, data, status, rdata, answered);
     check(answered && status === want_status && rdata === want_rdata,
-          $sformatf("%s: answered %0d, status %0d, data %016h", what, answered, status, rdata));
+          $sformatf("%s: answered %0d, status %0d, data %016h", what, answered, bus_code, rdata));
   endtask
 
   task automatic test_host_registers();
@@ -899,44 +1164,41 @@
     port_expect(1'b0, 20'h3_0080, '0, 2'd0, 64'h4, "control shows the PHY reset of power-on");
     check(phy_rst_n === 1'b0, "PHY held in reset after power-on");
     port_expect(1'b0, 20'h3_0085, '0, 2'd2, 64'h0, "unused offset refused");
+    check(bus_code == CODE_BAD_ADDRESS, "unused offset answered bad-address");
     port_expect(1'b1, 20'h3_0081, 64'h1, 2'd2, 64'h0, "write of a read-only register refused");
-    port_expect(1'b0, 20'h3_0000, '0, 2'd0, 64'h5741_4C44_0001_0000, "identity from the engine through the split");
+    port_expect(1'b0, 20'h3_0000, '0, 2'd0, IDENTITY, "identity from the engine through the split");
     port_expect(1'b1, 20'h3_0080, 64'h0, 2'd0, 64'h0, "control write of zero");
     check(dut.engine_rst_n === 1'b1 && dut.host_rst_n === 1'b1, "a write of zero resets nothing");
 
-    // engine reset, and engine requests answered busy until it runs again
+    // engine reset, and engine requests answered engine-in-reset until it runs again
     port_expect(1'b1, 20'h3_0080, 64'h1, 2'd0, 64'h0, "engine reset written");
-    cycles = 0;
-    while (dut.engine_rst_n === 1'b1 && cycles < 100) begin
-      @(negedge dut.host_clk);
-      cycles++;
-    end
-    check(dut.engine_rst_n === 1'b0, $sformatf("engine in reset %0d host cycles after the write", cycles));
+    check(dut.engine_rst_n === 1'b0 || dut.engine_blocked === 1'b1, "engine in reset when the answer arrives");
     check(dut.host_port.engine_in_reset === 1'b1, "engine in reset shown to the loader");
-    port_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
-    check(answered && status === STATUS_BUSY, "engine request during its reset answered busy");
+    bus_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
+    check(answered && bus_code == CODE_ENGINE_IN_RESET, "engine request during its reset answered engine-in-reset");
+    port_expect(1'b0, 20'h3_0083, '0, 2'd0, 64'h0000_0200_5741_0001, "host-port register served during the engine reset");
     ok = 1'b0;
     for (int k = 0; k < 200 && !ok; k++) begin
-      port_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
-      ok = answered && status === STATUS_OK && rdata === 64'h5741_4C44_0001_0000;
+      bus_access(1'b0, 20'h3_0000, '0, status, rdata, answered);
+      ok = answered && status === STATUS_OK && rdata === IDENTITY;
       if (!ok) repeat (64) @(negedge dut.host_clk);
     end
     check(ok, "engine answers again after its reset");
     check(dut.host_rst_n === 1'b1, "engine reset leaves the host port running");
 
-    // host-port reset, the response first
-    session = dut.host_port.host.core.loader.session;
+    // host-port reset, the answer first
+    session = host_session;
     port_expect(1'b1, 20'h3_0080, 64'h2, 2'd0, 64'h0, "host-port reset written");
-    port_expect(1'b0, 20'h3_0080, '0, 2'd0, 64'h6, "control shows the waiting host-port reset");
     cycles = 0;
     while (dut.host_rst_n === 1'b1 && cycles < 5000) begin
       @(posedge dut.host_clk);
       cycles++;
     end
-    check(cycles >= 4090 && cycles <= 4100, $sformatf("host reset %0d host cycles after the write", cycles));
+    $display("host reset %0d host cycles after the answer arrived", cycles);
+    check(cycles >= 1 && cycles <= 4096, "host reset after its answer is out, within 4,096 cycles");
     @(posedge dut.host_rst_n);
-    port_expect(1'b0, 20'h3_0083, '0, 2'd0, 64'h0000_0200_5741_0001, "access in the first cycle after the host reset");
-    check(dut.host_port.host.core.loader.session == session + 16'd1, "new loader session after the host-port reset");
+    first_frame_after_host_reset("host-port reset", session);
+    port_expect(1'b0, 20'h3_0083, '0, 2'd0, 64'h0000_0200_5741_0001, "station MAC in the new session");
     check(dut.engine_rst_n === 1'b1 && led[0] === 1'b1, "host-port reset leaves the engine and the ports running");
 
     // PHY reset, restarted after the delay
