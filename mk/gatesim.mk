@@ -6,6 +6,7 @@ GATESIM_EXPECT ?= $(GATESIM_OUT)/case.expect
 GATESIM_SECONDS ?= 14400
 GATESIM_YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 GATESIM_BENCH := tb/top/dac_receiver.sv tb/gatesim/tb_gatesim.sv
+GATESIM_INCLUDES := tb/common/bench_clocks.svh tb/common/host_link.svh
 GATESIM_BIN := $(GATESIM_OUT)/obj/tb_gatesim
 GATESIM_RTL_BIN := $(GATESIM_OUT)/rtl/tb_gatesim
 GATESIM_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-WAITCONST -Wno-ZERODLY -Wno-MULTIDRIVEN
@@ -40,12 +41,12 @@ ebr_run = $(1) +table=$(EBR_OUT)/nco_table.hex > $(2) 2>&1; grep -q "^[0-9]* pas
 test-ebr: $(EBR_BENCH) $(EBR_OUT)/nco_table.hex
 	mkdir -p $(EBR_OUT)/verilator $(EBR_OUT)/planted
 	iverilog -g2012 -o $(EBR_OUT)/tb_ebr.vvp -s tb_ebr $(EBR_BENCH)
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_ebr \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_ebr \
 		--Mdir $(EBR_OUT)/verilator -o tb_ebr $(EBR_BENCH) > $(EBR_OUT)/verilator/build.log 2>&1 \
 		|| { grep -m 20 "%Error" $(EBR_OUT)/verilator/build.log; echo "0 passed, 1 failed"; exit 1; }
 	sed 's/line\[20 \* slot/line[18 * slot/' tb/primitives/ecp5_memory.sv > $(EBR_OUT)/planted/ecp5_memory.sv
 	! cmp -s tb/primitives/ecp5_memory.sv $(EBR_OUT)/planted/ecp5_memory.sv
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_ebr \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_ebr \
 		--Mdir $(EBR_OUT)/planted -o tb_ebr $(EBR_PLANTED) > $(EBR_OUT)/planted/build.log 2>&1 \
 		|| { grep -m 20 "%Error" $(EBR_OUT)/planted/build.log; echo "0 passed, 1 failed"; exit 1; }
 	@passed=0; failed=0; \
@@ -65,9 +66,9 @@ $(GATESIM_OUT)/awg_top.v: $(GATESIM_JSON)
 	yosys -q -l $(GATESIM_OUT)/netlist.log -p 'read_json $<; delete t:$$scopeinfo; write_verilog -noattr $@.tmp'
 	mv $@.tmp $@
 
-$(GATESIM_BIN): $(GATESIM_OUT)/awg_top.v $(GATESIM_MODELS) $(GATESIM_BENCH) mk/gatesim.mk
+$(GATESIM_BIN): $(GATESIM_OUT)/awg_top.v $(GATESIM_MODELS) $(GATESIM_BENCH) $(GATESIM_INCLUDES) mk/gatesim.mk
 	mkdir -p $(@D)
-	verilator --binary --timing -j 8 $(GATESIM_WARNINGS) -Wno-MODDUP -I$(GATESIM_YOSYS_SHARE) --timescale 1ps/1ps \
+	verilator --binary --timing -j 4 $(GATESIM_WARNINGS) -Wno-MODDUP -I$(GATESIM_YOSYS_SHARE) -Itb/gatesim --timescale 1ps/1ps \
 		--top-module tb_gatesim --Mdir $(@D) -o tb_gatesim -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
 		$(GATESIM_MODELS) $(GATESIM_OUT)/awg_top.v $(GATESIM_BENCH) > $(@D)/build.log 2>&1 \
 		|| { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
@@ -76,9 +77,9 @@ $(GATESIM_BIN): $(GATESIM_OUT)/awg_top.v $(GATESIM_MODELS) $(GATESIM_BENCH) mk/g
 # This file is read ahead of mk/toptb.mk, so the recipe takes its source list
 # and the prerequisites are listed here.
 $(GATESIM_RTL_BIN): $(wildcard tb/primitives/*.sv rtl/cells/ecp5/*.sv) $(shell cat rtl/engine/files.f rtl/proto/files.f) \
-		$(GATESIM_BENCH)
+		$(GATESIM_BENCH) $(GATESIM_INCLUDES)
 	mkdir -p $(@D)
-	verilator --binary --timing -j 8 $(GATESIM_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing -j 4 $(GATESIM_WARNINGS) -Itb/gatesim --timescale 1ps/1ps \
 		--top-module tb_gatesim --Mdir $(@D) -o tb_gatesim $(TOPTB_RTL) $(GATESIM_BENCH) > $(@D)/build.log 2>&1 \
 		|| { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
 

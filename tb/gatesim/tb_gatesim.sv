@@ -11,20 +11,8 @@ module tb_gatesim;
   // sample's own time: bridge read 2, gearbox register 1, ODDRX2F 1.
   localparam int OUTPUT_DELAY = 4;
 
-  localparam logic [47:0] STATION_MAC  = 48'h02_00_57_41_00_01;
-  localparam logic [31:0] STATION_IP   = {8'd192, 8'd168, 8'd74, 8'd2};
-  localparam logic [47:0] HOST_MAC     = 48'h02_00_00_00_00_0A;
-  localparam logic [31:0] HOST_IP      = {8'd192, 8'd168, 8'd74, 8'd10};
-  localparam logic [15:0] HOST_PORT    = 16'd50000;
-  localparam logic [15:0] COMMAND_PORT = 16'd7400;
-
-  localparam logic [7:0]  COMMAND_PING  = 8'h00;
-  localparam logic [7:0]  COMMAND_WRITE = 8'h01;
-  localparam logic [7:0]  COMMAND_READ  = 8'h02;
-  localparam logic [15:0] STATUS_OK     = 16'd0;
-  localparam logic [63:0] IDENTITY      = 64'h5741_4C44_0001_0000;
+  localparam logic [63:0] IDENTITY         = 64'h5741_4C44_0001_0000;
   localparam logic [19:0] IDENTITY_ADDRESS = {2'd0, 2'd3, 8'd0, 8'd0};
-  localparam int          WORDS_PER_COMMAND = 128;
 
   // Pins
   logic        ref_clk_p = 1'b0;
@@ -57,29 +45,8 @@ module tb_gatesim;
     $display("%s %s at %0.1f us", condition ? "PASS" : "FAIL", what, $realtime / 1.0e6);
   endtask
 
-  // Clocks at fixed offsets from nominal: reference +20 ppm, oscillator -15 ppm, PHY +50 ppm
-  longint reference_cycles = 0;
-  longint reference_edge = 0;
-
-  initial begin
-    #1234;
-    forever #(3333.333 / 1.000020) ref_clk_p = !ref_clk_p;
-  end
-
-  always @(posedge ref_clk_p) begin
-    reference_cycles++;
-    reference_edge = longint'($realtime);
-  end
-
-  initial begin
-    #5678;
-    forever #(20000.0 / 0.999985) osc_25m = !osc_25m;
-  end
-
-  initial begin
-    #2345;
-    forever #(4000.0 / 1.000050) rgmii_rxc = !rgmii_rxc;
-  end
+  // Clocks, drawn from +seed as in the top-level bench
+  `include "../common/bench_clocks.svh"
 
   // DAC receivers
   dac_receiver receiver_a (.data(dac_a_d_p), .frame(dac_a_frame_p), .clock(dac_a_clk_p),
@@ -87,221 +54,18 @@ module tb_gatesim;
   dac_receiver receiver_b (.data(dac_b_d_p), .frame(dac_b_frame_p), .clock(dac_b_clk_p),
                            .time_base(dut.time_base), .reference_cycles, .reference_edge);
 
-  // PHY receive side: bytes centred on the receive clock edges, low nibble first
-  logic [8:0] receive_queue [$];
-  logic [8:0] receive_current = '0;
-
-  always @(negedge rgmii_rxc) begin
-    #2000;
-    receive_current = receive_queue.size() != 0 ? receive_queue.pop_front() : 9'h000;
-    rgmii_rx_ctl = receive_current[8];
-    rgmii_rxd    = receive_current[3:0];
-  end
-
-  always @(posedge rgmii_rxc) begin
-    #2000;
-    rgmii_rxd = receive_current[7:4];
-  end
-
-  // PHY transmit side: frames off the transmit pins, preamble included
-  typedef byte bytes_t [$];
-
-  typedef struct {
-    logic [7:0]  command;
-    logic [15:0] session;
-    logic [15:0] status;
-    logic [31:0] sequence_number;
-    byte         payload [$];
-  } response_t;
-
-  response_t   responses [$];
-  logic [3:0]  transmit_low;
-  logic        transmit_enable = 1'b0;
-  byte         transmit_bytes [$];
-  int unsigned frames_received = 0;
-  int unsigned frames_bad = 0;
-
-  always @(posedge rgmii_txc) begin
-    transmit_low    <= rgmii_txd;
-    transmit_enable <= rgmii_tx_ctl;
-  end
-
-  always @(negedge rgmii_txc)
-    if (transmit_enable === 1'b1) transmit_bytes.push_back({rgmii_txd, transmit_low});
-    else if (transmit_bytes.size() != 0) begin
-      take_frame(transmit_bytes);
-      transmit_bytes.delete();
-    end
-
-  function automatic logic [31:0] crc32(input byte data [$]);
-    logic [31:0] crc = 32'hFFFF_FFFF;
-    foreach (data[i]) begin
-      crc = crc ^ {24'd0, 8'(data[i])};
-      repeat (8) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-    end
-    return ~crc;
-  endfunction
-
-  function automatic logic [31:0] field(input byte data [$], input int offset, input int size);
-    logic [31:0] value = '0;
-    for (int i = 0; i < size; i++) value = {value[23:0], 8'(data[offset + i])};
-    return value;
-  endfunction
-
-  // Responses to our port only; broadcasts and anything else are dropped
-  task automatic take_frame(input byte raw [$]);
-    byte frame [$];
-    int start;
-    logic [31:0] fcs;
-    response_t response;
-    start = -1;
-    foreach (raw[i])
-      if (8'(raw[i]) == 8'hD5) begin
-        start = i + 1;
-        break;
-      end
-    if (start < 0 || raw.size() - start < 64) return;
-    frame = raw[start:$];
-    fcs = {8'(frame[$]), 8'(frame[$ - 1]), 8'(frame[$ - 2]), 8'(frame[$ - 3])};
-    frame = frame[0:$ - 4];
-    frames_received++;
-    if ($test$plusargs("frame_trace"))
-      $display("%0t frame of %0d bytes, type %04h, UDP ports %0d to %0d", $realtime, frame.size(),
-               16'(field(frame, 12, 2)), 16'(field(frame, 34, 2)), 16'(field(frame, 36, 2)));
-    if (crc32(frame) != fcs) begin
-      frames_bad++;
-      return;
-    end
-    if (field(frame, 12, 2) != 32'h0800 || field(frame, 23, 1) != 32'd17 || field(frame, 36, 2) != 32'(HOST_PORT))
-      return;
-    if (field(frame, 42, 2) != 32'h5741 || frame.size() < 58) return;
-    response.command = 8'(field(frame, 45, 1));
-    response.session = 16'(field(frame, 46, 2));
-    response.status = 16'(field(frame, 48, 2));
-    response.sequence_number = field(frame, 50, 4);
-    for (int i = 0; i < int'(field(frame, 54, 2)) && 58 + i < frame.size(); i++)
-      response.payload.push_back(frame[58 + i]);
-    if ($test$plusargs("frame_trace"))
-      $display("%0t response %02h, session %0d, status %0d, number %0d, payload %0d bytes %016h %016h",
-               $realtime, response.command, response.session, response.status, response.sequence_number,
-               response.payload.size(), response.payload.size() >= 8 ? field(response.payload, 0, 4) << 32 |
-               64'(field(response.payload, 4, 4)) : 64'd0, response.payload.size() >= 16 ?
-               {field(response.payload, 8, 4), field(response.payload, 12, 4)} : 64'd0);
-    responses.push_back(response);
-  endtask
-
-  // Host side of the command protocol
-  logic [15:0] session = '0;
-  logic [31:0] next_sequence = '0;
-
-  function automatic void put(ref byte data [$], input logic [63:0] value, input int size);
-    for (int i = size - 1; i >= 0; i--) data.push_back(byte'(value[8 * i +: 8]));
-  endfunction
-
-  task automatic send_command(input logic [7:0] command, input logic [31:0] sequence_number, input bytes_t body);
-    byte udp [$];
-    byte frame [$];
-    logic [31:0] sum;
-    logic [31:0] fcs;
-
-    if ($test$plusargs("frame_trace"))
-      $display("%0t command %02h, session %0d, number %0d, %0d bytes", $realtime, command, session,
-               sequence_number, body.size());
-
-    put(udp, 16'h5741, 2);
-    put(udp, 8'd1, 1);
-    put(udp, command, 1);
-    put(udp, session, 2);
-    put(udp, 16'd0, 2);
-    put(udp, sequence_number, 4);
-    put(udp, 16'(body.size()), 2);
-    put(udp, 16'd0, 2);
-    udp = {udp, body};
-
-    put(frame, STATION_MAC, 6);
-    put(frame, HOST_MAC, 6);
-    put(frame, 16'h0800, 2);
-    put(frame, 16'h4500, 2);
-    put(frame, 16'(28 + udp.size()), 2);
-    put(frame, 32'd0, 4);
-    put(frame, 16'h4011, 2);
-    put(frame, 16'd0, 2);
-    put(frame, HOST_IP, 4);
-    put(frame, STATION_IP, 4);
-    sum = 0;
-    for (int i = 14; i < 34; i += 2) sum += field(frame, i, 2);
-    sum = (sum & 32'hFFFF) + (sum >> 16);
-    sum = (sum & 32'hFFFF) + (sum >> 16);
-    frame[24] = byte'(~sum[15:8]);
-    frame[25] = byte'(~sum[7:0]);
-    put(frame, HOST_PORT, 2);
-    put(frame, COMMAND_PORT, 2);
-    put(frame, 16'(8 + udp.size()), 2);
-    put(frame, 16'd0, 2);
-    frame = {frame, udp};
-    while (frame.size() < 60) frame.push_back(8'h00);
-    fcs = crc32(frame);
-    put(frame, {fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24]}, 4);
-
-    repeat (7) receive_queue.push_back(9'h155);
-    receive_queue.push_back(9'h1D5);
-    foreach (frame[i]) receive_queue.push_back({1'b1, 8'(frame[i])});
-    repeat (12) receive_queue.push_back(9'h000);
-  endtask
-
-  // One command and its response, matched by code and sequence number
-  task automatic transact(input logic [7:0] command, input bytes_t body, output response_t response,
-                          output bit answered);
-    logic [31:0] sequence_number;
-    realtime start;
-    sequence_number = command == COMMAND_PING ? 32'd0 : next_sequence;
-    responses.delete();
-    send_command(command, sequence_number, body);
-    answered = 1'b0;
-    start = $realtime;
-    while (!answered && $realtime - start < 200.0e6) begin
-      #100000;
-      while (responses.size() != 0) begin
-        response = responses.pop_front();
-        if (response.command == (command | 8'h80) && response.sequence_number == sequence_number) answered = 1'b1;
-      end
-    end
-    if (answered && command != COMMAND_PING && response.status != 16'd4 && response.status != 16'd5)
-      next_sequence = next_sequence + 1;
-  endtask
-
-  function automatic bytes_t access(input logic [19:0] address, input int count);
-    bytes_t body;
-    put(body, 32'(address), 4);
-    put(body, 16'(count), 2);
-    put(body, 16'd0, 2);
-    return body;
-  endfunction
-
-  // The ping gives the session and the next sequence number
-  task automatic learn_session(output bit ok);
-    response_t response;
-    bytes_t none;
-    bit answered;
-    transact(COMMAND_PING, none, response, answered);
-    ok = answered && response.payload.size() >= 8;
-    if (ok) begin
-      session = 16'(field(response.payload, 0, 2));
-      next_sequence = field(response.payload, 4, 4);
-    end
-    check(ok, $sformatf("ping answered, session %0d, next number %0d (%0d frames from the port, %0d with a bad FCS)",
-                        session, next_sequence, frames_received, frames_bad));
-  endtask
+  // Host, network and PHY on the RGMII pins
+  `include "../common/host_link.svh"
 
   // The engine answers busy until it leaves hold, so the host polls first
   task automatic wait_engine_ready(output bit ok);
-    response_t response;
+    reply_t response;
     bit answered;
     ok = 1'b0;
     for (int k = 0; k < 200 && !ok; k++) begin
       transact(COMMAND_READ, access(IDENTITY_ADDRESS, 1), response, answered);
-      ok = answered && response.status == STATUS_OK && response.payload.size() >= 16
-           && {field(response.payload, 8, 4), field(response.payload, 12, 4)} == IDENTITY;
+      ok = answered && response.status == CODE_OK && response.payload.size() >= 16
+           && field64(response.payload, 8) == IDENTITY;
       if (!ok) #2.0e6;
     end
     check(ok, "identity read over the host port once the engine runs");
@@ -377,10 +141,10 @@ module tb_gatesim;
 
   // Set-up writes, consecutive addresses batched into one command
   task automatic load_case(output bit ok);
-    response_t response;
+    reply_t response;
     bit answered;
     int first, count, commands, refused;
-    bytes_t body;
+    octets_t body;
     first = 0;
     commands = 0;
     refused = 0;
@@ -392,7 +156,7 @@ module tb_gatesim;
       body = access(load_address[first], count);
       for (int k = 0; k < count; k++) put(body, load_data[first + k], 8);
       transact(COMMAND_WRITE, body, response, answered);
-      if (!answered || response.status != STATUS_OK) begin
+      if (!answered || response.status != CODE_OK) begin
         refused++;
         $display("write of %0d words at %05h: %s, status %0d", count, load_address[first],
                  answered ? "answered" : "no answer", response.status);
@@ -495,7 +259,10 @@ module tb_gatesim;
     end else
       ok = 1'b0;
 
-    if (ok) learn_session(ok);
+    if (ok) begin
+      learn_session(ok);
+      check(ok, $sformatf("ping answered, session %0d, next number %0d", host_session, host_next));
+    end
     if (ok) wait_engine_ready(ok);
     if (ok) load_case(ok);
 
@@ -520,8 +287,8 @@ module tb_gatesim;
             $sformatf("no framing errors after lock (%0d, %0d)", receiver_a.framing_errors - framing_mark[0],
                       receiver_b.framing_errors - framing_mark[1]));
       check(receiver_a.unknown_bits == 0 && receiver_b.unknown_bits == 0, "no unknown bits at the DAC pins");
-      check(frames_bad == 0, $sformatf("%0d frames from the host port, none with a bad FCS", frames_received));
     end
+    link_checks();
 
     $display("finished at %0.1f us, %0d passed, %0d failed", $realtime / 1.0e6, passed, failed);
     $finish;
