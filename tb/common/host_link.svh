@@ -382,7 +382,11 @@
     foreach (expectations[i]) expectations[i].optional = 1'b1;
   endfunction
 
+  // Nothing taken before the reset is answered after it, because the
+  // receive FIFO, the loader and the transmitter all restart.
   function automatic void link_reset_end();
+    optional_lost += expectations.size();
+    expectations.delete();
     model_in_reset = 1'b0;
     model_release = $realtime;
     model_session = model_session == 16'hFFFF ? 16'd1 : model_session + 16'd1;

@@ -375,18 +375,38 @@
     reply_t reply;
     bit answered;
     logic [15:0] want_session;
+    logic [31:0] number;
     logic [63:0] rdata;
     logic [1:0] status;
+    realtime start;
+
+    // straight onto the wire, since the host process may still be leaving
+    // the command that the reset cut
     phy_flush();
-    @(negedge rgmii_rxc);
-    host_session = old_session;
-    transact(COMMAND_READ, access(global_register(0), 1), reply, answered, 6, 1'b1);
+    number = host_next;
+    send_frame(COMMAND_READ, old_session, number, access(global_register(0), 1), FRAME_GOOD, 0);
+    while (traffic_running) #20000;
+    link_abort = 1'b0;
+    answered = 1'b0;
+    start = $realtime;
+    while (!answered && $realtime - start < host_timeout) begin
+      #20000;
+      while (inbox.size() != 0 && !answered) begin
+        reply = inbox.pop_front();
+        answered = reply.command == 8'h82 && reply.session == old_session && reply.sequence_number == number;
+      end
+    end
     want_session = old_session == 16'hFFFF ? 16'd1 : old_session + 16'd1;
     $display("%s: first frame answered %0d, status %0d, session %0d, state %016h", what, answered, reply.status,
              reply.session, field64(reply.payload, 0));
-    check(answered && reply.status == CODE_BAD_SESSION && reply.session == old_session
-          && state_payload(reply, want_session, 0),
+    check(answered && reply.status == CODE_BAD_SESSION && state_payload(reply, want_session, 0),
           {what, ": first frame refused with bad-session and the new session at number 0"});
+    if (answered && reply.payload.size() == 8) begin
+      host_session = 16'(field(reply.payload, 0, 2));
+      host_next = field(reply.payload, 4, 4);
+      host_session_time = $realtime;
+    end
+
     bus_access(1'b0, 20'h3_0083, '0, status, rdata, answered);
     check(answered && status === STATUS_OK && rdata === 64'h0000_0200_5741_0001 && host_session == want_session,
           {what, ": first command of the new session executes"});
@@ -454,7 +474,8 @@
           host_period_clear();
           session = host_session;
           rst_n = 1'b0;
-          traffic_cut();
+          traffic_on = 1'b0;
+          link_abort = 1'b1;
           #(50000 + 450000 * fraction("tb.resets", 1));
           rst_n = 1'b1;
           @(posedge dut.host_rst_n);
@@ -482,7 +503,8 @@
             @(posedge dut.host_clk);
             cycles++;
           end
-          traffic_cut();
+          traffic_on = 1'b0;
+          link_abort = 1'b1;
           @(posedge dut.host_rst_n);
           first_frame_after_host_reset("host reset by command", session);
         end
@@ -495,12 +517,14 @@
     // engine reset by a command in a running tone, between reads
     begin
       octets_t block;
-      int unsigned in_reset_before;
+      int unsigned in_reset_before, rate;
       bit ok_seen, order_kept;
       tone_from_now(base);
       #(3.0e6 + 1.0e6 * fraction("tb.resets", 2));
       check(last_nonzero[0] > longint'($realtime) - 100000, "engine reset: tone playing before");
       repeat (3) first_access("engine reset: before", 1'b1);
+      rate = network_rate;
+      network_rate = 0;
       reset_command(3'b001, "engine reset");
       read_status_block(block, ok);
       check(ok && field(block, 2, 2) & 32'h2, "engine reset: status block shows the engine in reset");
@@ -513,6 +537,7 @@
         else if (ok && status === STATUS_OK && rdata === IDENTITY) ok_seen = 1'b1;
         else order_kept = 1'b0;
       end
+      network_rate = rate;
       $display("engine reset: %0d reads answered engine-in-reset before the engine served again",
                traffic_in_reset - in_reset_before);
       check(ok_seen && order_kept && traffic_in_reset > in_reset_before,
