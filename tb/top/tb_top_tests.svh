@@ -401,6 +401,11 @@
              reply.session, field64(reply.payload, 0));
     check(answered && reply.status == CODE_BAD_SESSION && state_payload(reply, want_session, 0),
           {what, ": first frame refused with bad-session and the new session at number 0"});
+    // an unanswered first frame is not waited for again
+    if (!answered)
+      for (int i = expectations.size() - 1; i >= 0; i--)
+        if (expectations[i].session == old_session && expectations[i].sequence_number == number)
+          expectations.delete(i);
     if (answered && reply.payload.size() == 8) begin
       host_session = 16'(field(reply.payload, 0, 2));
       host_next = field(reply.payload, 4, 4);
