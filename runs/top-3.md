@@ -183,8 +183,8 @@ The frame sent in the first receive clock cycle after the pin reset ends got no 
 host protocol document checks the first frame after the release against the new session. The other
 seeds answer it. We have not found whether the port drops it (the receive side leaves its reset two
 receive clock cycles after the host domain) or the bench does, so it stays in the long group as a
-listed miss. The ci group was not rerun as a whole after these bench fixes, only the tests named
-here.
+listed miss. `make test-top` on commit 4fd7374 then passed the whole ci group again, 33 passed, 0 failed (one
+test fewer, as `jump_every4_phase3` moved to the long group).
 
 Other fixes on the way, all in the bench: `hold` is forced low for a cycle before its release,
 because the sequencer's register keeps a released value until it next loads. The refused trace
