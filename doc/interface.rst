@@ -1,15 +1,93 @@
 Interfaces and registers
 ========================
 
-This document gives what is seen at the ports and registers of the engine and
-of the prototype top. The behaviour behind them is in ``doc/engine.rst`` and
-``doc/clocking.rst``, and the host's packets are in ``doc/host_protocol.rst``.
+The engine is reached through one register bus, is paced by one trigger
+stream and hands its rows to two speed bridges, one per DAC port. In the
+prototype a host port on the gigabit link drives that bus through a clock
+crossing and serves a few registers of its own. This document gives what is
+seen at the pins, at the boundaries of the ASIC source and at every register,
+and the outcome wherever two requests can meet. The behaviour behind it is in
+"Segment waveform engine", the clocks and resets in "Clocks, resets and
+reference loss", the packets in "Host command protocol" and the SDRAM side in
+"Trace store".
+
+Prototype pins
+--------------
+
+``awg_top`` has the ports below. The pin and bank of each port are in the
+constraint file that "Pin and bank plan" generates, and the timing of each
+interface is in "I/O timing". An LVDS port names its positive leg only. The
+bit order of the DAC pairs is in "Clocks, resets and reference loss", section
+"DAC port format".
+
+=====================  =====  ========  =============================================================
+Port                   Dir    Standard  Function
+=====================  =====  ========  =============================================================
+ref_clk_p              in     LVDS      rack reference, 150 MHz
+trig_p                 in     LVDS      trigger, sampled on the rising edge of every port cycle
+dac_a_d_p[7:0]         out    LVDS      DAC port A data, channels 0 and 1, 600 Mb/s a pair
+dac_a_clk_p            out    LVDS      DAC port A clock, 300 MHz, 1010 in every port cycle
+dac_a_frame_p          out    LVDS      DAC port A frame, 1100 in every port cycle
+dac_b_d_p[7:0]         out    LVDS      DAC port B data, channels 2 and 3
+dac_b_clk_p            out    LVDS      DAC port B clock
+dac_b_frame_p          out    LVDS      DAC port B frame
+osc_25m                in     LVCMOS33  local oscillator, 25 MHz
+rst_n                  in     LVCMOS33  host-domain reset, active low, asserted asynchronously
+rgmii_rxc              in     LVCMOS33  RGMII receive clock from the PHY, 125 MHz
+rgmii_rx_ctl           in     LVCMOS33  RGMII receive control
+rgmii_rxd[3:0]         in     LVCMOS33  RGMII receive data
+rgmii_txc              out    LVCMOS33  RGMII transmit clock, 125 MHz, a quarter cycle after the data
+rgmii_tx_ctl           out    LVCMOS33  RGMII transmit control
+rgmii_txd[3:0]         out    LVCMOS33  RGMII transmit data
+mdc                    out    LVCMOS33  held low, because the PHY is used with its strap settings
+mdio                   inout  LVCMOS33  never driven, and its input is not used
+phy_rst_n              out    LVCMOS33  PHY reset, low for 10 ms after power-on and after control bit 2
+led[0]                 out    LVCMOS33  high while the DAC ports run on the reference and no hold is
+                                        raised (0x81 bit 17)
+led[1]                 out    LVCMOS33  high while the reference is lost (0x81 bit 16)
+led[2]                 out    LVCMOS33  high while any channel runs
+led[3]                 out    LVCMOS33  high while any channel is faulted
+sdram_clk              out    LVCMOS33  SDRAM clock, 125 MHz
+sdram_cke              out    LVCMOS33  SDRAM clock enable
+sdram_cs_n             out    LVCMOS33  SDRAM command, chip select
+sdram_ras_n            out    LVCMOS33  SDRAM command, row strobe
+sdram_cas_n            out    LVCMOS33  SDRAM command, column strobe
+sdram_we_n             out    LVCMOS33  SDRAM command, write enable
+sdram_ba[1:0]          out    LVCMOS33  SDRAM bank address
+sdram_a[12:0]          out    LVCMOS33  SDRAM address
+sdram_dqm[3:0]         out    LVCMOS33  SDRAM byte masks, one per byte lane
+sdram_dq[31:0]         inout  LVCMOS33  SDRAM data
+=====================  =====  ========  =============================================================
+
+A DAC port whose port domain is in reset sends zero, which is mid-scale, with
+its clock and frame pairs running whenever the port clock runs. ``led[2]``
+and ``led[3]`` are low while the engine is in reset.
+
+ASIC core boundary
+------------------
+
+``awg_core`` is the ASIC assembly of the engine, its clock divider and both
+bridges. The prototype does not instantiate it, because its engine clock comes
+from a PLL, but the core must elaborate with both wrapper sets. It has the
+ports of the engine, the port-side ports of both bridges with the suffix
+``_a`` or ``_b`` for DAC port A or B, and the ports below.
+
+===============  ===  =====  ======================================================================
+Port             Dir  Width  Function
+===============  ===  =====  ======================================================================
+port_clk_a       in   1      port clock of DAC port A, 150 MHz, also divided by 4 into the engine clock
+port_clk_b       in   1      port clock of DAC port B, 150 MHz
+clock_rst_n      in   1      reset of the divider, active low
+rst_n            in   1      engine reset, asserted asynchronously and released on the second
+                             ``engine_clk`` edge after it rises
+engine_clk       out  1      engine clock, 37.5 MHz
+===============  ===  =====  ======================================================================
 
 Engine boundary
 ---------------
 
 The engine (``awg_engine``) is ASIC source. Every port is synchronous to
-``clk`` except the resets, which are asserted asynchronously and released
+``clk`` except ``rst_n``, which is asserted asynchronously and must be released
 synchronously to ``clk``.
 
 ==================  ===  ======  =================================================
@@ -25,7 +103,7 @@ bus_address         in   20      word address (register map below)
 bus_wdata           in   64      write data
 bus_response        out  1       response present, one cycle
 bus_status          out  2       0 ok, 1 busy, 2 bad address, 3 bad data
-bus_rdata           out  64      read data, zero for a write
+bus_rdata           out  64      read data, zero for a write or a refusal
 tick_valid          in   1       trigger-stream entry present
 tick_time           in   16      time base of the entry's first port cycle
 tick_epoch          in   3       synchronization epoch of the entry
@@ -39,23 +117,49 @@ trace_record        out  68      codes in bits 63:0, tag in bits 67:64
 channel_state       out  4x2     0 idle, 1 waiting, 2 running, 3 faulted
 ==================  ===  ======  =================================================
 
-The bus takes one request at a time. ``bus_ready`` is low in reset, while the
-descriptors are cleared after reset, and from an accepted request until its
-response, which comes between 1 and 16 cycles later. Exactly one response is
-given per accepted request. A request accepted in the cycle that takes entry
-``n`` acts after that entry and before entry ``n + 1``.
+Register bus
+~~~~~~~~~~~~
 
-While ``hold`` is high the engine takes no entries and issues nothing, and
-every channel that is waiting, running or faulted goes back to waiting at its
-start descriptor, as if it had just been armed. Registers and memories are
-kept. When ``hold`` falls, the channels take entries again and wait for their
-first trigger. The clocking unit raises ``hold`` through every port
-synchronization, so a relock re-arms the channels.
+A request is accepted in a cycle in which ``bus_valid`` and ``bus_ready`` are
+both high, and its write flag, address and data are taken in that cycle only.
+Exactly one response follows, with ``bus_response`` high for one cycle, a fixed
+number of cycles after the accepting cycle.
+
+==========================================================  ==============
+Request                                                     Response after
+==========================================================  ==============
+refused with busy or bad address                            1 cycle
+register read or write, command other than an executed arm  1 cycle
+arm of an idle channel, stop bit clear                      3 cycles
+descriptor low half written, or high half refused           3 cycles
+descriptor high half written, descriptor half read          5 cycles
+waveform word read or written                               5 cycles
+==========================================================  ==============
+
+``bus_ready`` is low while ``rst_n`` is low, for the 512 cycles after reset in
+which the descriptors are cleared, and from the cycle after an accepted
+request of 3 or 5 cycles up to the cycle before its response. A new request
+can be accepted in the cycle of a response, so register accesses can follow
+each other every cycle. A reset drops the request in flight without a
+response.
+
+Hold and entries
+~~~~~~~~~~~~~~~~
 
 The engine takes one entry per cycle while ``tick_valid`` is high and produces
 one row per entry, ``row_valid`` following ``tick_valid`` after a fixed
-pipeline delay. A cycle without an entry faults a channel that runs, or that
-waits and has taken an entry since the last hold or reset.
+pipeline delay. It ignores ``tick_valid`` in every cycle in which ``hold`` is
+high. A cycle without an entry, that is ``tick_valid`` low while ``hold`` is
+low, faults every enabled channel that runs, and every enabled channel that
+waits and has taken an entry since it was armed or last held.
+
+While ``hold`` is high the engine issues nothing, and every channel that is
+waiting, running or faulted goes back to waiting at its start descriptor, as
+if it had just been armed. An idle channel is not affected. Registers and
+memories are kept, and the bus is served as at any other time, with the
+re-armed channels counting as waiting. When ``hold`` falls, the channels take
+entries again and wait for their first trigger. The clocking unit raises
+``hold`` through every port synchronization, so a relock re-arms the channels.
 
 Bridge boundary
 ---------------
@@ -79,11 +183,11 @@ time_running         in   1       the time base counts
 local_clock          in   1       port clock from the local oscillator, no row
                                   is checked, changes only in port reset
 sample               out  2x16    codes for the port cycle ``time_base - 2``
-underflow            out  1       one-cycle pulse per run of misses
+underflow            out  1       one-cycle pulse on the first miss after a match
 ===================  ===  ======  ==============================================
 
-The read side has a fixed delay of two port cycles. It sends zero, and checks
-nothing, until the time base has reached ``L`` after it starts counting.
+The read side has a fixed delay of two port cycles. After the time base starts
+counting, it sends zero and checks nothing until the row of time ``L`` is due.
 
 Engine register map
 -------------------
@@ -94,82 +198,161 @@ Bus addresses are of 64-bit words. Bits 19:18 select the channel and bits
 =======  ===================  ===============================================
 Region   Name                 Contents
 =======  ===================  ===============================================
-0        channel registers    bits 7:0 select the register
-1        descriptors          bits 9:1 the index, bit 0 the half (0 is 63:0)
-2        waveform             bits 12:0 the word, 0 to 6,143
-3        global registers     bits 7:0 select the register, channel ignored
+0        channel registers    bits 7:0 select the register, bits 15:8 zero
+1        descriptors          bits 9:1 the index, bit 0 the half (0 is
+                              63:0), bits 15:10 zero
+2        waveform             bits 12:0 the word, 0 to 6,143, bits 15:13 zero
+3        global registers     bits 7:0 select the register, bits 15:8 zero,
+                              channel ignored
 =======  ===================  ===============================================
+
+An address outside these bounds, or an offset that the tables below do not
+list, is refused with bad address. So is a write to a read-only register.
+Bits above a register's width are ignored on a write and read as zero.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-======  ===========  ====  ====================================================
-Offset  Name         R/W   Contents
-======  ===========  ====  ====================================================
-0x00    command      W     bit 0 arm, bit 1 stop (stop wins), reads zero
-0x01    status       R     bits 1:0 state, bits 6:4 fault cause, bit 8 done
-0x02    start        RW    start descriptor, bits 8:0
-0x03    frequency    RW    initial frequency word, bits 31:0
-0x04    gain         RW    bits 15:0, signed, 16,384 is unity (reset value)
-0x05    offset       RW    bits 15:0, signed
-0x06    mix          RW    bit 0 mixer enable
-0x08    corrected    R     corrected single errors, 32 bits, saturating
-0x09    uncorrected  R     uncorrectable errors, 32 bits, saturating
-0x0A    words        R     words issued since the last arm, 48 bits
-======  ===========  ====  ====================================================
+======  ===========  ======  ======  ==============================================
+Offset  Name         Access  Reset   Contents
+======  ===========  ======  ======  ==============================================
+0x00    command      W       ---     bit 0 arm, bit 1 stop (stop wins), reads zero
+0x01    status       R       0       bits 1:0 state, bits 6:4 fault cause, bit 8
+                                     done
+0x02    start        RW      0       start descriptor, bits 8:0
+0x03    frequency    RW      0       frequency word loaded at arm and hold, bits
+                                     31:0
+0x04    gain         RW      0x4000  bits 15:0, signed, 0x4000 (16,384) is unity
+0x05    offset       RW      0       bits 15:0, signed
+0x06    mix          RW      0       bit 0 mixer enable
+0x08    corrected    R       0       corrected single errors, 32 bits
+0x09    uncorrected  R       0       uncorrectable errors, 32 bits
+0x0A    words        R       0       words issued since the last arm or hold, 48
+                                     bits
+======  ===========  ======  ======  ==============================================
 
-Fault causes are 1 loop stack overflow, 2 uncorrectable descriptor record and
-3 trigger stream empty. Done is set when a sequence ends through ``last`` and
-cleared by the next arm.
+Fault causes are 1 loop stack overflow, 2 unusable descriptor record and
+3 trigger stream empty. The cause is cleared by an arm or a hold and kept
+through a stop, so a stopped channel still shows why it faulted. Done is set
+when a sequence ends through ``last`` and cleared by the next arm. An arm of an
+idle channel, and a hold that re-arms a channel, also clear its words count. The error counts take every use of a
+waveform word or descriptor record (see "Segment waveform engine", "Error
+correction") and saturate at 2^32 - 1. Two events of one channel in the same
+cycle are both counted, one of them a few cycles late.
 
 Global registers
 ~~~~~~~~~~~~~~~~
 
-======  ==============  ====  ================================================
-Offset  Name            R/W   Contents
-======  ==============  ====  ================================================
-0x00    identity        R     0x5741_4C44_0001_0000
-0x01    enable          RW    bits 3:0 channel clock enables (reset 0xF)
-0x02    trace           RW    bits 1:0 channel, bit 8 capture enable
-0x03    ecc_flip_data   RW    XORed into data bits of host memory writes
-0x04    ecc_flip_check  RW    bits 7:0 XORed into check bits of host writes
-0x05    tick_misses     R     entries missed while a channel ran, 32 bits
-======  ==============  ====  ================================================
+======  ==============  ======  ======  ================================================
+Offset  Name            Access  Reset   Contents
+======  ==============  ======  ======  ================================================
+0x00    identity        R       ---     0x5741_4C44_0001_0000
+0x01    enable          RW      0xF     bits 3:0 channel clock enables
+0x02    trace           RW      0       bits 1:0 channel, bit 8 capture enable
+0x03    ecc_flip_data   RW      0       XORed into data bits of host memory writes
+0x04    ecc_flip_check  RW      0       bits 7:0 XORed into check bits of host
+                                        memory writes
+0x05    tick_misses     R       0       missing entries that faulted a channel, 32
+                                        bits, saturating
+======  ==============  ======  ======  ================================================
 
 A disabled channel's clock is gated off behind its memories, so its rows are
 zero, but its registers and memories stay accessible. It takes no entries, so
 it neither advances nor faults, and arm, stop and hold still act on its state.
-A host read of waveform memory returns corrected data and is not counted. A
-host read of a descriptor half returns the descriptor rebuilt from the
-engine's two stored words (``doc/engine.rst``, "Descriptor records"), reserved
-bits zero, and is not counted either. An unwritten descriptor reads as zero.
-A descriptor that is written but whose record is not usable, because a word is
-uncorrectable or the record fails its checks, is refused with bad data and
-zero data, so the host port ends a read command at that word. A write to a read-only register is refused with bad address, and bits
-above a register's width are ignored. ``tick_misses`` counts each missing entry
-once if it faults any channel. Capture looks for a new run start
-each time its enable bit is set.
+``tick_misses`` counts each missing entry once if it faults any channel.
+Capture looks for a new run start each time its enable bit is set after being
+clear. In the prototype the trace register belongs to the capture command
+(see "Host command protocol", "Trace readback"), and the host should not write
+it directly.
+
+Descriptor and waveform access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor is written as its low half followed by its high half at the same
+index, as "Segment waveform engine" describes under "Descriptors". The low half
+is answered ok and only held. The high half checks the pair and writes the
+descriptor whole, or is refused with bad data and leaves memory as it was. A
+read of either half returns the descriptor rebuilt from the engine's two
+stored words (see "Segment waveform engine", "Descriptor records"), with
+reserved bits zero. An unwritten descriptor reads as zero. A descriptor that is
+written but whose record is not usable is refused with bad data and zero data,
+so the host port ends a read command at that word. A waveform read returns the
+corrected data. Host reads count no error.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-===============================================  ==========================================
-Meeting                                          Outcome
-===============================================  ==========================================
-Host write or read of a waiting or running       refused with busy, memory unchanged
+=================================================  ==================================================
+Meeting                                            Outcome
+=================================================  ==================================================
+Host write or read of a waiting or running         refused with busy, memory unchanged
 channel's descriptors or waveform
-Host write of a waiting or running channel's     refused with busy
+Host write of a waiting or running channel's       refused with busy, reads are answered
 start, frequency, gain, offset or mix register
-Arm and stop in one write                        stop
-Arm of a waiting, running or faulted channel     ignored, status ok
-Stop at the same cycle as a word boundary        the channel is idle from the next entry
-Trigger in consecutive port cycles               each acts in its own window, rule order
-                                                 decides within a window
-Two triggers in one window                       one event, the window is the unit
-Descriptor write while the channel is idle       takes effect at the next arm
-Register read at any time                        allowed, value of the cycle it is taken
-Request during engine reset                      not accepted (``bus_ready`` low)
-===============================================  ==========================================
+Host access to an idle or faulted channel's        executed
+memories or registers
+Bad address and busy on one request                bad address
+Arm and stop in one write                          stop
+Arm of a waiting, running or faulted channel       ignored, status ok, words count kept
+Stop at the same cycle as a word boundary          the channel is idle from the next entry
+Stop of a faulted channel                          idle, fault cause kept until the next arm
+Stop in the cycle of a fault, a missing entry or   stop, so the channel is idle, and no fault
+the end of the sequence                            cause, done or missing entry is recorded
+Trigger in consecutive port cycles                 each acts in its own window, rule order
+                                                   decides within a window
+Two triggers in one window                         one event, the window is the unit
+Descriptor write while the channel is idle or      takes effect at the next arm, or at the next
+faulted                                            hold for a faulted channel
+Low half, then any request other than a            the low half stays held, a second low half
+high half of the same channel                      replaces it
+High half of another index than the held low half  refused with bad data, the held low half is
+                                                   dropped
+Register read at any time                          allowed, value of the cycle it is taken
+Request during engine reset or descriptor          not accepted (``bus_ready`` low)
+clearing
+Hold while a channel waits, runs or is faulted     re-armed at its start descriptor, waits for a
+                                                   trigger after hold falls, no fault and no
+                                                   missing entry counted
+Hold while a channel is idle                       no effect
+Hold and stop in the same cycle                    stop
+Hold and a fault in the same cycle                 re-armed by the hold, after at most one cycle
+                                                   faulted, and the record's error counts are kept
+Arm accepted while hold is high or as it rises     executed, the channel waits and takes its
+                                                   first trigger after hold falls
+Waveform write to a faulted channel accepted       lands before the re-armed channel fetches a word
+before the hold takes effect
+Descriptor write to a faulted channel accepted in  order free, the re-armed channel may use the old
+the cycle before hold rises, the cycle it rises    or the new start descriptor. In the prototype the
+or the cycle after                                 hold reaches the engine at least two cycles after
+                                                   the last request it accepts, so the write lands
+                                                   first.
+Enable cleared while a channel runs or waits       the channel keeps its place, issues nothing,
+                                                   cannot fault and its rows are zero. Set again,
+                                                   it goes on from the next entry.
+Trace channel changed while capture is enabled     records follow the new channel from the next row
+Capture enable written 1 while already 1           no effect, recording goes on
+Flip registers not zero                            every host memory write of every channel is
+                                                   flipped until they are cleared
+=================================================  ==================================================
+
+Prototype host access
+---------------------
+
+In the prototype the bus is driven by the host port's loader through a clock
+crossing (``awg_bus_crossing``) that holds one request at a time. The crossing
+answers busy at once, without passing the request on, while the host port
+requests an engine reset, while ``hold`` is raised, and until the engine has
+left its reset and cleared its descriptors (520 engine cycles after the reset
+ends) and shows that on its alive flag. A request that was already passed on
+when ``hold`` rises is answered busy as well, because its response cannot
+cross back, and it may have executed once. The engine side drops a request
+that was tagged before the last engine reset or hold, so a request answered
+busy never executes later. The status flag "engine in reset" is set in every
+one of these conditions, and the loader reports a busy answer as
+engine-in-reset while the flag is set, or was set in the cycle before.
+
+The loader ends a command with engine-error when a word is not accepted, or
+not answered, within 1,024 host cycles (8.2 µs).
 
 Host port registers
 -------------------
@@ -177,8 +360,10 @@ Host port registers
 The host port (``awg_host_port``) serves global offsets 0x80 to 0xFF itself.
 They are reached with the ordinary write and read commands, whatever the
 channel bits, and never go through the bus crossing, so they answer while the
-engine is in reset or held. Any other offset of this range is refused with bad
-address, and so is a write to a read-only register.
+engine is in reset or held. The split decodes address bits 17:16 and 7:0 only,
+which the loader's range check makes sufficient. Any other offset of this
+range is refused with bad address, and so is a write to a read-only register.
+The response comes 3 host cycles after the loader's request.
 
 ======  =============  ====  =================  ==========================================================
 Offset  Name           R/W   Reset value        Contents
@@ -187,17 +372,18 @@ Offset  Name           R/W   Reset value        Contents
                                                 (below)
 0x81    reference      R     counts 0           bits 7:0 reference losses, bits 15:8 synchronizations
                                                 given up, bit 16 reference lost, bit 17 DAC ports on
-                                                PLL_REF, bit 18 PLL_LOC locked
+                                                PLL_REF with no hold raised, bit 18 PLL_LOC locked
 0x82    underflows     R     0                  bits 15:0 bridge underflows of port A, bits 31:16 of
                                                 port B
 0x83    station MAC    R     0x0200_5741_0001   MAC address of the host port
 0x84    station IPv4   R     0xC0A8_4A02        IPv4 address of the host port (192.168.74.2)
 ======  =============  ====  =================  ==========================================================
 
-The counts of 0x81 and 0x82 wrap and are cleared only by power-on and the loss
-of PLL_HOST lock, so a host-port or engine reset keeps them. The status
-broadcast carries the reference-loss count of 0x81 as its 16-bit field, so it
-wraps there at 256.
+A synchronization that is given up counts in both fields of 0x81, because it
+is handled as a reference loss. The counts of 0x81 and 0x82 wrap and are
+cleared only by power-on and the loss of PLL_HOST lock, so a host-port or
+engine reset keeps them. The status broadcast carries the reference-loss count
+of 0x81 as its 16-bit field, so it wraps there at 256.
 
 Writing a 1 to a bit of the control register starts that reset. Writing 0
 does nothing, and bits above 2 are ignored. A read shows each reset that is
@@ -213,9 +399,9 @@ Bit  Reset            Effect of writing 1
                       status flag "engine in reset" is set.
 1    host port        The host domain (host port, trace store and the host side of the crossings)
                       is reset for 16 host cycles, starting 4,096 host cycles (32.8 µs) after the
-                      write is answered. A new loader session follows, with its first broadcast.
+                      register write. A new loader session follows, with its first broadcast.
 2    PHY              ``phy_rst_n`` is held low for 1,250,000 host cycles (10 ms), starting
-                      4,096 host cycles after the write is answered. It is also held low for
+                      4,096 host cycles after the register write. It is also held low for
                       that long after power-on, which is why the control register reads 0x4 then.
 ===  ===============  =============================================================================
 
@@ -227,16 +413,98 @@ because a command sent within the delay could execute and lose its response to
 the reset. After bit 2 the session is kept, and the host resends on its
 time-out once the PHY has its link again.
 
+Counters
+~~~~~~~~
+
+Every count that the host can read is listed here with what clears it.
+
+=========================  ===============  ====  ===========  ==================================
+Count                      Where            Bits  At the top   Cleared by
+=========================  ===============  ====  ===========  ==================================
+corrected errors           channel 0x08     32    saturates    engine reset
+uncorrectable errors       channel 0x09     32    saturates    engine reset
+words issued               channel 0x0A     48    not reached  engine reset, arm, hold
+missing entries            global 0x05      32    saturates    engine reset
+reference losses           0x81 bits 7:0    8     wraps        power-on, loss of PLL_HOST lock
+synchronizations given up  0x81 bits 15:8   8     wraps        power-on, loss of PLL_HOST lock
+underflows, per port       0x82             16    wraps        power-on, loss of PLL_HOST lock
+packets captured           status block     17    stops full   capture start, host-port reset
+frames dropped             status block     16    wraps        host-port reset
+broadcast number           status block     32    wraps        host-port reset
+uptime in ms               status block     32    wraps        configuration
+session                    status block     16    skips 0      configuration, and it advances at
+                                                               each host-port reset
+=========================  ===============  ====  ===========  ==================================
+
+The status block and its flags are given in "Host command protocol", section
+"Status broadcast".
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=============================================  ==============================================
-Meeting                                        Outcome
-=============================================  ==============================================
-Bits 0 and 1 in one write                      engine reset at once, host-port reset after
-                                               the delay
-Bit 1 or 2 written again while a reset waits   the delay starts again and both requests are
-                                               kept
-Host reset from ``rst_n`` while a reset waits  the waiting request is dropped
-Read of 0x81 or 0x82                           value of the cycle it is taken
-=============================================  ==============================================
+==============================================  ==============================================
+Meeting                                         Outcome
+==============================================  ==============================================
+Bits 0 and 1 in one write                       engine reset at once, host-port reset after
+                                                the delay
+Bit 1 or 2 written again while a reset waits    the delay starts again and both requests are
+                                                kept
+Bit 0 written while the engine clears its       the engine resets again and the clearing
+descriptors                                     starts over
+Host reset from ``rst_n`` while a reset waits   the waiting request is dropped
+Host reset from ``rst_n`` during the 16-cycle   the request ends early, but the engine reset has
+engine reset request                            started and completes with its clearing
+Host-port reset while a PHY reset runs          the PHY reset runs to its end
+Read of 0x81 or 0x82                            value of the cycle it is taken, the underflow
+                                                counts a few cycles late
+Host-port reset with an engine request in       the engine may execute it, no response reaches
+flight                                          the host, and the new session answers the
+                                                resent command with bad-session
+==============================================  ==============================================
+
+Commands and trace
+------------------
+
+The loader takes one command at a time, and the trace store serves capture
+and readback on one SDRAM. Where their requests meet, the outcome is the
+following. The rules behind it are in "Host command protocol" and "Trace
+store".
+
+==================================================  ================================================
+Meeting                                             Outcome
+==================================================  ================================================
+Repeat of the last command (same session, number    the saved response is sent again, nothing is
+and code)                                           executed
+Command of another session                          bad-session, not executed
+Two hosts in one session                            the first command with the next number
+                                                    executes. The other host's command with that
+                                                    number gets the saved response if its code is
+                                                    the same, so it cannot tell that its command
+                                                    did not execute, and bad-sequence otherwise.
+                                                    A port serves one host.
+Frames arriving while a command executes            held in the receive FIFO, dropped and counted
+                                                    when it is full
+Ping or read status behind a command                answered after the command, with the state
+                                                    after it
+Status broadcast while a command executes           shows the session and next number from just
+                                                    before or just after the update, order free
+Status broadcast due during a trace burst           sent ahead of the next trace packet
+Capture start while capture runs                    refused-busy
+Capture start during a trace burst                  the burst stops after the packet in progress,
+                                                    and its end packet has status refused-busy
+Capture stop while capture is idle                  the writer stays idle, and the status is that of
+                                                    the trace register write
+Trace read while a burst is sent                    refused-busy
+Trace read reaching past the completed packets      refused-busy
+while capture runs
+Capture words and a readback packet                 a write burst starts whenever eight words wait,
+                                                    a read burst only when none do
+Readback of a packet being written                  refused, the packet is not yet counted
+Capture start during a packet read                  the packet finishes with the old data
+Direct host write of the trace register             the engine records, but the SDRAM writer does
+                                                    not start. The records are dropped or held as
+                                                    "Trace store" describes under "Capture", so up
+                                                    to 512 of them can open the next capture.
+Engine reset during capture                         records stop, capture runs until it is stopped
+Host-port reset during capture or a burst           both end, and the packets captured read 0
+==================================================  ================================================
