@@ -194,7 +194,7 @@ Faults
 A channel faults on a loop stack overflow, on a descriptor record it is about
 to use that is not usable (see "Descriptor records" below), and when the
 trigger stream runs dry while it runs, or while it waits after taking an entry
-since the last hold or reset. The stream restarts with a gap of a few cycles
+since its arm or the last hold. The stream restarts with a gap of a few cycles
 after every hold, which must not fault the re-armed channels. A faulted
 channel issues nothing, reports the cause in its status register and stays
 faulted until it is stopped. Stop returns any channel to idle, and the fault

@@ -170,7 +170,7 @@ The session number is a 16-bit counter that is loaded with zero at
 configuration and never reset afterwards. It increments on the first host-clock
 edge after each release of the host-port reset and skips zero, so the first
 session after configuration is 1 and the one after 65,535 is 1 again. The
-counter sits with the reference monitor but takes no reset at all. Any reset
+counter sits in the loader but takes no reset at all. Any reset
 that cleared it would bring back an earlier session number, and the model
 shows that a reused session lets a command from before two resets execute
 again. We use a counter rather than a sample of a free-running value because a
