@@ -32,6 +32,15 @@ package ecp5_sim;
     reference_level = level;
   endfunction
 
+  // Icarus takes no package variable as an assignment target outside the package
+  function automatic void set_port_insertion(input realtime value);
+    port_insertion = value;
+  endfunction
+
+  function automatic void set_reference_jitter(input realtime value);
+    reference_jitter = value;
+  endfunction
+
   function automatic longint unsigned run_seed();
     longint unsigned value;
     if (!$value$plusargs("seed=%d", value)) value = 1;
@@ -355,6 +364,10 @@ module CLKDIVF #(
   output CDIVX
 );
 
+  // imported by name, because Icarus refuses a package-qualified call as a statement
+  import ecp5_sim::set_port_insertion;
+  import ecp5_sim::set_reference_jitter;
+
   string path;
   int unsigned draws = 0;
   bit wrong, faulty;
@@ -370,8 +383,8 @@ module CLKDIVF #(
     path = $sformatf("%m");
     wrong = ecp5_sim::selected("clkdivf_wrong", path);
     faulty = wrong && ecp5_sim::divider_fault_on;
-    if ($value$plusargs("port_insertion_ps=%d", value)) ecp5_sim::port_insertion = real'(value);
-    if ($value$plusargs("reference_jitter_ps=%d", value)) ecp5_sim::reference_jitter = real'(value);
+    if ($value$plusargs("port_insertion_ps=%d", value)) set_port_insertion($itor(value));
+    if ($value$plusargs("reference_jitter_ps=%d", value)) set_reference_jitter($itor(value));
     if (DIV != "2.0") $fatal(1, "%s: CLKDIVF model supports DIV 2.0 only", path);
   end
 
@@ -431,13 +444,13 @@ module CLKDIVF #(
     if (ecp5_sim::port_insertion < ecp5_sim::reference_jitter + 10.0)
       $fatal(1, "%s: port insertion %0.0f ps within 10 ps of the jitter", path, ecp5_sim::port_insertion);
     fork
-      automatic logic held = level;
-      automatic realtime wait_time = delay;
-      begin
-        #(wait_time) out = held;
-      end
+      send_edge(level, delay);
     join_none
   end
+
+  task automatic send_edge(input logic level, input realtime delay);
+    #(delay) out = level;
+  endtask
 
   assign CDIVX = out;
 
