@@ -89,7 +89,9 @@ Findings
        answered with the error, which then means "may have executed once, never
        again", and the host reads back.
      - Top-level test ``write_reset`` resetting the engine at every host-cycle
-       offset from -8 to 48 around a write, checking memory against the response
+       offset from -8 to 48 around a write, checking memory against the response,
+       and ``hold_overtake``, a hold at 47 offsets from the engine taking a word
+       (``runs/top-3.md``)
    * - R8
      - Two EBR per DAC port could not take 128 bits per engine cycle, because one
        write port is at most 36 bits wide.
@@ -218,7 +220,7 @@ Findings
      - Top-level ``phase_sweep`` (200 to 6,800 ps in 200 ps steps, 50 ps jitter,
        10 relocks a step, every step one phase or refused), ``phase_sweep_short``
        in CI, ``runs/top-clock-1.md``. Routed point 4.72 to 4.87 ns, margin 1.39
-       to 1.53 ns on four seeds, ``runs/full-2026-12-20-4.md``
+       to 1.53 ns on four seeds, ``runs/release-1.0.md``
    * - P3
      - The 3-bit epoch advanced on every return to PLL_LOC, and the bridges
        checked rows there. After a loss at time base 6,456 in epoch 2 and eight

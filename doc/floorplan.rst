@@ -10,6 +10,8 @@ the reference for the phase check are at fixed sites as well. The rules are in
 ``constraints/floorplan.tsv``, and ``flow/floorplan.py`` applies them as a
 nextpnr pre-place script. Coordinates are nextpnr tile columns (X, 0 to 126,
 left to right) and rows (Y, 0 to 95, top to bottom).
+The placement of release 1.0 (seed 2) is pictured in ``runs/release-1.0.png``,
+and every seed of that run placed with these rules (``runs/release-1.0.md``).
 
 Why the block RAMs are bound
 ----------------------------

@@ -336,10 +336,14 @@ round trip 4 and 8  the read window at both ends of the board round trip
 tighter figures     the model told a larger tRCD, tRP, tRAS, tRC, tWR, tRFC or tHZ,
                     or a shorter tREFI, or a round trip of 2.5 or 9.5 ns must fail
                     on that check
+host drift          smoke and full_rate with the host clock 37, 100 and -23 ppm
+                    off, the model's read drive following the actual edges
 ==================  ===============================================================
 
 ``make test-trace-full`` runs ``fill_memory``, which fills all 65,536 packets
-at full rate (about 3 minutes). ``make ooc-trace`` places and routes the packer
+at full rate. ``make trace-full`` captures the whole 64 MB from the model's
+records and reads every packet back over UDP through the host port
+(``runs/trace-full-1.md``). ``make ooc-trace`` places and routes the packer
 and controller out of context at 166 MHz, a third above the host clock (run
 record ``runs/ooc-trace-timing.md``).
 

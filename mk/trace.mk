@@ -51,7 +51,7 @@ $(TRACE_BIN): $(TRACE_TB) mk/trace.vlt
 test-trace: $(TRACE_BIN)
 	$(PYTHON) tb/trace/run_tests.py $(TRACE_BIN) tests/cases/trace/runs.list
 
-# the whole memory at full rate, about five minutes
+# the whole memory at full rate
 test-trace-full: $(TRACE_BIN)
 	$(PYTHON) tb/trace/run_tests.py $(TRACE_BIN) tests/cases/trace/full.list
 

@@ -22,10 +22,11 @@ trigger, whatever the clock crossings took.
 | Document | Contents |
 |---|---|
 | `doc/engine.rst` | engine behaviour: descriptors, sequencing, crossfade, SECDED, NCO, rows, bridge |
-| `doc/interface.rst` | engine and bridge ports, register maps, where requests meet |
-| `doc/clocking.rst` | clock tree, port synchronization, resets, reference loss, latency, DAC port format |
+| `doc/interface.rst` | pins, engine and bridge ports, register maps, counters, where requests meet |
+| `doc/clocking.rst` | clock tree, port synchronization, phase check, crossings, resets, reference loss, latency, DAC port format, gearbox window |
+| `doc/io_timing.rst` | timing budgets of the DAC ports, reference, trigger and RGMII |
 | `doc/host_protocol.rst` | UDP command protocol, sessions, status broadcast, trace readback |
-| `doc/trace.rst` | trace record packing, SDRAM organization, bandwidth and I/O budget |
+| `doc/trace.rst` | trace record packing, SDRAM organization, bandwidth and the SDRAM budget |
 | `doc/model.rst` | reference model and the test-case format |
 | `doc/pinplan.rst` | pin and bank plan |
 | `doc/floorplan.rst` | floorplan as built |
@@ -38,112 +39,161 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog, g++ and Python 3, and takes about 20 minutes on 15 cores. Other
-targets:
+Verilog, g++ and Python 3. A clean-clone run on commit 22b126c took 34 minutes
+on 15 cores while the release run shared the machine. The full-size runs are
+one target, `make full`, outside CI. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make ci` | documents, constraints and pin plan checks, lint, model and protocol tests, engine against model, unit benches, top-level bench, planted faults, synthesis and packing of the whole design |
-| `make model` | Murphi model of the host command protocol (Debian's rumur, outside CI) |
+| `make ci` | documents, constraints, flow report and pin plan checks, lint, model and protocol tests, engine against model, unit benches, top-level bench over RGMII, four-state run, planted faults, synthesis and packing of the whole design |
+| `make full` | every full-size run below, as made for a release |
+| `make full-seeds` | synthesis, then place, route and pack on seeds 2, 1, 3 and 4 side by side, each bounded in time and reported pass or fail with its reason |
 | `make rate-run` | full-length engine run against the model, 1.4 million entries on four channels |
-| `make full-seeds` | synthesis, place and route on seeds 1 to 4 side by side, reports and bitstreams |
+| `make test-top-long` | the long group of the top-level bench |
+| `make trace-full` | the whole 64 MB of SDRAM captured and read back over UDP against the model |
 | `make nco-metrics` | phase error across hops and spur level, quoted from the model |
 | `make coverage`, `make gatesim` | line coverage of the RTL, smoke test of the synthesized netlist |
+| `make ooc-engine`, `make ooc-port`, `make ooc-host-seeds` | out-of-context timing of the engine, the port logic and the host clock's logic |
+| `make model` | Murphi model of the host command protocol (Debian's rumur, outside CI) |
 
 ## Status
 
-The figures below come from the runs named in the last column, made on the
-commits of 2026-12-20 up to 1f2db44, where each run record says which tree it
-ran on. The last full-size run is `runs/full-2026-12-20-3.md`. The make
-targets named instead of a run record pass in CI on the landed commit.
+Release 1.0 is commit 22b126c. The figures below come from the run named in
+the last column. `runs/release-1.0.md` is the full-size run of that commit
+from a clean checkout with an empty build folder. Rows that name a make
+target pass in CI on that commit.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps and hops | 51 cases, every row, trace record and port sample compared | `make test-engine` |
-| No lane or bridge underflow at 150 MS/s on four channels, full memories | 1,596,674 engine cycles, 0 underflows, 0 entry misses | `runs/rate-1.md` |
-| Phase error across hops, quoted from the model | pi/8192 rad (0.022 degree) against pi/4096 | `runs/model-nco-metrics.md` |
-| Worst NCO spur | -74.35 dBc against -70 dBc | `runs/model-nco-metrics.md` |
-| Trigger-to-first-sample latency fixed over resets and relocks | 134 reference cycles over 11 resets and relocks, both ports in the same cycle | `runs/top-1.md` |
-| Mid-scale within 1 µs of reference loss, host port running | 357 to 456 ns after the last reference edge | `runs/top-1.md` |
-| Trace readback matches the model sample for sample | 4,063 records at full rate with readback during capture | `runs/top-2.md` |
+| Every clock, hold included, on the committed seed and one other, all four seeds reported, no allow-fail option | seeds 2 and 3 meet every clock with no hold violation (host clock 133.10 and 129.52 MHz against 125, port clock 194.89 and 186.99 against 150, engine clock 56.00 and 57.41 against 37.5); seeds 1 and 4 miss the host clock at 124.50 and 124.39 MHz | `runs/release-1.0.md` |
+| Bitstream packs | on all four seeds | `runs/release-1.0.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | longest synchronizer 1.90 ns against its 8 ns bound (seed 2), each crossing's bound in the clocking document | `runs/release-1.0.md` |
+| Phase check's sample point keeps its margin | 4.72 to 4.87 ns after the reference edge, 1.39 to 1.53 ns from the nearer edge against 0.80 ns | `runs/release-1.0.md` |
+| Every port has its pin and I/O standard | 100 pins, plan checked against the device database | `make pinplan`, `doc/pinplan.rst` |
+| Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps and hops | 55 cases, every row, trace record, register and port sample compared | `make test-engine` |
+| No lane or bridge underflow at 150 MS/s on four channels, full memories | 1,597,181 engine cycles, 0 underflows, 0 missing entries | `runs/release-1.0.md` |
+| Phase error across hops, quoted from the model | pi/8192 rad (0.022 degree) against pi/4096 | `runs/release-1.0.md` |
+| Worst NCO spur | -74.35 dBc against -70 dBc | `runs/release-1.0.md` |
+| Trigger-to-first-sample latency fixed over resets and relocks, both ports in the same cycle | 134 reference cycles over engine resets and relocks | `make test-top`, `runs/top-3.md` |
+| Mid-scale within 1 µs of reference loss, host port running | 357 to 456 ns after the last reference edge | `runs/top-1.md`, `make test-top` |
+| Trace readback matches the model sample for sample | the whole 64 MB, 16,777,216 words in 65,536 packets over UDP, with refresh and every bank and row | `runs/release-1.0.md`, `runs/trace-full-1.md` |
 | Trace bandwidth inside 70% of the SDRAM's 4.0 Gb/s | 2.550 Gb/s capture (63.75% of the bus) with readback running | `doc/trace.rst`, `make test-trace` |
 | Unchanged ASIC source elaborates with both wrapper sets | `awg_engine` and `awg_core` with the generic and ECP5 cells | `make lint-engine`, `make synth-pack` |
+| Top-level bench through the real host port, with short frames, errors, resets and drifting clocks | every CI case over UDP frames on the RGMII pins, 2,201 frames of 13 kinds, lost, duplicated, reordered and stale commands | `make test-top`, `runs/top-3.md` |
+| Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | host (pin and command), engine, port, RGMII receive, reference monitor and clock select | `make test-top`, `runs/top-3.md` |
 | Command protocol model-checked | 195,008 states, no double execution, misorder or deadlock | `runs/model-host-protocol.md` |
-| No unknown control output after reset, four-state | 22,962 host-clock samples under Icarus | `make test-xstate` |
-| Line coverage of the RTL by the testbenches, 90% | 96.2% of 2,533 lines | `runs/coverage-2.md` |
-| Smoke test on the synthesized netlist | netlist locks, answers over RGMII, loads a case, 272 samples match | `runs/gatesim-2.md` |
-| Planted faults caught | 3 of 3 rows (one in the constraints) | `runs/mutants-1.md` |
+| No unknown control output after reset, four-state | every control output watched from each reset's release, and a copy without the LED reset is caught | `make test-xstate` |
+| Line coverage of the RTL by the testbenches, 90% | 96.9% of 2,779 lines | `runs/release-1.0.md` |
+| Smoke test on the synthesized netlist | locks, answers over RGMII, loads a case, every sample matches | `runs/release-1.0.md` |
+| Lint ends with no warning outside the waivers, each with its reason | 0 warnings in `lint-top`, `lint-engine`, `lint-host`, `lint-trace`, `lint-samplepath` | `make ci` |
+| Planted faults caught, one in the constraints or flow | 4 of 4 rows, one in the constraints and one in the run report's crossing rule | `make mutants` |
+| Engine out of context, 50 MHz or better | 56.76 MHz | `runs/ooc-2026-12-21.md` |
+| Port logic out of context, 200 MHz | 241.90 MHz | `runs/ooc-2026-12-21.md` |
+| Timing budget for each external interface, assumed figures marked | DAC ports, reference, trigger, RGMII, SDRAM | `doc/io_timing.rst`, `doc/trace.rst` |
 
 ### Open
 
-Everything in the known-issues list below is open. The largest items are
-timing closure of the host clock on the full device, the static placer's
-convergence at this block RAM use, and the readout-state branch, which is not
-built.
-
+Everything in the known-issues list below is open. The largest items are the
+host clock's thin margin on the full device and out of context, the gearbox
+window at the far DAC port, which no timing data here can show, and the
+readout-state branch, which is not part of this release.
 
 ## Known issues
 
 Each item is open, with its cause or reason. Figures name their run.
 
-1. **Host clock on the full device.** The 125 MHz host clock reaches 107.87 MHz
-   on seed 2 (`runs/full-2026-12-20-3.md`). Two causes were fixed on the way
-   (the trace FIFO's half-cycle read and the host-port register decode, from 91
-   to 98 MHz), and the worst path now lies inside the loader's handshake and
-   state logic, about 13 LUT levels deep. The port clock (163.45 MHz) and the
-   engine clock (55.66 MHz) close on the same run, with no hold violation and
-   every crossing inside its capture period. No bitstream was packed from this
-   run, because the flow stops on the failing clock. Run 2, before the host port
-   and trace store were wired in, met every clock on seed 4 and packed.
-2. **Static placer convergence.** At this block RAM use (154 to 167 of 208
-   blocks) nextpnr's static placer never converges on some seeds (seeds 1, 3 and
-   4 in `runs/full-2026-12-20-3.md`, seed 1 of the engine alone in
-   `runs/ooc-engine-2.md`). The committed seed is 2. The release condition of
-   the committed seed plus one of three others is not met. HeAP with router2
-   placed seed 1 of an earlier netlist but left the host clock at 88 MHz after
-   placement, so it is not used.
-3. **Margins out of context.** The host port closes 125 MHz alone but misses the
-   166 MHz margin target at 141 to 155 MHz (`runs/ooc-host-166.md`). The engine
-   met 50 MHz (51.08 MHz) before its descriptor copy shrank, and the run after
-   it stalled in placement (`runs/ooc-engine-2.md`).
-4. **Gate-level and coverage runs on a snapshot.** `make gatesim` passed on a
-   netlist synthesized from a copy of the tree taken during this landing, and
-   `make coverage` ran while three top-level tests were failing, so their lines
-   count as missed. Both need a rerun on the final tree (`runs/gatesim-2.md`,
-   `runs/coverage-2.md`).
-5. **Model and RTL on three-bit descriptor errors.** The engine keeps a
-   descriptor as two SECDED words of its own, so what three or more flipped
-   bits do, and what a host read of an uncorrectable descriptor returns, are
-   not specified (`doc/engine.rst`, "Error correction").
-6. **Readout-state branch.** The later branch on the two-bit readout state is
-   not built, so the resource comparison of review row R10 has not been made.
-7. **External interface budgets.** The SDRAM interface has a budget with its
-   assumed figures marked (`doc/trace.rst`). The LVDS DAC ports, the reference
-   and trigger inputs and RGMII have none yet. nextpnr does not time the
-   handover from the port clock to the edge clock inside ODDRX2F.
-8. **Error counts on a bad start record during hold.** A start descriptor with
-   an uncorrectable record, armed while hold is high, faults, is re-armed by the
-   hold and faults again, so the RTL counts the error 6 times where the model
-   counts 2. No test covers it.
-9. **A hold can overtake an executed request.** Such a request is answered
-   with an error that means it may have executed once (`doc/clocking.rst`,
-   "Resets"). No test exercises that window.
-10. **Stale bridge rows.** A row matches its tag again 65,536 port cycles later
-    if no row was written at its address since. That needs the engine to stop
-    writing rows for 437 µs without a synchronization, which no defined sequence
-    does, but nothing checks it.
-11. **Bench gaps.** The top-level bench loads the engine by forcing the host
-    port's bus signals, so UDP frames reach the loader only in the host port's
-    own bench and the gate-level bench. The top bench's SDRAM model needs
-    `+round_trip=5.2 +tHZ=5.5` to avoid skipping an edge on the drifting host
-    clock. PLL lock times in the bench are 2 to 12 µs, far below the device's.
-12. **Icarus four-state run.** It passes, but a copy with the LED registers'
-    reset removed was not caught, because the engine clock had already resolved
-    them before the watch began.
-13. **Hardware-only points.** The edge-clock bridge mode is written into the
+1. **Host clock margin on the full device.** The host clock meets 125 MHz on
+   seeds 2 and 3 and misses it on seeds 1 and 4 at 124.50 and 124.39 MHz
+   (`runs/release-1.0.md`). Both misses lie in the SDRAM controller's
+   scheduler, from the transfer start decision into the column and address
+   registers. Deciding the next transfer a cycle ahead is the next step.
+2. **Host clock out of context.** The host clock's logic with the trace store
+   reaches 169.38, 159.29, 165.70 and 160.67 MHz on seeds 1 to 4 against the
+   166 MHz margin (`runs/ooc-2026-12-21.md`), on the same scheduler path. This
+   is the third well-founded attempt at the margin (`runs/ooc-host-166.md`,
+   `runs/ooc-host-2.md`), so the best figure stands at 169.38 MHz on one seed
+   of four.
+3. **Far-side gearbox window not shown.** The window of the port clock's lag
+   behind the edge clock at the gearboxes is derived from the device data as
+   0.05 to 1.45 ns, but nothing here gives the lag itself at bank 7, where the
+   die-wide bridge wire adds to it (clocking document, "Gearbox window"). The
+   bench fails past 1.55 ns of added lag.
+4. **Phase-check margin on assumed figures.** Every part of the 0.80 ns margin
+   is assumed, and the delays through PLL_REF, the bridge, the synchronizer,
+   the divider and the DCCA are taken as zero, because the timing data holds
+   none. The sweep in the bench does not tell the 64-sample check from the
+   old 16-sample one on its CI steps, and drift between relocks is not
+   modelled.
+5. **Two special-function pins used.** DAC data pin 7 of each port (N3 and
+   N30) sits on a general-routing clock input, because each side bank has nine
+   ordinary true-LVDS pairs for ten (`doc/pinplan.rst`).
+6. **I/O budgets that do not close or rest on assumptions.** The RGMII receive
+   budget depends on the receive clock's insertion delay, which nothing
+   reports, and on the PHY's receive delay strap. The DAC pairs close only on
+   assumed DAC figures, with 92 ps of hold margin. The trigger's keep-out of
+   1,052 ps per port cycle is not modelled in the bench, whose latency test
+   launches the trigger 0.3 ns after its sample point. The SDRAM budget assumes
+   3.5 to 5.0 ns from register to pad where the device data gives 2.56 to
+   2.94 ns plus an unknown clock insertion (`doc/io_timing.rst`).
+7. **A hold counts a missing entry.** The trigger stream's engine side is
+   cleared as soon as hold rises, two engine cycles before the engine sees the
+   hold, so running channels fault with cause 3 for a cycle and `tick_misses`
+   counts one per hold before the hold re-arms them. The interface and engine
+   documents say a hold counts no miss. Found by reading and a probe in the
+   top-level bench, not fixed in this release.
+8. **Hold does not clear the words count.** The RTL clears it only on arm,
+   while the engine document and the model clear it on hold too.
+9. **Possible stuck bus at hold.** The bus crossing drops the engine-side
+   request as soon as hold rises, at any point of an engine access, which could
+   leave an arm half taken and the bus waiting. Found by reading, not
+   simulated.
+10. **First frame after a pin reset unanswered on one seed.** In `resets_seeds`
+    seed 62 a frame sent in the first receive clock cycle after an `rst_n`
+    host reset gets no answer, while seeds 61, 63 and 103 answer it
+    (`runs/top-3.md`). It is listed as a failing test, and whether the bench or
+    the RTL drops it is not known.
+11. **Cases forced rather than driven through frames.** The port domain's reset
+    alone, three reads in the exact cycle an engine reset ends, engine resets
+    at offsets from a write, and the hold in `hold_overtake` are forced,
+    because no frame can place them to a cycle (`runs/top-3.md`). The bench's
+    PHY ignores `phy_rst_n`, trace packets and broadcasts are never lost by its
+    network, and PLL lock times are 2 to 12 µs, far below the device's. The
+    SDRAM model's "no refresh" reports during host resets are not checked.
+    A reference monitor reset cannot occur alone, because its sources also
+    reset the host and engine.
+12. **Engine cases not covered.** The error count of a bad start record at the
+    first entry after a later hold is not tested, because the case format has
+    no hold in mid-run. The RTL's counts land a few cycles after the model's.
+    The RTL clears a waiting channel's stream flag at an arm and the model does
+    not, which no case reaches. The spec-based checker in `tests/model` keeps
+    descriptors as host halves, so it does not follow three-bit flips.
+13. **Bridge rows.** A row from eight engine releases ago, in the same epoch,
+    can still match if the engine is also late with its replacement
+    (clocking document, "When an old row can still match"). The bridge memory is written in every
+    engine cycle, which costs power in the ASIC.
+14. **Four-state run.** It does not watch the first microsecond before the
+    `rst_n` release, internal nets, the PHY reset's release or resets in
+    mid-traffic, and it raises host-port resets by forcing a register, because
+    Icarus cannot force the loader's outputs. The Icarus build of the top-level
+    bench does not compile.
+15. **Full-depth trace run.** The engine is a stand-in that replays the
+    model's records, and the bus crossing and clock drift are not in the bench
+    (`runs/trace-full-1.md`).
+16. **Flow report details.** Synchronizer delays include a fixed 0.40 ns
+    clock-to-output, because nextpnr's Python API gives no cell delays. Planted
+    flow fault 7 is tied to a line number of `flow/full_report.py`.
+17. **Two hosts in one session.** A second host that sends the same number and
+    command gets the first host's saved response, so a port serves one host
+    (`doc/interface.rst`).
+18. **Readout-state branch.** The later branch on the two-bit readout state is
+    not part of this release, so the resource comparison of review row R10 has
+    not been made.
+19. **Hardware-only points.** The edge-clock bridge mode is written into the
     configuration by the flow and read back from the bitstream, but its effect,
     the ODDRX2F handover and every I/O delay are unchecked without a board.
-14. **Lint warnings.** `make lint-top` passes with 181 Verilator warnings, mostly
-    width and unused-signal warnings in the prototype and models.
+20. **CI time.** `make ci` took 34 minutes in a clean-clone run on a shared
+    machine, and its top-level bench alone about 13 of them, because the
+    top-level cases now load their waveforms over UDP. That is above the
+    twenty minutes aimed at.
