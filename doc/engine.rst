@@ -44,7 +44,8 @@ equal after every port synchronization (see ``doc/clocking.rst``). The engine
 sees time through the trigger stream. Every engine cycle it takes one entry,
 which holds the time base ``t`` of its first port cycle (a multiple of 4) and
 four trigger bits, bit ``q`` for port cycle ``t + q``. Entry ``n`` has
-``t = 4n`` counted from the last synchronization, modulo 2^16.
+``t = 4n`` counted from the last synchronization, modulo 2^16. The entry also
+carries the readout fields that "Readout-state branch" below uses.
 
 Whatever the sequencer issues while it holds entry ``n`` is due at the ports
 ``L`` cycles after ``t``. The engine turns the words of each channel into
@@ -82,7 +83,7 @@ target and a frequency word.
 Field         Bits      Meaning
 ============  ========  ==================================================
 control       7:0       flags below
-source        15:8      bit 8 selects the trigger input, bits 15:9 must be 0
+source        15:8      triggers and branch bits below, bits 15:12 must be 0
 repeat        31:16     passes through the loop that ends here
 length        47:32     segment length in words, 1 to 6,144
 start         63:48     first word of the segment, 0 to 6,143
@@ -103,13 +104,32 @@ Bit  Flag             Meaning
 7:6  crossfade        0 none, 1, 2 or 3 for a window of 1, 2 or 4 words
 ===  ===============  ====================================================
 
+===  ===============  ====================================================
+Bit  Source bit       Meaning
+===  ===============  ====================================================
+8    trigger          the trigger input is a trigger of this descriptor
+9    strobe           the delayed readout strobe is a trigger of this
+                      descriptor
+10   branch           every jump of this descriptor lands on
+                      ``{jump[8:2], S}`` instead of ``jump``
+11   jump_always      jump at the end of the segment with no trigger
+===  ===============  ====================================================
+
+The triggers *selected* by a descriptor are the bits of the trigger input if
+it has source bit 8 and the delayed strobes if it has source bit 9. A
+descriptor with neither bit has no trigger, so a wait on it never ends. The *jump target* of a
+descriptor ``D`` is ``D.jump``, or ``{D.jump[8:2], S}`` when ``D`` has
+``branch``, where ``S`` is the channel's readout state (see "Readout-state
+branch").
+
 The low half is held until the high half of the same descriptor is written,
 and the pair is then checked and written together, so a refused write leaves
 both halves unchanged. A high half that does not follow the low half of the
 same index is refused with the bad-data status. A descriptor write is also
 refused with the bad-data status, and memory is left as it was, when the length is 0 or above 6,144, the start is above 6,143, the
 segment would end past word 6,143 (``start + length > 6144``), a target is
-above 511, or a reserved source bit is set. A segment therefore never runs
+above 511, a reserved source bit is set, or ``branch`` is set and the jump
+is not a multiple of 4. A segment therefore never runs
 past the end of memory. A repeat count of 0 is taken as 1. An engine reset
 clears every descriptor to an unwritten zero record and keeps the waveform
 memory. The clearing takes 512 cycles, during which the bus accepts no
@@ -131,11 +151,13 @@ Each cycle the sequencer issues one word. Within a segment it issues the words
 of descriptor ``D``, it decides word ``j`` by the first rule that applies:
 
 #. ``D`` has ``jump_trigger`` and a trigger selected by ``D`` lies in word
-   ``j``'s window. Word ``j`` is the first word of ``D.jump``.
+   ``j``'s window. Word ``j`` is the first word of ``D``'s jump target.
 #. Word ``j - 1`` was the last word of ``D``, ``D`` has ``jump_end``, and a
    trigger selected by ``D`` lay in the window of any word of ``D`` after its
    first, or lies in word ``j``'s window. Word ``j`` is the first word of
-   ``D.jump``.
+   ``D``'s jump target.
+#. Word ``j - 1`` was the last word of ``D`` and ``D`` has ``jump_always``.
+   Word ``j`` is the first word of ``D``'s jump target.
 #. Word ``j - 1`` was the last word of ``D`` and ``D`` has ``loop_end``.
    The loop stack decides (below) between ``D.loop`` and falling through.
 #. Word ``j - 1`` was the last word of ``D`` and ``D`` has ``last``. The
@@ -144,10 +166,18 @@ of descriptor ``D``, it decides word ``j`` by the first rule that applies:
    ``D + 1`` (511 is followed by 0).
 #. Otherwise word ``j`` is the next word of ``D``.
 
-Rules 1 and 2 are *jumps*. A descriptor reached by rules 1, 2, 3 or 5 becomes
+Rules 1 to 3 are *jumps*. A descriptor reached by rules 1 to 4 or 6 becomes
 current, and its first word is issued in word ``j``'s slot unless it has the
 wait flag. A segment of one word is handled like any other, so one-word
 segments can follow each other with a branch at every word.
+
+Rule 3 comes before rules 4 to 6, so a descriptor with ``jump_always`` never
+loops, ends the sequence or falls through. Its ``loop_end`` and ``last`` flags
+have no effect, and the loop stack changes at its end only by the pops of the
+jump (see "Loops"). With ``jump_trigger`` as well, a selected trigger still
+jumps at once under rule 1. All three rules land on the same jump target, so
+with ``branch`` each of them branches on ``S``. This is how the four handlers
+of a branch rejoin one common descriptor, each through its own jump.
 
 Waits
 ~~~~~
@@ -172,7 +202,7 @@ At the end of a loop end ``E``:
 * If the top entry belongs to ``E`` and its count is above 0, the channel loops
   to ``X`` and the count drops by one.
 * If the top entry belongs to ``E`` and its count is 0, the entry is popped and
-  the channel falls through (rule 4 or 5).
+  the channel falls through (rule 5 or 6).
 * Otherwise, if ``E.repeat`` is above 1, an entry ``(E, E.loop, repeat - 2)`` is
   pushed and the channel loops to ``E.loop``. A push onto a full stack is an
   overflow, which faults the channel.
@@ -181,12 +211,111 @@ At the end of a loop end ``E``:
 So a loop end with repeat count ``R`` plays its loop ``R`` times in all.
 
 On every jump to a descriptor ``Y``, entries are popped from the top while the
-top entry's range excludes ``Y`` (``Y < X`` or ``Y > E``). A jump out of a loop
+top entry's range excludes ``Y`` (``Y < X`` or ``Y > E``). For a descriptor
+with ``branch``, ``Y`` is the index it lands on, ``{jump[8:2], S}``, not its
+jump field. A jump out of a loop
 therefore forgets its count, and the loop starts afresh with its full count
 when it is entered again. A jump that stays inside a loop keeps the count, so
 a loop that is re-entered by triggers still ends. Loops must nest for this to
 keep outer counts, and a jump to self restarts the segment and keeps every
 count. Loop-backs and fall-throughs do not pop by range.
+
+Readout-state branch
+~~~~~~~~~~~~~~~~~~~~
+
+A readout unit in the rack measures the qubits and reports a two-bit state,
+with a strobe that marks each new result, and a channel can branch on it. This
+is the feedback control of "High Performance and Scalable AWG for
+Superconducting Quantum Computer", section II. Port A samples the readout
+pins beside the trigger and places a strobe sampled in port cycle ``s`` at
+*stream cycle* ``s + 2``, together with the state taken in that cycle (see
+"Clocks, resets and reference loss", "Readout capture"). Each entry thus
+carries four strobe bits, bit ``q`` for stream cycle ``t + q``, the state of
+its last strobe and an overrun bit (interface document, "Engine boundary").
+
+Each channel keeps a two-bit state register ``S``. A channel *takes the
+readout* of every entry that arrives while it waits or runs, from the first
+entry after an arm or hold on, including the entry at which it faults or its
+sequence ends. ``S`` is loaded from the state field of every such entry that
+holds a strobe, after the channel has decided the word of that entry. So a
+decision at entry ``n``, and the jump target it lands on, use the state of the
+last strobe that the channel took in the entries before ``n``, or 0 if it took
+none since its arm or hold. ``S`` is cleared by an arm of an idle channel, by
+a hold that re-arms the channel, by a stop and by an engine reset. It keeps
+its value while the channel is idle, faulted or disabled, so the status
+register still shows the last state taken after a sequence ends through
+``last`` or faults.
+
+A strobe acts as a trigger one entry after its state is taken. The strobe at
+stream cycle ``u`` gives a *delayed strobe* at port cycle ``u + 4``, which is
+bit ``q`` of the next entry when the strobe was bit ``q`` of its own. Delayed
+strobes are triggers like the bits of the trigger input, with the same
+windows, waits and anchors. A channel sees the delayed strobes of entry
+``n + 1`` only if it took the readout of entry ``n``. A strobe that arrived
+before an arm or hold, or while the channel was idle, faulted or disabled,
+therefore never acts on it, and the entry after a missing entry carries no
+delayed strobe.
+
+The delay makes ``S`` hold a strobe's state from the entry before its delayed
+strobe can act. A rule 1 jump on a delayed strobe at bit ``q`` in a run of anchor
+phase ``p`` is decided in the entry that holds the delayed strobe when
+``q <= p``, and one entry later when ``q > p``. In the second case a newer
+strobe in the entry between has already replaced ``S``, which needs strobes
+fewer than 7 port cycles apart. Strobes at least 7 port cycles apart always
+branch by their own state.
+
+The sequencer keeps three copies of the decision records and reads the
+records of the current descriptor's three successors ahead, one per copy: the
+next descriptor, the jump target and the loop target. For a descriptor with
+``branch`` the jump copy is read at ``{jump[8:2], S}``. It is read again, with
+its own read enable, in every cycle in which the channel takes a strobe's
+state while its current descriptor has ``branch``, at the address formed with
+the new state. At a boundary, the new descriptor's jump copy address uses the
+state that the boundary's own entry loads. The record on the jump copy's output
+and the index that a jump lands on therefore always belong to the same ``S``,
+also when ``S`` changes one cycle before a jump on the trigger input. Note
+that a channel that faults at entry ``n`` takes no readout from entry
+``n + 1``, although the sequencer sees an unusable full record only in the
+cycle after the decision.
+
+Feedback latency
+^^^^^^^^^^^^^^^^
+
+A strobe sampled in port cycle ``s`` reaches the stream at ``s + 2`` and acts
+as a delayed strobe at ``T = s + 6``. A rule 1 jump on it lands on the first
+word boundary of the run at ``T`` or after, ``T + w`` with
+``w = (p - T) mod 4``, whose first sample is due at the bridge at
+``T + w + L``. The trigger input's trigger-to-first-sample latency at the
+pins, ``L`` with the input register and the output stage, is 134 port cycles
+in the top-level latency test (``runs/top-3.md``), and the readout pins have the
+same input register.
+
+=============================================  ===========
+Step                                           Port cycles
+=============================================  ===========
+State taken two cycles after the strobe        2
+Strobe delayed by one entry                    4
+Wait for the next word boundary, ``w``         0 to 3
+``L``, input register and output stage         134
+Strobe to first sample of the branch target    140 to 143
+=============================================  ===========
+
+That is 933 to 953 ns. A waiting descriptor whose run starts on the delayed
+strobe has ``w = 0``. Like the trigger latency, it is the same after every
+reset and relock.
+
+For example, the readout unit raises its strobe with state 2 so that it is
+sampled in port cycle 1,001. The port takes the state in port cycle 1,003 and
+sets strobe bit 3 of entry 1,000, so ``S`` is 2 for decisions from entry
+1,004 on. The delayed strobe is at 1,007, bit 3 of entry 1,004. Channel 0 runs
+one-word descriptor 20, with ``jump_trigger``, source bit 9, ``branch`` and
+jump 8, at anchor phase 1. The word at 1,009 has the window 1,006 to 1,009,
+so ``w = 2``, and it is decided at entry 1,008 and lands on descriptor
+``{8[8:2], 2} = 10``. The first sample of descriptor 10 is due at the bridge at
+1,137 and leaves the pins 142 port cycles after the strobe, at 1,143. Had the
+next strobe come 4 port cycles after this one, it would have been placed at
+stream cycle 1,007 in entry 1,004, and the branch at entry 1,008 would have
+taken its state.
 
 Faults
 ~~~~~~
@@ -298,7 +427,10 @@ Bits     Decision record                   Bits      Full record
 45:37    jump
 54:46    loop
 55       written, always 1
-63:56    zero
+56       source bit 9 (strobe)
+57       source bit 10 (branch)
+58       source bit 11 (jump_always)
+63:59    zero
 =======  ================================  ========  ==========
 
 The test flips go into both words at the same bit positions. The syndrome and
@@ -306,7 +438,7 @@ parity of a flip pattern do not depend on the data, so both words always have
 the same outcome, and one or two flipped bits count and fault exactly as they
 would in a single word.
 
-After decoding, bits 63:56 of the decision record and bits 15:0 of the full
+After decoding, bits 63:59 of the decision record and bits 15:0 of the full
 record are ignored. A record is *usable* when neither word is uncorrectable,
 the written bit is set, and the decoded decision record passes the record
 checks:
@@ -343,18 +475,25 @@ Any other such record is played as decoded. The channel issues the words
 decoded, decides a loop by the repeat-above-1 bit and pushes the full record's
 repeat count minus 2, modulo 2^16. So a broken record can push a loop count of
 65,535 or jump to a wrong descriptor, but it never reads outside the waveform
-memory.
+memory. A decoded record with ``branch`` lands on ``{jump[8:2], S}`` whatever
+the two low bits of its decoded jump, so its target is always one of the four
+that ``jump[8:2]`` names.
 
 For example, data bits 11, 13 and 26 flipped in a descriptor with start 8 and
 length 8 give syndrome 35, so data bit 28 is flipped as well. The decision
 record then decodes as start 13 and last word 27, which passes the checks, and
 the channel plays 15 words from word 13 and counts two corrected errors. With
 bit 28 flipped too, the four bits form a code word, the same segment is played
-and nothing is counted.
+and nothing is counted. In a branch descriptor with jump 8, flipping data bits
+40, 46 and 47 gives syndrome 44, so data bit 37 is flipped as well and the
+jump decodes as 1. With ``S = 2`` the branch lands on descriptor 2, where
+``jump + S`` would give 3.
 
 A host read of either half rebuilds the descriptor from the two decoded words,
-with ``length = last - start + 1``, and returns it as the host would have
-written it, reserved bits zero. A descriptor whose record is written but not
+with ``length = last - start + 1`` and source bits 11:9 from decision bits
+58:56, and returns it as the host would have written it, reserved bits zero.
+A miscorrected branch record reads back with its decoded jump, even one that
+a write would refuse. A descriptor whose record is written but not
 usable is refused with the bad-data status and zero data, and an unwritten
 one reads as zero. Neither is counted.
 
@@ -420,7 +559,7 @@ the branch that chose the waiting descriptor.
 Bit  Event
 ===  ==============================================
 0    first word of a segment
-1    first word after a jump (rules 1 and 2)
+1    first word after a jump (rules 1 to 3, branch jumps included)
 2    first word after a loop-back
 3    first word of a run
 ===  ==============================================

@@ -25,6 +25,9 @@ Port                   Dir    Standard  Function
 =====================  =====  ========  =============================================================
 ref_clk_p              in     LVDS      rack reference, 150 MHz
 trig_p                 in     LVDS      trigger, sampled on the rising edge of every port cycle
+readout_state_p[1:0]   in     LVDS      readout state, held from its strobe until the next one
+readout_strobe_p       in     LVDS      readout strobe, high for one port cycle per result, strobes at
+                                        least 4 port cycles apart
 dac_a_d_p[7:0]         out    LVDS      DAC port A data, channels 0 and 1, 600 Mb/s a pair
 dac_a_clk_p            out    LVDS      DAC port A clock, 300 MHz, 1010 in every port cycle
 dac_a_frame_p          out    LVDS      DAC port A frame, 1100 in every port cycle
@@ -58,6 +61,10 @@ sdram_a[12:0]          out    LVCMOS33  SDRAM address
 sdram_dqm[3:0]         out    LVCMOS33  SDRAM byte masks, one per byte lane
 sdram_dq[31:0]         inout  LVCMOS33  SDRAM data
 =====================  =====  ========  =============================================================
+
+The three readout pairs are placed in the constraints, but ``awg_top`` gains
+the ports only with the readout-state RTL. Their sampling is given in "Clocks,
+resets and reference loss", section "Readout capture".
 
 A DAC port whose port domain is in reset sends zero, which is mid-scale, with
 its clock and frame pairs running whenever the port clock runs. ``led[2]``
@@ -108,6 +115,11 @@ tick_valid          in   1       trigger-stream entry present
 tick_time           in   16      time base of the entry's first port cycle
 tick_epoch          in   3       synchronization epoch of the entry
 tick_trigger        in   4       trigger bit per port cycle, bit 0 first
+tick_strobe         in   4       readout strobe per stream cycle, bit 0 first
+tick_state          in   2       state of the entry's last strobe, zero without a
+                                 strobe
+tick_overrun        in   1       a strobe of the entry came fewer than 4 port
+                                 cycles after the strobe before it
 row_valid           out  1       row present
 row_time            out  16      time base of the row's lane 0, ``tick_time + L``
 row_epoch           out  3       epoch of the row
@@ -116,6 +128,12 @@ trace_valid         out  1       trace record present
 trace_record        out  68      codes in bits 63:0, tag in bits 67:64
 channel_state       out  4x2     0 idle, 1 waiting, 2 running, 3 faulted
 ==================  ===  ======  =================================================
+
+The three readout ports come with the readout-state branch. Strobe bit ``q``
+belongs to stream cycle ``tick_time + q``, which is the port cycle in which
+the port took the strobe's state, two after the strobe was sampled. How the
+channels use them is given in "Segment waveform engine", section
+"Readout-state branch".
 
 Register bus
 ~~~~~~~~~~~~
@@ -218,7 +236,7 @@ Offset  Name         Access  Reset   Contents
 ======  ===========  ======  ======  ==============================================
 0x00    command      W       ---     bit 0 arm, bit 1 stop (stop wins), reads zero
 0x01    status       R       0       bits 1:0 state, bits 6:4 fault cause, bit 8
-                                     done
+                                     done, bits 13:12 readout state ``S``
 0x02    start        RW      0       start descriptor, bits 8:0
 0x03    frequency    RW      0       frequency word loaded at arm and hold, bits
                                      31:0
@@ -254,12 +272,19 @@ Offset  Name            Access  Reset   Contents
                                         memory writes
 0x05    tick_misses     R       0       missing entries that faulted a channel, 32
                                         bits, saturating
+0x06    readout         R       0       bits 15:0 strobes, wrapping, bits 31:16
+                                        overruns, saturating at 65,535
 ======  ==============  ======  ======  ================================================
 
 A disabled channel's clock is gated off behind its memories, so its rows are
 zero, but its registers and memories stay accessible. It takes no entries, so
 it neither advances nor faults, and arm, stop and hold still act on its state.
 ``tick_misses`` counts each missing entry once if it faults any channel.
+``readout`` adds the strobe bits of every entry that the engine takes
+(``tick_valid`` high and ``hold`` low) to its strobe count, whatever the
+channels do, and counts each such entry with ``tick_overrun`` set as one
+overrun. Both counts sit on the engine side of the stream, so a port
+synchronization, a relock or a hold keeps them.
 Capture looks for a new run start each time its enable bit is set after being
 clear. In the prototype the trace register belongs to the capture command
 (see "Host command protocol", "Trace readback"), and the host should not write
@@ -333,6 +358,55 @@ Trace channel changed while capture is enabled     records follow the new channe
 Capture enable written 1 while already 1           no effect, recording goes on
 Flip registers not zero                            every host memory write of every channel is
                                                    flipped until they are cleared
+=================================================  ==================================================
+
+Where strobes meet
+~~~~~~~~~~~~~~~~~~
+
+A strobe reaches the engine in an entry, so every meeting below is one of an
+entry with the request or event. "Taken" means that the channel takes the
+readout of the entry (see "Segment waveform engine", "Readout-state branch").
+
+=================================================  ==================================================
+Meeting                                            Outcome
+=================================================  ==================================================
+Strobe while a channel is idle, faulted or         counted, not taken by that channel, its ``S``
+disabled                                           kept and its delayed strobe never acts on it
+Arm, and a strobe in an entry before the first     counted, not taken, so ``S`` is 0 at the first
+entry after the arm                                entry and the strobe never acts on the channel
+Strobe in the first entry after an arm or hold     taken, ``S`` loaded after that entry's decision,
+                                                   and its delayed strobe can start the first run
+                                                   in the next entry
+Hold high or rising in the cycle of an entry with  the entry is ignored, so the strobe is neither
+a strobe                                           counted nor taken and never acts. Every channel
+                                                   the hold re-arms has ``S`` = 0.
+Stop in the cycle of an entry with a strobe        counted and taken, then stop, so the channel is
+                                                   idle with ``S`` = 0 from the next entry
+Fault or end of sequence at an entry with a        taken, ``S`` loaded and then kept
+strobe
+Descriptor write in the cycle of a strobe          independent, because a write reaches only an
+                                                   idle or faulted channel, which takes no readout
+Branch descriptor with a jump that is not a        high half refused with bad data, memory
+multiple of 4                                      unchanged, held low half dropped
+Boundary at an entry with a strobe                 decided with the ``S`` of the entries before,
+                                                   then ``S`` takes the new state and the new
+                                                   descriptor's jump copy is read with it
+Jump on the trigger input at the entry whose       lands by the old state, and a jump at the next
+strobe changes ``S``                               entry by the new one
+Delayed strobe and a trigger input bit in one      one event, as two triggers in one window
+window of a descriptor that selects both
+Two strobes in one entry                           both counted, ``S`` takes the later state,
+                                                   ``tick_overrun`` set and one overrun counted
+Strobe fewer than 4 port cycles after one in the   ``tick_overrun`` set in the later strobe's entry,
+entry before                                       each state loaded in its own entry
+Missing entry                                      nothing counted or taken, and the next entry
+                                                   carries no delayed strobe
+Relock                                             strobes while the port domain is in reset are
+                                                   not sampled and not counted, both counts kept,
+                                                   re-armed channels start with ``S`` = 0, and the
+                                                   first strobe after it never sets
+                                                   ``tick_overrun``
+Engine reset                                       ``S`` of every channel and both counts cleared
 =================================================  ==================================================
 
 Prototype host access
@@ -425,6 +499,10 @@ corrected errors           channel 0x08     32    saturates    engine reset
 uncorrectable errors       channel 0x09     32    saturates    engine reset
 words issued               channel 0x0A     48    not reached  engine reset, arm, hold
 missing entries            global 0x05      32    saturates    engine reset
+readout strobes            global 0x06      16    wraps        engine reset
+                           bits 15:0
+readout overruns           global 0x06      16    saturates    engine reset
+                           bits 31:16
 reference losses           0x81 bits 7:0    8     wraps        power-on, loss of PLL_HOST lock
 synchronizations given up  0x81 bits 15:8   8     wraps        power-on, loss of PLL_HOST lock
 underflows, per port       0x82             16    wraps        power-on, loss of PLL_HOST lock
