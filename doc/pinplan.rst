@@ -2,8 +2,9 @@ Pin and bank plan
 =================
 
 The prototype uses the LFE5U-85F-8 in the 756-ball package. The two DAC ports sit on the left and
-right sides at 2.5 V, because true LVDS outputs exist only there. The host port, oscillator, reset and
-status pins use the top, and the SDRAM uses the bottom and the lower right at 3.3 V. Every pin site,
+right sides at 2.5 V, because true LVDS outputs exist only there, and the readout inputs take bank 6
+on the lower left at 2.5 V. The host port, oscillator, reset and status pins use the top, and the
+SDRAM uses the bottom and the lower right at 3.3 V. Every pin site,
 bank and pin function is read from the Trellis database
 (``/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json``), and ``constraints/pins.lpf`` is
 generated from it by ``flow/pinplan.py``.
@@ -13,22 +14,23 @@ Banks
 
 The counts below are printed by ``python3 flow/pinplan.py`` (run record ``runs/clocktree-pincheck.md``).
 
-====  =====================  ==========  ====  ====  ========  ====  ===============================================
-Bank  Side                   VCCIO       Pins  Used  Reserved  Free  Contents
-====  =====================  ==========  ====  ====  ========  ====  ===============================================
-0     top                    3.3 V       56    15    0         41    RGMII receive and transmit, PHY management
-1     top                    3.3 V       48    6     0         42    oscillator, reset and status
-2     right, upper           2.5 V       48    20    0         28    DAC port B
-3     right, lower           3.3 V       64    33    0         31    SDRAM
-4     bottom                 3.3 V       24    24    0         0     SDRAM
-6     left, lower            set by use  64    0     2         62    readout state (reserved)
-7     left, upper            2.5 V       48    24    0         24    reference, trigger, DAC port A
-8     bottom                 set by use  13    0     0         13    configuration only
-====  =====================  ==========  ====  ====  ========  ====  ===============================================
+====  =====================  ==========  ====  ====  ====  ===============================================
+Bank  Side                   VCCIO       Pins  Used  Free  Contents
+====  =====================  ==========  ====  ====  ====  ===============================================
+0     top                    3.3 V       56    15    41    RGMII receive and transmit, PHY management
+1     top                    3.3 V       48    6     42    oscillator, reset and status
+2     right, upper           2.5 V       48    20    28    DAC port B
+3     right, lower           3.3 V       64    33    31    SDRAM
+4     bottom                 3.3 V       24    24    0     SDRAM
+6     left, lower            2.5 V       64    6     58    readout state and strobe
+7     left, upper            2.5 V       48    24    24    reference, trigger, DAC port A
+8     bottom                 set by use  13    0     13    configuration only
+====  =====================  ==========  ====  ====  ====  ===============================================
 
 An LVDS port names only its positive leg, and the negative leg (the B or D pin of the pair) is counted
-as used. Bank 7 therefore holds 24 used pins for 12 ports. Pins T6 and U7 in bank 6 are kept free for
-the two-bit readout-state input, and its VCCIO will be set when that input is specified.
+as used. Bank 7 therefore holds 24 used pins for 12 ports, and bank 6 holds 6 for the three readout
+pairs. Bank 6 has no output, so its VCCIO of 2.5 V serves only the LVDS input buffers, and it is the
+trigger's standard.
 
 Clock and differential pins
 ---------------------------
@@ -38,6 +40,8 @@ Port                        Bank  Pins                                    Standa
 ==========================  ====  ======================================  ========  ===============================================
 ref_clk_p                   7     C5                                      LVDS in   ULC_GPLL0T_IN, dedicated input of the upper-left PLL
 trig_p                      7     C4                                      LVDS in   C/D pair
+readout_state_p[1:0]        6     R4, P2                                  LVDS in   A/B pairs of rows 53 and 59
+readout_strobe_p            6     N1                                      LVDS in   A/B pair of row 62
 dac_a_clk_p, dac_a_frame_p  7     D4, B1                                  LVDS out
 dac_a_d_p[7:0]              7     N3, K6, H6, L2, K2, H2, F2, F3          LVDS out
 dac_b_clk_p, dac_b_frame_p  2     D29, B32                                LVDS out
@@ -49,6 +53,18 @@ rgmii_rxc                   0     C17                                     LVCMOS
 Each DAC output is on the A pin of an A/B pair, the only pair with a true LVDS output driver. Both
 ports use the pairs of rows 14 to 41, so the two sides mirror each other. The pair of row 44 in
 bank 7 (PCLKT7_1) and the pairs of rows 11 and 44 in bank 2 (URC_GPLL0 and PCLKT2_1) stay free.
+
+The readout pairs are the first three A/B pairs of bank 6 whose pins have no special function,
+counted from the top of the bank, so they sit nearest the trigger and port A's capture logic. Rows 47
+and 50 carry PCLK and GR_PCLK inputs and the B pin of row 56 is VREF1_6, so the pairs are those of
+rows 53, 59 and 62.
+
+The readout pairs are not yet ports of ``awg_top``, which gains ``readout_state_p[1:0]`` and
+``readout_strobe_p`` (inputs, LVDS) with the readout-state RTL. No check compares the constraints with
+the ports of ``awg_top``, and nextpnr ignores a ``LOCATE`` or ``IOBUF`` of a port that the netlist
+lacks without a warning (seen on a two-port design with the three readout constraints added), so
+``make synth-pack`` and the full-size runs pass without them. ``proofs/clocktree/pin_top.v`` already
+has the three ports, so ``make pincheck`` places all 103.
 
 Special-function pins
 ---------------------
@@ -100,8 +116,9 @@ Generating and checking
 
 ``make pinplan`` runs ``flow/pinplan.py``, writes ``build/pinplan/pins.lpf`` and fails if it differs from
 the committed ``constraints/pins.lpf``. The choice is deterministic. Named pin functions fix the
-reference, oscillator and receive clock, pairs are taken in row order, the PHY pins are the free pins
-of bank 0 nearest the receive clock, and the SDRAM takes bank 4 and then bank 3 from the bottom row up.
+reference, oscillator and receive clock, pairs are taken in row order in banks 7, 6 and 2, the PHY
+pins are the free pins of bank 0 nearest the receive clock, and the SDRAM takes bank 4 and then bank 3
+from the bottom row up.
 Pins with a special function are passed over, except the two waived pins above.
 
 Before it writes anything the script checks that no pin is used twice, including the negative legs,
@@ -110,12 +127,15 @@ C pin), that the bank VCCIO matches the standard, that no port uses bank 8, that
 have their dedicated functions, that no other port or negative leg is on a special-function pin
 unless it is waived, and that each interface is on its own banks. Any failure stops the
 script with exit status 1 and a list of the faults. ``make pinplan`` also moves one DAC pair onto a top
-pin and requires the script to refuse it. With ``--no-waivers`` the script checks the two waived
-pins like any other and stops with ``dac_a_d_p[7]: N3 is a special-function pin (GR_PCLK7_1)`` and
+pin, and ``readout_strobe_p`` onto the trigger's pin C4, and requires the script to refuse both. The
+second stops with ``readout_strobe_p: C4 is in bank 7, readout belongs in bank 6``. With bank 6 left
+at "set by use", as it was before the readout input was placed, the script refuses all three readout
+pairs with ``LVDS needs 2.5 V, bank 6 of R4 is at None V`` and the same for P2 and N1. With
+``--no-waivers`` the script checks the two waived pins like any other and stops with ``dac_a_d_p[7]: N3 is a special-function pin (GR_PCLK7_1)`` and
 the same for N30, and ``--override 'dac_a_d_p[6]=N6'`` stops with ``N6 is a special-function pin
 (PCLKT7_1)``. Before this check was added the committed plan passed with N3 and N30 unremarked. nextpnr does not enforce these rules, and it places an LVDS
 output on a C pin or a top-bank pin without a warning.
 
-``make pincheck`` places and routes ``proofs/clocktree/pin_top.v``, which has every top-level port, with
+``make pincheck`` places and routes ``proofs/clocktree/pin_top.v``, which has every planned port, with
 the committed constraints, then checks with ``flow/pinplan.py --check-placed`` that each port landed on
 its planned pin.

@@ -21,6 +21,9 @@ pinplan:
 	@# The checks must refuse an LVDS pair moved onto a top-bank clock pin.
 	! $(PYTHON) flow/pinplan.py --override 'dac_b_d_p[0]=C17' > $(PINPLAN_BUILD)/bad_input.log 2>&1
 	grep -q 'true LVDS is on the left and right banks only' $(PINPLAN_BUILD)/bad_input.log
+	@# and a readout pair moved onto the trigger's pin in bank 7
+	! $(PYTHON) flow/pinplan.py --override 'readout_strobe_p=C4' > $(PINPLAN_BUILD)/bad_readout.log 2>&1
+	grep -q 'readout belongs in bank 6' $(PINPLAN_BUILD)/bad_readout.log
 
 # every top-level port placed with the committed constraints
 pincheck: pinplan

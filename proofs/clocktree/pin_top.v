@@ -1,7 +1,9 @@
-// Every top-level port of the prototype, tied to a counter, for the pin check
+// Every planned top-level port of the prototype, tied to a counter, for the pin check
 module pin_top (
     input  wire ref_clk_p,
     input  wire trig_p,
+    input  wire [1:0] readout_state_p,
+    input  wire readout_strobe_p,
     input  wire osc_25m,
     input  wire rst_n,
     output wire [7:0] dac_a_d_p,
@@ -37,7 +39,7 @@ module pin_top (
     reg trigger_seen = 1'b0;
     always @(posedge ref_clk_p) begin
         reference_count <= reference_count + 32'd1;
-        trigger_seen <= trig_p;
+        trigger_seen <= trig_p ^ readout_strobe_p ^ (^readout_state_p);
     end
 
     assign dac_a_d_p = reference_count[7:0];

@@ -22,3 +22,8 @@ design (`edge_bridge`) given to `--check-placed` fails with `trig_p: planned C4,
 
 Not checked: the I/O timing of the DAC, RGMII and SDRAM interfaces, drive strength and slew settings,
 and the board's VCCIO wiring.
+
+Rerun after the three readout pairs were placed in bank 6 (R4, P2 and N1) and added to `pin_top.v`:
+`all 103 ports placed on their planned pins`, with no warning in the nextpnr log. `awg_top` does not
+have the readout ports yet, and nextpnr ignores the constraints of a port that the netlist lacks without
+a warning, which a two-port design with the three readout constraints added showed.
