@@ -217,7 +217,7 @@ port, host             check done, pass and refusal,     two flip-flops, pass an
                                                          gray-coded
 host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL     note
                                                          moved only while STOP is held
-port, engine           trigger entries                   8-entry FIFO, gray pointers                 6.67
+port, engine           trigger and readout entries       8-entry FIFO, gray pointers                 6.67
 engine, host           resynchronization request         two flip-flops, sticky until hold           8.00
 host, engine           hold, engine reset, power-on      two flip-flops, reset synchronizers         8.00
                        reset
@@ -248,6 +248,59 @@ taking entries once the FIFO holds 2, then takes one per engine cycle. The
 clocks are locked 4:1, so the fill stays constant. An empty FIFO while
 entries are being taken drops ``tick_valid`` for that cycle, which faults any
 waiting or running channel.
+
+Readout capture
+~~~~~~~~~~~~~~~
+
+The readout unit runs on the rack's shared reference and trigger timing, so
+its pins arrive in step with the port clock. It drives a two-bit state
+(``readout_state_p[1:0]``) and a strobe (``readout_strobe_p``) that is high
+for one port cycle for each new result. It holds the state from its strobe's
+port cycle until the next strobe, and its strobes are at least four port
+cycles apart. Port A samples the three pins in IDDRX1F input registers on
+``port_clk``, beside the trigger, and every port cycle whose strobe sample is
+high counts as one strobe. A port cycle ``s`` of a readout sample is defined
+as for the trigger.
+
+A strobe sampled in port cycle ``s`` is placed at stream cycle ``s + 2``,
+together with the state sampled in port cycle ``s + 2``. The state pins keep
+the trigger's ``INPUT_DELAY`` of 3 port cycles and the strobe gets two more
+registers, so both reach the entry assembly in the same cycle and the entry
+of stream cycle ``s + 2`` is written on the trigger's schedule. Taking the
+state two cycles after the strobe keeps a one-cycle slip of the strobe or of
+a state pin against the others, which the input keep-out allows (see "I/O
+timing", "Readout input"), from mixing two results. With such a slip the state
+register sees the new state from port cycle ``s + 1`` at the latest and the
+next one from ``s + 3`` at the earliest, so the sample of ``s + 2`` always
+belongs to this strobe.
+
+The entry written into the FIFO grows from 23 to 30 bits.
+
+=====  =========================================================
+Bits   Field
+=====  =========================================================
+3:0    trigger, bit ``q`` for port cycle ``t + q``
+6:4    epoch
+22:7   time base ``t`` of the first port cycle, bits 8:7 zero
+26:23  strobe, bit ``q`` for stream cycle ``t + q``
+28:27  state sampled at the entry's last strobe, zero without one
+29     overrun
+=====  =========================================================
+
+The overrun bit is set when a strobe of the entry was sampled fewer than four
+port cycles after the strobe before it, which may lie in the entry before.
+Two strobes in one entry always set it, and the state field then holds the
+later state. The spacing is counted from the last strobe since the port
+domain left reset, so the first strobe after a synchronization never sets
+it. The engine counts the overruns, because a port reset would clear a count
+kept here and no crossing carries a port-side count to the host.
+
+The engine delays each strobe by one entry, four port cycles, before it acts
+as a trigger, while it takes the state from the undelayed entry (see
+"Segment waveform engine", "Readout-state branch"). With the two cycles at
+the port, a strobe acts six port cycles after its own port cycle. The
+stream cycle labels the entry exactly as the trigger's port cycle does, so the
+latency budget below holds for readout entries unchanged.
 
 Latency
 -------

@@ -7,7 +7,9 @@ below was shown on a concrete case. A second reading of the architecture added
 rows S1 to S5, and rows C1 to C5 came from the clock-tree proof. A reading of
 the clock plan as built added rows P1 to P4 and the minor points M1 and M2.
 Rows B1 and E1 to E3 are faults found in later work on the bridge and the
-descriptor records. The last column names the
+descriptor records. Rows F1 to F5 come from the review of the readout-state
+branch, which the architecture adds after release 1.0, and row F6 from writing
+its specification. The last column names the
 test or run that covers each row. Where that test is not built yet, the row
 says so, and the README lists it among the open items.
 
@@ -295,3 +297,85 @@ Findings
        after an arm or hold.
      - Model case ``ecc_start_armed_in_hold`` (the old RTL counts 8 during the
        hold)
+   * - F1
+     - The record for a new readout state reached the jump copy a cycle late.
+       With state and strobe delayed alike, a one-word branch descriptor at
+       anchor phase 3 with jump 8 and state 0 got a strobe carrying state 2 in
+       the entry of its boundary. The jump copy was still addressed with state
+       0, so the boundary used record 8 while the landed index was 10, and any
+       jump in the two cycles after a state change mixed an old record with a
+       new index.
+     - high
+     - The state is taken from the undelayed entry and the strobe acts as a
+       trigger one entry later. The jump copy is read with ``{jump[8:2], S}``
+       in the cycle in which ``S`` is loaded (engine document, "Readout-state
+       branch").
+     - Planned, not yet run: model cases ``branch_strobe_phases`` (a strobe at
+       each cycle of the window before and at a branch boundary, each anchor
+       phase), ``branch_after_state_change`` (a trigger-input jump one and two
+       entries after a state change) and ``branch_one_word`` (one-word branch
+       descriptors back to back), each in ``make test-engine`` against the RTL
+   * - F2
+     - The four branch targets could not rejoin. They are adjacent and the
+       engine had no unconditional jump, so handler 8 fell through into handler
+       9, and a loop end used to rejoin pushed a stack entry per result and
+       overflowed inside an outer loop.
+     - medium
+     - Source bit 11, ``jump_always``, jumps at the segment's end with no
+       trigger. It is rule 3, after the triggered jumps and before the loop
+       end, ``last`` and the fall-through, and it pops the loop stack by range
+       like any jump.
+     - Planned, not yet run: model and top-level case ``branch_rejoin`` with
+       four handlers of different lengths rejoining one descriptor inside a
+       three-deep loop, for each state
+   * - F3
+     - State and strobe sampled on separate pins could be taken in different
+       port cycles. With the strobe and state changing on one edge that falls
+       between two pins' sample points, the strobe was taken with a stale state
+       bit and the branch went to the wrong handler.
+     - medium
+     - The readout unit holds the state until its next strobe and spaces
+       strobes at least 4 port cycles apart. The port takes the state two port
+       cycles after the strobe and delays the strobe to match, so a slip of one
+       port cycle of any pin takes the same result.
+     - Planned, not yet run: top-level case ``readout_slip`` stepping each
+       readout pin by one port cycle against the others and requiring the same
+       branch. The readout budget in "I/O timing" closes on assumed figures.
+   * - F4
+     - ``jump + S`` and ``{jump[8:2], S}`` disagreed on a miscorrected record.
+       Jump 8 with data bits 40, 46 and 47 flipped gives syndrome 44, data bit
+       37 is flipped as well, and the jump decodes as 1 with the record checks
+       passing. With state 2 the hardware lands on 2 and ``jump + S`` on 3.
+     - low
+     - The target is ``{jump[8:2], S}`` for every decoded record, and a write
+       of a branch descriptor whose jump is not a multiple of 4 is refused
+       with bad data.
+     - Planned, not yet run: model case ``ecc_branch_three_bits`` with that
+       flip in ``make test-model`` and ``make test-engine``
+   * - F5
+     - The port's overrun count was lost and never crossed. Every
+       synchronization resets the port domain, so a relock zeroed it, and no
+       crossing carried it to the host.
+     - low
+     - An overrun bit rides in the entry, and the engine counts it with the
+       strobes in global register 0x06, cleared only by an engine reset.
+     - Planned, not yet run: top-level case ``readout_overrun_relock`` with two
+       strobes in one entry before and after a relock, reading 0x06 over the
+       host port
+   * - F6
+     - A strobe-triggered branch can take the next result's state. With
+       strobes 4 port cycles apart, the first at stream cycle 1,003 (bit 3 of
+       entry 1,000) and the second at 1,007, a run at anchor phase 1 decides
+       the first strobe's jump at entry 1,008, by which time the second strobe
+       has loaded ``S`` in entry 1,004. It happens whenever the delayed
+       strobe's bit ``q`` is above the anchor phase and the next strobe
+       follows within ``7 - q`` port cycles, so in the entry after the first
+       strobe's own.
+     - medium
+     - None yet. The engine document states the rule exactly, and strobes at
+       least 7 port cycles apart are never affected. A fix (strobes spaced 7
+       apart by the readout unit, or a jump copy address from the state of the
+       last strobe up to the window, which depends on the anchor phase) changes
+       the architecture and needs its review.
+     - Planned, not yet run: model case ``branch_strobe_spacing`` with strobes
+       4 to 7 port cycles apart at every anchor phase and strobe bit

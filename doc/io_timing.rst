@@ -1,9 +1,9 @@
 I/O timing
 ==========
 
-The prototype has five external interfaces: the two LVDS DAC ports, the
-reference and trigger inputs in bank 7, RGMII to the PHY in bank 0, and the
-SDRAM on the bottom and lower right. Apart from the reference, which drives a
+The prototype has six external interfaces: the two LVDS DAC ports, the
+reference and trigger inputs in bank 7, the readout inputs in bank 6, RGMII to
+the PHY in bank 0, and the SDRAM on the bottom and lower right. Apart from the reference, which drives a
 PLL and a fabric flip-flop, their pins leave from I/O registers or are taken by
 them, so each budget below runs from an I/O register's clock pin to the far
 end of the board trace. nextpnr times none of these paths, because
@@ -161,6 +161,42 @@ DI figure, assumed). With a resolution constant of 50 ps and a window of 1 ns
 1.6e48 s. It stays above 1,000 years for any resolution constant below about
 157 ps.
 
+Readout input
+-------------
+
+The three readout pairs (R4, P2 and N1 in bank 6, LVDS inputs) are taken by
+IDDRX1F registers on the port clock exactly as the trigger is, so each pin has
+the trigger's keep-out of 1,052 ps per port cycle around its own routed sample
+point. A strobe that keeps out of it lands in the same port cycle after every
+relock, which keeps the feedback latency fixed. A strobe that does not lands in
+one of two adjacent port cycles, which moves its branch by one port cycle or
+to the next word.
+
+The state pins are sampled two port cycles after the strobe (see "Clocks,
+resets and reference loss", "Readout capture"), so the state of a result is
+taken correctly if a state pin lands anywhere from one port cycle before the
+strobe to two after it. Let ``Δ`` be the time from a state pin's arrival to its
+sample point less the same time for the strobe pin, for a state and strobe
+that the readout unit launches on the same edge. Any ``Δ`` between -6,667 ps
+and +13,333 ps keeps the state inside that range.
+
+===============================================  ============================
+Figure                                           Value
+===============================================  ============================
+readout unit skew between its output pairs       500 ps (assumed)
+board skew between the readout pairs             200 ps (assumed)
+difference of the routed sample points of two    1,000 ps (assumed, not
+bank 6 input registers                           reported)
+``|Δ|``, sum of the above                        1,700 ps
+===============================================  ============================
+
+So ``Δ`` stays within ±1,700 ps, which leaves 4,967 ps on the early side and
+11,633 ps on the late side, on assumed figures only. The top-level bench will
+step each readout pin by one port cycle against the others and require the same
+branch. If the readout unit is not in step with the reference after all, each
+pin is an asynchronous input with the trigger's MTBF, and the three together
+give a third of it, about 5e47 s.
+
 RGMII
 -----
 
@@ -229,6 +265,9 @@ gearbox handover   does not close            bridge wire delay unknown, far side
 reference          rule stated               routed sample point not reported
 trigger            rule stated, MTBF 1.6e48  routed sample point of the trigger
                    s if asynchronous         register not reported
+readout            closes, 1,700 of 6,667    every figure assumed, routed sample
+                   ps on the early side      points not reported, ``awg_top`` lacks
+                                             the ports
 RGMII transmit     closes, 300 ps            PHY transmit delay off by strap
 RGMII receive      open                      insertion delay ``G`` unknown, PHY strap
                                              follows from it

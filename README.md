@@ -71,7 +71,7 @@ target pass in CI on that commit.
 | Bitstream packs | on all four seeds | `runs/release-1.0.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | longest synchronizer 1.90 ns against its 8 ns bound (seed 2), each crossing's bound in the clocking document | `runs/release-1.0.md` |
 | Phase check's sample point keeps its margin | 4.72 to 4.87 ns after the reference edge, 1.39 to 1.53 ns from the nearer edge against 0.80 ns | `runs/release-1.0.md` |
-| Every port has its pin and I/O standard | 100 pins, plan checked against the device database | `make pinplan`, `doc/pinplan.rst` |
+| Every port has its pin and I/O standard | 100 ports of `awg_top` and the 3 planned readout pairs, plan checked against the device database | `make pinplan`, `doc/pinplan.rst` |
 | Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps and hops | 55 cases, every row, trace record, register and port sample compared | `make test-engine` |
 | No lane or bridge underflow at 150 MS/s on four channels, full memories | 1,597,181 engine cycles, 0 underflows, 0 missing entries | `runs/release-1.0.md` |
 | Phase error across hops, quoted from the model | pi/8192 rad (0.022 degree) against pi/4096 | `runs/release-1.0.md` |
@@ -189,7 +189,14 @@ Each item is open, with its cause or reason. Figures name their run.
     (`doc/interface.rst`).
 18. **Readout-state branch.** The later branch on the two-bit readout state is
     not part of this release, so the resource comparison of review row R10 has
-    not been made.
+    not been made. It is specified in the engine, interface, clocking and I/O
+    timing documents and its three pairs are placed in bank 6, but the model,
+    the RTL and the tests of review rows F1 to F6 do not exist yet. `awg_top`
+    lacks the readout ports, and nothing notices, because no check compares the
+    constraints with its ports and nextpnr ignores the constraints of a missing
+    port without a warning. Review row F6 is open: a branch on a delayed strobe
+    can take the next result's state when strobes come fewer than 7 port cycles
+    apart (engine document, "Readout-state branch").
 19. **Hardware-only points.** The edge-clock bridge mode is written into the
     configuration by the flow and read back from the bitstream, but its effect,
     the ODDRX2F handover and every I/O delay are unchecked without a board.
