@@ -270,8 +270,9 @@ next descriptor, the jump target and the loop target. For a descriptor with
 ``branch`` the jump copy is read at ``{jump[8:2], S}``. It is read again, with
 its own read enable, in every cycle in which the channel takes a strobe's
 state while its current descriptor has ``branch``, at the address formed with
-the new state. At a boundary, the new descriptor's jump copy address uses the
-state that the boundary's own entry loads. The record on the jump copy's output
+the new state. When a descriptor becomes current, at a boundary or as the
+start descriptor at the first entry after an arm or hold, its jump copy
+address uses the state that the same entry loads. The record on the jump copy's output
 and the index that a jump lands on therefore always belong to the same ``S``,
 also when ``S`` changes one cycle before a jump on the trigger input. Note
 that a channel that faults at entry ``n`` takes no readout from entry
