@@ -372,10 +372,10 @@ Findings
        follows within ``7 - q`` port cycles, so in the entry after the first
        strobe's own.
      - medium
-     - None yet. The engine document states the rule exactly, and strobes at
-       least 7 port cycles apart are never affected. A fix (strobes spaced 7
-       apart by the readout unit, or a jump copy address from the state of the
-       last strobe up to the window, which depends on the anchor phase) changes
-       the architecture and needs its review.
+     - Each decision takes the state of the last strobe at or before the end of
+       its window less the strobe delay, stream cycle ``t + p - 4`` for entry
+       ``t`` and anchor phase ``p``. A strobe above the anchor phase waits in a
+       pending state for one entry. That costs three flip-flops per channel,
+       and the readout unit keeps its spacing of 4 port cycles.
      - Planned, not yet run: model case ``branch_strobe_spacing`` with strobes
        4 to 7 port cycles apart at every anchor phase and strobe bit

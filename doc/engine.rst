@@ -236,43 +236,57 @@ its last strobe and an overrun bit (interface document, "Engine boundary").
 Each channel keeps a two-bit state register ``S``. A channel *takes the
 readout* of every entry that arrives while it waits or runs, from the first
 entry after an arm or hold on, including the entry at which it faults or its
-sequence ends. ``S`` is loaded from the state field of every such entry that
-holds a strobe, after the channel has decided the word of that entry. So a
-decision at entry ``n``, and the jump target it lands on, use the state of the
-last strobe that the channel took in the entries before ``n``, or 0 if it took
-none since its arm or hold. ``S`` is cleared by an arm of an idle channel, by
-a hold that re-arms the channel, by a stop and by an engine reset. It keeps
-its value while the channel is idle, faulted or disabled, so the status
-register still shows the last state taken after a sequence ends through
-``last`` or faults.
+sequence ends. The decision at entry ``t``, and the jump target it lands on,
+use the state of the last strobe that the channel took at stream cycle
+``t + p - 4`` or before, or 0 if it took none since its arm or hold. Here
+``p`` is the anchor phase of the channel's run, or 3 while it waits. An entry
+with two or more strobes counts as one strobe at its highest strobe bit, with
+the entry's state. ``S`` is cleared by an arm of an idle channel, by a hold
+that re-arms the channel, by a stop and by an engine reset. It keeps its value
+while the channel is idle, faulted or disabled, so the status register still
+shows the last state taken after a sequence ends through ``last`` or faults.
+
+The rule is built with a second register per channel, the *pending state*,
+which holds a state with a valid bit. After the channel has decided the word
+of entry ``t`` it updates both, with ``p`` the anchor phase in force after
+that decision:
+
+* If the entry holds a strobe at a bit ``q <= p``, ``S`` takes the entry's
+  state and the pending state is emptied.
+* Otherwise ``S`` takes the pending state if it is valid, and the pending
+  state takes the entry's state if the entry holds a strobe (at a bit above
+  ``p``) and is emptied if it does not.
+
+Arm, hold, stop and engine reset empty the pending state with ``S``.
 
 A strobe acts as a trigger one entry after its state is taken. The strobe at
 stream cycle ``u`` gives a *delayed strobe* at port cycle ``u + 4``, which is
 bit ``q`` of the next entry when the strobe was bit ``q`` of its own. Delayed
 strobes are triggers like the bits of the trigger input, with the same
 windows, waits and anchors. A channel sees the delayed strobes of entry
-``n + 1`` only if it took the readout of entry ``n``. A strobe that arrived
+``t + 4`` only if it took the readout of entry ``t``. A strobe that arrived
 before an arm or hold, or while the channel was idle, faulted or disabled,
 therefore never acts on it, and the entry after a missing entry carries no
 delayed strobe.
 
-The delay makes ``S`` hold a strobe's state from the entry before its delayed
-strobe can act. A rule 1 jump on a delayed strobe at bit ``q`` in a run of anchor
-phase ``p`` is decided in the entry that holds the delayed strobe when
-``q <= p``, and one entry later when ``q > p``. In the second case a newer
-strobe in the entry between has already replaced ``S``, which needs strobes
-fewer than 7 port cycles apart. Strobes at least 7 port cycles apart always
-branch by their own state.
+A rule 1 jump on a delayed strobe at bit ``q`` in a run of anchor phase ``p``
+is decided in the entry that holds the delayed strobe when ``q <= p``, and one
+entry later when ``q > p``. In both cases the decision's window ends at or
+after the delayed strobe and less than 4 port cycles after it, so its state
+rule takes that strobe and no later one, because strobes are at least 4 port
+cycles apart. Every strobe therefore branches by its own state. A phase-blind
+rule that loaded ``S`` from every entry at once would give the second case the
+state of a strobe that follows within 7 port cycles (review row F6).
 
 The sequencer keeps three copies of the decision records and reads the
 records of the current descriptor's three successors ahead, one per copy: the
 next descriptor, the jump target and the loop target. For a descriptor with
 ``branch`` the jump copy is read at ``{jump[8:2], S}``. It is read again, with
-its own read enable, in every cycle in which the channel takes a strobe's
-state while its current descriptor has ``branch``, at the address formed with
-the new state. When a descriptor becomes current, at a boundary or as the
-start descriptor at the first entry after an arm or hold, its jump copy
-address uses the state that the same entry loads. The record on the jump copy's output
+its own read enable, in every cycle in which ``S`` changes while the current
+descriptor has ``branch``, at the address formed with the new ``S``. When a
+descriptor becomes current, at a boundary or as the start descriptor at the
+first entry after an arm or hold, its jump copy address uses the ``S`` that the
+same entry's update gives. The record on the jump copy's output
 and the index that a jump lands on therefore always belong to the same ``S``,
 also when ``S`` changes one cycle before a jump on the trigger input. Note
 that a channel that faults at entry ``n`` takes no readout from entry
@@ -307,16 +321,18 @@ reset and relock.
 
 For example, the readout unit raises its strobe with state 2 so that it is
 sampled in port cycle 1,001. The port takes the state in port cycle 1,003 and
-sets strobe bit 3 of entry 1,000, so ``S`` is 2 for decisions from entry
-1,004 on. The delayed strobe is at 1,007, bit 3 of entry 1,004. Channel 0 runs
+sets strobe bit 3 of entry 1,000. Channel 0 runs at anchor phase 1, so bit 3
+lies above it, the state waits in the pending state through entry 1,004, and
+``S`` is 2 for decisions from entry 1,008 on. The delayed strobe is at 1,007, bit 3 of entry 1,004. Channel 0 runs
 one-word descriptor 20, with ``jump_trigger``, source bit 9, ``branch`` and
-jump 8, at anchor phase 1. The word at 1,009 has the window 1,006 to 1,009,
+jump 8. The word at 1,009 has the window 1,006 to 1,009,
 so ``w = 2``, and it is decided at entry 1,008 and lands on descriptor
 ``{8[8:2], 2} = 10``. The first sample of descriptor 10 is due at the bridge at
 1,137 and leaves the pins 142 port cycles after the strobe, at 1,143. Had the
 next strobe come 4 port cycles after this one, it would have been placed at
-stream cycle 1,007 in entry 1,004, and the branch at entry 1,008 would have
-taken its state.
+stream cycle 1,007 in entry 1,004. Its bit 3 also lies above the anchor phase,
+so it enters ``S`` only for decisions from entry 1,012 on, and the branch at
+entry 1,008 still takes state 2.
 
 Faults
 ~~~~~~

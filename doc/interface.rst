@@ -374,31 +374,34 @@ Strobe while a channel is idle, faulted or         counted, not taken by that ch
 disabled                                           kept and its delayed strobe never acts on it
 Arm, and a strobe in an entry before the first     counted, not taken, so ``S`` is 0 at the first
 entry after the arm                                entry and the strobe never acts on the channel
-Strobe in the first entry after an arm or hold     taken, ``S`` loaded after that entry's decision,
-                                                   and its delayed strobe can start the first run
-                                                   in the next entry
+Strobe in the first entry after an arm or hold     taken, ``S`` loaded after that entry's decision
+                                                   (the channel waits, so ``p`` is 3), and its
+                                                   delayed strobe can start the first run in the
+                                                   next entry
 Hold high or rising in the cycle of an entry with  the entry is ignored, so the strobe is neither
 a strobe                                           counted nor taken and never acts. Every channel
                                                    the hold re-arms has ``S`` = 0.
 Stop in the cycle of an entry with a strobe        counted and taken, then stop, so the channel is
                                                    idle with ``S`` = 0 from the next entry
-Fault or end of sequence at an entry with a        taken, ``S`` loaded and then kept
-strobe
+Fault or end of sequence at an entry with a        taken, ``S`` and the pending state updated,
+strobe                                             then ``S`` kept
 Descriptor write in the cycle of a strobe          independent, because a write reaches only an
                                                    idle or faulted channel, which takes no readout
 Branch descriptor with a jump that is not a        high half refused with bad data, memory
 multiple of 4                                      unchanged, held low half dropped
-Boundary at an entry with a strobe                 decided with the ``S`` of the entries before,
-                                                   then ``S`` takes the new state and the new
-                                                   descriptor's jump copy is read with it
+Boundary at an entry with a strobe                 decided with the ``S`` in force, then ``S`` and
+                                                   the pending state are updated and the new
+                                                   descriptor's jump copy is read with the new
+                                                   ``S``
 Jump on the trigger input at the entry whose       lands by the old state, and a jump at the next
-strobe changes ``S``                               entry by the new one
+update changes ``S``                               entry by the new one
 Delayed strobe and a trigger input bit in one      one event, as two triggers in one window
 window of a descriptor that selects both
-Two strobes in one entry                           both counted, ``S`` takes the later state,
-                                                   ``tick_overrun`` set and one overrun counted
+Two strobes in one entry                           both counted, taken as one strobe at the higher
+                                                   bit with the later state, ``tick_overrun`` set
+                                                   and one overrun counted
 Strobe fewer than 4 port cycles after one in the   ``tick_overrun`` set in the later strobe's entry,
-entry before                                       each state loaded in its own entry
+entry before                                       each state taken by the rule of its own entry
 Missing entry                                      nothing counted or taken, and the next entry
                                                    carries no delayed strobe
 Relock                                             strobes while the port domain is in reset are

@@ -194,9 +194,7 @@ Each item is open, with its cause or reason. Figures name their run.
     the RTL and the tests of review rows F1 to F6 do not exist yet. `awg_top`
     lacks the readout ports, and nothing notices, because no check compares the
     constraints with its ports and nextpnr ignores the constraints of a missing
-    port without a warning. Review row F6 is open: a branch on a delayed strobe
-    can take the next result's state when strobes come fewer than 7 port cycles
-    apart (engine document, "Readout-state branch").
+    port without a warning.
 19. **Hardware-only points.** The edge-clock bridge mode is written into the
     configuration by the flow and read back from the bitstream, but its effect,
     the ODDRX2F handover and every I/O delay are unchecked without a board.
