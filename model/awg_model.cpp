@@ -129,14 +129,24 @@ bool DescriptorFields::valid() const
 {
     return length >= 1 && length <= unsigned(wave_words) && start < unsigned(wave_words)
         && start + length <= unsigned(wave_words) && jump < unsigned(descriptor_count)
-        && loop < unsigned(descriptor_count) && (source & 0xFE) == 0;
+        && loop < unsigned(descriptor_count) && (source & source_reserved) == 0
+        && !((source & source_branch) && (jump & 3));
+}
+
+// A branch replaces the two low bits of the jump by the state, whatever they
+// decode to, so no adder enters the boundary.
+unsigned DescriptorFields::target(unsigned state) const
+{
+    if (source & source_branch)
+        return (jump & 0x1FC) | (state & 3);
+    return jump;
 }
 
 StoredDescriptor StoredDescriptor::from_fields(const DescriptorFields &fields)
 {
     StoredDescriptor stored;
     stored.control = fields.control & 0xFF;
-    stored.source = fields.source & 1;
+    stored.source = fields.source & 0xF;
     stored.repeat_above_one = fields.repeat > 1;
     stored.one_word = fields.length == 1;
     stored.start = fields.start & 0x1FFF;
@@ -149,13 +159,13 @@ StoredDescriptor StoredDescriptor::from_fields(const DescriptorFields &fields)
     return stored;
 }
 
-// Decision record bits 63:56 and full record bits 15:0 are stored as zero and
+// Decision record bits 63:59 and full record bits 15:0 are stored as zero and
 // ignored on a read.
 StoredDescriptor StoredDescriptor::unpack(uint64_t decision, uint64_t full)
 {
     StoredDescriptor stored;
     stored.control = unsigned(decision & 0xFF);
-    stored.source = unsigned(decision >> 8 & 1);
+    stored.source = unsigned(decision >> 8 & 1) | unsigned(decision >> 56 & 7) << 1;
     stored.repeat_above_one = decision >> 9 & 1;
     stored.one_word = decision >> 10 & 1;
     stored.start = unsigned(decision >> 11 & 0x1FFF);
@@ -172,7 +182,8 @@ uint64_t StoredDescriptor::decision() const
 {
     return uint64_t(control & 0xFF) | uint64_t(source & 1) << 8 | uint64_t(repeat_above_one) << 9
         | uint64_t(one_word) << 10 | uint64_t(start & 0x1FFF) << 11 | uint64_t(last & 0x1FFF) << 24
-        | uint64_t(jump & 0x1FF) << 37 | uint64_t(loop & 0x1FF) << 46 | uint64_t(written) << 55;
+        | uint64_t(jump & 0x1FF) << 37 | uint64_t(loop & 0x1FF) << 46 | uint64_t(written) << 55
+        | uint64_t(source >> 1 & 7) << 56;
 }
 
 uint64_t StoredDescriptor::full() const
@@ -224,6 +235,8 @@ void Engine::reset()
     flip_data_ = 0;
     flip_check_ = 0;
     tick_misses_ = 0;
+    strobes_ = 0;
+    overruns_ = 0;
     previous_trigger_ = 0;
     timed_ = false;
     last_time_ = 0;
@@ -238,6 +251,8 @@ void Engine::set_hold(bool hold)
                 rearm(channel);
             channel.previous_valid = false;
             channel.stream_seen = false;
+            channel.strobe_taken = 0;
+            channel.delayed_now = 0;
         }
         previous_trigger_ = 0;
         timed_ = false;
@@ -257,6 +272,10 @@ void Engine::rearm(Channel &channel)
     channel.pending_tag = 0;
     channel.jump_latch = false;
     channel.depth = 0;
+    channel.readout = 0;
+    channel.strobe_taken = 0;
+    channel.delayed_now = 0;
+    channel.delayed_before = 0;
     channel.fade_words = 0;
     channel.nco_running = false;
     channel.nco_step = channel.frequency;
@@ -319,6 +338,10 @@ Row Engine::step(const Entry *entry)
         if (active && tick_misses_ != UINT32_MAX)
             ++tick_misses_;
         previous_trigger_ = 0;
+        for (Channel &channel : channels_) {
+            channel.strobe_taken = 0;
+            channel.delayed_now = 0;
+        }
         return row;
     }
 
@@ -331,6 +354,10 @@ Row Engine::step(const Entry *entry)
     last_time_ = entry->time;
 
     uint8_t trigger = entry->trigger & 0xF;
+    uint8_t strobe = entry->strobe & 0xF;
+    strobes_ = uint16_t(strobes_ + __builtin_popcount(strobe));
+    if (entry->overrun && overruns_ != UINT16_MAX)
+        ++overruns_;
     row.valid = true;
     row.time = uint16_t(entry->time + latency);
     row.epoch = entry->epoch;
@@ -338,10 +365,20 @@ Row Engine::step(const Entry *entry)
     uint8_t tags[channel_count] = {};
     for (int index = 0; index < channel_count; ++index) {
         Channel &channel = channels_[index];
-        if (!(enable_ >> index & 1))
+
+        // A strobe acts one entry after the channel took it
+        bool enabled = enable_ >> index & 1;
+        bool taking = enabled && (channel.state == state_waiting || channel.state == state_running);
+        channel.delayed_before = channel.delayed_now;
+        channel.delayed_now = channel.strobe_taken;
+        channel.strobe_taken = taking ? strobe : 0;
+        if (!enabled)
             continue;
+
         channel.stream_seen = true;
         run_channel(index, trigger);
+        if (taking && strobe)
+            channel.readout = entry->state & 3;
 
         // Lanes from this word and the one before
         uint64_t samples = 0;
@@ -403,26 +440,39 @@ void Engine::run_channel(int index, uint8_t trigger)
     }
 }
 
+// Triggers of the current descriptor among the trigger input bits and the
+// channel's delayed strobes
+uint8_t Engine::selected(const Channel &channel, uint8_t trigger, uint8_t strobe) const
+{
+    unsigned source = channel.descriptor.source;
+    return uint8_t(((source & source_trigger) ? trigger : 0) | ((source & source_strobe) ? strobe : 0));
+}
+
 void Engine::decide(Channel &channel, uint8_t trigger)
 {
     const DescriptorFields &d = channel.descriptor;
     unsigned p = channel.phase;
-    uint8_t selected_now = (d.source & 1) ? trigger : 0;
-    uint8_t selected_before = (d.source & 1) ? previous_trigger_ : 0;
+    uint8_t selected_now = selected(channel, trigger, channel.delayed_now);
+    uint8_t selected_before = selected(channel, previous_trigger_, channel.delayed_before);
     bool window = ((selected_before >> (p + 1)) | (selected_now & ((2u << p) - 1))) != 0;
     bool last = channel.word + 1 == d.length;
+    unsigned target = d.target(channel.readout);
 
-    // Rules 1 and 2
+    // Rules 1 to 3
     if ((d.control & flag_jump_trigger) && window) {
-        select(channel, d.jump, tag_jump, true);
+        select(channel, target, tag_jump, true);
         return;
     }
     if (last && (d.control & flag_jump_end) && (channel.jump_latch || window)) {
-        select(channel, d.jump, tag_jump, true);
+        select(channel, target, tag_jump, true);
+        return;
+    }
+    if (last && (d.source & source_jump_always)) {
+        select(channel, target, tag_jump, true);
         return;
     }
 
-    // Rule 6
+    // Rule 7
     if (!last) {
         channel.jump_latch = channel.jump_latch || window;
         ++channel.word;
@@ -431,7 +481,7 @@ void Engine::decide(Channel &channel, uint8_t trigger)
         return;
     }
 
-    // Rule 3
+    // Rule 4
     if (d.control & flag_loop_end) {
         unsigned end = channel.current;
         if (channel.depth > 0 && channel.stack[channel.depth - 1].end == end) {
@@ -456,7 +506,7 @@ void Engine::decide(Channel &channel, uint8_t trigger)
         }
     }
 
-    // Rules 4 and 5
+    // Rules 5 and 6
     if (d.control & flag_last) {
         channel.state = state_idle;
         channel.done = true;
@@ -507,13 +557,13 @@ void Engine::select(Channel &channel, unsigned next, unsigned reason, bool jump)
 
 void Engine::try_start(Channel &channel, uint8_t trigger)
 {
-    uint8_t selected = (channel.descriptor.source & 1) ? trigger : 0;
-    selected &= uint8_t(0xF << channel.accept_from) & 0xF;
+    uint8_t accepted = selected(channel, trigger, channel.delayed_now);
+    accepted &= uint8_t(0xF << channel.accept_from) & 0xF;
     channel.accept_from = 0;
-    if (!selected)
+    if (!accepted)
         return;
 
-    unsigned q = unsigned(__builtin_ctz(selected));
+    unsigned q = unsigned(__builtin_ctz(accepted));
     channel.state = state_running;
     channel.phase = q;
     channel.word = 0;
@@ -606,6 +656,7 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
         if (write) {
             if (data & 2) {
                 channel.state = state_idle;
+                channel.readout = 0;
             } else if ((data & 1) && channel.state == state_idle) {
                 rearm(channel);
             }
@@ -615,7 +666,7 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
         if (write)
             return {status_bad_address, 0};
         return {status_ok, uint64_t(channel.state) | uint64_t(channel.cause) << 4
-                               | uint64_t(channel.done) << 8};
+                               | uint64_t(channel.done) << 8 | uint64_t(channel.readout) << 12};
     case reg_start:
     case reg_frequency:
     case reg_gain:
@@ -686,6 +737,9 @@ BusResult Engine::global_register(bool write, uint32_t offset, uint64_t data)
         return {status_ok, write ? 0 : uint64_t(flip_check_)};
     case global_tick_misses:
         return write ? BusResult{status_bad_address, 0} : BusResult{status_ok, tick_misses_};
+    case global_readout:
+        return write ? BusResult{status_bad_address, 0}
+                     : BusResult{status_ok, uint64_t(strobes_) | uint64_t(overruns_) << 16};
     default:
         return {status_bad_address, 0};
     }

@@ -54,6 +54,7 @@ constexpr uint32_t global_trace = 0x02;
 constexpr uint32_t global_ecc_flip_data = 0x03;
 constexpr uint32_t global_ecc_flip_check = 0x04;
 constexpr uint32_t global_tick_misses = 0x05;
+constexpr uint32_t global_readout = 0x06;
 
 constexpr uint64_t identity_value = 0x57414C4400010000ull;
 
@@ -64,6 +65,13 @@ constexpr unsigned flag_jump_trigger = 1u << 2;
 constexpr unsigned flag_jump_end = 1u << 3;
 constexpr unsigned flag_loop_end = 1u << 4;
 constexpr unsigned flag_hop = 1u << 5;
+
+// Source bits 15:8, counted from bit 8
+constexpr unsigned source_trigger = 1u << 0;
+constexpr unsigned source_strobe = 1u << 1;
+constexpr unsigned source_branch = 1u << 2;
+constexpr unsigned source_jump_always = 1u << 3;
+constexpr unsigned source_reserved = 0xF0;
 
 // Row event tags
 constexpr unsigned tag_segment = 1u << 0;
@@ -106,6 +114,7 @@ struct DescriptorFields {
     uint64_t high() const;
     static DescriptorFields unpack(uint64_t low, uint64_t high);
     bool valid() const;
+    unsigned target(unsigned state) const;
 };
 
 // The two words in which the engine keeps a descriptor. The decision record
@@ -156,6 +165,9 @@ struct Entry {
     uint16_t time = 0;
     uint8_t epoch = 0;
     uint8_t trigger = 0;
+    uint8_t strobe = 0;
+    uint8_t state = 0;
+    bool overrun = false;
 };
 
 struct Row {
@@ -183,6 +195,7 @@ public:
     Row step(const Entry *entry);
 
     int state(int channel) const { return channels_[channel].state; }
+    unsigned readout_state(int channel) const { return channels_[channel].readout; }
 
     // Called for every covered sample with the channel, its port cycle
     // (unwrapped from the entry times) and the NCO table index it used.
@@ -249,6 +262,13 @@ private:
         std::array<LoopEntry, stack_depth> stack{};
         int depth = 0;
 
+        // Readout state S and the strobes of the last two entries taken,
+        // which act one entry late
+        unsigned readout = 0;
+        uint8_t strobe_taken = 0;
+        uint8_t delayed_now = 0;
+        uint8_t delayed_before = 0;
+
         // Crossfade
         unsigned fade_words = 0;
         unsigned fade_index = 0;
@@ -276,6 +296,7 @@ private:
     void fault(Channel &channel, int cause);
     void run_channel(int index, uint8_t trigger);
     void decide(Channel &channel, uint8_t trigger);
+    uint8_t selected(const Channel &channel, uint8_t trigger, uint8_t strobe) const;
     void select(Channel &channel, unsigned next, unsigned reason, bool jump);
     void try_start(Channel &channel, uint8_t trigger);
     void issue(int index, Channel &channel, bool first);
@@ -292,6 +313,8 @@ private:
     uint64_t flip_data_ = 0;
     uint8_t flip_check_ = 0;
     uint32_t tick_misses_ = 0;
+    uint16_t strobes_ = 0;
+    uint16_t overruns_ = 0;
     uint8_t previous_trigger_ = 0;
     bool timed_ = false;
     uint16_t last_time_ = 0;

@@ -174,7 +174,8 @@ class Case:
         control |= fields["xfade"] << 6
         bad = (fields["length"] == 0 or fields["length"] > WORDS or fields["start"] > WORDS - 1
                or fields["start"] + fields["length"] > WORDS or fields["jump"] > 511
-               or fields["loop"] > 511 or fields["source"] & 0xFE)
+               or fields["loop"] > 511 or fields["source"] & 0xF0
+               or (fields["source"] & 4 and fields["jump"] & 3))
         if bad:
             self.refused.append(line)
             return
