@@ -8,15 +8,28 @@ HARNESS_SOURCES := tb/engine_harness/engine_harness.sv tb/engine_harness/harness
 	$(wildcard rtl/engine/*.sv rtl/engine/files.f rtl/cells/generic/*.sv)
 RATE_SEED ?= 1
 
+# The readout cases drive tick_strobe, tick_state and tick_overrun, which the
+# engine gains with the readout-state branch. Set HARNESS_READOUT to 1 in the
+# change that adds those ports. The flag file rebuilds the harness when it flips.
+HARNESS_READOUT ?= 0
+HARNESS_READOUT_CASES := $(sort $(wildcard tests/cases/engine/readout/*.case))
+HARNESS_READOUT_FLAG := $(HARNESS_OUT)/readout.flag
+$(shell mkdir -p $(HARNESS_OUT); echo $(HARNESS_READOUT) | cmp -s - $(HARNESS_READOUT_FLAG) \
+	|| echo $(HARNESS_READOUT) > $(HARNESS_READOUT_FLAG))
+ifeq ($(HARNESS_READOUT),1)
+HARNESS_DEFINES := +define+READOUT_PORTS
+HARNESS_CASES += $(HARNESS_READOUT_CASES)
+endif
+
 .PHONY: engine-harness-build test-engine rate-run
 test: test-engine
 full: rate-run
 
 engine-harness-build: $(HARNESS_BIN)
 
-$(HARNESS_BIN): $(HARNESS_SOURCES) $(BUILD)/model/libawgmodel.a
+$(HARNESS_BIN): $(HARNESS_SOURCES) $(BUILD)/model/libawgmodel.a $(HARNESS_READOUT_FLAG)
 	mkdir -p $(HARNESS_OUT)/obj
-	verilator --cc --exe --build -j 8 --x-assign unique --x-initial unique -Wno-fatal \
+	verilator --cc --exe --build -j 8 --x-assign unique --x-initial unique -Wno-fatal $(HARNESS_DEFINES) \
 		--top-module engine_harness --Mdir $(HARNESS_OUT)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(abspath model)" \
 		-LDFLAGS "$(abspath $(BUILD)/model/libawgmodel.a)" \
@@ -31,6 +44,13 @@ test-engine: $(BUILD)/model/awg_model $(HARNESS_BIN)
 	mkdir -p $(HARNESS_OUT)/work $(HARNESS_OUT)/repeat $(HARNESS_OUT)/bad
 	rm -f $(HARNESS_OUT)/repeat/digests
 	status=0; \
+	if [ "$(HARNESS_READOUT)" != 1 ]; then \
+	  if grep -q "tick_strobe" rtl/engine/awg_engine.sv; then \
+	    echo "awg_engine has the readout ports, so HARNESS_READOUT must be 1 in mk/harness.mk"; status=1; \
+	  else \
+	    echo "not run: $(words $(HARNESS_READOUT_CASES)) readout cases, awg_engine has no readout ports yet"; \
+	  fi; \
+	fi; \
 	$(HARNESS_RUN) --work $(HARNESS_OUT)/work $(HARNESS_CASES) || status=1; \
 	for seed in 11 12 13; do \
 	  $(HARNESS_RUN) --seed $$seed --work $(HARNESS_OUT)/repeat \

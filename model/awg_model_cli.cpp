@@ -47,15 +47,43 @@ struct Check {
     bool seen = false;
 };
 
+// Readout fields of one entry, as the port writes them
+struct Readout {
+    uint8_t strobe = 0;
+    uint8_t state = 0;
+    bool overrun = false;
+};
+
 struct Case {
     std::vector<Write> writes;
     std::set<uint64_t> triggers;
+    std::map<uint64_t, unsigned> strobes;
+    std::map<uint64_t, Readout> readout;
     std::multimap<uint64_t, int> stops;
     uint64_t end = 0;
     bool has_end = false;
     std::vector<Check> checks;
     std::vector<RegisterCheck> register_checks;
+
+    void place_strobes();
 };
+
+// A strobe fewer than 4 stream cycles after the one before sets the overrun
+// bit of its entry, and the entry keeps the state of its last strobe.
+void Case::place_strobes()
+{
+    bool first = true;
+    uint64_t previous = 0;
+    for (const auto &[cycle, state] : strobes) {
+        Readout &entry = readout[cycle / 4];
+        entry.strobe |= uint8_t(1u << (cycle % 4));
+        entry.state = uint8_t(state);
+        if (!first && cycle - previous < 4)
+            entry.overrun = true;
+        first = false;
+        previous = cycle;
+    }
+}
 
 const std::map<std::string, uint32_t> channel_registers = {
     {"command", awg::reg_command},     {"status", awg::reg_status},
@@ -72,6 +100,7 @@ const std::map<std::string, uint32_t> global_registers = {
     {"ecc_flip_data", awg::global_ecc_flip_data},
     {"ecc_flip_check", awg::global_ecc_flip_check},
     {"tick_misses", awg::global_tick_misses},
+    {"readout", awg::global_readout},
 };
 
 const std::map<std::string, uint8_t> status_names = {
@@ -85,6 +114,11 @@ const std::map<std::string, unsigned> descriptor_flags = {
     {"last", awg::flag_last},           {"wait", awg::flag_wait},
     {"jump_trigger", awg::flag_jump_trigger}, {"jump_end", awg::flag_jump_end},
     {"loop_end", awg::flag_loop_end},   {"hop", awg::flag_hop},
+};
+
+const std::map<std::string, unsigned> source_flags = {
+    {"branch", awg::source_branch},
+    {"jump_always", awg::source_jump_always},
 };
 
 class Parser {
@@ -200,6 +234,20 @@ Case Parser::parse()
             uint64_t count = uint64_t(ranged(words[3], 0, 1ll << 32, "count"));
             for (uint64_t k = 0; k < count; ++k)
                 case_.triggers.insert(first + k * period);
+        } else if (keyword == "strobe") {
+            timed = true;
+            if (words.size() < 3 || words.size() % 2 == 0)
+                fail("strobe takes pairs of stream cycle and state");
+            uint64_t previous = 0;
+            for (size_t k = 1; k < words.size(); k += 2) {
+                uint64_t cycle = uint64_t(ranged(words[k], 0, INT64_MAX, "stream cycle"));
+                unsigned state = unsigned(ranged(words[k + 1], 0, 3, "readout state"));
+                if (k > 1 && cycle <= previous)
+                    fail("strobe cycles must ascend");
+                if (!case_.strobes.emplace(cycle, state).second)
+                    fail("second strobe at stream cycle " + words[k]);
+                previous = cycle;
+            }
         } else if (keyword == "stop") {
             need(words, 3, 3);
             int channel = int(ranged(words[1], 0, 3, "channel"));
@@ -221,6 +269,13 @@ Case Parser::parse()
             need(words, 4, 4);
             case_.register_checks.push_back({line_, channel_register(words[1], words[2]),
                                              uint64_t(ranged(words[3], 0, UINT64_MAX, "value"))});
+        } else if (keyword == "check_global") {
+            need(words, 3, 3);
+            auto found = global_registers.find(words[1]);
+            if (found == global_registers.end())
+                fail("unknown global register '" + words[1] + "'");
+            case_.register_checks.push_back({line_, awg::global_address(found->second),
+                                             uint64_t(ranged(words[2], 0, UINT64_MAX, "value"))});
         } else if (keyword == "check_tag") {
             need(words, 3, 3);
             Check check{line_, 0, uint64_t(ranged(words[1], 0, INT64_MAX, "time")),
@@ -236,6 +291,7 @@ Case Parser::parse()
     }
     if (!case_.has_end)
         throw CaseError(path_ + ": no end statement");
+    case_.place_strobes();
     for (const Check &check : case_.checks) {
         if (check.time < uint64_t(awg::latency) || check.time >= case_.end)
             throw CaseError(path_ + ":" + std::to_string(check.line)
@@ -361,14 +417,19 @@ void Parser::descriptor(const std::vector<std::string> &words)
     awg::DescriptorFields fields;
     fields.source = 1;
     unsigned crossfade = 0;
+    unsigned source_bits = 0;
     for (size_t k = 3; k < words.size(); ++k) {
         const std::string &word = words[k];
         size_t equals = word.find('=');
         if (equals == std::string::npos) {
             auto found = descriptor_flags.find(word);
-            if (found == descriptor_flags.end())
+            auto source = source_flags.find(word);
+            if (found != descriptor_flags.end())
+                fields.control |= found->second;
+            else if (source != source_flags.end())
+                source_bits |= source->second;
+            else
                 fail("unknown descriptor flag '" + word + "'");
-            fields.control |= found->second;
             continue;
         }
         std::string key = word.substr(0, equals);
@@ -393,6 +454,7 @@ void Parser::descriptor(const std::vector<std::string> &words)
             fail("unknown descriptor key '" + key + "'");
     }
     fields.control |= crossfade << 6;
+    fields.source |= source_bits;
     add_write(awg::descriptor_address(channel, index, 0), fields.low());
     add_write(awg::descriptor_address(channel, index, 1), fields.high());
 }
@@ -500,6 +562,10 @@ int run(int argc, char **argv)
         for (const auto &stop : test.stops)
             if (stop.first < test.end)
                 load->print("S %llu %d\n", static_cast<unsigned long long>(stop.first), stop.second);
+        for (const auto &[entry, readout] : test.readout)
+            if (entry * 4 < test.end)
+                load->print("O %llu %x %u %u\n", static_cast<unsigned long long>(entry * 4),
+                            unsigned(readout.strobe), unsigned(readout.state), unsigned(readout.overrun));
         load->print("E %llu\n", static_cast<unsigned long long>(test.end));
     }
 
@@ -515,6 +581,12 @@ int run(int argc, char **argv)
         entry.time = uint16_t(time);
         for (; next_trigger != test.triggers.end() && *next_trigger < time + 4; ++next_trigger)
             entry.trigger |= uint8_t(1u << (*next_trigger - time));
+        auto readout = test.readout.find(time / 4);
+        if (readout != test.readout.end()) {
+            entry.strobe = readout->second.strobe;
+            entry.state = readout->second.state;
+            entry.overrun = readout->second.overrun;
+        }
         awg::Row row = engine.step(&entry);
 
         uint64_t row_time = time + awg::latency;

@@ -94,10 +94,18 @@ struct Stop {
     int channel;
 };
 
+struct Readout {
+    uint64_t time;
+    unsigned strobe;
+    unsigned state;
+    unsigned overrun;
+};
+
 struct Load {
     std::vector<Write> writes;
     std::vector<uint64_t> triggers;
     std::vector<Stop> stops;
+    std::vector<Readout> readout;
     uint64_t end = 0;
 };
 
@@ -134,6 +142,12 @@ Load read_load(const std::string &path)
             good = bool(words >> std::dec >> stop.time >> stop.channel) && stop.channel >= 0 &&
                    stop.channel < awg::channel_count;
             load.stops.push_back(stop);
+        } else if (kind == "O") {
+            Readout readout;
+            good = bool(words >> std::dec >> readout.time >> std::hex >> readout.strobe >> std::dec >>
+                        readout.state >> readout.overrun) &&
+                   readout.time % 4 == 0 && readout.strobe < 16 && readout.state < 4 && readout.overrun < 2;
+            load.readout.push_back(readout);
         } else if (kind == "E") {
             good = bool(words >> std::dec >> load.end);
             ended = true;
@@ -210,6 +224,8 @@ struct Counters {
     uint64_t late_underflow[2] = {};
     uint64_t tick_misses_running = 0;
     uint64_t tick_misses_final = 0;
+    bool readout_read = false;
+    uint64_t readout_final = 0;
     uint64_t status[4] = {}, corrected[4] = {}, uncorrected[4] = {}, words[4] = {};
     uint64_t digest = 0xCBF29CE484222325ull;
 };
@@ -237,6 +253,14 @@ public:
         for (uint64_t time : load.triggers)
             if (time / 4 < entries)
                 triggers_[time / 4] |= uint8_t(1u << (time % 4));
+        readout_.assign(entries, awg::Entry{});
+        for (const Readout &readout : load.readout)
+            if (readout.time / 4 < entries) {
+                awg::Entry &entry = readout_[readout.time / 4];
+                entry.strobe = uint8_t(readout.strobe);
+                entry.state = uint8_t(readout.state);
+                entry.overrun = readout.overrun;
+            }
 
         next_engine_event_ = engine_period;
         next_port_event_ = phase_;
@@ -271,7 +295,12 @@ public:
         top_->port_rst_n = 0;
         top_->time_running = 0;
         top_->epoch = epoch_;
+        top_->tick_strobe = 0;
+        top_->tick_state = 0;
+        top_->tick_overrun = 0;
         top_->eval();
+        if (!load_.readout.empty() && !top_->readout_connected)
+            fail("the case has readout entries, but this harness was built without the engine's readout ports");
         for (int i = 0; i < 4; ++i)
             cycle();
         top_->rst_n = 1;
@@ -340,6 +369,10 @@ public:
         }
         counters_.tick_misses_final =
             transfer({false, awg::global_address(awg::global_tick_misses), 0, -1, "tick_misses"});
+        if (top_->readout_connected) {
+            counters_.readout_final = transfer({false, awg::global_address(awg::global_readout), 0, -1, "readout"});
+            counters_.readout_read = true;
+        }
         if (!model_traces_.empty())
             fail(text("%zu model trace records never came out of the RTL", model_traces_.size()));
         return counters_;
@@ -419,6 +452,10 @@ private:
                 model_entry.time = uint16_t(presented_ * 4);
                 model_entry.epoch = uint8_t(epoch_);
                 model_entry.trigger = triggers_at(presented_);
+                const awg::Entry &readout = readout_at(presented_);
+                model_entry.strobe = readout.strobe;
+                model_entry.state = readout.state;
+                model_entry.overrun = readout.overrun;
                 row = model_.step(&model_entry);
                 if (!row.valid)
                     fail(text("model gave no row for entry %" PRIu64, presented_));
@@ -557,12 +594,19 @@ private:
             top_->tick_time = uint16_t(presented_ * 4);
             top_->tick_epoch = epoch_;
             top_->tick_trigger = triggers_at(presented_);
+            const awg::Entry &readout = readout_at(presented_);
+            top_->tick_strobe = readout.strobe;
+            top_->tick_state = readout.state;
+            top_->tick_overrun = readout.overrun;
             top_->hold = 0;
             stream_started_ = true;
         } else {
             if (stream_open_ && stream_started_)
                 fail(text("harness stream ran dry before entry %" PRIu64, next_entry_));
             top_->tick_valid = 0;
+            top_->tick_strobe = 0;
+            top_->tick_state = 0;
+            top_->tick_overrun = 0;
         }
     }
 
@@ -598,6 +642,12 @@ private:
     }
 
     uint8_t triggers_at(uint64_t entry) const { return entry < triggers_.size() ? triggers_[entry] : 0; }
+
+    const awg::Entry &readout_at(uint64_t entry) const
+    {
+        static const awg::Entry none;
+        return entry < readout_.size() ? readout_[entry] : none;
+    }
 
     // Port clocks, both on the same edges
 
@@ -694,6 +744,7 @@ private:
     unsigned epoch_ = 0;
     uint64_t gap_state_ = 0;
     std::vector<uint8_t> triggers_;
+    std::vector<awg::Entry> readout_;
 
     uint64_t now_ = 0;
     uint64_t next_engine_event_ = 0;
@@ -773,6 +824,9 @@ bool run_case(const Options &options, const std::string &path)
                    counters.late_underflow[1]);
             printf("report %s: tick_misses %" PRIu64 " while running, %" PRIu64 " after the stream ended\n",
                    name.c_str(), counters.tick_misses_running, counters.tick_misses_final);
+            if (counters.readout_read)
+                printf("report %s: readout strobes %" PRIu64 " overruns %" PRIu64 "\n", name.c_str(),
+                       counters.readout_final & 0xFFFF, counters.readout_final >> 16 & 0xFFFF);
             for (int c = 0; c < awg::channel_count; ++c)
                 printf("report %s: channel %d status 0x%03" PRIx64 " words %" PRIu64 " corrected %" PRIu64
                        " uncorrected %" PRIu64 "\n",
