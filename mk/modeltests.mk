@@ -1,8 +1,31 @@
 # Reference model unit tests
+MODELTESTS_OUT := $(BUILD)/modeltests
+READOUT_CASES := $(sort $(wildcard tests/cases/engine/readout/*.case))
+READOUT_F4_CASE := tests/cases/engine/readout/branch_three_bit_flip.case
 
-.PHONY: test-model
+.PHONY: test-model test-model-readout-planted
 test: test-model
 
-test-model: model-build
+test-model: model-build $(MODELTESTS_OUT)/readout_unit test-model-readout-planted
 	$(PYTHON) tests/model/run_cases.py --tool $(BUILD)/model/awg_model \
-		--out $(BUILD)/modeltests $(sort $(wildcard tests/cases/model/*.case))
+		--out $(BUILD)/modeltests $(sort $(wildcard tests/cases/model/*.case)) $(READOUT_CASES)
+	$(PYTHON) tests/model/gen_readout_cases.py --check tests/cases/engine/readout
+	$(MODELTESTS_OUT)/readout_unit
+
+$(MODELTESTS_OUT)/readout_unit: tests/model/readout_unit.cpp $(MODEL_HEADERS) $(BUILD)/model/libawgmodel.a
+	mkdir -p $(@D)
+	$(CXX) $(MODEL_CXXFLAGS) -Imodel -o $@ tests/model/readout_unit.cpp $(BUILD)/model/libawgmodel.a
+
+# A model that adds the state to the jump must miss the F4 case
+$(MODELTESTS_OUT)/planted/awg_model: model/awg_model.cpp model/awg_model_cli.cpp $(MODEL_HEADERS)
+	mkdir -p $(@D)
+	sed 's/return (jump \& 0x1FC) | (state \& 3);/return jump + state;/' model/awg_model.cpp > $(@D)/awg_model.cpp
+	! cmp -s model/awg_model.cpp $(@D)/awg_model.cpp || { echo "planting jump + S failed"; exit 1; }
+	$(CXX) $(MODEL_CXXFLAGS) -Imodel -o $@ $(@D)/awg_model.cpp model/awg_model_cli.cpp
+
+test-model-readout-planted: $(MODELTESTS_OUT)/planted/awg_model
+	$(MODELTESTS_OUT)/planted/awg_model $(READOUT_F4_CASE) --out $(MODELTESTS_OUT)/planted/f4 \
+		> $(MODELTESTS_OUT)/planted/f4.log; status=$$?; cat $(MODELTESTS_OUT)/planted/f4.log; \
+	if [ $$status -ne 1 ] || ! grep -q "channel 0 at 142: expected 3f0, model gives 3f4" $(MODELTESTS_OUT)/planted/f4.log; then \
+	  echo "the F4 case did not catch a model with jump + S"; exit 1; \
+	fi
