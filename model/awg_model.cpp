@@ -251,8 +251,6 @@ void Engine::set_hold(bool hold)
                 rearm(channel);
             channel.previous_valid = false;
             channel.stream_seen = false;
-            channel.strobe_taken = 0;
-            channel.delayed_now = 0;
         }
         previous_trigger_ = 0;
         timed_ = false;
