@@ -271,6 +271,7 @@ void Engine::rearm(Channel &channel)
     channel.jump_latch = false;
     channel.depth = 0;
     channel.readout = 0;
+    channel.pending_valid = false;
     channel.strobe_taken = 0;
     channel.delayed_now = 0;
     channel.delayed_before = 0;
@@ -374,9 +375,10 @@ Row Engine::step(const Entry *entry)
             continue;
 
         channel.stream_seen = true;
+        int state_before = channel.state;
         run_channel(index, trigger);
-        if (taking && strobe)
-            channel.readout = entry->state & 3;
+        if (taking)
+            take_readout(channel, state_before, strobe, entry->state & 3u);
 
         // Lanes from this word and the one before
         uint64_t samples = 0;
@@ -408,6 +410,26 @@ Row Engine::step(const Entry *entry)
         tracing_ = true;
     row.trace_valid = tracing_;
     return row;
+}
+
+// S and the pending state after the decision of an entry the channel takes.
+// A strobe above the anchor phase in force waits one entry, so that a decision
+// sees only strobes up to the end of its window less the strobe delay. A
+// channel that ends or faults here keeps the phase it decided with.
+void Engine::take_readout(Channel &channel, int state_before, uint8_t strobe, unsigned state)
+{
+    bool phased = channel.state == state_running
+        || (channel.state != state_waiting && state_before == state_running);
+    unsigned p = phased ? channel.phase : 3;
+    if (strobe && unsigned(31 - __builtin_clz(strobe)) <= p) {
+        channel.readout = state;
+        channel.pending_valid = false;
+        return;
+    }
+    if (channel.pending_valid)
+        channel.readout = channel.pending;
+    channel.pending_valid = strobe != 0;
+    channel.pending = state;
 }
 
 void Engine::run_channel(int index, uint8_t trigger)
@@ -655,6 +677,7 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
             if (data & 2) {
                 channel.state = state_idle;
                 channel.readout = 0;
+                channel.pending_valid = false;
             } else if ((data & 1) && channel.state == state_idle) {
                 rearm(channel);
             }

@@ -262,9 +262,12 @@ private:
         std::array<LoopEntry, stack_depth> stack{};
         int depth = 0;
 
-        // Readout state S and the strobes of the last two entries taken,
-        // which act one entry late
+        // Readout state S, the pending state of a strobe above the anchor
+        // phase, and the strobes of the last two entries taken, which act one
+        // entry late
         unsigned readout = 0;
+        bool pending_valid = false;
+        unsigned pending = 0;
         uint8_t strobe_taken = 0;
         uint8_t delayed_now = 0;
         uint8_t delayed_before = 0;
@@ -296,6 +299,7 @@ private:
     void fault(Channel &channel, int cause);
     void run_channel(int index, uint8_t trigger);
     void decide(Channel &channel, uint8_t trigger);
+    void take_readout(Channel &channel, int state_before, uint8_t strobe, unsigned state);
     uint8_t selected(const Channel &channel, uint8_t trigger, uint8_t strobe) const;
     void select(Channel &channel, unsigned next, unsigned reason, bool jump);
     void try_start(Channel &channel, uint8_t trigger);

@@ -15,13 +15,14 @@ def code(descriptor):
     return RAMP + 4 * descriptor
 
 
-def state_at(strobes, entry_time):
-    """S for a decision at the entry with time entry_time. A strobe is loaded
-    after the decision of its own entry, so only strobes at stream cycles
-    before entry_time count. S is 0 after the arm."""
+def state_at(strobes, entry_time, phase):
+    """S for a decision at the entry with time entry_time in a run of the given
+    anchor phase: the state of the last strobe at stream cycle
+    entry_time + phase - 4 or before, or 0 after the arm. The strobes here are
+    never two in one entry."""
     state = 0
     for cycle, value in strobes:
-        if cycle < entry_time:
+        if cycle <= entry_time + phase - 4:
             state = value
     return state
 
@@ -38,20 +39,22 @@ def boundary(phase):
 
     played = [20]
     for j in range(1, words):
-        played.append(8 + state_at(strobes, entry0 + 4 * j) if j % 2 else 20)
+        played.append(8 + state_at(strobes, entry0 + 4 * j, phase) if j % 2 else 20)
 
-    # Cross-check against the plain statement of the rule for each scenario
+    # Scenario k < 4 has its strobe at bit k of the entry before the boundary,
+    # which counts there only up to the anchor phase
     for k, state in enumerate(states):
         boundary_word = 1 + 4 * k
         before = states[k - 1] if k else 0
-        assert played[boundary_word] == 8 + (state if k < 4 else before)
+        assert played[boundary_word] == 8 + (state if k <= phase else before)
         assert played[boundary_word + 2] == 8 + state
 
     text = HEADER
     text += (f"# A one-word branch descriptor at anchor phase {phase} with a strobe at each of the\n"
              f"# eight stream cycles of the entry before its boundary and the entry of it.\n"
-             f"# A strobe in the entry before lands by its own state, one in the boundary\n"
-             f"# entry by the state before it, and the next boundary by its own state.\n"
+             f"# A strobe in the entry before, at a bit up to the anchor phase, lands by its\n"
+             f"# own state. A later one lands by the state before it, and the next boundary\n"
+             f"# by its own state.\n"
              f"#\n"
              f"# scenario  strobe  state  boundary word  entry  lands on  next boundary\n")
     for k, (cycle, state) in enumerate(strobes):
@@ -88,12 +91,12 @@ def back_to_back():
 
     played = [0]
     for j in range(1, words):
-        played.append(4 * (j % 8) + state_at(strobes, entry0 + 4 * j))
+        played.append(4 * (j % 8) + state_at(strobes, entry0 + 4 * j, anchor % 4))
 
     text = HEADER
     text += ("# One-word branch descriptors back to back, a branch at every word at anchor\n"
              "# phase 3. Word j plays descriptor 4 * (j mod 8) + S, with S from the last\n"
-             "# strobe before the entry that decides word j.\n"
+             "# strobe at stream cycle t - 1 or before for the entry t that decides word j.\n"
              "fill 0 0 32 ramp 1000 1\n")
     for index in range(32):
         target = 4 * ((index // 4 + 1) % 8)
@@ -127,7 +130,7 @@ def handlers_rejoin():
         for _ in range(2):
             walk.extend([(6, 6), (7, 7)])
             entry = anchor + 4 * len(walk)
-            handler = 8 + state_at(strobes, entry)
+            handler = 8 + state_at(strobes, entry, anchor % 4)
             passes.append((entry, handler))
             walk.extend((handler, handler_start[handler] + w) for w in range(handler - 7))
             walk.append((12, 12))
@@ -180,11 +183,66 @@ def handlers_rejoin():
     return text
 
 
+def strobe_spacing():
+    """Review row F6: two strobes 4 to 7 stream cycles apart at every anchor
+    phase and strobe bit. Descriptor 20 jumps on the delayed strobe and
+    branches, so the first strobe must branch by its own state even when the
+    second one arrives before the decision. Each run starts on the trigger
+    input at waiting descriptor 19, and every handler jumps back to it."""
+    scenarios = []
+    strobes = []
+    triggers = []
+    for number, (phase, bit, spacing) in enumerate(
+            (p, q, d) for p in range(4) for q in range(4) for d in range(4, 8)):
+        base = 100 + 48 * number
+        first = (base + 8 + bit, number % 4)
+        second = (first[0] + spacing, (number % 4 + 1 + number % 3) % 4)
+        strobes += [first, second]
+        triggers.append(base + phase)
+
+        # The delayed strobe at first + 4 lies in the window of the word at
+        # entry base + 12 when bit <= phase, and of the next word otherwise
+        decision = base + 12 if bit <= phase else base + 16
+        state = state_at(strobes, decision, phase)
+        assert state == first[1]
+        scenarios.append((phase, bit, spacing, first, second, decision, 8 + state, base))
+
+    text = HEADER
+    text += ("# Strobes 4 to 7 stream cycles apart at every anchor phase and strobe bit.\n"
+             "# Descriptor 20 jumps on the first strobe's delayed strobe and lands by its\n"
+             "# state, whether or not the second strobe arrives before the decision.\n"
+             "#\n"
+             "# phase  bit  spacing  strobes         decided at  lands on  leaves at\n")
+    for phase, bit, spacing, first, second, decision, handler, _ in scenarios:
+        text += (f"# {phase:5}  {bit:3}  {spacing:7}  {first[0]:5} {first[1]} {second[0]:5} {second[1]}"
+                 f"  {decision:10}  {handler:8}  {decision + phase + L:9}\n")
+    text += ("fill 0 0 48 ramp 1000 1\n"
+             "desc 0 19 wait start=19 length=1\n"
+             "desc 0 20 jump_trigger branch source=2 start=32 length=16 jump=8\n")
+    for handler in range(8, 12):
+        text += f"desc 0 {handler} jump_always start={handler} length=1 jump=19\n"
+    text += ("reg 0 start 19\n"
+             "global trace 0x100\n"
+             "arm 0\n")
+    text += "trigger " + " ".join(str(time) for time in triggers) + "\n"
+    text += "strobe " + " ".join(f"{cycle} {state}" for cycle, state in strobes) + "\n"
+    text += f"end {triggers[-1] + L + 40}\n"
+    for phase, bit, spacing, first, second, decision, handler, base in scenarios:
+        word = (decision - 4 - (base + 4)) // 4
+        text += f"check 0 {decision + phase + L - 4} {RAMP + 4 * (32 + word)}\n"
+        text += f"check 0 {decision + phase + L} {code(handler)}\n"
+        text += f"check 0 {decision + phase + L + 4} 0\n"
+        text += f"check_tag {decision + L} 3\n"
+    text += f"check_global readout {len(strobes)}\n"
+    return text
+
+
 def cases():
     for phase in range(4):
         yield f"branch_boundary_phase{phase}", lambda phase=phase: boundary(phase)
     yield "branch_back_to_back", back_to_back
     yield "handlers_rejoin_three_deep", handlers_rejoin
+    yield "branch_strobe_spacing", strobe_spacing
 
 
 def main():

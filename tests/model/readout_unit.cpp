@@ -185,13 +185,14 @@ void kept_while_stopped_or_disabled()
     write_descriptor(engine, 0, 0, last);
     write_descriptor(engine, 1, 0, last);
 
-    // The strobe of the entry at which the sequence ends is taken and kept
+    // The strobe of the entry at which the sequence ends is taken and kept.
+    // The run has anchor phase 1, and bit 1 is not above it.
     arm(engine, 0);
-    step(engine, entry(0, 0x1));
-    step(engine, entry(1, 0, 0x4, 2));
+    step(engine, entry(0, 0x2));
+    step(engine, entry(1, 0, 0x2, 2));
     EXPECT(engine.state(0) == state_idle);
     EXPECT(status_state(engine, 0) == 2);
-    step(engine, entry(2, 0, 0x4, 1));
+    step(engine, entry(2, 0, 0x1, 1));
     EXPECT(status_state(engine, 0) == 2);
 
     // A hold leaves an idle channel's S alone
@@ -214,6 +215,53 @@ void kept_while_stopped_or_disabled()
     EXPECT(status_state(engine, 2) == 1);
     step(engine, entry(5, 0, 0x2, 3));
     EXPECT(status_state(engine, 2) == 1);
+}
+
+void pending_state()
+{
+    Engine engine;
+    DescriptorFields segment = one_word(0);
+    segment.length = 16;
+    segment.control = flag_last;
+    write_descriptor(engine, 0, 0, segment);
+    write_descriptor(engine, 1, 0, one_word(0));
+
+    // Anchor phase 1: a strobe at bit 2 or 3 waits one entry, one at bit 0
+    // or 1 is loaded at once, and a later strobe replaces a pending one
+    arm(engine, 0);
+    step(engine, entry(0, 0x2));
+    step(engine, entry(1, 0, 0x8, 3));
+    EXPECT(status_state(engine, 0) == 0);
+    step(engine, entry(2));
+    EXPECT(status_state(engine, 0) == 3);
+    step(engine, entry(3, 0, 0x4, 1));
+    step(engine, entry(4, 0, 0x1, 2));
+    EXPECT(status_state(engine, 0) == 2);
+    step(engine, entry(5));
+    EXPECT(status_state(engine, 0) == 2);
+
+    // Two strobes in one entry count at the higher bit
+    step(engine, entry(6, 0, 0x5, 1, true));
+    EXPECT(status_state(engine, 0) == 2);
+    step(engine, entry(7));
+    EXPECT(status_state(engine, 0) == 1);
+
+    // A stop empties the pending state with S
+    step(engine, entry(8, 0, 0x8, 3));
+    stop(engine, 0);
+    EXPECT(status_state(engine, 0) == 0);
+    arm(engine, 0);
+    step(engine, entry(9));
+    EXPECT(status_state(engine, 0) == 0);
+
+    // A channel that faults, here on the unwritten descriptor 1, keeps the
+    // phase it decided with, so a strobe above it stays pending and never
+    // reaches S
+    arm(engine, 1);
+    step(engine, entry(10, 0x1));
+    step(engine, entry(11, 0, 0x2, 3));
+    EXPECT(engine.state(1) == state_faulted);
+    EXPECT(status_state(engine, 1) == 0);
 }
 
 void strobe_before_rearm()
@@ -258,6 +306,7 @@ int main()
     write_check();
     load_and_clear();
     kept_while_stopped_or_disabled();
+    pending_state();
     strobe_before_rearm();
     counts_wrap_and_saturate();
     std::printf("readout_unit: %d checks, %d failed\n", checks, failures);
