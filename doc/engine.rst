@@ -257,7 +257,9 @@ that decision:
   state takes the entry's state if the entry holds a strobe (at a bit above
   ``p``) and is emptied if it does not.
 
-Arm, hold, stop and engine reset empty the pending state with ``S``.
+Arm, hold, stop and engine reset empty the pending state with ``S``. A
+channel that ends its sequence or faults at the decision keeps the ``p`` it
+decided with, so a strobe above it stays pending and never reaches ``S``.
 
 A strobe acts as a trigger one entry after its state is taken. The strobe at
 stream cycle ``u`` gives a *delayed strobe* at port cycle ``u + 4``, which is

@@ -23,7 +23,9 @@ Call                                              Effect
 ``Row step(const Entry *entry)``                  one engine cycle with an entry, or none for null
 ================================================  ===================================================
 
-``Entry`` holds ``time``, ``epoch`` and ``trigger`` (bit 0 first). ``Row`` holds
+``Entry`` holds ``time``, ``epoch`` and ``trigger`` (bit 0 first), and the
+readout fields ``strobe`` (bit 0 first), ``state`` and ``overrun`` of the
+engine boundary's ``tick_strobe``, ``tick_state`` and ``tick_overrun``. ``Row`` holds
 ``valid``, ``time`` (``entry.time + L``), ``epoch``, ``samples[4]`` (one 64-bit
 row per channel, lane 0 in bits 15:0), and the trace output ``trace_valid``,
 ``trace_codes`` and ``trace_tag``. The RTL gives the same rows, later by its
@@ -34,7 +36,7 @@ Test cases
 
 A case file in ``tests/cases/`` is plain text, one statement a line, with ``#``
 starting a comment. Numbers are decimal (negative allowed) or ``0x`` hex. The
-statements before the first ``trigger`` set the engine up and are turned into
+statements before the first ``trigger`` or ``strobe`` set the engine up and are turned into
 bus writes in file order, all before the first entry, which has time 0. A
 testbench applies the set-up writes with ``hold`` high and lowers ``hold`` in
 the cycle that presents the first entry.
@@ -53,6 +55,8 @@ Statement                                         Meaning
 ``stop CH TIME``                                  stop command before the entry at ``TIME``
 ``trigger TIME...``                               triggers at port cycles, ascending
 ``trigger_every FIRST PERIOD COUNT``              ``COUNT`` triggers from ``FIRST``
+``strobe CYCLE STATE...``                         readout strobes at stream cycles with their
+                                                  states, ascending
 ``end TIME``                                      last port cycle simulated, exclusive
 ``check CH TIME CODE``                            expected output code of a channel
 ``check_tag TIME TAG``                            expected trace tag of the row at ``TIME``
@@ -61,10 +65,12 @@ Statement                                         Meaning
 ``read_desc CH INDEX HALF STATUS DATA``           set-up read of a descriptor half and its
                                                   expected answer
 ``check_reg CH NAME VALUE``                       channel register after the last entry
+``check_global NAME VALUE``                       global register after the last entry
 ================================================  =============================================
 
 Descriptor flags are ``last``, ``wait``, ``jump_trigger``, ``jump_end``,
-``loop_end`` and ``hop``. Keys are ``xfade`` (0 to 3), ``source`` (default 1),
+``loop_end`` and ``hop``, and ``branch`` and ``jump_always``, which set source
+bits 10 and 11 on top of ``source``. Keys are ``xfade`` (0 to 3), ``source`` (default 1),
 ``repeat``, ``length``, ``start``, ``jump``, ``loop`` and ``freq``, each 0 when
 not given except ``source``. Register names are those of
 ``doc/interface.rst``. ``fill`` counts words, ``stop`` times must be multiples
@@ -74,6 +80,15 @@ order among the set-up writes. Sample ``k`` of a ``fill`` counts from the first 
 of its first word. The xorshift32 generator starts from ``SEED`` (not 0) and
 for each sample does ``x ^= x << 13; x ^= x >> 17; x ^= x << 5`` on 32 bits and
 takes ``x & 0xFFFF``.
+
+A strobe is given as the engine boundary sees it: at its stream cycle ``u``,
+which is bit ``u mod 4`` of the entry at ``u - u mod 4``, with the state that
+the port took with it. The entry's state field is the state of its last
+strobe, and its overrun bit is set when one of its strobes comes fewer than 4
+stream cycles after the strobe before it in the case, so two strobes in one
+entry always set it. For example, ``strobe 21 1 23 3`` gives the entry at 20
+the strobe bits ``0b1010``, state 3 and the overrun bit. Case comments name an
+entry by its time.
 
 Model tool
 ----------
@@ -85,8 +100,9 @@ every check and expected read of the case and exits non-zero on a miss.
 File               Lines
 =================  ===================================================================
 ``PREFIX.load``    ``W ADDRESS DATA`` bus writes, ``R ADDRESS`` bus reads, ``T TIME``
-                   triggers, ``S TIME CH`` stops and a final ``E TIME``, addresses
-                   and data in hex
+                   triggers, ``S TIME CH`` stops, ``O TIME STROBE STATE OVERRUN``
+                   readout fields of each entry with a strobe, and a final
+                   ``E TIME``, addresses, data and strobe bits in hex
 ``PREFIX.expect``  ``TIME C0 C1 C2 C3`` for every port cycle from ``L`` to ``end``,
                    codes as four hex digits
 ``PREFIX.trace``   ``TIME TAG CODES`` for each trace record, codes as one
@@ -100,5 +116,25 @@ the sample leaves the port (the anchor plus ``L`` plus the sample's index), and
 testbenches read the ``.load`` and ``.expect`` files and need no other part of
 the model. The engine harness makes each set-up read in its place and compares
 the RTL's status and data with those of the model it runs alongside. Only the
-model tool checks ``check_reg``, because the harness ends its stream with a
+model tool checks ``check_reg`` and ``check_global``, because the harness ends its stream with a
 missing entry, which faults every channel still waiting or running.
+
+Readout cases
+-------------
+
+The cases of the readout-state branch are in ``tests/cases/engine/readout/``.
+The rule-based ones are written by ``tests/model/gen_readout_cases.py``, which
+works out the landing descriptor of every branch from the engine document's
+state rule, and ``make test-model`` checks that the files are what it writes.
+Every case carries its expected words as ``check`` lines, worked out by hand
+or by that script, so the model is checked against the document and not only
+against the RTL. ``make test-model`` runs them on the model, and a model that
+lands on ``jump + S`` must miss the three-bit flip case.
+
+The engine harness drives the readout fields only when it is built with the
+engine's readout ports, which ``HARNESS_READOUT = 1`` in ``mk/harness.mk``
+selects. It then runs the readout cases with the others and compares the
+readout count register and every channel's status, ``S`` included, with the
+model at the end of each case. Built without the ports, it refuses a case that
+has strobes, and ``make test-engine`` reports the readout cases as not run and
+fails if ``awg_engine`` already has a ``tick_strobe`` port.
