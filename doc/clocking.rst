@@ -107,22 +107,62 @@ entry). Whenever the engine writes no row, the bridge's write side invalidates
 the row at the address after the last one written, and goes on at one address
 per engine cycle, the pace of the rows themselves. It therefore only reaches
 rows the port has already read, and 512 engine cycles (13.7 µs) after the rows
-stop every row is either new or invalid. So an old row can match only if
+stop every row is either new or invalid.
 
-* its address has had neither a write nor an invalidation for a whole lap of
-  the time base (65,536 port cycles), which needs the engine clock to stop
-  while the port clock runs on PLL_REF, and both come from PLL_REF, or
-* it comes from an earlier run of the time base in the same epoch. That needs
-  eight synchronizations that released the engine since the row was written,
-  with its address neither written nor invalidated in the runs between, and
-  then the engine must be late with the new row of that address, because a
-  running engine replaces the old row before the port reads it. The late row
-  then shows as old samples instead of zero and an underflow.
+A new run of the time base starts reading at the row of time ``L`` while the
+engine may not have written it yet. The engine takes its first entry a few
+entries into the run, because its hold ends through a synchronizer, and it can
+be later still. Those first rows hold whatever earlier runs left there. A row
+from eight releases ago carries the same 3-bit epoch, so before the bridge
+took the hold, such a row matched and its old samples went out in place of
+zero. For example, run 0 in epoch 3 writes the rows of times 128 to 151, the
+next seven runs start six entries late and stop before they wrap, and the
+eighth run, in epoch 3 again, sent run 0's samples for those 24 port cycles.
+
+Each bridge therefore takes the engine's ``hold``. In the first cycle of a
+hold, and after every row still in flight during it, the write side moves its
+invalidation back to row ``L / 4`` (address 32), the first row the port checks
+after a restart. The clocking unit raises ``hold`` together with the port
+reset, and the time base leaves zero only after the synchronization, at least
+0.6 µs later on PLL_REF. The invalidation reaches row ``L / 4 + k`` ``k``
+engine cycles after it restarts, and the port reads that row at time base
+``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port cycles less its
+own start delay (two synchronizer stages and up to ten rows in flight, about 48
+port cycles). The run's first row lands at or behind it, and from there rows and
+invalidations run ahead of the port as within a run. After an engine reset
+the trigger stream restarts at the same fill of two entries, so the rows
+resume at the address the invalidation has reached. A run thus never reads a
+row written before its hold, whatever the number of releases, and the epoch
+only has to tell the rows of the current run from those of the last one.
+
+An old row can still match only if its address has had neither a write nor an
+invalidation for a whole lap of the time base (65,536 port cycles). That needs
+the engine clock to stop while the port clock runs on PLL_REF, and both come
+from PLL_REF.
 
 A second simulation-only assertion in each bridge stamps every write with
 counts of port cycles and port resets, and fails when a row that hits was
 written before the port reset last ended, or 2,048 port cycles (a lap of the
-bridge) or more before.
+bridge) or more before. The unit bench ``tb_bridge_release`` (``make
+test-bridge-release``) runs 17 releases from epoch 3, each later run six
+entries late, on both cell sets. A copy of the bridge without the restart
+sends 96 old samples there (runs 8 and 16, 24 port cycles of both channels)
+and trips that assertion, and the target requires the copy to fail.
+
+We chose the restart over a wider tag. A 10-bit epoch would fill the seven
+spare bits of the four EBR per bridge, but it only moves the wrap to 1,024
+releases, it widens the trigger stream and every row label of the engine, and
+its compare sits on the port clock. The restart costs one flip-flop and a few
+gates on the engine clock. The bridge alone, synthesized and placed out of
+context on seed 1:
+
+========================  ========  ========  ===  ==================
+Bridge                    LUT4      FF        EBR  port_clk Fmax
+========================  ========  ========  ===  ==================
+3-bit epoch, as before    173       74        4    259.61 MHz
+hold restart              174       75        4    274.88 MHz
+10-bit epoch              218       88        4    231.80 MHz
+========================  ========  ========  ===  ==================
 
 Phase check
 ~~~~~~~~~~~

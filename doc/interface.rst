@@ -189,6 +189,8 @@ read side on its port clock.
 Port                 Dir  Width   Function
 ===================  ===  ======  ==============================================
 clk                  in   1       engine clock
+hold                 in   1       the engine's hold, restarts the invalidation
+                                  at row ``L / 4``
 row_valid            in   1       from the engine
 row_time             in   16      from the engine
 row_epoch            in   3       from the engine

@@ -14,9 +14,9 @@ BRIDGE_MHZ ?= 200
 SAMPLEPATH_PNR_SEED ?= 1
 SAMPLEPATH_YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
-.PHONY: lint-samplepath test-cells test-samplepath ooc-samplepath ooc-bridge
+.PHONY: lint-samplepath test-cells test-samplepath test-bridge-release ooc-samplepath ooc-bridge
 lint: lint-samplepath
-test: test-cells test-samplepath
+test: test-cells test-samplepath test-bridge-release
 
 # lint
 lint-samplepath: $(SAMPLEPATH_SOURCES) $(BRIDGE_SOURCES) $(CELLS_ECP5) mk/samplepath.vlt
@@ -74,6 +74,26 @@ test-samplepath: $(SAMPLEPATH_SOURCES) $(BRIDGE_SOURCES) $(CELLS_GENERIC) tb/sam
 	vvp -n $(SAMPLEPATH_OUT)/unit/sample_path.vvp +stimulus=$(SAMPLEPATH_OUT)/unit/stimulus_disabled.txt \
 		+log=$(SAMPLEPATH_OUT)/unit/rows_disabled.log > /dev/null
 	python3 tb/samplepath/check_sample_path.py check --seed 7 --enable 0 --log $(SAMPLEPATH_OUT)/unit/rows_disabled.log
+
+# Rows left from eight and sixteen releases ago in the same epoch, with the
+# engine late with the first rows of the later runs. A copy of the bridge
+# whose hold never restarts the invalidation must fail.
+test-bridge-release: $(BRIDGE_SOURCES) $(CELLS_GENERIC) $(CELLS_ECP5) $(CELLS_MODELS) tb/samplepath/tb_bridge_release.sv
+	mkdir -p $(SAMPLEPATH_OUT)/release/planted
+	iverilog -g2012 -o $(SAMPLEPATH_OUT)/release/generic.vvp $(CELLS_GENERIC) $(BRIDGE_SOURCES) tb/samplepath/tb_bridge_release.sv
+	vvp -n $(SAMPLEPATH_OUT)/release/generic.vvp | tee $(SAMPLEPATH_OUT)/release/generic.log
+	grep -q ' 0 old samples, 17 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/generic.log
+	iverilog -g2012 -o $(SAMPLEPATH_OUT)/release/ecp5.vvp $(CELLS_ECP5) $(CELLS_MODELS) $(BRIDGE_SOURCES) tb/samplepath/tb_bridge_release.sv
+	vvp -n $(SAMPLEPATH_OUT)/release/ecp5.vvp | tee $(SAMPLEPATH_OUT)/release/ecp5.log
+	grep -q ' 0 old samples, 17 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/ecp5.log
+	sed 's/assign restart       = hold \&\& (row_valid || !held);/assign restart       = 1'"'"'b0;/' rtl/engine/awg_bridge.sv \
+		> $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
+	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
+	iverilog -g2012 -o $(SAMPLEPATH_OUT)/release/planted.vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \
+		$(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv tb/samplepath/tb_bridge_release.sv
+	! vvp -n $(SAMPLEPATH_OUT)/release/planted.vvp > $(SAMPLEPATH_OUT)/release/planted.log 2>&1
+	grep 'tb_bridge_release: run 8 epoch 3 time 128 channel 0' $(SAMPLEPATH_OUT)/release/planted.log
+	@echo "test-bridge-release: planted bridge without the restart caught"
 
 # out of context with the prototype cells
 ooc-samplepath: $(SAMPLEPATH_OUT)/ooc/sample_path_report.json

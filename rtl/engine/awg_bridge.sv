@@ -4,11 +4,14 @@
 // its own time base and sends a lane of it only when the tag matches, so a
 // late or missing row gives zero and one underflow pulse per run of misses.
 // In every cycle without a row the write side invalidates the row that would
-// have come next, so no row outlives a lap of the 16-bit time base.
+// have come next, so no row outlives a lap of the 16-bit time base. A hold
+// restarts that invalidation at the row of time L, the first the port reads
+// after its restart, so a run never reads a row written before its hold.
 module awg_bridge
   import awg_pkg::*;
 (
   input  logic            clk,
+  input  logic            hold,
   input  logic            row_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]     row_time,      // a multiple of 4
@@ -40,13 +43,23 @@ module awg_bridge
 
   // Write side. The scrub address follows the last row at one row per cycle,
   // the pace of the rows themselves, so it only reaches rows the port has
-  // already read.
+  // already read. It goes back to the first row of a run in the first cycle
+  // of a hold and after every row still in flight during the hold. The port
+  // restarts its time base only after the hold has begun and reaches row
+  // L / 4 + k no earlier than 4k + L - 2 port cycles later, so the sweep stays
+  // ahead of it until the new run's rows take over.
+  localparam logic [ADDRESS_BITS-1:0] FIRST_ROW = ADDRESS_BITS'(LATENCY / 4);
+
   logic [ADDRESS_BITS-1:0] write_address, scrub_address;
+  logic                    held, restart;
 
   assign write_address = row_valid ? row_time[2 +: ADDRESS_BITS] : scrub_address;
+  assign restart       = hold && (row_valid || !held);
 
-  always_ff @(posedge clk)
-    scrub_address <= write_address + 1'b1;
+  always_ff @(posedge clk) begin
+    held          <= hold;
+    scrub_address <= restart ? FIRST_ROW : write_address + 1'b1;
+  end
 
   assign write_entry.valid    = row_valid;
   assign write_entry.epoch    = row_epoch;

@@ -92,6 +92,7 @@ module awg_core
   // port bridges
   awg_bridge u_bridge_a (
     .clk          (engine_clk),
+    .hold         (hold),
     .row_valid    (row_valid),
     .row_time     (row_time),
     .row_epoch    (row_epoch),
@@ -108,6 +109,7 @@ module awg_core
 
   awg_bridge u_bridge_b (
     .clk          (engine_clk),
+    .hold         (hold),
     .row_valid    (row_valid),
     .row_time     (row_time),
     .row_epoch    (row_epoch),

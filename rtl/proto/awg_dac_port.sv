@@ -15,6 +15,7 @@ module awg_dac_port (
 
   // engine rows
   input  logic             engine_clk,
+  input  logic             engine_hold,
   input  logic             row_valid,
   input  logic [15:0]      row_time,
   input  logic [2:0]       row_epoch,
@@ -33,6 +34,7 @@ module awg_dac_port (
 
   awg_bridge bridge (
     .clk         (engine_clk),
+    .hold        (engine_hold),
     .row_valid   (row_valid),
     .row_time    (row_time),
     .row_epoch   (row_epoch),

@@ -97,14 +97,14 @@ module awg_top (
 
   awg_dac_port port_a (
     .port_clk, .edge_clk, .divider_reset, .port_por_n, .port_rst_n, .time_base, .time_running, .epoch, .port_local,
-    .engine_clk, .row_valid, .row_time, .row_epoch, .row_samples(row_samples[1:0]),
+    .engine_clk, .engine_hold, .row_valid, .row_time, .row_epoch, .row_samples(row_samples[1:0]),
     .underflow_count_gray(underflow_gray_a),
     .dac_d(dac_a_d_p), .dac_clk(dac_a_clk_p), .dac_frame(dac_a_frame_p)
   );
 
   awg_dac_port port_b (
     .port_clk, .edge_clk, .divider_reset, .port_por_n, .port_rst_n, .time_base, .time_running, .epoch, .port_local,
-    .engine_clk, .row_valid, .row_time, .row_epoch, .row_samples(row_samples[3:2]),
+    .engine_clk, .engine_hold, .row_valid, .row_time, .row_epoch, .row_samples(row_samples[3:2]),
     .underflow_count_gray(underflow_gray_b),
     .dac_d(dac_b_d_p), .dac_clk(dac_b_clk_p), .dac_frame(dac_b_frame_p)
   );

@@ -93,6 +93,7 @@ module engine_harness
 
   awg_bridge bridge_a (
     .clk,
+    .hold,
     .row_valid,
     .row_time,
     .row_epoch,
@@ -109,6 +110,7 @@ module engine_harness
 
   awg_bridge bridge_b (
     .clk,
+    .hold,
     .row_valid,
     .row_time,
     .row_epoch,

@@ -7,6 +7,7 @@ module tb_bridge;
   localparam int L = 128;
 
   logic             clk = 1'b0, port_clk = 1'b0, port_rst_n = 1'b0;
+  logic             hold = 1'b0;
   logic             row_valid = 1'b0;
   logic [15:0]      row_time = '0;
   logic [2:0]       row_epoch = '0;
