@@ -228,6 +228,26 @@ the port clock's insertion from 200 to 6,800 ps in 200 ps steps with 50 ps
 of jitter and 10 relocks a step, and requires every relock of a step to
 pick the same phase or refuse.
 
+Those steps pass with a 16-sample check as well, because at a point within
+the jitter a phase is picked only when every sample of a check lands on one
+side. So the CI case (``phase_sweep_short``) takes a clean step at 233 ps
+from the falling edge and one at 40 ps (insertion 2,193 ps), where a sample
+lands past the edge with probability ``(50 - 40) / 100 = 0.1`` under the
+bench's uniform jitter of ±50 ps. A relock starts on either divider phase, and
+from the wrong one it slips once, so it passes with probability
+``0.9^N / 2 + 0.9^(2N) / 2``:
+
+=======  ====================  =======================================
+``N``    Pass per relock       At least one pass in 20 relocks
+=======  ====================  =======================================
+16       0.110                 0.90
+64       0.00059               0.012
+=======  ====================  =======================================
+
+The case requires that none of the 20 relocks at 40 ps passes, which a copy
+with a 16-sample check fails on the committed seed
+(``runs/bridge-phase-1.md``).
+
 Clock crossings
 ---------------
 

@@ -221,7 +221,8 @@ Findings
        clocking document says which divider phase the routed point selects.
      - Top-level ``phase_sweep`` (200 to 6,800 ps in 200 ps steps, 50 ps jitter,
        10 relocks a step, every step one phase or refused), ``phase_sweep_short``
-       in CI, ``runs/top-clock-1.md``. Routed point 4.72 to 4.87 ns, margin 1.39
+       in CI (no pass in 20 relocks 40 ps inside the jitter, which a 16-sample
+       check fails, ``runs/bridge-phase-1.md``), ``runs/top-clock-1.md``. Routed point 4.72 to 4.87 ns, margin 1.39
        to 1.53 ns on four seeds, ``runs/release-1.0.md``
    * - P3
      - The 3-bit epoch advanced on every return to PLL_LOC, and the bridges
@@ -234,7 +235,10 @@ Findings
        synchronization that releases the engine. A simulation assertion in the
        bridge fails on any row taken on the local clock.
      - Top-level test ``epoch_wrap`` (seed 101 in CI, 102 and 103 in the long
-       group), ``runs/top-clock-1.md``
+       group), ``runs/top-clock-1.md``. Rows from eight releases ago with the
+       engine late are refused since each hold restarts the invalidation
+       (clocking document, "When an old row can still match"), unit bench
+       ``make test-bridge-release``, ``runs/bridge-phase-1.md``
    * - P4
      - Crossings were bounded by the capture period, so a gray pointer from the
        8 ns host clock into the engine clock was allowed 26.67 ns, and a pointer

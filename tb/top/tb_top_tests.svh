@@ -1400,27 +1400,59 @@
     else outcome = -2;
   endtask
 
+  // reference samples taken by the phase check, and those of each check at
+  // its less frequent level
+  bit      phase_samples_on = 1'b0;
+  longint  phase_samples = 0, phase_minority = 0;
+  int      check_samples [2] = '{0, 0};
+
+  always @(negedge dut.port_clk)
+    if (phase_samples_on && dut.port_timing.check_request_sync
+        && int'(dut.port_timing.check_count) < dut.port_timing.CHECK_SAMPLES) begin
+      check_samples[dut.port_timing.reference_sample]++;
+      phase_samples++;
+      if (int'(dut.port_timing.check_count) == dut.port_timing.CHECK_SAMPLES - 1) begin
+        phase_minority += check_samples[0] < check_samples[1] ? check_samples[0] : check_samples[1];
+        check_samples = '{0, 0};
+      end
+    end
+
   task automatic test_phase_sweep();
     bit ok;
     int first, last, step, relocks, outcome, steps_refusing, steps_picking;
     int picks [2];
     int refusals, lost;
     realtime offset, sample_point, jitter;
+    int mixed_limit, phase;
+    realtime edge_offset, distance;
     if (!$value$plusargs("sweep_first_ps=%d", first)) first = 200;
     if (!$value$plusargs("sweep_last_ps=%d", last)) last = 6800;
     if (!$value$plusargs("sweep_step_ps=%d", step)) step = 200;
     if (!$value$plusargs("relocks=%d", relocks)) relocks = 10;
+    if (!$value$plusargs("mixed_pass_limit=%d", mixed_limit)) mixed_limit = -1;
     power_up(ok);
     if (!ok) return;
     jitter = ecp5_sim::reference_jitter;
     steps_refusing = 0;
     steps_picking = 0;
 
+    // Both divider phases sample the reference at the same distance from
+    // its nearer edge, the divider's offset plus the insertion, modulo half
+    // a period.
+    divider_phase(phase, edge_offset);
+    while (edge_offset >= REFERENCE_PERIOD / 2) edge_offset -= REFERENCE_PERIOD / 2;
+    phase_samples_on = 1'b1;
+
     for (int insertion = first; insertion <= last; insertion += step) begin
       ecp5_sim::port_insertion = realtime'(insertion);
       picks = '{0, 0};
       refusals = 0;
       lost = 0;
+      phase_samples = 0;
+      phase_minority = 0;
+      distance = edge_offset + realtime'(insertion);
+      while (distance >= REFERENCE_PERIOD / 2) distance -= REFERENCE_PERIOD / 2;
+      if (distance > REFERENCE_PERIOD / 4) distance = REFERENCE_PERIOD / 2 - distance;
       for (int relock = 0; relock < relocks; relock++) begin
         relock_once(outcome, offset);
         if (outcome >= 0) begin
@@ -1436,6 +1468,15 @@
       end
       $display("insertion %0d ps: phase 0 %0d, phase 1 %0d, refused %0d, no outcome %0d",
                insertion, picks[0], picks[1], refusals, lost);
+      $display("insertion %0d ps: sample point %0.0f ps from a reference edge, %0d of %0d samples at the minority level of their check",
+               insertion, distance, phase_minority, phase_samples);
+
+      // A pass at a sample point inside the jitter needs every sample on one
+      // side, so the number of passes tells the check's sample count.
+      if (mixed_limit >= 0 && distance < jitter)
+        check(picks[0] + picks[1] <= mixed_limit,
+              $sformatf("insertion %0d ps: %0d of %0d relocks pass %0.0f ps from a reference edge, at most %0d",
+                        insertion, picks[0] + picks[1], relocks, distance, mixed_limit));
       check(lost == 0, $sformatf("insertion %0d ps: every relock has an outcome", insertion));
       check(picks[0] == 0 || picks[1] == 0,
             $sformatf("insertion %0d ps: every relock picks the same phase or refuses", insertion));
