@@ -78,11 +78,14 @@ RESULT FAIL
 ```
 
 That copy was built before the bench counted each check's minority samples, so its log prints the
-step's totals of high and low samples (185 and 183) instead. The same case with the real check:
+step's totals of high and low samples (185 and 183) instead. The same case with the real check, in
+`TOPTB_JOBS=4 make test-top`, where 142 of 1,280 samples fell on their check's minority level
+(0.111 against the 0.1 assumed):
 
 ```
 insertion 2193 ps: phase 0 0, phase 1 0, refused 20, no outcome 0
-RESULT PASS
+insertion 2193 ps: sample point 40 ps from a reference edge, 142 of 1280 samples at the minority level of their check
+PASS phase_sweep_short seed 121: 2670.7 us simulated, 167 s
 ```
 
 | Run | Simulated | Wall, one job beside others |
@@ -90,6 +93,13 @@ RESULT PASS
 | `phase_sweep_short` before (3 steps, 4 relocks) | 683 us | 30 s |
 | `phase_sweep_short` after, 64 samples | 2,671 us | 160 s |
 | `phase_sweep_short` after, 16 samples | 2,524 us | 200 s |
+
+## What was run
+
+`make lint-engine lint-top lint-samplepath doc-check`, `make test-samplepath`, `make
+test-bridge-release` and `make test-engine` (55 cases, the three-seed digest and the planted wrong
+gain) pass on this branch. `TOPTB_JOBS=4 make test-top` passed all 35 runs of the CI group in 802 s
+of wall time (13 min 23 s with the model), beside other engineers' runs on the machine.
 
 ## Not run or not checked
 
@@ -99,4 +109,4 @@ case on about one seed in 80 and a 16-sample check passes it on about one in 10.
 not modelled. The restart's argument rests on `hold` reaching the bridge before the time base has
 run `L` port cycles and on the trigger stream resuming at the same fill after an engine reset. The
 top-level bench exercises both with the bridge's assertions on, but no test moves the hold later.
-`make full` and the long group were not run.
+`make full`, `make ci` as a whole, synthesis of the whole design and the long group were not run.
