@@ -241,14 +241,24 @@ void Engine::reset()
     timed_ = false;
     last_time_ = 0;
     cycle_ = 0;
+    clock_ = 0;
+    pending_.clear();
+    fetch_errors_.clear();
 }
 
 void Engine::set_hold(bool hold)
 {
     if (hold) {
-        for (Channel &channel : channels_) {
-            if (channel.state != state_idle)
+        for (int index = 0; index < channel_count; ++index) {
+            Channel &channel = channels_[index];
+            // The words count stays at zero for as long as the hold lasts, so
+            // words still in the pipeline never reach it
+            if (channel.state != state_idle) {
                 rearm(channel);
+                for (Pending &pending : pending_)
+                    if (pending.channel == index)
+                        pending.words = 0;
+            }
             channel.previous_valid = false;
             channel.stream_seen = false;
         }
@@ -264,6 +274,8 @@ void Engine::rearm(Channel &channel)
     channel.cause = 0;
     channel.done = false;
     channel.words = 0;
+    channel.stream_seen = false;
+    channel.armed_by_command = false;
     channel.armed_entry = true;
     channel.current = channel.start;
     channel.accept_from = 0;
@@ -286,12 +298,87 @@ void Engine::fault(Channel &channel, int cause)
     channel.cause = cause;
 }
 
-void Engine::count_error(Channel &channel, int outcome)
+void Engine::schedule(int channel, int lag, uint32_t corrected, uint32_t uncorrected, uint64_t words)
 {
-    if (outcome == ecc_corrected && channel.corrected != UINT32_MAX)
-        ++channel.corrected;
-    if (outcome == ecc_uncorrectable && channel.uncorrected != UINT32_MAX)
-        ++channel.uncorrected;
+    if (corrected || uncorrected || words)
+        pending_.push_back({clock_ + uint64_t(lag), channel, corrected, uncorrected, words, 0});
+}
+
+void Engine::count_error(int channel, int outcome, int lag)
+{
+    schedule(channel, lag, outcome == ecc_corrected, outcome == ecc_uncorrectable, 0);
+}
+
+static uint32_t saturating_add(uint32_t count, uint32_t events)
+{
+    return events > UINT32_MAX - count ? UINT32_MAX : count + events;
+}
+
+// One engine cycle of the count pipelines. The waveform errors of the primary
+// and the continuation word meet in one pulse a cycle, and a pair in one
+// cycle leaves one pulse owed for the next cycle without an error.
+void Engine::advance()
+{
+    ++clock_;
+
+    // Counts due in this cycle
+    size_t kept = 0;
+    for (const Pending &pending : pending_) {
+        if (pending.cycle > clock_) {
+            pending_[kept++] = pending;
+            continue;
+        }
+        if (pending.channel < 0) {
+            tick_misses_ = saturating_add(tick_misses_, pending.misses);
+            continue;
+        }
+        Channel &channel = channels_[pending.channel];
+        channel.corrected = saturating_add(channel.corrected, pending.corrected);
+        channel.uncorrected = saturating_add(channel.uncorrected, pending.uncorrected);
+        channel.words = std::min<uint64_t>(channel.words + pending.words, (1ull << 48) - 1);
+    }
+    pending_.resize(kept);
+
+    // Waveform error pulses
+    bool first[channel_count][2] = {}, second[channel_count][2] = {};
+    kept = 0;
+    for (const FetchErrors &errors : fetch_errors_) {
+        if (errors.cycle > clock_) {
+            fetch_errors_[kept++] = errors;
+            continue;
+        }
+        first[errors.channel][0] |= errors.corrected[0];
+        second[errors.channel][0] |= errors.corrected[1];
+        first[errors.channel][1] |= errors.uncorrectable[0];
+        second[errors.channel][1] |= errors.uncorrectable[1];
+    }
+    fetch_errors_.resize(kept);
+    for (int index = 0; index < channel_count; ++index) {
+        Channel &channel = channels_[index];
+        uint32_t *backlog[2] = {&channel.corrected_backlog, &channel.uncorrected_backlog};
+        for (int kind = 0; kind < 2; ++kind) {
+            bool a = first[index][kind], b = second[index][kind];
+            if (a || b || *backlog[kind])
+                schedule(index, lag_pulse, kind == 0, kind == 1, 0);
+            if (a && b && *backlog[kind] != 0xFFFF)
+                ++*backlog[kind];
+            else if (!a && !b && *backlog[kind])
+                --*backlog[kind];
+        }
+    }
+}
+
+// Cycles without entries until every count has landed
+void Engine::settle()
+{
+    auto busy = [this] {
+        for (const Channel &channel : channels_)
+            if (channel.corrected_backlog || channel.uncorrected_backlog)
+                return true;
+        return !pending_.empty() || !fetch_errors_.empty();
+    };
+    while (busy())
+        advance();
 }
 
 // A descriptor record is used when the sequencer selects its descriptor:
@@ -299,11 +386,15 @@ void Engine::count_error(Channel &channel, int outcome)
 // at the decision that makes it current, whether or not it then waits. Both of
 // its words are counted at every use. The RTL keeps three copies of the
 // decision record, which hold the same word and are not seen separately.
-bool Engine::use_record(Channel &channel, unsigned index)
+bool Engine::use_record(Channel &channel, unsigned index, bool start)
 {
     const Record &record = channel.records[index];
-    count_error(channel, record.outcome[0]);
-    count_error(channel, record.outcome[1]);
+    int number = int(&channel - channels_.data());
+
+    // A start record read ahead of its first entry counts both words at once
+    bool prompt = !start || (channel.armed_by_command && clock_ == channel.armed_cycle + 1);
+    count_error(number, record.outcome[0], prompt ? lag_decision : lag_start);
+    count_error(number, record.outcome[1], prompt ? lag_full : lag_start);
     if (!record.usable) {
         fault(channel, fault_descriptor);
         return false;
@@ -317,6 +408,7 @@ bool Engine::use_record(Channel &channel, unsigned index)
 Row Engine::step(const Entry *entry)
 {
     Row row;
+    advance();
     if (hold_)
         return row;
 
@@ -334,8 +426,8 @@ Row Engine::step(const Entry *entry)
                 active = true;
             }
         }
-        if (active && tick_misses_ != UINT32_MAX)
-            ++tick_misses_;
+        if (active)
+            pending_.push_back({clock_ + lag_misses, -1, 0, 0, 0, 1});
         previous_trigger_ = 0;
         for (Channel &channel : channels_) {
             channel.strobe_taken = 0;
@@ -440,7 +532,7 @@ void Engine::run_channel(int index, uint8_t trigger)
 
     if (channel.state == state_waiting && channel.armed_entry) {
         channel.armed_entry = false;
-        if (!use_record(channel, channel.current))
+        if (!use_record(channel, channel.current, true))
             return;
     }
     if (channel.state == state_running)
@@ -550,7 +642,7 @@ void Engine::select(Channel &channel, unsigned next, unsigned reason, bool jump)
     unsigned previous_start = channel.descriptor.start;
     unsigned previous_length = channel.descriptor.length;
     unsigned previous_word = channel.word;
-    if (!use_record(channel, next))
+    if (!use_record(channel, next, false))
         return;
     channel.word = 0;
     channel.jump_latch = false;
@@ -603,12 +695,12 @@ void Engine::try_start(Channel &channel, uint8_t trigger)
 void Engine::issue(int index, Channel &channel, bool first)
 {
     const DescriptorFields &d = channel.descriptor;
-    if (channel.words < (1ull << 48) - 1)
-        ++channel.words;
+    schedule(index, lag_words, 0, 0, 1);
 
     // Fetch
     const WaveWord &word = channel.wave[d.start + channel.word];
-    count_error(channel, word.outcome);
+    FetchErrors errors{clock_ + lag_fetch, index, {word.outcome == ecc_corrected, false},
+                       {word.outcome == ecc_uncorrectable, false}};
     uint64_t fetched = word.outcome == ecc_uncorrectable ? word.stored : word.data;
     int32_t samples[4];
     for (unsigned l = 0; l < 4; ++l)
@@ -618,7 +710,8 @@ void Engine::issue(int index, Channel &channel, bool first)
     if (channel.fade_index < channel.fade_words) {
         const WaveWord &old_word
             = channel.wave[channel.continuation_start + channel.continuation_word];
-        count_error(channel, old_word.outcome);
+        errors.corrected[1] = old_word.outcome == ecc_corrected;
+        errors.uncorrectable[1] = old_word.outcome == ecc_uncorrectable;
         uint64_t old_data = old_word.outcome == ecc_uncorrectable ? old_word.stored : old_word.data;
         for (unsigned l = 0; l < 4; ++l) {
             int32_t old_sample = int16_t(lane(old_data, l));
@@ -630,6 +723,8 @@ void Engine::issue(int index, Channel &channel, bool first)
         ++channel.fade_index;
         channel.continuation_word = (channel.continuation_word + 1) % channel.continuation_length;
     }
+    if (errors.corrected[0] || errors.corrected[1] || errors.uncorrectable[0] || errors.uncorrectable[1])
+        fetch_errors_.push_back(errors);
 
     // NCO and mixer
     uint32_t phase = channel.nco_phase + channel.phase * channel.nco_step;
@@ -680,6 +775,8 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
                 channel.pending_valid = false;
             } else if ((data & 1) && channel.state == state_idle) {
                 rearm(channel);
+                channel.armed_by_command = true;
+                channel.armed_cycle = clock_;
             }
         }
         return {status_ok, 0};

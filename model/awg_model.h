@@ -26,6 +26,17 @@ constexpr int state_waiting = 1;
 constexpr int state_running = 2;
 constexpr int state_faulted = 3;
 
+// Cycles from the engine cycle that takes an entry to the first cycle in
+// which a register read sees what that entry counted (doc/engine.rst,
+// "Counts")
+constexpr int lag_words = 4;
+constexpr int lag_decision = 3;
+constexpr int lag_full = 4;
+constexpr int lag_start = 3;
+constexpr int lag_fetch = 5;
+constexpr int lag_pulse = 3;
+constexpr int lag_misses = 3;
+
 // Fault causes
 constexpr int fault_overflow = 1;
 constexpr int fault_descriptor = 2;
@@ -191,6 +202,7 @@ public:
 
     void reset();
     void set_hold(bool hold);
+    void settle();
     BusResult bus(bool write, uint32_t address, uint64_t data);
     Row step(const Entry *entry);
 
@@ -221,6 +233,24 @@ private:
         bool repeat_above_one = false;
     };
 
+    // Counts that land in a later cycle, and the two waveform error
+    // streams that meet in one pulse a cycle
+    struct Pending {
+        uint64_t cycle;
+        int channel;
+        uint32_t corrected;
+        uint32_t uncorrected;
+        uint64_t words;
+        uint32_t misses;
+    };
+
+    struct FetchErrors {
+        uint64_t cycle;
+        int channel;
+        bool corrected[2];
+        bool uncorrectable[2];
+    };
+
     struct LoopEntry {
         unsigned end;
         unsigned target;
@@ -241,6 +271,10 @@ private:
         bool stream_seen = false;
         int cause = 0;
         bool done = false;
+        uint64_t armed_cycle = 0;
+        bool armed_by_command = false;
+        uint32_t corrected_backlog = 0;
+        uint32_t uncorrected_backlog = 0;
 
         // Memories and staged low half
         std::vector<WaveWord> wave;
@@ -294,8 +328,10 @@ private:
     };
 
     void rearm(Channel &channel);
-    void count_error(Channel &channel, int outcome);
-    bool use_record(Channel &channel, unsigned index);
+    void advance();
+    void schedule(int channel, int lag, uint32_t corrected, uint32_t uncorrected, uint64_t words);
+    void count_error(int channel, int outcome, int lag);
+    bool use_record(Channel &channel, unsigned index, bool start);
     void fault(Channel &channel, int cause);
     void run_channel(int index, uint8_t trigger);
     void decide(Channel &channel, uint8_t trigger);
@@ -323,6 +359,9 @@ private:
     bool timed_ = false;
     uint16_t last_time_ = 0;
     uint64_t cycle_ = 0;
+    uint64_t clock_ = 0;
+    std::vector<Pending> pending_;
+    std::vector<FetchErrors> fetch_errors_;
     NcoProbe nco_probe_;
 };
 

@@ -54,12 +54,23 @@ struct Readout {
     bool overrun = false;
 };
 
+// A register read before the entry at a time, answered by the model that
+// runs alongside the RTL
+struct TimedRead {
+    uint64_t time;
+    uint32_t address;
+};
+
 struct Case {
     std::vector<Write> writes;
     std::set<uint64_t> triggers;
     std::map<uint64_t, unsigned> strobes;
     std::map<uint64_t, Readout> readout;
     std::multimap<uint64_t, int> stops;
+    std::multimap<uint64_t, int> arms;
+    std::vector<TimedRead> reads;
+    std::set<uint64_t> relocks;
+    std::set<uint64_t> misses;
     uint64_t end = 0;
     bool has_end = false;
     std::vector<Check> checks;
@@ -142,6 +153,7 @@ private:
     uint32_t channel_register(const std::string &channel, const std::string &name) const;
     void add_write(uint32_t address, uint64_t data) { case_.writes.push_back({address, data, line_}); }
     void add_read(uint32_t address, const std::string &status, const std::string &data);
+    uint64_t entry_time(const std::string &text) const;
 
     std::string path_;
     int line_ = 0;
@@ -179,6 +191,14 @@ __int128 Parser::number(const std::string &text) const
             fail("number out of range '" + text + "'");
     }
     return negative ? -value : value;
+}
+
+uint64_t Parser::entry_time(const std::string &text) const
+{
+    uint64_t time = uint64_t(ranged(text, 0, INT64_MAX, "time"));
+    if (time % 4)
+        fail("time must be an entry time, a multiple of 4");
+    return time;
 }
 
 int64_t Parser::ranged(const std::string &text, __int128 low, __int128 high, const char *what) const
@@ -255,6 +275,31 @@ Case Parser::parse()
             if (time % 4)
                 fail("stop time must be an entry time, a multiple of 4");
             case_.stops.emplace(time, channel);
+        } else if (keyword == "arm_at") {
+            need(words, 3, 3);
+            int channel = int(ranged(words[1], 0, 3, "channel"));
+            case_.arms.emplace(entry_time(words[2]), channel);
+        } else if (keyword == "read_at") {
+            need(words, 4, 4);
+            case_.reads.push_back({entry_time(words[3]), channel_register(words[1], words[2])});
+        } else if (keyword == "read_global_at") {
+            need(words, 3, 3);
+            auto found = global_registers.find(words[1]);
+            if (found == global_registers.end())
+                fail("unknown global register '" + words[1] + "'");
+            case_.reads.push_back({entry_time(words[2]), awg::global_address(found->second)});
+        } else if (keyword == "relock") {
+            need(words, 2, 2);
+            uint64_t time = entry_time(words[1]);
+            if (time == 0)
+                fail("relock at time 0");
+            for (uint64_t other : case_.relocks)
+                if (time <= other + awg::latency && other <= time + awg::latency)
+                    fail("relocks must be more than L apart");
+            case_.relocks.insert(time);
+        } else if (keyword == "miss") {
+            need(words, 2, 2);
+            case_.misses.insert(entry_time(words[1]));
         } else if (keyword == "end") {
             need(words, 2, 2);
             case_.end = uint64_t(ranged(words[1], 1, INT64_MAX, "end time"));
@@ -566,28 +611,68 @@ int run(int argc, char **argv)
             if (entry * 4 < test.end)
                 load->print("O %llu %x %u %u\n", static_cast<unsigned long long>(entry * 4),
                             unsigned(readout.strobe), unsigned(readout.state), unsigned(readout.overrun));
+        for (const auto &arm : test.arms)
+            if (arm.first < test.end)
+                load->print("A %llu %d\n", static_cast<unsigned long long>(arm.first), arm.second);
+        for (const TimedRead &read : test.reads)
+            if (read.time < test.end)
+                load->print("Q %llu %05x\n", static_cast<unsigned long long>(read.time), unsigned(read.address));
+        for (uint64_t time : test.relocks)
+            if (time < test.end)
+                load->print("H %llu\n", static_cast<unsigned long long>(time));
+        for (uint64_t time : test.misses)
+            if (time < test.end)
+                load->print("M %llu\n", static_cast<unsigned long long>(time));
         load->print("E %llu\n", static_cast<unsigned long long>(test.end));
     }
 
+    std::multimap<uint64_t, uint32_t> timed_reads;
+    for (const TimedRead &read : test.reads)
+        timed_reads.emplace(read.time, read.address);
+
     auto next_trigger = test.triggers.begin();
     auto next_stop = test.stops.begin();
+    auto next_arm = test.arms.begin();
+    auto next_read = timed_reads.begin();
+    uint64_t lap_start = 0;
+    uint64_t held_until = 0;
+    unsigned epoch = 0;
     auto started = std::chrono::steady_clock::now();
     uint64_t entries = 0;
     for (uint64_t time = 0; time < test.end; time += 4, ++entries) {
         for (; next_stop != test.stops.end() && next_stop->first <= time; ++next_stop)
             engine.bus(true, awg::register_address(next_stop->second, awg::reg_command), 2);
+        for (; next_arm != test.arms.end() && next_arm->first <= time; ++next_arm)
+            engine.bus(true, awg::register_address(next_arm->second, awg::reg_command), 1);
+        for (; next_read != timed_reads.end() && next_read->first <= time; ++next_read)
+            engine.bus(false, next_read->second, 0);
+
+        // A relock holds the engine while the ports play out the rows they
+        // have, then restarts the time base at zero in the next epoch
+        if (test.relocks.count(time)) {
+            engine.set_hold(true);
+            held_until = time + awg::latency;
+        }
+        if (held_until && time == held_until) {
+            engine.set_hold(false);
+            held_until = 0;
+            lap_start = time;
+            epoch = (epoch + 1) & 7;
+        }
 
         awg::Entry entry;
-        entry.time = uint16_t(time);
+        entry.time = uint16_t(time - lap_start);
+        entry.epoch = uint8_t(epoch);
         for (; next_trigger != test.triggers.end() && *next_trigger < time + 4; ++next_trigger)
             entry.trigger |= uint8_t(1u << (*next_trigger - time));
+        bool taken = !held_until && !test.misses.count(time);
         auto readout = test.readout.find(time / 4);
         if (readout != test.readout.end()) {
             entry.strobe = readout->second.strobe;
             entry.state = readout->second.state;
             entry.overrun = readout->second.overrun;
         }
-        awg::Row row = engine.step(&entry);
+        awg::Row row = engine.step(taken ? &entry : nullptr);
 
         uint64_t row_time = time + awg::latency;
         if (bench || row_time >= test.end)
@@ -643,6 +728,7 @@ int run(int argc, char **argv)
             std::printf("%s:%d: check not reached\n", case_path.c_str(), check.line);
         }
     }
+    engine.settle();
     for (const RegisterCheck &check : test.register_checks) {
         uint64_t value = engine.bus(false, check.address, 0).data;
         if (value != check.value) {

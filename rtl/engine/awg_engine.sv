@@ -361,6 +361,16 @@ module awg_engine
     end
 
   // counters
+
+  // A hold keeps the count of every channel it re-arms at zero, so words
+  // still in the pipeline when it rises are not counted either. A hold
+  // lasts at least two cycles, which covers the issue pipeline.
+  logic [CHANNELS-1:0] rearmed;
+
+  always_comb
+    for (int ch = 0; ch < CHANNELS; ch++)
+      rearmed[ch] = held && state[ch] != STATE_IDLE;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       corrected_count   <= '0;
@@ -373,8 +383,8 @@ module awg_engine
                                                 3'(sequencer_corrected[ch]) + 3'(path_corrected[ch]));
         uncorrected_count[ch] <= add_saturating(uncorrected_count[ch],
                                                 3'(sequencer_uncorrectable[ch]) + 3'(path_uncorrectable[ch]));
-        if (arm[ch])             words[ch] <= '0;
-        else if (issue[ch].valid) words[ch] <= words[ch] + 48'd1;
+        if (arm[ch] || rearmed[ch]) words[ch] <= '0;
+        else if (issue[ch].valid)   words[ch] <= words[ch] + 48'd1;
       end
       tick_misses <= add_saturating(tick_misses, 3'(|missed));
     end

@@ -20,6 +20,7 @@
 #include <memory>
 #include <sstream>
 #include <stdexcept>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -101,11 +102,22 @@ struct Readout {
     unsigned overrun;
 };
 
+// A command or read before the entry at a time
+struct Timed {
+    uint64_t time;
+    uint32_t address;
+    uint64_t data;
+    bool read;
+};
+
 struct Load {
     std::vector<Write> writes;
     std::vector<uint64_t> triggers;
     std::vector<Stop> stops;
     std::vector<Readout> readout;
+    std::vector<Timed> timed;
+    std::set<uint64_t> relocks;
+    std::set<uint64_t> misses;
     uint64_t end = 0;
 };
 
@@ -148,6 +160,20 @@ Load read_load(const std::string &path)
                         readout.state >> readout.overrun) &&
                    readout.time % 4 == 0 && readout.strobe < 16 && readout.state < 4 && readout.overrun < 2;
             load.readout.push_back(readout);
+        } else if (kind == "A") {
+            Timed arm{0, 0, 1, false};
+            int channel = -1;
+            good = bool(words >> std::dec >> arm.time >> channel) && channel >= 0 && channel < awg::channel_count;
+            arm.address = awg::register_address(channel, awg::reg_command);
+            load.timed.push_back(arm);
+        } else if (kind == "Q") {
+            Timed read{0, 0, 0, true};
+            good = bool(words >> std::dec >> read.time >> std::hex >> read.address);
+            load.timed.push_back(read);
+        } else if (kind == "H" || kind == "M") {
+            uint64_t time;
+            good = bool(words >> std::dec >> time) && time % 4 == 0;
+            (kind == "H" ? load.relocks : load.misses).insert(time);
         } else if (kind == "E") {
             good = bool(words >> std::dec >> load.end);
             ended = true;
@@ -171,17 +197,20 @@ public:
         path_ = path;
     }
 
-    // Codes of the next line, which must be for port cycle time
+    // Codes of port cycle time. Lines before it are skipped, because the
+    // ports are not compared at the end of a lap.
     void next(uint64_t time, uint16_t codes[4])
     {
         std::string line;
-        if (!std::getline(file_, line))
-            fail(text("%s: no line for port cycle %" PRIu64, path_.c_str(), time));
-        std::istringstream words(line);
         uint64_t at;
         unsigned values[4];
-        if (!(words >> std::dec >> at >> std::hex >> values[0] >> values[1] >> values[2] >> values[3]))
-            fail(text("%s: cannot parse '%s'", path_.c_str(), line.c_str()));
+        do {
+            if (!std::getline(file_, line))
+                fail(text("%s: no line for port cycle %" PRIu64, path_.c_str(), time));
+            std::istringstream words(line);
+            if (!(words >> std::dec >> at >> std::hex >> values[0] >> values[1] >> values[2] >> values[3]))
+                fail(text("%s: cannot parse '%s'", path_.c_str(), line.c_str()));
+        } while (at < time);
         if (at != time)
             fail(text("%s: line for port cycle %" PRIu64 " where %" PRIu64 " was due", path_.c_str(), at,
                       time));
@@ -213,6 +242,7 @@ struct Request {
     uint64_t data;
     int64_t due_entry;        // entry taken in the accepting cycle, or -1 for any
     const char *name;
+    bool exact = false;       // fails unless accepted with its due entry
 };
 
 struct Counters {
@@ -222,6 +252,8 @@ struct Counters {
     uint64_t trace_checked = 0;
     uint64_t underflow[2] = {};
     uint64_t late_underflow[2] = {};
+    uint64_t missed_underflow[2] = {};
+    uint64_t timed_reads = 0;
     uint64_t tick_misses_running = 0;
     uint64_t tick_misses_final = 0;
     bool readout_read = false;
@@ -242,6 +274,11 @@ public:
         delay_ = 2 + splitmix(state) % 3;
         epoch_ = splitmix(state) % 8;
         gap_state_ = splitmix(state);
+        relock_cycles_ = 3 + splitmix(state) % 8;
+        for (uint64_t time : load.relocks)
+            relock_entries_.insert(time / 4);
+        for (uint64_t time : load.misses)
+            miss_entries_.insert(time / 4);
 
         context_ = std::make_unique<VerilatedContext>();
         context_->randReset(2);
@@ -327,16 +364,28 @@ public:
         for (const Stop &stop : load_.stops)
             if (stop.time == 0)
                 transfer({true, awg::register_address(stop.channel, awg::reg_command), 2, -1, "stop"});
+        for (const Timed &request : load_.timed)
+            if (request.time == 0)
+                transfer({!request.read, request.address, request.data, -1, request.read ? "timed read" : "arm"});
 
         // Start the time bases and let the stream pace the engine
         start_time_ = true;
         uint64_t target = load_.end > uint64_t(latency) ? (load_.end - latency + 3) / 4 : 1;
+        std::vector<Request> timed;
         for (const Stop &stop : load_.stops)
             if (stop.time > 0)
-                queue_.push_back({true, awg::register_address(stop.channel, awg::reg_command), 2,
-                                  int64_t((stop.time + 3) / 4) - 1, "stop"});
+                timed.push_back({true, awg::register_address(stop.channel, awg::reg_command), 2,
+                                 int64_t((stop.time + 3) / 4) - 1, "stop"});
+        for (const Timed &request : load_.timed)
+            if (request.time > 0)
+                timed.push_back({!request.read, request.address, request.data, int64_t(request.time / 4) - 1,
+                             request.read ? "timed read" : "arm", request.read});
+        std::stable_sort(timed.begin(), timed.end(),
+                         [](const Request &a, const Request &b) { return a.due_entry < b.due_entry; });
+        for (const Request &request : timed)
+            queue_.push_back(request);
         uint64_t limit = counters_.engine_cycles + target * 2 + 100000;
-        while (entries_taken_ < target || !queue_.empty() || outstanding_) {
+        while (entries_done_ < target || !queue_.empty() || outstanding_) {
             cycle();
             if (counters_.engine_cycles > limit)
                 fail("run did not reach its last entry");
@@ -435,10 +484,16 @@ private:
     {
         bool accepted = top_->bus_valid && top_->bus_ready;
         bool hold = top_->hold;
-        bool entry = top_->tick_valid;
+        bool entry = top_->tick_valid && !hold;
+        bool presented = presenting_;
+        bool missing = presented && !hold && !top_->tick_valid;
+        uint16_t entry_time = top_->tick_time;
+        uint8_t entry_epoch = top_->tick_epoch;
         top_->clk = 1;
         top_->eval();
         ++counters_.engine_cycles;
+        if (presented)
+            entries_done_ = std::max(entries_done_, presented_ + 1);
 
         // Model in lockstep, requests after the cycle's entry
         if (released_) {
@@ -447,10 +502,14 @@ private:
                 model_hold_ = hold;
             }
             awg::Row row;
+            if (missing) {
+                history_[presented_ % history_rows] = {presented_, awg::Row{}};
+                rows_end_ = (presented_ + 1) * 4 + latency;
+            }
             if (entry) {
                 awg::Entry model_entry;
-                model_entry.time = uint16_t(presented_ * 4);
-                model_entry.epoch = uint8_t(epoch_);
+                model_entry.time = entry_time;
+                model_entry.epoch = entry_epoch;
                 model_entry.trigger = triggers_at(presented_);
                 const awg::Entry &readout = readout_at(presented_);
                 model_entry.strobe = readout.strobe;
@@ -459,7 +518,7 @@ private:
                 row = model_.step(&model_entry);
                 if (!row.valid)
                     fail(text("model gave no row for entry %" PRIu64, presented_));
-                if (row.time != uint16_t(presented_ * 4 + latency) || row.epoch != epoch_)
+                if (row.time != uint16_t(entry_time + latency) || row.epoch != entry_epoch)
                     fail(text("model row for entry %" PRIu64 " has time %u epoch %u", presented_, row.time,
                               row.epoch));
                 model_rows_.push_back({presented_, row});
@@ -477,11 +536,28 @@ private:
                 fail("bus accepted a request that was not presented");
             pending_.accepted_cycle = counters_.engine_cycles;
             pending_.model = model_.bus(pending_.request.write, pending_.request.address, pending_.request.data);
-            if (pending_.request.due_entry >= 0 && (!entry || int64_t(presented_) != pending_.request.due_entry))
-                notes.push_back(text("%s to 0x%05x accepted at entry %" PRId64 " instead of %" PRId64,
-                                     pending_.request.name, pending_.request.address,
-                                     entry ? int64_t(presented_) : int64_t(-1), pending_.request.due_entry));
+            if (pending_.request.due_entry >= 0 && (!presented || int64_t(presented_) != pending_.request.due_entry)) {
+                std::string late = text("%s to 0x%05x accepted at entry %" PRId64 " instead of %" PRId64,
+                                        pending_.request.name, pending_.request.address,
+                                        presented ? int64_t(presented_) : int64_t(-1), pending_.request.due_entry);
+                if (pending_.request.exact)
+                    fail(late);
+                notes.push_back(late);
+            }
+            if (pending_.request.exact)
+                ++counters_.timed_reads;
             awaiting_response_ = true;
+        }
+
+        // Port restart after a relock, with hold falling as the time base
+        // starts, as the clocking unit releases them
+        if (relock_phase_ == relock_port_reset && --relock_left_ == 0) {
+            top_->port_rst_n = 1;
+            start_time_ = true;
+            hold_level_ = false;
+            relock_phase_ = relock_none;
+            stream_started_ = false;
+            rows_end_ = std::max(rows_end_, lap_base_ + latency);
         }
 
         check_row();
@@ -583,6 +659,7 @@ private:
     void drive_entry()
     {
         uint64_t next_rise = now_ + engine_period;
+        presenting_ = false;
         if (stream_open_ && !fifo_.empty() && fifo_.front().time <= next_rise) {
             presented_ = fifo_.front().entry;
             fifo_.pop_front();
@@ -590,24 +667,35 @@ private:
                 fail(text("harness stream presented entry %" PRIu64 " where %" PRIu64 " was due", presented_,
                           next_entry_));
             ++next_entry_;
-            top_->tick_valid = 1;
-            top_->tick_time = uint16_t(presented_ * 4);
+            presenting_ = true;
+
+            // A relock raises hold in place of its entry, and the ports play
+            // out the rows written before it
+            if (relock_entries_.count(presented_)) {
+                hold_level_ = true;
+                relock_phase_ = relock_held;
+                lap_end_ = presented_ * 4 + latency;
+            } else if (!stream_started_ && relock_phase_ == relock_none) {
+                hold_level_ = false;
+            }
+            top_->tick_valid = hold_level_ || !miss_entries_.count(presented_);
+            top_->tick_time = uint16_t(presented_ * 4 - lap_base_);
             top_->tick_epoch = epoch_;
             top_->tick_trigger = triggers_at(presented_);
             const awg::Entry &readout = readout_at(presented_);
             top_->tick_strobe = readout.strobe;
             top_->tick_state = readout.state;
             top_->tick_overrun = readout.overrun;
-            top_->hold = 0;
             stream_started_ = true;
         } else {
-            if (stream_open_ && stream_started_)
+            if (stream_open_ && stream_started_ && relock_phase_ == relock_none)
                 fail(text("harness stream ran dry before entry %" PRIu64, next_entry_));
             top_->tick_valid = 0;
             top_->tick_strobe = 0;
             top_->tick_state = 0;
             top_->tick_overrun = 0;
         }
+        top_->hold = hold_level_;
     }
 
     void drive_bus(bool accepted)
@@ -660,18 +748,38 @@ private:
         if (!counting)
             return;
         ++port_time_;
-        uint16_t expected_base = uint16_t(port_time_);
+        uint16_t expected_base = uint16_t(port_time_ - lap_base_);
         if (top_->time_base_a != expected_base || top_->time_base_b != expected_base)
             fail(text("time bases %u and %u where %u was due", unsigned(top_->time_base_a),
                       unsigned(top_->time_base_b), expected_base));
 
         // Trigger entry complete when cycle 4n + 3 ends
-        if (stream_open_ && port_time_ % 4 == 0)
+        if (stream_open_ && port_time_ % 4 == 0 && port_time_ <= lap_end_)
             fifo_.push_back({port_time_ / 4 - 1, now_ + delay_ * engine_period});
 
-        if (port_time_ < 2)
+        if (port_time_ - lap_base_ < 2)
             return;
         check_ports(port_time_ - 2);
+
+        // Port reset of the relock once the last row written before the hold
+        // has left. Case time stops while the time base is held at zero, so
+        // the new lap's time base 0 is case time lap_end_.
+        if (relock_phase_ == relock_held && port_time_ >= lap_end_ + 2) {
+            top_->port_rst_n = 0;
+            top_->time_running = 0;
+            start_time_ = false;
+            fifo_.clear();
+            epoch_ = (epoch_ + 1) & 7;
+            top_->epoch = epoch_;
+            port_time_ = lap_end_;
+            lap_base_ = lap_end_;
+            next_entry_ = lap_end_ / 4;
+            entries_done_ = std::max(entries_done_, next_entry_);
+            lap_end_ = UINT64_MAX;
+            relock_phase_ = relock_port_reset;
+            relock_left_ = relock_cycles_;
+            top_->eval();
+        }
     }
 
     void port_fall()
@@ -692,12 +800,16 @@ private:
                 counters_.late_underflow[port] += underflow[port];
             return;
         }
-        if (cycle >= uint64_t(latency)) {
+        // A missing entry writes no row, so its port cycles are zero and the
+        // first of them gives an underflow pulse after a row that matched
+        bool missed = false;
+        if (cycle >= lap_base_ + latency) {
             uint64_t entry = (cycle - latency) / 4;
             unsigned lane = (cycle - latency) % 4;
             const ModelRow &row = history_[entry % history_rows];
-            if (row.entry != entry || !row.row.valid)
+            if (row.entry != entry)
                 fail(text("harness lost the model row of entry %" PRIu64, entry));
+            missed = !row.row.valid;
             for (int c = 0; c < 4; ++c)
                 codes[c] = uint16_t(row.row.samples[c] >> (16 * lane));
         }
@@ -707,13 +819,15 @@ private:
             uint16_t value = uint16_t(got[c / 2] >> (16 * (c % 2)));
             if (value != codes[c])
                 fail(text("port %c at time base %u (port cycle %" PRIu64 "): channel %d lane %u expected 0x%04x got 0x%04x",
-                          c < 2 ? 'A' : 'B', unsigned(uint16_t(cycle + 2)), cycle, c,
+                          c < 2 ? 'A' : 'B', unsigned(uint16_t(cycle + 2 - lap_base_)), cycle, c,
                           unsigned(cycle >= uint64_t(latency) ? (cycle - latency) % 4 : cycle % 4), codes[c], value));
         }
         for (int port = 0; port < 2; ++port)
-            if (underflow[port]) {
+            if (underflow[port] && missed) {
+                ++counters_.missed_underflow[port];
+            } else if (underflow[port]) {
                 ++counters_.underflow[port];
-                fail(text("port %c underflow at time base %u", "AB"[port], unsigned(uint16_t(cycle + 2))));
+                fail(text("port %c underflow at time base %u", "AB"[port], unsigned(uint16_t(cycle + 2 - lap_base_))));
             }
 
         if (expect_ && cycle >= uint64_t(latency) && cycle < load_.end) {
@@ -751,6 +865,19 @@ private:
     uint64_t next_port_event_ = 0;
     bool engine_level_ = false;
     bool port_level_ = false;
+
+    enum RelockPhase { relock_none, relock_held, relock_port_reset };
+
+    std::set<uint64_t> relock_entries_;
+    std::set<uint64_t> miss_entries_;
+    RelockPhase relock_phase_ = relock_none;
+    uint64_t relock_cycles_ = 3;
+    uint64_t relock_left_ = 0;
+    uint64_t lap_base_ = 0;
+    uint64_t lap_end_ = UINT64_MAX;
+    bool hold_level_ = true;
+    bool presenting_ = false;
+    uint64_t entries_done_ = 0;
 
     bool released_ = false;
     bool model_hold_ = false;
@@ -822,6 +949,8 @@ bool run_case(const Options &options, const std::string &path)
                    " after the stream ended)\n",
                    name.c_str(), counters.underflow[0], counters.underflow[1], counters.late_underflow[0],
                    counters.late_underflow[1]);
+            printf("report %s: underflows at missing entries A %" PRIu64 " B %" PRIu64 ", timed reads %" PRIu64 "\n",
+                   name.c_str(), counters.missed_underflow[0], counters.missed_underflow[1], counters.timed_reads);
             printf("report %s: tick_misses %" PRIu64 " while running, %" PRIu64 " after the stream ended\n",
                    name.c_str(), counters.tick_misses_running, counters.tick_misses_final);
             if (counters.readout_read)
