@@ -244,6 +244,7 @@ void Engine::reset()
     clock_ = 0;
     pending_.clear();
     fetch_errors_.clear();
+    status_views_ = {};
 }
 
 void Engine::set_hold(bool hold)
@@ -321,6 +322,14 @@ void Engine::advance()
 {
     ++clock_;
 
+    // Status as the cycle before ended
+    for (int k = lag_status - 1; k > 0; --k)
+        status_views_[size_t(k)] = status_views_[size_t(k - 1)];
+    for (int index = 0; index < channel_count; ++index) {
+        const Channel &channel = channels_[index];
+        status_views_[0][size_t(index)] = {channel.state, channel.cause, channel.done, channel.readout};
+    }
+
     // Counts due in this cycle
     size_t kept = 0;
     for (const Pending &pending : pending_) {
@@ -368,9 +377,18 @@ void Engine::advance()
     }
 }
 
-// Cycles without entries until every count has landed
+// Cycles in which nothing but the counts and the status move, as between
+// set-up requests
+void Engine::idle(int cycles)
+{
+    for (int k = 0; k < cycles; ++k)
+        advance();
+}
+
+// Cycles without entries until every count and the status have landed
 void Engine::settle()
 {
+    idle(lag_status);
     auto busy = [this] {
         for (const Channel &channel : channels_)
             if (channel.corrected_backlog || channel.uncorrected_backlog)
@@ -783,8 +801,11 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
     case reg_status:
         if (write)
             return {status_bad_address, 0};
-        return {status_ok, uint64_t(channel.state) | uint64_t(channel.cause) << 4
-                               | uint64_t(channel.done) << 8 | uint64_t(channel.readout) << 12};
+    {
+        const StatusView &view = status_views_[lag_status - 1][size_t(&channel - channels_.data())];
+        return {status_ok, uint64_t(view.state) | uint64_t(view.cause) << 4 | uint64_t(view.done) << 8
+                           | uint64_t(view.readout) << 12};
+    }
     case reg_start:
     case reg_frequency:
     case reg_gain:

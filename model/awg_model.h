@@ -36,6 +36,7 @@ constexpr int lag_start = 3;
 constexpr int lag_fetch = 5;
 constexpr int lag_pulse = 3;
 constexpr int lag_misses = 3;
+constexpr int lag_status = 2;
 
 // Fault causes
 constexpr int fault_overflow = 1;
@@ -202,6 +203,7 @@ public:
 
     void reset();
     void set_hold(bool hold);
+    void idle(int cycles);
     void settle();
     BusResult bus(bool write, uint32_t address, uint64_t data);
     Row step(const Entry *entry);
@@ -249,6 +251,15 @@ private:
         int channel;
         bool corrected[2];
         bool uncorrectable[2];
+    };
+
+    // What the status register shows: the state at the end of the cycle two
+    // before the read
+    struct StatusView {
+        int state = state_idle;
+        int cause = 0;
+        bool done = false;
+        unsigned readout = 0;
     };
 
     struct LoopEntry {
@@ -362,6 +373,7 @@ private:
     uint64_t clock_ = 0;
     std::vector<Pending> pending_;
     std::vector<FetchErrors> fetch_errors_;
+    std::array<std::array<StatusView, channel_count>, lag_status> status_views_{};
     NcoProbe nco_probe_;
 };
 

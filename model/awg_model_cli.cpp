@@ -539,6 +539,8 @@ private:
     std::FILE *file_;
 };
 
+constexpr int setup_spacing = 4;
+
 int usage()
 {
     std::fprintf(stderr, "usage: awg_model CASE --out PREFIX\n"
@@ -568,9 +570,12 @@ int run(int argc, char **argv)
     Case test = Parser(case_path).parse();
     Engine engine;
 
-    // Set-up writes and reads
+    // Set-up writes and reads with hold high, each a few cycles after the
+    // last, as a testbench makes them
     int misses = 0;
+    engine.set_hold(true);
     for (const Write &write : test.writes) {
+        engine.idle(setup_spacing);
         awg::BusResult result = engine.bus(!write.read, write.address, write.read ? 0 : write.data);
         if (write.read && (result.status != write.status || result.data != write.data)) {
             ++misses;
@@ -637,6 +642,8 @@ int run(int argc, char **argv)
     uint64_t lap_start = 0;
     uint64_t held_until = 0;
     unsigned epoch = 0;
+    engine.idle(setup_spacing);
+    engine.set_hold(false);
     auto started = std::chrono::steady_clock::now();
     uint64_t entries = 0;
     for (uint64_t time = 0; time < test.end; time += 4, ++entries) {
