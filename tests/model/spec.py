@@ -158,6 +158,8 @@ class Case:
             self.checks.append((number(args[0]), number(args[1]), number(args[2]), line))
         elif op == "check_tag":
             self.tag_checks.append((number(args[0]), number(args[1]), line))
+        elif op in ("read_reg", "read_desc", "check_reg"):
+            pass
         else:
             raise ValueError(f"line {line}: statement {op} not handled here")
 
@@ -179,27 +181,35 @@ class Case:
         if bad:
             self.refused.append(line)
             return
-        low = (control | fields["source"] << 8 | (fields["repeat"] & 0xFFFF) << 16
-               | fields["length"] << 32 | fields["start"] << 48)
-        high = fields["jump"] | fields["loop"] << 16 | (fields["freq"] & 0xFFFFFFFF) << 32
-        self.descs[channel][index] = (self.store(low), self.store(high))
+        # decision record and full record, as the engine keeps them
+        start, length = fields["start"], fields["length"]
+        decision = (control | (fields["source"] & 1) << 8 | (fields["repeat"] > 1) << 9
+                    | (length == 1) << 10 | start << 11 | (start + length - 1) << 24
+                    | fields["jump"] << 37 | fields["loop"] << 46 | 1 << 55)
+        full = (fields["repeat"] & 0xFFFF) << 16 | (fields["freq"] & 0xFFFFFFFF) << 32
+        self.descs[channel][index] = (self.store(decision), self.store(full))
 
 
 def read_desc(case, channel, index):
-    """Decoded descriptor fields, or None when a record is uncorrectable."""
-    if index not in case.descs[channel]:
-        low, high = (0, check_bits(0)), (0, check_bits(0))
-    else:
-        low, high = case.descs[channel][index]
-    low, low_outcome = decode(*low)
-    high, high_outcome = decode(*high)
-    if "uncorrectable" in (low_outcome, high_outcome):
+    """Fields of a usable record as decoded, or None for a record that faults
+    the channel. A miscorrected record that passes the record checks is played
+    with its wrong fields."""
+    decision, full = case.descs[channel].get(index, ((0, check_bits(0)), (0, check_bits(0))))
+    decision, decision_outcome = decode(*decision)
+    full, full_outcome = decode(*full)
+    if "uncorrectable" in (decision_outcome, full_outcome) or not decision >> 55 & 1:
         return None
-    control = low & 0xFF
+    start = decision >> 11 & 0x1FFF
+    last = decision >> 24 & 0x1FFF
+    one_word = bool(decision >> 10 & 1)
+    if not start <= last < WORDS or one_word != (start == last):
+        return None
+    control = decision & 0xFF
     desc = {flag: bool(control >> bit & 1) for flag, bit in FLAGS.items()}
-    desc.update(index=index, window=XFADE_WORDS[control >> 6], source=low >> 8 & 0xFF,
-                repeat=low >> 16 & 0xFFFF, length=low >> 32 & 0xFFFF, start=low >> 48,
-                jump=high & 0xFFFF, loop=high >> 16 & 0xFFFF, freq=high >> 32)
+    desc.update(index=index, window=XFADE_WORDS[control >> 6], source=decision >> 8 & 1,
+                repeat_above_one=bool(decision >> 9 & 1), repeat=full >> 16 & 0xFFFF,
+                length=last - start + 1, start=start, jump=decision >> 37 & 0x1FF,
+                loop=decision >> 46 & 0x1FF, freq=full >> 32)
     return desc
 
 
@@ -276,10 +286,10 @@ def run_channel(case, channel):
                         chosen, how = stack[-1][1], TAG_LOOP
                     else:
                         stack.pop()
-                elif desc["repeat"] > 1:
+                elif desc["repeat_above_one"]:
                     if len(stack) == STACK_DEPTH:
                         return samples, tags, hops, anchor0
-                    stack.append([desc["index"], desc["loop"], desc["repeat"] - 2])
+                    stack.append([desc["index"], desc["loop"], (desc["repeat"] - 2) & 0xFFFF])
                     chosen, how = desc["loop"], TAG_LOOP
             if chosen is None and last_word:
                 if desc["last"]:
