@@ -795,6 +795,13 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
                 rearm(channel);
                 channel.armed_by_command = true;
                 channel.armed_cycle = clock_;
+
+                // The arm clears the count in its own cycle, which drops a
+                // word of the old run landing then and keeps a later one
+                int index = int(&channel - channels_.data());
+                for (Pending &pending : pending_)
+                    if (pending.channel == index && pending.cycle == clock_ + 1)
+                        pending.words = 0;
             }
         }
         return {status_ok, 0};

@@ -337,6 +337,9 @@ Case Parser::parse()
     if (!case_.has_end)
         throw CaseError(path_ + ": no end statement");
     case_.place_strobes();
+    for (uint64_t time : case_.relocks)
+        if (time + awg::latency >= case_.end)
+            throw CaseError(path_ + ": relock at " + std::to_string(time) + " does not end before the end");
     for (const Check &check : case_.checks) {
         if (check.time < uint64_t(awg::latency) || check.time >= case_.end)
             throw CaseError(path_ + ":" + std::to_string(check.line)
