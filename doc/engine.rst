@@ -343,7 +343,12 @@ A channel faults on a loop stack overflow, on a descriptor record it is about
 to use that is not usable (see "Descriptor records" below), and when the
 trigger stream runs dry while it runs, or while it waits after taking an entry
 since its arm or the last hold. The stream restarts with a gap of a few cycles
-after every hold, which must not fault the re-armed channels. A faulted
+after every hold, which must not fault the re-armed channels. An arm forgets
+the entries a channel took before it, so a channel that ran, went idle and is
+armed again in the cycle before a missing entry keeps waiting and counts no
+miss. We date the wait from the arm rather than from the last hold because a
+wait that has seen no entry since its arm has nothing to time out against. A
+faulted
 channel issues nothing, reports the cause in its status register and stays
 faulted until it is stopped. Stop returns any channel to idle, and the fault
 cause stays readable until the next arm. Arm of a faulted channel is ignored.
@@ -361,7 +366,55 @@ after each later hold.
 The last word issued before a stop, a fault or a missing entry still fills its
 lanes of the next row. Hold clears it. Hold re-arms a channel exactly as the arm
 command does: the frequency is reloaded from its register, and done, fault
-cause, the words count and the loop stack are cleared.
+cause, the words count and the loop stack are cleared. The words count of a
+channel that the hold re-arms stays at zero for as long as hold is high, so the
+words still in the pipeline when hold rises are never counted. That needs hold
+to stay high for two cycles or more, and in the prototype it stays high through
+a whole port synchronization.
+
+Counts and status
+~~~~~~~~~~~~~~~~~
+
+The events that the counts take come from different stages of the pipeline,
+so each kind reaches its register a fixed number of cycles after its cause.
+We number engine cycles by the clock edge that starts them. The engine takes an
+entry in cycle ``e`` when ``tick_valid`` is high and ``hold`` low at that edge,
+an entry is missing in cycle ``e`` when both are low, and a hold rises in the
+first cycle in which ``hold`` is high. A register read accepted in cycle ``a``
+sees an event exactly when ``a`` is at least the cycle the table gives.
+
+=================================================  ==================  ==========
+Event                                              Register            Seen from
+=================================================  ==================  ==========
+word issued for the entry of cycle ``e``           words               ``e + 4``
+decision record used at a boundary, or by an       corrected,          ``e + 3``
+arm whose first entry comes in the cycle after     uncorrected
+the arm is accepted
+full record of the same use                        corrected,          ``e + 4``
+                                                   uncorrected
+both records of a start record whose first entry   corrected,          ``e + 3``
+comes later (after a hold, or after an arm made    uncorrected
+while entries are missing)
+waveform word issued at ``e``, primary or          corrected,          ``e + 8``
+continuation                                       uncorrected
+missing entry that faults a channel                tick_misses         ``e + 3``
+state, fault cause and done after the entry of     status              ``e + 2``
+cycle ``e``, a stop accepted in ``e`` or a hold
+rising in ``e``
+=================================================  ==================  ==========
+
+The primary and the continuation word of a channel share one count pulse per
+cycle. When both have an error in the same cycle, the second one is counted
+in the next cycle in which neither has one, so a run of such pairs delays the
+later waveform counts of that channel by a cycle each. An arm clears the words
+count once, in the cycle it is accepted, so a word of the old run that is
+still in the pipeline then is lost if it would be seen from the next cycle and
+counted if later. Only the word issued for the entry of the cycle that accepts
+a stop can be that late, and it is counted when the arm follows the stop by
+exactly two cycles. For example, a start record with two
+flipped bits whose first entry after a hold is taken in cycle 82 gives an
+uncorrected count that rises by two for a read accepted in cycle 85 and not
+before, and the status shows the fault from cycle 84.
 
 Crossfade
 ---------

@@ -257,8 +257,9 @@ through a stop, so a stopped channel still shows why it faulted. Done is set
 when a sequence ends through ``last`` and cleared by the next arm. An arm of an
 idle channel, and a hold that re-arms a channel, also clear its words count. The error counts take every use of a
 waveform word or descriptor record (see "Segment waveform engine", "Error
-correction") and saturate at 2^32 - 1. Two events of one channel in the same
-cycle are both counted, one of them a few cycles late.
+correction") and saturate at 2^32 - 1. The cycle from which a read
+sees each count's events and the status is given in "Segment waveform engine",
+"Counts and status".
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -334,7 +335,8 @@ Low half, then any request other than a            the low half stays held, a se
 high half of the same channel                      replaces it
 High half of another index than the held low half  refused with bad data, the held low half is
                                                    dropped
-Register read at any time                          allowed, value of the cycle it is taken
+Register read at any time                          allowed, value of the cycle it is taken, with
+                                                   counts and status as "Counts and status" gives
 Request during engine reset or descriptor          not accepted (``bus_ready`` low)
 clearing
 Hold while a channel waits, runs or is faulted     re-armed at its start descriptor, waits for a

@@ -21,7 +21,16 @@ Call                                              Effect
 ``bus(write, address, data)``                     one bus request, executed at once, returns a
                                                   ``BusResult`` with status and read data
 ``Row step(const Entry *entry)``                  one engine cycle with an entry, or none for null
+``idle(cycles)``                                  cycles in which only counts and status move
+``settle()``                                      idle cycles until every count has landed
 ================================================  ===================================================
+
+A call of ``step`` is one engine cycle whether or not it has an entry, and
+while hold is high it takes none. A request made after the ``step`` of a cycle
+is the request accepted in that cycle. Reads of the counts and of the status
+register return what the RTL returns in that cycle, as "Segment waveform
+engine", "Counts and status" gives it, so a harness that steps the model in
+every engine cycle compares every read exactly.
 
 ``Entry`` holds ``time``, ``epoch`` and ``trigger`` (bit 0 first), and the
 readout fields ``strobe`` (bit 0 first), ``state`` and ``overrun`` of the
@@ -52,7 +61,13 @@ Statement                                         Meaning
 ``reg CH NAME VALUE``                             channel register by name
 ``global NAME VALUE``                             global register by name
 ``arm CH``                                        arm command
+``arm_at CH TIME``                                arm command before the entry at ``TIME``
 ``stop CH TIME``                                  stop command before the entry at ``TIME``
+``read_at CH NAME TIME``                          channel register read before the entry at ``TIME``
+``read_global_at NAME TIME``                      global register read before the entry at ``TIME``
+``relock TIME``                                   relock, hold rising in place of the entry at
+                                                  ``TIME`` (below)
+``miss TIME``                                     the entry at ``TIME`` is missing from the stream
 ``trigger TIME...``                               triggers at port cycles, ascending
 ``trigger_every FIRST PERIOD COUNT``              ``COUNT`` triggers from ``FIRST``
 ``strobe CYCLE STATE...``                         readout strobes at stream cycles with their
@@ -67,6 +82,31 @@ Statement                                         Meaning
 ``check_reg CH NAME VALUE``                       channel register after the last entry
 ``check_global NAME VALUE``                       global register after the last entry
 ================================================  =============================================
+
+A command or read "before the entry at ``TIME``" is accepted in the cycle that
+takes the entry at ``TIME - 4``, after that entry. ``TIME`` must be a multiple
+of 4, and requests of one case should lie at least one entry apart, three after
+an arm, because the bus takes one at a time and the harness fails a timed read
+that it cannot place exactly.
+
+A relock is what the reference monitor does across a port synchronization. The
+hold rises in the cycle that would take the entry at ``TIME``, the ports go on
+emitting the rows written before it up to port cycle ``TIME + L``, and then
+their time base restarts at zero in the next epoch. Case time counts only port
+cycles in which the time base runs, so case time ``TIME + L`` is time base 0 of
+the new lap, every later time in the case is counted on from there, and the
+entries in between carry no triggers that the engine sees. Hold falls as the
+time base restarts, and the first entry of the new lap follows after the
+stream's gap of a few cycles. Relocks must lie more than ``L`` apart and end
+before ``end``. The port cycles from ``TIME + L`` to ``TIME + 2L`` are zero,
+because no row of the new lap is due yet. For example, with ``relock 200`` the
+engine takes entries up to time 196, the ports emit rows up to port cycle 327,
+and a trigger at 400 is port cycle 72 of the new lap, whose first sample
+leaves at case time 528.
+
+A missing entry writes no row, so its four port cycles are zero and each port
+counts one underflow if the row before it matched. Both are expected by the
+harness.
 
 Descriptor flags are ``last``, ``wait``, ``jump_trigger``, ``jump_end``,
 ``loop_end`` and ``hop``, and ``branch`` and ``jump_always``, which set source
@@ -100,9 +140,11 @@ every check and expected read of the case and exits non-zero on a miss.
 File               Lines
 =================  ===================================================================
 ``PREFIX.load``    ``W ADDRESS DATA`` bus writes, ``R ADDRESS`` bus reads, ``T TIME``
-                   triggers, ``S TIME CH`` stops, ``O TIME STROBE STATE OVERRUN``
-                   readout fields of each entry with a strobe, and a final
-                   ``E TIME``, addresses, data and strobe bits in hex
+                   triggers, ``S TIME CH`` stops, ``A TIME CH`` arms, ``Q TIME
+                   ADDRESS`` timed reads, ``H TIME`` relocks, ``M TIME`` missing
+                   entries, ``O TIME STROBE STATE OVERRUN`` readout fields of
+                   each entry with a strobe, and a final ``E TIME``, addresses,
+                   data and strobe bits in hex
 ``PREFIX.expect``  ``TIME C0 C1 C2 C3`` for every port cycle from ``L`` to ``end``,
                    codes as four hex digits
 ``PREFIX.trace``   ``TIME TAG CODES`` for each trace record, codes as one
@@ -118,6 +160,15 @@ the model. The engine harness makes each set-up read in its place and compares
 the RTL's status and data with those of the model it runs alongside. Only the
 model tool checks ``check_reg`` and ``check_global``, because the harness ends its stream with a
 missing entry, which faults every channel still waiting or running.
+
+Timed reads have no expected value in the case. The harness makes each one in
+the cycle the case gives, fails if the bus cannot take it there, and compares
+the RTL's answer with the model's in that cycle, so a count that lands a cycle
+early or late in either fails the case. The model tool makes the set-up
+accesses with hold high and four idle cycles before each, and it takes every
+entry in consecutive cycles with no gap after a relock, so its own answers to
+timed reads can differ from the harness's in the cycles around a relock and
+are not checked. Its ``check_reg`` reads come after ``settle``.
 
 Readout cases
 -------------

@@ -28,7 +28,7 @@ constexpr int state_faulted = 3;
 
 // Cycles from the engine cycle that takes an entry to the first cycle in
 // which a register read sees what that entry counted (doc/engine.rst,
-// "Counts")
+// "Counts and status")
 constexpr int lag_words = 4;
 constexpr int lag_decision = 3;
 constexpr int lag_full = 4;

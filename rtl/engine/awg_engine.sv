@@ -361,10 +361,9 @@ module awg_engine
     end
 
   // counters
-
   // A hold keeps the count of every channel it re-arms at zero, so words
-  // still in the pipeline when it rises are not counted either. A hold
-  // lasts at least two cycles, which covers the issue pipeline.
+  // still in the pipeline when it rises are not counted either. That needs
+  // hold high for two cycles or more, which covers the issue pipeline.
   logic [CHANNELS-1:0] rearmed;
 
   always_comb
