@@ -42,8 +42,10 @@ uint64_t read(Engine &engine, uint32_t address)
     return engine.bus(false, address, 0).data;
 }
 
+// The status register shows a channel lag_status cycles late
 unsigned status_state(Engine &engine, int channel)
 {
+    engine.idle(lag_status);
     return unsigned(read(engine, register_address(channel, reg_status)) >> 12 & 3);
 }
 
