@@ -68,11 +68,24 @@ test-engine: $(BUILD)/model/awg_model $(HARNESS_BIN)
 
 RATE_OUT := $(HARNESS_OUT)/rate
 
+# With the engine's readout ports the case gains the branch section, and the
+# coverage check then requires its branches on every channel
+RATE_BRANCH_ENTRIES ?= 300000
+RATE_READOUT := $(filter 1,$(HARNESS_READOUT))
+
 rate-run: $(BUILD)/model/awg_model $(HARNESS_BIN)
 	mkdir -p $(RATE_OUT)
-	$(PYTHON) tb/engine_harness/cases/gen_cases.py --rate --seed $(RATE_SEED) > $(RATE_OUT)/rate_full.case
+	if [ "$(HARNESS_READOUT)" != 1 ]; then \
+	  if grep -q "tick_strobe" rtl/engine/awg_engine.sv; then \
+	    echo "awg_engine has the readout ports, so HARNESS_READOUT must be 1 in mk/harness.mk"; exit 1; \
+	  fi; \
+	  echo "not run: the branch section of the rate case, awg_engine has no readout ports yet"; \
+	fi
+	$(PYTHON) tb/engine_harness/cases/gen_cases.py --rate --seed $(RATE_SEED) \
+		$(if $(RATE_READOUT),--branch-entries $(RATE_BRANCH_ENTRIES)) > $(RATE_OUT)/rate_full.case
 	$(PYTHON) tb/engine_harness/cases/rate_coverage.py $(RATE_OUT)/rate_full.case \
-		--tool $(BUILD)/model/awg_model --work $(RATE_OUT)
+		--tool $(BUILD)/model/awg_model --work $(RATE_OUT) $(if $(RATE_READOUT),--branches) \
+		> $(RATE_OUT)/rate_coverage.log; status=$$?; cat $(RATE_OUT)/rate_coverage.log; exit $$status
 	$(HARNESS_BIN) --report --seed $(RATE_SEED) --tool $(BUILD)/model/awg_model --work $(RATE_OUT) \
 		$(RATE_OUT)/rate_full.case > $(RATE_OUT)/rate_full.log 2>&1; status=$$?; \
 	  cat $(RATE_OUT)/rate_full.log; exit $$status
