@@ -109,7 +109,7 @@ def branch_section(rng):
     section = [(["wait", "jump_always", "branch"], [f"jump={chain[0]}"], 1)]
 
     # One-word branch descriptors, four per group, each landing in the next group
-    for number, base in enumerate(chain):
+    for number in range(len(chain)):
         target = chain[number + 1] if number + 1 < len(chain) else handlers
         if number + 1 < len(chain) and rng.random() < 0.4:
             flags, source = ["jump_trigger", "branch"], rng.choice((2, 3))

@@ -120,6 +120,19 @@ On the branch case with its `strobe` lines removed, `S` stays 0 and it fails
 with 21 misses, among them `FAIL channel 3 never lands on state 3` and `FAIL
 channel 3 takes no strobe jump`.
 
+## Planted fault
+
+A copy of the merged RTL in which the jump copy is never read again when `S`
+moves under a branch descriptor (`reread` tied to 0 in `awg_sequencer.sv`)
+fails the run at the first branch of the section, 132 port cycles after the
+trigger that starts it:
+
+```
+FAIL rate_full (seed 2664916388125246852): row at time 17064 (port cycle 148137): channel 0 lane 1 expected 0x2797 got 0x2633
+```
+
+The copy was built and run by hand and is not kept.
+
 ## Cause and fix of the first attempt
 
 The first version ended the ring's waits with trigger-input triggers in the
@@ -144,6 +157,6 @@ dense stretches to 200 to 4,000 cycles and made 40% of the stretches quiet.
 The run uses one seed and sends no overrun. The RTL is f8f37e9 as committed,
 so any later change to the readout RTL has not been through this run. Only
 the model and the RTL's equal rows show the branch counts, because the harness
-does not count branches in the RTL itself. No planted RTL fault was run through
-the branch section. The branch section has no loop of its own, so loops around
+does not count branches in the RTL itself. Only the one planted RTL fault
+above was run. The branch section has no loop of its own, so loops around
 branches are left to the directed readout cases.
