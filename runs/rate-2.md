@@ -82,6 +82,12 @@ coverage pass takes about 30 s of the total. The words on descriptors 0 to 450
 were counted from the coverage pass's decoded words by a one-off script that
 is not kept.
 
+The readout RTL then gained commit d31333d, which works out the jump copy's low
+address bits ahead. Merged on top and run the same way, it passes with the same
+figures (1,897,183 engine cycles, 1,700,003 rows, no underflow or tick miss
+while running, readout strobes 54,528 and overruns 0, the same words and
+status per channel), in 104.3 s of harness wall time.
+
 Without the readout ports (this branch, `HARNESS_READOUT = 0`) the target
 prints `not run: the branch section of the rate case, awg_engine has no
 readout ports yet` and runs the plain case, which gave 1,597,181 engine cycles
@@ -154,8 +160,9 @@ dense stretches to 200 to 4,000 cycles and made 40% of the stretches quiet.
 
 ## Not run or not checked
 
-The run uses one seed and sends no overrun. The RTL is f8f37e9 as committed,
-so any later change to the readout RTL has not been through this run. Only
+The run uses one seed and sends no overrun. The RTL is f8f37e9 and d31333d as
+committed, so any later change to the readout RTL has not been through this
+run, and the planted fault was run on f8f37e9 only. Only
 the model and the RTL's equal rows show the branch counts, because the harness
 does not count branches in the RTL itself. Only the one planted RTL fault
 above was run. The branch section has no loop of its own, so loops around
