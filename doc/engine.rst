@@ -249,10 +249,11 @@ shows the last state taken after a sequence ends through ``last`` or faults.
 The rule is built with a second register per channel, the *pending state*,
 which holds a state with a valid bit. After the channel has decided the word
 of entry ``t`` it updates both, with ``p`` the anchor phase in force after
-that decision:
+that decision. A decision that faults the channel uses the anchor phase of its
+run, or 3 if the channel was waiting.
 
-* If the entry holds a strobe at a bit ``q <= p``, ``S`` takes the entry's
-  state and the pending state is emptied.
+* If the entry's highest strobe bit ``q`` is at most ``p``, ``S`` takes the
+  entry's state and the pending state is emptied.
 * Otherwise ``S`` takes the pending state if it is valid, and the pending
   state takes the entry's state if the entry holds a strobe (at a bit above
   ``p``) and is emptied if it does not.

@@ -24,6 +24,9 @@ module awg_engine
   input  logic [15:0]                    tick_time,
   input  logic [2:0]                     tick_epoch,
   input  logic [3:0]                     tick_trigger,
+  input  logic [3:0]                     tick_strobe,
+  input  logic [1:0]                     tick_state,
+  input  logic                           tick_overrun,
 
   output logic                           row_valid,
   output logic [15:0]                    row_time,
@@ -55,6 +58,7 @@ module awg_engine
   localparam logic [7:0] REG_FLIP_DATA   = 8'h03;
   localparam logic [7:0] REG_FLIP_CHECK  = 8'h04;
   localparam logic [7:0] REG_TICK_MISSES = 8'h05;
+  localparam logic [7:0] REG_READOUT     = 8'h06;
 
   localparam logic [1:0] REGION_CHANNEL  = 2'd0;
   localparam logic [1:0] REGION_DESCRIPTOR = 2'd1;
@@ -89,6 +93,17 @@ module awg_engine
     entry_trigger <= tick_trigger;
   end
 
+  // readout fields
+  logic [3:0]  entry_strobe;
+  logic [1:0]  entry_state;
+  logic        entry_overrun;
+
+  always_ff @(posedge clk) begin
+    entry_strobe  <= tick_strobe;
+    entry_state   <= tick_state;
+    entry_overrun <= tick_overrun;
+  end
+
   // registers
   logic [CHANNELS-1:0][INDEX_BITS-1:0] start;
   logic [CHANNELS-1:0][31:0]           frequency;
@@ -104,6 +119,8 @@ module awg_engine
   logic [63:0]                         flip_data;
   logic [7:0]                          flip_check;
   logic [31:0]                         tick_misses;
+  logic [15:0]                         strobe_count;
+  logic [15:0]                         overrun_count;
 
   // channel ports
   logic [CHANNELS-1:0]                 arm, stop, arm_done;
@@ -112,6 +129,7 @@ module awg_engine
   logic [CHANNELS-1:0][1:0]            state;
   logic [CHANNELS-1:0][2:0]            fault_cause;
   logic [CHANNELS-1:0]                 done, missed;
+  logic [CHANNELS-1:0][1:0]            readout_state;
   logic [CHANNELS-1:0][1:0]            sequencer_corrected, sequencer_uncorrectable;
   issue_t [CHANNELS-1:0]               issue;
   logic [CHANNELS-1:0]                 flush;
@@ -151,8 +169,8 @@ module awg_engine
         bad_address = location[15:8] != 8'd0;
         unique case (register)
           REG_COMMAND:     ;
-          REG_STATUS:      read_value = 64'({done[channel], 1'b0, fault_cause[channel], 2'b00,
-                                             state[channel]});
+          REG_STATUS:      read_value = 64'({readout_state[channel], 3'b000, done[channel], 1'b0,
+                                             fault_cause[channel], 2'b00, state[channel]});
           REG_START:       read_value = 64'(start[channel]);
           REG_FREQUENCY:   read_value = 64'(frequency[channel]);
           REG_GAIN:        read_value = 64'(gain[channel]);
@@ -180,9 +198,11 @@ module awg_engine
           REG_FLIP_DATA:   read_value = flip_data;
           REG_FLIP_CHECK:  read_value = 64'(flip_check);
           REG_TICK_MISSES: read_value = 64'(tick_misses);
+          REG_READOUT:     read_value = 64'({overrun_count, strobe_count});
           default:         bad_address = 1'b1;
         endcase
-        if (bus_write && (register == REG_IDENTITY || register == REG_TICK_MISSES))
+        if (bus_write && (register == REG_IDENTITY || register == REG_TICK_MISSES
+                          || register == REG_READOUT))
           bad_address = 1'b1;
       end
     endcase
@@ -388,6 +408,18 @@ module awg_engine
       tick_misses <= add_saturating(tick_misses, 3'(|missed));
     end
 
+  // Readout counts of every entry taken, whatever the channels do. The engine
+  // keeps them because a port synchronization resets the capture side.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      strobe_count  <= '0;
+      overrun_count <= '0;
+    end else if (entry_valid) begin
+      strobe_count <= strobe_count + 16'(entry_strobe[0]) + 16'(entry_strobe[1])
+                      + 16'(entry_strobe[2]) + 16'(entry_strobe[3]);
+      if (entry_overrun && overrun_count != 16'hFFFF) overrun_count <= overrun_count + 16'd1;
+    end
+
   // channels
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     awg_sequencer u_sequencer (
@@ -399,6 +431,8 @@ module awg_engine
       .entry_epoch   (entry_epoch),
       .entry_trigger (entry_trigger),
       .next_trigger  (tick_trigger),
+      .entry_strobe  (entry_strobe),
+      .entry_state   (entry_state),
       .hold          (held),
       .arm           (arm[ch]),
       .stop          (stop[ch]),
@@ -418,6 +452,7 @@ module awg_engine
       .state         (state[ch]),
       .fault_cause   (fault_cause[ch]),
       .done          (done[ch]),
+      .readout_state (readout_state[ch]),
       .missed        (missed[ch]),
       .corrected     (sequencer_corrected[ch]),
       .uncorrectable (sequencer_uncorrectable[ch]),

@@ -1,9 +1,9 @@
 // Segment sequencer of one channel.
 // Every cycle it takes the trigger-stream entry and issues at most one waveform
 // word for it. The three decision copies are always addressed with the current
-// descriptor's successors (D + 1, D.jump and D.loop), so at a boundary we correct
-// the three records, pick one with conditions that were registered a cycle
-// earlier, and drive the new descriptor's successors straight back into the
+// descriptor's successors (D + 1, its jump target and D.loop), so at a boundary
+// we correct the three records, pick one with conditions that were registered a
+// cycle earlier, and drive the new descriptor's successors straight back into the
 // address pins. The full record of the new descriptor, which holds only the
 // repeat count and frequency word, arrives a cycle later, and an uncorrectable
 // one still cancels the word that was issued for it. A host read rebuilds the
@@ -21,6 +21,8 @@ module awg_sequencer
   input  logic [2:0]            entry_epoch,
   input  logic [3:0]            entry_trigger,
   input  logic [3:0]            next_trigger,
+  input  logic [3:0]            entry_strobe,
+  input  logic [1:0]            entry_state,
   input  logic                  hold,
 
   // commands
@@ -46,6 +48,7 @@ module awg_sequencer
   output logic [1:0]            state,
   output logic [2:0]            fault_cause,
   output logic                  done,
+  output logic [1:0]            readout_state,
   output logic                  missed,
   output logic [1:0]            corrected,
   output logic [1:0]            uncorrectable,
@@ -65,6 +68,9 @@ module awg_sequencer
 
   // decision record, the low bits of one SECDED word
   typedef struct packed {
+    logic                  jump_always;
+    logic                  branch;
+    logic                  strobe;
     logic                  written;
     logic [INDEX_BITS-1:0] loop;
     logic [INDEX_BITS-1:0] jump;
@@ -134,8 +140,8 @@ module awg_sequencer
     length = 16'(record.last) - 16'(record.start) + 16'd1;
     if (!record.written) return '0;
     else if (half)       return {full[63:32], 7'd0, record.loop, 7'd0, record.jump};
-    else                 return {3'd0, record.start, length, full[31:16], 7'd0, record.source,
-                                 record.control};
+    else                 return {3'd0, record.start, length, full[31:16], 4'd0, record.jump_always,
+                                 record.branch, record.strobe, record.source, record.control};
   endfunction
 
   // Only three or more bit errors can break a written record. Source and
@@ -146,12 +152,14 @@ module awg_sequencer
            && record.one_word == (record.last == record.start);
   endfunction
 
-  // write checks on the two halves of a descriptor
+  // Write checks on the two halves of a descriptor. A branch jump must be a
+  // multiple of 4, so the state replaces its low bits and no adder is needed.
   function automatic logic fields_ok(input logic [63:0] low, input logic [63:0] high);
     logic [16:0] segment_end;
     segment_end = {1'b0, low[63:48]} + {1'b0, low[47:32]};
-    return low[15:9] == 7'd0 && low[47:32] != 16'd0 && segment_end <= 17'(WORDS)
-           && high[15:INDEX_BITS] == '0 && high[31:16+INDEX_BITS] == '0;
+    return low[15:12] == 4'd0 && low[47:32] != 16'd0 && segment_end <= 17'(WORDS)
+           && high[15:INDEX_BITS] == '0 && high[31:16+INDEX_BITS] == '0
+           && !(low[10] && high[1:0] != 2'd0);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -161,6 +169,7 @@ module awg_sequencer
 
   // memories
   logic                  copy_read;
+  logic [2:0]            copy_enable;
   logic [INDEX_BITS-1:0] copy_address [3];
   logic [71:0]           copy_rdata [3];
   logic                  full_read;
@@ -184,7 +193,7 @@ module awg_sequencer
       .DATA_WIDTH (72)
     ) u_decision (
       .clk           (clk),
-      .read_enable   (copy_read),
+      .read_enable   (copy_enable[copy]),
       .read_address  (copy_address[copy]),
       .read_data     (copy_rdata[copy]),
       .write_enable  (record_write),
@@ -229,6 +238,13 @@ module awg_sequencer
   logic                  at_last;
   logic                  pending;
   logic [3:0]            window;
+
+  // readout state
+  logic [3:0]            delayed_strobe;
+  logic [3:0]            strobe_window;
+  logic                  pending_state_valid;
+  logic [1:0]            pending_state;
+  logic [INDEX_BITS-1:0] jump_index;
 
   // crossfade
   logic                  blending;
@@ -278,7 +294,7 @@ module awg_sequencer
     end
 
   assign candidate_index[0] = successor;
-  assign candidate_index[1] = current.jump;
+  assign candidate_index[1] = jump_index;
   assign candidate_index[2] = current.loop;
 
   for (genvar k = 0; k < 3; k++) begin : g_after
@@ -289,9 +305,10 @@ module awg_sequencer
   logic hit, jump_taken, loop_end, loop_taken, overflow, fall_through;
   logic deciding, loading;
 
-  assign hit          = current.source && window[phase];
+  assign hit          = (current.source && window[phase]) || (current.strobe && strobe_window[phase]);
   assign jump_taken   = (current.control[FLAG_JUMP_TRIGGER] && hit)
-                        || (at_last && current.control[FLAG_JUMP_END] && (pending || hit));
+                        || (at_last && current.control[FLAG_JUMP_END] && (pending || hit))
+                        || (at_last && current.jump_always);
   assign loop_end     = at_last && current.control[FLAG_LOOP_END] && !jump_taken;
   assign loop_taken   = loop_end && (top_match ? !top_zero : current.repeat_above_one && !stack_full);
   assign overflow     = loop_end && !top_match && current.repeat_above_one && stack_full;
@@ -335,19 +352,21 @@ module awg_sequencer
   assign fetch_index     = host_fetch ? host_address[INDEX_BITS:1] : successor;
   assign copy_read       = boundary || mode == MODE_FETCH || host_fetch;
   assign copy_address[0] = mode == MODE_FETCH || host_fetch ? fetch_index : candidate_after[choice];
-  assign copy_address[1] = chosen.jump;
   assign copy_address[2] = chosen.loop;
 
   // run start
-  logic [3:0] wait_bits, late_bits;
+  logic [3:0] wait_bits, late_bits, late_mask, late_trigger, late_strobe;
   logic       run_start, late_start;
 
   // A freshly loaded start descriptor takes a trigger anywhere in the entry.
-  assign wait_bits  = entry_trigger & {4{current.source}};
-  assign late_bits  = entry_trigger & (loading ? 4'b1111 : ~at_or_below(phase)) & {4{chosen.source}};
-  assign run_start  = mode == MODE_WAIT && taken && wait_bits != 4'd0 && !deferred_fault;
-  assign late_start = boundary && taken && (loading || chosen.control[FLAG_WAIT])
-                      && late_bits != 4'd0;
+  assign late_mask    = loading ? 4'b1111 : ~at_or_below(phase);
+  assign late_trigger = entry_trigger & late_mask;
+  assign late_strobe  = delayed_strobe & late_mask;
+  assign wait_bits    = (entry_trigger & {4{current.source}}) | (delayed_strobe & {4{current.strobe}});
+  assign late_bits    = (late_trigger & {4{chosen.source}}) | (late_strobe & {4{chosen.strobe}});
+  assign run_start    = mode == MODE_WAIT && taken && wait_bits != 4'd0 && !deferred_fault;
+  assign late_start   = boundary && taken && (loading || chosen.control[FLAG_WAIT])
+                        && late_bits != 4'd0;
 
   // stack update
   logic [STACK_DEPTH-1:0] outside;
@@ -361,7 +380,7 @@ module awg_sequencer
   always_comb begin
     for (int i = 0; i < STACK_DEPTH; i++)
       outside[i] = stack_valid[i]
-                   && (current.jump < stack_target[i] || current.jump > stack_end[i]);
+                   && (jump_index < stack_target[i] || jump_index > stack_end[i]);
 
     pops = 3'd0;
     for (int i = STACK_DEPTH - 1; i >= 0; i--)
@@ -481,6 +500,86 @@ module awg_sequencer
   // The stream restarts with a gap after hold, so a waiting channel counts a
   // miss only once it has taken an entry since its arm or hold.
   assign miss    = (mode == MODE_RUN || (mode == MODE_WAIT && stream_seen)) && enable && !entry_valid && !hold;
+
+  // Readout state. A channel takes the readout of every entry while it loads,
+  // waits or runs, and updates S and the pending state after the decision with
+  // the anchor phase in force after it. The jump copy is read with the new S in
+  // the same cycle, so its record always matches the index a jump lands on.
+  logic       readout_open, readout_taken, restart, reread;
+  logic [3:0] state_due, start_due;
+  logic       boundary_due, current_due, after_due, taken_due;
+  logic [1:0] state_later, state_next;
+
+  function automatic logic due_from(input logic [3:0] due, input logic [3:0] bits);
+    return bits == 4'd0 ? due[3] : due[lowest(bits[2:0])];
+  endfunction
+
+  // Two strobes in one entry count as one at the higher bit, so the entry's
+  // state is due at phase p only when no strobe lies above p.
+  always_comb
+    for (int p = 0; p < 4; p++)
+      state_due[p] = entry_strobe != 4'd0 && (entry_strobe & ~at_or_below(2'(p))) == 4'd0;
+
+  // by the waiting descriptor's trigger and strobe source bits
+  assign start_due[0] = state_due[3];
+  assign start_due[1] = due_from(state_due, late_trigger);
+  assign start_due[2] = due_from(state_due, late_strobe);
+  assign start_due[3] = due_from(state_due, late_trigger | late_strobe);
+
+  assign boundary_due = loading || chosen.control[FLAG_WAIT] ? start_due[{chosen.strobe, chosen.source}]
+                                                              : state_due[phase];
+  assign current_due  = mode == MODE_WAIT ? due_from(state_due, run_start ? wait_bits : 4'd0)
+                                          : state_due[phase];
+  assign after_due    = boundary ? boundary_due : current_due;
+
+  // A decision that faults keeps the phase of the run, or 3 while waiting.
+  assign taken_due = (loading && chosen_bad) || (mode == MODE_WAIT && full_fault) ? state_due[3]
+                     : mode == MODE_RUN && chosen_bad ? state_due[phase]
+                     : after_due;
+
+  assign readout_open  = taken && (mode == MODE_LOAD || mode == MODE_WAIT || mode == MODE_RUN);
+  assign readout_taken = readout_open && !(full_fault && !deferred);
+  assign restart       = !stop && !(full_fault && !deferring)
+                         && ((hold && (mode == MODE_RUN || mode == MODE_FAULT || (mode == MODE_WAIT && stream_seen)))
+                             || (mode == MODE_IDLE && arm));
+
+  assign state_later = pending_state_valid ? pending_state : readout_state;
+  assign state_next  = !readout_open ? readout_state : after_due ? entry_state : state_later;
+
+  // jump copy, read again whenever S moves under a branch descriptor
+  assign reread          = current.branch && state_next != readout_state;
+  assign copy_enable     = {copy_read, copy_read || reread, copy_read};
+  assign copy_address[1] = boundary ? (chosen.branch ? {chosen.jump[INDEX_BITS-1:2], state_next} : chosen.jump)
+                                    : (current.branch ? {current.jump[INDEX_BITS-1:2], state_next} : current.jump);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      readout_state       <= '0;
+      pending_state_valid <= 1'b0;
+      pending_state       <= '0;
+      delayed_strobe      <= '0;
+      strobe_window       <= '0;
+      jump_index          <= '0;
+    end else begin
+      delayed_strobe <= readout_open ? entry_strobe : 4'd0;
+      for (int lane = 0; lane < 4; lane++)
+        strobe_window[lane] <= |(delayed_strobe & ~at_or_below(2'(lane)))
+                               || |(entry_strobe & at_or_below(2'(lane)) & {4{readout_open}});
+
+      if (copy_enable[1]) jump_index <= copy_address[1];
+
+      if (stop || restart) begin
+        readout_state       <= '0;
+        pending_state_valid <= 1'b0;
+      end else if (readout_taken && taken_due) begin
+        readout_state       <= entry_state;
+        pending_state_valid <= 1'b0;
+      end else if (readout_taken) begin
+        readout_state       <= state_later;
+        pending_state_valid <= entry_strobe != 4'd0;
+        pending_state       <= entry_state;
+      end
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -739,6 +838,9 @@ module awg_sequencer
     record.written          = 1'b1;
     record.control          = staged_low[7:0];
     record.source           = staged_low[8];
+    record.strobe           = staged_low[9];
+    record.branch           = staged_low[10];
+    record.jump_always      = staged_low[11];
     record.repeat_above_one = repeat_count > 16'd1;
     record.one_word         = length == 16'd1;
     record.start            = staged_low[WORD_BITS+47:48];
