@@ -334,6 +334,10 @@ register sees the new state from port cycle ``s + 1`` at the latest and the
 next one from ``s + 3`` at the earliest, so the sample of ``s + 2`` always
 belongs to this strobe.
 
+Stream cycles 0 and 1 after the time base starts carry no strobe, because
+their strobes would have been sampled before port cycle 0. A strobe in those
+two port cycles is dropped and not counted.
+
 The entry written into the FIFO grows from 23 to 30 bits.
 
 =====  =========================================================

@@ -62,9 +62,8 @@ sdram_dqm[3:0]         out    LVCMOS33  SDRAM byte masks, one per byte lane
 sdram_dq[31:0]         inout  LVCMOS33  SDRAM data
 =====================  =====  ========  =============================================================
 
-The three readout pairs are placed in the constraints, but ``awg_top`` gains
-the ports only with the readout-state RTL. Their sampling is given in "Clocks,
-resets and reference loss", section "Readout capture".
+The sampling of the three readout pairs is given in "Clocks, resets and
+reference loss", section "Readout capture".
 
 A DAC port whose port domain is in reset sends zero, which is mid-scale, with
 its clock and frame pairs running whenever the port clock runs. ``led[2]``
@@ -129,8 +128,7 @@ trace_record        out  68      codes in bits 63:0, tag in bits 67:64
 channel_state       out  4x2     0 idle, 1 waiting, 2 running, 3 faulted
 ==================  ===  ======  =================================================
 
-The three readout ports come with the readout-state branch. Strobe bit ``q``
-belongs to stream cycle ``tick_time + q``, which is the port cycle in which
+Strobe bit ``q`` belongs to stream cycle ``tick_time + q``, which is the port cycle in which
 the port took the strobe's state, two after the strobe was sampled. How the
 channels use them is given in "Segment waveform engine", section
 "Readout-state branch".

@@ -59,12 +59,12 @@ counted from the top of the bank, so they sit nearest the trigger and port A's c
 and 50 carry PCLK and GR_PCLK inputs and the B pin of row 56 is VREF1_6, so the pairs are those of
 rows 53, 59 and 62.
 
-The readout pairs are not yet ports of ``awg_top``, which gains ``readout_state_p[1:0]`` and
-``readout_strobe_p`` (inputs, LVDS) with the readout-state RTL. No check compares the constraints with
-the ports of ``awg_top``, and nextpnr ignores a ``LOCATE`` or ``IOBUF`` of a port that the netlist
-lacks without a warning (seen on a two-port design with the three readout constraints added), so
-``make synth-pack`` and the full-size runs pass without them. ``proofs/clocktree/pin_top.v`` already
-has the three ports, so ``make pincheck`` places all 103.
+``awg_top`` has the three readout ports, ``readout_state_p[1:0]`` and ``readout_strobe_p`` (inputs,
+LVDS). No check compares the constraints with the ports of ``awg_top``, and nextpnr ignores a
+``LOCATE`` or ``IOBUF`` of a port that the netlist lacks without a warning (seen on a two-port design
+with the three readout constraints added), so ``make synth-pack`` and the full-size runs would pass
+if a port went missing. ``proofs/clocktree/pin_top.v`` also has the three ports, so ``make pincheck``
+places all 103.
 
 Special-function pins
 ---------------------

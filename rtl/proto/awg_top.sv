@@ -7,6 +7,10 @@ module awg_top (
   input  logic        ref_clk_p,
   input  logic        trig_p,
 
+  // readout state and strobe, bank 6
+  input  logic [1:0]  readout_state_p,
+  input  logic        readout_strobe_p,
+
   // DAC port B, bank 2
   output logic [7:0]  dac_b_d_p,
   output logic        dac_b_clk_p,
@@ -114,11 +118,16 @@ module awg_top (
   logic [15:0] tick_time;
   logic [2:0]  tick_epoch;
   logic [3:0]  tick_trigger;
+  logic [3:0]  tick_strobe;
+  logic [1:0]  tick_state;
+  logic        tick_overrun;
 
   awg_trigger_stream trigger_stream (
     .port_clk, .port_rst_n, .trigger_pin(trig_p), .time_base, .time_running, .epoch,
+    .readout_state_pin(readout_state_p), .readout_strobe_pin(readout_strobe_p),
     .engine_clk, .engine_por_n, .engine_run_n,
-    .tick_valid, .tick_time, .tick_epoch, .tick_trigger, .resync_request
+    .tick_valid, .tick_time, .tick_epoch, .tick_trigger, .resync_request,
+    .tick_strobe, .tick_state, .tick_overrun
   );
 
   // host bus into the engine
@@ -155,6 +164,7 @@ module awg_top (
     .bus_address(engine_address), .bus_wdata(engine_wdata),
     .bus_response(engine_response), .bus_status(engine_status), .bus_rdata(engine_rdata),
     .tick_valid, .tick_time, .tick_epoch, .tick_trigger,
+    .tick_strobe, .tick_state, .tick_overrun,
     .row_valid, .row_time, .row_epoch, .row_samples,
     .trace_valid, .trace_record, .channel_state
   );

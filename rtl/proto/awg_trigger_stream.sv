@@ -5,12 +5,16 @@
 // pointer after a reset or hold, waits for a fill of 2 and then takes one entry
 // per engine cycle, which the 4:1 clock ratio keeps level. An entry whose time
 // does not follow the last one by 4 stops the stream and asks the clocking unit
-// for a synchronization.
+// for a synchronization. The readout pins are captured beside the trigger, with
+// the strobe two port cycles later than the state so that the state is taken two
+// cycles after its strobe, and their fields ride in the same entry.
 module awg_trigger_stream (
   // port A side
   input  logic        port_clk,
   input  logic        port_rst_n,
   input  logic        trigger_pin,
+  input  logic [1:0]  readout_state_pin,
+  input  logic        readout_strobe_pin,
   input  logic [15:0] time_base,
   input  logic        time_running,
   input  logic [2:0]  epoch,
@@ -23,6 +27,9 @@ module awg_trigger_stream (
   output logic [15:0] tick_time,
   output logic [2:0]  tick_epoch,
   output logic [3:0]  tick_trigger,
+  output logic [3:0]  tick_strobe,
+  output logic [1:0]  tick_state,
+  output logic        tick_overrun,
   output logic        resync_request
 );
 
@@ -47,6 +54,31 @@ module awg_trigger_stream (
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) trigger_sample <= 1'b0;
     else             trigger_sample <= trigger_input;
+
+  // readout input registers, as for the trigger
+  logic [1:0] state_input, state_sample;
+  logic       strobe_input, strobe_sample;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar i = 0; i < 2; i++) begin : g_state
+    IDDRX1F input_register (
+      .D(readout_state_pin[i]), .SCLK(port_clk), .RST(1'b0), .Q0(state_input[i]), .Q1()
+    );
+  end
+
+  IDDRX1F strobe_register (
+    .D(readout_strobe_pin), .SCLK(port_clk), .RST(1'b0), .Q0(strobe_input), .Q1()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge port_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      state_sample  <= '0;
+      strobe_sample <= 1'b0;
+    end else begin
+      state_sample  <= state_input;
+      strobe_sample <= strobe_input;
+    end
 
   // entry assembly
   logic [15:0] sample_time;
@@ -75,8 +107,61 @@ module awg_trigger_stream (
       end
     end
 
+  // Readout fields. The strobe of port cycle s is placed at stream cycle s + 2
+  // with the state sampled there. Strobes sampled before the time base runs
+  // carry no port cycle and are dropped.
+  logic [1:0] strobe_delay;
+  logic       strobe_now, strobe_close, strobe_seen;
+  logic [2:0] strobe_spacing, strobe_bits;
+  logic [1:0] state_held;
+  logic       overrun_held;
+  logic [6:0] readout_entry;
+
+  assign strobe_now   = strobe_delay[1];
+  assign strobe_close = strobe_now && strobe_seen && strobe_spacing < 3'd4;
+
+  always_ff @(posedge port_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      strobe_delay   <= '0;
+      strobe_seen    <= 1'b0;
+      strobe_spacing <= 3'd4;
+      strobe_bits    <= '0;
+      state_held     <= '0;
+      overrun_held   <= 1'b0;
+      readout_entry  <= '0;
+    end else begin
+      strobe_delay <= {strobe_delay[0], strobe_sample && warm_up == 2'(INPUT_DELAY)};
+      if (warm_up == 2'(INPUT_DELAY)) begin
+
+        // spacing from the last strobe, which may lie in the entry before
+        if (strobe_now) begin
+          strobe_seen    <= 1'b1;
+          strobe_spacing <= 3'd1;
+        end else if (strobe_spacing != 3'd4) begin
+          strobe_spacing <= strobe_spacing + 1'b1;
+        end
+
+        // entry fields, the state of the last strobe
+        unique case (sample_time[1:0])
+          2'd0: begin
+            strobe_bits[0] <= strobe_now;
+            state_held     <= strobe_now ? state_sample : 2'd0;
+            overrun_held   <= strobe_close;
+          end
+          2'd3:
+            readout_entry <= {overrun_held || strobe_close, strobe_now ? state_sample : state_held,
+                              strobe_now, strobe_bits};
+          default: begin
+            strobe_bits[sample_time[1:0]] <= strobe_now;
+            if (strobe_now) state_held <= state_sample;
+            overrun_held <= overrun_held || strobe_close;
+          end
+        endcase
+      end
+    end
+
   // write side
-  logic [DEPTH-1:0][22:0] storage;
+  logic [DEPTH-1:0][29:0] storage;
   logic [3:0]             write_pointer, write_gray, read_gray_sync, read_pointer_seen;
 
   assign read_pointer_seen = read_gray_sync ^ (read_gray_sync >> 1) ^ (read_gray_sync >> 2) ^ (read_gray_sync >> 3);
@@ -88,7 +173,7 @@ module awg_trigger_stream (
   assign entry_taken = entry_write && 4'(write_pointer - read_pointer_seen) != 4'(DEPTH);
 
   always_ff @(posedge port_clk)
-    if (entry_taken) storage[write_pointer[2:0]] <= entry;
+    if (entry_taken) storage[write_pointer[2:0]] <= {readout_entry, entry};
 
   always_ff @(posedge port_clk or negedge port_rst_n)
     if (!port_rst_n) begin
@@ -104,7 +189,7 @@ module awg_trigger_stream (
 
   read_state_t read_state;
   logic [3:0]  read_pointer, read_gray, write_gray_sync, write_pointer_seen;
-  logic [22:0] head;
+  logic [29:0] head;
   logic        first_entry;
 
   assign head = storage[read_pointer[2:0]];
@@ -126,6 +211,9 @@ module awg_trigger_stream (
       tick_time      <= '0;
       tick_epoch     <= '0;
       tick_trigger   <= '0;
+      tick_strobe    <= '0;
+      tick_state     <= '0;
+      tick_overrun   <= 1'b0;
     end else begin
       tick_valid <= 1'b0;
       case (read_state)
@@ -144,7 +232,8 @@ module awg_trigger_stream (
               resync_request <= 1'b1;
               read_state     <= STOPPED;
             end else begin
-              {tick_time, tick_epoch, tick_trigger} <= head;
+              {tick_time, tick_epoch, tick_trigger} <= head[22:0];
+              {tick_overrun, tick_state, tick_strobe} <= head[29:23];
               tick_valid   <= 1'b1;
               first_entry  <= 1'b0;
               read_pointer <= read_pointer + 1'b1;

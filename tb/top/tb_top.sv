@@ -16,6 +16,8 @@ module tb_top;
   // Pins
   logic        ref_clk_p = 1'b0;
   logic        trig_p = 1'b0;
+  logic [1:0]  readout_state_p = 2'b00;
+  logic        readout_strobe_p = 1'b0;
   logic        osc_25m = 1'b0;
   logic        rgmii_rxc = 1'b0;
   logic        rgmii_rx_ctl = 1'b0;

@@ -8,6 +8,8 @@ module tb_xstate;
   // pins
   logic        ref_clk_p = 1'b0;
   logic        trig_p = 1'b0;
+  logic [1:0]  readout_state_p = 2'b00;
+  logic        readout_strobe_p = 1'b0;
   logic        osc_25m = 1'b0;
   logic        rgmii_rxc = 1'b0;
   logic        rgmii_rx_ctl = 1'b0;
@@ -29,6 +31,7 @@ module tb_xstate;
 
   awg_top dut (
     .dac_a_d_p, .dac_a_clk_p, .dac_a_frame_p, .ref_clk_p, .trig_p,
+    .readout_state_p, .readout_strobe_p,
     .dac_b_d_p, .dac_b_clk_p, .dac_b_frame_p,
     .osc_25m, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .mdc, .mdio, .phy_rst_n, .rst_n, .led,
