@@ -547,10 +547,31 @@ module awg_sequencer
   assign state_next  = !readout_open ? readout_state : after_due ? entry_state : state_later;
 
   // jump copy, read again whenever S moves under a branch descriptor
-  assign reread          = current.branch && state_next != readout_state;
-  assign copy_enable     = {copy_read, copy_read || reread, copy_read};
-  assign copy_address[1] = boundary ? (chosen.branch ? {chosen.jump[INDEX_BITS-1:2], state_next} : chosen.jump)
-                                    : (current.branch ? {current.jump[INDEX_BITS-1:2], state_next} : current.jump);
+  assign reread      = current.branch && state_next != readout_state;
+  assign copy_enable = {copy_read, copy_read || reread, copy_read};
+
+  // The low address bits are worked out ahead for every value of the record's
+  // wait, strobe and trigger bits, which arrive last, so that only a mux on
+  // those bits and the branch bit lies between the decoder and the address.
+  logic [7:0]            due_by_flags;
+  logic [1:0]            low_by_flags [8];
+  logic [1:0]            current_low;
+  logic [INDEX_BITS-1:0] jump_address;
+
+  assign current_low = current.branch ? state_next : current.jump[1:0];
+
+  always_comb
+    for (int flags = 0; flags < 8; flags++) begin
+      due_by_flags[flags] = loading || flags >= 4 ? start_due[flags % 4] : state_due[phase];
+      low_by_flags[flags] = !boundary ? current_low
+                            : !readout_open ? readout_state
+                            : due_by_flags[flags] ? entry_state : state_later;
+    end
+
+  assign jump_address[INDEX_BITS-1:2] = boundary ? chosen.jump[INDEX_BITS-1:2] : current.jump[INDEX_BITS-1:2];
+  assign jump_address[1:0]            = boundary && !chosen.branch ? chosen.jump[1:0]
+                                        : low_by_flags[{chosen.control[FLAG_WAIT], chosen.strobe, chosen.source}];
+  assign copy_address[1]              = jump_address;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
