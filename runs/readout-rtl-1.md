@@ -53,9 +53,9 @@ Info: 7.14 ns logic, 11.19 ns routing
 
 The worst path of both builds runs from a decision copy through the decoder
 and the candidate select into bit 1 of the jump copy's read address, 16 LUT
-levels in 18.67 ns in the first and 15 in 18.33 ns in the second. At release 1.0 it ended at the sequencer's entry of the
-new descriptor. The 54.56 MHz run was made with `make BUILD=build/exp
-ooc-engine` on d31333d's source.
+levels in 18.67 ns in the first and 15 in 18.33 ns in the second. At release
+1.0 it ended at the sequencer's entry of the new descriptor. The 54.56 MHz
+run was made with `make BUILD=build/exp ooc-engine` on d31333d's source.
 
 ## Size
 
@@ -91,9 +91,8 @@ Info:         TRELLIS_COMB:   35436/  83640    42%
 leaves the three new engine ports open, and Verilator's random initial values
 then give the channels strobes and states that no case asked for. With a copy
 of the harness that ties them to zero (built in the build folder, not
-committed), 54 of 55 cases pass, the three seeds of
-`jump_every4_phase1` give the same port samples, and the wrong-gain run is
-caught. The case that fails is `refused_descriptor_fields`, which writes
+committed), 54 of 55 cases pass, the three seeds of `jump_every4_phase1`
+give the same port samples, and the wrong-gain run is caught. The case that fails is `refused_descriptor_fields`, which writes
 source 3 and expects the refusal of release 1.0. Source bit 9 is now the
 strobe source, so the write is accepted, and the case and the model must
 change with the branch.
@@ -105,9 +104,8 @@ entry that changes `S`, a waiting start descriptor started by a delayed
 strobe, a jump into a waiting descriptor that starts late in the same entry,
 `jump_always` before a loop end and `last`, status bits 13:12 and register
 0x06. All 15 checks pass, and the write check refuses a branch jump of 9 and
-source bit 12 with bad data. With `S` loaded from every
-strobe whatever the phase, the second-strobe case lands on descriptor 9
-instead of 10 and fails.
+source bit 12 with bad data. With `S` loaded from every strobe whatever the
+phase, the second-strobe case lands on descriptor 9 instead of 10 and fails.
 
 `TOPTB_JOBS=4 make test-top` gave 35 passed, 0 failed in 904 s on 4 jobs,
 with the readout pins held idle.
