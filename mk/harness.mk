@@ -11,7 +11,7 @@ RATE_SEED ?= 1
 # The readout cases drive tick_strobe, tick_state and tick_overrun, which the
 # engine gains with the readout-state branch. Set HARNESS_READOUT to 1 in the
 # change that adds those ports. The flag file rebuilds the harness when it flips.
-HARNESS_READOUT ?= 0
+HARNESS_READOUT ?= 1
 HARNESS_READOUT_CASES := $(sort $(wildcard tests/cases/engine/readout/*.case))
 HARNESS_READOUT_FLAG := $(HARNESS_OUT)/readout.flag
 $(shell mkdir -p $(HARNESS_OUT); echo $(HARNESS_READOUT) | cmp -s - $(HARNESS_READOUT_FLAG) \
