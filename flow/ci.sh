@@ -7,7 +7,7 @@ mkdir -p "$build/ci"
 
 checks="doc-check check-constraints test-flow pinplan lint-engine lint-samplepath lint-host lint-trace lint-top
 test-model model-smoke test-host-protocol test-engine test-cells test-samplepath test-bridge-release test-host test-trace
-test-top test-xstate test-trace-fifo test-ebr mutants"
+test-top test-xstate test-trace-fifo test-bus-crossing test-ebr mutants"
 
 # synthesis takes longest and runs beside the simulations
 make synth-pack > "$build/ci/synth-pack.log" 2>&1 &

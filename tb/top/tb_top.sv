@@ -618,6 +618,7 @@ module tb_top;
       "stale_rows": test_stale_rows(load_path, expect_path);
       "phase_sweep": test_phase_sweep();
       "hold_overtake": test_hold_overtake();
+      "hold_relock": test_hold_relock(load_path, expect_path);
       default:     check(1'b0, $sformatf("known test name '%s'", test_name));
     endcase
 

@@ -1487,3 +1487,64 @@
              steps_picking, steps_refusing, jitter);
     check(steps_picking > 0, "phase sweep: some step picks a phase");
   endtask
+
+  // 13: relocks with channels 0 and 1 running and channels 2 and 3 waiting
+  // after taking entries. A hold counts no missing entry and faults no channel
+  // (the interface document, "Hold and entries" and "Where requests meet"), so
+  // each relock must leave tick_misses at zero and every channel waiting at its
+  // start with no fault cause or done bit, and led[3] must never rise.
+  int unsigned fault_led_rises = 0;
+
+  always @(posedge led[3]) fault_led_rises++;
+
+  task automatic read_hold_state(input logic [63:0] want_status [4], input string what);
+    logic [63:0] rdata;
+    logic [1:0] status;
+    bus_read(global_register(5), rdata, status);
+    $display("%s: tick_misses %0d", what, rdata);
+    check(status === STATUS_OK && rdata === 64'd0, $sformatf("%s: tick_misses reads 0 (status %0d, %0d)", what,
+                                                             status, rdata));
+    for (int channel = 0; channel < 4; channel++) begin
+      bus_read(channel_register(channel, 1), rdata, status);
+      $display("%s: channel %0d status %03h (state %0d, fault cause %0d, done %0d)", what, channel, rdata,
+               rdata[1:0], rdata[6:4], rdata[8]);
+      check(status === STATUS_OK && rdata === want_status[channel],
+            $sformatf("%s: channel %0d status %03h, expected %03h", what, channel, rdata, want_status[channel]));
+    end
+    check(fault_led_rises == 0 && led[3] === 1'b0, $sformatf("%s: led[3] never rose (%0d rises)", what,
+                                                             fault_led_rises));
+  endtask
+
+  task automatic test_hold_relock(input string load_path, input string expect_path);
+    bit ok;
+    longint base, last_edge;
+    logic [1:0] status;
+    int relocks;
+    if (!$value$plusargs("relocks=%d", relocks)) relocks = 2;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+
+    for (int relock = 0; relock < relocks; relock++) begin
+      string what;
+      what = $sformatf("relock %0d", relock);
+      if (relock > 0)
+        for (int channel = 0; channel < 4; channel++) bus_write(channel_register(channel, 0), 64'd2, status);
+      load_case(ok);
+      check(write_refusals == 0, {what, ": set-up written"});
+      start_case(base);
+      finish_case(base, what);
+      read_hold_state('{64'h002, 64'h002, 64'h001, 64'h001}, {what, ", before"});
+
+      remove_reference(last_edge);
+      #(2.0e6 + 3.0e6 * fraction("tb.hold_relock", relock));
+      reference_on = 1'b1;
+      wait_on_reference(400.0e6, ok);
+      check(ok, {what, ": back on the reference"});
+      if (!ok) return;
+      wait_engine_ready(ok);
+      read_hold_state('{64'h001, 64'h001, 64'h001, 64'h001}, {what, ", after"});
+    end
+    check(bus_requests == bus_responses, "one response per request");
+  endtask
