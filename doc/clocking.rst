@@ -83,6 +83,22 @@ reset, with the engine on ``hold`` and the port domain in reset.
 On PLL_LOC there is no reference to check, so step 3 is skipped, the epoch
 stays, and the engine stays on hold.
 
+Hold and the port reset rise in the same host cycle, whether a
+synchronization or a reference loss raises them. The engine, the trigger
+stream's engine side and the bus crossing's engine side all take ``hold``
+through one two-flop synchronizer (``hold_sync``), so they see it in the same
+engine cycle. From that cycle the engine ignores entries and the crossing
+starts no request, and from the next one the stream is cleared. The port reset
+stops the entries and clears the FIFO's write pointer as hold rises, but that
+change passes a synchronizer of the same depth and then the stream's output
+register, so the first missing entry reaches the engine at least one cycle
+after its hold. A hold therefore counts no missing entry and faults no channel.
+The stream stays cleared until the engine sees ``hold`` fall, and it leaves its
+clear in the same cycle as the engine, so no entry from before the hold is
+taken after it. It then restarts from the write pointer with a fill of 2, and
+the re-armed channels wait through that gap without faulting, because they
+have taken no entry since the hold.
+
 Rows on the local clock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -307,7 +323,8 @@ of 8 entries when the time base reaches ``t + 3``. The engine side starts
 taking entries once the FIFO holds 2, then takes one per engine cycle. The
 clocks are locked 4:1, so the fill stays constant. An empty FIFO while
 entries are being taken drops ``tick_valid`` for that cycle, which faults any
-waiting or running channel.
+waiting or running channel. An engine reset clears the engine side at once,
+and a hold clears it in the order given under "Time base and synchronization".
 
 Readout capture
 ~~~~~~~~~~~~~~~
@@ -553,7 +570,11 @@ synchronization or a reference loss) can overtake a request that the engine may
 already have executed. That request is answered with the error too, because
 its response cannot cross back, so after a hold the error means that the
 request may have executed once and will not execute again, and the host reads
-the state back before repeating it.
+the state back before repeating it. The crossing's engine side sees the hold in
+the same cycle as the engine, starts nothing from then on and finishes an
+access that it has presented, so the engine's bus is never left with a request
+half taken. An asynchronous drop of the presented request at the hold would
+change the engine's synchronous bus inputs between its clock edges.
 
 Reference loss
 --------------

@@ -89,11 +89,16 @@ Findings
        only a request whose tag equals the count. A host-requested engine reset
        waits for the request in flight. A hold that overtakes a request is
        answered with the error, which then means "may have executed once, never
-       again", and the host reads back.
+       again", and the host reads back. The crossing's engine side takes the
+       hold from the engine's synchronizer and finishes an access it has
+       presented, rather than dropping it between engine clock edges.
      - Top-level test ``write_reset`` resetting the engine at every host-cycle
        offset from -8 to 48 around a write, checking memory against the response,
        and ``hold_overtake``, a hold at 47 offsets from the engine taking a word
-       (``runs/top-3.md``)
+       (``runs/top-3.md``). The bus crossing bench (``make test-bus-crossing``)
+       raises a hold at host-cycle offsets -3 to 48 of an arm, register and
+       waveform writes and reads, at three host phases, with the engine behind
+       it (``runs/hold-1.md``).
    * - R8
      - Two EBR per DAC port could not take 128 bits per engine cycle, because one
        write port is at most 36 bits wide.

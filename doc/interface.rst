@@ -350,9 +350,10 @@ Waveform write to a faulted channel accepted       lands before the re-armed cha
 before the hold takes effect
 Descriptor write to a faulted channel accepted in  order free, the re-armed channel may use the old
 the cycle before hold rises, the cycle it rises    or the new start descriptor. In the prototype the
-or the cycle after                                 hold reaches the engine at least two cycles after
-                                                   the last request it accepts, so the write lands
-                                                   first.
+or the cycle after                                 engine can take a request up to the cycle in which
+                                                   its hold rises, and that request is answered busy,
+                                                   so the host stops and arms the channel again to be
+                                                   sure of its start.
 Enable cleared while a channel runs or waits       the channel keeps its place, issues nothing,
                                                    cannot fault and its rows are zero. Set again,
                                                    it goes on from the next entry.
@@ -422,13 +423,32 @@ crossing (``awg_bus_crossing``) that holds one request at a time. The crossing
 answers busy at once, without passing the request on, while the host port
 requests an engine reset, while ``hold`` is raised, and until the engine has
 left its reset and cleared its descriptors (520 engine cycles after the reset
-ends) and shows that on its alive flag. A request that was already passed on
-when ``hold`` rises is answered busy as well, because its response cannot
-cross back, and it may have executed once. The engine side drops a request
-that was tagged before the last engine reset or hold, so a request answered
-busy never executes later. The status flag "engine in reset" is set in every
-one of these conditions, and the loader reports a busy answer as
+ends) and shows that on its alive flag. The status flag "engine in reset" is
+set in every one of these conditions, and the loader reports a busy answer as
 engine-in-reset while the flag is set, or was set in the cycle before.
+
+A request that is already in the crossing when ``hold`` rises is answered busy
+in the next host cycle, because its response cannot cross back while the
+engine is held, and it may have executed once. The crossing's engine side
+takes ``hold`` from the engine's own synchronizer, so it sees the hold in the
+cycle in which the engine's ``hold`` input rises. From then on it starts no
+request, and it carries a request that it has already presented through to the
+engine's response, which is dropped. The engine therefore takes a request at
+the latest in the first cycle of its hold, and its bus is idle well before
+``hold`` falls. The engine side also drops a request that was tagged before the
+last engine reset or hold, so a request answered busy never executes after the
+hold. The outcome by the point that the request has reached is below.
+
+=================================================  ===========  ===================================
+Request when ``hold`` rises                        Answer       Executed by the engine
+=================================================  ===========  ===================================
+taken by the crossing while ``hold`` is high       busy         never
+announced, not yet started by the engine side      busy         once if the engine side starts it
+                                                                before it sees the hold, else never
+presented to the engine or taken by it             busy         once
+answered by the engine, echo not yet back          busy         once
+already answered to the host                       its answer   once
+=================================================  ===========  ===================================
 
 The loader ends a command with engine-error when a word is not accepted, or
 not answered, within 1,024 host cycles (8.2 µs).

@@ -6,7 +6,9 @@
 // is in reset or held the host side answers busy at once, so it never waits on
 // an engine whose clock may have stopped. A reset request from the host port
 // waits for the outstanding request's response, so only a hold can overtake a
-// request that the engine may already have executed.
+// request that the engine may already have executed. The engine side sees the
+// hold in the same cycle as the engine, starts nothing from then on and
+// finishes an access it has presented, so the engine's bus is left idle.
 module awg_bus_crossing (
   // host side
   input  logic        host_clk,
@@ -30,7 +32,7 @@ module awg_bus_crossing (
   input  logic        engine_clk,
   input  logic        engine_por_n,
   input  logic        engine_rst_n,
-  input  logic        engine_run_n,
+  input  logic        engine_hold,
 
   output logic        engine_valid,
   input  logic        engine_ready,
@@ -152,10 +154,10 @@ module awg_bus_crossing (
     .clk(engine_clk), .rst_n(engine_por_n), .d(reset_count), .q(count_sync)
   );
 
-  // engine_run_n falls at once with reset or hold, so retime it before use
-  always_ff @(posedge engine_clk or negedge engine_por_n)
-    if (!engine_por_n) run <= 1'b0;
-    else               run <= engine_run_n;
+  // low in engine reset and from the cycle after the engine sees the hold
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) run <= 1'b0;
+    else               run <= !engine_hold;
 
   // The engine clears its descriptors for 512 cycles after a reset, so the
   // host side keeps answering busy until then rather than wait 13.7 us on a
@@ -168,16 +170,18 @@ module awg_bus_crossing (
     if (!engine_rst_n)                 settle <= '0;
     else if (settle != SETTLE_CYCLES)  settle <= settle + 1'b1;
 
-  always_ff @(posedge engine_clk or negedge engine_run_n)
-    if (!engine_run_n) engine_running <= 1'b0;
-    else               engine_running <= run && settle == SETTLE_CYCLES;
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) engine_running <= 1'b0;
+    else               engine_running <= run && !engine_hold && settle == SETTLE_CYCLES;
 
   typedef enum logic [1:0] {IDLE, PRESENT, WAIT, ACKNOWLEDGE} engine_state_t;
 
   engine_state_t engine_state;
 
-  always_ff @(posedge engine_clk or negedge engine_run_n)
-    if (!engine_run_n) begin
+  // An access that the engine side has presented is finished even under hold,
+  // because the engine serves its bus while held and always answers.
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) begin
       engine_state   <= IDLE;
       engine_valid   <= 1'b0;
       engine_write   <= 1'b0;
@@ -187,7 +191,7 @@ module awg_bus_crossing (
     end else
       case (engine_state)
         IDLE:
-          if (run && request_sync != acknowledge_sequence && request_count == count_sync) begin
+          if (run && !engine_hold && request_sync != acknowledge_sequence && request_count == count_sync) begin
             serving        <= request_sync;
             engine_valid   <= 1'b1;
             engine_write   <= request_write;

@@ -67,19 +67,16 @@ module awg_top (
 
   awg_reset_sync host_reset_sync (.clk(host_clk), .arst_n(rst_n && monitor_rst_n && !host_reset), .rst_n(host_rst_n));
 
-  // engine resets, hold and the blocked state seen by the crossings
-  // engine_run_n resets the trigger stream's engine side and is also
-  // registered by the bus crossing as a level, both on the engine clock.
+  // engine resets and hold
+  // The engine, the trigger stream's engine side and the bus crossing's
+  // engine side all take hold from hold_sync. The stream is then cleared only
+  // once the engine ignores its entries, and no request is left half taken.
   logic engine_arst_n, engine_rst_n, engine_por_n, engine_hold;
-  /* verilator lint_off SYNCASYNCNET */
-  logic engine_run_n;
-  /* verilator lint_on SYNCASYNCNET */
 
   assign engine_arst_n = monitor_rst_n && !engine_reset_granted;
 
-  awg_reset_sync engine_reset_sync (.clk(engine_clk), .arst_n(engine_arst_n),          .rst_n(engine_rst_n));
-  awg_reset_sync engine_run_sync   (.clk(engine_clk), .arst_n(engine_arst_n && !hold), .rst_n(engine_run_n));
-  awg_reset_sync engine_por_sync   (.clk(engine_clk), .arst_n(monitor_rst_n),          .rst_n(engine_por_n));
+  awg_reset_sync engine_reset_sync (.clk(engine_clk), .arst_n(engine_arst_n), .rst_n(engine_rst_n));
+  awg_reset_sync engine_por_sync   (.clk(engine_clk), .arst_n(monitor_rst_n), .rst_n(engine_por_n));
 
   awg_sync_bit #(.RESET_VALUE(1'b1)) hold_sync (.clk(engine_clk), .rst_n(engine_por_n), .d(hold), .q(engine_hold));
 
@@ -125,7 +122,7 @@ module awg_top (
   awg_trigger_stream trigger_stream (
     .port_clk, .port_rst_n, .trigger_pin(trig_p), .time_base, .time_running, .epoch,
     .readout_state_pin(readout_state_p), .readout_strobe_pin(readout_strobe_p),
-    .engine_clk, .engine_por_n, .engine_run_n,
+    .engine_clk, .engine_por_n, .engine_rst_n, .engine_hold,
     .tick_valid, .tick_time, .tick_epoch, .tick_trigger, .resync_request,
     .tick_strobe, .tick_state, .tick_overrun
   );
@@ -148,7 +145,7 @@ module awg_top (
     .engine_blocked,
     .bus_valid, .bus_write, .bus_address, .bus_wdata,
     .bus_ready, .bus_response, .bus_status, .bus_rdata,
-    .engine_clk, .engine_por_n, .engine_rst_n, .engine_run_n,
+    .engine_clk, .engine_por_n, .engine_rst_n, .engine_hold,
     .engine_valid, .engine_ready, .engine_write, .engine_address, .engine_wdata,
     .engine_response, .engine_status, .engine_rdata
   );

@@ -2,12 +2,13 @@
 // The pin is sampled in its input register every port cycle and four samples
 // make one entry, written with the time base of the first into an 8-entry
 // dual-clock FIFO with gray pointers. The engine side restarts from the write
-// pointer after a reset or hold, waits for a fill of 2 and then takes one entry
-// per engine cycle, which the 4:1 clock ratio keeps level. An entry whose time
-// does not follow the last one by 4 stops the stream and asks the clocking unit
-// for a synchronization. The readout pins are captured beside the trigger, with
-// the strobe two port cycles later than the state so that the state is taken two
-// cycles after its strobe, and their fields ride in the same entry.
+// pointer after an engine reset or a hold, waits for a fill of 2 and then takes
+// one entry per engine cycle, which the 4:1 clock ratio keeps level. An entry
+// whose time does not follow the last one by 4 stops the stream and asks the
+// clocking unit for a synchronization. The readout pins are captured beside the
+// trigger, with the strobe two port cycles later than the state so that the
+// state is taken two cycles after its strobe, and their fields ride in the same
+// entry.
 module awg_trigger_stream (
   // port A side
   input  logic        port_clk,
@@ -22,7 +23,8 @@ module awg_trigger_stream (
   // engine side
   input  logic        engine_clk,
   input  logic        engine_por_n,
-  input  logic        engine_run_n,
+  input  logic        engine_rst_n,
+  input  logic        engine_hold,
   output logic        tick_valid,
   output logic [15:0] tick_time,
   output logic [2:0]  tick_epoch,
@@ -199,9 +201,21 @@ module awg_trigger_stream (
   awg_sync_bit #(.WIDTH(4)) write_sync (.clk(engine_clk), .rst_n(engine_por_n), .d(write_gray), .q(write_gray_sync));
   awg_sync_bit #(.WIDTH(4)) read_sync  (.clk(port_clk),   .rst_n(port_rst_n),   .d(read_gray),  .q(read_gray_sync));
 
-  // engine_run_n is low through engine reset and hold
-  always_ff @(posedge engine_clk or negedge engine_run_n)
-    if (!engine_run_n) begin
+  // A hold clears the engine side only from the cycle after the engine sees
+  // it, through the same synchronizer. Clearing at once would leave the
+  // running channels a cycle without an entry before their hold.
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) begin
+      read_state     <= TRACK;
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      first_entry    <= 1'b1;
+      resync_request <= 1'b0;
+      tick_valid     <= 1'b0;
+      tick_time      <= '0;
+      tick_epoch     <= '0;
+      tick_trigger   <= '0;
+    end else if (engine_hold) begin
       read_state     <= TRACK;
       read_pointer   <= '0;
       read_gray      <= '0;

@@ -45,13 +45,12 @@ module tb_bus_crossing;
   // resets and hold as the top makes them
   logic monitor_rst_n = 1'b0, host_rst_n = 1'b0, hold = 1'b1, engine_reset_request = 1'b0;
   logic engine_reset_granted, engine_blocked;
-  logic engine_arst_n, engine_rst_n, engine_por_n, engine_run_n, engine_hold;
+  logic engine_arst_n, engine_rst_n, engine_por_n, engine_hold;
 
   assign engine_arst_n = monitor_rst_n && !engine_reset_granted;
 
-  awg_reset_sync engine_reset_sync (.clk(engine_clk), .arst_n(engine_arst_n),          .rst_n(engine_rst_n));
-  awg_reset_sync engine_run_sync   (.clk(engine_clk), .arst_n(engine_arst_n && !hold), .rst_n(engine_run_n));
-  awg_reset_sync engine_por_sync   (.clk(engine_clk), .arst_n(monitor_rst_n),          .rst_n(engine_por_n));
+  awg_reset_sync engine_reset_sync (.clk(engine_clk), .arst_n(engine_arst_n), .rst_n(engine_rst_n));
+  awg_reset_sync engine_por_sync   (.clk(engine_clk), .arst_n(monitor_rst_n), .rst_n(engine_por_n));
 
   awg_sync_bit #(.RESET_VALUE(1'b1)) hold_sync (.clk(engine_clk), .rst_n(engine_por_n), .d(hold), .q(engine_hold));
 
@@ -73,7 +72,7 @@ module tb_bus_crossing;
     .engine_blocked,
     .bus_valid, .bus_write, .bus_address, .bus_wdata,
     .bus_ready, .bus_response, .bus_status, .bus_rdata,
-    .engine_clk, .engine_por_n, .engine_rst_n, .engine_run_n,
+    .engine_clk, .engine_por_n, .engine_rst_n, .engine_hold,
     .engine_valid, .engine_ready, .engine_write, .engine_address, .engine_wdata,
     .engine_response, .engine_status, .engine_rdata
   );
@@ -238,7 +237,7 @@ module tb_bus_crossing;
     logic [19:0] address, readback;
     logic [63:0] old_value, new_value, data, rdata, value, later, wanted;
     logic [1:0]  status;
-    bit          write, answered, executed;
+    bit          write, answered, ok, executed;
     realtime     taken_at, answer_at, hold_at, release_at;
 
     what = $sformatf("%s offset %0d phase %0d", kind.name(), offset, phase);
@@ -302,13 +301,16 @@ module tb_bus_crossing;
     tracking = 1'b0;
     if (step >= 0) step_seen[kind.name()][step] = 1'b1;
 
-    // one answer, ok or busy, and busy whenever the hold came first
+    // One answer, ok or busy, and busy whenever the hold came first. Verilator
+    // has no unknown value, so the status of a missing answer is not looked at.
+    ok = answered && status === STATUS_OK;
     check(answered, {what, ": answered"});
-    check(status === STATUS_OK || status === STATUS_BUSY, $sformatf("%s: status %0d is ok or busy", what, status));
-    if (answered && hold_at >= answer_at) check(status === STATUS_OK, {what, ": ok before the hold"});
-    if (hold_at <= taken_at) check(status === STATUS_BUSY, {what, ": busy when the hold came first"});
-    if (status === STATUS_OK) answered_ok[kind]++;
-    else answered_busy[kind]++;
+    check(!answered || status === STATUS_OK || status === STATUS_BUSY,
+          $sformatf("%s: status %0d is ok or busy", what, status));
+    if (answered && hold_at >= answer_at) check(ok, {what, ": ok before the hold"});
+    if (answered && hold_at <= taken_at) check(status === STATUS_BUSY, {what, ": busy when the hold came first"});
+    if (ok) answered_ok[kind]++;
+    else if (answered) answered_busy[kind]++;
 
     // executions of this request, each before the engine saw the hold
     executions = 0;
@@ -320,11 +322,10 @@ module tb_bus_crossing;
       end
     executed = executions > 0;
     check(executions <= 1, $sformatf("%s: executed at most once (%0d)", what, executions));
-    if (status === STATUS_OK) check(executions == 1, {what, ": an ok answer was executed"});
+    if (ok) check(executions == 1, {what, ": an ok answer was executed"});
     check(late_executions == 0, {what, ": not taken after the engine saw the hold"});
-    if (status !== STATUS_OK && executed) executed_busy[kind]++;
-    if (!write && status === STATUS_OK)
-      check(rdata === old_value, $sformatf("%s: answer data %016h", what, rdata));
+    if (answered && !ok && executed) executed_busy[kind]++;
+    if (!write && ok) check(rdata === old_value, $sformatf("%s: answer data %016h", what, rdata));
 
     // a free bus once the engine side is back, and no later execution
     served(1'b0, readback, '0, value, {what, " read back"});

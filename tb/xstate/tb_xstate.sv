@@ -100,7 +100,7 @@ module tb_xstate;
   localparam realtime WINDOW = 10.0e6;
 
   wire [RESETS-1:0] reset_levels = {rst_n, dut.monitor_rst_n, dut.host_rst_n, dut.engine_por_n, dut.engine_rst_n,
-                                    dut.engine_run_n, dut.port_por_n, dut.port_rst_n,
+                                    dut.engine_rst_n && !dut.engine_hold, dut.port_por_n, dut.port_rst_n,
                                     dut.host_port.host.core.receive_rst_n};
 
   string   reset_names [RESETS];
