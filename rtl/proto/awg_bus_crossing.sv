@@ -154,10 +154,11 @@ module awg_bus_crossing (
     .clk(engine_clk), .rst_n(engine_por_n), .d(reset_count), .q(count_sync)
   );
 
-  // low in engine reset and from the cycle after the engine sees the hold
-  always_ff @(posedge engine_clk or negedge engine_rst_n)
-    if (!engine_rst_n) run <= 1'b0;
-    else               run <= !engine_hold;
+  // Low in engine reset and from the cycle after the engine sees the hold.
+  // engine_rst_n falls at once with a reset, so it is retimed before use.
+  always_ff @(posedge engine_clk or negedge engine_por_n)
+    if (!engine_por_n) run <= 1'b0;
+    else               run <= engine_rst_n && !engine_hold;
 
   // The engine clears its descriptors for 512 cycles after a reset, so the
   // host side keeps answering busy until then rather than wait 13.7 us on a

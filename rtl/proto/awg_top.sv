@@ -71,7 +71,11 @@ module awg_top (
   // The engine, the trigger stream's engine side and the bus crossing's
   // engine side all take hold from hold_sync. The stream is then cleared only
   // once the engine ignores its entries, and no request is left half taken.
-  logic engine_arst_n, engine_rst_n, engine_por_n, engine_hold;
+  // The bus crossing also retimes engine_rst_n as a level.
+  logic engine_arst_n, engine_por_n, engine_hold;
+  /* verilator lint_off SYNCASYNCNET */
+  logic engine_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   assign engine_arst_n = monitor_rst_n && !engine_reset_granted;
 
