@@ -574,7 +574,10 @@ the state back before repeating it. The crossing's engine side sees the hold in
 the same cycle as the engine, starts nothing from then on and finishes an
 access that it has presented, so the engine's bus is never left with a request
 half taken. An asynchronous drop of the presented request at the hold would
-change the engine's synchronous bus inputs between its clock edges.
+change the engine's synchronous bus inputs between its clock edges. This
+relies on a hold lasting longer than the synchronizer and one access (at most
+3 and 7 engine cycles, 80 and 190 ns). The sequencer holds for its first three
+steps and the phase check, about 80 host cycles (640 ns), or longer.
 
 Reference loss
 --------------
