@@ -73,6 +73,7 @@ served and match the answer. Every engine cycle of each access must have met a h
 | planted copy, engine side starts requests under hold | | 8 failed, `not taken after the engine saw the hold` |
 | `make lint-top` | | no warning outside the waivers |
 | `make test-xstate` (its watch now takes the engine's hold level) | | 29 passed, 0 failed |
+| `make synth-pack` | | packs, 34,823 TRELLIS_COMB and 16,328 TRELLIS_FF |
 | `TOPTB_JOBS=4 make test-top` | | 36 passed, 0 failed, 847 s for the runs, 1,348 s with both Verilator builds |
 
 Lines from the runs before the fix:
@@ -113,4 +114,5 @@ synchronizers resolve a cycle apart, and none stops the engine clock at a chosen
 hold. A hold shorter than the engine side's synchronizer would be missed by the crossing's
 engine side, which is safe only because the sequencer holds for about 80 host cycles or more.
 `make full`, `make coverage` and `make gatesim` were not run, and neither was the long group of
-the top-level bench apart from `hold_relock_seeds`.
+the top-level bench apart from `hold_relock_seeds`. So no placed and routed timing exists for
+the new paths from `hold_sync` into the stream's clear and the crossing.
