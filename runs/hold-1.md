@@ -32,13 +32,13 @@ free after each hold on the old RTL.
 engine side all take `engine_hold` from `hold_sync`, and the latter two are reset by
 `engine_rst_n` alone. The crossing's power-on domain takes its run level from a register that
 samples `engine_rst_n` and the hold, as it used to sample `engine_run_n`, so `engine_rst_n` now
-carries the lint waiver that `engine_run_n` had. The stream clears its engine side from the cycle after the engine sees
-hold and leaves the clear in the same cycle as the engine. The port reset rises with hold and
-clears the FIFO's write pointer, but that passes a synchronizer of the same depth and the
-stream's output register, so the first missing entry reaches the engine at least a cycle after
-its hold. The crossing starts no request once `engine_hold` is high and finishes a presented
-one through the engine's response, which the engine always gives, held or not. The host side
-still answers busy as soon as hold rises.
+carries the lint waiver that `engine_run_n` had. The stream clears its engine side from the
+cycle after the engine sees hold and leaves the clear in the same cycle as the engine. The port
+reset rises with hold and clears the FIFO's write pointer, but that passes a synchronizer of the
+same depth and the stream's output register, so the first missing entry reaches the engine at
+least a cycle after its hold. The crossing starts no request once `engine_hold` is high and
+finishes a presented one through the engine's response, which the engine always gives, held or
+not. The host side still answers busy as soon as hold rises.
 
 One guarantee is weaker. Before, the engine took its last request at least two cycles before
 its hold. Now it can take one in the first cycle of its hold, which the engine boundary allows
