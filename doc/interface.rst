@@ -563,7 +563,19 @@ Read of 0x81 or 0x82                            value of the cycle it is taken, 
 Host-port reset with an engine request in       the engine may execute it, no response reaches
 flight                                          the host, and the new session answers the
                                                 resent command with bad-session
+Frame on the RGMII pins as a host reset ends    taken if its start-of-frame delimiter reaches
+                                                the pins after the release, otherwise dropped
+                                                up to the next cycle with RX_DV low, together
+                                                with anything that follows it without such a
+                                                cycle
 ==============================================  ==============================================
+
+The receive side takes a frame only from a preamble byte. It leaves its reset
+two receive clock cycles after the host domain, and the pins reach it three
+cycles late, so a frame whose delimiter is on the pins after the release always
+finds it running, and one whose delimiter came earlier is in flight at the
+reset. A frame sent straight behind that one, with RX_DV never falling, is part
+of the same carrier to the MAC and is lost with it.
 
 Commands and trace
 ------------------

@@ -367,6 +367,26 @@
     else check(status === STATUS_BUSY, {what, ": forced access refused busy"});
   endtask
 
+  // Where the first frame after a host reset meets the wire and the receive side
+  realtime first_symbol_time = 0;
+  realtime receive_release_time = 0;
+  realtime receive_first_byte_time = 0;
+
+  always @(negedge rgmii_rxc) begin
+    #2500;
+    if (phy_current.first) first_symbol_time = $realtime;
+  end
+
+  always @(posedge dut.host_port.host.core.receive_rst_n) begin
+    receive_release_time = $realtime;
+    receive_first_byte_time = 0;
+  end
+
+  always @(posedge rgmii_rxc)
+    if (dut.host_port.host.core.receive_rst_n === 1'b1 && dut.host_port.host.core.receive_valid === 1'b1
+        && receive_first_byte_time == 0)
+      receive_first_byte_time = $realtime;
+
   // A frame in the first receive clock cycle after a host-port reset ends. It
   // carries the old session, as from a host that has not yet seen the new
   // session's broadcast, so it must be refused with bad-session and the new
@@ -378,7 +398,14 @@
     logic [31:0] number;
     logic [63:0] rdata;
     logic [1:0] status;
-    realtime start;
+    realtime start, release_time;
+
+    // The wire must be idle here. A frame that ran on from the reset would be
+    // dropped as in flight, and this one would follow it without RX_DV falling
+    // in between, so the port would drop both as one.
+    release_time = $realtime;
+    check(!phy_in_frame && phy_current.control == 1'b0,
+          {what, ": wire idle when the reset ends, so the first frame stands alone"});
 
     // straight onto the wire, since the host process may still be leaving
     // the command that the reset cut
@@ -397,6 +424,10 @@
       end
     end
     want_session = old_session == 16'hFFFF ? 16'd1 : old_session + 16'd1;
+    $display("%s: first frame on the pins %0.3f ns after host_rst_n rose, its first byte at the MAC %0.3f ns after the receive side left reset",
+             what, (first_symbol_time - release_time) / 1000.0, (receive_first_byte_time - receive_release_time) / 1000.0);
+    check(first_symbol_time > release_time && first_symbol_time - release_time < 10500,
+          {what, ": first frame on the pins in the first receive clock cycle after the reset ends"});
     $display("%s: first frame answered %0d, status %0d, session %0d, state %016h", what, answered, reply.status,
              reply.session, field64(reply.payload, 0));
     check(answered && reply.status == CODE_BAD_SESSION && state_payload(reply, want_session, 0),
@@ -481,6 +512,8 @@
           rst_n = 1'b0;
           traffic_on = 1'b0;
           link_abort = 1'b1;
+          // the network loses what it holds, so the wire is idle when the reset ends
+          phy_flush();
           #(50000 + 450000 * fraction("tb.resets", 1));
           rst_n = 1'b1;
           @(posedge dut.host_rst_n);
@@ -491,6 +524,69 @@
       check(led[0] === 1'b1 && errors == receiver_a.framing_errors + receiver_b.framing_errors,
             "host reset: the DAC clocks and loss detection are unaffected");
       check(host_period_low > 7990 && host_period_high < 8010, "host reset: host clock keeps running");
+    end
+
+    // Host reset from the pin with a command across its end. The frame's
+    // delimiter is on the pins inside the reset, so the port drops it whole, and
+    // the resend behind it is refused with bad-session in the new session.
+    begin
+      reply_t reply;
+      bit answered;
+      logic [31:0] number;
+      logic [15:0] want_session;
+      logic [63:0] rdata;
+      logic [1:0] status;
+      int unsigned unexpected;
+      realtime start;
+      phy_drain();
+      #2.0e6;
+      session = host_session;
+      number = host_next;
+      rst_n = 1'b0;
+      #100000;
+      send_frame(COMMAND_READ, session, number, access(global_register(0), 1), FRAME_GOOD, 0);
+      #(200000 + 200000 * fraction("tb.resets", 6));
+      rst_n = 1'b1;
+      @(posedge dut.host_rst_n);
+      $display("frame across a reset: delimiter on the pins %0.3f ns before host_rst_n rose", ($realtime - first_symbol_time - 56000) / 1000.0);
+      check(phy_in_frame && $realtime - first_symbol_time > 64000,
+            "frame across a reset: delimiter on the pins in the reset, frame still on the wire at its end");
+
+      // dropped in flight, so nothing is owed for it
+      phy_drain();
+      for (int i = expectations.size() - 1; i >= 0; i--)
+        if (expectations[i].session == session && expectations[i].sequence_number == number) expectations.delete(i);
+      unexpected = replies_unexpected;
+      inbox.delete();
+      #100.0e6;
+      answered = 1'b0;
+      while (inbox.size() != 0) begin
+        reply = inbox.pop_front();
+        if (reply.session == session && reply.sequence_number == number) answered = 1'b1;
+      end
+      check(!answered && replies_unexpected == unexpected, "frame across a reset: not answered within 100 us");
+
+      send_frame(COMMAND_READ, session, number, access(global_register(0), 1), FRAME_GOOD, 12);
+      answered = 1'b0;
+      start = $realtime;
+      while (!answered && $realtime - start < host_timeout) begin
+        #20000;
+        while (inbox.size() != 0 && !answered) begin
+          reply = inbox.pop_front();
+          answered = reply.command == 8'h82 && reply.session == session && reply.sequence_number == number;
+        end
+      end
+      want_session = session == 16'hFFFF ? 16'd1 : session + 16'd1;
+      check(answered && reply.status == CODE_BAD_SESSION && state_payload(reply, want_session, 0),
+            "frame across a reset: the resend refused with bad-session and the new session at number 0");
+      if (answered && reply.payload.size() == 8) begin
+        host_session = 16'(field(reply.payload, 0, 2));
+        host_next = field(reply.payload, 4, 4);
+        host_session_time = $realtime;
+      end
+      bus_access(1'b0, global_register(0), '0, status, rdata, answered);
+      check(answered && status === STATUS_OK && rdata === IDENTITY && host_session == want_session,
+            "frame across a reset: first command of the new session executes");
     end
 
     // host reset by a command, with traffic in the delay before it starts
@@ -510,6 +606,7 @@
           end
           traffic_on = 1'b0;
           link_abort = 1'b1;
+          phy_flush();
           @(posedge dut.host_rst_n);
           first_frame_after_host_reset("host reset by command", session);
         end
@@ -1226,6 +1323,7 @@
     end
     $display("host reset %0d host cycles after the answer arrived", cycles);
     check(cycles >= 1 && cycles <= 4096, "host reset after its answer is out, within 4,096 cycles");
+    phy_flush();
     @(posedge dut.host_rst_n);
     first_frame_after_host_reset("host-port reset", session);
     port_expect(1'b0, 20'h3_0083, '0, 2'd0, 64'h0000_0200_5741_0001, "station MAC in the new session");
