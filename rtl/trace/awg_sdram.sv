@@ -4,8 +4,9 @@
 // consecutive transfers go to the four banks in turn, so each activate overlaps
 // the burst before it and a row change costs nothing. A write starts whenever
 // eight capture words are buffered, and a read only when no write is waiting,
-// which gives capture its priority. Refresh closes nothing, because every burst
-// closes its own row, and only waits for the last bank to finish precharging.
+// which gives capture its priority. Each start is decided a cycle ahead and
+// leaves a register. Refresh closes nothing, because every burst closes its own
+// row, and only waits for the last bank to finish precharging.
 module awg_sdram #(
   parameter int INIT_CYCLES      = 25_000,
   parameter int REFRESH_INTERVAL = 875
@@ -89,7 +90,7 @@ module awg_sdram #(
 
   // write buffer
   logic [9:0]  buffer_write, buffer_read, buffer_level, level_pushed;
-  logic        words_ready;
+  logic        words_ready, level_seven;
   logic [31:0] fetched;
   logic        fetch, load, load_last;
   logic [3:0]  fetch_count;
@@ -106,6 +107,7 @@ module awg_sdram #(
   );
 
   // The level after a claim is chosen late, so both outcomes are ready early.
+  // words_ready and level_seven are the level's tests against 8 and 7.
   assign level_pushed = buffer_level + 10'(word_valid);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -114,12 +116,14 @@ module awg_sdram #(
       buffer_read  <= '0;
       buffer_level <= '0;
       words_ready  <= 1'b0;
+      level_seven  <= 1'b0;
       word_room    <= 1'b0;
     end else begin
       buffer_write <= buffer_write + 10'(word_valid);
       buffer_read  <= buffer_read + 10'(fetch);
       buffer_level <= claim ? level_pushed - 10'd8 : level_pushed;
       words_ready  <= claim ? level_pushed >= 10'd16 : level_pushed >= 10'd8;
+      level_seven  <= claim ? level_pushed >= 10'd15 : level_pushed >= 10'd7;
       word_room    <= buffer_write - buffer_read <= 10'd480;
 
       // discard what a full memory could not take
@@ -127,6 +131,7 @@ module awg_sdram #(
         buffer_write <= buffer_read;
         buffer_level <= '0;
         words_ready  <= 1'b0;
+        level_seven  <= 1'b0;
       end
     end
 
@@ -140,50 +145,61 @@ module awg_sdram #(
   logic [3:0]  refresh_count;
 
   // scheduler state
-  logic [20:0] write_transfer, read_transfer;
+  logic [20:0] write_transfer, read_transfer, start_transfer;
   logic        write_overflow;
   logic [21:0] written;
   logic [5:0]  read_remaining;
-  logic        read_pending;
+  logic        read_pending, read_taken, read_load;
   logic [4:0]  since;
-  logic        gap_short, gap_long, gap_bank;
+  logic        near_short, near_long, near_bank, gap_bank;
   logic [1:0]  last_bank;
   logic        last_read;
+  logic        write_bank_other, read_bank_other;
   logic [9:0]  refresh_timer;
   logic        refresh_due;
   logic [3:0]  refresh_hold;
-  logic        refresh_clear;
+  logic        refresh_clear, refresh_quiet;
 
   logic        column_pending, column_write, column_last;
   logic [1:0]  column_bank;
   logic [8:0]  column_address;
 
-  logic        hold_writes;
-  logic        want_write, start_write, start_read, issue_column, issue_refresh;
-  logic        can_start, banks_idle;
-  logic [20:0] start_transfer;
+  logic        hold_writes, starting;
+  logic        start_write, start_read, issue_column, issue_refresh;
+  logic        want_write_next, write_next, read_next;
+  logic        banks_idle;
+  logic [1:0]  write_bank_next, read_bank_next, last_bank_next;
+
+  // Next cycle's start is decided now and registered, because a start steers
+  // the buffer level, the column registers and the command mux. Every term is
+  // the value its flag will have next cycle, given no start now, since a start
+  // rules out another for BURST_GAP cycles. No term tests the phase, because
+  // words and read requests only arrive in READY, and none tests a capture
+  // start, because the write buffer is empty or being cleared when one is taken.
+  assign want_write_next = !pack_restart && (words_ready || (word_valid && level_seven))
+                           && !(hold_writes && read_pending) && !write_overflow;
+
+  assign write_next = !start_write && !start_read && refresh_quiet && want_write_next
+                      && (last_read ? near_long : near_short) && (write_bank_other || near_bank);
+  assign read_next  = !start_write && !start_read && refresh_quiet && !want_write_next
+                      && (read_pending || read_taken) && near_short && (read_bank_other || near_bank);
+  assign claim      = start_write;
 
   // Transfers start at least BURST_GAP apart, so only the bank of the last one
-  // can still be busy. Every term of a start comes straight from a register,
-  // because a start steers the buffer level and the column registers.
-  assign want_write = words_ready && !hold_writes && !write_overflow;
-  assign banks_idle = gap_bank && !column_pending;
-  assign can_start  = phase == READY && !refresh_due && refresh_clear;
+  // can still be busy.
+  assign banks_idle    = gap_bank && !column_pending;
+  assign issue_refresh = phase == READY && refresh_due && banks_idle && refresh_clear;
 
-  assign start_write = can_start && want_write && (last_read ? gap_long : gap_short)
-                       && (write_transfer[1:0] != last_bank || gap_bank);
-  assign start_read  = can_start && !want_write && read_pending && gap_short
-                       && (read_transfer[1:0] != last_bank || gap_bank);
-  assign claim       = start_write;
-
-  assign start_transfer = start_write ? write_transfer : read_transfer;
-  assign issue_column   = column_pending && since == 5'(ACTIVATE_TO_COLUMN);
-  assign issue_refresh  = phase == READY && refresh_due && banks_idle && refresh_clear;
-
-  // A refresh in READY excludes a start (refresh_due) and a column (banks_idle),
+  // A refresh in READY excludes a start (refresh_quiet) and a column (banks_idle),
   // so the refresh registers take this instead of decoding the command mux.
   logic refresh_command;
   assign refresh_command = issue_refresh || (phase == INIT_REFRESH && wait_count == '0);
+
+  // bank of each transfer and of the last start, next cycle
+  assign read_load       = readback_ready && readback_request;
+  assign write_bank_next = starting ? 2'd0 : write_transfer[1:0] + 2'(claim);
+  assign read_bank_next  = read_load ? 2'd0 : read_transfer[1:0] + 2'(start_read);
+  assign last_bank_next  = start_write || start_read ? start_transfer[1:0] : last_bank;
 
   // commands
   logic [3:0]  command;
@@ -230,6 +246,25 @@ module awg_sdram #(
   always_ff @(posedge clk)
     if (refresh_command != (command == COMMAND_REFRESH))
       $error("refresh decode disagrees with the command");
+
+  // The registered start must equal the start rule on this cycle's state.
+  logic can_start, want_write, write_now, read_now;
+
+  assign can_start = phase == READY && !refresh_due && refresh_clear;
+  assign want_write = words_ready && !hold_writes && !write_overflow;
+  assign write_now = can_start && want_write && since >= 5'(last_read ? READ_TO_WRITE : BURST_GAP)
+                     && (write_transfer[1:0] != last_bank || since >= 5'(BANK_BUSY));
+  assign read_now  = can_start && !want_write && read_pending && since >= 5'(BURST_GAP)
+                     && (read_transfer[1:0] != last_bank || since >= 5'(BANK_BUSY));
+
+  always_ff @(posedge clk) begin
+    if (start_write != write_now || start_read != read_now)
+      $error("start decided ahead disagrees with the start rule");
+    if (start_transfer != (start_write ? write_transfer : read_transfer) && (start_write || start_read))
+      $error("transfer decided ahead disagrees with the start");
+    if (issue_column != (column_pending && since == 5'(ACTIVATE_TO_COLUMN)))
+      $error("column decided ahead disagrees with the activate");
+  end
 `endif
 
   always_ff @(posedge clk)
@@ -277,45 +312,67 @@ module awg_sdram #(
   // transfers and refresh
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      since          <= '1;
-      gap_short      <= 1'b1;
-      gap_long       <= 1'b1;
-      gap_bank       <= 1'b1;
-      last_bank      <= '0;
-      last_read      <= 1'b0;
-      refresh_timer  <= 10'(REFRESH_INTERVAL - 1);
-      refresh_due    <= 1'b0;
-      refresh_hold   <= '0;
-      refresh_clear  <= 1'b1;
-      column_pending <= 1'b0;
-      column_write   <= 1'b0;
-      column_last    <= 1'b0;
-      column_bank    <= '0;
-      column_address <= '0;
+      start_write      <= 1'b0;
+      start_read       <= 1'b0;
+      start_transfer   <= '0;
+      since            <= '1;
+      near_short       <= 1'b1;
+      near_long        <= 1'b1;
+      near_bank        <= 1'b1;
+      gap_bank         <= 1'b1;
+      last_bank        <= '0;
+      last_read        <= 1'b0;
+      write_bank_other <= 1'b0;
+      read_bank_other  <= 1'b0;
+      refresh_timer    <= 10'(REFRESH_INTERVAL - 1);
+      refresh_due      <= 1'b0;
+      refresh_hold     <= '0;
+      refresh_clear    <= 1'b1;
+      refresh_quiet    <= 1'b1;
+      column_pending   <= 1'b0;
+      column_write     <= 1'b0;
+      column_last      <= 1'b0;
+      column_bank      <= '0;
+      column_address   <= '0;
+      issue_column     <= 1'b0;
     end else begin
+      start_write    <= write_next;
+      start_read     <= read_next;
+      start_transfer <= want_write_next ? write_transfer : read_transfer;
+
+      // since counts from the last activate, and near_* lead gap_bank by a cycle
       if (start_write || start_read) begin
-        since     <= 5'd1;
-        gap_short <= 1'b0;
-        gap_long  <= 1'b0;
-        gap_bank  <= 1'b0;
-        last_bank <= start_transfer[1:0];
+        since      <= 5'd1;
+        near_short <= 1'b0;
+        near_long  <= 1'b0;
+        near_bank  <= 1'b0;
+        gap_bank   <= 1'b0;
       end else begin
         if (since != '1) since <= since + 1'b1;
-        gap_short <= since >= 5'(BURST_GAP - 1);
-        gap_long  <= since >= 5'(READ_TO_WRITE - 1);
-        gap_bank  <= since >= 5'(BANK_BUSY - 1);
+        near_short <= since >= 5'(BURST_GAP - 2);
+        near_long  <= since >= 5'(READ_TO_WRITE - 2);
+        near_bank  <= since >= 5'(BANK_BUSY - 2);
+        gap_bank   <= near_bank;
       end
 
+      last_bank        <= last_bank_next;
+      write_bank_other <= write_bank_next != last_bank_next;
+      read_bank_other  <= read_bank_next != last_bank_next;
+
+      // refresh_quiet is next cycle's !refresh_due && refresh_clear. A refresh
+      // is only issued with the timer at zero, so it needs no term of its own.
       if (refresh_command) begin
         refresh_timer <= 10'(REFRESH_INTERVAL - 1);
         refresh_due   <= 1'b0;
         refresh_hold  <= 4'(REFRESH_CYCLES - 1);
         refresh_clear <= 1'b0;
+        refresh_quiet <= REFRESH_INTERVAL > 2 && REFRESH_CYCLES <= 2;
       end else begin
         if (refresh_timer != '0) refresh_timer <= refresh_timer - 1'b1;
         refresh_due <= refresh_timer <= 10'd1;
         if (refresh_hold != '0) refresh_hold <= refresh_hold - 1'b1;
         refresh_clear <= refresh_hold <= 4'd1;
+        refresh_quiet <= refresh_timer > 10'd2 && refresh_hold <= 4'd2;
       end
 
       if (start_write || start_read) begin
@@ -328,6 +385,7 @@ module awg_sdram #(
       end
 
       if (issue_column) column_pending <= 1'b0;
+      issue_column <= column_pending && since == 5'(ACTIVATE_TO_COLUMN - 1);
     end
 
   // write data, fetched a cycle before it is loaded into the pin registers
@@ -401,6 +459,7 @@ module awg_sdram #(
       read_transfer    <= '0;
       read_remaining   <= '0;
       read_pending     <= 1'b0;
+      read_taken       <= 1'b0;
       readback_valid   <= 1'b0;
       readback_data    <= '0;
       readback_last    <= 1'b0;
@@ -411,16 +470,23 @@ module awg_sdram #(
       readback_data    <= sdram_dq_in;
       readback_last    <= receive_count == 4'd1 && receive_last;
       readback_refused <= 1'b0;
+      read_taken       <= 1'b0;
 
-      if (readback_ready && readback_request) begin
+      // The range test ends in read_taken, and the read counts load a cycle
+      // later, so the test stays out of the start decision.
+      if (read_load) begin
+        read_transfer <= {readback_packet, 5'd0};
         if (capture_active && 17'(readback_packet) >= written[21:5]) begin
           refusing <= 1'b1;
         end else begin
-          reading        <= 1'b1;
-          read_transfer  <= {readback_packet, 5'd0};
-          read_remaining <= 6'd32;
-          read_pending   <= 1'b1;
+          reading    <= 1'b1;
+          read_taken <= 1'b1;
         end
+      end
+
+      if (read_taken) begin
+        read_remaining <= 6'd32;
+        read_pending   <= 1'b1;
       end
 
       if (refusing) begin
@@ -445,7 +511,7 @@ module awg_sdram #(
 
   capture_t   capture;
   logic [5:0] capture_wait;
-  logic       start_pending, starting;
+  logic       start_pending;
   logic [9:0] write_done;
 
   assign pack_enable     = capture == CAPTURE_RUN || capture == CAPTURE_DRAIN;
@@ -466,14 +532,21 @@ module awg_sdram #(
                            && (capture == CAPTURE_SETTLE || capture == CAPTURE_HOLD);
 
   // A packet counts once the last word of its last burst has left the pins.
+  // The end of a flush is taken a cycle late from flush_done, because
+  // pack_flushed is decoded from the packer's registers. Once it holds, no
+  // word and no burst can follow, so the late test sees the same state.
+  logic flush_done;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_done <= '0;
       written    <= '0;
+      flush_done <= 1'b0;
     end else begin
       write_done <= {write_done[8:0], issue_column && column_write};
       if (starting)           written <= '0;
       else if (write_done[9]) written <= written + 1'b1;
+      flush_done <= pack_flushed && buffer_level == '0 && !column_pending && write_done == '0;
     end
 
   // Records that reach the FIFO outside a capture are dropped until it has
@@ -526,8 +599,7 @@ module awg_sdram #(
               capture_wait <= 6'(STOP_DRAIN);
             end else if (capture == CAPTURE_DRAIN && capture_wait == '0) begin
               capture <= CAPTURE_FLUSH;
-            end else if (capture == CAPTURE_FLUSH && pack_flushed && buffer_level == '0
-                         && !column_pending && write_done == '0) begin
+            end else if (capture == CAPTURE_FLUSH && flush_done) begin
               capture      <= CAPTURE_SETTLE;
               capture_wait <= 6'(QUIET_CYCLES);
             end

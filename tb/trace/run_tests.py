@@ -31,6 +31,13 @@ def judge(test, output, returncode, expect):
     lines = output.splitlines()
     verdicts = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
     errors = [line for line in lines if line.startswith(("ERROR", "SDRAM ERROR"))]
+    # An RTL assertion stops the simulation before any verdict.
+    stops = [line for line in lines if "Assertion failed" in line]
+    if expect is not None and stops and not verdicts and returncode != 0:
+        caught = [line for line in stops if expect in line]
+        if caught:
+            return True, "stopped as it should: assertion" + caught[0].split("Assertion failed", 1)[1]
+        return False, f"stopped, but not on {expect}: {stops[0]}"
     if len(verdicts) != 1:
         return False, f"no verdict line, exit status {returncode}"
     verdict = verdicts[0]

@@ -553,6 +553,20 @@ module tb_trace;
     $finish;
   endtask
 
+  // With +break=NAME one lookahead register of the controller is held at a
+  // wrong value, which the controller's own checks must report.
+  string broken = "";
+
+  initial begin
+    if ($value$plusargs("break=%s", broken))
+      case (broken)
+        "refresh_quiet":  force dut.controller.refresh_quiet = 1'b1;
+        "start_transfer": force dut.controller.start_transfer[8] = 1'b1;
+        "issue_column":   force dut.controller.issue_column = 1'b0;
+        default:          fail($sformatf("unknown register %s", broken));
+      endcase
+  end
+
   // progress on long runs
   initial
     if ($test$plusargs("progress"))
