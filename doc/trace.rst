@@ -206,6 +206,20 @@ read's by 106 ns, both inside those 128 ns. A write that follows a read waits
 and the last bank is closed, at most 16 cycles after the last activate, and no
 activate follows for 9 cycles.
 
+The controller decides each start a cycle ahead. In every cycle it applies the
+rules above to the values its flags will have in the next cycle and registers
+the outcome (a write, a read or nothing) together with the transfer's address.
+Every term of that decision is a register of its own: the write buffer holding
+at least 7 or 8 words, at least 7, 13 and 15 cycles since the last activate,
+each transfer's bank against the last one, and the refresh leaving the bus free
+in the next cycle. A start then reaches the buffer level, the column registers
+and the command mux straight from a flip-flop, and the column command is
+registered the same way. The commands are exactly those of the rules evaluated
+in the cycle itself, so the timing above and the bandwidth below hold. A read
+request is the one case that waits longer, because its range test ends in a
+register, so the first burst of a packet starts two cycles after the request at
+the earliest.
+
 Bandwidth
 ---------
 
@@ -236,7 +250,7 @@ test-trace-full``), from the SDRAM model's command counts.
 =======================================  ==========  ==========  ============  =========
 Run                                      Capture     Write data  Read data     Refreshes
 =======================================  ==========  ==========  ============  =========
-``full_rate``: 3,000 packets, 9.64 ms,   2.550 Gb/s  63.75 %     18.16 %       1,367
+``full_rate``: 3,000 packets, 9.64 ms,   2.550 Gb/s  63.75 %     18.15 %       1,367
 every packet read back during capture                            (0.726 Gb/s)
 ``fill_memory``: 65,536 packets,         2.550 Gb/s  63.75 %     0.02 %        29,902
 210.5 ms, 16 packets read during it
@@ -317,6 +331,10 @@ The SDRAM model follows the generic SDR protocol and checks tRCD, tRP, tRAS,
 tRC, tWR, tRRD, tRFC, tMRD, the refresh interval, the power-up sequence, the
 mode word and DQ contention, and it returns read data late by the board round
 trip (5.5 ns unless told otherwise) with a wrong word between tOH and tAC.
+Assertions in ``awg_sdram`` stop the simulation if, in any cycle, the start
+decided a cycle ahead, its transfer or the column command differs from the
+rules applied to that cycle's state, or the refresh decode differs from the
+command.
 
 ``make test-trace`` runs ``tests/cases/trace/runs.list`` and prints one line a
 run and ``N passed, N failed``. It fails on any failed run, crash or time-out.
@@ -338,6 +356,9 @@ tighter figures     the model told a larger tRCD, tRP, tRAS, tRC, tWR, tRFC or t
                     on that check
 host drift          smoke and full_rate with the host clock 37, 100 and -23 ppm
                     off, the model's read drive following the actual edges
+wrong lookahead     smoke with ``refresh_quiet``, ``start_transfer`` or
+                    ``issue_column`` held at a wrong value (``+break=NAME``) must
+                    stop on the matching assertion
 ==================  ===============================================================
 
 ``make test-trace-full`` runs ``fill_memory``, which fills all 65,536 packets

@@ -340,7 +340,7 @@ module awg_sdram #(
       start_read     <= read_next;
       start_transfer <= want_write_next ? write_transfer : read_transfer;
 
-      // since counts from the last activate, and near_* lead gap_bank by a cycle
+      // cycles since the last activate, with their tests for the next cycle
       if (start_write || start_read) begin
         since      <= 5'd1;
         near_short <= 1'b0;
@@ -583,35 +583,37 @@ module awg_sdram #(
       end else begin
         unique case (capture)
           CAPTURE_SETTLE:
-            if (records_waiting)         capture_wait <= 6'(QUIET_CYCLES);
-            else if (capture_wait == '0) capture      <= CAPTURE_HOLD;
+            if (!records_waiting && capture_wait == '0) capture <= CAPTURE_HOLD;
           CAPTURE_HOLD:
-            if (capture_stop) begin
-              capture      <= CAPTURE_SETTLE;
-              capture_wait <= 6'(QUIET_CYCLES);
-            end
+            if (capture_stop) capture <= CAPTURE_SETTLE;
           CAPTURE_RUN, CAPTURE_DRAIN, CAPTURE_FLUSH:
-            if (capture_full) begin
-              capture      <= CAPTURE_FULL;
-              capture_wait <= 6'(STOP_DRAIN);
-            end else if (capture == CAPTURE_RUN && capture_stop) begin
-              capture      <= CAPTURE_DRAIN;
-              capture_wait <= 6'(STOP_DRAIN);
-            end else if (capture == CAPTURE_DRAIN && capture_wait == '0) begin
-              capture <= CAPTURE_FLUSH;
-            end else if (capture == CAPTURE_FLUSH && flush_done) begin
-              capture      <= CAPTURE_SETTLE;
-              capture_wait <= 6'(QUIET_CYCLES);
-            end
+            if (capture_full)                                        capture <= CAPTURE_FULL;
+            else if (capture == CAPTURE_RUN && capture_stop)         capture <= CAPTURE_DRAIN;
+            else if (capture == CAPTURE_DRAIN && capture_wait == '0) capture <= CAPTURE_FLUSH;
+            else if (capture == CAPTURE_FLUSH && flush_done)         capture <= CAPTURE_SETTLE;
           CAPTURE_FULL:
             if (capture_wait == '0) begin
               capture      <= CAPTURE_SETTLE;
-              capture_wait <= 6'(QUIET_CYCLES);
               pack_restart <= 1'b1;
             end
           default: capture <= CAPTURE_SETTLE;
         endcase
       end
+
+      // The wait is only read in SETTLE, DRAIN and FULL, each entered with a
+      // load, so its loads ignore a start, which leaves it unused in RUN.
+      unique case (capture)
+        CAPTURE_SETTLE:
+          if (records_waiting) capture_wait <= 6'(QUIET_CYCLES);
+        CAPTURE_HOLD:
+          if (capture_stop) capture_wait <= 6'(QUIET_CYCLES);
+        CAPTURE_RUN, CAPTURE_DRAIN, CAPTURE_FLUSH:
+          if (capture_full || (capture == CAPTURE_RUN && capture_stop)) capture_wait <= 6'(STOP_DRAIN);
+          else if (capture == CAPTURE_FLUSH && flush_done)              capture_wait <= 6'(QUIET_CYCLES);
+        CAPTURE_FULL:
+          if (capture_wait == '0) capture_wait <= 6'(QUIET_CYCLES);
+        default: ;
+      endcase
     end
 
 endmodule
