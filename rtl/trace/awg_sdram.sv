@@ -247,8 +247,16 @@ module awg_sdram #(
     if (refresh_command != (command == COMMAND_REFRESH))
       $error("refresh decode disagrees with the command");
 
-  // The registered start must equal the start rule on this cycle's state.
+  // The registered start must equal the start rule on this cycle's state. The
+  // checks begin at the first reset, because flags drawn at random before it
+  // need not agree.
   logic can_start, want_write, write_now, read_now;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
 
   assign can_start = phase == READY && !refresh_due && refresh_clear;
   assign want_write = words_ready && !hold_writes && !write_overflow;
@@ -257,14 +265,15 @@ module awg_sdram #(
   assign read_now  = can_start && !want_write && read_pending && since >= 5'(BURST_GAP)
                      && (read_transfer[1:0] != last_bank || since >= 5'(BANK_BUSY));
 
-  always_ff @(posedge clk) begin
-    if (start_write != write_now || start_read != read_now)
-      $error("start decided ahead disagrees with the start rule");
-    if (start_transfer != (start_write ? write_transfer : read_transfer) && (start_write || start_read))
-      $error("transfer decided ahead disagrees with the start");
-    if (issue_column != (column_pending && since == 5'(ACTIVATE_TO_COLUMN)))
-      $error("column decided ahead disagrees with the activate");
-  end
+  always_ff @(posedge clk)
+    if (reset_seen) begin
+      if (start_write != write_now || start_read != read_now)
+        $error("start decided ahead disagrees with the start rule");
+      if (start_transfer != (start_write ? write_transfer : read_transfer) && (start_write || start_read))
+        $error("transfer decided ahead disagrees with the start");
+      if (issue_column != (column_pending && since == 5'(ACTIVATE_TO_COLUMN)))
+        $error("column decided ahead disagrees with the activate");
+    end
 `endif
 
   always_ff @(posedge clk)
