@@ -541,6 +541,8 @@ module tb_trace;
     check_packet(0, 31, records);
     check_packet(65535, 31, records);
     pulse_start();
+    // the running flag leaves the controller through a register
+    tick();
     if (capture_full || !capture_running) fail("restart after full");
     pulse_stop();
     wait_stopped();
