@@ -245,14 +245,15 @@ With capture stopped, a packet is 32 bursts back to back, about 2.1 µs, far
 faster than the host port sends it (1,114 bytes on the wire, 8.9 µs).
 
 These figures were measured with the testbench (``make test-trace`` and ``make
-test-trace-full``), from the SDRAM model's command counts.
+test-trace-full``, run record ``runs/ooc-host-3.md``), from the SDRAM model's
+command counts.
 
 =======================================  ==========  ==========  ============  =========
 Run                                      Capture     Write data  Read data     Refreshes
 =======================================  ==========  ==========  ============  =========
 ``full_rate``: 3,000 packets, 9.64 ms,   2.550 Gb/s  63.75 %     18.15 %       1,367
 every packet read back during capture                            (0.726 Gb/s)
-``fill_memory``: 65,536 packets,         2.550 Gb/s  63.75 %     0.02 %        29,902
+``fill_memory``: 65,536 packets,         2.550 Gb/s  63.75 %     0.02 %        29,903
 210.5 ms, 16 packets read during it
 =======================================  ==========  ==========  ============  =========
 
@@ -331,10 +332,10 @@ The SDRAM model follows the generic SDR protocol and checks tRCD, tRP, tRAS,
 tRC, tWR, tRRD, tRFC, tMRD, the refresh interval, the power-up sequence, the
 mode word and DQ contention, and it returns read data late by the board round
 trip (5.5 ns unless told otherwise) with a wrong word between tOH and tAC.
-Assertions in ``awg_sdram`` stop the simulation if, in any cycle, the start
+Assertions in ``awg_sdram`` stop the simulation if the refresh decode differs
+from the command, or if, in any cycle from the first reset on, the start
 decided a cycle ahead, its transfer or the column command differs from the
-rules applied to that cycle's state, or the refresh decode differs from the
-command.
+rules applied to that cycle's state.
 
 ``make test-trace`` runs ``tests/cases/trace/runs.list`` and prints one line a
 run and ``N passed, N failed``. It fails on any failed run, crash or time-out.
