@@ -83,7 +83,8 @@ flip-flops on 3525a55 against 4,386, 647 and 3,828 on c764801.
 ## Tests
 
 `make trace-full` and `make test-top` ran on 6b94e0b, the others on 13fee02,
-which changes only the `fill_memory` bench.
+which changes only the `fill_memory` bench. `make ooc-trace` was not run on
+c764801, so it has no before figure here.
 
 | Command | Result |
 |---|---|
@@ -93,6 +94,8 @@ which changes only the `fill_memory` bench.
 | `make test-trace-fifo` | 15 passed, 0 failed on each cell set |
 | `make trace-full` | passed, 65,536 packets read back over UDP, 16,777,216 words compared, 0 wrong, 0 SDRAM errors, 1,761 s wall |
 | `TOPTB_JOBS=4 make test-top` | 35 passed, 0 failed, 1,072 s on 4 jobs |
+| `make test-xstate` | 29 passed, 0 failed, the planted LED reset caught |
+| `make ooc-trace` (seed 1) | 196.23 MHz against 166, worst path the write buffer's block RAM into `sdram_dq_out`, 5.10 ns |
 
 `make test-trace` holds three new runs that hold one lookahead register at a
 wrong value (`+break=refresh_quiet`, `start_transfer`, `issue_column`). Each
@@ -119,11 +122,11 @@ as `host_reset` already did.
 The full device was not placed (`make full-seeds`), so the host clock's
 figures on the full device are still those of release 1.0, and whether seeds 1
 and 4 now meet 125 MHz is not known. Not run either: `make ci`,
-`make test-top-long`, `make coverage`, `make gatesim`, `make test-xstate`,
-`make mutants` and `make ooc-trace`. nextpnr prints one path per clock, so the
-controller's own worst path after the change is not known, only that it is
-below the paths shown. The decision made a cycle ahead rests on two facts that
-no proof covers: no word or read request arrives outside READY, and the write
-buffer is empty or being cleared when a capture starts. The assertions check
-the decision against the rules in every cycle of the trace, full-depth and
-top-level benches, and nowhere else.
+`make test-top-long`, `make coverage`, `make gatesim` and `make mutants`.
+nextpnr prints one path per clock, so the controller's own worst path after
+the change is not known, only that it is below the paths shown.
+
+The decision made a cycle ahead rests on two facts that no proof covers: no
+word or read request arrives outside READY, and the write buffer is empty or
+being cleared when a capture starts. The assertions check the decision against
+the rules in every cycle of the benches run above, and nowhere else.
