@@ -11,31 +11,36 @@ TOPTB_PRIMITIVES_BIN := $(TOPTB_OUT)/primitives/primitives_check
 TOPTB_VVP := $(TOPTB_OUT)/icarus/tb_top.vvp
 TOPTB_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-WAITCONST -Wno-ZERODLY -Wno-MULTIDRIVEN
 TOPTB_JOBS ?= $(shell nproc)
+TOPTB_BUILD_JOBS ?= 4
 
 .PHONY: toptb-build test-top test-top-long test-top-icarus
 test: test-top
 full: test-top-long
 
-toptb-build: $(TOPTB_BIN) $(TOPTB_X_BIN) $(TOPTB_PRIMITIVES_BIN)
+# The two bench builds each spend minutes on one large file, so they run side
+# by side. Each keeps its own log, which is shown when it fails.
+toptb-build:
+	$(MAKE) --no-print-directory -j3 $(TOPTB_BIN) $(TOPTB_X_BIN) $(TOPTB_PRIMITIVES_BIN)
 
 $(TOPTB_BIN): $(TOPTB_SOURCES)
-	mkdir -p $(TOPTB_OUT)/verilator
-	verilator --binary --timing -j 4 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
-		--top-module tb_top -Itb/top --Mdir $(TOPTB_OUT)/verilator -o tb_top \
-		$(TOPTB_RTL) $(TOPTB_BENCH)
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+		--top-module tb_top -Itb/top --Mdir $(@D) -o tb_top \
+		$(TOPTB_RTL) $(TOPTB_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # Every register and memory starts from a value drawn at run time
 $(TOPTB_X_BIN): $(TOPTB_SOURCES)
-	mkdir -p $(TOPTB_OUT)/verilator_x
-	verilator --binary --timing -j 4 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) --timescale 1ps/1ps \
 		--x-initial unique --x-assign unique \
-		--top-module tb_top -Itb/top --Mdir $(TOPTB_OUT)/verilator_x -o tb_top \
-		$(TOPTB_RTL) $(TOPTB_BENCH)
+		--top-module tb_top -Itb/top --Mdir $(@D) -o tb_top \
+		$(TOPTB_RTL) $(TOPTB_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 $(TOPTB_PRIMITIVES_BIN): tb/primitives/ecp5_clocking.sv tb/top/dac_receiver.sv tb/top/primitives_check.sv
-	mkdir -p $(TOPTB_OUT)/primitives
-	verilator --binary --timing -j 4 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
-		--top-module primitives_check --Mdir $(TOPTB_OUT)/primitives -o primitives_check $^
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+		--top-module primitives_check --Mdir $(@D) -o primitives_check $^ > $(@D)/build.log 2>&1 \
+		|| { tail -20 $(@D)/build.log; exit 1; }
 
 TOPTB_RUN = $(PYTHON) tb/top/run_tests.py --list tb/top/tests.list --tool $(BUILD)/model/awg_model \
 	--verilator-binary $(TOPTB_BIN) --verilator-x-binary $(TOPTB_X_BIN) \

@@ -39,6 +39,7 @@ def read_list(path, group):
             "xinitial": "xinitial" in options,
             "plusargs": [option for option in options if option.startswith("+")],
             "limit": next((int(option[8:]) for option in options if option.startswith("timeout=")), 600),
+            "limit_us": next((float(option[10:]) for option in options if option.startswith("+limit_us=")), 3000.0),
         })
     return tests
 
@@ -134,6 +135,10 @@ def main():
                 continue
         for seed in test["seeds"]:
             jobs.append((test, seed, prefix))
+
+    # The bench's simulated-time limit ranks the runs by length, and the longest
+    # start first, so that none of them is left to run alone at the end.
+    jobs.sort(key=lambda job: -job[0]["limit_us"])
 
     started = time.monotonic()
     results = {}
