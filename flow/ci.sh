@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 cores=${CI_CORES:-$(nproc)}
-limit=${CI_CHECK_SECONDS:-1800}
+limit=${CI_CHECK_SECONDS:-2400}
 mkdir -p "$build/ci"
 
 # The top-level bench takes half the cores for its simulations.

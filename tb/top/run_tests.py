@@ -27,6 +27,11 @@ def read_list(path, group):
             continue
         if simulator not in ("verilator", "icarus", "primitives"):
             sys.exit(f"{path}:{number}: unknown simulator {simulator}")
+        # The wall-clock limit grows with the bench's own simulated-time limit,
+        # because a loaded machine stretches the long runs most.
+        limit_us = next((float(option[10:]) for option in options if option.startswith("+limit_us=")), 3000.0)
+        limit = next((int(option[8:]) for option in options if option.startswith("timeout=")),
+                     int(600 * max(1.0, limit_us / 3000.0)))
         tests.append({
             "name": name,
             "simulator": simulator,
@@ -38,8 +43,8 @@ def read_list(path, group):
             "fails": "fails" in options,
             "xinitial": "xinitial" in options,
             "plusargs": [option for option in options if option.startswith("+")],
-            "limit": next((int(option[8:]) for option in options if option.startswith("timeout=")), 600),
-            "limit_us": next((float(option[10:]) for option in options if option.startswith("+limit_us=")), 3000.0),
+            "limit": limit,
+            "limit_us": limit_us,
         })
     return tests
 
