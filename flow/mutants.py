@@ -160,10 +160,13 @@ def copy_tree(files, copy):
             shutil.copy2(ROOT / name, target)
 
 
+# A copy's build and check take a few minutes alone, but CI runs them at low
+# priority beside the top-level bench, so on a loaded machine they get the same
+# 40 minutes as any CI check.
 def run_check(copy, check, log):
     with log.open("w") as handle:
         result = subprocess.run(["make", check, f"BUILD={copy / 'build'}"], cwd=copy,
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=900)
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=2400)
     return result.returncode == 0
 
 
