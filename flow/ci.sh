@@ -74,8 +74,6 @@ report model-build $? $(( $(date +%s) - started ))
 # Side-by-side runs
 # Each check runs under timeout in its own process group, so a time-out ends
 # its simulations and builds too. An interrupt is passed on to every group.
-# Every check but the top-level bench, which sets the length of the run, gives
-# way to it on a loaded machine.
 declare -A check_of cores_of since
 queue=()
 while read -r check weight; do
@@ -91,9 +89,7 @@ while [ ${#queue[@]} -gt 0 ] || [ ${#check_of[@]} -gt 0 ]; do
     read -r check weight <<< "$entry"
     [ "$weight" -gt "$cores" ] && weight=$cores
     if [ "$weight" -le "$free" ]; then
-      niceness=10
-      [ "$check" = test-top ] && niceness=0
-      timeout -k 30 "$limit" nice -n $niceness make "$check" > "$build/ci/$check.log" 2>&1 &
+      timeout -k 30 "$limit" make "$check" > "$build/ci/$check.log" 2>&1 &
       check_of[$!]=$check
       cores_of[$!]=$weight
       since[$!]=$(date +%s)

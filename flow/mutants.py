@@ -160,9 +160,9 @@ def copy_tree(files, copy):
             shutil.copy2(ROOT / name, target)
 
 
-# A copy's build and check take a few minutes alone, but CI runs them at low
-# priority beside the top-level bench, so on a loaded machine they get the same
-# 40 minutes as any CI check.
+# A copy's build and check take a few minutes alone, but CI runs them beside
+# every other check, so on a loaded machine they get the same 40 minutes as any
+# CI check.
 def run_check(copy, check, log):
     with log.open("w") as handle:
         result = subprocess.run(["make", check, f"BUILD={copy / 'build'}"], cwd=copy,
