@@ -3,7 +3,7 @@
 `make ci` ran its checks one after another, with only `synth-pack` beside them, and took
 34 minutes in a clean-clone run of 22b126c. Inside `test-top` the two Verilator builds of
 the bench ran in turn, and the runs started in list order, so the longest ones started last. The
-checks themselves mostly use one core, so the machine sat idle for most of the run.
+checks themselves mostly use one core, so a serial run used few of the 15 cores.
 
 `flow/ci.sh` now builds the model tool and library once, because several checks read them and two
 makes must not write the same file. Then it runs every check side by side as its own make target,
