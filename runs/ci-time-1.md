@@ -35,48 +35,49 @@ drawn lock times and divider phases.
 The machine had 15 cores and was shared with other engineers' runs throughout. The kernel shares
 the cores between sessions (autogroup), so a run's own parallel checks also compete with each
 other for its session's share, and the same check took up to three times longer from one run to
-the next. The two parallel runs ran at the same time, each in a session of its own, beside a
-copy with planted failures for their first 8 minutes.
+the next. The two runs on 22b7581 ran at the same time, each in a session of its own, beside the
+copies with planted failures for their first 24 minutes.
 
 | Run | Commit | Load (1 min) | Wall time | Result |
 |---|---|---|---|---|
 | clean clone, serial runner (first) | c764801 | 2 to 48 | stopped at 12.5 min | stopped during `test-top` |
-| clean clone, serial runner (second) | c764801 | 29 to 54 | stopped at 50 min | `test-top` failed on 8 time-outs, stopped during `mutants` |
+| clean clone, serial runner (second) | c764801 | 29 to 54 | stopped at 50 min | `test-top` failed on 7 time-outs, stopped during `mutants` |
 | worktree, parallel, empty build folder | 22b7581 | 25 to 100, mostly 75 to 100 | 35 min 11 s | 23 passed, 1 failed (`mutants`) |
 | clean clone, parallel, `env -i PATH=$PATH HOME=` | 22b7581 | as above | 35 min 2 s | 23 passed, 1 failed (`mutants`) |
+| clean clone, parallel, `env -i PATH=$PATH HOME=` | 8c49e35 | 34 at the start, then 26 falling to 9 | 9 min 36 s | 24 passed, 0 failed |
 
 Per check, in seconds:
 
-| Check | Serial, first | Serial, second | Parallel, worktree | Parallel, clean clone |
-|---|---|---|---|---|
-| model-build | | | 7 | 7 |
-| doc-check | 5 | 6 | 15 | 12 |
-| check-constraints | 0 | 1 | 1 | 1 |
-| test-flow | 1 | 1 | 4 | 3 |
-| pinplan | 0 | 1 | 2 | 2 |
-| lint-engine | 27 | 31 | 299 | 282 |
-| lint-samplepath | 3 | 4 | 10 | 10 |
-| lint-host | 23 | 30 | 105 | 92 |
-| lint-trace | 9 | 9 | 26 | 24 |
-| lint-top | 17 | 23 | 96 | 85 |
-| test-model | 9 | 12 | 3 | 3 |
-| model-smoke | 0 | 0 | 1 | 1 |
-| test-host-protocol | 0 | 1 | 0 | 1 |
-| test-engine | 61 | 175 | 372 | 426 |
-| test-cells | 242 | 234 | 1,986 | 1,990 |
-| test-samplepath | 42 | 34 | 298 | 294 |
-| test-host | 95 | 58 | 340 | 389 |
-| test-trace | 120 | 80 | 368 | 339 |
-| test-top | stopped | 1,093, failed | 1,515 | 1,546 |
-| test-xstate | | 726 | 1,955 | 1,952 |
-| test-trace-fifo | | 29 | 256 | 241 |
-| test-ebr | | 82 | 345 | 335 |
-| mutants | | stopped at 368 | 1,537, failed | 1,456, failed |
-| synth-pack | 307, beside the rest | passed, beside the rest | 2,104 | 2,094 |
+| Check | c764801, serial, first | c764801, serial, second | 22b7581, worktree | 22b7581, clean clone | 8c49e35, clean clone |
+|---|---|---|---|---|---|
+| model-build | | | 7 | 7 | 6 |
+| doc-check | 5 | 6 | 15 | 12 | 5 |
+| check-constraints | 0 | 1 | 1 | 1 | 1 |
+| test-flow | 1 | 1 | 4 | 3 | 1 |
+| pinplan | 0 | 1 | 2 | 2 | 1 |
+| lint-engine | 27 | 31 | 299 | 282 | 29 |
+| lint-samplepath | 3 | 4 | 10 | 10 | 3 |
+| lint-host | 23 | 30 | 105 | 92 | 26 |
+| lint-trace | 9 | 9 | 26 | 24 | 10 |
+| lint-top | 17 | 23 | 96 | 85 | 17 |
+| test-model | 9 | 12 | 3 | 3 | 1 |
+| model-smoke | 0 | 0 | 1 | 1 | 0 |
+| test-host-protocol | 0 | 1 | 0 | 1 | 0 |
+| test-engine | 61 | 175 | 372 | 426 | 68 |
+| test-cells | 242 | 234 | 1,986 | 1,990 | 279 |
+| test-samplepath | 42 | 34 | 298 | 294 | 33 |
+| test-host | 95 | 58 | 340 | 389 | 48 |
+| test-trace | 120 | 80 | 368 | 339 | 60 |
+| test-top | stopped | 1,093, failed | 1,515 | 1,546 | 570 |
+| test-xstate | | 726 | 1,955 | 1,952 | 252 |
+| test-trace-fifo | | 29 | 256 | 241 | 20 |
+| test-ebr | | 82 | 345 | 335 | 52 |
+| mutants | | stopped at 368 | 1,537, failed | 1,456, failed | 159 |
+| synth-pack | 307, beside the rest | passed, beside the rest | 2,104 | 2,094 | 414 |
 
 The first serial run was stopped by a kill by process name from this work that matched its
-`flow/ci.sh`, so its `test-top` ran on without the runner (661 s of runs on 15 jobs, 31 passed and
-4 failed on the 600 s limit). The second was ended by a SIGTERM from outside during `mutants`,
+`flow/ci.sh`, so its `test-top` ran on without the runner (661 s of runs on 15 jobs, 3 runs timed
+out at 600 s, and with them the digest comparison of `repeat_seeds`). The second was ended by a SIGTERM from outside during `mutants`,
 after `synth-pack` had passed.
 
 Both parallel runs had every check but `test-top` at nice 10, to keep the bench's build and long
@@ -90,12 +91,14 @@ subprocess.TimeoutExpired: Command '['make', 'test-engine', 'BUILD=.../baseline-
 ```
 
 Every check now runs at the same priority (commit 8c49e35), and each `mutants` copy gets 2,400 s,
-the same as any CI check.
+the same as any CI check. The clean-clone run of 8c49e35 started at a load of 34, which fell as
+other runs ended, and took 9 min 36 s. Every other check had ended after 7 minutes, and `test-top`
+set the length, 314 s of bench build and 255 s of runs.
 
 ## Top-level bench
 
-On the serial runner the ci group timed out at the old 600 s limit on this load. The second run
-gave:
+On the serial runner the long runs of the ci group timed out at the old 600 s limit on this load.
+The second run gave:
 
 ```
 FAIL jump_every4_phase1 seed 22: no end simulated, 600 s
@@ -105,8 +108,8 @@ wall time 679 s on 15 jobs
 27 passed, 8 failed
 ```
 
-In the parallel worktree run the builds took 546 and 509 s side by side, and every run passed inside its
-scaled limit:
+In the parallel worktree run on 22b7581 the builds took 546 and 509 s side by side, and every
+run passed inside its scaled limit:
 
 ```
 PASS repeat_seeds seed 33: 4169.3 us simulated, 898 s
@@ -116,9 +119,18 @@ wall time 967 s on 8 jobs
 34 passed, 0 failed
 ```
 
+On 8c49e35 at the lower load the same runs took a quarter of that:
+
+```
+PASS repeat_seeds seed 33: 4169.3 us simulated, 204 s
+PASS latency seed 41: 3686.1 us simulated, 173 s
+wall time 255 s on 8 jobs
+34 passed, 0 failed
+```
+
 ## Failures seen
 
-A copy of the branch with two planted checks at the head of the list, `planted-exit` (exit 1) and
+A copy of 22b7581 with two planted checks at the head of the list, `planted-exit` (exit 1) and
 `planted-crash` (SIGSEGV), ran `make ci` with `CI_CHECK_SECONDS=240`. Both were named with their
 logs, every check still running at 240 s was named as timed out, and `make ci` exited 2:
 
@@ -133,9 +145,9 @@ make ci exit status 2
 
 ## Not checked
 
-- No run here was under twenty minutes, and none ran on an idle machine, so the time on an idle
-  15-core machine is not known.
-- The runs above are on 22b7581, with nice 10. The clean-clone run of 8c49e35, without it, is
-  below.
+- No run was made on an idle machine. The one run under twenty minutes, 9 min 36 s, shared the
+  machine at a load of 9 to 34.
+- The runs on 22b7581 had the nice 10 that 8c49e35 dropped, and their `mutants` failures are the
+  time-out described above.
 - The planted top-level case in the same copy (`wrong_divider` marked `fails`) was not reached,
   because `test-top` timed out first at 240 s.
