@@ -45,35 +45,36 @@ copies with planted failures for their first 24 minutes.
 | worktree, parallel, empty build folder | 22b7581 | 25 to 100, mostly 75 to 100 | 35 min 11 s | 23 passed, 1 failed (`mutants`) |
 | clean clone, parallel, `env -i PATH=$PATH HOME=` | 22b7581 | as above | 35 min 2 s | 23 passed, 1 failed (`mutants`) |
 | clean clone, parallel, `env -i PATH=$PATH HOME=` | 8c49e35 | 34 at the start, then 26 falling to 9 | 9 min 36 s | 24 passed, 0 failed |
+| worktree, parallel, empty build folder | 7196d15 | 10 to 27 | 10 min 39 s | 24 passed, 0 failed |
 
 Per check, in seconds:
 
-| Check | c764801, serial, first | c764801, serial, second | 22b7581, worktree | 22b7581, clean clone | 8c49e35, clean clone |
-|---|---|---|---|---|---|
-| model-build | | | 7 | 7 | 6 |
-| doc-check | 5 | 6 | 15 | 12 | 5 |
-| check-constraints | 0 | 1 | 1 | 1 | 1 |
-| test-flow | 1 | 1 | 4 | 3 | 1 |
-| pinplan | 0 | 1 | 2 | 2 | 1 |
-| lint-engine | 27 | 31 | 299 | 282 | 29 |
-| lint-samplepath | 3 | 4 | 10 | 10 | 3 |
-| lint-host | 23 | 30 | 105 | 92 | 26 |
-| lint-trace | 9 | 9 | 26 | 24 | 10 |
-| lint-top | 17 | 23 | 96 | 85 | 17 |
-| test-model | 9 | 12 | 3 | 3 | 1 |
-| model-smoke | 0 | 0 | 1 | 1 | 0 |
-| test-host-protocol | 0 | 1 | 0 | 1 | 0 |
-| test-engine | 61 | 175 | 372 | 426 | 68 |
-| test-cells | 242 | 234 | 1,986 | 1,990 | 279 |
-| test-samplepath | 42 | 34 | 298 | 294 | 33 |
-| test-host | 95 | 58 | 340 | 389 | 48 |
-| test-trace | 120 | 80 | 368 | 339 | 60 |
-| test-top | stopped | 1,093, failed | 1,515 | 1,546 | 570 |
-| test-xstate | | 726 | 1,955 | 1,952 | 252 |
-| test-trace-fifo | | 29 | 256 | 241 | 20 |
-| test-ebr | | 82 | 345 | 335 | 52 |
-| mutants | | stopped at 368 | 1,537, failed | 1,456, failed | 159 |
-| synth-pack | 307, beside the rest | passed, beside the rest | 2,104 | 2,094 | 414 |
+| Check | c764801, serial, first | c764801, serial, second | 22b7581, worktree | 22b7581, clean clone | 8c49e35, clean clone | 7196d15, worktree |
+|---|---|---|---|---|---|---|
+| model-build | | | 7 | 7 | 6 | 7 |
+| doc-check | 5 | 6 | 15 | 12 | 5 | 6 |
+| check-constraints | 0 | 1 | 1 | 1 | 1 | 0 |
+| test-flow | 1 | 1 | 4 | 3 | 1 | 2 |
+| pinplan | 0 | 1 | 2 | 2 | 1 | 1 |
+| lint-engine | 27 | 31 | 299 | 282 | 29 | 32 |
+| lint-samplepath | 3 | 4 | 10 | 10 | 3 | 3 |
+| lint-host | 23 | 30 | 105 | 92 | 26 | 32 |
+| lint-trace | 9 | 9 | 26 | 24 | 10 | 11 |
+| lint-top | 17 | 23 | 96 | 85 | 17 | 25 |
+| test-model | 9 | 12 | 3 | 3 | 1 | 2 |
+| model-smoke | 0 | 0 | 1 | 1 | 0 | 0 |
+| test-host-protocol | 0 | 1 | 0 | 1 | 0 | 0 |
+| test-engine | 61 | 175 | 372 | 426 | 68 | 54 |
+| test-cells | 242 | 234 | 1,986 | 1,990 | 279 | 303 |
+| test-samplepath | 42 | 34 | 298 | 294 | 33 | 34 |
+| test-host | 95 | 58 | 340 | 389 | 48 | 41 |
+| test-trace | 120 | 80 | 368 | 339 | 60 | 55 |
+| test-top | stopped | 1,093, failed | 1,515 | 1,546 | 570 | 632 |
+| test-xstate | | 726 | 1,955 | 1,952 | 252 | 265 |
+| test-trace-fifo | | 29 | 256 | 241 | 20 | 17 |
+| test-ebr | | 82 | 345 | 335 | 52 | 54 |
+| mutants | | stopped at 368 | 1,537, failed | 1,456, failed | 159 | 202 |
+| synth-pack | 307, beside the rest | passed, beside the rest | 2,104 | 2,094 | 414 | 483 |
 
 The first serial run was stopped by a kill by process name from this work that matched its
 `flow/ci.sh`, so its `test-top` ran on without the runner (661 s of runs on 15 jobs, 3 runs timed
@@ -93,7 +94,10 @@ subprocess.TimeoutExpired: Command '['make', 'test-engine', 'BUILD=.../baseline-
 Every check now runs at the same priority (commit 8c49e35), and each `mutants` copy gets 2,400 s,
 the same as any CI check. The clean-clone run of 8c49e35 started at a load of 34, which fell as
 other runs ended, and took 9 min 36 s. Every other check had ended after 7 minutes, and `test-top`
-set the length, 314 s of bench build and 255 s of runs.
+set the length, 314 s of bench build and 255 s of runs. `make ci` in the worktree on 7196d15, which
+adds only this record, from an empty
+build folder then took 10 min 39 s at a load of 10 to 27, with `test-top` last again (350 s of
+build and 278 s of runs).
 
 ## Top-level bench
 
@@ -145,8 +149,8 @@ make ci exit status 2
 
 ## Not checked
 
-- No run was made on an idle machine. The one run under twenty minutes, 9 min 36 s, shared the
-  machine at a load of 9 to 34.
+- No run was made on an idle machine. The two runs under twenty minutes, 9 min 36 s and
+  10 min 39 s, shared the machine at a load of 9 to 34.
 - The runs on 22b7581 had the nice 10 that 8c49e35 dropped, and their `mutants` failures are the
   time-out described above.
 - The planted top-level case in the same copy (`wrong_divider` marked `fails`) was not reached,
