@@ -94,10 +94,9 @@ subprocess.TimeoutExpired: Command '['make', 'test-engine', 'BUILD=.../baseline-
 Every check now runs at the same priority (commit 8c49e35), and each `mutants` copy gets 2,400 s,
 the same as any CI check. The clean-clone run of 8c49e35 started at a load of 34, which fell as
 other runs ended, and took 9 min 36 s. Every other check had ended after 7 minutes, and `test-top`
-set the length, 314 s of bench build and 255 s of runs. `make ci` in the worktree on 7196d15, which
-adds only this record, from an empty
-build folder then took 10 min 39 s at a load of 10 to 27, with `test-top` last again (350 s of
-build and 278 s of runs).
+set the length, 314 s of bench build and 255 s of runs. `make ci` in the worktree on 7196d15,
+which adds only this record, from an empty build folder then took 10 min 39 s at a load of 10 to
+27, with `test-top` last again (350 s of build and 278 s of runs).
 
 ## Top-level bench
 
