@@ -34,6 +34,7 @@ mutants:
 # whole design synthesized and packed for the device, without placement
 .PHONY: synth-pack
 synth-pack: $(BUILD)/full/awg_top.json
+	$(PYTHON) flow/check_ports.py $< constraints/pins.lpf
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
 	  --lpf constraints/pins.lpf --lpf constraints/timing.lpf --pack-only \
 	  --log $(BUILD)/full/pack.log > /dev/null 2>&1 || { tail -20 $(BUILD)/full/pack.log; exit 1; }
