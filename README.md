@@ -104,101 +104,101 @@ readout-state branch, which is not part of this release.
 
 Each item is open, with its cause or reason. Figures name their run.
 
-1. **Host clock margin on the full device.** The host clock meets 125 MHz on
-   seeds 2 and 3 and misses it on seeds 1 and 4 at 124.50 and 124.39 MHz
-   (`runs/release-1.0.md`). Both misses lie in the SDRAM controller's
-   scheduler, from the transfer start decision into the column and address
-   registers. Deciding the next transfer a cycle ahead is the next step.
-2. **Host clock out of context.** The host clock's logic with the trace store
-   reaches 169.38, 159.29, 165.70 and 160.67 MHz on seeds 1 to 4 against the
-   166 MHz margin (`runs/ooc-2026-12-21.md`), on the same scheduler path. This
-   is the third well-founded attempt at the margin (`runs/ooc-host-166.md`,
-   `runs/ooc-host-2.md`), so the best figure stands at 169.38 MHz on one seed
-   of four.
-3. **Far-side gearbox window not shown.** The window of the port clock's lag
+1. **Host clock margin on the full device.** Release 1.0 met 125 MHz on seeds
+   2 and 3 and missed it on seeds 1 and 4 at 124.50 and 124.39 MHz
+   (`runs/release-1.0.md`), in the SDRAM controller's scheduler. The scheduler
+   now decides each transfer a cycle ahead (`runs/ooc-host-3.md`).
+2. **Far-side gearbox window not shown.** The window of the port clock's lag
    behind the edge clock at the gearboxes is derived from the device data as
    0.05 to 1.45 ns, but nothing here gives the lag itself at bank 7, where the
    die-wide bridge wire adds to it (clocking document, "Gearbox window"). The
    bench fails past 1.55 ns of added lag.
-4. **Phase-check margin on assumed figures.** Every part of the 0.80 ns margin
+3. **Phase-check margin on assumed figures.** Every part of the 0.80 ns margin
    is assumed, and the delays through PLL_REF, the bridge, the synchronizer,
    the divider and the DCCA are taken as zero, because the timing data holds
-   none. The sweep in the bench does not tell the 64-sample check from the
-   old 16-sample one on its CI steps, and drift between relocks is not
-   modelled.
-5. **Two special-function pins used.** DAC data pin 7 of each port (N3 and
+   none. The CI sweep has a step 40 ps inside the 50 ps jitter that tells the
+   64-sample check from a 16-sample one (`runs/bridge-phase-1.md`), but on one
+   fixed seed: a 16-sample check would pass it on about one seed in ten, and
+   the 64-sample check would fail it on about one in 80. Drift of the sample
+   point between relocks is not modelled.
+4. **Two special-function pins used.** DAC data pin 7 of each port (N3 and
    N30) sits on a general-routing clock input, because each side bank has nine
    ordinary true-LVDS pairs for ten (`doc/pinplan.rst`).
-6. **I/O budgets that do not close or rest on assumptions.** The RGMII receive
+5. **I/O budgets that do not close or rest on assumptions.** The RGMII receive
    budget depends on the receive clock's insertion delay, which nothing
    reports, and on the PHY's receive delay strap. The DAC pairs close only on
    assumed DAC figures, with 92 ps of hold margin. The trigger's keep-out of
    1,052 ps per port cycle is not modelled in the bench, whose latency test
-   launches the trigger 0.3 ns after its sample point. The SDRAM budget assumes
-   3.5 to 5.0 ns from register to pad where the device data gives 2.56 to
-   2.94 ns plus an unknown clock insertion (`doc/io_timing.rst`).
-7. **A hold counts a missing entry.** The trigger stream's engine side is
-   cleared as soon as hold rises, two engine cycles before the engine sees the
-   hold, so running channels fault with cause 3 for a cycle and `tick_misses`
-   counts one per hold before the hold re-arms them. The interface and engine
-   documents say a hold counts no miss. Found by reading and a probe in the
-   top-level bench, not fixed in this release.
-8. **Hold does not clear the words count.** The RTL clears it only on arm,
-   while the engine document and the model clear it on hold too.
-9. **Possible stuck bus at hold.** The bus crossing drops the engine-side
-   request as soon as hold rises, at any point of an engine access, which could
-   leave an arm half taken and the bus waiting. Found by reading, not
-   simulated.
-10. **First frame after a pin reset unanswered on one seed.** In `resets_seeds`
-    seed 62 a frame sent in the first receive clock cycle after an `rst_n`
-    host reset gets no answer, while seeds 61, 63 and 103 answer it
-    (`runs/top-3.md`). It is listed as a failing test, and whether the bench or
-    the RTL drops it is not known.
-11. **Cases forced rather than driven through frames.** The port domain's reset
-    alone, three reads in the exact cycle an engine reset ends, engine resets
-    at offsets from a write, and the hold in `hold_overtake` are forced,
-    because no frame can place them to a cycle (`runs/top-3.md`). The bench's
-    PHY ignores `phy_rst_n`, trace packets and broadcasts are never lost by its
-    network, and PLL lock times are 2 to 12 µs, far below the device's. The
-    SDRAM model's "no refresh" reports during host resets are not checked.
-    A reference monitor reset cannot occur alone, because its sources also
-    reset the host and engine.
-12. **Engine cases not covered.** The error count of a bad start record at the
-    first entry after a later hold is not tested, because the case format has
-    no hold in mid-run. The RTL's counts land a few cycles after the model's.
-    The RTL clears a waiting channel's stream flag at an arm and the model does
-    not, which no case reaches. The spec-based checker in `tests/model` keeps
-    descriptors as host halves, so it does not follow three-bit flips.
-13. **Bridge rows.** A row from eight engine releases ago, in the same epoch,
-    can still match if the engine is also late with its replacement
-    (clocking document, "When an old row can still match"). The bridge memory is written in every
+   launches the trigger 0.3 ns after its sample point. The readout input's
+   budget rests on assumed figures for the readout unit. The SDRAM budget
+   assumes 3.5 to 5.0 ns from register to pad where the device data gives 2.56
+   to 2.94 ns plus an unknown clock insertion (`doc/io_timing.rst`).
+6. **Hold order rests on synchronizer depths.** The engine sees a hold at
+   least one cycle before the first missing entry that the port reset causes,
+   by the depths of the two synchronizers only (`runs/hold-1.md`). No bench
+   makes them resolve a cycle apart or stops the engine clock at a chosen point
+   of the hold.
+7. **Requests in the first cycle of a hold.** The bus crossing takes hold from
+   the engine's synchronizer and finishes a presented access, so no request is
+   dropped between engine clock edges (`make test-bus-crossing`,
+   `runs/hold-1.md`). The engine can now take a request in the first cycle of
+   its hold, so a descriptor write to a faulted channel then leaves the
+   re-armed channel's start descriptor undecided, and the host must stop and
+   re-arm. The crossing relies on a hold of about 80 host cycles or more, which
+   the sequencer gives. The stuck bus that the old crossing could cause between
+   engine clock edges cannot be shown in a zero-delay simulation.
+8. **Frames at a host reset's end.** The bench checks a frame in the first
+   receive clock cycle after each host reset (answered) and a frame whose
+   delimiter is on the pins 161 to 348 ns before an `rst_n` release (dropped
+   whole), on 24 seeds (`runs/first-frame-1.md`). Frames whose delimiter is
+   within a cycle or two of the release are not placed. The bench's network
+   drops what it holds when a host reset starts, so queued frames no longer
+   arrive during one.
+9. **Cases forced rather than driven through frames.** The port domain's reset
+   alone, three reads in the exact cycle an engine reset ends, engine resets
+   at offsets from a write, and the hold in `hold_overtake` are forced,
+   because no frame can place them to a cycle (`runs/top-3.md`). The bench's
+   PHY ignores `phy_rst_n`, trace packets and broadcasts are never lost by its
+   network, and PLL lock times are 2 to 12 µs, far below the device's. The
+   SDRAM model's "no refresh" reports during host resets are not checked.
+   A reference monitor reset cannot occur alone, because its sources also
+   reset the host and engine.
+10. **Engine case gaps.** The case format has relocks and missing entries but
+    no hold that lets the time base run on, because the bridges would miss
+    rows. The model tool's own answers to timed reads around a relock are not
+    checked. Status is compared only in the cycles the cases read it, and an
+    arm or busy refusal within two cycles of a channel's own state change is
+    untested. An arm accepted exactly two cycles after a stop counts one word
+    of the stopped run, as `doc/engine.rst` documents (`runs/engine-hold-1.md`).
+11. **Bridge rows.** Rows of an earlier release no longer match, because each
+    hold restarts the bridge's invalidation (clocking document, "When an old
+    row can still match", `make test-bridge-release`). That rests on the hold
+    reaching the bridge within `L` port cycles of the time base restarting, and
+    on the trigger stream resuming at the same fill after an engine reset, and
+    no test delays the hold on purpose. The bridge memory is written in every
     engine cycle, which costs power in the ASIC.
-14. **Four-state run.** It does not watch the first microsecond before the
+12. **Four-state run.** It does not watch the first microsecond before the
     `rst_n` release, internal nets, the PHY reset's release or resets in
     mid-traffic, and it raises host-port resets by forcing a register, because
     Icarus cannot force the loader's outputs. The Icarus build of the top-level
     bench does not compile.
-15. **Full-depth trace run.** The engine is a stand-in that replays the
+13. **Full-depth trace run.** The engine is a stand-in that replays the
     model's records, and the bus crossing and clock drift are not in the bench
     (`runs/trace-full-1.md`).
-16. **Flow report details.** Synchronizer delays include a fixed 0.40 ns
+14. **Flow report details.** Synchronizer delays include a fixed 0.40 ns
     clock-to-output, because nextpnr's Python API gives no cell delays. Planted
     flow fault 7 is tied to a line number of `flow/full_report.py`.
-17. **Two hosts in one session.** A second host that sends the same number and
+15. **Two hosts in one session.** A second host that sends the same number and
     command gets the first host's saved response, so a port serves one host
     (`doc/interface.rst`).
-18. **Readout-state branch.** The later branch on the two-bit readout state is
-    not part of this release, so the resource comparison of review row R10 has
-    not been made. It is specified in the engine, interface, clocking and I/O
-    timing documents and its three pairs are placed in bank 6, but the model,
-    the RTL and the tests of review rows F1 to F6 do not exist yet. `awg_top`
-    lacks the readout ports, and nothing notices, because no check compares the
-    constraints with its ports and nextpnr ignores the constraints of a missing
-    port without a warning.
-19. **Hardware-only points.** The edge-clock bridge mode is written into the
+16. **SDRAM scheduler's assumptions.** Deciding each transfer a cycle ahead
+    relies on no word or read request arriving outside the READY state and on
+    an empty write buffer when a capture starts, which only simulation
+    assertions check (`runs/ooc-host-3.md`).
+17. **Hardware-only points.** The edge-clock bridge mode is written into the
     configuration by the flow and read back from the bitstream, but its effect,
     the ODDRX2F handover and every I/O delay are unchecked without a board.
-20. **CI time.** `make ci` took 34 minutes in a clean-clone run on a shared
-    machine, and its top-level bench alone about 13 of them, because the
-    top-level cases now load their waveforms over UDP. That is above the
-    twenty minutes aimed at.
+18. **CI time on a shared machine.** A clean-clone `.ci/run` took 9 min 36 s
+    at a load of 9 to 34, but 35 minutes at a load of 75 to 100
+    (`runs/ci-time-1.md`), because the kernel shares the cores among sessions
+    and the top-level bench's build and its longest run set the length.
