@@ -53,7 +53,9 @@ test-top: $(BUILD)/model/awg_model toptb-build
 test-top-long: $(BUILD)/model/awg_model toptb-build
 	$(TOPTB_RUN) --group long
 
-# Four-state run under Icarus, which does not take the engine source yet
+# Four-state run under Icarus. It fails to build, because Icarus 13 has no
+# unpacked structs, associative arrays or queue arguments, which the host
+# model in tb/common/host_link.svh is built on.
 test-top-icarus: $(BUILD)/model/awg_model
 	mkdir -p $(TOPTB_OUT)/icarus
 	iverilog -g2012 -o $(TOPTB_VVP) -s tb_top -Itb/top $(TOPTB_RTL) $(TOPTB_BENCH)

@@ -1,5 +1,8 @@
 // Reference, oscillator and PHY receive clock of the top-level benches
 
+  // imported, because Icarus takes no package-qualified call as a statement
+  import ecp5_sim::set_reference;
+
   function automatic real fraction(input string name, input int unsigned count);
     return real'(ecp5_sim::draw(name, count, 1000000)) / 1.0e6;
   endfunction
@@ -34,7 +37,7 @@
   end
 
   always @(ref_clk_p) begin
-    ecp5_sim::set_reference(ref_clk_p);
+    set_reference(ref_clk_p);
     reference_last_edge = longint'($realtime);
     if (ref_clk_p) begin
       reference_cycles++;
