@@ -6,8 +6,10 @@ XSTATE_RTL := tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv \
 XSTATE_VVP := $(XSTATE_OUT)/tb_xstate.vvp
 XSTATE_PLANTED_RTL := $(patsubst rtl/proto/awg_top.sv,$(XSTATE_OUT)/planted/awg_top.sv,$(XSTATE_RTL))
 XSTATE_PLANTED_VVP := $(XSTATE_OUT)/planted/tb_xstate.vvp
+XSTATE_PHY_RTL := $(patsubst rtl/proto/awg_host_port.sv,$(XSTATE_OUT)/planted_phy/awg_host_port.sv,$(XSTATE_RTL))
+XSTATE_PHY_VVP := $(XSTATE_OUT)/planted_phy/tb_xstate.vvp
 
-.PHONY: test-xstate test-xstate-planted
+.PHONY: test-xstate test-xstate-planted test-xstate-planted-phy
 test: test-xstate
 full: test-xstate
 
@@ -34,7 +36,7 @@ $(XSTATE_OUT)/lint.ok: $(XSTATE_RTL) tb/xstate/tb_xstate.sv mk/xstate.vlt
 # Every check prints PASS or FAIL, and a run that stops early counts as one
 # more failure. The planted copy runs first, because a watch that misses it
 # proves nothing.
-test-xstate: $(XSTATE_OUT)/lint.ok test-xstate-planted $(XSTATE_VVP) $(XSTATE_OUT)/case.load
+test-xstate: $(XSTATE_OUT)/lint.ok test-xstate-planted test-xstate-planted-phy $(XSTATE_VVP) $(XSTATE_OUT)/case.load
 	vvp -n $(XSTATE_VVP) +load=$(XSTATE_OUT)/case.load > $(XSTATE_OUT)/run.log 2>&1; status=$$?; \
 	grep -v "^PASS" $(XSTATE_OUT)/run.log; \
 	passed=$$(grep -c "^PASS" $(XSTATE_OUT)/run.log); failed=$$(grep -c "^FAIL" $(XSTATE_OUT)/run.log); \
@@ -62,3 +64,23 @@ test-xstate-planted: $(XSTATE_PLANTED_VVP) $(XSTATE_OUT)/case.load
 	  || { cat $(XSTATE_OUT)/planted/run.log; echo "test-xstate-planted: the LED registers without reset were not caught"; exit 1; }
 	@grep -m1 "^unknown control output" $(XSTATE_OUT)/planted/run.log
 	@echo "test-xstate-planted: the LED registers without reset were caught"
+
+# A copy of the host port whose PHY reset count runs up must fail the
+# power-up part of the run, because the PHY reset is never released.
+$(XSTATE_OUT)/planted_phy/awg_host_port.sv: rtl/proto/awg_host_port.sv tb/xstate/plant_phy_count.py
+	mkdir -p $(@D)
+	$(PYTHON) tb/xstate/plant_phy_count.py $< $@
+
+$(XSTATE_PHY_VVP): $(XSTATE_PHY_RTL) tb/xstate/tb_xstate.sv
+	iverilog -g2012 -o $@.tmp -s tb_xstate $(XSTATE_PHY_RTL) tb/xstate/tb_xstate.sv \
+	  > $(XSTATE_OUT)/planted_phy/iverilog.log 2>&1 \
+	  || { grep -v "sorry: constant selects\|unique/unique0" $(XSTATE_OUT)/planted_phy/iverilog.log; exit 1; }
+	mv $@.tmp $@
+
+test-xstate-planted-phy: $(XSTATE_PHY_VVP) $(XSTATE_OUT)/case.load
+	vvp -n $(XSTATE_PHY_VVP) +load=$(XSTATE_OUT)/case.load +power_up_only > $(XSTATE_OUT)/planted_phy/run.log 2>&1; \
+	grep -q "^finished after power-up" $(XSTATE_OUT)/planted_phy/run.log \
+	  && grep -q "^FAIL PHY reset released after its power-on count" $(XSTATE_OUT)/planted_phy/run.log \
+	  || { cat $(XSTATE_OUT)/planted_phy/run.log; echo "test-xstate-planted-phy: the PHY reset count running up was not caught"; exit 1; }
+	@grep -m1 "^FAIL PHY reset" $(XSTATE_OUT)/planted_phy/run.log
+	@echo "test-xstate-planted-phy: the PHY reset count running up was caught"

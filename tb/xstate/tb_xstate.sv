@@ -73,8 +73,7 @@ module tb_xstate;
 
   // Watched outputs: every control pin, the LEDs and both output enables,
   // and apart from them the data buses, with DQ only while the FPGA drives it.
-  // Not watched: the microsecond before the rst_n release, internal nets, and
-  // the PHY reset's release, which comes 10 ms after power-on.
+  // Not watched: the microsecond before the rst_n release and internal nets.
   wire [39:0] controls = {led, phy_rst_n, mdc, mdio, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
                           sdram_we_n, sdram_ba, sdram_a, sdram_dqm, dac_a_clk_p, dac_a_frame_p, dac_b_clk_p,
                           dac_b_frame_p, rgmii_txc, rgmii_tx_ctl, dut.trace_pins.drive, dut.host_pins.mdio_buffer.T};
@@ -96,12 +95,12 @@ module tb_xstate;
   endfunction
 
   // Resets whose releases are counted, each with the window after it
-  localparam int      RESETS = 9;
+  localparam int      RESETS = 10;
   localparam realtime WINDOW = 10.0e6;
 
   wire [RESETS-1:0] reset_levels = {rst_n, dut.monitor_rst_n, dut.host_rst_n, dut.engine_por_n, dut.engine_rst_n,
                                     dut.engine_rst_n && !dut.engine_hold, dut.port_por_n, dut.port_rst_n,
-                                    dut.host_port.host.core.receive_rst_n};
+                                    dut.host_port.host.core.receive_rst_n, phy_rst_n};
 
   string   reset_names [RESETS];
   int      releases [RESETS];
@@ -110,7 +109,7 @@ module tb_xstate;
 
   initial begin
     reset_names = '{"rst_n pin", "reference monitor (PLL_HOST lock)", "host", "engine power-on", "engine",
-                    "engine hold", "port power-on", "port", "RGMII receive"};
+                    "engine hold", "port power-on", "port", "RGMII receive", "PHY"};
     for (int i = 0; i < RESETS; i++) begin
       releases[i] = 0;
       unknown_after[i] = 0;
@@ -210,6 +209,18 @@ module tb_xstate;
     force dut.host_port.control_written = control_bits;
     @(negedge dut.host_clk);
     release dut.host_port.control_written;
+  endtask
+
+  // The PHY reset lasts 1,250,000 host cycles (10 ms), longer than the whole
+  // run, so its count is cut to 1,250 once it runs. The release then comes
+  // from the RTL's own count 10 us later.
+  logic [20:0] phy_short_count = 21'd1250;
+
+  task automatic shorten_phy_reset();
+    @(negedge dut.host_clk);
+    force dut.host_port.phy_reset_count = phy_short_count;
+    @(negedge dut.host_clk);
+    release dut.host_port.phy_reset_count;
   endtask
 
   // waits up to limit for a reset's release
@@ -318,6 +329,11 @@ module tb_xstate;
     rst_n = 1'b1;
     wait_for_release(1, 1, 100.0e6, ok);
     check(ok, "PLL_HOST locked");
+
+    // PHY reset from power-on
+    shorten_phy_reset();
+    wait_for_release(9, 1, 50.0e6, ok);
+    check(ok && phy_rst_n === 1'b1, "PHY reset released after its power-on count");
     wait_for_release(7, 1, 20.0e6, ok);
     check(ok && led[1:0] === 2'b10, $sformatf("ports run on PLL_LOC without the reference (led %b)", led));
 
@@ -386,6 +402,17 @@ module tb_xstate;
     control_write(3'b010);
     wait_for_release(2, count + 1, 100.0e6, ok);
     check(ok, "host-port reset released");
+    #10.0e6;
+
+    // PHY reset from its register, which starts 4096 host cycles after the write
+    count = releases[9];
+    control_write(3'b100);
+    start = $realtime;
+    while (phy_rst_n !== 1'b0 && $realtime - start < 100.0e6) #10000;
+    check(phy_rst_n === 1'b0, "PHY reset asserted from its register");
+    shorten_phy_reset();
+    wait_for_release(9, count + 1, 50.0e6, ok);
+    check(ok, "PHY reset from its register released");
     #10.0e6;
 
     // reset pin in mid-run
