@@ -178,10 +178,13 @@ Each item is open, with its cause or reason. Figures name their run.
     no test delays the hold on purpose. The bridge memory is written in every
     engine cycle, which costs power in the ASIC.
 12. **Four-state run.** It does not watch the first microsecond before the
-    `rst_n` release, internal nets, the PHY reset's release or resets in
-    mid-traffic, and it raises host-port resets by forcing a register, because
-    Icarus cannot force the loader's outputs. The Icarus build of the top-level
-    bench does not compile.
+    `rst_n` release, internal nets or resets in mid-traffic. It raises
+    host-port resets by forcing a register, because Icarus cannot force the
+    loader's outputs, and it shortens the PHY reset's 10 ms count to 1,250 host
+    cycles by forcing it. The Icarus build of the top-level bench does not
+    compile, because Icarus 13 has no unpacked structs, associative arrays,
+    queues of structs or queue arguments, and the bench's host model is built
+    on them (`runs/icarus-1.md`).
 13. **Full-depth trace run.** The engine is a stand-in that replays the
     model's records, and the bus crossing and clock drift are not in the bench
     (`runs/trace-full-1.md`).
