@@ -97,6 +97,16 @@ names match ``(port_)?timing.reference`` (today the first flop of
 ``port_timing.reference_sync``), and binds them to FF0 of slices A to D of
 tile X2/Y45 and the tiles to its right. A renamed or missing flop stops the run.
 
+Readout input
+-------------
+
+The three readout pairs are in bank 6 on the left side, below port A's bank
+(R4, P2 and N1). Their IDDRX1F input registers are the I/O logic of their own
+pads, and the state sample, the strobe delay and the overrun check are a few
+flip-flops of the trigger stream on the port clock, which the placer puts
+beside port A. Nothing of the readout input is bound by the floorplan, because
+its first registers are fixed by their pads.
+
 Phase-check sample point
 ------------------------
 
