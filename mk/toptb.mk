@@ -3,7 +3,8 @@ TOPTB_OUT := $(BUILD)/toptb
 TOPTB_RTL := tb/primitives/ecp5_clocking.sv tb/primitives/ecp5_memory.sv \
 	$(sort $(wildcard rtl/cells/ecp5/*.sv)) $(shell cat rtl/engine/files.f) $(shell cat rtl/proto/files.f)
 TOPTB_BENCH := tb/top/dac_receiver.sv tb/top/tb_top.sv
-TOPTB_INCLUDES := tb/top/tb_top_tests.svh tb/common/bench_clocks.svh tb/common/host_link.svh
+TOPTB_INCLUDES := tb/top/tb_top_tests.svh tb/common/bench_clocks.svh tb/common/host_link.svh \
+	tb/top/readout_unit.svh tb/top/tb_top_readout_tests.svh
 TOPTB_SOURCES := $(TOPTB_RTL) $(TOPTB_BENCH) $(TOPTB_INCLUDES) rtl/engine/files.f rtl/proto/files.f
 TOPTB_BIN := $(TOPTB_OUT)/verilator/tb_top
 TOPTB_X_BIN := $(TOPTB_OUT)/verilator_x/tb_top
@@ -13,7 +14,10 @@ TOPTB_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-WAITCONST -Wno-ZERODLY -W
 TOPTB_JOBS ?= $(shell nproc)
 TOPTB_BUILD_JOBS ?= 4
 
-.PHONY: toptb-build test-top test-top-long test-top-icarus
+# The readout tests need awg_top's readout ports, and fail on a top without them
+TOPTB_DEFINES := $(if $(shell grep -l readout_strobe_p rtl/proto/awg_top.sv),+define+TOP_READOUT)
+
+.PHONY: toptb-build test-top test-top-long test-top-icarus test-top-readout
 test: test-top
 full: test-top-long
 
@@ -24,14 +28,14 @@ toptb-build:
 
 $(TOPTB_BIN): $(TOPTB_SOURCES)
 	mkdir -p $(@D)
-	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) $(TOPTB_DEFINES) --timescale 1ps/1ps \
 		--top-module tb_top -Itb/top --Mdir $(@D) -o tb_top \
 		$(TOPTB_RTL) $(TOPTB_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # Every register and memory starts from a value drawn at run time
 $(TOPTB_X_BIN): $(TOPTB_SOURCES)
 	mkdir -p $(@D)
-	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing -j $(TOPTB_BUILD_JOBS) $(TOPTB_WARNINGS) $(TOPTB_DEFINES) --timescale 1ps/1ps \
 		--x-initial unique --x-assign unique \
 		--top-module tb_top -Itb/top --Mdir $(@D) -o tb_top \
 		$(TOPTB_RTL) $(TOPTB_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
@@ -53,10 +57,13 @@ test-top: $(BUILD)/model/awg_model toptb-build
 test-top-long: $(BUILD)/model/awg_model toptb-build
 	$(TOPTB_RUN) --group long
 
+test-top-readout: $(BUILD)/model/awg_model toptb-build
+	$(TOPTB_RUN) --group readout
+
 # Four-state run under Icarus. It fails to build, because Icarus 13 has no
 # unpacked structs, associative arrays or queue arguments, which the host
 # model in tb/common/host_link.svh is built on.
 test-top-icarus: $(BUILD)/model/awg_model
 	mkdir -p $(TOPTB_OUT)/icarus
-	iverilog -g2012 -o $(TOPTB_VVP) -s tb_top -Itb/top $(TOPTB_RTL) $(TOPTB_BENCH)
+	iverilog -g2012 -o $(TOPTB_VVP) -s tb_top -Itb/top $(subst +define+,-D,$(TOPTB_DEFINES)) $(TOPTB_RTL) $(TOPTB_BENCH)
 	$(TOPTB_RUN) --group icarus

@@ -282,6 +282,10 @@ module tb_top;
   logic [19:0] load_address [$];
   logic [63:0] load_data [$];
   longint      load_triggers [$];
+  longint      load_readout_time [$];
+  logic [3:0]  load_readout_strobe [$];
+  logic [1:0]  load_readout_state [$];
+  bit          load_readout_overrun [$];
   longint      load_end;
   logic [63:0] expected [$];
   longint      expect_first;
@@ -293,10 +297,16 @@ module tb_top;
     logic [63:0] data;
     longint value;
     byte kind;
+    logic [3:0] strobe_bits;
+    int state_value, overrun_value;
     ok = 1'b1;
     load_address.delete();
     load_data.delete();
     load_triggers.delete();
+    load_readout_time.delete();
+    load_readout_strobe.delete();
+    load_readout_state.delete();
+    load_readout_overrun.delete();
     load_end = -1;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -315,6 +325,12 @@ module tb_top;
       end else if (kind == "T") begin
         if ($sscanf(line, "T %d", value) != 1) ok = 1'b0;
         load_triggers.push_back(value);
+      end else if (kind == "O") begin
+        if ($sscanf(line, "O %d %h %d %d", value, strobe_bits, state_value, overrun_value) != 4) ok = 1'b0;
+        load_readout_time.push_back(value);
+        load_readout_strobe.push_back(strobe_bits);
+        load_readout_state.push_back(2'(state_value));
+        load_readout_overrun.push_back(overrun_value != 0);
       end else if (kind == "E") begin
         if ($sscanf(line, "E %d", value) != 1) ok = 1'b0;
         load_end = value;
@@ -557,6 +573,7 @@ module tb_top;
     case_base = 16'(base);
     comparing = 1'b1;
     for (int k = 0; k < load_triggers.size(); k++) trigger_times.push_back(base + load_triggers[k]);
+    readout_schedule(base, 1'b1);
   endtask
 
   task automatic finish_case(input longint base, input string what);
@@ -590,7 +607,9 @@ module tb_top;
                     dut.underflow_count_a - underflow_mark[0], dut.underflow_count_b - underflow_mark[1]));
   endtask
 
+  `include "readout_unit.svh"
   `include "tb_top_tests.svh"
+  `include "tb_top_readout_tests.svh"
 
   // Test selection
   initial begin
@@ -619,6 +638,11 @@ module tb_top;
       "phase_sweep": test_phase_sweep();
       "hold_overtake": test_hold_overtake();
       "hold_relock": test_hold_relock(load_path, expect_path);
+      "readout_driver": test_readout_driver(load_path, expect_path);
+      "readout_case": test_readout_case(load_path, expect_path);
+      "readout_latency": test_readout_latency(load_path, expect_path);
+      "readout_steps": test_readout_steps(load_path, expect_path);
+      "readout_overrun": test_readout_overrun(load_path, expect_path);
       default:     check(1'b0, $sformatf("known test name '%s'", test_name));
     endcase
 
