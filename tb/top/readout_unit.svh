@@ -37,8 +37,6 @@
     return readout_states[index][readout_swap_state ? 2 - pin : pin - 1];
   endfunction
 
-  // Launch of the strobe, by port A's time base and reference edge
-  longint readout_launch_edge [longint];
   longint readout_strobe_cycle = -1;
 
   // Each pin moves 0.2 to 1.2 ns plus its skew after the falling edge, once
@@ -48,7 +46,6 @@
     readout_draws[0]++;
     readout_strobe_p = time_a != readout_strobe_cycle && readout_level(0, time_a);
     readout_strobe_cycle = time_a;
-    if (readout_strobe_p) readout_launch_edge[time_a] = reference_cycles;
   end
 
   always @(negedge `PORT_CLK) begin
@@ -75,6 +72,11 @@
   longint      readout_last_sampled = 0;
   bit          readout_sampled_any = 1'b0;
 
+  // Each strobe sample is dated by the reference edge that a pin launched
+  // 1.5 ns after it reaches at this port edge, as the trigger latency test
+  // launches its trigger, so the two latencies count from the same edge
+  longint      readout_sample_edge [longint];
+
   always @(posedge `PORT_CLK)
     if (`PORT_RESET !== 1'b1) begin
       readout_sampled_any = 1'b0;
@@ -89,6 +91,7 @@
         void'(readout_pending_overrun.pop_front());
       end
       if (readout_strobe_p === 1'b1) begin
+        readout_sample_edge[time_a] = $realtime - realtime'(reference_edge) > 1500 ? reference_cycles : reference_cycles - 1;
         readout_pending_time.push_back(time_a + 2);
         readout_pending_overrun.push_back(readout_sampled_any && time_a - readout_last_sampled < 4);
         readout_last_sampled = time_a;

@@ -130,12 +130,12 @@
           strobe_cycle += q;
           break;
         end
-      check(readout_launch_edge.exists(strobe_cycle), {what, ": strobe launched"});
+      check(readout_sample_edge.exists(strobe_cycle), {what, ": branch strobe sampled in its port cycle"});
       for (int p = 0; p < 2; p++)
-        latency[p].push_back(readout_launch_edge.exists(strobe_cycle) && first_nonzero_reference[p] >= 0
-                             ? first_nonzero_reference[p] - readout_launch_edge[strobe_cycle] : -1);
+        latency[p].push_back(readout_sample_edge.exists(strobe_cycle) && first_nonzero_reference[p] >= 0
+                             ? first_nonzero_reference[p] - readout_sample_edge[strobe_cycle] : -1);
       $display("%s: strobe sampled at time base %0d, branch target %0d and %0d reference cycles later, %0d and %0d ps after the edge",
-               what, 16'(strobe_cycle), latency[0][iteration], latency[1][iteration],
+               what, $unsigned(16'(strobe_cycle)), latency[0][iteration], latency[1][iteration],
                first_nonzero_phase[0], first_nonzero_phase[1]);
       check(latency[0][iteration] == expected && latency[1][iteration] == expected,
             $sformatf("%s: feedback latency %0d and %0d port cycles on ports A and B, %0d expected", what,
