@@ -72,10 +72,20 @@
   longint      readout_last_sampled = 0;
   bit          readout_sampled_any = 1'b0;
 
-  // Each strobe sample is dated by the reference edge that a pin launched
-  // 1.5 ns after it reaches at this port edge, as the trigger latency test
-  // launches its trigger, so the two latencies count from the same edge
+  // Each strobe and trigger sample is dated by the reference edge that a pin
+  // change launched 1.5 ns after it reaches at this port edge, and each pin
+  // cycle of the DAC ports by its reference cycle, so that both latencies
+  // count alike
   longint      readout_sample_edge [longint];
+  longint      trigger_sample_edge [longint];
+  longint      pin_reference [2][65536];
+
+  function automatic longint sample_edge();
+    return $realtime - realtime'(reference_edge) > 1500 ? reference_cycles : reference_cycles - 1;
+  endfunction
+
+  always @(receiver_a.cycles) pin_reference[0][receiver_a.label] = receiver_a.cycle_reference;
+  always @(receiver_b.cycles) pin_reference[1][receiver_b.label] = receiver_b.cycle_reference;
 
   always @(posedge `PORT_CLK)
     if (`PORT_RESET !== 1'b1) begin
@@ -90,8 +100,9 @@
         void'(readout_pending_time.pop_front());
         void'(readout_pending_overrun.pop_front());
       end
+      if (trig_p === 1'b1) trigger_sample_edge[time_a] = sample_edge();
       if (readout_strobe_p === 1'b1) begin
-        readout_sample_edge[time_a] = $realtime - realtime'(reference_edge) > 1500 ? reference_cycles : reference_cycles - 1;
+        readout_sample_edge[time_a] = sample_edge();
         readout_pending_time.push_back(time_a + 2);
         readout_pending_overrun.push_back(readout_sampled_any && time_a - readout_last_sampled < 4);
         readout_last_sampled = time_a;

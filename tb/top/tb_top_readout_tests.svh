@@ -3,7 +3,6 @@
   // Feedback latency steps in port cycles (engine document, "Feedback latency")
   localparam int STROBE_TO_STREAM = 2;
   localparam int STROBE_DELAY = 4;
-  localparam int TRIGGER_LATENCY = 134;
 
   localparam string READOUT_STEPS = "0:0:0,1:0:0,-1:0:0,0:1:0,0:-1:0,0:0:1,0:0:-1,0:2:2,0:-1:2,0:2:-1";
 
@@ -92,12 +91,20 @@
 
   // 15: strobe at the pins to the first sample of the branch target, over
   // engine resets, relocks and reference losses, on both ports in one cycle.
-  // The row gives w, the wait for the word boundary, from its case.
+  // The case starts its run on the trigger, so the trigger's own latency is
+  // measured alike, and the feedback latency must exceed it by 2 + 4 + w. The
+  // row gives w, the wait for the word boundary, from its case.
+  task automatic readout_latency_of(input int p, input longint sample_time, input longint sampled_edge,
+                                    output longint latency);
+    latency = pin_reference[p][16'(sample_time + OUTPUT_DELAY)] - sampled_edge;
+  endtask
+
   task automatic test_readout_latency(input string load_path, input string expect_path);
     bit ok;
-    longint base, strobe_cycle, expected;
-    longint latency [2][$];
-    int iterations, wait_cycles, outcome;
+    longint base, stream_time, strobe_cycle, trigger_cycle, branch_time, trigger_time, strobe_edge, trigger_edge;
+    longint trigger_latency [2][$];
+    longint feedback_latency [2][$];
+    int iterations, wait_cycles, outcome, branch_index;
     realtime offset;
     readout_pins_present(ok);
     if (!ok) return;
@@ -105,13 +112,26 @@
     ok = $value$plusargs("feedback_wait=%d", wait_cycles);
     check(ok, "feedback_wait given for the case");
     if (!ok) return;
-    expected = STROBE_TO_STREAM + STROBE_DELAY + wait_cycles + TRIGGER_LATENCY;
-    $display("feedback latency expected %0d port cycles: %0d + %0d + w %0d + %0d", expected, STROBE_TO_STREAM,
-             STROBE_DELAY, wait_cycles, TRIGGER_LATENCY);
     read_case(load_path, expect_path, ok);
     if (!ok) return;
-    check(load_readout_time.size() > 0, "the case has strobes");
-    if (load_readout_time.size() == 0) return;
+    check(load_readout_time.size() > 0 && load_triggers.size() > 0, "the case has a trigger and strobes");
+    if (load_readout_time.size() == 0 || load_triggers.size() == 0) return;
+
+    // the branch's strobe is the case's last, and its target's first sample
+    // the first that the model gives after zeros
+    stream_time = load_readout_time[load_readout_time.size() - 1];
+    for (int q = 3; q >= 0; q--)
+      if (load_readout_strobe[load_readout_strobe.size() - 1][q]) begin
+        stream_time += q;
+        break;
+      end
+    branch_time = stream_time + STROBE_DELAY + wait_cycles + awg_pkg::LATENCY;
+    trigger_time = load_triggers[0] + awg_pkg::LATENCY;
+    branch_index = int'(branch_time - expect_first);
+    check(branch_index > 0 && branch_index < expected.size() && expected[branch_index][15:0] != 16'd0
+          && expected[branch_index - 1][15:0] == 16'd0,
+          $sformatf("the model's first sample of the branch target is at %0d, the strobe's %0d + 4 + w %0d + L",
+                    branch_time, stream_time, wait_cycles));
     power_up(ok);
     if (!ok) return;
     mark_pins();
@@ -123,25 +143,34 @@
       readout_run(what, base);
       check_pins_clean(what);
 
-      // the branch's strobe is the case's last
-      strobe_cycle = base - STROBE_TO_STREAM + load_readout_time[load_readout_time.size() - 1] + readout_delay[0];
-      for (int q = 3; q >= 0; q--)
-        if (load_readout_strobe[load_readout_strobe.size() - 1][q]) begin
-          strobe_cycle += q;
-          break;
-        end
-      check(readout_sample_edge.exists(strobe_cycle), {what, ": branch strobe sampled in its port cycle"});
-      for (int p = 0; p < 2; p++)
-        latency[p].push_back(readout_sample_edge.exists(strobe_cycle) && first_nonzero_reference[p] >= 0
-                             ? first_nonzero_reference[p] - readout_sample_edge[strobe_cycle] : -1);
-      $display("%s: strobe sampled at time base %0d, branch target %0d and %0d reference cycles later, %0d and %0d ps after the edge",
-               what, $unsigned(16'(strobe_cycle)), latency[0][iteration], latency[1][iteration],
-               first_nonzero_phase[0], first_nonzero_phase[1]);
-      check(latency[0][iteration] == expected && latency[1][iteration] == expected,
-            $sformatf("%s: feedback latency %0d and %0d port cycles on ports A and B, %0d expected", what,
-                      latency[0][iteration], latency[1][iteration], expected));
+      strobe_cycle = base + stream_time - STROBE_TO_STREAM + readout_delay[0];
+      trigger_cycle = base + load_triggers[0];
+      ok = readout_sample_edge.exists(strobe_cycle) && trigger_sample_edge.exists(trigger_cycle);
+      check(ok, {what, ": trigger and branch strobe sampled in their port cycles"});
+      strobe_edge = ok ? readout_sample_edge[strobe_cycle] : 0;
+      trigger_edge = ok ? trigger_sample_edge[trigger_cycle] : 0;
+      for (int p = 0; p < 2; p++) begin
+        longint latency;
+        readout_latency_of(p, base + trigger_time, trigger_edge, latency);
+        trigger_latency[p].push_back(latency);
+        readout_latency_of(p, base + branch_time, strobe_edge, latency);
+        feedback_latency[p].push_back(latency);
+      end
+      $display("%s: strobe sampled at time base %0d, branch target %0d and %0d reference cycles later, trigger %0d and %0d",
+               what, $unsigned(16'(strobe_cycle)), feedback_latency[0][iteration], feedback_latency[1][iteration],
+               trigger_latency[0][iteration], trigger_latency[1][iteration]);
+      check(feedback_latency[0][iteration] == feedback_latency[1][iteration]
+            && trigger_latency[0][iteration] == trigger_latency[1][iteration],
+            {what, ": both ports emit the branch target and the trigger's first sample in the same cycle"});
+      check(feedback_latency[0][iteration] == feedback_latency[0][0] && trigger_latency[0][iteration] == trigger_latency[0][0],
+            $sformatf("%s: feedback latency %0d and trigger latency %0d as in iteration 0", what,
+                      feedback_latency[0][iteration], trigger_latency[0][iteration]));
+      check(feedback_latency[0][iteration] == trigger_latency[0][iteration] + STROBE_TO_STREAM + STROBE_DELAY + wait_cycles,
+            $sformatf("%s: feedback latency %0d is the trigger's %0d + %0d + %0d + w %0d", what,
+                      feedback_latency[0][iteration], trigger_latency[0][iteration], STROBE_TO_STREAM, STROBE_DELAY,
+                      wait_cycles));
       check(first_nonzero_phase[0] - first_nonzero_phase[1] < 200 && first_nonzero_phase[1] - first_nonzero_phase[0] < 200,
-            {what, ": both ports emit the branch target in the same part of the reference cycle"});
+            {what, ": both ports emit in the same part of the reference cycle"});
 
       // engine reset, reference loss and relock in turn
       case (iteration % 3)
@@ -171,7 +200,8 @@
       endcase
       mark_pins();
     end
-    $display("feedback latency %0d port cycles, %0d iterations", latency[0][0], iterations);
+    $display("feedback latency %0d port cycles with w = %0d, trigger latency %0d, %0d iterations", feedback_latency[0][0],
+             wait_cycles, trigger_latency[0][0], iterations);
   endtask
 
   // 16: each readout pin stepped by one port cycle against the others, within
