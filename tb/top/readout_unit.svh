@@ -79,13 +79,21 @@
   longint      readout_sample_edge [longint];
   longint      trigger_sample_edge [longint];
   longint      pin_reference [2][65536];
+  bit          pin_nonzero [2][65536];
 
   function automatic longint sample_edge();
     return $realtime - realtime'(reference_edge) > 1500 ? reference_cycles : reference_cycles - 1;
   endfunction
 
-  always @(receiver_a.cycles) pin_reference[0][receiver_a.label] = receiver_a.cycle_reference;
-  always @(receiver_b.cycles) pin_reference[1][receiver_b.label] = receiver_b.cycle_reference;
+  always @(receiver_a.cycles) begin
+    pin_reference[0][receiver_a.label] = receiver_a.cycle_reference;
+    pin_nonzero[0][receiver_a.label] = receiver_a.low_code != 16'd0 || receiver_a.high_code != 16'd0;
+  end
+
+  always @(receiver_b.cycles) begin
+    pin_reference[1][receiver_b.label] = receiver_b.cycle_reference;
+    pin_nonzero[1][receiver_b.label] = receiver_b.low_code != 16'd0 || receiver_b.high_code != 16'd0;
+  end
 
   always @(posedge `PORT_CLK)
     if (`PORT_RESET !== 1'b1) begin

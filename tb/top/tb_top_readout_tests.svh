@@ -91,12 +91,20 @@
 
   // 15: strobe at the pins to the first sample of the branch target, over
   // engine resets, relocks and reference losses, on both ports in one cycle.
-  // The case starts its run on the trigger, so the trigger's own latency is
-  // measured alike, and the feedback latency must exceed it by 2 + 4 + w. The
-  // row gives w, the wait for the word boundary, from its case.
+  // The case starts its run on the trigger with one word and plays zeros up to
+  // the branch, so the trigger's own latency is measured alike, and the first
+  // sample other than zero after that word must come 2 + 4 + w port cycles
+  // later than the trigger's latency. The row gives w, the wait for the word
+  // boundary, from its case.
   task automatic readout_latency_of(input int p, input longint sample_time, input longint sampled_edge,
                                     output longint latency);
     latency = pin_reference[p][16'(sample_time + OUTPUT_DELAY)] - sampled_edge;
+  endtask
+
+  task automatic first_nonzero_after(input int p, input longint sample_time, output longint found);
+    found = -1;
+    for (longint t = sample_time; t < sample_time + 1024 && found < 0; t++)
+      if (pin_nonzero[p][16'(t + OUTPUT_DELAY)]) found = t;
   endtask
 
   task automatic test_readout_latency(input string load_path, input string expect_path);
@@ -150,11 +158,13 @@
       strobe_edge = ok ? readout_sample_edge[strobe_cycle] : 0;
       trigger_edge = ok ? trigger_sample_edge[trigger_cycle] : 0;
       for (int p = 0; p < 2; p++) begin
-        longint latency;
+        longint latency, branch_seen;
         readout_latency_of(p, base + trigger_time, trigger_edge, latency);
         trigger_latency[p].push_back(latency);
-        readout_latency_of(p, base + branch_time, strobe_edge, latency);
-        feedback_latency[p].push_back(latency);
+        first_nonzero_after(p, base + trigger_time + 4, branch_seen);
+        check(branch_seen >= 0, $sformatf("%s: port %s sends the branch target", what, p ? "B" : "A"));
+        readout_latency_of(p, branch_seen, strobe_edge, latency);
+        feedback_latency[p].push_back(branch_seen >= 0 ? latency : -1);
       end
       $display("%s: strobe sampled at time base %0d, branch target %0d and %0d reference cycles later, trigger %0d and %0d",
                what, $unsigned(16'(strobe_cycle)), feedback_latency[0][iteration], feedback_latency[1][iteration],
