@@ -55,8 +55,11 @@ dac_a_clk_p$tr_io$IOL        X0/Y14/IOLOGICA          -0.046          0.104     
 dac_b_clk_p$tr_io$IOL        X126/Y14/IOLOGICA         -0.046          0.104        0.150
 ```
 
-The longest synchronizer on any seed was `hold_sync`, 1.90 to 2.16 ns against
-8 ns. The sample point lay 4.72 to 4.87 ns after the reference's rising edge on
+The longest synchronizer on every seed was `hold_sync`, at 1.90, 1.51, 1.45
+and 1.99 ns on seeds 2, 1, 3 and 4, against 8 ns. An earlier version of this
+record gave 1.90 to 2.16 ns, which is the range of run 5's passes and not of
+this run. The figures here come from a second `make full-seeds` of 22b126c
+made on 2026-12-21, whose clock figures and sample points equal those above. The sample point lay 4.72 to 4.87 ns after the reference's rising edge on
 the four seeds, 1.39 to 1.53 ns from the nearer edge against the 0.80 ns
 required. The gearbox lag of 0.150 ns at both ports is nextpnr's figure, which
 holds no delay for the bridge wire, divider or DCCA (clocking document,
