@@ -518,7 +518,7 @@ The figures below are from ``make test-top-long`` on those entries.
 ===================  ===========================  =========================================
 Added lag N          Random codes (seed 101)      Latency test (seed 102)
 ===================  ===========================  =========================================
-0 to 1,550 ps        pass                         pass (0 to 1,500 ps), 134 reference
+0 to 1,550 ps        pass                         pass (0 to 1,500 ps), 133 reference
                                                   cycles, both ports 1,100 ps after the edge
 1,600 to 3,200 ps    fail, port A never frames    fail, port A never frames (2,000 to
                                                   3,000 ps)

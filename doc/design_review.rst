@@ -270,7 +270,8 @@ Findings
        cycle of sampling phase, which gave 37 port cycles of margin instead of 30.
      - low
      - Both are counted. The worst case is 98 port cycles, 30 below the lead.
-     - Top-level ``latency`` tests, 134 reference cycles over resets and relocks
+     - Top-level ``latency`` tests, 133 reference cycles from the launching
+       edge over resets and relocks
    * - B1
      - A row matched its tag again one lap of the 16-bit time base later. With
        the engine held in reset for 68,098 port cycles, old samples came back

@@ -304,9 +304,9 @@ as a delayed strobe at ``T = s + 6``. A rule 1 jump on it lands on the first
 word boundary of the run at ``T`` or after, ``T + w`` with
 ``w = (p - T) mod 4``, whose first sample is due at the bridge at
 ``T + w + L``. The trigger input's trigger-to-first-sample latency at the
-pins, ``L`` with the input register and the output stage, is 134 port cycles
-in the top-level latency test (``runs/top-3.md``), and the readout pins have the
-same input register.
+pins, ``L`` with the input register and the output stage, is 133 port cycles
+in the top-level latency test, counted from the reference edge that launches
+the trigger, and the readout pins have the same input register.
 
 =============================================  ===========
 Step                                           Port cycles
@@ -314,11 +314,11 @@ Step                                           Port cycles
 State taken two cycles after the strobe        2
 Strobe delayed by one entry                    4
 Wait for the next word boundary, ``w``         0 to 3
-``L``, input register and output stage         134
-Strobe to first sample of the branch target    140 to 143
+``L``, input register and output stage         133
+Strobe to first sample of the branch target    139 to 142
 =============================================  ===========
 
-That is 933 to 953 ns. A waiting descriptor whose run starts on the delayed
+That is 927 to 947 ns. A waiting descriptor whose run starts on the delayed
 strobe has ``w = 0``. Like the trigger latency, it is the same after every
 reset and relock.
 
@@ -331,7 +331,7 @@ one-word descriptor 20, with ``jump_trigger``, source bit 9, ``branch`` and
 jump 8. The word at 1,009 has the window 1,006 to 1,009,
 so ``w = 2``, and it is decided at entry 1,008 and lands on descriptor
 ``{8[8:2], 2} = 10``. The first sample of descriptor 10 is due at the bridge at
-1,137 and leaves the pins 142 port cycles after the strobe, at 1,143. Had the
+1,137 and leaves the pins 141 port cycles after the strobe, at 1,142. Had the
 next strobe come 4 port cycles after this one, it would have been placed at
 stream cycle 1,007 in entry 1,004. Its bit 3 also lies above the anchor phase,
 so it enters ``S`` only for decisions from entry 1,012 on, and the branch at

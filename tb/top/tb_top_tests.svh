@@ -15,8 +15,11 @@
   task automatic trigger_on_reference(output longint edge_count, output longint sampled_time);
     triggers_by_time = 1'b0;
     @(posedge ref_clk_p);
-    edge_count = reference_cycles;
     #1500 trig_p = 1'b1;
+
+    // Read the count only now, because the clock process raises it in the
+    // edge's own time step and the order of the two is not defined.
+    edge_count = reference_cycles;
     // the same falling edge may or may not have updated time_a yet
     @(negedge `PORT_CLK);
     sampled_time = time_a + longint'(16'(`TIME_BASE - time_a_last));
