@@ -305,6 +305,8 @@
   reply_t       executed [int];
   int           next_tag = 0;
   int unsigned  arp_expected = 0;
+  realtime      arp_owed [$];
+  int unsigned  arp_dropped = 0;
 
   // Counts for the run log
   int unsigned frames_sent [FRAME_FAULTS];
@@ -332,6 +334,7 @@
     end
     if (meta.arp) begin
       arp_expected++;
+      arp_owed.push_back($realtime);
       return;
     end
     if (!meta.request || meta.fault > FRAME_BAD_MAGIC) return;
@@ -380,6 +383,11 @@
     model_in_reset = 1'b1;
     host_resets_seen++;
     foreach (expectations[i]) expectations[i].optional = 1'b1;
+
+    // ARP replies still owed are lost with the receive FIFO. One owed for
+    // over 100 us stays missing, so a port that never answers still fails.
+    while (arp_owed.size() != 0)
+      if ($realtime - arp_owed.pop_front() <= 100.0e6) arp_dropped++;
   endfunction
 
   // Nothing taken before the reset is answered after it, because the
@@ -413,6 +421,7 @@
   endfunction
 
   reply_t inbox [$];
+  reply_t reply_last;
 
   function automatic void match_reply(input reply_t reply);
     expectation_t expectation;
@@ -477,6 +486,7 @@
           link_fail($sformatf("unsequenced request with a payload answered with %0d", reply.status));
       default: ;
     endcase
+    reply_last = reply;
     inbox.push_back(reply);
   endfunction
 
@@ -554,8 +564,10 @@
           || field(frame, 28, 4) != STATION_IP || field(frame, 32, 4) != HOST_MAC[47:16]
           || field(frame, 38, 4) != HOST_IP)
         malformed("ARP reply");
-      else
+      else begin
         arp_replies++;
+        if (arp_owed.size() != 0) void'(arp_owed.pop_front());
+      end
       return;
     end
 
@@ -910,9 +922,10 @@
     $display("frames to the port:%s", mix);
     $display("network: %0d resent, %0d lost, %0d answers lost, %0d duplicates, %0d reordered, %0d stale sessions, %0d faulty copies, %0d stalls",
              attempts_resent, attempts_lost, attempts_deaf, duplicates_sent, reorders_sent, stale_sent, junk_sent, stalls);
-    $display("answers: %0d executed, %0d repeats, %0d refusals, %0d pings, %0d status blocks, %0d optional lost, %0d ARP of %0d",
+    $display("answers: %0d executed, %0d repeats, %0d refusals, %0d pings, %0d status blocks, %0d optional lost, %0d ARP of %0d, %0d dropped by resets",
              answers_seen[ANSWER_EXECUTE], answers_seen[ANSWER_REPLAY], answers_seen[ANSWER_REFUSAL],
-             answers_seen[ANSWER_STATE], answers_seen[ANSWER_STATUS], optional_lost, arp_replies, arp_expected);
+             answers_seen[ANSWER_STATE], answers_seen[ANSWER_STATUS], optional_lost, arp_replies, arp_expected,
+             arp_dropped);
     $display("frames from the port: %0d, %0d broadcasts, %0d cut by resets, worst answer %0.1f us after the last byte",
              frames_from_port, broadcasts_seen, frames_cut_by_reset, latency_worst / 1.0e6);
   endfunction
@@ -926,6 +939,8 @@
     check(frames_malformed == 0, $sformatf("every frame from the port well formed (%0d not)", frames_malformed));
     check(replies_wrong == 0, $sformatf("every answer as the protocol gives it (%0d not)", replies_wrong));
     check(owed == 0, $sformatf("every answer owed has come (%0d missing)", owed));
-    check(arp_replies == arp_expected, $sformatf("ARP requests answered (%0d of %0d)", arp_replies, arp_expected));
+    check(arp_replies + arp_dropped == arp_expected,
+          $sformatf("ARP requests answered (%0d of %0d, %0d dropped by host resets)", arp_replies, arp_expected,
+                    arp_dropped));
     check(latency_worst <= 100.0e6, $sformatf("answers within 100 us of the last byte (%0.1f us)", latency_worst / 1.0e6));
   endtask

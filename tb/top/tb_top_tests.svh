@@ -358,16 +358,51 @@
                {what, ": first access served or answered engine-in-reset"});
   endtask
 
-  // Exactly in a given host cycle, forced on the host port's request registers
-  task automatic first_access_forced(input string what, input bit expect_ok);
+  // Exactly in the first host cycle after an edge, forced on the host port's
+  // request registers
+  realtime engine_request_end = 0;
+  realtime engine_release = 0;
+  realtime engine_unblock = 0;
+
+  always @(negedge dut.engine_reset) engine_request_end = $realtime;
+  always @(posedge dut.engine_rst_n) engine_release = $realtime;
+  always @(negedge dut.engine_blocked) engine_unblock = $realtime;
+
+  task automatic first_access_forced(input string what, input bit expect_ok, input realtime edge_time);
     logic [63:0] rdata;
     logic [1:0] status;
     bit answered;
+    $display("%s: forced access %0.3f ns after the edge", what, ($realtime - edge_time) / 1000.0);
+    check($realtime > edge_time && $realtime - edge_time <= 8000,
+          {what, ": forced access in the first host cycle after the edge"});
     bus_access_forced(1'b0, global_register(0), '0, status, rdata, answered, 1'b1);
     $display("%s: forced access answered %0d, status %0d, data %016h", what, answered, status, rdata);
     check(answered, {what, ": forced access answered"});
     if (expect_ok) check(status === STATUS_OK && rdata === IDENTITY, {what, ": forced access served"});
     else check(status === STATUS_BUSY, {what, ": forced access refused busy"});
+  endtask
+
+  // The loader cannot place a request in a given cycle, so the access is
+  // forced. It is timed from the reset itself, because the write's answer can
+  // reach the host after the edge when the network stalls or loses it, and it
+  // takes a reset of its own, because the engine can leave reset before an
+  // access at the request's end is over.
+  task automatic engine_reset_forced(input int edge_kind, input string what, input bit expect_ok);
+    fork
+      reset_command(3'b001, {what, ": engine reset"});
+      begin
+        @(posedge dut.engine_reset);
+        case (edge_kind)
+          0: @(negedge dut.engine_reset);
+          1: @(posedge dut.engine_rst_n);
+          default: @(negedge dut.engine_blocked);
+        endcase
+        @(negedge dut.host_clk);
+        first_access_forced(what, expect_ok, edge_kind == 0 ? engine_request_end
+                                             : edge_kind == 1 ? engine_release : engine_unblock);
+        if (dut.engine_blocked !== 1'b0) @(negedge dut.engine_blocked);
+      end
+    join
   endtask
 
   // Where the first frame after a host reset meets the wire and the receive side
@@ -592,17 +627,35 @@
             "frame across a reset: first command of the new session executes");
     end
 
-    // host reset by a command, with traffic in the delay before it starts
+    // Host reset by a command, with traffic in the delay before it starts. The
+    // delay is timed from the write's answer on the wire, because the network
+    // can lose it on the way to the host. A host that lost it learns the new
+    // session from the refusal of its first frame and then reads back the
+    // control register, as after any bad-session.
     begin
       int cycles;
+      logic [31:0] number;
+      logic [63:0] rdata;
+      logic [1:0] status, write_status;
+      bit write_answered, answer_out;
+      realtime start;
       session = host_session;
-      reset_command(3'b010, "host reset by command");
+      number = host_next;
+      answer_out = 1'b0;
       traffic_on = 1'b1;
       fork
-        traffic();
         begin
+          bus_access(1'b1, CONTROL_REGISTER, 64'd2, write_status, rdata, write_answered);
+          traffic();
+        end
+        begin
+          start = $realtime;
+          while (!answer_out && dut.host_rst_n === 1'b1 && $realtime - start < 1.0e9) begin
+            @(posedge dut.host_clk);
+            answer_out = reply_last.command == (COMMAND_WRITE | 8'h80) && reply_last.session == session
+                         && reply_last.sequence_number == number;
+          end
           cycles = 0;
-          @(negedge dut.host_clk);
           while (dut.host_rst_n === 1'b1 && cycles < 5000) begin
             @(posedge dut.host_clk);
             cycles++;
@@ -614,8 +667,20 @@
           first_frame_after_host_reset("host reset by command", session);
         end
       join
-      $display("host reset by command: %0d host cycles after its answer arrived", cycles);
-      check(cycles >= 1 && cycles <= 4096, "host reset by command: after the answer is out, within 4,096 cycles");
+      $display("host reset by command: answer on the wire %0d, at the host %0d, reset %0d host cycles after it left",
+               answer_out, write_answered, cycles);
+      check(answer_out && cycles >= 1 && cycles <= 4096,
+            "host reset by command: after the answer is out, within 4,096 cycles");
+      if (write_answered)
+        check(write_status === STATUS_OK, "host reset by command: reset written to the control register");
+      else begin
+        bus_read(CONTROL_REGISTER, rdata, status);
+        $display("host reset by command: answer lost, session %0d after %0d, control register %016h", host_session,
+                 session, rdata);
+        check(host_session == (session == 16'hFFFF ? 16'd1 : session + 16'd1) && status === STATUS_OK
+              && rdata[1] == 1'b0,
+              "host reset by command: answer lost, the write settled by the new session with no reset waiting");
+      end
       check(led[0] === 1'b1, "host reset by command: ports stay on the reference");
     end
 
@@ -661,20 +726,11 @@
     end
 
     // Accesses in the exact cycles where the engine reset's request ends, the
-    // engine leaves reset and the crossing takes requests again. The loader
-    // cannot place a request in a given cycle, so these are forced.
-    begin
-      reset_command(3'b001, "engine reset for the forced accesses");
-      if (dut.engine_reset === 1'b1) @(negedge dut.engine_reset);
-      @(negedge dut.host_clk);
-      first_access_forced("engine reset request ended", 1'b0);
-      if (dut.engine_rst_n !== 1'b1) @(posedge dut.engine_rst_n);
-      @(negedge dut.host_clk);
-      first_access_forced("engine reset ended", 1'b0);
-      if (dut.engine_blocked !== 1'b0) @(negedge dut.engine_blocked);
-      @(negedge dut.host_clk);
-      first_access_forced("engine descriptors cleared", 1'b1);
-    end
+    // engine leaves reset and the crossing takes requests again, one engine
+    // reset each
+    engine_reset_forced(0, "engine reset request ended", 1'b0);
+    engine_reset_forced(1, "engine reset ended", 1'b0);
+    engine_reset_forced(2, "engine descriptors cleared", 1'b1);
 
     // the port domain's reset by force, outside a synchronization. Its only
     // source is a synchronization, so no pin or frame reaches it alone.
