@@ -168,3 +168,163 @@ None of the four misses is in the first-frame checks, and none was fixed here:
   gate-level bench and the other CI steps were not run.
 - The seed 148 run in the runner never reached the command and monitor resets, and the run alone
   stopped at the watchdog before them.
+
+## The four misses of seeds 139, 140, 145 and 148
+
+All four were bench faults, and the RTL is unchanged. We traced them on a copy of the bench at
+f5d4468 with prints at the engine reset's edges, the host resets, the network's draws and every
+ARP request and reply (not committed), run with `+frame_trace`. That copy failed exactly as the
+list above says.
+
+### Forced reads at the engine reset (139, 140)
+
+The bench started waiting for the edges only once the control write's answer was in. On both
+seeds the network lost that answer, so the host resent the write 150 µs later, got the saved
+response and placed the three reads after the clearing had ended:
+
+```
+1594488000 send 01 session 4 number 50, 16 bytes, FRAME_GOOD
+PROBE 1594488000 answer lost by the network (3)
+PROBE 1597890304 engine_reset rose
+PROBE 1598018303 engine_reset fell
+PROBE 1598079151 engine_rst_n rose
+1598656297 reply 81 session 4 status 0 number 50, 8 bytes
+PROBE 1611986146 engine_blocked fell
+1750567254 reply 81 session 4 status 0 number 50, 8 bytes
+FAIL engine reset request ended: forced access refused busy at 1750805252 ps
+```
+
+The trace also shows a weakness on every seed. The answer reaches the host about 640 ns after the
+16-cycle request ends, and after `engine_rst_n` rises, so even on a clean network the first two
+reads never landed on their edges (seed 145: request ended at 1,372,058 ns, answer at
+1,372,696 ns). They were refused busy only because the engine was still clearing.
+
+The fix waits for the edges in a process started beside the control write, so a stalled or lost
+answer no longer moves the reads. Each read is forced at the first falling host clock edge after
+its edge, and a new check fails when it is later than one host cycle
+(`forced access in the first host cycle after the edge`). Each read also gets an engine reset of
+its own. On the traced seeds `engine_rst_n` rose 61 ns after the request ended and a forced read
+takes about 52 ns, and by reading `awg_reset_sync` the rise can come up to one engine cycle
+sooner at another clock phase, which would push the second read past its edge. The busy and
+served checks are unchanged.
+
+### ARP reply dropped by a host reset (145)
+
+The ARP request's last byte was on the wire 175 ns before the command's host reset began, and the
+loader had not yet taken it from the receive FIFO:
+
+```
+PROBE 637862184 ARP request taken, arp 0 of 1
+PROBE 638036993 host_rst_n fell, arp 0 of 1
+PROBE 638172988 host_rst_n rose, arp 0 of 1
+```
+
+The ARP request goes through the receive FIFO and the loader like a command, and the host
+protocol document ("Processing and resets") drops the frames held there at a host-port reset. So
+the port is right. The bench now keeps the time of every ARP request it owes an answer to, and a
+host reset forgives a request owed for up to 100 µs, the bound the bench already sets on every
+answer. One owed for longer stays missing, so a port that never answers still fails. The check
+reads `ARP requests answered (5 of 6, 1 dropped by host resets)` on seed 145 now.
+
+### Lost answer to the host-reset write (148)
+
+The network lost the answer to the write of control bit 1 (session 3, number 1). The port sent it
+at 635.2 µs and reset 32 µs later, the host resent the write at 783.7 µs and got bad-session, and
+`reset_command` failed on that. Its caller then waited for a reset that had already happened
+until the watchdog:
+
+```
+620880000 send 01 session 3 number 1, 16 bytes, FRAME_GOOD
+PROBE 620880000 answer lost by the network (2)
+635192678 reply 81 session 3 status 0 number 1, 8 bytes
+PROBE 667193967 host_rst_n fell, arp 1 of 1
+783668000 send 01 session 3 number 1, 16 bytes, FRAME_GOOD
+786013367 reply 81 session 3 status 4 number 1, 8 bytes
+FAIL response to write 30080 at 786017307 ps
+```
+
+The port did what the interface document ("Host port registers", control bit 1) gives. The bench
+now times the reset's delay from the answer on the wire, whether or not the host hears it, and
+checks it as before. The host drops its wait when the reset starts, as it does for the traffic.
+Its first frame in the old session, still sent in the first receive clock cycle after the reset,
+is refused with bad-session, and the host takes the new session from that refusal. Where the
+answer never reached the host, it then reads back the control register, as the host protocol
+document ("Exactly-once rule") asks after bad-session, and the bench checks that the session moved
+by exactly one and bit 1 reads 0, so the reset ran once and nothing waits. Bit 2 reads 1 there,
+because the power-on PHY reset lasts 10 ms and the run ends at 6 ms.
+
+### Checks seen to fail
+
+Each new or changed check was run once on a bad input, built apart and not committed. A copy of
+the bench that forces each read 80 host cycles after its edge, which is about where the old bench
+put them on a clean network, fails seed 140:
+
+```
+engine reset request ended: forced access 643.995 ns after the edge
+FAIL engine reset request ended: forced access in the first host cycle after the edge at 1907591079 ps
+FAIL engine reset ended: forced access in the first host cycle after the edge at 2061518625 ps
+FAIL engine descriptors cleared: forced access in the first host cycle after the edge at 2091182570 ps
+resets: 249 passed, 3 failed, simulated 3275.4 us
+```
+
+A copy of the loader that skips every ARP record fails seed 145. The two requests owed when a host
+reset began are forgiven and the other four stay missing:
+
+```
+FAIL ARP requests answered (0 of 6, 2 dropped by host resets) at 3530425115 ps
+```
+
+A copy of the host port whose host-port reset starts 16 cycles after the write, before its answer
+can leave, fails seed 131:
+
+```
+host reset by command: answer on the wire 0, at the host 0, reset 0 host cycles after it left
+FAIL host reset by command: after the answer is out, within 4,096 cycles at 636846426 ps
+```
+
+A copy of the bench whose host resends the write blindly in the new session, which the host
+protocol document forbids, fails seed 148. The resend executes, so a second host reset drops the
+read-back and the session moves by two:
+
+```
+FAIL response to read 30080 at 843389964 ps
+host reset by command: answer lost, session 5 after 3, control register 0000000000000000
+FAIL host reset by command: answer lost, the write settled by the new session with no reset waiting at 843389964 ps
+```
+
+### Before and after
+
+The runs before are on the bench copy with prints at f5d4468, whose checks are those of f5d4468.
+The runs after are on commit adb2fba in the runner, four jobs, 853 s wall for the 22 runs.
+
+| Seed | Before | After |
+|---|---|---|
+| 139 | 242 passed, 2 failed (first two forced reads served) | 251 passed, 0 failed |
+| 140 | 243 passed, 2 failed (first two forced reads served) | 252 passed, 0 failed |
+| 145 | 247 passed, 1 failed (`ARP requests answered (4 of 5)`) | 255 passed, 0 failed (`5 of 6, 1 dropped by host resets`) |
+| 148 | `response to write 30080`, then the watchdog at 6,000 µs | 245 passed, 0 failed |
+| 131 to 138, 141 to 144, 146, 147, 149, 150 | pass (table above) | pass, 244 to 258 checks each |
+| `resets_seeds` 62, 63 | pass (table above) | 249 and 253 passed, 0 failed |
+
+On all 22 runs the 66 forced reads landed 0.92 to 7.88 ns after their edges, and the command's
+host reset began 4,001 host cycles after its answer left the port. Only seed 148 took the path
+where the host lost that answer, and only seed 145 had an ARP reply dropped by a host reset.
+
+`TOPTB_JOBS=4 make test-top` on adb2fba gives 36 passed, 0 failed, 540 s wall, with `resets`
+seed 61 at 245 passed, 0 failed. The `network_resets` row (seed 103, `+network=300`) also passes
+with 245 passed, 0 failed, 8,103.1 µs simulated.
+
+### Not run
+
+- The lost-answer path of the command's host reset ran on seed 148 alone, and the ARP reply
+  dropped by a host reset on seed 145 alone. Neither is placed by the bench, and both depend on
+  the network's draws.
+- The bench's host stops waiting for the write's answer when the host reset starts, which a real
+  host cannot see. It learns the new session from the refusal of its first frame rather than from
+  the session's first broadcast, because that frame must go out before the broadcast.
+- The forgiveness bound of 100 µs for an ARP reply is the bench's own answer bound, and no
+  document gives one for ARP.
+- Bit 2 of the control register is never seen to clear in this case, because the power-on PHY
+  reset outlasts the 6 ms run, so the read-back checks bit 1 only.
+- `make test-top-long` as a whole, the gate-level bench (which includes the changed
+  `tb/common/host_link.svh`), `make lint-top` and the other CI steps were not run.
