@@ -150,19 +150,29 @@ Each item is open, with its cause or reason. Figures name their run.
 8. **Frames at a host reset's end.** The bench checks a frame in the first
    receive clock cycle after each host reset (answered) and a frame whose
    delimiter is on the pins 161 to 348 ns before an `rst_n` release (dropped
-   whole), on 24 seeds (`runs/first-frame-1.md`). Frames whose delimiter is
-   within a cycle or two of the release are not placed. The bench's network
-   drops what it holds when a host reset starts, so queued frames no longer
-   arrive during one.
+   whole), and every one of 24 seeds passes (`runs/first-frame-1.md`). Frames
+   whose delimiter is within a cycle or two of the release are not placed. The
+   bench's network drops what it holds when a host reset starts, so queued
+   frames no longer arrive during one. The bench's host sees the reset
+   directly, which a real host cannot, and learns the new session from its
+   first frame's refusal rather than from the broadcast. An answer lost across
+   a host reset and an ARP reply dropped by one were each reached on one seed
+   only (148 and 145), by the network's random faults. The bench allows an
+   ARP reply 100 µs, a limit no document gives. Control bit 2 (PHY reset) is
+   never seen to clear in the `resets` run, whose 6 ms end before its 10 ms.
 9. **Cases forced rather than driven through frames.** The port domain's reset
    alone, three reads in the exact cycle an engine reset ends, engine resets
    at offsets from a write, and the hold in `hold_overtake` are forced,
-   because no frame can place them to a cycle (`runs/top-3.md`). The bench's
-   PHY ignores `phy_rst_n`, trace packets and broadcasts are never lost by its
-   network, and PLL lock times are 2 to 12 µs, far below the device's. The
-   SDRAM model's "no refresh" reports during host resets are not checked.
-   A reference monitor reset cannot occur alone, because its sources also
-   reset the host and engine.
+   because no frame can place them to a cycle (`runs/top-3.md`). The three
+   reads each take an engine reset of their own and are placed by its edge,
+   with their placement checked. Before that fix the first two were about
+   640 ns late on every seed, and refused only because the engine was still
+   clearing (`runs/first-frame-1.md`). The bench's PHY ignores `phy_rst_n`,
+   trace packets and broadcasts are never lost by its network, and PLL lock
+   times are 2 to 12 µs, far below the device's. The SDRAM model's "no
+   refresh" reports during host resets are not checked. A reference monitor
+   reset cannot occur alone, because its sources also reset the host and
+   engine.
 10. **Engine case gaps.** The case format has relocks and missing entries but
     no hold that lets the time base run on, because the bridges would miss
     rows. The model tool's own answers to timed reads around a relock are not
