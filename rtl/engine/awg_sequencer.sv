@@ -537,6 +537,14 @@ module awg_sequencer
                      : mode == MODE_RUN && chosen_bad ? state_due[phase]
                      : after_due;
 
+  // S and the pending state that a fault found a cycle late must leave. They
+  // are registered at every decision with the fault's phase and loaded when
+  // full_fault rises, which keeps the record checks off the boundary loop.
+  logic       fault_due, fault_pending_valid;
+  logic [1:0] fault_state, fault_pending_state;
+
+  assign fault_due = loading ? state_due[3] : state_due[phase];
+
   assign readout_open  = taken && (mode == MODE_LOAD || mode == MODE_WAIT || mode == MODE_RUN);
   assign readout_taken = readout_open && !(full_fault && !deferred);
   assign restart       = !stop && !(full_fault && !deferring)
@@ -578,6 +586,9 @@ module awg_sequencer
       readout_state       <= '0;
       pending_state_valid <= 1'b0;
       pending_state       <= '0;
+      fault_state         <= '0;
+      fault_pending_valid <= 1'b0;
+      fault_pending_state <= '0;
       delayed_strobe      <= '0;
       strobe_window       <= '0;
       jump_index          <= '0;
@@ -589,9 +600,17 @@ module awg_sequencer
 
       if (copy_enable[1]) jump_index <= copy_address[1];
 
+      fault_state         <= fault_due ? entry_state : state_later;
+      fault_pending_valid <= !fault_due && entry_strobe != 4'd0;
+      fault_pending_state <= entry_state;
+
       if (stop || restart) begin
         readout_state       <= '0;
         pending_state_valid <= 1'b0;
+      end else if (full_fault && !deferred) begin
+        readout_state       <= fault_state;
+        pending_state_valid <= fault_pending_valid;
+        pending_state       <= fault_pending_state;
       end else if (readout_taken && taken_due) begin
         readout_state       <= entry_state;
         pending_state_valid <= 1'b0;
