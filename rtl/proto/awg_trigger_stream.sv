@@ -215,6 +215,9 @@ module awg_trigger_stream (
       tick_time      <= '0;
       tick_epoch     <= '0;
       tick_trigger   <= '0;
+      tick_strobe    <= '0;
+      tick_state     <= '0;
+      tick_overrun   <= 1'b0;
     end else if (engine_hold) begin
       read_state     <= TRACK;
       read_pointer   <= '0;
