@@ -399,6 +399,8 @@ while entries are missing)
 waveform word issued at ``e``, primary or          corrected,          ``e + 8``
 continuation                                       uncorrected
 missing entry that faults a channel                tick_misses         ``e + 3``
+strobes and overrun bit of the entry of cycle      readout             ``e + 2``
+``e``
 state, fault cause and done after the entry of     status              ``e + 2``
 cycle ``e``, a stop accepted in ``e`` or a hold
 rising in ``e``

@@ -297,6 +297,7 @@ void Engine::fault(Channel &channel, int cause)
 {
     channel.state = state_faulted;
     channel.cause = cause;
+    channel.ended_cycle = clock_;
 }
 
 void Engine::schedule(int channel, int lag, uint32_t corrected, uint32_t uncorrected, uint64_t words)
@@ -339,6 +340,8 @@ void Engine::advance()
         }
         if (pending.channel < 0) {
             tick_misses_ = saturating_add(tick_misses_, pending.misses);
+            strobes_ = uint16_t(strobes_ + pending.strobes);
+            overruns_ = uint16_t(std::min<uint32_t>(overruns_ + pending.overruns, UINT16_MAX));
             continue;
         }
         Channel &channel = channels_[pending.channel];
@@ -432,7 +435,7 @@ Row Engine::step(const Entry *entry)
 
     // Missing entry
     if (!entry) {
-        bool active = false;
+        unsigned active = 0;
         for (int index = 0; index < channel_count; ++index) {
             Channel &channel = channels_[index];
             if (!(enable_ >> index & 1))
@@ -441,11 +444,11 @@ Row Engine::step(const Entry *entry)
             // channel counts a miss only once it has taken an entry since
             if (channel.state == state_running || (channel.state == state_waiting && channel.stream_seen)) {
                 fault(channel, fault_empty);
-                active = true;
+                active |= 1u << index;
             }
         }
         if (active)
-            pending_.push_back({clock_ + lag_misses, -1, 0, 0, 0, 1});
+            pending_.push_back({clock_ + lag_misses, -1, 0, 0, 0, 1, active});
         previous_trigger_ = 0;
         for (Channel &channel : channels_) {
             channel.strobe_taken = 0;
@@ -464,9 +467,9 @@ Row Engine::step(const Entry *entry)
 
     uint8_t trigger = entry->trigger & 0xF;
     uint8_t strobe = entry->strobe & 0xF;
-    strobes_ = uint16_t(strobes_ + __builtin_popcount(strobe));
-    if (entry->overrun && overruns_ != UINT16_MAX)
-        ++overruns_;
+    if (strobe || entry->overrun)
+        pending_.push_back({clock_ + lag_readout, -1, 0, 0, 0, 0, 0,
+                            uint32_t(__builtin_popcount(strobe)), entry->overrun ? 1u : 0u});
     row.valid = true;
     row.time = uint16_t(entry->time + latency);
     row.epoch = entry->epoch;
@@ -640,6 +643,7 @@ void Engine::decide(Channel &channel, uint8_t trigger)
     if (d.control & flag_last) {
         channel.state = state_idle;
         channel.done = true;
+        channel.ended_cycle = clock_;
         return;
     }
     select(channel, (channel.current + 1) % descriptor_count, 0, false);
@@ -791,6 +795,20 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
                 channel.state = state_idle;
                 channel.readout = 0;
                 channel.pending_valid = false;
+
+                // A stop accepted in the cycle of an entry wins over that
+                // entry's end, fault or missing entry, so none is recorded
+                if (channel.ended_cycle == clock_) {
+                    channel.done = false;
+                    channel.cause = 0;
+                    unsigned bit = 1u << (&channel - channels_.data());
+                    for (Pending &pending : pending_)
+                        if (pending.channel < 0 && pending.cycle == clock_ + lag_misses
+                            && (pending.missed_by & bit)) {
+                            pending.missed_by &= ~bit;
+                            pending.misses = pending.missed_by ? pending.misses : 0;
+                        }
+                }
             } else if ((data & 1) && channel.state == state_idle) {
                 rearm(channel);
                 channel.armed_by_command = true;

@@ -37,6 +37,7 @@ constexpr int lag_fetch = 5;
 constexpr int lag_pulse = 3;
 constexpr int lag_misses = 3;
 constexpr int lag_status = 2;
+constexpr int lag_readout = 2;
 
 // Fault causes
 constexpr int fault_overflow = 1;
@@ -244,6 +245,9 @@ private:
         uint32_t uncorrected;
         uint64_t words;
         uint32_t misses;
+        unsigned missed_by = 0;
+        uint32_t strobes = 0;
+        uint32_t overruns = 0;
     };
 
     struct FetchErrors {
@@ -282,6 +286,7 @@ private:
         bool stream_seen = false;
         int cause = 0;
         bool done = false;
+        uint64_t ended_cycle = UINT64_MAX;
         uint64_t armed_cycle = 0;
         bool armed_by_command = false;
         uint32_t corrected_backlog = 0;

@@ -49,8 +49,10 @@ unsigned status_state(Engine &engine, int channel)
     return unsigned(read(engine, register_address(channel, reg_status)) >> 12 & 3);
 }
 
+// The readout counts land lag_readout cycles after their entry
 uint64_t readout_counts(Engine &engine)
 {
+    engine.idle(lag_readout);
     return read(engine, global_address(global_readout));
 }
 
