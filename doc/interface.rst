@@ -377,10 +377,14 @@ Strobe while a channel is idle, faulted or         counted, not taken by that ch
 disabled                                           kept and its delayed strobe never acts on it
 Arm, and a strobe in an entry before the first     counted, not taken, so ``S`` is 0 at the first
 entry after the arm                                entry and the strobe never acts on the channel
-Strobe in the first entry after an arm or hold     taken, ``S`` loaded after that entry's decision
-                                                   (the channel waits, so ``p`` is 3), and its
-                                                   delayed strobe can start the first run in the
-                                                   next entry
+Strobe in the first entry after an arm or hold     taken after that entry's decision with the
+                                                   ``p`` it leaves. That is 3 while the channel
+                                                   still waits, so ``S`` is loaded and the delayed
+                                                   strobe can start the first run in the next
+                                                   entry. When a trigger input bit of the same
+                                                   entry starts the run, ``p`` is that run's
+                                                   phase, and a strobe above it waits in the
+                                                   pending state.
 Hold high or rising in the cycle of an entry with  the entry is ignored, so the strobe is neither
 a strobe                                           counted nor taken and never acts. Every channel
                                                    the hold re-arms has ``S`` = 0.
