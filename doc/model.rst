@@ -97,8 +97,14 @@ cycles in which the time base runs, so case time ``TIME + L`` is time base 0 of
 the new lap, every later time in the case is counted on from there, and the
 entries in between carry no triggers that the engine sees. Hold falls as the
 time base restarts, and the first entry of the new lap follows after the
-stream's gap of a few cycles. Relocks must lie more than ``L`` apart and end
-before ``end``. The port cycles from ``TIME + L`` to ``TIME + 2L`` are zero,
+stream's gap of a few cycles. A relock must come at least ``L`` into its lap
+(case time ``L`` for the first, ``L`` after the previous lap's time base 0 for
+the others) and end before ``end``, and the tool refuses any other. The bridge
+restarts its sweep at the row of time ``L`` on every hold, one row per engine
+cycle, so an earlier hold can clear rows that the ports have not yet played.
+In the prototype the relock resets the ports, which then send mid-scale, so
+those rows would not be played at all. For example, ``trigger 20`` with
+``relock 40`` is refused, and ``relock 128`` is the first allowed. The port cycles from ``TIME + L`` to ``TIME + 2L`` are zero,
 because no row of the new lap is due yet. For example, with ``relock 200`` the
 engine takes entries up to time 196, the ports emit rows up to port cycle 327,
 and a trigger at 400 is port cycle 72 of the new lap, whose first sample

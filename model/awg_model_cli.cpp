@@ -293,9 +293,6 @@ Case Parser::parse()
             uint64_t time = entry_time(words[1]);
             if (time == 0)
                 fail("relock at time 0");
-            for (uint64_t other : case_.relocks)
-                if (time <= other + awg::latency && other <= time + awg::latency)
-                    fail("relocks must be more than L apart");
             case_.relocks.insert(time);
         } else if (keyword == "miss") {
             need(words, 2, 2);
@@ -337,6 +334,17 @@ Case Parser::parse()
     if (!case_.has_end)
         throw CaseError(path_ + ": no end statement");
     case_.place_strobes();
+
+    // The bridge restarts its sweep at the row of time L on every hold, and
+    // in the prototype the relock resets the ports. A relock earlier than L
+    // into its lap would lose rows still due, so such a case is refused.
+    uint64_t lap_start = 0;
+    for (uint64_t time : case_.relocks) {
+        if (time < lap_start + awg::latency)
+            throw CaseError(path_ + ": relock at " + std::to_string(time) + " is less than L after its lap starts at "
+                            + std::to_string(lap_start));
+        lap_start = time + awg::latency;
+    }
     for (uint64_t time : case_.relocks)
         if (time + awg::latency >= case_.end)
             throw CaseError(path_ + ": relock at " + std::to_string(time) + " does not end before the end");
