@@ -117,9 +117,11 @@ Findings
        sequencer's RAM, far over a tenth of its size.
      - medium
      - Decision copies hold only the 64 bits a boundary needs. The readout branch
-       reuses the jump candidate's read port with the state added to the target.
-     - Resource report of the sequencer before and after the readout branch (not
-       built yet)
+       reuses the jump candidate's read port, with the state in the target's two
+       low bits, and the three source bits ride in spare decision record bits.
+     - ``make size-sequencer``: four channels grow from 10,044 to 10,712 LUT4
+       (6.7%) and keep 32 EBR (``runs/readout-review-1.md``). The release run
+       gives the final figures.
    * - S1
      - A jump out of a loop left its counter on the stack, so the loop ran 7
        passes instead of 10 when entered again. Clearing the stack on every jump
@@ -320,11 +322,12 @@ Findings
        trigger one entry later. The jump copy is read with ``{jump[8:2], S}``
        in the cycle in which ``S`` is loaded (engine document, "Readout-state
        branch").
-     - Planned, not yet run: model cases ``branch_strobe_phases`` (a strobe at
-       each cycle of the window before and at a branch boundary, each anchor
-       phase), ``branch_after_state_change`` (a trigger-input jump one and two
-       entries after a state change) and ``branch_one_word`` (one-word branch
-       descriptors back to back), each in ``make test-engine`` against the RTL
+     - Engine cases ``branch_boundary_phase0`` to ``3`` (a strobe at each of
+       the eight stream cycles around a branch boundary, each anchor phase),
+       ``trigger_jump_after_state_change`` and ``branch_back_to_back``, which
+       pass against the RTL in ``make test-engine`` (``runs/readout-model-1.md``,
+       ``runs/readout-review-1.md``). A planted copy that never reads the jump
+       copy again when ``S`` moves fails the rate run (``runs/rate-2.md``).
    * - F2
      - The four branch targets could not rejoin. They are adjacent and the
        engine had no unconditional jump, so handler 8 fell through into handler
@@ -335,9 +338,11 @@ Findings
        trigger. It is rule 3, after the triggered jumps and before the loop
        end, ``last`` and the fall-through, and it pops the loop stack by range
        like any jump.
-     - Planned, not yet run: model and top-level case ``branch_rejoin`` with
-       four handlers of different lengths rejoining one descriptor inside a
-       three-deep loop, for each state
+     - Case ``handlers_rejoin_three_deep``, four handlers of 1 to 4 words
+       rejoining inside a three-deep loop, each state twice, passes in ``make
+       test-engine`` and through the pins in ``make test-top``
+       (``runs/readout-top-1.md``). The rate run rejoins 23,000 to 26,000 times
+       per channel (``runs/rate-2.md``).
    * - F3
      - State and strobe sampled on separate pins could be taken in different
        port cycles. With the strobe and state changing on one edge that falls
@@ -348,9 +353,11 @@ Findings
        strobes at least 4 port cycles apart. The port takes the state two port
        cycles after the strobe and delays the strobe to match, so a slip of one
        port cycle of any pin takes the same result.
-     - Planned, not yet run: top-level case ``readout_slip`` stepping each
-       readout pin by one port cycle against the others and requiring the same
-       branch. The readout budget in "I/O timing" closes on assumed figures.
+     - Top-level ``readout_steps`` steps each readout pin by whole port cycles
+       and up to 1,700 ps against the others and requires the same branches.
+       It passes in ``make test-top``, and fails with two state pins swapped or
+       a state pin 3 cycles late (``runs/readout-top-1.md``). The readout
+       budget in "I/O timing" closes on assumed figures.
    * - F4
      - ``jump + S`` and ``{jump[8:2], S}`` disagreed on a miscorrected record.
        Jump 8 with data bits 40, 46 and 47 flipped gives syndrome 44, data bit
@@ -360,8 +367,9 @@ Findings
      - The target is ``{jump[8:2], S}`` for every decoded record, and a write
        of a branch descriptor whose jump is not a multiple of 4 is refused
        with bad data.
-     - Planned, not yet run: model case ``ecc_branch_three_bits`` with that
-       flip in ``make test-model`` and ``make test-engine``
+     - Case ``branch_three_bit_flip`` lands on descriptor 2 in ``make
+       test-model`` and ``make test-engine``, and ``make test-model`` requires
+       a model with ``jump + S`` to miss it.
    * - F5
      - The port's overrun count was lost and never crossed. Every
        synchronization resets the port domain, so a relock zeroed it, and no
@@ -369,9 +377,10 @@ Findings
      - low
      - An overrun bit rides in the entry, and the engine counts it with the
        strobes in global register 0x06, cleared only by an engine reset.
-     - Planned, not yet run: top-level case ``readout_overrun_relock`` with two
-       strobes in one entry before and after a relock, reading 0x06 over the
-       host port
+     - Top-level ``readout_overrun`` sends two strobes in one entry before and
+       after a relock and reads 0x06 and every channel's ``S`` over the host
+       port. It passes in ``make test-top`` and fails with two state pins
+       swapped (``runs/readout-top-1.md``).
    * - F6
      - A strobe-triggered branch can take the next result's state. With
        strobes 4 port cycles apart, the first at stream cycle 1,003 (bit 3 of
@@ -387,5 +396,6 @@ Findings
        ``t`` and anchor phase ``p``. A strobe above the anchor phase waits in a
        pending state for one entry. That costs three flip-flops per channel,
        and the readout unit keeps its spacing of 4 port cycles.
-     - Planned, not yet run: model case ``branch_strobe_spacing`` with strobes
-       4 to 7 port cycles apart at every anchor phase and strobe bit
+     - Case ``branch_strobe_spacing``, strobes 4 to 7 stream cycles apart at
+       every anchor phase and strobe bit, passes in ``make test-engine``. The
+       rate run sends 625,169 strobes 4 cycles apart (``runs/rate-2.md``).
