@@ -30,13 +30,13 @@ coverage-build: $(COVERAGE_TOP_BIN) $(COVERAGE_TOP_X_BIN) $(COVERAGE_PRIMITIVES_
 
 $(COVERAGE_TOP_BIN): $(COVERAGE_TOP_SOURCES)
 	mkdir -p $(@D)
-	verilator --binary --timing --coverage-line -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing --coverage-line -j 8 $(TOPTB_WARNINGS) $(TOPTB_DEFINES) --timescale 1ps/1ps \
 		--top-module tb_top -Itb/top --Mdir $(@D) -o tb_top $(TOPTB_RTL) $(TOPTB_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
 $(COVERAGE_TOP_X_BIN): $(COVERAGE_TOP_SOURCES)
 	mkdir -p $(@D)
-	verilator --binary --timing --coverage-line -j 8 $(TOPTB_WARNINGS) --timescale 1ps/1ps \
+	verilator --binary --timing --coverage-line -j 8 $(TOPTB_WARNINGS) $(TOPTB_DEFINES) --timescale 1ps/1ps \
 		--x-initial unique --x-assign unique \
 		--top-module tb_top -Itb/top --Mdir $(@D) -o tb_top $(TOPTB_RTL) $(TOPTB_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
@@ -114,8 +114,12 @@ COVERAGE_REPORT = $(PYTHON) flow/coverage_report.py --threshold $(COVERAGE_THRES
 	top=$(COVERAGE_OUT)/data/top engine=$(COVERAGE_OUT)/data/engine \
 	host=$(COVERAGE_OUT)/data/host trace=$(COVERAGE_OUT)/data/trace
 
+# A failed run leaves lines uncovered that the figure would count, so the
+# target fails on it after the report.
 coverage: coverage-runs
 	$(COVERAGE_REPORT)
+	@! grep -h "^FAIL" $(COVERAGE_OUT)/runs/top.log $(COVERAGE_OUT)/runs/engine.log \
+		$(COVERAGE_OUT)/runs/host.log $(COVERAGE_OUT)/runs/trace.log || { echo "coverage: the runs above failed"; exit 1; }
 
 # the report alone, on the data of the last runs
 coverage-report:
