@@ -10,8 +10,8 @@ the reference for the phase check are at fixed sites as well. The rules are in
 ``constraints/floorplan.tsv``, and ``flow/floorplan.py`` applies them as a
 nextpnr pre-place script. Coordinates are nextpnr tile columns (X, 0 to 126,
 left to right) and rows (Y, 0 to 95, top to bottom).
-The placement of release 1.0 (seed 2) is pictured in ``runs/release-1.0.png``,
-and every seed of that run placed with these rules (``runs/release-1.0.md``).
+The placement of release 2.0 (seed 2) is pictured in ``runs/release-2.0.png``,
+and every seed of that run placed with these rules (``runs/release-2.0.md``).
 
 Why the block RAMs are bound
 ----------------------------
@@ -144,26 +144,28 @@ Placement as built
 ------------------
 
 The table gives, for each unit, the number of placed cells, their mean tile and
-the columns and rows they span, from seed 2 of the second pass of
-``runs/full-2026-12-20-4.md``. ``flow/placement_png.py`` prints it and draws the
-picture in the run record.
+the columns and rows they span, from seed 2 of ``runs/release-2.0.md``.
+``flow/placement_png.py`` prints it and draws the picture in the run record.
 
 ================  ======  ===========  =========  =======
 Unit              Cells   Centre X,Y   Columns    Rows
 ================  ======  ===========  =========  =======
-channel 0         8,338   37,40        4-77       19-68
-channel 1         7,897   31,67        4-71       25-93
-channel 2         7,728   90,39        50-120     21-64
-channel 3         9,186   86,66        17-119     25-92
-engine, shared    4,389   63,52        20-117     19-85
-port A            301     19,23        2-59       17-28
-port B            301     99,24        58-121     21-35
-host port         6,449   63,16        41-108     2-72
-trace store       1,473   108,70       62-124     9-85
-trace FIFO        418     117,72       74-122     59-82
+channel 0         9,159   39,40        4-111      17-84
+channel 1         9,207   36,66        3-93       23-93
+channel 2         8,045   87,40        17-120     21-69
+channel 3         8,426   87,68        18-118     24-92
+engine, shared    4,034   59,53        17-118     15-78
+port A            334     21,22        4-58       17-27
+port B            334     93,23        48-120     20-28
+trigger stream    644     41,20        12-50      17-26
+bus crossing      457     62,37        24-97      26-68
+clocking unit     956     66,23        0-126      4-94
+host port         6,473   66,15        45-87      2-36
+trace store       1,936   102,61       55-124     9-85
+trace FIFO        430     118,71       73-123     59-82
 ================  ======  ===========  =========  =======
 
-Each channel now fills its own quadrant, and each port's logic sits beside its
-pins. The host port spreads from the top edge down the middle of the die,
-between the two upper channels, and the trace store and its FIFO sit in the
-lower right next to the SDRAM pins.
+Each channel fills its own quadrant, and each port's logic sits beside its
+pins, with the trigger stream and the readout capture next to port A. The host
+port keeps to the top of the die above the two upper channels, and the trace
+store and its FIFO sit in the lower right next to the SDRAM pins.

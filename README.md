@@ -11,20 +11,21 @@ capture, and carries the host port (`rtl/host/`) and the SDRAM trace store
 (`rtl/trace/`).
 
 Each channel walks linked descriptors with nested loops, triggered and
-conditional jumps and trigger waits, fetches four 16-bit samples per 37.5 MHz
-cycle from SECDED-protected banks, crossfades segment boundaries, mixes with a
-phase-continuous NCO and scales, giving 150 MS/s per channel. Every sample
-carries a time, so both DAC ports emit it in a fixed port cycle after its
-trigger, whatever the clock crossings took.
+conditional jumps, trigger waits and branches on a readout unit's two-bit
+state. It fetches four 16-bit samples per 37.5 MHz cycle from SECDED-protected
+banks, crossfades segment boundaries, mixes with a phase-continuous NCO and
+scales, giving 150 MS/s per channel. Every sample carries a time, so both DAC
+ports emit it in a fixed port cycle after its trigger, whatever the clock
+crossings took.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/engine.rst` | engine behaviour: descriptors, sequencing, crossfade, SECDED, NCO, rows, bridge |
+| `doc/engine.rst` | engine behaviour: descriptors, sequencing, readout-state branch, crossfade, SECDED, NCO, rows, bridge, when counts become visible |
 | `doc/interface.rst` | pins, engine and bridge ports, register maps, counters, where requests meet |
-| `doc/clocking.rst` | clock tree, port synchronization, phase check, crossings, resets, reference loss, latency, DAC port format, gearbox window |
-| `doc/io_timing.rst` | timing budgets of the DAC ports, reference, trigger and RGMII |
+| `doc/clocking.rst` | clock tree, port synchronization, phase check, readout capture, crossings, resets, reference loss, latency, DAC port format, gearbox window |
+| `doc/io_timing.rst` | timing budgets of the DAC ports, reference, trigger, readout input and RGMII |
 | `doc/host_protocol.rst` | UDP command protocol, sessions, status broadcast, trace readback |
 | `doc/trace.rst` | trace record packing, SDRAM organization, bandwidth and the SDRAM budget |
 | `doc/model.rst` | reference model and the test-case format |
@@ -39,7 +40,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog, g++ and Python 3. A clean-clone run on commit 22b126c took 34 minutes
+Verilog, g++ and Python 3. A clean-clone run on commit 3fb6d71 took 21 min 48 s
 on 15 cores while the release run shared the machine. The full-size runs are
 one target, `make full`, outside CI. Other targets:
 
@@ -48,72 +49,75 @@ one target, `make full`, outside CI. Other targets:
 | `make ci` | documents, constraints, flow report and pin plan checks, lint, model and protocol tests, engine against model, unit benches, top-level bench over RGMII, four-state run, planted faults, synthesis and packing of the whole design |
 | `make full` | every full-size run below, as made for a release |
 | `make full-seeds` | synthesis, then place, route and pack on seeds 2, 1, 3 and 4 side by side, each bounded in time and reported pass or fail with its reason |
-| `make rate-run` | full-length engine run against the model, 1.4 million entries on four channels |
+| `make rate-run` | full-length engine run against the model, 1.7 million entries on four channels, with readout branches at every word in 0.3 million of them |
 | `make test-top-long` | the long group of the top-level bench |
 | `make trace-full` | the whole 64 MB of SDRAM captured and read back over UDP against the model |
 | `make nco-metrics` | phase error across hops and spur level, quoted from the model |
 | `make coverage`, `make gatesim` | line coverage of the RTL, smoke test of the synthesized netlist |
+| `make size-sequencer` | the sequencer of four channels now and at release 1.0, within a tenth and with no EBR added (also in CI) |
+| `make test-top-readout` | the readout group of the top-level bench |
 | `make ooc-engine`, `make ooc-port`, `make ooc-host-seeds` | out-of-context timing of the engine, the port logic and the host clock's logic |
 | `make model` | Murphi model of the host command protocol (Debian's rumur, outside CI) |
 
 ## Status
 
-Release 1.0 is commit 22b126c. The figures below come from the run named in
-the last column. `runs/release-1.0.md` is the full-size run of that commit
-from a clean checkout with an empty build folder. Rows that name a make
+Release 2.0 is commit 3fb6d71. It adds the branch on the readout unit's
+two-bit state to release 1.0 (22b126c). The figures below come from the run
+named in the last column. `runs/release-2.0.md` is the full-size run of that
+commit from a clean checkout with an empty build folder. Rows that name a make
 target pass in CI on that commit.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock, hold included, on the committed seed and one other, all four seeds reported, no allow-fail option | seeds 2 and 3 meet every clock with no hold violation (host clock 133.10 and 129.52 MHz against 125, port clock 194.89 and 186.99 against 150, engine clock 56.00 and 57.41 against 37.5); seeds 1 and 4 miss the host clock at 124.50 and 124.39 MHz | `runs/release-1.0.md` |
-| Bitstream packs | on all four seeds | `runs/release-1.0.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | longest synchronizer 1.90 ns against its 8 ns bound (seed 2), each crossing's bound in the clocking document | `runs/release-1.0.md` |
-| Phase check's sample point keeps its margin | 4.72 to 4.87 ns after the reference edge, 1.39 to 1.53 ns from the nearer edge against 0.80 ns | `runs/release-1.0.md` |
-| Every port has its pin and I/O standard | 100 ports of `awg_top` and the 3 planned readout pairs, plan checked against the device database | `make pinplan`, `doc/pinplan.rst` |
-| Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps and hops | 55 cases, every row, trace record, register and port sample compared | `make test-engine` |
-| No lane or bridge underflow at 150 MS/s on four channels, full memories | 1,597,181 engine cycles, 0 underflows, 0 missing entries | `runs/release-1.0.md` |
-| Phase error across hops, quoted from the model | pi/8192 rad (0.022 degree) against pi/4096 | `runs/release-1.0.md` |
-| Worst NCO spur | -74.35 dBc against -70 dBc | `runs/release-1.0.md` |
-| Trigger-to-first-sample latency fixed over resets and relocks, both ports in the same cycle | 134 reference cycles over engine resets and relocks | `make test-top`, `runs/top-3.md` |
+| Every clock, hold included, on the committed seed and one other, all four seeds reported, no allow-fail option | all four seeds meet every clock with no hold violation: host clock 135.15 to 143.25 MHz against 125, port clock 184.43 to 206.48 against 150, engine clock 52.05 to 53.21 against 37.5, RGMII receive 179.57 to 188.43 against 125 | `runs/release-2.0.md` |
+| Bitstream packs | on all four seeds | `runs/release-2.0.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | longest synchronizer 1.41 to 1.97 ns against its bound of 6.67 or 8 ns on the four seeds, each crossing's bound in the clocking document | `runs/release-2.0.md` |
+| Phase check's sample point keeps its margin | 4.76 to 4.87 ns after the reference edge, 1.42 to 1.53 ns from the nearer edge against 0.80 ns | `runs/release-2.0.md` |
+| Every port has its pin and I/O standard | 103 ports of `awg_top`, the readout pairs in bank 6 at 2.5 V, plan checked against the device database and every port against the constraints | `make pinplan`, `make synth-pack`, `doc/pinplan.rst` |
+| Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps, hops, holds and readout branches | 83 cases, every row, trace record, register and port sample compared, counts in the cycle the engine document gives | `make test-engine` |
+| Readout-state branch: F1 to F6 of the design review, each with a passing named test | every row's test passes (`doc/design_review.rst`) | `make test-engine`, `make test-top`, `runs/readout-top-1.md` |
+| Readout branch within a tenth of the sequencer, no EBR added | LUT4 +6.7%, flip-flops +3.6%, EBR unchanged, for four channels | `make size-sequencer`, `runs/release-2.0.md` |
+| No lane or bridge underflow at 150 MS/s on four channels, full memories, with branches at every word | 1,897,183 engine cycles, 0 underflows, 0 missing entries, 313,226 to 357,258 branch jumps per channel | `runs/release-2.0.md` |
+| Phase error across hops, quoted from the model | pi/8192 rad (0.022 degree) against pi/4096 | `runs/release-2.0.md` |
+| Worst NCO spur | -74.35 dBc against -70 dBc | `runs/release-2.0.md` |
+| Trigger-to-first-sample latency fixed over resets and relocks, both ports in the same cycle | 133 reference cycles from the edge that launches the trigger, over engine resets and relocks | `make test-top` |
+| Feedback latency fixed over resets and relocks, both ports in the same cycle | strobe to the branch target's first sample 139 port cycles with no wait for a word boundary and 142 with three, over engine resets, reference losses and relocks | `make test-top`, `runs/readout-top-1.md` |
 | Mid-scale within 1 µs of reference loss, host port running | 357 to 456 ns after the last reference edge | `runs/top-1.md`, `make test-top` |
-| Trace readback matches the model sample for sample | the whole 64 MB, 16,777,216 words in 65,536 packets over UDP, with refresh and every bank and row | `runs/release-1.0.md`, `runs/trace-full-1.md` |
+| Trace readback matches the model sample for sample | the whole 64 MB, 16,777,216 words in 65,536 packets over UDP, with refresh and every bank and row | `runs/release-2.0.md` |
 | Trace bandwidth inside 70% of the SDRAM's 4.0 Gb/s | 2.550 Gb/s capture (63.75% of the bus) with readback running | `doc/trace.rst`, `make test-trace` |
 | Unchanged ASIC source elaborates with both wrapper sets | `awg_engine` and `awg_core` with the generic and ECP5 cells | `make lint-engine`, `make synth-pack` |
-| Top-level bench through the real host port, with short frames, errors, resets and drifting clocks | every CI case over UDP frames on the RGMII pins, 2,201 frames of 13 kinds, lost, duplicated, reordered and stale commands | `make test-top`, `runs/top-3.md` |
-| Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | host (pin and command), engine, port, RGMII receive, reference monitor and clock select | `make test-top`, `runs/top-3.md` |
+| Top-level bench through the real host port and readout pins, with short frames, errors, resets and drifting clocks | every CI case over UDP frames on the RGMII pins, lost, duplicated, reordered and stale commands | `make test-top`, `runs/top-3.md` |
+| Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | host (pin and command), engine, port, RGMII receive, reference monitor and clock select, and a frame in the first receive cycle after each host reset on 24 seeds | `make test-top`, `runs/first-frame-1.md` |
+| A hold counts no miss and faults no channel, and the bus crossing answers every request at a hold | `tick_misses` 0 and every channel as documented over two relocks; 780 accesses with hold at every offset | `make test-top`, `make test-bus-crossing`, `runs/hold-1.md` |
 | Command protocol model-checked | 195,008 states, no double execution, misorder or deadlock | `runs/model-host-protocol.md` |
-| No unknown control output after reset, four-state | every control output watched from each reset's release, and a copy without the LED reset is caught | `make test-xstate` |
-| Line coverage of the RTL by the testbenches, 90% | 96.9% of 2,779 lines | `runs/release-1.0.md` |
-| Smoke test on the synthesized netlist | locks, answers over RGMII, loads a case, every sample matches | `runs/release-1.0.md` |
+| No unknown control output after reset, four-state | every control output watched from each reset's release and the PHY reset's, and copies without the LED reset or with a wrong PHY count are caught | `make test-xstate` |
+| Line coverage of the RTL by the testbenches, 90% | 97.3% of 2,949 lines, every run passing, on 2642c18, whose only change is the coverage bench | `runs/release-2.0.md` |
+| Smoke test on the synthesized netlist | locks, answers over RGMII, loads a case, every sample matches | `runs/release-2.0.md` |
 | Lint ends with no warning outside the waivers, each with its reason | 0 warnings in `lint-top`, `lint-engine`, `lint-host`, `lint-trace`, `lint-samplepath` | `make ci` |
 | Planted faults caught, one in the constraints or flow | 4 of 4 rows, one in the constraints and one in the run report's crossing rule | `make mutants` |
-| Engine out of context, 50 MHz or better | 56.76 MHz | `runs/ooc-2026-12-21.md` |
-| Port logic out of context, 200 MHz | 241.90 MHz | `runs/ooc-2026-12-21.md` |
-| Timing budget for each external interface, assumed figures marked | DAC ports, reference, trigger, RGMII, SDRAM | `doc/io_timing.rst`, `doc/trace.rst` |
+| Engine out of context, 50 MHz or better | 53.68 MHz | `runs/release-2.0.md` |
+| Port logic out of context, 200 MHz | 254.32 MHz | `runs/release-2.0.md` |
+| Host clock's logic out of context, 166 MHz | 177.56, 169.26, 174.31 and 170.71 MHz on seeds 1 to 4 | `runs/ooc-host-3.md` |
+| Timing budget for each external interface, assumed figures marked | DAC ports, reference, trigger, readout, RGMII, SDRAM | `doc/io_timing.rst`, `doc/trace.rst` |
 
 ### Open
 
 Everything in the known-issues list below is open. The largest items are the
-host clock's thin margin on the full device and out of context, the gearbox
-window at the far DAC port, which no timing data here can show, and the
-readout-state branch, which is not part of this release.
+gearbox window at the far DAC port, which no timing data here can show, and
+the I/O budgets that rest on assumed figures.
 
 ## Known issues
 
 Each item is open, with its cause or reason. Figures name their run.
 
-1. **Host clock margin on the full device.** Release 1.0 met 125 MHz on seeds
-   2 and 3 and missed it on seeds 1 and 4 at 124.50 and 124.39 MHz
-   (`runs/release-1.0.md`), in the SDRAM controller's scheduler. The scheduler
-   now decides each transfer a cycle ahead (`runs/ooc-host-3.md`).
-2. **Far-side gearbox window not shown.** The window of the port clock's lag
+1. **Far-side gearbox window not shown.** The window of the port clock's lag
    behind the edge clock at the gearboxes is derived from the device data as
    0.05 to 1.45 ns, but nothing here gives the lag itself at bank 7, where the
    die-wide bridge wire adds to it (clocking document, "Gearbox window"). The
    bench fails past 1.55 ns of added lag.
-3. **Phase-check margin on assumed figures.** Every part of the 0.80 ns margin
+2. **Phase-check margin on assumed figures.** Every part of the 0.80 ns margin
    is assumed, and the delays through PLL_REF, the bridge, the synchronizer,
    the divider and the DCCA are taken as zero, because the timing data holds
    none. The CI sweep has a step 40 ps inside the 50 ps jitter that tells the
@@ -121,10 +125,10 @@ Each item is open, with its cause or reason. Figures name their run.
    fixed seed: a 16-sample check would pass it on about one seed in ten, and
    the 64-sample check would fail it on about one in 80. Drift of the sample
    point between relocks is not modelled.
-4. **Two special-function pins used.** DAC data pin 7 of each port (N3 and
+3. **Two special-function pins used.** DAC data pin 7 of each port (N3 and
    N30) sits on a general-routing clock input, because each side bank has nine
    ordinary true-LVDS pairs for ten (`doc/pinplan.rst`).
-5. **I/O budgets that do not close or rest on assumptions.** The RGMII receive
+4. **I/O budgets that do not close or rest on assumptions.** The RGMII receive
    budget depends on the receive clock's insertion delay, which nothing
    reports, and on the PHY's receive delay strap. The DAC pairs close only on
    assumed DAC figures, with 92 ps of hold margin. The trigger's keep-out of
@@ -133,12 +137,12 @@ Each item is open, with its cause or reason. Figures name their run.
    budget rests on assumed figures for the readout unit. The SDRAM budget
    assumes 3.5 to 5.0 ns from register to pad where the device data gives 2.56
    to 2.94 ns plus an unknown clock insertion (`doc/io_timing.rst`).
-6. **Hold order rests on synchronizer depths.** The engine sees a hold at
+5. **Hold order rests on synchronizer depths.** The engine sees a hold at
    least one cycle before the first missing entry that the port reset causes,
    by the depths of the two synchronizers only (`runs/hold-1.md`). No bench
    makes them resolve a cycle apart or stops the engine clock at a chosen point
    of the hold.
-7. **Requests in the first cycle of a hold.** The bus crossing takes hold from
+6. **Requests in the first cycle of a hold.** The bus crossing takes hold from
    the engine's synchronizer and finishes a presented access, so no request is
    dropped between engine clock edges (`make test-bus-crossing`,
    `runs/hold-1.md`). The engine can now take a request in the first cycle of
@@ -147,7 +151,7 @@ Each item is open, with its cause or reason. Figures name their run.
    re-arm. The crossing relies on a hold of about 80 host cycles or more, which
    the sequencer gives. The stuck bus that the old crossing could cause between
    engine clock edges cannot be shown in a zero-delay simulation.
-8. **Frames at a host reset's end.** The bench checks a frame in the first
+7. **Frames at a host reset's end.** The bench checks a frame in the first
    receive clock cycle after each host reset (answered) and a frame whose
    delimiter is on the pins 161 to 348 ns before an `rst_n` release (dropped
    whole), and every one of 24 seeds passes (`runs/first-frame-1.md`). Frames
@@ -160,7 +164,7 @@ Each item is open, with its cause or reason. Figures name their run.
    only (148 and 145), by the network's random faults. The bench allows an
    ARP reply 100 µs, a limit no document gives. Control bit 2 (PHY reset) is
    never seen to clear in the `resets` run, whose 6 ms end before its 10 ms.
-9. **Cases forced rather than driven through frames.** The port domain's reset
+8. **Cases forced rather than driven through frames.** The port domain's reset
    alone, three reads in the exact cycle an engine reset ends, engine resets
    at offsets from a write, and the hold in `hold_overtake` are forced,
    because no frame can place them to a cycle (`runs/top-3.md`). The three
@@ -173,41 +177,56 @@ Each item is open, with its cause or reason. Figures name their run.
    refresh" reports during host resets are not checked. A reference monitor
    reset cannot occur alone, because its sources also reset the host and
    engine.
-10. **Engine case gaps.** The case format has relocks and missing entries but
+9. **Engine case gaps.** The case format has relocks and missing entries but
     no hold that lets the time base run on, because the bridges would miss
     rows. The model tool's own answers to timed reads around a relock are not
     checked. Status is compared only in the cycles the cases read it, and an
     arm or busy refusal within two cycles of a channel's own state change is
     untested. An arm accepted exactly two cycles after a stop counts one word
     of the stopped run, as `doc/engine.rst` documents (`runs/engine-hold-1.md`).
-11. **Bridge rows.** Rows of an earlier release no longer match, because each
+10. **Bridge rows.** Rows of an earlier release no longer match, because each
     hold restarts the bridge's invalidation (clocking document, "When an old
     row can still match", `make test-bridge-release`). That rests on the hold
     reaching the bridge within `L` port cycles of the time base restarting, and
     on the trigger stream resuming at the same fill after an engine reset, and
     no test delays the hold on purpose. The bridge memory is written in every
     engine cycle, which costs power in the ASIC.
-12. **Four-state run.** It does not watch the first microsecond before the
+11. **Four-state run.** It does not watch the first microsecond before the
     `rst_n` release, internal nets or resets in mid-traffic. It raises
     host-port resets by forcing a register, because Icarus cannot force the
     loader's outputs, and it shortens the PHY reset's 10 ms count to 1,250 host
     cycles by forcing it. The Icarus build of the top-level bench does not
     compile, because Icarus 13 has no unpacked structs, associative arrays,
     queues of structs or queue arguments, and the bench's host model is built
-    on them (`runs/icarus-1.md`).
-13. **Full-depth trace run.** The engine is a stand-in that replays the
+    on them (`runs/icarus-1.md`). Its Icarus run warns twice of a `unique case`
+    with an unknown select in the SDRAM controller before the first reset, and
+    does not count those warnings (`runs/release-2.0.md`).
+12. **Full-depth trace run.** The engine is a stand-in that replays the
     model's records, and the bus crossing and clock drift are not in the bench
     (`runs/trace-full-1.md`).
-14. **Flow report details.** Synchronizer delays include a fixed 0.40 ns
+13. **Flow report details.** Synchronizer delays include a fixed 0.40 ns
     clock-to-output, because nextpnr's Python API gives no cell delays. Planted
     flow fault 7 is tied to a line number of `flow/full_report.py`.
-15. **Two hosts in one session.** A second host that sends the same number and
+14. **Two hosts in one session.** A second host that sends the same number and
     command gets the first host's saved response, so a port serves one host
     (`doc/interface.rst`).
-16. **SDRAM scheduler's assumptions.** Deciding each transfer a cycle ahead
+15. **SDRAM scheduler's assumptions.** Deciding each transfer a cycle ahead
     relies on no word or read request arriving outside the READY state and on
     an empty write buffer when a capture starts, which only simulation
     assertions check (`runs/ooc-host-3.md`).
+16. **Readout-state branch gaps.** The readout pins' input registers have no
+    routed sample-point report, as the trigger's have none. No case places a
+    stop in the cycle after a decision on a record that fails the record
+    checks, where the model faults a cycle before the RTL, or a stop at a
+    missing entry (`runs/readout-review-1.md`). The case format refuses a
+    relock less than `L` into its lap, because the bridge's sweep clears rows
+    the ports have not played, and the edge of that window depends on the seed.
+    The top-level bench does not place the first strobe after a relock, which
+    must never set overrun, because a reference loss cannot be timed to a port
+    cycle, and four engine readout cases with stops or timed reads do not run
+    through the top (`runs/readout-top-1.md`). The harness and the top-level
+    bench still carry the switches that let them build before the readout
+    ports existed.
 17. **Hardware-only points.** The edge-clock bridge mode is written into the
     configuration by the flow and read back from the bitstream, but its effect,
     the ODDRX2F handover and every I/O delay are unchecked without a board.
