@@ -154,3 +154,11 @@ make ci exit status 2
   time-out described above.
 - The planted top-level case in the same copy (`wrong_divider` marked `fails`) was not reached,
   because `test-top` timed out first at 240 s.
+
+## Idle machine, 2026-12-21
+
+A clean clone of 130b2de, `env -i PATH=$PATH HOME= .ci/run`, with nothing else
+running (load 0.3 at the start), passed 27 of 27 checks in 11 min 58 s. The
+top-level bench was the last to finish, after 712 s, and synthesis with
+packing took 249 s beside it. A clean clone of 3fb6d71 beside the release run
+took 21 min 48 s.
