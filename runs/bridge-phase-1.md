@@ -99,7 +99,7 @@ PASS phase_sweep_short seed 121: 2670.7 us simulated, 167 s
 `make lint-engine lint-top lint-samplepath doc-check`, `make test-samplepath`, `make
 test-bridge-release` and `make test-engine` (55 cases, the three-seed digest and the planted wrong
 gain) pass on this branch. `TOPTB_JOBS=4 make test-top` passed all 35 runs of the CI group in 802 s
-of wall time (13 min 23 s with the model), beside other engineers' runs on the machine.
+of wall time (13 min 23 s with the model), beside other runs on the machine.
 
 ## Not run or not checked
 

@@ -32,7 +32,7 @@ drawn lock times and divider phases.
 
 ## Runs
 
-The machine had 15 cores and was shared with other engineers' runs throughout. The kernel shares
+The machine had 15 cores and was shared with other runs throughout. The kernel shares
 the cores between sessions (autogroup), so a run's own parallel checks also compete with each
 other for its session's share, and the same check took up to three times longer from one run to
 the next. The two runs on 22b7581 ran at the same time, each in a session of its own, beside the
