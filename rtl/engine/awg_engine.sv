@@ -436,9 +436,10 @@ module awg_engine
 
   // The arm goes straight to the sequencer, which needs two cycles to read
   // the start descriptor, while the stop waits a cycle. Both then act from the
-  // entry after the one that arrived with the request. Only a paired partner
-  // refuses a command, so the arm is kept clear of the busy decode, which
-  // would otherwise lie on its path into the sequencer.
+  // entry after the one that arrived with the request, so an arm accepted in
+  // the cycle after a stop reaches the sequencer together with it, and wins.
+  // Only a paired partner refuses a command, so the arm is kept clear of the
+  // busy decode, which would otherwise lie on its path into the sequencer.
   always_comb
     for (int ch = 0; ch < CHANNELS; ch++)
       arm[ch] = accept && !bad_address && arming && channel == 2'(ch);

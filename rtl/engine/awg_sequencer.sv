@@ -522,6 +522,12 @@ module awg_sequencer
 
   assign hold_rearm = hold && (mode == MODE_RUN || mode == MODE_FAULT || (mode == MODE_WAIT && stream_seen));
 
+  // The stop is registered and the arm is not, so a stop meets only an arm
+  // accepted in the cycle after it. The arm is the later request and wins.
+  logic arming;
+
+  assign arming = mode == MODE_IDLE && arm;
+
   // Readout state. A channel takes the readout of every entry while it loads,
   // waits or runs, and updates S and the pending state after the decision with
   // the anchor phase in force after it. The jump copy is read with the new S in
@@ -568,7 +574,7 @@ module awg_sequencer
 
   assign readout_open  = taken && (mode == MODE_LOAD || mode == MODE_WAIT || mode == MODE_RUN);
   assign readout_taken = readout_open && !late_fault;
-  assign restart       = !stop && (hold_rearm || (mode == MODE_IDLE && arm));
+  assign restart       = (!stop && hold_rearm) || arming;
 
   assign state_later = pending_state_valid ? pending_state : readout;
   assign state_next  = !readout_open ? readout : after_due ? entry_state : state_later;
@@ -717,7 +723,7 @@ module awg_sequencer
       end
 
       // mode
-      if (stop) begin
+      if (stop && !arming) begin
         mode <= MODE_IDLE;
         if (late_fault) cause <= FAULT_RECORD;
       end else if (hold_rearm) begin
@@ -733,7 +739,7 @@ module awg_sequencer
       end else begin
         unique case (mode)
           MODE_IDLE:
-            if (arm) begin
+            if (arming) begin
               mode        <= MODE_FETCH;
               held_setup  <= 1'b0;
               successor   <= start_index;
