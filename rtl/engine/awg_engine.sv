@@ -127,7 +127,7 @@ module awg_engine
   logic [15:0]                         overrun_count;
 
   // channel ports
-  logic [CHANNELS-1:0]                 arm, stop, arm_done;
+  logic [CHANNELS-1:0]                 arm, stop, arm_done, rearm;
   logic [CHANNELS-1:0]                 host_valid, host_response, host_refused;
   logic [CHANNELS-1:0][63:0]           host_rdata;
   logic [CHANNELS-1:0][1:0]            state, status_state;
@@ -489,6 +489,19 @@ module awg_engine
         endcase
     end
 
+  // NCO start frequency
+  // The NCO loads it with the first run's first word, about ten cycles after
+  // the decision, and the register can be written again as soon as the status
+  // shows the channel idle. So the value is kept here from the arm or the
+  // re-arming hold, and a partner takes its lead's.
+  logic [CHANNELS-1:0][31:0] armed_frequency;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) armed_frequency <= '0;
+    else
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (arm[ch] || rearm[ch]) armed_frequency[ch] <= frequency[ch];
+
   // counters
   // A hold keeps the count of every channel it re-arms at zero, so words
   // still in the pipeline when it rises are not counted either. That needs
@@ -547,6 +560,7 @@ module awg_engine
       .stop          (stop[ch]),
       .start_index   (start[ch]),
       .arm_done      (arm_done[ch]),
+      .rearm         (rearm[ch]),
       .clear         (clearing),
       .clear_index   (clear_count[INDEX_BITS-1:0]),
       .host_valid    (host_valid[ch]),
@@ -577,7 +591,7 @@ module awg_engine
       .enable           (issue_gate[ch]),
       .flush            (flush[ch]),
       .issue            (issue[ch]),
-      .frequency_init   (frequency[view[ch]]),
+      .frequency_init   (armed_frequency[view[ch]]),
       .gain             (gain[ch]),
       .offset           (offset[ch]),
       .mix_enable       (mix[ch]),

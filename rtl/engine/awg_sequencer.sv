@@ -30,6 +30,7 @@ module awg_sequencer
   input  logic                  stop,
   input  logic [INDEX_BITS-1:0] start_index,
   output logic                  arm_done,
+  output logic                  rearm,
 
   // descriptor clearing and host access
   input  logic                  clear,
@@ -863,6 +864,7 @@ module awg_sequencer
     end
 
   assign arm_done = loading && !held_setup;
+  assign rearm    = hold_rearm && !stop;
 
   always_comb
     unique case (mode)
