@@ -714,10 +714,14 @@ module awg_sequencer
         if (run_start) at_last <= current.one_word;
       end
 
-      blending     <= issue_now.blend;
-      blend_word   <= issue_now.blend_word;
-      blend_window <= issue_now.window;
-      continuation <= issue_now.continuation;
+      // A gated channel keeps its window and continuation for the word it
+      // issues when the gate opens again.
+      if (enable) begin
+        blending     <= issue_now.blend;
+        blend_word   <= issue_now.blend_word;
+        blend_window <= issue_now.window;
+        continuation <= issue_now.continuation;
+      end
       if (boundary && !loading) begin
         continuation_start <= current.start;
         continuation_last  <= current.last;
