@@ -79,20 +79,25 @@ module awg_engine
   logic [2:0]  entry_epoch;
   logic [3:0]  entry_trigger;
   logic        held;
+  logic        taking;
+
+  assign taking = tick_valid && !hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       entry_valid <= 1'b0;
       held        <= 1'b0;
     end else begin
-      entry_valid <= tick_valid && !hold;
+      entry_valid <= taking;
       held        <= hold;
     end
 
+  // The trigger and readout bits of a cycle without an entry are dropped
+  // here, so that no window or decision can take them.
   always_ff @(posedge clk) begin
     entry_time    <= tick_time;
     entry_epoch   <= tick_epoch;
-    entry_trigger <= tick_trigger;
+    entry_trigger <= taking ? tick_trigger : 4'd0;
   end
 
   // readout fields
@@ -101,9 +106,9 @@ module awg_engine
   logic        entry_overrun;
 
   always_ff @(posedge clk) begin
-    entry_strobe  <= tick_strobe;
-    entry_state   <= tick_state;
-    entry_overrun <= tick_overrun;
+    entry_strobe  <= taking ? tick_strobe : 4'd0;
+    entry_state   <= taking ? tick_state : 2'd0;
+    entry_overrun <= taking && tick_overrun;
   end
 
   // registers
