@@ -162,7 +162,8 @@ module awg_engine
 
   // pairs
   // A paired partner shows its lead's state and follows its lead's clock
-  // gate, while its own sequencer stays idle behind it.
+  // gate, while its own sequencer stays idle behind it. channel_state is the
+  // state that a status read in the same cycle returns, a late fault included.
   logic [CHANNELS-1:0]                 paired, follows;
   logic [CHANNELS-1:0][1:0]            view;
   logic [CHANNELS-1:0]                 gate;
@@ -177,7 +178,7 @@ module awg_engine
       view[ch]        = follows[ch] ? 2'(ch - 1) : 2'(ch);
       gate[ch]        = enable[view[ch]];
       shown[ch]       = shown_pairs[ch / 2] && ch % 2 == 1 ? 2'(ch - 1) : 2'(ch);
-      shown_state[ch] = state[shown[ch]];
+      shown_state[ch] = status_state[shown[ch]];
       active[ch]      = state[ch] == STATE_WAITING || state[ch] == STATE_RUNNING;
     end
 
