@@ -509,29 +509,36 @@ module awg_engine
         if (arm[ch] || rearm[ch]) armed_frequency[ch] <= frequency[ch];
 
   // counters
-  // A hold keeps the count of every channel it re-arms at zero, so words
-  // still in the pipeline when it rises are not counted either. That needs
-  // hold high for two cycles or more, which covers the issue pipeline.
-  logic [CHANNELS-1:0] rearmed;
+  // An arm or a hold that re-arms the channel clears its words count. The
+  // two words behind the clear in the sequencer's stages can only belong to
+  // the old run, so they are not counted after it. A stop in the cycle of the
+  // hold wins, so that hold re-arms nothing and the count is kept.
+  logic [CHANNELS-1:0] cleared, stale, staler;
 
   always_comb
     for (int ch = 0; ch < CHANNELS; ch++)
-      rearmed[ch] = held && state[ch] != STATE_IDLE;
+      cleared[ch] = arm[ch] || rearm[ch];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       corrected_count   <= '0;
       uncorrected_count <= '0;
       words             <= '0;
+      stale             <= '0;
+      staler            <= '0;
       tick_misses       <= '0;
     end else begin
+      stale  <= cleared;
+      staler <= stale;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         corrected_count[ch]   <= add_saturating(corrected_count[ch],
                                                 3'(sequencer_corrected[ch]) + 3'(path_corrected[ch]));
         uncorrected_count[ch] <= add_saturating(uncorrected_count[ch],
                                                 3'(sequencer_uncorrectable[ch]) + 3'(path_uncorrectable[ch]));
-        if (arm[ch] || rearmed[ch]) words[ch] <= '0;
-        else if (issue[ch].valid)   words[ch] <= words[ch] + 48'd1;
+        if (cleared[ch])
+          words[ch] <= '0;
+        else if (issue[ch].valid && !stale[ch] && !staler[ch])
+          words[ch] <= words[ch] + 48'd1;
       end
       tick_misses <= add_saturating(tick_misses, 3'(|missed));
     end
