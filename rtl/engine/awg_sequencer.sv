@@ -190,6 +190,15 @@ module awg_sequencer
   // fetch that a hold started, which waits a cycle for it.
   assign host_fetch = host_step == HOST_IDLE && host_valid && !host_write;
 
+  // A hold can re-arm a faulted channel while a descriptor write is still on
+  // its way to the records, and the prototype's block RAM returns no defined
+  // word for a read that meets a write of its address. So the fetch also
+  // waits for that write to land, and the channel takes the new record.
+  logic record_pending;
+
+  assign record_pending = host_step == HOST_BUILD || host_step == HOST_WRITE
+                          || (host_valid && host_write && host_address[0]);
+
   for (genvar copy = 0; copy < 3; copy++) begin : g_copy
     awg_cell_sram_1r1w #(
       .ADDR_WIDTH (INDEX_BITS),
@@ -367,7 +376,7 @@ module awg_sequencer
   logic [INDEX_BITS-1:0] fetch_index;
 
   assign fetch_index     = host_fetch ? host_address[INDEX_BITS:1] : successor;
-  assign copy_read       = boundary || mode == MODE_FETCH || host_fetch;
+  assign copy_read       = boundary || (mode == MODE_FETCH && !record_pending) || host_fetch;
   assign copy_address[0] = mode == MODE_FETCH || host_fetch ? fetch_index : candidate_after[choice];
   assign copy_address[2] = chosen.loop;
 
@@ -754,7 +763,7 @@ module awg_sequencer
               stream_seen <= 1'b0;
             end
           MODE_FETCH:
-            if (!host_fetch) mode <= MODE_LOAD;
+            if (!host_fetch && !record_pending) mode <= MODE_LOAD;
           MODE_LOAD:
             if (chosen_bad && taken) begin
               mode        <= MODE_FAULT;
