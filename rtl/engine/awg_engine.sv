@@ -132,7 +132,7 @@ module awg_engine
   logic [15:0]                         overrun_count;
 
   // channel ports
-  logic [CHANNELS-1:0]                 arm, stop, arm_done, rearm;
+  logic [CHANNELS-1:0]                 arm, stop, arm_done, rearm, fetching;
   logic [CHANNELS-1:0]                 host_valid, host_response, host_refused;
   logic [CHANNELS-1:0][63:0]           host_rdata;
   logic [CHANNELS-1:0][1:0]            state, status_state;
@@ -498,15 +498,16 @@ module awg_engine
   // NCO start frequency
   // The NCO loads it with the first run's first word, about ten cycles after
   // the decision, and the register can be written again as soon as the status
-  // shows the channel idle. So the value is kept here from the arm or the
-  // re-arming hold, and a partner takes its lead's.
+  // shows the channel idle. So the value is kept here from the start fetch
+  // of an arm or a re-arming hold, as the start register is, and a partner
+  // takes its lead's.
   logic [CHANNELS-1:0][31:0] armed_frequency;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) armed_frequency <= '0;
     else
       for (int ch = 0; ch < CHANNELS; ch++)
-        if (arm[ch] || rearm[ch]) armed_frequency[ch] <= frequency[ch];
+        if (fetching[ch]) armed_frequency[ch] <= frequency[ch];
 
   // counters
   // An arm or a hold that re-arms the channel clears its words count. The
@@ -574,6 +575,7 @@ module awg_engine
       .start_index   (start[ch]),
       .arm_done      (arm_done[ch]),
       .rearm         (rearm[ch]),
+      .fetching      (fetching[ch]),
       .clear         (clearing),
       .clear_index   (clear_count[INDEX_BITS-1:0]),
       .host_valid    (host_valid[ch]),

@@ -31,6 +31,7 @@ module awg_sequencer
   input  logic [INDEX_BITS-1:0] start_index,
   output logic                  arm_done,
   output logic                  rearm,
+  output logic                  fetching,
 
   // descriptor clearing and host access
   input  logic                  clear,
@@ -375,7 +376,7 @@ module awg_sequencer
   // The boundary path: RAM output, syndrome, select and back to the address pins.
   logic [INDEX_BITS-1:0] fetch_index;
 
-  assign fetch_index     = host_fetch ? host_address[INDEX_BITS:1] : successor;
+  assign fetch_index     = host_fetch ? host_address[INDEX_BITS:1] : start_index;
   assign copy_read       = boundary || (mode == MODE_FETCH && !record_pending) || host_fetch;
   assign copy_address[0] = mode == MODE_FETCH || host_fetch ? fetch_index : candidate_after[choice];
   assign copy_address[2] = chosen.loop;
@@ -743,7 +744,6 @@ module awg_sequencer
       end else if (hold_rearm) begin
         mode        <= MODE_FETCH;
         held_setup  <= 1'b1;
-        successor   <= start_index;
         cause       <= '0;
         first_run   <= 1'b1;
         stream_seen <= 1'b0;
@@ -756,14 +756,18 @@ module awg_sequencer
             if (arming) begin
               mode        <= MODE_FETCH;
               held_setup  <= 1'b0;
-              successor   <= start_index;
               cause       <= '0;
               done        <= 1'b0;
               first_run   <= 1'b1;
               stream_seen <= 1'b0;
             end
-          MODE_FETCH:
+          // The start register is read here rather than at the arm or hold,
+          // so a write that the bus takes in the cycle after hold rises,
+          // which is ordered before the hold, reaches the re-armed channel.
+          MODE_FETCH: begin
+            successor <= start_index;
             if (!host_fetch && !record_pending) mode <= MODE_LOAD;
+          end
           MODE_LOAD:
             if (chosen_bad && taken) begin
               mode        <= MODE_FAULT;
@@ -878,6 +882,7 @@ module awg_sequencer
 
   assign arm_done = loading && !held_setup;
   assign rearm    = hold_rearm && !stop;
+  assign fetching = mode == MODE_FETCH;
 
   always_comb
     unique case (mode)
