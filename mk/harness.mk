@@ -18,7 +18,7 @@ engine-harness-build: $(HARNESS_BIN)
 
 $(HARNESS_BIN): $(HARNESS_SOURCES) $(BUILD)/model/libawgmodel.a
 	mkdir -p $(HARNESS_OUT)/obj
-	verilator --cc --exe --build -j 8 --x-assign unique --x-initial unique -Wno-fatal \
+	verilator --cc --exe --build -j 4 --x-assign unique --x-initial unique -Wno-fatal \
 		--top-module engine_harness --Mdir $(HARNESS_OUT)/obj \
 		-CFLAGS "-O2 -std=c++17 -I$(abspath model)" \
 		-LDFLAGS "$(abspath $(BUILD)/model/libawgmodel.a)" \

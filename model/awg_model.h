@@ -260,6 +260,7 @@ public:
 
     int state(int channel) const { return channels_[channel].state; }
     bool paired(int channel) const { return pairs_ >> (channel / 2) & 1; }
+    int status_state(int channel) const { return status_views_[lag_status - 1][size_t(channel)].state; }
     unsigned readout_state(int channel) const { return channels_[channel].readout; }
 
     // Called for every covered sample with the channel, its port cycle

@@ -507,6 +507,8 @@ private:
         bool missing = presented && !hold && !top_->tick_valid;
         uint16_t entry_time = top_->tick_time;
         uint8_t entry_epoch = top_->tick_epoch;
+        unsigned channel_state = top_->channel_state;
+        bool ready = top_->bus_ready;
         top_->clk = 1;
         top_->eval();
         ++counters_.engine_cycles;
@@ -549,6 +551,14 @@ private:
                 model_.step(nullptr);
             }
         }
+        // channel_state against what a status read accepted in this cycle
+        // would show, in every cycle in which the bus could accept one
+        if (released_ && ready)
+            for (int c = 0; c < awg::channel_count; ++c)
+                if (unsigned(channel_state >> (2 * c) & 3) != unsigned(model_.status_state(c)))
+                    fail(text("channel_state of channel %d in engine cycle %" PRIu64 ": expected %d got %u", c,
+                              counters_.engine_cycles, model_.status_state(c), channel_state >> (2 * c) & 3));
+
         if (accepted) {
             if (!outstanding_)
                 fail("bus accepted a request that was not presented");
