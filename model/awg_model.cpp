@@ -280,38 +280,49 @@ void Engine::reset()
     pending_.clear();
     fetch_errors_.clear();
     status_views_ = {};
-    hold_view_due_ = false;
+    hold_rising_ = 0;
+    hold_rearm_ = 0;
     levels_.clear();
     trace_channels_.clear();
 }
 
 void Engine::set_hold(bool hold)
 {
-    // The status shows the re-arm from the second cycle after the hold rises,
-    // so the cycle that it rises in still reports the state from before it
-    if (hold && !hold_) {
-        for (int index = 0; index < channel_count; ++index)
-            hold_view_[size_t(index)] = view(index);
-        hold_view_due_ = true;
-    }
+    // The hold re-arms the channels at the end of the cycle it rises in, so a
+    // stop accepted in that cycle wins and the status of that cycle still
+    // shows the state from before it
     if (hold) {
         for (int index = 0; index < channel_count; ++index) {
             Channel &channel = channels_[index];
-            // The words count stays at zero for as long as the hold lasts, so
-            // words still in the pipeline never reach it
-            if (channel.state != state_idle) {
-                rearm(channel);
-                for (Pending &pending : pending_)
-                    if (pending.channel == index)
-                        pending.words = 0;
-            }
+            if (channel.state != state_idle)
+                hold_rising_ |= 1u << index;
             channel.previous_valid = false;
             channel.stream_seen = false;
         }
         previous_trigger_ = 0;
         timed_ = false;
+    } else {
+        hold_rearm_ |= hold_rising_;
+        hold_rising_ = 0;
+        rearm_held();
     }
     hold_ = hold;
+}
+
+// The words count stays at zero for as long as the hold lasts, so words still
+// in the pipeline never reach it
+void Engine::rearm_held()
+{
+    for (int index = 0; index < channel_count; ++index) {
+        Channel &channel = channels_[index];
+        if (!(hold_rearm_ >> index & 1) || channel.state == state_idle)
+            continue;
+        rearm(channel);
+        for (Pending &pending : pending_)
+            if (pending.channel == index)
+                pending.words = 0;
+    }
+    hold_rearm_ = 0;
 }
 
 void Engine::rearm(Channel &channel)
@@ -368,12 +379,15 @@ void Engine::advance()
 {
     ++clock_;
 
+    rearm_held();
+    hold_rearm_ = hold_rising_;
+    hold_rising_ = 0;
+
     // Status as the cycle before ended
     for (int k = lag_status - 1; k > 0; --k)
         status_views_[size_t(k)] = status_views_[size_t(k - 1)];
     for (int index = 0; index < channel_count; ++index)
-        status_views_[0][size_t(index)] = hold_view_due_ ? hold_view_[size_t(index)] : view(index);
-    hold_view_due_ = false;
+        status_views_[0][size_t(index)] = view(index);
 
     // Counts due in this cycle
     size_t kept = 0;

@@ -402,6 +402,7 @@ private:
     };
 
     void rearm(Channel &channel);
+    void rearm_held();
     StatusView view(int index) const;
     const StatusView &shown(const Channel &channel) const;
     bool active(const Channel &channel) const;
@@ -465,8 +466,8 @@ private:
     };
     std::vector<TraceChannel> trace_channels_;
     std::array<std::array<StatusView, channel_count>, lag_status> status_views_{};
-    std::array<StatusView, channel_count> hold_view_{};
-    bool hold_view_due_ = false;
+    unsigned hold_rising_ = 0;
+    unsigned hold_rearm_ = 0;
     NcoProbe nco_probe_;
 };
 

@@ -480,11 +480,14 @@ void enable_and_hold()
     write(engine, register_address(0, reg_command), 1);
     step(engine, 2, 0x1);
     EXPECT(engine.state(0) == state_running);
+    // The re-arm lands after the requests of the cycle the hold rises in
     engine.set_hold(true);
-    EXPECT(engine.state(0) == state_waiting);
-    EXPECT(engine.state(1) == state_idle);
     Row held = engine.step(nullptr);
     EXPECT(!held.valid && held.samples[1] == 0);
+    EXPECT(engine.state(0) == state_running);
+    engine.step(nullptr);
+    EXPECT(engine.state(0) == state_waiting);
+    EXPECT(engine.state(1) == state_idle);
     engine.set_hold(false);
     row = step(engine, 3);
     EXPECT(code(row, 1, 2) == setup.partner_offset);
