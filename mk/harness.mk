@@ -10,30 +10,48 @@ HARNESS_SOURCES := tb/engine_harness/engine_harness.sv tb/engine_harness/harness
 	$(wildcard rtl/engine/*.sv rtl/engine/files.f rtl/cells/generic/*.sv)
 RATE_SEED ?= 1
 
+# The same harness on the prototype cells and the primitive models, whose
+# read of a word written at the same edge is unknown. Verilator makes that
+# value random, so an engine read that meets its own write shows.
+HARNESS_ECP5_OUT := $(HARNESS_OUT)/ecp5
+HARNESS_ECP5_RTL ?= rtl/cells/ecp5/awg_cell_sram_1r1w.sv rtl/cells/ecp5/awg_cell_sram_1r1w_2clk.sv \
+	rtl/cells/ecp5/awg_cell_sram_2rw.sv rtl/cells/ecp5/awg_cell_rom_nco.sv tb/primitives/ecp5_memory.sv \
+	-f rtl/engine/files.f
+HARNESS_ECP5_BIN := $(HARNESS_ECP5_OUT)/obj/Vengine_harness
+
 .PHONY: engine-harness-build test-engine rate-run
 test: test-engine
 full: rate-run
 
-engine-harness-build: $(HARNESS_BIN)
+engine-harness-build: $(HARNESS_BIN) $(HARNESS_ECP5_BIN)
 
-$(HARNESS_BIN): $(HARNESS_SOURCES) $(BUILD)/model/libawgmodel.a
-	mkdir -p $(HARNESS_OUT)/obj
+harness_build = mkdir -p $(1) && \
 	verilator --cc --exe --build -j 4 --x-assign unique --x-initial unique -Wno-fatal \
-		--top-module engine_harness --Mdir $(HARNESS_OUT)/obj \
+		--top-module engine_harness --Mdir $(1) \
 		-CFLAGS "-O2 -std=c++17 -I$(abspath model)" \
 		-LDFLAGS "$(abspath $(BUILD)/model/libawgmodel.a)" \
 		-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
-		$(HARNESS_RTL) tb/engine_harness/engine_harness.sv $(abspath tb/engine_harness/harness.cpp)
+		$(2) tb/engine_harness/engine_harness.sv $(abspath tb/engine_harness/harness.cpp)
 
-# All directed cases, one case on three seeds that must give the same port
-# samples, and a run with the model told a wrong gain that must fail
+$(HARNESS_BIN): $(HARNESS_SOURCES) $(BUILD)/model/libawgmodel.a
+	$(call harness_build,$(HARNESS_OUT)/obj,$(HARNESS_RTL))
+
+$(HARNESS_ECP5_BIN): $(HARNESS_SOURCES) $(wildcard rtl/cells/ecp5/*.sv) tb/primitives/ecp5_memory.sv \
+		$(BUILD)/model/libawgmodel.a
+	$(call harness_build,$(HARNESS_ECP5_OUT)/obj,$(HARNESS_ECP5_RTL))
+
+# All directed cases on both cell sets, one case on three seeds that must
+# give the same port samples, and a run with the model told a wrong gain that
+# must fail
 HARNESS_RUN = $(HARNESS_BIN) --tool $(BUILD)/model/awg_model
 
-test-engine: $(BUILD)/model/awg_model $(HARNESS_BIN)
-	mkdir -p $(HARNESS_OUT)/work $(HARNESS_OUT)/repeat $(HARNESS_OUT)/bad
+test-engine: $(BUILD)/model/awg_model $(HARNESS_BIN) $(HARNESS_ECP5_BIN)
+	mkdir -p $(HARNESS_OUT)/work $(HARNESS_OUT)/repeat $(HARNESS_OUT)/bad $(HARNESS_ECP5_OUT)/work
 	rm -f $(HARNESS_OUT)/repeat/digests
 	status=0; \
 	$(HARNESS_RUN) --work $(HARNESS_OUT)/work $(HARNESS_CASES) || status=1; \
+	echo "prototype cells:"; \
+	$(HARNESS_ECP5_BIN) --tool $(BUILD)/model/awg_model --work $(HARNESS_ECP5_OUT)/work $(HARNESS_CASES) || status=1; \
 	for seed in 11 12 13; do \
 	  $(HARNESS_RUN) --seed $$seed --work $(HARNESS_OUT)/repeat \
 	    --digest $(HARNESS_OUT)/repeat/digests $(HARNESS_REPEAT_CASE) || status=1; \

@@ -474,8 +474,11 @@ private:
     {
         uint64_t count = counters_.engine_cycles;
         while (counters_.engine_cycles == count) {
+            // The primitive models of the prototype cells find a read that
+            // meets a write by the time of their clock edges, so time runs
             if (next_engine_event_ < next_port_event_) {
                 now_ = next_engine_event_;
+                context_->time(now_);
                 next_engine_event_ += engine_half;
                 engine_level_ = !engine_level_;
                 if (engine_level_) {
@@ -486,6 +489,7 @@ private:
                 }
             } else {
                 now_ = next_port_event_;
+                context_->time(now_);
                 next_port_event_ += port_half;
                 port_level_ = !port_level_;
                 if (port_level_)
