@@ -2,7 +2,7 @@
 MODELTESTS_OUT := $(BUILD)/modeltests
 READOUT_CASES := $(sort $(wildcard tests/cases/engine/readout/*.case))
 READOUT_F4_CASE := tests/cases/engine/readout/branch_three_bit_flip.case
-STOP_DRAIN_CASES := $(sort $(wildcard tests/cases/engine/stop_*.case tests/cases/engine/drain_*.case))
+ENGINE_CASES := $(sort $(wildcard tests/cases/engine/*.case))
 
 .PHONY: test-model test-model-readout-planted test-model-pair-planted
 test: test-model
@@ -10,7 +10,7 @@ test: test-model
 test-model: model-build $(MODELTESTS_OUT)/readout_unit $(MODELTESTS_OUT)/pair_unit $(MODELTESTS_OUT)/drain_unit \
 		test-model-readout-planted test-model-pair-planted
 	$(PYTHON) tests/model/run_cases.py --tool $(BUILD)/model/awg_model \
-		--out $(BUILD)/modeltests $(sort $(wildcard tests/cases/model/*.case)) $(READOUT_CASES) $(STOP_DRAIN_CASES)
+		--out $(BUILD)/modeltests $(sort $(wildcard tests/cases/model/*.case)) $(READOUT_CASES) $(ENGINE_CASES)
 	$(PYTHON) tests/model/gen_readout_cases.py --check tests/cases/engine/readout
 	$(PYTHON) tests/model/gen_drain_cases.py --check tests/cases/engine
 	$(PYTHON) tests/model/run_cases.py --tool $(BUILD)/model/awg_model --out $(BUILD)/modeltests/pairs $(sort $(wildcard tests/cases/engine/pairs/*.case))
