@@ -1,0 +1,88 @@
+# Engine defects of release 3.0 in the engine harness
+
+Seven defects of release 3.0 break rules of the interface and engine
+documents at the engine boundary: a stop and an arm in consecutive cycles
+hang the bus, a frequency write reaches a run still in the sample path, a
+gated channel forgets its crossfade window, the trigger bits of a missing
+entry act on a re-enabled channel, `channel_state` shows a state that no
+status read shows, a stop as hold rises leaves the words count at a pipeline
+word, and on the prototype cells a descriptor write around a hold garbles
+the start record. Each now has a case in `tests/cases/engine/` whose expected
+codes and statuses are worked out from the documents, and `make test-engine`
+runs every case on both cell sets.
+
+## Harness and model
+
+The harness compared rows, samples and bus answers, but never looked at
+`channel_state`. It now compares it in every engine cycle in which `bus_ready`
+is high with the state that a status read accepted in that cycle would
+return (`Engine::status_state`). While an executed arm holds the bus no read
+can be accepted, and there the model shows the arm a cycle before the RTL, so
+those cycles are left out. Five earlier cases with a record that fails the
+record checks fail on release 3.0 through this check alone.
+
+The prototype cells are checked by a second build of the same harness with
+`rtl/cells/ecp5` and `tb/primitives/ecp5_memory.sv`. The primitive model
+reads a word written at the same edge as unknown, and `--x-assign unique`
+makes that a random word, so a collision shows as a garbled record. The
+model dates edges by simulation time, so the harness now sets the time of
+every clock event. The build takes about 35 s and the run 15 s more.
+
+The model re-armed every channel as soon as hold rose, before the requests
+of that cycle, so a stop in that cycle found a re-armed channel with its
+count cleared. The re-arm now lands at the end of that cycle and skips a
+channel that the stop has left idle. `pair_unit` held the engine for a single
+cycle and read the re-armed state at once, so it now holds for two cycles. The
+model already latched the frequency at the arm and the hold, kept a gated
+crossfade and ignored the bits of a missing entry.
+
+## Results
+
+Release 3.0 is the RTL of this branch (`make test-engine`, 130 cases, seeds
+from the case names). The mended RTL is commit 065b4fc of the engine work,
+taken with `git archive` and built with `HARNESS_RTL` and `HARNESS_ECP5_RTL`
+pointing at it.
+
+| Case | Release 3.0, first failing line | Mended RTL (065b4fc) |
+|---|---|---|
+| `stop_then_arm` | timed write to 0x00000: no response within 16 cycles | pass |
+| `frequency_latch` | row at time 328 (port cycle 330): channel 2 lane 2 expected 0x3ffb got 0xc006 | pass |
+| `enable_gate_crossfade` | row at time 260 (port cycle 260): channel 0 lane 0 expected 0x1964 got 0x4650 | pass |
+| `missing_entry_triggers` | channel_state of channel 2 in engine cycle 891: expected 2 got 0 | pass |
+| `channel_state_late_fault` | channel_state of channel 0 in engine cycle 700: expected 3 got 1 | pass |
+| `hold_with_stop` | timed read of 0x0000a: data expected 0x0000000000000006 got 0x0000000000000001 | pass |
+| `hold_meets_descriptor_write`, generic cells | pass | pass |
+| `hold_meets_descriptor_write`, prototype cells | channel_state of channel 0 in engine cycle 747: expected 1 got 3 | fails the same way |
+| five earlier late-fault cases | channel_state ... expected 3 got 1 or 2 | pass |
+| `arm_after_stop_words` (earlier) | pass | timed read of 0x0000a: data expected 0x0000000000000001 got 0x0000000000000000 |
+
+Parts of the cases were also run alone on release 3.0 from temporary copies.
+The stop, hold and pair parts of `frequency_latch` fail alone at port cycles
+531, 930 and 1230. In `channel_state_late_fault` the start record with a
+trigger in the first entry after an arm fails alone (expected 3 got 2), and
+the start record armed while hold is high passes, because that record is
+checked on the deferred path and not a cycle late. `missing_entry_triggers` fails alone
+at phases 0, 1 and 2 and passes at phase 3, where the window takes bits of the
+current entry only. The rising-cycle write of `hold_meets_descriptor_write`
+fails alone on the prototype cells, and the case fails on all ten seeds tried.
+The stops a cycle before and after a hold in `hold_with_stop` pass alone.
+
+`make test-model` passes (112 model, readout and engine cases, 18 pair cases,
+the three unit tests and both planted faults). `make test-engine` on this
+branch fails, as it must on release 3.0: 11 of 130 cases on the generic
+cells and 12 on the prototype cells, the repeat digests agree and the planted
+gain is caught.
+
+## Open
+
+The mended RTL no longer counts the word of a stopped run when an arm follows
+the stop by exactly two cycles, which the engine document ("Counts and
+status") and `arm_after_stop_words` expect, and which the register table of
+the interface document ("words issued since the last arm or hold") rules out.
+The model follows the engine document until one of the two is changed.
+
+Not checked here: a frequency or start write accepted in the cycle a hold
+rises, the order-free outcome of a descriptor write around a hold when a
+trigger follows (the cases end waiting, so old and new descriptors give the
+same rows), `led[2]` and `led[3]` at the top level, and the status timing of
+an arm, which no bus read can observe.
