@@ -39,11 +39,13 @@ crossfade and ignored the bits of a missing entry.
 ## Results
 
 Release 3.0 is the RTL of this branch (`make test-engine`, 130 cases, seeds
-from the case names). The mended RTL is commit 065b4fc of the engine work,
+from the case names). The mended RTL is commit 94f8478 of the engine work,
 taken with `git archive` and built with `HARNESS_RTL` and `HARNESS_ECP5_RTL`
-pointing at it.
+pointing at it. At its commit 065b4fc, before the descriptor write and the
+re-arming fetch were kept apart, `hold_meets_descriptor_write` still failed
+on the prototype cells with the same line as on release 3.0.
 
-| Case | Release 3.0, first failing line | Mended RTL (065b4fc) |
+| Case | Release 3.0, first failing line | Mended RTL (94f8478) |
 |---|---|---|
 | `stop_then_arm` | timed write to 0x00000: no response within 16 cycles | pass |
 | `frequency_latch` | row at time 328 (port cycle 330): channel 2 lane 2 expected 0x3ffb got 0xc006 | pass |
@@ -52,7 +54,7 @@ pointing at it.
 | `channel_state_late_fault` | channel_state of channel 0 in engine cycle 700: expected 3 got 1 | pass |
 | `hold_with_stop` | timed read of 0x0000a: data expected 0x0000000000000006 got 0x0000000000000001 | pass |
 | `hold_meets_descriptor_write`, generic cells | pass | pass |
-| `hold_meets_descriptor_write`, prototype cells | channel_state of channel 0 in engine cycle 747: expected 1 got 3 | fails the same way |
+| `hold_meets_descriptor_write`, prototype cells | channel_state of channel 0 in engine cycle 747: expected 1 got 3 | pass |
 | five earlier late-fault cases | channel_state ... expected 3 got 1 or 2 | pass |
 | `arm_after_stop_words` (earlier) | pass | timed read of 0x0000a: data expected 0x0000000000000001 got 0x0000000000000000 |
 
@@ -80,6 +82,12 @@ the stop by exactly two cycles, which the engine document ("Counts and
 status") and `arm_after_stop_words` expect, and which the register table of
 the interface document ("words issued since the last arm or hold") rules out.
 The model follows the engine document until one of the two is changed.
+
+The mended RTL also takes the start and frequency registers in its start
+fetch, so a write of either accepted in the cycle after hold rises (which the
+busy rule lets through, because the status still shows the fault) reaches
+the re-armed channel. The model takes writes up to the cycle the hold rises
+in. No document gives the outcome of that meeting, and no case makes it.
 
 Not checked here: a frequency or start write accepted in the cycle a hold
 rises, the order-free outcome of a descriptor write around a hold when a
