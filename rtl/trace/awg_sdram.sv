@@ -426,6 +426,9 @@ module awg_sdram #(
       sdram_dq_oe  <= 1'b0;
     end else begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
+      // written here too, because read_slang turns a register that only its
+      // reset writes into an undefined constant
+      sdram_cke    <= 1'b1;
       sdram_ba     <= bank;
       sdram_a      <= address;
       sdram_dqm    <= phase == READY ? 4'b0000 : 4'b1111;
