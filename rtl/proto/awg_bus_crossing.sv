@@ -97,43 +97,65 @@ module awg_bus_crossing (
   assign bus_ready      = !outstanding;
   assign engine_blocked = blocking || !engine_alive;
 
+  // The host reset clears bus_valid between host edges, so a request is taken
+  // in two steps. The take sets outstanding and take_last, both under the host
+  // reset, and the next edge announces the request from take_last alone, so a
+  // reset at either edge leaves it announced whole or not at all. The words
+  // follow the host port's registers, which no reset clears and which hold
+  // from a take to its answer, for as long as the engine side has finished
+  // with the previous request. A request is refused busy until then.
+  logic free, take, take_last;
+
+  assign free = acknowledge_sync == request_sequence;
+  assign take = bus_valid && !outstanding && !blocking && engine_alive && free;
+
+  // The sequence counts 0, 1, 3, 2, and each bit has its own load, so a
+  // take moves exactly one flip-flop.
+  always_ff @(posedge host_clk or negedge monitor_rst_n)
+    if (!monitor_rst_n)
+      request_sequence <= '0;
+    else if (take_last) begin
+      if (request_sequence[0] == request_sequence[1]) request_sequence[0] <= !request_sequence[0];
+      else                                            request_sequence[1] <= !request_sequence[1];
+    end
+
   always_ff @(posedge host_clk or negedge monitor_rst_n)
     if (!monitor_rst_n) begin
-      request_sequence <= '0;
-      request_count    <= '0;
-      request_write    <= 1'b0;
-      request_address  <= '0;
-      request_wdata    <= '0;
-    end else if (bus_valid && !outstanding && !blocking && engine_alive) begin
-      request_sequence <= {request_sequence[0], ~request_sequence[1]};
-      request_count    <= reset_count;
-      request_write    <= bus_write;
-      request_address  <= bus_address;
-      request_wdata    <= bus_wdata;
+      request_count   <= '0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_wdata   <= '0;
+    end else if (free) begin
+      request_count   <= reset_count;
+      request_write   <= bus_write;
+      request_address <= bus_address;
+      request_wdata   <= bus_wdata;
     end
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
+      take_last    <= 1'b0;
       outstanding  <= 1'b0;
       bus_response <= 1'b0;
       bus_status   <= '0;
       bus_rdata    <= '0;
     end else begin
+      take_last    <= take;
       bus_response <= 1'b0;
       if (!outstanding) begin
-        if (bus_valid && (blocking || !engine_alive)) begin
+        if (take) begin
+          outstanding <= 1'b1;
+        end else if (bus_valid) begin
           bus_response <= 1'b1;
           bus_status   <= STATUS_BUSY;
           bus_rdata    <= '0;
-        end else if (bus_valid) begin
-          outstanding <= 1'b1;
         end
       end else if (hold || !engine_alive) begin
         outstanding  <= 1'b0;
         bus_response <= 1'b1;
         bus_status   <= STATUS_BUSY;
         bus_rdata    <= '0;
-      end else if (acknowledge_sync == request_sequence) begin
+      end else if (!take_last && free) begin
         // response registers were loaded a cycle before the echo changed
         outstanding  <= 1'b0;
         bus_response <= 1'b1;

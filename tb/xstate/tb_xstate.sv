@@ -185,9 +185,7 @@ module tb_xstate;
     force dut.bus_crossing.bus_wdata = request_wdata;
     @(negedge dut.host_clk);
     release dut.bus_crossing.bus_valid;
-    release dut.bus_crossing.bus_write;
-    release dut.bus_crossing.bus_address;
-    release dut.bus_crossing.bus_wdata;
+    // The words stay until the answer, as the host port's request registers do
     for (int cycle = 0; cycle < 4000 && !answered; cycle++) begin
       if (responses != responses_before) begin
         answered = 1'b1;
@@ -196,6 +194,9 @@ module tb_xstate;
       end
       @(negedge dut.host_clk);
     end
+    release dut.bus_crossing.bus_write;
+    release dut.bus_crossing.bus_address;
+    release dut.bus_crossing.bus_wdata;
   endtask
 
   // Resets of the host-port control register. Icarus cannot force the
