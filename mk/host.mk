@@ -37,10 +37,11 @@ $(HOST_SIM): $(HOST_SOURCES) $(HOST_TB) rtl/host/files.f
 		$(HOST_TB) $(HOST_SOURCES) > $(HOST_OUT)/sim/build.log 2>&1 || { tail -20 $(HOST_OUT)/sim/build.log; exit 1; }
 	cp $(HOST_OUT)/sim/obj/Vtb_host $@
 
-$(HOST_PORT_SIM): $(HOST_SOURCES) rtl/proto/awg_host_port.sv tb/host/ecp5_ddr_models.sv tb/host/tb_host_port.sv
+$(HOST_PORT_SIM): $(HOST_SOURCES) rtl/proto/awg_sync_bit.sv rtl/proto/awg_host_port.sv tb/host/ecp5_ddr_models.sv \
+		tb/host/tb_host_port.sv
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -O1 -j 4 --top-module tb_host_port --Mdir $(@D)/obj \
-		tb/host/ecp5_ddr_models.sv $(HOST_SOURCES) rtl/proto/awg_host_port.sv tb/host/tb_host_port.sv \
+		tb/host/ecp5_ddr_models.sv $(HOST_SOURCES) rtl/proto/awg_sync_bit.sv rtl/proto/awg_host_port.sv tb/host/tb_host_port.sv \
 		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 	cp $(@D)/obj/Vtb_host_port $@
 

@@ -157,7 +157,7 @@ module awg_host_port #(
     end
 
   // host-port registers
-  logic host_reset_requested, phy_reset_requested, phy_reset_active;
+  logic host_reset_requested, phy_reset_requested, phy_reset_active, local_lock_sync;
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
@@ -174,7 +174,7 @@ module awg_host_port #(
         else if (!local_write) begin
           local_rdata <= (local_register[0] ? 64'({phy_reset_active || phy_reset_requested, host_reset_requested,
                                                    engine_reset}) : 64'd0)
-                       | (local_register[1] ? 64'({local_lock, on_reference, reference_lost, failure_count,
+                       | (local_register[1] ? 64'({local_lock_sync, on_reference, reference_lost, failure_count,
                                                    loss_count}) : 64'd0)
                        | (local_register[2] ? 64'({underflow_count_b, underflow_count_a}) : 64'd0)
                        | (local_register[3] ? 64'(STATION_MAC) : 64'd0)
@@ -251,5 +251,8 @@ module awg_host_port #(
     end
 
   assign phy_reset_active = !phy_reset_n;
+
+  // PLL_LOC's lock flag, asynchronous to the host clock, for register 0x81
+  awg_sync_bit lock_synchronizer (.clk(host_clk), .rst_n(monitor_rst_n), .d(local_lock), .q(local_lock_sync));
 
 endmodule
