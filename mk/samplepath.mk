@@ -87,7 +87,7 @@ test-bridge-release: $(BRIDGE_SOURCES) $(CELLS_GENERIC) $(CELLS_ECP5) $(CELLS_MO
 	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/ecp5.vvp $(CELLS_ECP5) $(CELLS_MODELS) $(BRIDGE_SOURCES) tb/samplepath/tb_bridge_release.sv
 	vvp -n $(SAMPLEPATH_OUT)/release/ecp5.vvp | tee $(SAMPLEPATH_OUT)/release/ecp5.log
 	grep -q ' 0 old samples, 17 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/ecp5.log
-	sed 's/assign restart       = hold \&\& (row_valid || !held);/assign restart       = 1'"'"'b0;/' rtl/engine/awg_bridge.sv \
+	sed 's/assign restart       = hold_taken \&\& (row_taken || !held);/assign restart       = 1'"'"'b0;/' rtl/engine/awg_bridge.sv \
 		> $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
 	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
 	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/planted.vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \

@@ -41,30 +41,49 @@ module awg_bridge
 
   entry_t write_entry, read_entry;
 
+  // Row register, with no reset. The engine reset clears row_valid between
+  // engine edges, so the row and hold are registered before the memory and
+  // the write address is chosen from the registered valid bit. A reset at an
+  // edge then leaves a row whole at its own address or marked invalid. The
+  // samples and label come from registers that no reset clears.
+  logic                     row_taken, hold_taken;
+  logic [13:0]              time_taken;
+  logic [2:0]               epoch_taken;
+  logic [1:0][63:0]         samples_taken;
+
+  always_ff @(posedge clk) begin
+    row_taken     <= row_valid;
+    hold_taken    <= hold;
+    time_taken    <= row_time[15:2];
+    epoch_taken   <= row_epoch;
+    samples_taken <= row_samples;
+  end
+
   // Write side. The scrub address follows the last row at one row per cycle,
   // the pace of the rows themselves, so it only reaches rows the port has
   // already read. It goes back to the first row of a run in the first cycle
   // of a hold and after every row still in flight during the hold. The port
   // restarts its time base only after the hold has begun and reaches row
-  // L / 4 + k no earlier than 4k + L - 2 port cycles later, so the sweep stays
-  // ahead of it until the new run's rows take over.
+  // L / 4 + k no earlier than 4k + L - 2 port cycles later, so the sweep,
+  // one engine cycle behind the hold for the row register, stays ahead of it
+  // until the new run's rows take over.
   localparam logic [ADDRESS_BITS-1:0] FIRST_ROW = ADDRESS_BITS'(LATENCY / 4);
 
   logic [ADDRESS_BITS-1:0] write_address, scrub_address;
   logic                    held, restart;
 
-  assign write_address = row_valid ? row_time[2 +: ADDRESS_BITS] : scrub_address;
-  assign restart       = hold && (row_valid || !held);
+  assign write_address = row_taken ? time_taken[ADDRESS_BITS-1:0] : scrub_address;
+  assign restart       = hold_taken && (row_taken || !held);
 
   always_ff @(posedge clk) begin
-    held          <= hold;
+    held          <= hold_taken;
     scrub_address <= restart ? FIRST_ROW : write_address + 1'b1;
   end
 
-  assign write_entry.valid    = row_valid;
-  assign write_entry.epoch    = row_epoch;
-  assign write_entry.time_tag = row_time[15 -: TIME_TAG_BITS];
-  assign write_entry.samples  = row_samples;
+  assign write_entry.valid    = row_taken;
+  assign write_entry.epoch    = epoch_taken;
+  assign write_entry.time_tag = time_taken[13 -: TIME_TAG_BITS];
+  assign write_entry.samples  = samples_taken;
 
   // The memory reads with its output register (latency 2), because the
   // array's own clock-to-output leaves no room for the tag check at the port
@@ -164,7 +183,7 @@ module awg_bridge
   always @(posedge port_rst_n) port_runs <= port_runs + 1;
 
   always @(posedge clk)
-    if (row_valid) begin
+    if (row_taken) begin
       written_at[write_address] <= port_cycles;
       written_in[write_address] <= port_runs;
     end

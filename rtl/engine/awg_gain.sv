@@ -83,11 +83,12 @@ module awg_gain (
     assign scaled  = 18'((gain_product + 32'sd8192) >>> 14);
     assign shifted = 19'(scaled) + 19'($signed(offset_q));
 
-    // offset and saturation
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
-        samples[16*lane +: 16] <= '0;
-      else if (!enable)
+    // Offset and saturation. The row register has no reset, because the
+    // bridge and the trace take it beside a valid bit that the reset clears
+    // between edges, and a partly cleared row must never go out as valid.
+    // The enable is cleared in reset, so the row is zero from the first edge.
+    always_ff @(posedge clk)
+      if (!enable)
         samples[16*lane +: 16] <= '0;
       else if (!covered_s[lane])
         samples[16*lane +: 16] <= paired_q ? offset_q : '0;

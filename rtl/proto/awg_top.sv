@@ -170,10 +170,30 @@ module awg_top (
     .trace_valid, .trace_record, .channel_state
   );
 
+  // The engine reset clears trace_valid and trace_record between engine
+  // edges, so a record taken at the edge of a reset can be partly cleared.
+  // Records are retimed twice, and one goes on only if the engine reset is
+  // still released an edge after it was taken.
+  logic        trace_taken, trace_kept;
+  logic [67:0] trace_record_taken, trace_record_kept;
+
+  always_ff @(posedge engine_clk or negedge engine_por_n)
+    if (!engine_por_n) begin
+      trace_taken <= 1'b0;
+      trace_kept  <= 1'b0;
+    end else begin
+      trace_taken <= trace_valid;
+      trace_kept  <= trace_taken && engine_rst_n;
+    end
+
+  always_ff @(posedge engine_clk) begin
+    trace_record_taken <= trace_record;
+    trace_record_kept  <= trace_record_taken;
+  end
+
   // The FIFO's write side takes the engine's power-on reset and not the
   // engine reset. A write pointer cleared under entries that the host side
-  // still counts would make old entries look new, and the engine holds
-  // trace_valid low in its reset anyway.
+  // still counts would make old entries look new.
   logic        trace_read, trace_empty;
   logic [71:0] trace_data;
 
@@ -181,7 +201,8 @@ module awg_top (
   // the FIFO by its empty flag.
   /* verilator lint_off PINCONNECTEMPTY */
   awg_trace_fifo trace_fifo (
-    .engine_clk, .engine_rst_n(engine_por_n), .trace_valid, .trace_record, .trace_dropped(),
+    .engine_clk, .engine_rst_n(engine_por_n), .trace_valid(trace_kept), .trace_record(trace_record_kept),
+    .trace_dropped(),
     .host_clk, .host_rst_n, .read(trace_read),
     .read_valid(), .read_data(trace_data), .empty(trace_empty)
   );
