@@ -239,15 +239,22 @@ module awg_host_port #(
       host_reset <= host_reset_start || host_reset_count > 5'd1;
     end
 
-  // The PHY is also held in reset for PHY_RESET_CYCLES after power-on.
+  // The PHY is also held in reset for PHY_RESET_CYCLES after power-on. The
+  // count loads from phy_reset_begin, a single register, because a pin reset
+  // clears phy_reset_start between host edges and could leave the count
+  // partly loaded, so the PHY reset would be far too short.
+  logic phy_reset_begin;
+
   always_ff @(posedge host_clk or negedge monitor_rst_n)
     if (!monitor_rst_n) begin
+      phy_reset_begin <= 1'b0;
       phy_reset_count <= $bits(phy_reset_count)'(PHY_RESET_CYCLES);
       phy_reset_n     <= 1'b0;
     end else begin
-      if (phy_reset_start)           phy_reset_count <= $bits(phy_reset_count)'(PHY_RESET_CYCLES);
+      phy_reset_begin <= phy_reset_start;
+      if (phy_reset_begin)           phy_reset_count <= $bits(phy_reset_count)'(PHY_RESET_CYCLES);
       else if (phy_reset_count != 0) phy_reset_count <= phy_reset_count - 1'b1;
-      phy_reset_n <= phy_reset_count == 0 && !phy_reset_start;
+      phy_reset_n <= phy_reset_count == 0 && !phy_reset_start && !phy_reset_begin;
     end
 
   assign phy_reset_active = !phy_reset_n;
