@@ -155,13 +155,14 @@ module awg_bridge
             && read_entry.time_tag == expect_r.time_tag;
 
   always_ff @(posedge port_clk or negedge port_rst_n)
-    if (!port_rst_n) begin
-      underflow <= 1'b0;
-      matched   <= 1'b0;
-    end else begin
-      underflow <= expect_r.checking && !hit && matched;
-      matched   <= hit;
-    end
+    if (!port_rst_n) matched <= 1'b0;
+    else             matched <= hit;
+
+  // The underflow pulse has no reset, because the port's count loads under it
+  // and a port reset between edges could leave that count partly loaded. It
+  // is low from the first edge of a port reset.
+  always_ff @(posedge port_clk)
+    underflow <= expect_r.checking && !hit && matched;
 
 `ifndef SYNTHESIS
   // Old rows. A hit must read a row written since the port reset last ended
