@@ -1,4 +1,4 @@
-// Bus crossing testbench: a hold at every host-cycle offset of engine accesses
+// Bus crossing testbench: holds and host resets at every host-cycle offset of engine accesses
 `timescale 1ps/1ps
 
 module tb_bus_crossing;
@@ -340,6 +340,68 @@ module tb_bus_crossing;
     if (kind == ARM) served(1'b1, address, 64'd2, rdata, {what, " stop"});
   endtask
 
+  // A host reset a given number of host cycles after the crossing took a
+  // write, and another write in the first cycle after the reset ends. The
+  // first write executes at most once and with its own words, and the second
+  // exactly once.
+  int host_reset_executed = 0;
+
+  task automatic host_reset_access(input int offset, input int phase);
+    string       what;
+    logic [19:0] first_address, second_address;
+    logic [63:0] first_old, first_new, second_old, second_new, rdata, value;
+    int          first_runs, second_runs, strays;
+
+    what = $sformatf("host reset offset %0d phase %0d", offset, phase);
+    current_access = what;
+    first_address = wave_address(serial % 4, 6100 + offset);
+    second_address = wave_address((serial + 1) % 4, 6120 + offset);
+    serial++;
+    first_old = {32'h0BAD_0001, 32'(offset)};
+    first_new = {32'h600D_0001, 32'(offset)};
+    second_old = {32'h0BAD_0002, 32'(offset)};
+    second_new = {32'h600D_0002, 32'(offset)};
+    served(1'b1, first_address, first_old, rdata, {what, " set-up write"});
+    served(1'b1, second_address, second_old, rdata, {what, " second set-up write"});
+
+    @(posedge engine_clk);
+    repeat (phase + 1) @(posedge host_clk);
+    accepts.delete();
+    @(negedge host_clk);
+    check(bus_ready === 1'b1, {what, ": crossing ready for the first write"});
+    bus_valid = 1'b1;
+    bus_write = 1'b1;
+    bus_address = first_address;
+    bus_wdata = first_new;
+    @(negedge host_clk);
+    bus_valid = 1'b0;
+    repeat (offset) @(negedge host_clk);
+    host_rst_n = 1'b0;
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    served(1'b1, second_address, second_new, rdata, {what, " second write"});
+    repeat (40) @(negedge host_clk);
+
+    first_runs = 0;
+    second_runs = 0;
+    strays = 0;
+    foreach (accepts[i])
+      if (accepts[i].write && accepts[i].address == first_address && accepts[i].data == first_new) first_runs++;
+      else if (accepts[i].write && accepts[i].address == second_address && accepts[i].data == second_new) second_runs++;
+      else strays++;
+    check(first_runs <= 1, $sformatf("%s: first write executed at most once (%0d)", what, first_runs));
+    check(second_runs == 1, $sformatf("%s: second write executed once (%0d)", what, second_runs));
+    check(strays == 0, $sformatf("%s: %0d accesses with mixed or stale words", what, strays));
+    if (first_runs > 0) host_reset_executed++;
+
+    served(1'b0, first_address, '0, value, {what, " first read back"});
+    check(value === (first_runs > 0 ? first_new : first_old), $sformatf("%s: first read back %016h", what, value));
+    served(1'b0, second_address, '0, value, {what, " second read back"});
+    check(value === second_new, $sformatf("%s: second read back %016h", what, value));
+    check(dut.outstanding === 1'b0 && engine_valid === 1'b0 && engine_ready === 1'b1,
+          {what, ": crossing and engine bus idle at the end"});
+  endtask
+
   // a read passes zero data to the engine
   function automatic logic [63:0] engine_data(input bit write, input logic [63:0] data);
     return write ? data : 64'd0;
@@ -378,6 +440,11 @@ module tb_bus_crossing;
         check(step_seen[kind.name()].exists(step), $sformatf("%s: hold rose in engine cycle %0d of the access",
                                                              kind.name(), step));
     end
+
+    for (int phase = 0; phase < PHASES; phase++)
+      for (int offset = 0; offset <= 12; offset++) host_reset_access(offset, phase);
+    $display("host resets: %0d accesses, first write executed in %0d", PHASES * 13, host_reset_executed);
+    check(host_reset_executed > 0 && host_reset_executed < PHASES * 13, "host resets: both outcomes seen");
 
     $display("%0d early moves, %0d withdrawals", early_moves, withdrawals);
     $display("%0d passed, %0d failed", passed, failed);
