@@ -157,7 +157,7 @@ module awg_host_port #(
     end
 
   // host-port registers
-  logic host_reset_requested, phy_reset_requested, phy_reset_active;
+  logic host_reset_requested, phy_reset_requested, phy_reset_active, local_lock_sync;
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
@@ -174,7 +174,7 @@ module awg_host_port #(
         else if (!local_write) begin
           local_rdata <= (local_register[0] ? 64'({phy_reset_active || phy_reset_requested, host_reset_requested,
                                                    engine_reset}) : 64'd0)
-                       | (local_register[1] ? 64'({local_lock, on_reference, reference_lost, failure_count,
+                       | (local_register[1] ? 64'({local_lock_sync, on_reference, reference_lost, failure_count,
                                                    loss_count}) : 64'd0)
                        | (local_register[2] ? 64'({underflow_count_b, underflow_count_a}) : 64'd0)
                        | (local_register[3] ? 64'(STATION_MAC) : 64'd0)
@@ -239,17 +239,27 @@ module awg_host_port #(
       host_reset <= host_reset_start || host_reset_count > 5'd1;
     end
 
-  // The PHY is also held in reset for PHY_RESET_CYCLES after power-on.
+  // The PHY is also held in reset for PHY_RESET_CYCLES after power-on. The
+  // count loads from phy_reset_begin, a single register, because a pin reset
+  // clears phy_reset_start between host edges and could leave the count
+  // partly loaded, so the PHY reset would be far too short.
+  logic phy_reset_begin;
+
   always_ff @(posedge host_clk or negedge monitor_rst_n)
     if (!monitor_rst_n) begin
+      phy_reset_begin <= 1'b0;
       phy_reset_count <= $bits(phy_reset_count)'(PHY_RESET_CYCLES);
       phy_reset_n     <= 1'b0;
     end else begin
-      if (phy_reset_start)           phy_reset_count <= $bits(phy_reset_count)'(PHY_RESET_CYCLES);
+      phy_reset_begin <= phy_reset_start;
+      if (phy_reset_begin)           phy_reset_count <= $bits(phy_reset_count)'(PHY_RESET_CYCLES);
       else if (phy_reset_count != 0) phy_reset_count <= phy_reset_count - 1'b1;
-      phy_reset_n <= phy_reset_count == 0 && !phy_reset_start;
+      phy_reset_n <= phy_reset_count == 0 && !phy_reset_start && !phy_reset_begin;
     end
 
   assign phy_reset_active = !phy_reset_n;
+
+  // PLL_LOC's lock flag, asynchronous to the host clock, for register 0x81
+  awg_sync_bit lock_synchronizer (.clk(host_clk), .rst_n(monitor_rst_n), .d(local_lock), .q(local_lock_sync));
 
 endmodule
