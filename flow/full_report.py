@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Summarize a full-size run: utilization, clocks against targets, hold, synchronizers, clock pairs, the phase-check sample point, gearbox clocks and the clocks at the interface registers."""
+import fnmatch
 import json
 import re
 import sys
@@ -26,6 +27,21 @@ INTERFACE_REGISTERS = {
 
 MAX_FREQUENCY = re.compile(r"^Info: Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 MAX_DELAY = re.compile(r"^Info: Max delay (<async>|(?:posedge|negedge) \S+) +-> (<async>|(?:posedge|negedge) \S+) *: ([0-9.]+) ns$")
+
+
+def load_held_stable():
+    entries = []
+    path = Path(__file__).resolve().parent / "held_stable.txt"
+    if not path.is_file():
+        fail(f"missing {path}")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            fail(f"{path}:{number}: expected a register or location pattern and a reason")
+        entries.append(fields)
+    return entries
 
 
 def fail(message):
@@ -111,6 +127,8 @@ def main():
             fail(f"post-route check: {checks[key]}")
     if not checks.get("synchronizers") or not checks.get("flops") or not checks.get("gearboxes"):
         fail("post-route check lacks its synchronizers, sample flops or gearboxes")
+    if not isinstance(checks.get("crossings"), list):
+        fail("post-route check lacks its crossing list")
     interfaces = {}
     for row in checks.get("interface_registers", []):
         interfaces.setdefault(row["group"], []).append(row)
@@ -123,7 +141,7 @@ def main():
                     or not ("input_route_ns" in row or "output_route_ns" in row):
                 fail(f"post-route check lacks the routed delays of {group} register {row.get('register')}")
     print()
-    print("Synchronizer                                 Bits  Source -> capture                     Delay ns  Bound ns")
+    print("Synchronizer                                 Bits  Source -> capture                     Delay ns  Bound ns  By")
     for row in checks["synchronizers"]:
         if row["kind"] != ["register"]:
             print(f"{row['instance']:<44} {row['bits']:>4}  {', '.join(row['kind'])}")
@@ -139,7 +157,25 @@ def main():
             if row["delay_ns"] > bound:
                 problems.append(f"synchronizer {row['instance']} at {row['delay_ns']:.2f} ns against {bound:.2f} ns")
             pair = f"{source} -> {row['capture']}"
-            print(f"{row['instance']:<44} {row['bits']:>4}  {pair:<36} {row['delay_ns']:>8.2f}  {mark}")
+            print(f"{row['instance']:<44} {row['bits']:>4}  {pair:<36} {row['delay_ns']:>8.2f}  {mark:<8}  "
+                  f"{', '.join(row.get('recognized_by', []))}")
+
+    # A flop fed from another clock's flop is either a synchronizer's first
+    # stage, recognized by attribute or module in post_route.py, or reads a word
+    # that the committed list says is held stable while it is read.
+    held_stable = load_held_stable()
+    print()
+    print("Read by another clock without a synchronizer          Launch -> capture                   Held stable")
+    for row in checks["crossings"]:
+        names = row.get("registers", []) + [row.get("at", "")]
+        entry = next((entry for entry in held_stable
+                      if any(fnmatch.fnmatchcase(name, entry[0]) for name in names)), None)
+        pair = f"{row.get('launch')} -> {', '.join(row.get('captures', []))}"
+        print(f"{', '.join(row.get('registers', [])):<52} {pair:<36} {'listed' if entry else 'NOT LISTED'}")
+        if entry is None:
+            problems.append(f"{', '.join(row.get('registers', []))} ({row.get('at')}) is read by "
+                            f"{', '.join(row.get('captures', []))} without a synchronizer and is not a listed "
+                            f"held-stable word")
 
     # The worst path of each clock pair also covers data held stable behind a
     # synchronizer (FIFO storage, handshake words), so its bound is the capture period.

@@ -2,6 +2,7 @@
 import json
 import os
 import re
+import sys
 
 OUTPUT = os.environ.get("POST_ROUTE", "post_route.json")
 FLOP_PATTERN = re.compile(os.environ.get("SAMPLE_FLOPS", r"(^|\.)(port_)?timing\.reference"))
@@ -202,33 +203,56 @@ def interface_registers():
     return rows
 
 
-# First stage of every synchronizer (awg_sync_bit, awg_reset_sync). The routed
-# delay from its source flop is the crossing's skew-critical path.
-SYNCHRONIZER = re.compile(r"^(.*)\.meta(\[(\d+)\])?$")
-
 # TRELLIS_FF clock-to-output as nextpnr's own path reports give it, because
 # the Python API has no cell delays
 CLOCK_TO_Q = 0.40
 
 
-def synchronizers():
+def command_argument(option):
+    # nextpnr does not hand its arguments to the script, so they are read back
+    with open("/proc/self/cmdline", "rb") as handle:
+        arguments = handle.read().decode().split("\0")
+    for index, argument in enumerate(arguments[:-1]):
+        if argument == option:
+            return arguments[index + 1]
+    raise Missing(f"nextpnr was started without {option}")
+
+
+def netlist_crossings():
+    """First stages and unsynchronized crossings from the synthesized netlist.
+    nextpnr's Python API does not give net attributes, so async_reg is read
+    from the netlist itself, whose cell names nextpnr keeps."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(command_argument("--post-route"))))
+    from crossings import Crossings
+    from netlist import Netlist, NetlistError
+    try:
+        crossings = Crossings(Netlist(os.environ.get("NETLIST") or command_argument("--json")))
+    except NetlistError as error:
+        raise Missing(str(error))
+    stages = crossings.first_stages()
+    return stages, crossings.unsynchronized(stages)
+
+
+def synchronizers(stages):
+    # The routed delay from each first stage's source flop is the crossing's skew-critical path.
     rows = {}
-    for cell in all_cells():
-        if cell.type != "TRELLIS_FF" or cell.ports["Q"].net is None:
-            continue
-        match = SYNCHRONIZER.match(cell.ports["Q"].net.name)
-        if not match:
-            continue
+    for name, stage in sorted(stages.items()):
+        if name not in ctx.cells:
+            raise Missing(f"synchronizer stage {name} ({stage['register']}) is not a cell after routing")
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_FF":
+            raise Missing(f"synchronizer stage {name} is a {cell.type} after packing")
         data = [(port, cell.ports[port].net) for port in ("M", "DI")
                 if port in port_names(cell) and cell.ports[port].net is not None]
         if len(data) != 1:
             raise Missing(f"{cell.name} has {len(data)} data inputs")
         port, net = data[0]
         driver = net.driver.cell
-        row = rows.setdefault(match.group(1), {"instance": match.group(1), "bits": 0,
-                                               "capture": cell.ports["CLK"].net.name, "sources": set(), "kind": set(),
-                                               "delay_ns": 0.0})
+        row = rows.setdefault(stage["instance"], {"instance": stage["instance"], "bits": 0,
+                                                  "capture": cell.ports["CLK"].net.name, "sources": set(),
+                                                  "kind": set(), "recognized_by": set(), "delay_ns": 0.0})
         row["bits"] += 1
+        row["recognized_by"].add(stage["recognized_by"])
         if driver is None or driver.name.startswith("$PACKER_"):
             row["kind"].add("constant")
         elif driver.type == "TRELLIS_FF":
@@ -241,8 +265,8 @@ def synchronizers():
         else:
             row["kind"].add(f"pin or primitive ({driver.type})")
     for row in rows.values():
-        row["sources"] = sorted(row["sources"])
-        row["kind"] = sorted(row["kind"])
+        for key in ("sources", "kind", "recognized_by"):
+            row[key] = sorted(row[key])
     return sorted(rows.values(), key=lambda row: row["instance"])
 
 
@@ -256,7 +280,8 @@ def main():
         result["error"] = f"{type(error).__name__}: {error}"
         print(f"post_route: {result['error']}")
     try:
-        result["synchronizers"] = synchronizers()
+        stages, result["crossings"] = netlist_crossings()
+        result["synchronizers"] = synchronizers(stages)
     except Exception as error:
         result["synchronizer_error"] = f"{type(error).__name__}: {error}"
         print(f"post_route: synchronizers: {result['synchronizer_error']}")

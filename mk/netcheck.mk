@@ -1,17 +1,18 @@
-# Structural checks of the synthesized top: undefined inputs and reset hazards
+# Structural checks of the synthesized top: undefined inputs, reset hazards and clock crossings
 NETCHECK_OUT := $(BUILD)/netcheck
 NETCHECK_CASES := tests/cases/flow/netcheck
-NETCHECK_TOOLS := flow/netlist.py flow/check_undefined.py flow/check_reset_hazard.py
+NETCHECK_TOOLS := flow/netlist.py flow/check_undefined.py flow/check_reset_hazard.py flow/crossings.py
 
-.PHONY: netcheck synth-checks check-undefined check-reset-hazard test-netcheck
-netcheck: check-undefined check-reset-hazard test-netcheck
+.PHONY: netcheck synth-checks check-undefined check-reset-hazard check-crossings test-netcheck
+netcheck: check-undefined check-reset-hazard check-crossings test-netcheck
 
-# synthesis, packing and both checks in one make, so that CI builds the netlist once
+# synthesis, packing and the checks in one make, so that CI builds the netlist once
 synth-checks:
 	$(MAKE) --no-print-directory synth-pack
 	status=0; \
 	$(MAKE) --no-print-directory check-undefined || status=1; \
 	$(MAKE) --no-print-directory check-reset-hazard || status=1; \
+	$(MAKE) --no-print-directory check-crossings || status=1; \
 	$(MAKE) --no-print-directory test-netcheck || status=1; \
 	exit $$status
 
@@ -20,6 +21,10 @@ check-undefined: $(BUILD)/full/awg_top.json $(NETCHECK_TOOLS)
 
 check-reset-hazard: $(BUILD)/full/awg_top.json $(NETCHECK_TOOLS) flow/reset_waivers.txt
 	$(PYTHON) flow/check_reset_hazard.py $< --waivers flow/reset_waivers.txt
+
+# The same crossing rule as the full-size report, without placement or routing
+check-crossings: $(BUILD)/full/awg_top.json $(NETCHECK_TOOLS) flow/held_stable.txt
+	$(PYTHON) flow/crossings.py $< --held-stable flow/held_stable.txt
 
 # Each check must fail on its planted design, naming the planted fault.
 $(NETCHECK_OUT)/%.json: $(NETCHECK_CASES)/%.sv
