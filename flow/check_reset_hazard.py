@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import MAPPED, Netlist, NetlistError, base_name, parameter
+from netlist import MAPPED, Netlist, NetlistError, parameter, register_name
 
 sys.setrecursionlimit(100000)
 
@@ -164,7 +164,7 @@ class Analysis:
                     if self.async_reset(cell) is None and self.clock(cell) == clock:
                         stack.extend(cell.bits("Q"))
                         continue
-                    return f"{self.netlist.name(cell.bits('Q')[0])} ({cell.source()})"
+                    return f"{register_name(self.netlist, cell)} ({cell.source()})"
                 if cell.type in MEMORY_WRITE_PINS:
                     enable = self.enable_of(cell, port)
                     if enable is None and cell.type == "TRELLIS_DPR16X4":
@@ -206,8 +206,7 @@ def load_waivers(path):
             continue
         fields = line.split(None, 2)
         if len(fields) != 3:
-            sys.exit(f"check_reset_hazard: {path}:{number}: expected a register or location pattern, a reset pattern "
-                     f"and a reason")
+            sys.exit(f"check_reset_hazard: {path}:{number}: expected a register pattern, a reset pattern and a reason")
         waivers.append({"register": fields[0], "reset": fields[1], "reason": fields[2], "line": number, "used": 0})
     return waivers
 
@@ -247,13 +246,12 @@ def main():
         user = analysis.used_after([flop.bits("Q")[0] for flop in flops], reset, clock, flops)
         if user is None:
             continue
-        names = sorted(netlist.name(flop.bits("Q")[0]) for flop in flops)
         source = analysis.example_source(condition, reset)
         hits.append({
             "kind": "registers loaded on", "condition": netlist.name(condition),
-            "registers": sorted({base_name(name) for name in names}), "bits": len(names),
+            "registers": sorted({register_name(netlist, flop) for flop in flops}), "bits": len(flops),
             "at": sorted({flop.source() for flop in flops}), "reset": analysis.reset_name(reset),
-            "source": f"{netlist.name(source.bits('Q')[0])} ({source.source()})" if source else "?",
+            "source": f"{register_name(netlist, source)} ({source.source()})" if source else "?",
             "user": user,
         })
 
@@ -283,7 +281,7 @@ def main():
             "kind": "memory written from", "condition": "pins " + ", ".join(pins),
             "registers": [instance], "bits": len(memory["cells"]),
             "at": sorted({cell.source() for cell in memory["cells"]}), "reset": analysis.reset_name(reset),
-            "source": f"{netlist.name(source.bits('Q')[0])} ({source.source()})" if source else "?",
+            "source": f"{register_name(netlist, source)} ({source.source()})" if source else "?",
             "user": "its later reads",
         })
 
@@ -307,7 +305,8 @@ def main():
           f"{len(hits)} hits in {time.monotonic() - started:.1f} s")
     for hit in sorted(hits, key=lambda hit: (hit["at"], hit["registers"])):
         waiver = next((waiver for waiver in waivers
-                       if any(fnmatch.fnmatchcase(name, waiver["register"]) for name in hit["registers"] + hit["at"])
+                       if all(any(fnmatch.fnmatchcase(name, pattern) for pattern in waiver["register"].split(","))
+                              for name in hit["registers"])
                        and fnmatch.fnmatchcase(hit["reset"], waiver["reset"])), None)
         verdict = f"waived: {waiver['reason']}" if waiver else "HAZARD"
         if waiver:

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-from netlist import MAPPED, Netlist, NetlistError, base_name, parameter
+from netlist import MAPPED, Netlist, NetlistError, base_name, parameter, register_name
 
 # A synchronizer stage carries this attribute on its register, or sits in one
 # of these modules.
@@ -126,7 +126,7 @@ class Crossings:
                     if key == clock:
                         continue
                     if source in self.flops:
-                        register = base_name(self.netlist.name(self.flops[source].bits("Q")[0]))
+                        register = register_name(self.netlist, self.flops[source])
                         location = self.flops[source].source()
                     else:
                         register, location = name, name
@@ -135,11 +135,10 @@ class Crossings:
                     row["bits"].add(source)
                     row["registers"].add(register)
                     row["captures"].add(self.clock_name(cell))
-                    row["sinks"].add(base_name(self.netlist.name(cell.bits("Q")[0])))
+                    row["sinks"].add(register_name(self.netlist, cell))
         for row in rows.values():
             row["bits"] = len(row["bits"])
-            named = sorted(register for register in row["registers"] if not MAPPED.search(register))
-            row["registers"] = named or sorted(row["registers"])[:1]
+            row["registers"] = sorted(row["registers"])
             row["captures"] = sorted(row["captures"])
             row["sinks"] = sorted({sink for sink in row["sinks"] if not MAPPED.search(sink)}) or sorted(row["sinks"])[:1]
         return sorted(rows.values(), key=lambda row: (row["at"], row["launch"]))
@@ -159,8 +158,10 @@ def load_held_stable(path):
 
 
 def held_stable_entry(entries, row):
-    return next((entry for entry in entries
-                 if any(fnmatch.fnmatchcase(name, entry["register"]) for name in row["registers"] + [row["at"]])), None)
+    """The entry of the row's first register, when every register of the row is listed."""
+    found = [next((entry for entry in entries if fnmatch.fnmatchcase(name, entry["register"])), None)
+             for name in row["registers"]]
+    return found[0] if found and all(found) else None
 
 
 def main():

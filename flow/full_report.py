@@ -39,7 +39,7 @@ def load_held_stable():
         if not fields or fields[0].startswith("#"):
             continue
         if len(fields) != 2:
-            fail(f"{path}:{number}: expected a register or location pattern and a reason")
+            fail(f"{path}:{number}: expected a register pattern and a reason")
         entries.append(fields)
     return entries
 
@@ -167,9 +167,9 @@ def main():
     print()
     print("Read by another clock without a synchronizer          Launch -> capture                   Held stable")
     for row in checks["crossings"]:
-        names = row.get("registers", []) + [row.get("at", "")]
-        entry = next((entry for entry in held_stable
-                      if any(fnmatch.fnmatchcase(name, entry[0]) for name in names)), None)
+        found = [next((entry for entry in held_stable if fnmatch.fnmatchcase(name, entry[0])), None)
+                 for name in row.get("registers", [])]
+        entry = found[0] if found and all(found) else None
         pair = f"{row.get('launch')} -> {', '.join(row.get('captures', []))}"
         print(f"{', '.join(row.get('registers', [])):<52} {pair:<36} {'listed' if entry else 'NOT LISTED'}")
         if entry is None:

@@ -140,3 +140,49 @@ def parameter(cell, key, default=""):
 
 def base_name(label):
     return re.sub(r"\[\d+\]$", "", label)
+
+
+ASSIGNED = re.compile(r"^\s*(?:end\s+)?(?:else\s+)?(?:[\w']+\s*:\s*)?(?:if\s*\(.*?\)\s*)?(?:begin\s+)?"
+                      r"(?:\{(?P<group>[^}]*)\}|(?P<name>[A-Za-z_]\w*))\s*(?:\[[^\]]*\]\s*)*<=(?!=)")
+_sources = {}
+
+
+def block_registers(location):
+    """Registers assigned in the always block that starts at an RTL location
+    (file:line.column), for flops that techmapping left without their name."""
+    match = re.match(r"(.+?):(\d+)", location)
+    if not match:
+        return []
+    path = Path(match.group(1))
+    if path not in _sources:
+        try:
+            _sources[path] = path.read_text().splitlines()
+        except OSError:
+            _sources[path] = []
+    lines = _sources[path]
+    start = int(match.group(2)) - 1
+    if not 0 <= start < len(lines):
+        return []
+    indent = len(lines[start]) - len(lines[start].lstrip())
+    names = []
+    for number in range(start, len(lines)):
+        line = lines[number].split("//")[0]
+        stripped = line.strip()
+        if number > start and stripped and len(line) - len(line.lstrip()) <= indent \
+                and not stripped.startswith(("end", "else", "`")):
+            break
+        assigned = ASSIGNED.match(line)
+        if assigned:
+            found = assigned.group("group").split(",") if assigned.group("group") else [assigned.group("name")]
+            names.extend(name.strip() for name in found if name.strip() not in names)
+    return names
+
+
+def register_name(netlist, cell):
+    """The flop's register as the reader finds it in the RTL."""
+    name = base_name(netlist.name(cell.bits("Q")[0]))
+    if not MAPPED.search(name):
+        return name
+    assigned = block_registers(cell.source())
+    location = cell.source().split("/")[-1].split(".")[0] + ".sv"
+    return f"{location}:{'/'.join(assigned)}" if assigned else name
