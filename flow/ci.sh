@@ -16,9 +16,9 @@ export TOPTB_JOBS=${TOPTB_JOBS:-$(( (cores + 1) / 2 ))}
 checks="
 test-top $TOPTB_JOBS
 mutants 4
-synth-pack
+synth-checks
 test-cells
-test-engine 2
+test-engine 4
 test-host 2
 test-trace 2
 test-trace-fifo 2
@@ -51,7 +51,7 @@ report() {
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $check passed in $seconds s"
-    if [ "$check" = synth-pack ]; then
+    if [ "$check" = synth-checks ]; then
       grep -E "Info:.*(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18|EHXPLLL|TRELLIS_IO):" "$log" | sed 's/^/    /'
     fi
     return
