@@ -309,8 +309,8 @@ void Engine::set_hold(bool hold)
     hold_ = hold;
 }
 
-// The words count stays at zero for as long as the hold lasts, so words still
-// in the pipeline never reach it
+// A re-arm clears the words count, and no word of the old run still in the
+// pipeline is counted after it
 void Engine::rearm_held()
 {
     for (int index = 0; index < channel_count; ++index) {
@@ -318,11 +318,16 @@ void Engine::rearm_held()
         if (!(hold_rearm_ >> index & 1) || channel.state == state_idle)
             continue;
         rearm(channel);
-        for (Pending &pending : pending_)
-            if (pending.channel == index)
-                pending.words = 0;
+        drop_words(index);
     }
     hold_rearm_ = 0;
+}
+
+void Engine::drop_words(int channel)
+{
+    for (Pending &pending : pending_)
+        if (pending.channel == channel)
+            pending.words = 0;
 }
 
 void Engine::rearm(Channel &channel)
@@ -964,12 +969,7 @@ BusResult Engine::channel_register(Channel &channel, bool write, uint32_t offset
                 channel.armed_by_command = true;
                 channel.armed_cycle = clock_;
 
-                // The arm clears the count in its own cycle, which drops a
-                // word of the old run landing then and keeps a later one
-                int index = int(&channel - channels_.data());
-                for (Pending &pending : pending_)
-                    if (pending.channel == index && pending.cycle == clock_ + 1)
-                        pending.words = 0;
+                drop_words(int(&channel - channels_.data()));
             }
         }
         return {status_ok, 0};

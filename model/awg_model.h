@@ -403,6 +403,7 @@ private:
 
     void rearm(Channel &channel);
     void rearm_held();
+    void drop_words(int channel);
     StatusView view(int index) const;
     const StatusView &shown(const Channel &channel) const;
     bool active(const Channel &channel) const;
