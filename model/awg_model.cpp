@@ -282,6 +282,7 @@ void Engine::reset()
     status_views_ = {};
     hold_rising_ = 0;
     hold_rearm_ = 0;
+    hold_fetch_ = 0;
     levels_.clear();
     trace_channels_.clear();
 }
@@ -319,8 +320,24 @@ void Engine::rearm_held()
             continue;
         rearm(channel);
         drop_words(index);
+        hold_fetch_ |= 1u << index;
     }
     hold_rearm_ = 0;
+}
+
+// The start fetch of a re-arming hold reads start and frequency a cycle after
+// the re-arm. A write of either is executed in that cycle, because the status
+// still shows the channel as it was, and the re-armed channel takes it.
+void Engine::fetch_held()
+{
+    for (int index = 0; index < channel_count; ++index) {
+        Channel &channel = channels_[index];
+        if (!(hold_fetch_ >> index & 1) || channel.state != state_waiting || !channel.armed_entry)
+            continue;
+        channel.current = channel.start;
+        channel.nco_step = channel.frequency;
+    }
+    hold_fetch_ = 0;
 }
 
 void Engine::drop_words(int channel)
@@ -384,6 +401,7 @@ void Engine::advance()
 {
     ++clock_;
 
+    fetch_held();
     rearm_held();
     hold_rearm_ = hold_rising_;
     hold_rising_ = 0;

@@ -403,6 +403,7 @@ private:
 
     void rearm(Channel &channel);
     void rearm_held();
+    void fetch_held();
     void drop_words(int channel);
     StatusView view(int index) const;
     const StatusView &shown(const Channel &channel) const;
@@ -469,6 +470,7 @@ private:
     std::array<std::array<StatusView, channel_count>, lag_status> status_views_{};
     unsigned hold_rising_ = 0;
     unsigned hold_rearm_ = 0;
+    unsigned hold_fetch_ = 0;
     NcoProbe nco_probe_;
 };
 
