@@ -28,6 +28,8 @@ Call                                              Effect
 ``idle(cycles)``                                  cycles in which only counts and status move
 ``settle()``                                      idle cycles until every count has landed
 ``state(channel)``, ``paired(channel)``           a channel's own state, and its pair bit
+``status_state(channel)``                         the state that a status read accepted in this
+                                                  cycle returns
 ``set_nco_probe(probe)``                          a call for every covered sample with its channel,
                                                   port cycle and cosine table index
 ================================================  ===================================================
@@ -38,6 +40,23 @@ is the request accepted in that cycle. Reads of the counts and of the status
 register return what the RTL returns in that cycle, as "Segment waveform
 engine", "Counts and status" gives it, so a harness that steps the model in
 every engine cycle compares every read exactly.
+
+A hold re-arms every channel that is not idle at the end of the cycle in which
+it rises. A stop accepted in that cycle therefore wins, and the channel stays
+idle with its words count kept. The re-armed channel's start fetch takes
+``start`` and ``frequency`` a cycle later, so a write of either accepted in the
+cycle after hold rises, which the status of a faulted channel still lets
+through, reaches the re-armed channel. The start record is read at the first
+entry after the hold, so a descriptor write executed before then is always
+seen. An arm or a re-arming hold clears the words count, and no word of the
+old run still in the pipeline is counted after it.
+
+In the RTL the fetch after a hold can wait a cycle or two longer while a
+descriptor write of the channel is still on its way to the records, and it
+ignores the entries of those cycles. The model does not wait. Every hold of
+a relock lasts at least ``L / 4`` engine cycles (32), far longer than the
+fetch, so the harness never presents an entry that the two would treat
+differently.
 
 ``Entry`` holds ``time``, ``epoch`` and ``trigger`` (bit 0 first), and the
 readout fields ``strobe`` (bit 0 first), ``state`` and ``overrun`` of the
@@ -215,6 +234,20 @@ timed write, waveform access or descriptor request expects, so the model is
 held to the case writer's reading of the documents and the RTL to the model.
 Reads made with ``read_at`` and ``read_global_at`` have no expected value in
 the case.
+
+In every engine cycle in which ``bus_ready`` is high, the harness also compares
+each channel's ``channel_state`` with ``status_state``, the state that a status
+read accepted in that cycle would return. While an executed arm holds the bus
+no read can be accepted, and there the model shows the arm a cycle before the
+RTL, so those cycles are not compared.
+
+``make test-engine`` runs every case twice, on the generic cells and on the
+prototype cells of ``rtl/cells/ecp5`` with the primitive models of
+``tb/primitives/ecp5_memory.sv``. A primitive model returns an unknown word
+for a read that meets a write of its address, and Verilator's
+``--x-assign unique`` makes that word random, so such a collision shows as a
+garbled record or sample. The harness sets the simulation time of every clock
+event, because the primitive models date their edges by it.
 
 The model tool makes the set-up accesses with hold high and four idle cycles
 before each, and it takes every entry in consecutive cycles with no gap after
