@@ -25,7 +25,9 @@ full: rate-run
 
 engine-harness-build: $(HARNESS_BIN) $(HARNESS_ECP5_BIN)
 
-harness_build = mkdir -p $(1) && \
+# Verilator's own make does not see the model library, so the old binary is
+# removed to have it linked again when only the model has changed
+harness_build = mkdir -p $(1) && rm -f $(1)/Vengine_harness && \
 	verilator --cc --exe --build -j 4 --x-assign unique --x-initial unique -Wno-fatal \
 		--top-module engine_harness --Mdir $(1) \
 		-CFLAGS "-O2 -std=c++17 -I$(abspath model)" \
