@@ -310,29 +310,35 @@ void Engine::set_hold(bool hold)
     hold_ = hold;
 }
 
-// A re-arm clears the words count, and no word of the old run still in the
-// pipeline is counted after it
 void Engine::rearm_held()
 {
     for (int index = 0; index < channel_count; ++index) {
         Channel &channel = channels_[index];
         if (!(hold_rearm_ >> index & 1) || channel.state == state_idle)
             continue;
+        uint64_t words = channel.words;
         rearm(channel);
-        drop_words(index);
+        channel.words = words;
         hold_fetch_ |= 1u << index;
     }
     hold_rearm_ = 0;
 }
 
-// The start fetch of a re-arming hold reads start and frequency a cycle after
-// the re-arm. A write of either is executed in that cycle, because the status
-// still shows the channel as it was, and the re-armed channel takes it.
+// The start fetch of a re-arming hold comes a cycle after the re-arm, and the
+// RTL clears the words count in the same cycle. A read accepted in the cycle
+// of the re-arm still sees the old count, and no word of the old run is
+// counted after the clear. A write of start or frequency accepted in the
+// cycle of the re-arm is executed, because the status still shows the channel
+// as it was, and the fetch takes it.
 void Engine::fetch_held()
 {
     for (int index = 0; index < channel_count; ++index) {
         Channel &channel = channels_[index];
-        if (!(hold_fetch_ >> index & 1) || channel.state != state_waiting || !channel.armed_entry)
+        if (!(hold_fetch_ >> index & 1))
+            continue;
+        channel.words = 0;
+        drop_words(index);
+        if (channel.state != state_waiting || !channel.armed_entry)
             continue;
         channel.current = channel.start;
         channel.nco_step = channel.frequency;
