@@ -48,8 +48,10 @@ idle with its words count kept. The re-armed channel's start fetch takes
 cycle after hold rises, which the status of a faulted channel still lets
 through, reaches the re-armed channel. The start record is read at the first
 entry after the hold, so a descriptor write executed before then is always
-seen. An arm or a re-arming hold clears the words count, and no word of the
-old run still in the pipeline is counted after it.
+seen. An arm clears the words count in its own cycle, and a re-arming hold
+clears it in the cycle after it rises, so a read accepted in that cycle
+still sees the old run's count. No word of the old run that is still in the
+pipeline is counted after either clear.
 
 In the RTL the fetch after a hold can wait a cycle or two longer while a
 descriptor write of the channel is still on its way to the records, and it

@@ -94,3 +94,92 @@ rises, the order-free outcome of a descriptor write around a hold when a
 trigger follows (the cases end waiting, so old and new descriptors give the
 same rows), `led[2]` and `led[3]` at the top level, and the status timing of
 an arm, which no bus read can observe.
+
+## Model brought in line with the mended RTL
+
+The engine document's "Counts and status" is being changed to drop the
+exception that an arm exactly two cycles after a stop counts one word of the
+stopped run, so the register table of the interface document ("words issued
+since the last arm or hold") is the rule. The model now drops every pending
+word of a channel at an arm, as it already did at a re-arming hold, and
+`arm_after_stop_words` expects 0 for channel 0 where it expected 1. Every
+other case of main (130 model, readout, engine and pair cases) gave the
+same `.load`, `.expect` and `.trace` files with the changed model, both
+changes included, compared file by file before any case was edited.
+
+The mended sequencer reads `start`, and the engine keeps the NCO start
+frequency, in the start-fetch cycle of a re-arming hold. The engine registers
+`hold`, so the fetch comes two cycles after hold rises, and a write accepted
+in the cycle after the rise lands before it. For a faulted channel the
+status still lets that write through, so the re-armed channel takes it. The
+model re-armed with the registers as they stood at the end of the rising
+cycle, and now takes both again a cycle later while the channel is still
+waiting for its first entry. The new case `hold_start_frequency_write`
+writes `start` of a faulted channel in the cycle after one hold rises and
+`frequency` of another after a second hold, and its codes are worked out
+from the mixer values of `frequency_latch`.
+
+A descriptor write around a hold already gave the new descriptor in the
+model, which reads the start record at the first entry after the hold, so
+`hold_meets_descriptor_write` now has a trigger after each hold and expects
+the new four words on the channel written. The channels still at the old
+descriptor play three words and fault with cause 2, which replaces the
+missing entries that faulted them again.
+
+The fetch after a hold that meets a descriptor write can wait up to two
+cycles longer in the mended RTL and ignores the entries of those cycles. The
+model does not wait. The harness cannot see the difference, because every
+hold of a relock lasts at least `L / 4` = 32 engine cycles and the fetch is
+done within six cycles of the rise, before any entry is presented again.
+
+A temporary case that read the words count of a faulted channel in the
+cycle after a re-arming hold rose failed on main (expected 0 got 3). The RTL
+clears the count at the end of that cycle, in which the sequencer sees the
+registered hold, and the model cleared it a cycle early. The model now clears
+it with the start fetch, and `hold_words` reads the count in the cycle of the
+rise, the cycle after and the next (47, 48 and 0 on main). With the previous
+model linked into main's harness it fails with "timed read of 0x0000a: data
+expected 0x0000000000000000 got 0x0000000000000030".
+
+Verilator's own make does not track the model library given in its link
+flags, so a change to the model alone left the old harness binary in place.
+We found that when a rebuild after the change above printed "Built from
+0.000 MB sources" and the case still failed. `mk/harness.mk` now removes the
+binary before each build so that it is linked again.
+
+| Case | Release 3.0 (643e6ba), first failing line | ab86b6c, generic cells | Main (7540c7a) |
+|---|---|---|---|
+| `arm_after_stop_words` | timed read of 0x0000a: data expected 0x0000000000000000 got 0x0000000000000001 | pass | pass |
+| `hold_start_frequency_write` | channel_state of channel 0 in engine cycle 725: expected 0 got 2 | same line | pass |
+| its frequency part alone | pass | row at time 208 (port cycle 937): channel 1 lane 1 expected 0xc006 got 0x3ffb | pass |
+| `hold_meets_descriptor_write`, generic cells | channel_state of channel 0 in engine cycle 770: expected 2 got 3 | pass | pass |
+| `hold_meets_descriptor_write`, prototype cells | channel_state of channel 0 in engine cycle 747: expected 1 got 3 | not run | pass |
+| `hold_words` with the reads after the hold | pass | pass | pass |
+
+Release 3.0 was run from a scratch worktree at 643e6ba on both cell sets, and
+ab86b6c (the parent of 94f8478) from `git archive` on the generic cells only,
+each with `HARNESS_RTL` pointing at it and this branch's model. The frequency
+part alone was a temporary copy of the case without channel 0's write. It
+passes on release 3.0 because that NCO read the live register when the run's
+first word reached it, and fails on ab86b6c, which kept the frequency from
+the hold's own cycle. The start part fails on both, where the channel plays
+its old start descriptor.
+
+The table was run again with the final model linked into all three harness
+builds and gave the same lines. `hold_words` passes on release 3.0 as well,
+because its RTL also cleared the count at the end of the cycle after the
+rise, so the model had been a cycle early since then.
+
+`make test-model` passes: 113 model, readout and engine cases and 18 pair
+cases, readout_unit 65 checks, pair_unit 138, drain_unit 2,592, and both
+planted faults caught (the F4 case misses "channel 0 at 142: expected 3f0,
+model gives 3f4", the planted pair_unit fails 9 of 138). `make test-engine`
+passes 131 of 131 cases on the generic cells and 131 of 131 on the
+prototype cells, the three seeds of `jump_every4_phase1` give one digest
+(8de580ff18b3f9d6), and the model told a wrong gain fails at "row at time
+136 (port cycle 137): channel 0 lane 1 expected 0x4910 got 0x616b".
+
+Not checked: a start or frequency write of a faulted pair's lead or
+partner around a hold, a descriptor write around a hold with a hold shorter
+than the fetch (the harness cannot make one), and the words count in the
+cycle after a hold rises on a channel that a stop in that cycle leaves idle.
