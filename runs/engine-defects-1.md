@@ -179,7 +179,12 @@ prototype cells, the three seeds of `jump_every4_phase1` give one digest
 (8de580ff18b3f9d6), and the model told a wrong gain fails at "row at time
 136 (port cycle 137): channel 0 lane 1 expected 0x4910 got 0x616b".
 
-Not checked: a start or frequency write of a faulted pair's lead or
-partner around a hold, a descriptor write around a hold with a hold shorter
-than the fetch (the harness cannot make one), and the words count in the
-cycle after a hold rises on a channel that a stop in that cycle leaves idle.
+A stop accepted in the cycle after hold rises leaves the channel idle with
+its count cleared, in the RTL and in the model. A temporary case with such a
+stop and reads of the count and status after it passes on both cell sets of
+main. It was not kept, because the model before these changes passes it
+too.
+
+Not checked: a start or frequency write of a faulted pair's lead or partner
+around a hold, and a descriptor write around a hold shorter than the fetch,
+which the harness cannot make.
