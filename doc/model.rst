@@ -41,9 +41,9 @@ register return what the RTL returns in that cycle, as "Segment waveform
 engine", "Counts and status" gives it, so a harness that steps the model in
 every engine cycle compares every read exactly.
 
-A hold re-arms every channel that is not idle at the end of the cycle in which
-it rises. A stop accepted in that cycle therefore wins, and the channel stays
-idle with its words count kept. The re-armed channel's start fetch takes
+At the end of the cycle in which hold rises, the model re-arms every channel
+that is not idle. A stop accepted in that cycle therefore wins, and the
+channel stays idle with its words count kept. The re-armed channel's start fetch takes
 ``start`` and ``frequency`` a cycle later, so a write of either accepted in the
 cycle after hold rises, which the status of a faulted channel still lets
 through, reaches the re-armed channel. The start record is read at the first
