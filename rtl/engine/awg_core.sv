@@ -55,7 +55,7 @@ module awg_core
   );
 
   // engine reset release
-  logic [1:0] reset_sync;
+  (* async_reg = "true" *) logic [1:0] reset_sync;
 
   always_ff @(posedge engine_clk or negedge rst_n)
     if (!rst_n) reset_sync <= '0;
