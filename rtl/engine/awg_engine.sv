@@ -652,14 +652,17 @@ module awg_engine
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      capturing    <= 1'b0;
-      trace_valid  <= 1'b0;
-      trace_record <= '0;
+      capturing   <= 1'b0;
+      trace_valid <= 1'b0;
     end else begin
       if (!capture)                                   capturing <= 1'b0;
       else if (row_valid && trace_tag[TAG_RUN])       capturing <= 1'b1;
-      trace_valid  <= row_valid && capture && (capturing || trace_tag[TAG_RUN]);
-      trace_record <= {trace_tag, path_samples[trace_channel]};
+      trace_valid <= row_valid && capture && (capturing || trace_tag[TAG_RUN]);
     end
+
+  // The record has no reset, like the row, so it changes only at an edge. A
+  // reset that meets an edge leaves it whole or marked invalid by trace_valid.
+  always_ff @(posedge clk)
+    trace_record <= {trace_tag, path_samples[trace_channel]};
 
 endmodule
