@@ -76,25 +76,35 @@ test-samplepath: $(SAMPLEPATH_SOURCES) $(BRIDGE_SOURCES) $(CELLS_GENERIC) tb/sam
 	python3 tb/samplepath/check_sample_path.py check --seed 7 --enable 0 --log $(SAMPLEPATH_OUT)/unit/rows_disabled.log
 
 # Rows left from eight and sixteen releases ago in the same epoch, with the
-# engine late with the first rows of the later runs. A copy of the bridge
-# whose hold never restarts the invalidation must fail.
+# engine late with the first rows of the later runs, then holds long enough to
+# bring a sweep that runs through them onto the row the port reads. A copy of
+# the bridge whose hold never restarts the invalidation must fail, and so must
+# one whose invalidation runs on through the hold after its last row.
 test-bridge-release: $(BRIDGE_SOURCES) $(CELLS_GENERIC) $(CELLS_ECP5) $(CELLS_MODELS) tb/samplepath/tb_bridge_release.sv \
 		tb/samplepath/bridge_bench.svh
-	mkdir -p $(SAMPLEPATH_OUT)/release/planted
+	mkdir -p $(SAMPLEPATH_OUT)/release/planted $(SAMPLEPATH_OUT)/release/running
 	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/generic.vvp $(CELLS_GENERIC) $(BRIDGE_SOURCES) tb/samplepath/tb_bridge_release.sv
 	vvp -n $(SAMPLEPATH_OUT)/release/generic.vvp | tee $(SAMPLEPATH_OUT)/release/generic.log
-	grep -q ' 0 old samples, 17 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/generic.log
+	grep -q ' 0 old samples, 33 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/generic.log
 	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/ecp5.vvp $(CELLS_ECP5) $(CELLS_MODELS) $(BRIDGE_SOURCES) tb/samplepath/tb_bridge_release.sv
 	vvp -n $(SAMPLEPATH_OUT)/release/ecp5.vvp | tee $(SAMPLEPATH_OUT)/release/ecp5.log
-	grep -q ' 0 old samples, 17 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/ecp5.log
-	sed 's/assign restart       = hold_taken \&\& (row_taken || !held);/assign restart       = 1'"'"'b0;/' rtl/engine/awg_bridge.sv \
-		> $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
+	grep -q ' 0 old samples, 33 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/ecp5.log
+	sed 's/scrub_address <= hold_taken ? FIRST_ROW : write_address + 1'"'"'b1;/scrub_address <= write_address + 1'"'"'b1;/' \
+		rtl/engine/awg_bridge.sv > $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
 	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
 	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/planted.vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \
 		$(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv tb/samplepath/tb_bridge_release.sv
 	! vvp -n $(SAMPLEPATH_OUT)/release/planted.vvp > $(SAMPLEPATH_OUT)/release/planted.log 2>&1
 	grep 'tb_bridge_release: run 8 epoch 3 time 128 channel 0' $(SAMPLEPATH_OUT)/release/planted.log
 	@echo "test-bridge-release: planted bridge without the restart caught"
+	sed 's/scrub_address <= hold_taken ? FIRST_ROW/scrub_address <= hold_taken \&\& row_taken ? FIRST_ROW/' \
+		rtl/engine/awg_bridge.sv > $(SAMPLEPATH_OUT)/release/running/awg_bridge.sv
+	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/running/awg_bridge.sv
+	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/running.vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \
+		$(SAMPLEPATH_OUT)/release/running/awg_bridge.sv tb/samplepath/tb_bridge_release.sv
+	! vvp -n $(SAMPLEPATH_OUT)/release/running.vvp > $(SAMPLEPATH_OUT)/release/running.log 2>&1
+	grep 'tb_bridge_release: run [0-9]* row [0-9]* written and read' $(SAMPLEPATH_OUT)/release/running.log
+	@echo "test-bridge-release: planted bridge sweeping through the hold caught"
 
 # out of context with the prototype cells
 ooc-samplepath: $(SAMPLEPATH_OUT)/ooc/sample_path_report.json

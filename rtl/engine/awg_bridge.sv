@@ -5,8 +5,9 @@
 // late or missing row gives zero and one underflow pulse per run of misses.
 // In every cycle without a row the write side invalidates the row that would
 // have come next, so no row outlives a lap of the 16-bit time base. A hold
-// restarts that invalidation at the row of time L, the first the port reads
-// after its restart, so a run never reads a row written before its hold.
+// parks that invalidation at the row of time L, the first the port checks
+// after its restart, and it sets off from there as the hold ends, so a run
+// never reads a row written before its hold.
 module awg_bridge
   import awg_pkg::*;
 (
@@ -61,24 +62,23 @@ module awg_bridge
 
   // Write side. The scrub address follows the last row at one row per cycle,
   // the pace of the rows themselves, so it only reaches rows the port has
-  // already read. It goes back to the first row of a run in the first cycle
-  // of a hold and after every row still in flight during the hold. The port
-  // restarts its time base only after the hold has begun and reaches row
-  // L / 4 + k no earlier than 4k + L - 2 port cycles later, so the sweep,
-  // one engine cycle behind the hold for the row register, stays ahead of it
-  // until the new run's rows take over.
+  // already read. It stays at the first row of a run for as long as hold is
+  // high and leaves it when hold falls, a few cycles after the port's time
+  // base restarts. The port reaches row L / 4 + k at 4k + L - 2, so the sweep
+  // leads it by about L / 4 rows less those few cycles until the new run's
+  // rows take over.
+  // We park the sweep rather than let it run through the hold. Running, it
+  // came round onto the row the port reads after a hold of about 480 cycles
+  // (plus multiples of 512), and then kept in step with it, and the ECP5
+  // blocks give unknown data for a read of a row the other clock writes.
   localparam logic [ADDRESS_BITS-1:0] FIRST_ROW = ADDRESS_BITS'(LATENCY / 4);
 
   logic [ADDRESS_BITS-1:0] write_address, scrub_address;
-  logic                    held, restart;
 
   assign write_address = row_taken ? time_taken[ADDRESS_BITS-1:0] : scrub_address;
-  assign restart       = hold_taken && (row_taken || !held);
 
-  always_ff @(posedge clk) begin
-    held          <= hold_taken;
-    scrub_address <= restart ? FIRST_ROW : write_address + 1'b1;
-  end
+  always_ff @(posedge clk)
+    scrub_address <= hold_taken ? FIRST_ROW : write_address + 1'b1;
 
   assign write_entry.valid    = row_taken;
   assign write_entry.epoch    = epoch_taken;

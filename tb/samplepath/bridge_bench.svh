@@ -77,3 +77,41 @@
       errors++;
     end
   endtask
+
+  // A row the port checks must not be written within a port cycle of its
+  // read, because the ECP5 blocks give unknown data for such a read. The
+  // memory reads read_address at the edge where checking decides its use.
+  localparam realtime APART = 6.666;
+  localparam int ROWS = 1 << $bits(dut.write_address);
+
+  realtime written_time [ROWS];
+  realtime read_time [ROWS];
+  int      collisions = 0;
+
+  initial
+    for (int row = 0; row < ROWS; row++) begin
+      written_time[row] = -1.0e9;
+      read_time[row]    = -1.0e9;
+    end
+
+  task automatic collision(input int row, input realtime other);
+    if (collisions < 4)
+      $display("%s: run %0d row %0d written and read %0.3f ns apart", BENCH, run, row, $realtime - other);
+    collisions++;
+    errors++;
+  endtask
+
+  always @(posedge clk) begin
+    int row;
+    row = dut.write_address;
+    if ($realtime - read_time[row] < APART) collision(row, read_time[row]);
+    written_time[row] = $realtime;
+  end
+
+  always @(posedge port_clk)
+    if (dut.checking) begin
+      int row;
+      row = dut.read_address;
+      if ($realtime - written_time[row] < APART) collision(row, written_time[row]);
+      read_time[row] = $realtime;
+    end

@@ -1,4 +1,5 @@
 // Bridge over many releases, with the engine late with the first rows of a run
+// and after long holds
 `timescale 1ns / 1ps
 
 module tb_bridge_release;
@@ -6,7 +7,8 @@ module tb_bridge_release;
   localparam string BENCH = "tb_bridge_release";
   localparam bit HOLD_AT_START = 1'b1;
   localparam int FIRST_EPOCH = 3;
-  localparam int RUNS = 17;
+  localparam int LONG_HOLDS = 16;
+  localparam int RUNS = 17 + LONG_HOLDS;
 
   // Engine timing: the row of entry k is written once the time base reaches
   // 4k + ENTRY_DELAY, rows already in the pipeline go on for IN_FLIGHT engine
@@ -14,6 +16,12 @@ module tb_bridge_release;
   localparam int ENTRY_DELAY = 40;
   localparam int IN_FLIGHT   = 9;
   localparam int SYNC_CYCLES = 24;
+
+  // Holds of 484 to 499 engine cycles, after which the engine's first rows
+  // come only once checking has started. A sweep left running through the
+  // hold after its last row in flight meets the row the port reads after a
+  // hold of about 491 cycles.
+  localparam int LONG_HOLD = 484;
 
   `include "bridge_bench.svh"
 
@@ -40,7 +48,7 @@ module tb_bridge_release;
   // One run of the time base: the engine takes entries first to last, and the
   // port runs until the last row has been read and a little more. The
   // synchronization then raises hold and the port reset together.
-  task automatic run_once(input int first, input int last);
+  task automatic run_once(input int first, input int last, input int hold_cycles);
     foreach (written[i]) written[i] = 1'b0;
     entry_next = first;
     entry_last = last;
@@ -55,7 +63,7 @@ module tb_bridge_release;
     hold = 1'b1;
     port_rst_n = 1'b0;
     time_running = 1'b0;
-    repeat (SYNC_CYCLES) @(negedge clk);
+    repeat (hold_cycles) @(negedge clk);
     in_flight = 0;
     epoch = epoch + 3'd1;
     run++;
@@ -64,11 +72,15 @@ module tb_bridge_release;
   // Run 0 starts with its first entry and leaves rows up to time 1,412 in its
   // epoch. Every later run is short, takes its first entry six entries late
   // and ends near row 130, so rows 32 to 37 of run 0 stay in the memory, and
-  // the runs 8 and 16 releases later are in the same epoch again.
+  // the runs 8 and 16 releases later are in the same epoch again. Runs 17 to
+  // 32 follow the long holds and take their first entry at 40.
   initial begin
     repeat (SYNC_CYCLES) @(negedge clk);
-    run_once(0, 320);
-    for (int later = 1; later < RUNS; later++) run_once(6, 100);
+    run_once(0, 320, SYNC_CYCLES);
+    for (int later = 1; later < 16; later++) run_once(6, 100, SYNC_CYCLES);
+    run_once(6, 100, LONG_HOLD);
+    for (int extra = 1; extra < LONG_HOLDS; extra++) run_once(40, 100, LONG_HOLD + extra);
+    run_once(40, 100, SYNC_CYCLES);
 
     repeat (10) @(negedge port_clk);
     check_underflows();
