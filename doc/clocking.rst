@@ -67,9 +67,9 @@ reset is released, so it is steady whenever the port domain runs.
 A synchronization runs in the host clock domain under the reference-loss
 reset, with the engine on ``hold`` and the port domain in reset.
 
-#. Assert STOP on the ECLKSYNCB and RST on the CLKDIVF for 8 host cycles.
-   The edge-clock select moves in this step, so it only changes while the
-   port domain is in reset.
+#. Assert STOP on the ECLKSYNCB and RST on the CLKDIVF, and hold RST for 7
+   host cycles. The edge-clock select moves 2 host cycles after RST rises, so
+   it only changes while the port domain is in reset.
 #. Release RST, then STOP 4 host cycles later.
 #. On PLL_REF only, check the port clock against the reference (see "Phase
    check" below). A pass goes on to the next step. A wrong phase gets one
@@ -291,7 +291,7 @@ host, port             check request, port reset,        four-phase handshake, r
 port, host             check done, pass and refusal,     two flip-flops, pass and refusal            6.67
                        underflow counts                  registered and settled before done, counts
                                                          gray-coded
-host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL     note
+host, clock cells      STOP, RST, ALIGNWD, SEL           host-clock registers, steps below, SEL      note
                                                          moved only while STOP is held
 port, engine           trigger and readout entries       8-entry FIFO, gray pointers                 6.67
 engine, host           resynchronization request         two flip-flops, sticky until hold           8.00
@@ -308,9 +308,12 @@ rgmii receive, host    received frames                   frame FIFO, gray pointe
 
 The reference sample has no routed bound, because its data is the reference
 itself. Its sample point and margin are checked instead (Phase check above).
-The clock-cell controls end at primitive pins that nextpnr does not time, and
-each step is held for at least 32 ns. The routed delays of each full-size run
-are in its run record.
+The clock-cell controls end at primitive pins that nextpnr does not time.
+STOP and RST rise together, or STOP a host cycle earlier at a reference loss.
+SEL moves 2 host cycles (16 ns) after RST rises, RST falls 5 host cycles after
+SEL, and STOP 4 host cycles (32 ns) after RST. ALIGNWD is raised for one host
+cycle (8 ns) while both are low. The routed delays of each full-size run are
+in its run record.
 
 Trigger capture and stream
 --------------------------

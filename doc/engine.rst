@@ -248,12 +248,13 @@ entry after an arm or hold on, including the entry at which it faults or its
 sequence ends. The decision at entry ``t``, and the jump target it lands on,
 use the state of the last strobe that the channel took at stream cycle
 ``t + p - 4`` or before, or 0 if it took none since its arm or hold. Here
-``p`` is the anchor phase of the channel's run, or 3 while it waits. An entry
-with two or more strobes counts as one strobe at its highest strobe bit, with
-the entry's state. ``S`` is cleared by an arm of an idle channel, by a hold
-that re-arms the channel, by a stop and by an engine reset. It keeps its value
-while the channel is idle, faulted or disabled, so the status register still
-shows the last state taken after a sequence ends through ``last`` or faults.
+``p`` is the anchor phase of the channel's run, or 3 while it waits. For this
+rule an entry with two or more strobes counts as one strobe at its highest
+strobe bit, with the entry's state. ``S`` is cleared by an arm of an idle
+channel, by a hold that re-arms the channel, by a stop and by an engine reset.
+It keeps its value while the channel is idle, faulted or disabled, so the
+status register still shows the last state taken after a sequence ends through
+``last`` or faults.
 
 The rule is built with a second register per channel, the *pending state*,
 which holds a state with a valid bit. After the channel has decided the word

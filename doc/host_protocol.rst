@@ -30,8 +30,11 @@ UDP port    Use
 Responses and trace packets go to the source address and port of the command
 that caused them. The station's MAC and IPv4 addresses are global registers,
 02:00:57:41:00:01 and 192.168.74.2 after configuration. The MAC answers ARP
-requests for its own address and drops IPv4 frames with options or fragments,
-frames with a bad FCS or header checksum, and UDP datagrams whose checksum is
+requests for its own address. It takes a UDP frame only when the frame is sent
+to its own MAC and IPv4 address and to port 7400, has no VLAN tag and an IHL
+of 5, gives a UDP length equal to its IPv4 length less 20, and holds the whole
+datagram. It drops fragments, frames with a bad FCS or header checksum, frames
+with RX_ER in their preamble or data, and UDP datagrams whose checksum is
 nonzero and wrong. The largest UDP payload is 1,472 bytes, so no frame needs
 jumbo support.
 
@@ -302,7 +305,7 @@ Offset  Bytes  Field
 =====  ===============================================================
 Bits   Flag
 =====  ===============================================================
-0      reference lost, DAC ports on the local oscillator
+0      reference lost (0x81 bit 16)
 1      engine in reset
 2      capture running
 3      capture memory full
@@ -310,6 +313,11 @@ Bits   Flag
 11:8   channel running, one bit per channel
 13:12  capture channel
 =====  ===============================================================
+
+Flag 0 follows the reference monitor alone. It is clear while a returned
+reference settles for 131 µs before the relock, and after a synchronization
+given up, although the DAC ports are still on the local oscillator then (0x81
+bit 17, interface document, "Host port registers").
 
 Processing and resets
 ---------------------

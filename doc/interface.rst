@@ -89,6 +89,13 @@ rst_n            in   1      engine reset, asserted asynchronously and released 
 engine_clk       out  1      engine clock, 37.5 MHz
 ===============  ===  =====  ======================================================================
 
+The bridges keep rows written before a hold from matching only when the hold
+comes with a port synchronization (see "Clocks, resets and reference loss",
+"When an old row can still match"). So ``hold`` must rise with the port reset
+of every port synchronization, the time base must restart from zero after it,
+and the entries must reach the engine within the lag that the latency budget
+of that document ("Latency") allows.
+
 Engine boundary
 ---------------
 
@@ -126,7 +133,9 @@ row_samples         out  4x64    one row per channel, lane 0 in bits 15:0
 trace_valid         out  1       trace record present
 trace_record        out  68      codes in bits 63:0, tag in bits 67:64
 channel_state       out  4x2     0 idle, 1 waiting, 2 running, 3 faulted, a
-                                 paired partner shows its lead's
+                                 paired partner shows its lead's. In cycle
+                                 ``k``, the state that a status read
+                                 accepted in cycle ``k`` returns.
 ==================  ===  ======  =================================================
 
 Strobe bit ``q`` belongs to stream cycle ``tick_time + q``, which is the port cycle in which
@@ -158,7 +167,7 @@ which the descriptors are cleared, and from the cycle after an accepted
 request of 3 or 5 cycles up to the cycle before its response. A new request
 can be accepted in the cycle of a response, so register accesses can follow
 each other every cycle. A reset drops the request in flight without a
-response.
+response, and a waveform write in flight may or may not have landed.
 
 Busy channels
 ~~~~~~~~~~~~~
@@ -220,7 +229,8 @@ one row per entry, ``row_valid`` following ``tick_valid`` after a fixed
 pipeline delay. It ignores ``tick_valid`` in every cycle in which ``hold`` is
 high. A cycle without an entry, that is ``tick_valid`` low while ``hold`` is
 low, faults every enabled channel that runs, and every enabled channel that
-waits and has taken an entry since it was armed or last held.
+waits and has taken an entry since it was armed or last held. The trigger
+bits of such a cycle are ignored.
 
 While ``hold`` is high the engine issues nothing, and every channel that is
 waiting, running or faulted goes back to waiting at its start descriptor, as
@@ -301,8 +311,8 @@ Offset  Name          Access  Reset   Contents
                                       before the table lookup
 0x08    corrected     R       0       corrected single errors, 32 bits
 0x09    uncorrected   R       0       uncorrectable errors, 32 bits
-0x0A    words         R       0       words issued since the last arm or hold, 48
-                                      bits
+0x0A    words         R       0       words issued since the last arm or the last
+                                      hold that re-armed the channel, 48 bits
 ======  ============  ======  ======  ==============================================
 
 Fault causes are 1 loop stack overflow, 2 unusable descriptor record and
@@ -340,7 +350,8 @@ zero, but its registers and memories stay accessible. It takes no entries, so
 it neither advances nor faults, and arm, stop and hold still act on its state.
 Its entries still pass through the sample path, so its NCO keeps advancing and
 the lanes held back from its last word before the gate are dropped with the
-first gated row.
+first gated row. A write of ``enable`` accepted in cycle ``w`` acts from the
+entry of cycle ``w + 1``.
 A paired partner's clock gate follows its lead's bit (see "Channel pairs").
 ``tick_misses`` counts each missing entry once if it faults any channel.
 ``readout`` adds the strobe bits of every entry that the engine takes
@@ -418,7 +429,8 @@ Hold while a channel waits, runs or is faulted     re-armed at its start descrip
                                                    trigger after hold falls, no fault and no
                                                    missing entry counted
 Hold while a channel is idle                       no effect
-Hold and stop in the same cycle                    stop
+Hold and stop in the same cycle                    stop, so the hold re-arms nothing and the
+                                                   words count is kept
 Hold rising in the cycle after a fault             re-armed by the hold, so the status shows the
                                                    fault only to a read accepted two cycles after
                                                    it, and the record's error counts are kept
@@ -437,11 +449,15 @@ Enable cleared while a channel runs or waits       the channel keeps its place, 
                                                    advances as if it were enabled. Set again, it
                                                    goes on from the next entry with its next word,
                                                    and the lanes of that entry's row below the
-                                                   word's anchor phase are zero.
-Trace channel changed while capture is enabled     a write accepted in cycle ``w`` takes the record
-                                                   of the entry of cycle ``w - PATH_DEPTH - 2``
-                                                   and every later one from the new channel. That
-                                                   is the next row to leave the sample path.
+                                                   word's anchor phase are zero. Trigger input
+                                                   bits of the entry before it, which the gated
+                                                   channel did not take, lie in that word's
+                                                   window and act on it.
+Trace channel changed while capture is enabled,    a write of the channel or of the capture enable
+or capture enable written                          accepted in cycle ``w`` acts from the record of
+                                                   the entry of cycle ``w - PATH_DEPTH - 2``, the
+                                                   next row to leave the sample path. A new channel
+                                                   gives that record and every later one.
 Capture enable written 1 while already 1           no effect, recording goes on
 Flip registers not zero                            every host memory write of every channel is
                                                    flipped until they are cleared
@@ -488,9 +504,11 @@ Jump on the trigger input at the entry whose       lands by the old state, and a
 update changes ``S``                               entry by the new one
 Delayed strobe and a trigger input bit in one      one event, as two triggers in one window
 window of a descriptor that selects both
-Two strobes in one entry                           both counted, taken as one strobe at the higher
-                                                   bit with the later state, ``tick_overrun`` set
-                                                   and one overrun counted
+Two strobes in one entry                           both counted, ``tick_overrun`` set and one
+                                                   overrun counted. The state rule takes them as
+                                                   one strobe at the higher bit with the later
+                                                   state, and each strobe bit still gives its own
+                                                   delayed strobe one entry later.
 Strobe fewer than 4 port cycles after one in the   ``tick_overrun`` set in the later strobe's entry,
 entry before                                       each state taken by the rule of its own entry
 Missing entry                                      nothing counted or taken, and the next entry
@@ -740,8 +758,14 @@ Offset  Name           R/W   Reset value        Contents
 0x84    station IPv4   R     0xC0A8_4A02        IPv4 address of the host port (192.168.74.2)
 ======  =============  ====  =================  ==========================================================
 
-A synchronization that is given up counts in both fields of 0x81, because it
-is handled as a reference loss. The counts of 0x81 and 0x82 wrap and are
+Bit 16 (and ``led[1]``) is high while the reference monitor finds the reference
+lost, and bit 17 (and ``led[0]``) shows where the DAC ports are. Bits 7:0 count
+moves of the ports from PLL_REF to the local oscillator, that is a loss while
+the ports are on PLL_REF or are being synchronized to it, and a
+synchronization given up. A loss while the ports already wait on the local
+oscillator is not counted. A synchronization given up also counts in bits
+15:8, but it changes no reference-loss state and sends no broadcast of its
+own. The counts of 0x81 and 0x82 wrap and are
 cleared only by power-on and the loss of PLL_HOST lock, so a host-port or
 engine reset keeps them. The status broadcast carries the reference-loss count
 of 0x81 as its 16-bit field, so it wraps there at 256.
@@ -784,7 +808,8 @@ Count                      Where            Bits  At the top   Cleared by
 =========================  ===============  ====  ===========  ==================================
 corrected errors           channel 0x08     32    saturates    engine reset
 uncorrectable errors       channel 0x09     32    saturates    engine reset
-words issued               channel 0x0A     48    not reached  engine reset, arm, hold
+words issued               channel 0x0A     48    not reached  engine reset, arm, a hold that
+                                                               re-arms the channel
 missing entries            global 0x05      32    saturates    engine reset
 readout strobes            global 0x06      16    wraps        engine reset
                            bits 15:0
