@@ -35,14 +35,15 @@ engine clock, which stands in for the ASIC's divide-by-4 of the port clock.
 PLL_HOST (upper right, on the oscillator's dedicated input) runs at 500 MHz and
 gives the 125 MHz host clock with a 90 degree copy for the SDRAM clock pin.
 
-The engine's channel clock gates map to flip-flop clock enables in the
-prototype. The ECP5 wrapper of the gate cell passes the clock through, and the
-gated registers also hold on their enable, so the logic behaves the same with
-either wrapper set. A DCCA would make its output a clock of its own, which
-nextpnr does not time against the ungated clock. The ASIC's divider cell is not
-used in the prototype because the engine clock comes straight from PLL_REF, and
-the engine and the bridges only meet the port clock through the trigger stream
-and the time-addressed bridge, which need no phase relation.
+The engine gates its channels with flip-flop enables on the engine clock, not
+with clock gates, so every channel stays in one clock domain with either
+wrapper set. No RTL instantiates the gate cell (``awg_cell_clock_gate``). Its
+generic wrapper is a latch gate and its ECP5 wrapper a DCCA with CE, and only
+the cell bench (``tb/cells``, ``make test-cells``) exercises them. The ASIC's
+divider cell is not used in the prototype because the engine clock comes
+straight from PLL_REF, and the engine and the bridges only meet the port clock
+through the trigger stream and the time-addressed bridge, which need no phase
+relation.
 
 These choices were tried on small designs before the top level was written
 (``proofs/clocktree/``, run records ``runs/clocktree-*.md``). The edge-clock
@@ -268,8 +269,9 @@ Clock crossings
 ---------------
 
 Every signal that crosses between clocks is listed below. nextpnr reports a
-crossing only as an unconstrained maximum delay, so the flow measures each
-synchronizer's routed delay from its source flop (``flow/post_route.py``) and
+crossing only as an unconstrained maximum delay, so the flow finds every
+synchronizer by the attribute ``async_reg`` on its first stage, measures its
+routed delay from its source flop (``flow/post_route.py``), and
 ``flow/full_report.py`` fails the run on any that is longer than its bound.
 A synchronized bit or gray pointer is bounded by the shorter of the capture
 period and the source clock's period, because a source that changes every
@@ -283,6 +285,7 @@ column gives the bound of the synchronized bits, in ns.
 From, to               Signals                           Synchronization                             Bound
 =====================  ================================  ==========================================  =====
 reference, host        activity bit, PLL_REF lock        two flip-flops, single bits                 6.67
+PLL_LOC, host          PLL_LOC lock                      two flip-flops, single bit                  note
 reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit, 64 samples      note
                        phase check                       that must agree
 host, port             check request, port reset,        four-phase handshake, reset synchronizer,   6.67
@@ -296,18 +299,28 @@ host, clock cells      STOP, RST, ALIGNWD, SEL           host-clock registers, s
 port, engine           trigger and readout entries       8-entry FIFO, gray pointers                 6.67
 engine, host           resynchronization request         two flip-flops, sticky until hold           8.00
 host, engine           hold, engine reset, power-on      two flip-flops, reset synchronizers         8.00
-                       reset
+                       reset, host reset of the trace
+                       FIFO
 host, engine           bus request and reset count       held stable, announced by a gray sequence   8.00
 engine, host           bus response, alive flag          held stable, announced by a gray echo       8.00
+engine, host           channel running flags             two flip-flops, single bits                 8.00
 engine, port           bridge rows                       time-addressed memory, ``L`` = 128 covers   6.67
                                                          the write-to-read time, rows invalidated
                                                          while none are written
 engine, host           trace records                     512-entry FIFO, gray pointers               8.00
 rgmii receive, host    received frames                   frame FIFO, gray pointers                   8.00
+rgmii receive, host    receive clock toggle, frame       two flip-flops, single bits, the drop       8.00
+                       FIFO drop toggle                  toggle changes once per frame dropped
+host, rgmii receive    receive reset, frame FIFO         reset synchronizers                         note
+                       write-side reset
 =====================  ================================  ==========================================  =====
 
 The reference sample has no routed bound, because its data is the reference
 itself. Its sample point and margin are checked instead (Phase check above).
+The PLL lock bits leave a PLL pin, and a reset synchronizer's first stage takes
+a constant, so neither has a routed delay to bound. The bound of the first row
+is that of the activity bit.
+
 The clock-cell controls end at primitive pins that nextpnr does not time.
 STOP and RST rise together, or STOP a host cycle earlier at a reference loss.
 SEL moves 2 host cycles (16 ns) after RST rises, RST falls 5 host cycles after

@@ -174,8 +174,8 @@ Findings
      - Paths between a clock and its DCCA copy are reported only as unconstrained
        cross-domain delays, so a gated channel's paths would go unchecked.
      - medium
-     - The ECP5 clock-gate wrapper passes the clock through, and the gated
-       registers hold on the same enable, which the prototype times as one domain.
+     - The engine gates its channels with flip-flop enables on the engine clock,
+       which the prototype times as one domain. No RTL instantiates the gate cell.
      - ``make proof-clocktree`` (``runs/clocktree-timing.md``), wrapper test
        ``make test-cells``
    * - C3

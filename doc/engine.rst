@@ -433,7 +433,7 @@ count once, in the cycle it is accepted, so a word of the old run that is
 still in the pipeline then is lost if it would be seen from the next cycle and
 counted if later. Only the word issued for the entry of the cycle that accepts
 a stop can be that late, and it is counted when the arm follows the stop by
-exactly two cycles. For example, a start record with two
+one or two cycles. For example, a start record with two
 flipped bits whose first entry after a hold is taken in cycle 82 gives an
 uncorrected count that rises by two for a read accepted in cycle 85 and not
 before, and the status shows the fault from cycle 84.
@@ -598,10 +598,12 @@ The NCO keeps a 32-bit phase per channel and advances it by the current
 frequency word at every sample, in port-cycle time. It runs through waits and
 through entries in which the channel's enable bit is clear, so its phase is a
 function of the trigger times and the frequency words alone.
-When a channel is armed, its frequency is set from the ``frequency`` register,
-and at the first run's anchor its phase is 0. A descriptor with the hop flag
-loads its frequency word at its first sample, so the phase at that sample is
-still the old phase advanced by the old frequency, and only the slope changes.
+A channel takes its frequency from the ``frequency`` register at its arm and at
+a hold that re-arms it, and a paired partner takes its lead's. A later write of
+the register does not reach a run in progress. At the first run's anchor the
+phase is 0. A descriptor with the hop flag loads its frequency word at its
+first sample, so the phase at that sample is still the old phase advanced by
+the old frequency, and only the slope changes.
 Formally, with ``f(x)`` the frequency in force at sample ``x``::
 
    phase(A0) = 0,   phase(x + 1) = phase(x) + f(x)   (mod 2^32)
@@ -791,7 +793,7 @@ channel passes its own sample, which plays baseband I and Q in lock step.
 Arm, stop and hold act on the pair through the lead. A fault, stop, hold or
 relock of the lead acts on both outputs as it would on the lead's alone, and
 the readout branch is taken by the lead, so both outputs follow it. The
-partner's clock gate follows the lead's enable bit. The register view of a
+partner's gate follows the lead's enable bit. The register view of a
 pair, and what happens when requests meet it, are given in the interface
 document, "Channel pairs".
 

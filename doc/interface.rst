@@ -180,7 +180,8 @@ accepted in ``h`` would show it waiting or running, or when a row that holds
 lanes of its words has not yet left the gain stage. Cycles are numbered as in
 "Segment waveform engine", "Counts and status". Writes of ``start`` and
 ``frequency`` are taken only at an arm or a hold, so they are refused only
-while the status shows the channel waiting or running. Register reads are
+while the status shows the channel waiting or running. A write accepted later
+does not reach a run that the arm or hold started. Register reads are
 never refused with busy, and commands only when written to a paired partner
 (see "Channel pairs").
 
@@ -332,7 +333,7 @@ Global registers
 Offset  Name            Access  Reset   Contents
 ======  ==============  ======  ======  ================================================
 0x00    identity        R       ---     0x5741_4C44_0001_0000
-0x01    enable          RW      0xF     bits 3:0 channel clock enables
+0x01    enable          RW      0xF     bits 3:0 channel enables
 0x02    trace           RW      0       bits 1:0 channel, bit 8 capture enable
 0x03    ecc_flip_data   RW      0       XORed into data bits of host memory writes
 0x04    ecc_flip_check  RW      0       bits 7:0 XORed into check bits of host
@@ -345,14 +346,14 @@ Offset  Name            Access  Reset   Contents
                                         channels 2 and 3
 ======  ==============  ======  ======  ================================================
 
-A disabled channel's clock is gated off behind its memories, so its rows are
-zero, but its registers and memories stay accessible. It takes no entries, so
-it neither advances nor faults, and arm, stop and hold still act on its state.
+A disabled channel's rows are zero, but its registers and memories stay
+accessible. It takes no entries, so it neither advances nor faults, and arm,
+stop and hold still act on its state.
 Its entries still pass through the sample path, so its NCO keeps advancing and
 the lanes held back from its last word before the gate are dropped with the
 first gated row. A write of ``enable`` accepted in cycle ``w`` acts from the
 entry of cycle ``w + 1``.
-A paired partner's clock gate follows its lead's bit (see "Channel pairs").
+A paired partner's gate follows its lead's bit (see "Channel pairs").
 ``tick_misses`` counts each missing entry once if it faults any channel.
 ``readout`` adds the strobe bits of every entry that the engine takes
 (``tick_valid`` high and ``hold`` low) to its strobe count, whatever the
@@ -397,11 +398,15 @@ Arm of an idle channel that is still busy          executed, and the new run's w
                                                    drained ones through the sample path
 Bad address and busy on one request                bad address
 Arm and stop in one write                          stop
+Stop, then an arm in the next cycle (the stop's    the arm acts after the stop, so the later
+response cycle)                                    request wins. The channel waits, and the arm
+                                                   is answered ok 3 cycles after it.
 Arm of a waiting, running or faulted channel       ignored, status ok, words count kept. The arm
                                                    goes by the state that a status read accepted
                                                    in the same cycle would show, so an arm in the
                                                    cycle of a run's end or the cycle after is
-                                                   ignored as well.
+                                                   ignored as well. An arm in the cycle after a
+                                                   stop of the channel is the exception above.
 Stop at the same cycle as a word boundary          the channel is idle from the next entry
 Stop of a faulted channel                          idle, fault cause kept until the next arm
 Stop in the cycle of a fault, a missing entry or   stop, so the channel is idle, and no fault
@@ -438,11 +443,14 @@ Arm accepted while hold is high or as it rises     executed, the channel waits a
                                                    first trigger after hold falls
 Waveform write to a faulted channel accepted       lands before the re-armed channel fetches a word
 before the hold takes effect
-Descriptor write to a faulted channel accepted in  order free, the re-armed channel may use the old
-the cycle before hold rises, the cycle it rises    or the new start descriptor. In the prototype the
-or the cycle after                                 engine can take a request up to the cycle in which
-                                                   its hold rises, and that request is answered busy,
-                                                   so the host stops and arms the channel again to be
+Descriptor write to a faulted channel accepted in  order free, the re-armed channel uses the old or
+the cycle before hold rises, the cycle it rises    the new start descriptor with either wrapper
+or the cycle after                                 set, because the engine does not rely on
+                                                   what a memory returns when a read meets a write
+                                                   of the same address. In the prototype the engine
+                                                   can take a request up to the cycle in which its
+                                                   hold rises, and that request is answered busy, so
+                                                   the host stops and arms the channel again to be
                                                    sure of its start.
 Enable cleared while a channel runs or waits       the channel keeps its place, issues nothing,
                                                    cannot fault and its rows are zero. Its NCO
@@ -452,7 +460,9 @@ Enable cleared while a channel runs or waits       the channel keeps its place, 
                                                    word's anchor phase are zero. Trigger input
                                                    bits of the entry before it, which the gated
                                                    channel did not take, lie in that word's
-                                                   window and act on it.
+                                                   window and act on it. A crossfade in progress
+                                                   keeps its place in the window and in its
+                                                   continuation.
 Trace channel changed while capture is enabled,    a write of the channel or of the capture enable
 or capture enable written                          accepted in cycle ``w`` acts from the record of
                                                    the entry of cycle ``w - PATH_DEPTH - 2``, the
@@ -846,7 +856,8 @@ Host reset from ``rst_n`` during the 16-cycle   the request ends early, but the 
 engine reset request                            started and completes with its clearing
 Host-port reset while a PHY reset runs          the PHY reset runs to its end
 Read of 0x81 or 0x82                            value of the cycle it is taken, the underflow
-                                                counts a few cycles late
+                                                counts and the PLL_LOC lock bit a few cycles
+                                                late
 Host-port reset with an engine request in       the engine may execute it, no response reaches
 flight                                          the host, and the new session answers the
                                                 resent command with bad-session
