@@ -136,16 +136,16 @@ zero. For example, run 0 in epoch 3 writes the rows of times 128 to 151, the
 next seven runs start six entries late and stop before they wrap, and the
 eighth run, in epoch 3 again, sent run 0's samples for those 24 port cycles.
 
-Each bridge therefore takes the engine's ``hold``. In the first cycle of a
-hold, and after every row still in flight during it, the write side moves its
+Each bridge therefore takes the engine's ``hold``. One cycle after the hold
+rises, and after every row still in flight during it, the write side moves its
 invalidation back to row ``L / 4`` (address 32), the first row the port checks
 after a restart. The clocking unit raises ``hold`` together with the port
 reset, and the time base leaves zero only after the synchronization, at least
 0.6 µs later on PLL_REF. The invalidation reaches row ``L / 4 + k`` ``k``
 engine cycles after it restarts, and the port reads that row at time base
 ``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port cycles less its
-own start delay (two synchronizer stages and up to ten rows in flight, about 48
-port cycles). The run's first row lands at or behind it, and from there rows and
+own start delay (two synchronizer stages, the bridge's row register and up to
+ten rows in flight, about 52 port cycles). The run's first row lands at or behind it, and from there rows and
 invalidations run ahead of the port as within a run. After an engine reset
 the trigger stream restarts at the same fill of two entries, so the rows
 resume at the address the invalidation has reached. A run thus never reads a
@@ -418,15 +418,15 @@ FIFO write and pointer synchronization (2 engine)   1 + 8         9
 Engine clock edge after the pointer moves           0 to 4        4
 Engine side fill of 2 entries                       8             8
 Engine pipeline to the row (16 engine cycles max)   64            64
-Bridge write and read set-up                        4 + 2         6
-Total                                                             98
+Bridge row register, write and read set-up          4 + 4 + 2     10
+Total                                                             102
 ==================================================  ============  ============
 
 The first row is ``INPUT_DELAY`` of the trigger stream. The fourth is the
 sampling phase. The engine and port clocks are locked 4:1, but their phase is
 set anew on every lock, so a write pointer can change just after an engine
 edge and wait up to one engine cycle for the next. ``L`` is 128, which leaves
-30 port cycles of margin, so the FIFO fill and the pipeline can vary without
+26 port cycles of margin, so the FIFO fill and the pipeline can vary without
 moving a sample.
 
 The engine row of the table is a budget of 16 engine cycles. The path it
@@ -446,8 +446,8 @@ Total, engine cycles                        12           15
 
 The I/Q pairs add the issue register, the row register and a second mixer
 stage. Unpaired channels have them too, and 15 engine cycles fit the 16
-of the table, so the total of 98 stands and ``L`` stays 128. The worst path is
-then 94 port cycles. The trigger latency at the pins stays 133 port cycles,
+of the table, so the total of 102 stands and ``L`` stays 128. The worst path
+is then 98 port cycles. The trigger latency at the pins stays 133 port cycles,
 and the feedback latency 139 to 142, in both modes, because the samples leave
 by their times and not by the pipeline.
 
@@ -589,6 +589,15 @@ engine          power-on, host register             channels idle, registers to 
 port            synchronization only                time base held at zero, ports send zero, trigger entries stop
 rgmii receive   host reset, loss of ``rgmii_rxc``   frames in flight are dropped
 ==============  ==================================  ===============================================================
+
+An asynchronous reset assertion never leaves a partly written request, row,
+trace record or count for logic outside that reset, because a register that
+the reset clears decides at most one flip-flop of such a transfer, or the
+transfer is dropped. The bus crossing announces a request through one
+flip-flop of its sequence and takes its words from the host port's registers,
+which have no reset. The row registers of the gain stage and the bridge have no
+reset, and a trace record taken at the edge of an engine reset is dropped
+before the trace FIFO.
 
 A port-domain reset outside a synchronization (for example by a fault in its
 own synchronizer) restarts the time base at zero, so the trigger stream jumps

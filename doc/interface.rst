@@ -713,9 +713,11 @@ crossing (``awg_bus_crossing``) that holds one request at a time. The crossing
 answers busy at once, without passing the request on, while the host port
 requests an engine reset, while ``hold`` is raised, and until the engine has
 left its reset and cleared its descriptors (520 engine cycles after the reset
-ends) and shows that on its alive flag. The status flag "engine in reset" is
-set in every one of these conditions, and the loader reports a busy answer as
-engine-in-reset while the flag is set, or was set in the cycle before.
+ends) and shows that on its alive flag. It also answers busy until the engine
+side has taken or dropped a request that a host reset or a hold cut off. The
+status flag "engine in reset" is set in every one of these conditions but the
+last, and the loader reports a busy answer as engine-in-reset while the flag is
+set, or was set in the cycle before.
 
 A request that is already in the crossing when ``hold`` rises is answered busy
 in the next host cycle, because its response cannot cross back while the
