@@ -145,10 +145,11 @@ reset, and the time base leaves zero only after the synchronization, at least
 engine cycles after it restarts, and the port reads that row at time base
 ``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port cycles less its
 own start delay (two synchronizer stages, the bridge's row register and up to
-ten rows in flight, about 52 port cycles). The run's first row lands at or behind it, and from there rows and
-invalidations run ahead of the port as within a run. After an engine reset
-the trigger stream restarts at the same fill of two entries, so the rows
-resume at the address the invalidation has reached. A run thus never reads a
+ten rows in flight, about 52 port cycles). The run's first row lands at or
+behind it, and from there rows and invalidations run ahead of the port as
+within a run. After an engine reset the trigger stream restarts at the same
+fill of two entries, so the rows resume at the address the invalidation has
+reached. A run thus never reads a
 row written before its hold, whatever the number of releases, and the epoch
 only has to tell the rows of the current run from those of the last one.
 
