@@ -384,11 +384,7 @@ requests meet").
 The last word issued before a stop, a fault or a missing entry still fills its
 lanes of the next row. Hold clears it. Hold re-arms a channel exactly as the arm
 command does: the frequency is reloaded from its register, and done, fault
-cause, the words count and the loop stack are cleared. The words count of a
-channel that the hold re-arms stays at zero for as long as hold is high, so the
-words still in the pipeline when hold rises are never counted. That needs hold
-to stay high for two cycles or more, and in the prototype it stays high through
-a whole port synchronization.
+cause, the words count and the loop stack are cleared.
 
 Counts and status
 ~~~~~~~~~~~~~~~~~
@@ -429,14 +425,12 @@ The primary and the continuation word of a channel share one count pulse per
 cycle. When both have an error in the same cycle, the second one is counted
 in the next cycle in which neither has one, so a run of such pairs delays the
 later waveform counts of that channel by a cycle each. An arm clears the words
-count once, in the cycle it is accepted, so a word of the old run that is
-still in the pipeline then is lost if it would be seen from the next cycle and
-counted if later. Only the word issued for the entry of the cycle that accepts
-a stop can be that late, and it is counted when the arm follows the stop by
-one or two cycles. For example, a start record with two
-flipped bits whose first entry after a hold is taken in cycle 82 gives an
-uncorrected count that rises by two for a read accepted in cycle 85 and not
-before, and the status shows the fault from cycle 84.
+count in the cycle it is accepted, and a hold that re-arms the channel clears
+it in the cycle it rises. The words of the old run that are still in the
+pipeline then are not counted after the clear. For example, a start record
+with two flipped bits whose first entry after a hold is taken in cycle 82
+gives an uncorrected count that rises by two for a read accepted in cycle 85
+and not before, and the status shows the fault from cycle 84.
 
 Crossfade
 ---------
@@ -598,12 +592,13 @@ The NCO keeps a 32-bit phase per channel and advances it by the current
 frequency word at every sample, in port-cycle time. It runs through waits and
 through entries in which the channel's enable bit is clear, so its phase is a
 function of the trigger times and the frequency words alone.
-A channel takes its frequency from the ``frequency`` register at its arm and at
-a hold that re-arms it, and a paired partner takes its lead's. A later write of
-the register does not reach a run in progress. At the first run's anchor the
-phase is 0. A descriptor with the hop flag loads its frequency word at its
-first sample, so the phase at that sample is still the old phase advanced by
-the old frequency, and only the slope changes.
+A channel takes its frequency from the ``frequency`` register in the start
+fetch that follows its arm or a hold that re-arms it, and a paired partner
+takes its lead's. A later write of the register does not reach a run in
+progress. At the first run's anchor the phase is 0. A descriptor with the hop
+flag loads its frequency word at its first sample, so the phase at that sample
+is still the old phase advanced by the old frequency, and only the slope
+changes.
 Formally, with ``f(x)`` the frequency in force at sample ``x``::
 
    phase(A0) = 0,   phase(x + 1) = phase(x) + f(x)   (mod 2^32)

@@ -179,11 +179,11 @@ A request accepted in cycle ``h`` finds the channel busy when a status read
 accepted in ``h`` would show it waiting or running, or when a row that holds
 lanes of its words has not yet left the gain stage. Cycles are numbered as in
 "Segment waveform engine", "Counts and status". Writes of ``start`` and
-``frequency`` are taken only at an arm or a hold, so they are refused only
-while the status shows the channel waiting or running. A write accepted later
-does not reach a run that the arm or hold started. Register reads are
-never refused with busy, and commands only when written to a paired partner
-(see "Channel pairs").
+``frequency`` are taken only by the start fetch that follows an arm or a
+re-arming hold, so they are refused only while the status shows the channel
+waiting or running. An executed write reaches the next arm or hold and no run
+that started before it. Register reads are never refused with busy, and
+commands only when written to a paired partner (see "Channel pairs").
 
 The sample path takes the issue of the entry of cycle ``e`` in cycle
 ``e + 2``, and the row of that entry leaves the gain stage ``PATH_DEPTH``
@@ -231,7 +231,8 @@ pipeline delay. It ignores ``tick_valid`` in every cycle in which ``hold`` is
 high. A cycle without an entry, that is ``tick_valid`` low while ``hold`` is
 low, faults every enabled channel that runs, and every enabled channel that
 waits and has taken an entry since it was armed or last held. The trigger
-bits of such a cycle are ignored.
+and readout bits of such a cycle, and of every cycle in which ``hold`` is high,
+are ignored.
 
 While ``hold`` is high the engine issues nothing, and every channel that is
 waiting, running or faulted goes back to waiting at its start descriptor, as
@@ -398,15 +399,14 @@ Arm of an idle channel that is still busy          executed, and the new run's w
                                                    drained ones through the sample path
 Bad address and busy on one request                bad address
 Arm and stop in one write                          stop
-Stop, then an arm in the next cycle (the stop's    the arm acts after the stop, so the later
-response cycle)                                    request wins. The channel waits, and the arm
+Stop of an idle channel, then an arm in the next   the arm acts after the stop, so the later
+cycle (the stop's response cycle)                  request wins. The channel waits, and the arm
                                                    is answered ok 3 cycles after it.
 Arm of a waiting, running or faulted channel       ignored, status ok, words count kept. The arm
                                                    goes by the state that a status read accepted
                                                    in the same cycle would show, so an arm in the
                                                    cycle of a run's end or the cycle after is
-                                                   ignored as well. An arm in the cycle after a
-                                                   stop of the channel is the exception above.
+                                                   ignored as well.
 Stop at the same cycle as a word boundary          the channel is idle from the next entry
 Stop of a faulted channel                          idle, fault cause kept until the next arm
 Stop in the cycle of a fault, a missing entry or   stop, so the channel is idle, and no fault
@@ -443,15 +443,16 @@ Arm accepted while hold is high or as it rises     executed, the channel waits a
                                                    first trigger after hold falls
 Waveform write to a faulted channel accepted       lands before the re-armed channel fetches a word
 before the hold takes effect
-Descriptor write to a faulted channel accepted in  order free, the re-armed channel uses the old or
-the cycle before hold rises, the cycle it rises    the new start descriptor with either wrapper
-or the cycle after                                 set, because the engine does not rely on
-                                                   what a memory returns when a read meets a write
-                                                   of the same address. In the prototype the engine
-                                                   can take a request up to the cycle in which its
-                                                   hold rises, and that request is answered busy, so
-                                                   the host stops and arms the channel again to be
-                                                   sure of its start.
+Descriptor write to a faulted channel accepted in  executed, and the re-armed channel waits at the
+the cycle before hold rises, the cycle it rises    new start descriptor with either wrapper set,
+or the cycle after                                 because its start fetch waits until the write
+                                                   has landed. No engine read meets a write of the
+                                                   same address, so no outcome depends on the
+                                                   memory cells. In the prototype the engine can
+                                                   take a request up to the cycle in which its
+                                                   hold rises, and that request is answered busy,
+                                                   so the host stops and arms the channel again to
+                                                   be sure of its start.
 Enable cleared while a channel runs or waits       the channel keeps its place, issues nothing,
                                                    cannot fault and its rows are zero. Its NCO
                                                    advances as if it were enabled. Set again, it
