@@ -279,8 +279,10 @@ period and the source clock's period, because a source that changes every
 cycle must not have two values in flight at once. A gray pointer from the
 8 ns host clock into the 26.67 ns engine clock is thus held to 8 ns, not
 26.67 ns. Words that are held stable until a synchronized flag announces them
-(FIFO entries, bus requests and responses) keep the capture period. The
-column gives the bound of the synchronized bits, in ns.
+(FIFO entries, bus requests and responses) keep the capture period. Any other
+flop that reads another clock must be such a word, listed with its reason in
+``flow/held_stable.txt``, or the run fails. The column gives the bound of the
+synchronized bits, in ns.
 
 =====================  ================================  ==========================================  =====
 From, to               Signals                           Synchronization                             Bound
