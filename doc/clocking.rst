@@ -594,13 +594,12 @@ rgmii receive   host reset, loss of ``rgmii_rxc``   frames in flight are dropped
 ==============  ==================================  ===============================================================
 
 An asynchronous reset assertion never leaves a partly written request, row,
-trace record or count for logic outside that reset, because a register that
-the reset clears decides at most one flip-flop of such a transfer, or the
-transfer is dropped. The bus crossing announces a request through one
-flip-flop of its sequence and takes its words from the host port's registers,
-which have no reset. The row registers of the gain stage and the bridge have no
-reset, and a trace record taken at the edge of an engine reset is dropped
-before the trace FIFO.
+trace record or count that logic outside that reset goes on to use, because one
+flip-flop decides whether such a word is passed on, or the word is dropped or
+rewritten before it is read. The bus crossing announces a request through one
+flip-flop of its sequence, the row registers of the gain stage and the bridge
+have no reset, and a trace record taken at the edge of an engine reset is
+dropped before the trace FIFO.
 
 A port-domain reset outside a synchronization (for example by a fault in its
 own synchronizer) restarts the time base at zero, so the trigger stream jumps
