@@ -424,13 +424,14 @@ bit 9 and the partner's view of its lead after a   status              ``w + 2``
 The primary and the continuation word of a channel share one count pulse per
 cycle. When both have an error in the same cycle, the second one is counted
 in the next cycle in which neither has one, so a run of such pairs delays the
-later waveform counts of that channel by a cycle each. An arm clears the words
-count in the cycle it is accepted, and a hold that re-arms the channel clears
-it in the cycle it rises. The words of the old run that are still in the
-pipeline then are not counted after the clear. For example, a start record
-with two flipped bits whose first entry after a hold is taken in cycle 82
-gives an uncorrected count that rises by two for a read accepted in cycle 85
-and not before, and the status shows the fault from cycle 84.
+later waveform counts of that channel by a cycle each. A read sees the words
+count cleared from the cycle after an arm is accepted, and from the second
+cycle after a re-arming hold rises, as it sees the status. The words of the old
+run that are still in the pipeline then are not counted after the clear. For
+example, a start record with two flipped bits whose first entry after a hold is
+taken in cycle 82 gives an uncorrected count that rises by two for a read
+accepted in cycle 85 and not before, and the status shows the fault from cycle
+84.
 
 Crossfade
 ---------

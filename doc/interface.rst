@@ -436,6 +436,8 @@ Hold while a channel waits, runs or is faulted     re-armed at its start descrip
 Hold while a channel is idle                       no effect
 Hold and stop in the same cycle                    stop, so the hold re-arms nothing and the
                                                    words count is kept
+Stop in the cycle after hold rises                 the hold re-arms the channel and clears its
+                                                   words count, then the stop leaves it idle
 Hold rising in the cycle after a fault             re-armed by the hold, so the status shows the
                                                    fault only to a read accepted two cycles after
                                                    it, and the record's error counts are kept
