@@ -136,17 +136,17 @@ zero. For example, run 0 in epoch 3 writes the rows of times 128 to 151, the
 next seven runs start six entries late and stop before they wrap, and the
 eighth run, in epoch 3 again, sent run 0's samples for those 24 port cycles.
 
-Each bridge therefore takes the engine's ``hold``. One cycle after the hold
-rises, and after every row still in flight during it, the write side moves its
-invalidation back to row ``L / 4`` (address 32), the first row the port checks
-after a restart. The clocking unit raises ``hold`` together with the port
-reset, and the time base leaves zero only after the synchronization, at least
-0.6 µs later on PLL_REF. The invalidation reaches row ``L / 4 + k`` ``k``
-engine cycles after it restarts, and the port reads that row at time base
-``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port cycles less its
-own start delay (two synchronizer stages, the bridge's row register and up to
-ten rows in flight, about 52 port cycles). The run's first row lands at or
-behind it, and from there rows and invalidations run ahead of the port as
+Each bridge therefore takes the engine's ``hold``. While the hold is high, a
+cycle late behind the bridge's row register, the write side keeps its
+invalidation at row ``L / 4`` (address 32), the first row the port checks after
+a restart, so it writes only that row and the rows still in flight. The
+invalidation sets off when the bridge sees the hold fall. The clocking unit
+releases ``hold`` in the same host cycle as the port reset, and the time base
+leaves zero after the port's reset synchronizer. The invalidation reaches row
+``L / 4 + k`` ``k`` engine cycles after it sets off, and the port reads that
+row at time base ``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port
+cycles less its own start delay (the hold's synchronizer and the bridge's row
+register, up to 16 port cycles). The run's first row lands at or behind it, and from there rows and invalidations run ahead of the port as
 within a run. After an engine reset the trigger stream restarts at the same
 fill of two entries, so the rows resume at the address the invalidation has
 reached. A run thus never reads a
@@ -165,7 +165,12 @@ bridge) or more before. The unit bench ``tb_bridge_release`` (``make
 test-bridge-release``) runs 17 releases from epoch 3, each later run six
 entries late, on both cell sets. A copy of the bridge without the restart
 sends 96 old samples there (runs 8 and 16, 24 port cycles of both channels)
-and trips that assertion, and the target requires the copy to fail.
+and trips that assertion, and the target requires the copy to fail. The bench
+then runs 16 releases after holds of 484 to 499 engine cycles, whose first
+rows come only once checking has started, and fails on any write of a row
+within a port cycle of a checked read of it. A copy whose invalidation runs on
+through the hold after its last row meets the row the port reads there, and it
+must fail too.
 
 We chose the restart over a wider tag. A 10-bit epoch would fill the seven
 spare bits of the four EBR per bridge, but it only moves the wrap to 1,024
@@ -597,9 +602,9 @@ An asynchronous reset assertion never leaves a partly written request, row,
 trace record or count that logic outside that reset goes on to use, because one
 flip-flop decides whether such a word is passed on, or the word is dropped or
 rewritten before it is read. The bus crossing announces a request through one
-flip-flop of its sequence, the row registers of the gain stage and the bridge
-have no reset, and a trace record taken at the edge of an engine reset is
-dropped before the trace FIFO.
+flip-flop of its sequence, the row and trace record registers of the engine and
+the bridge have no reset, and a trace record taken at the edge of an engine
+reset is dropped before the trace FIFO.
 
 A port-domain reset outside a synchronization (for example by a fault in its
 own synchronizer) restarts the time base at zero, so the trigger stream jumps

@@ -877,10 +877,10 @@ the address after the last one written, and moves on by one address a cycle.
 Rows left in the memory after the engine stops therefore never match their
 tags again a lap of the time base (65,536 port cycles) later. The bridge
 registers each row, its label and the hold before the memory, with no reset.
-A hold moves that address back to ``L / 4`` (row 32), one cycle after it rises
-and after every row still in flight, so the invalidation runs ahead of the
-port's first reads after a synchronization and a run never reads a row written
-before its hold. While ``local_clock`` is high the port checks no row and sends
+While hold is high that address stays at ``L / 4`` (row 32), and it sets off
+from there when hold falls, so the invalidation runs ahead of the port's first
+reads after a synchronization and a run never reads a row written before its
+hold. While ``local_clock`` is high the port checks no row and sends
 zero. The conditions
 under which an old row can still match are given in ``doc/clocking.rst``.
 

@@ -92,9 +92,9 @@ engine_clk       out  1      engine clock, 37.5 MHz
 The bridges keep rows written before a hold from matching only when the hold
 comes with a port synchronization (see "Clocks, resets and reference loss",
 "When an old row can still match"). So ``hold`` must rise with the port reset
-of every port synchronization, the time base must restart from zero after it,
-and the entries must reach the engine within the lag that the latency budget
-of that document ("Latency") allows.
+of every port synchronization and fall with its release, the time base must
+restart from zero as the port reset ends, and the entries must reach the engine
+within the lag that the latency budget of that document ("Latency") allows.
 
 Engine boundary
 ---------------
@@ -252,8 +252,8 @@ read side on its port clock.
 Port                 Dir  Width   Function
 ===================  ===  ======  ==============================================
 clk                  in   1       engine clock
-hold                 in   1       the engine's hold, restarts the invalidation
-                                  at row ``L / 4``
+hold                 in   1       the engine's hold, keeps the invalidation at
+                                  row ``L / 4`` while high
 row_valid            in   1       from the engine
 row_time             in   16      from the engine
 row_epoch            in   3       from the engine
