@@ -35,14 +35,15 @@ engine clock, which stands in for the ASIC's divide-by-4 of the port clock.
 PLL_HOST (upper right, on the oscillator's dedicated input) runs at 500 MHz and
 gives the 125 MHz host clock with a 90 degree copy for the SDRAM clock pin.
 
-The engine's channel clock gates map to flip-flop clock enables in the
-prototype. The ECP5 wrapper of the gate cell passes the clock through, and the
-gated registers also hold on their enable, so the logic behaves the same with
-either wrapper set. A DCCA would make its output a clock of its own, which
-nextpnr does not time against the ungated clock. The ASIC's divider cell is not
-used in the prototype because the engine clock comes straight from PLL_REF, and
-the engine and the bridges only meet the port clock through the trigger stream
-and the time-addressed bridge, which need no phase relation.
+The engine gates its channels with flip-flop enables on the engine clock, not
+with clock gates, so every channel stays in one clock domain with either
+wrapper set. No RTL instantiates the gate cell (``awg_cell_clock_gate``). Its
+generic wrapper is a latch gate and its ECP5 wrapper a DCCA with CE, and only
+the cell bench (``tb/cells``, ``make test-cells``) exercises them. The ASIC's
+divider cell is not used in the prototype because the engine clock comes
+straight from PLL_REF, and the engine and the bridges only meet the port clock
+through the trigger stream and the time-addressed bridge, which need no phase
+relation.
 
 These choices were tried on small designs before the top level was written
 (``proofs/clocktree/``, run records ``runs/clocktree-*.md``). The edge-clock
@@ -67,9 +68,9 @@ reset is released, so it is steady whenever the port domain runs.
 A synchronization runs in the host clock domain under the reference-loss
 reset, with the engine on ``hold`` and the port domain in reset.
 
-#. Assert STOP on the ECLKSYNCB and RST on the CLKDIVF for 8 host cycles.
-   The edge-clock select moves in this step, so it only changes while the
-   port domain is in reset.
+#. Assert STOP on the ECLKSYNCB and RST on the CLKDIVF, and hold RST for 7
+   host cycles. The edge-clock select moves 2 host cycles after RST rises, so
+   it only changes while the port domain is in reset.
 #. Release RST, then STOP 4 host cycles later.
 #. On PLL_REF only, check the port clock against the reference (see "Phase
    check" below). A pass goes on to the next step. A wrong phase gets one
@@ -135,19 +136,20 @@ zero. For example, run 0 in epoch 3 writes the rows of times 128 to 151, the
 next seven runs start six entries late and stop before they wrap, and the
 eighth run, in epoch 3 again, sent run 0's samples for those 24 port cycles.
 
-Each bridge therefore takes the engine's ``hold``. In the first cycle of a
-hold, and after every row still in flight during it, the write side moves its
-invalidation back to row ``L / 4`` (address 32), the first row the port checks
-after a restart. The clocking unit raises ``hold`` together with the port
-reset, and the time base leaves zero only after the synchronization, at least
-0.6 µs later on PLL_REF. The invalidation reaches row ``L / 4 + k`` ``k``
-engine cycles after it restarts, and the port reads that row at time base
-``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port cycles less its
-own start delay (two synchronizer stages and up to ten rows in flight, about 48
-port cycles). The run's first row lands at or behind it, and from there rows and
-invalidations run ahead of the port as within a run. After an engine reset
-the trigger stream restarts at the same fill of two entries, so the rows
-resume at the address the invalidation has reached. A run thus never reads a
+Each bridge therefore takes the engine's ``hold``. While the hold is high, a
+cycle late behind the bridge's row register, the write side keeps its
+invalidation at row ``L / 4`` (address 32), the first row the port checks after
+a restart, so it writes only that row and the rows still in flight. The
+invalidation sets off when the bridge sees the hold fall. The clocking unit
+releases ``hold`` in the same host cycle as the port reset, and the time base
+leaves zero after the port's reset synchronizer. The invalidation reaches row
+``L / 4 + k`` ``k`` engine cycles after it sets off, and the port reads that
+row at time base ``L + 4k - 2``. The invalidation thus leads by ``L - 2`` port
+cycles less its own start delay (the hold's synchronizer and the bridge's row
+register, up to 16 port cycles). The run's first row lands at or behind it, and from there rows and invalidations run ahead of the port as
+within a run. After an engine reset the trigger stream restarts at the same
+fill of two entries, so the rows resume at the address the invalidation has
+reached. A run thus never reads a
 row written before its hold, whatever the number of releases, and the epoch
 only has to tell the rows of the current run from those of the last one.
 
@@ -163,7 +165,12 @@ bridge) or more before. The unit bench ``tb_bridge_release`` (``make
 test-bridge-release``) runs 17 releases from epoch 3, each later run six
 entries late, on both cell sets. A copy of the bridge without the restart
 sends 96 old samples there (runs 8 and 16, 24 port cycles of both channels)
-and trips that assertion, and the target requires the copy to fail.
+and trips that assertion, and the target requires the copy to fail. The bench
+then runs 16 releases after holds of 484 to 499 engine cycles, whose first
+rows come only once checking has started, and fails on any write of a row
+within a port cycle of a checked read of it. A copy whose invalidation runs on
+through the hold after its last row meets the row the port reads there, and it
+must fail too.
 
 We chose the restart over a wider tag. A 10-bit epoch would fill the seven
 spare bits of the four EBR per bridge, but it only moves the wrap to 1,024
@@ -268,21 +275,25 @@ Clock crossings
 ---------------
 
 Every signal that crosses between clocks is listed below. nextpnr reports a
-crossing only as an unconstrained maximum delay, so the flow measures each
-synchronizer's routed delay from its source flop (``flow/post_route.py``) and
+crossing only as an unconstrained maximum delay, so the flow finds every
+synchronizer by the attribute ``async_reg`` on its first stage, measures its
+routed delay from its source flop (``flow/post_route.py``), and
 ``flow/full_report.py`` fails the run on any that is longer than its bound.
 A synchronized bit or gray pointer is bounded by the shorter of the capture
 period and the source clock's period, because a source that changes every
 cycle must not have two values in flight at once. A gray pointer from the
 8 ns host clock into the 26.67 ns engine clock is thus held to 8 ns, not
 26.67 ns. Words that are held stable until a synchronized flag announces them
-(FIFO entries, bus requests and responses) keep the capture period. The
-column gives the bound of the synchronized bits, in ns.
+(FIFO entries, bus requests and responses) keep the capture period. Any other
+flop that reads another clock must be such a word, listed with its reason in
+``flow/held_stable.txt``, or the run fails. The column gives the bound of the
+synchronized bits, in ns.
 
 =====================  ================================  ==========================================  =====
 From, to               Signals                           Synchronization                             Bound
 =====================  ================================  ==========================================  =====
 reference, host        activity bit, PLL_REF lock        two flip-flops, single bits                 6.67
+PLL_LOC, host          PLL_LOC lock                      two flip-flops, single bit                  note
 reference, port        ``ref_clk`` sampled for the       two flip-flops, single bit, 64 samples      note
                        phase check                       that must agree
 host, port             check request, port reset,        four-phase handshake, reset synchronizer,   6.67
@@ -291,26 +302,39 @@ host, port             check request, port reset,        four-phase handshake, r
 port, host             check done, pass and refusal,     two flip-flops, pass and refusal            6.67
                        underflow counts                  registered and settled before done, counts
                                                          gray-coded
-host, clock cells      STOP, RST, ALIGNWD, SEL           steps at least 4 host cycles apart, SEL     note
+host, clock cells      STOP, RST, ALIGNWD, SEL           host-clock registers, steps below, SEL      note
                                                          moved only while STOP is held
 port, engine           trigger and readout entries       8-entry FIFO, gray pointers                 6.67
 engine, host           resynchronization request         two flip-flops, sticky until hold           8.00
 host, engine           hold, engine reset, power-on      two flip-flops, reset synchronizers         8.00
-                       reset
+                       reset, host reset of the trace
+                       FIFO
 host, engine           bus request and reset count       held stable, announced by a gray sequence   8.00
 engine, host           bus response, alive flag          held stable, announced by a gray echo       8.00
+engine, host           channel running flags             two flip-flops, single bits                 8.00
 engine, port           bridge rows                       time-addressed memory, ``L`` = 128 covers   6.67
                                                          the write-to-read time, rows invalidated
                                                          while none are written
 engine, host           trace records                     512-entry FIFO, gray pointers               8.00
 rgmii receive, host    received frames                   frame FIFO, gray pointers                   8.00
+rgmii receive, host    receive clock toggle, frame       two flip-flops, single bits, the drop       8.00
+                       FIFO drop toggle                  toggle changes once per frame dropped
+host, rgmii receive    receive reset, frame FIFO         reset synchronizers                         note
+                       write-side reset
 =====================  ================================  ==========================================  =====
 
 The reference sample has no routed bound, because its data is the reference
 itself. Its sample point and margin are checked instead (Phase check above).
-The clock-cell controls end at primitive pins that nextpnr does not time, and
-each step is held for at least 32 ns. The routed delays of each full-size run
-are in its run record.
+The PLL lock bits leave a PLL pin, and a reset synchronizer's first stage takes
+a constant, so neither has a routed delay to bound. The bound of the first row
+is that of the activity bit.
+
+The clock-cell controls end at primitive pins that nextpnr does not time.
+STOP and RST rise together, or STOP a host cycle earlier at a reference loss.
+SEL moves 2 host cycles (16 ns) after RST rises, RST falls 5 host cycles after
+SEL, and STOP 4 host cycles (32 ns) after RST. ALIGNWD is raised for one host
+cycle (8 ns) while both are low. The routed delays of each full-size run are
+in its run record.
 
 Trigger capture and stream
 --------------------------
@@ -402,15 +426,15 @@ FIFO write and pointer synchronization (2 engine)   1 + 8         9
 Engine clock edge after the pointer moves           0 to 4        4
 Engine side fill of 2 entries                       8             8
 Engine pipeline to the row (16 engine cycles max)   64            64
-Bridge write and read set-up                        4 + 2         6
-Total                                                             98
+Bridge row register, write and read set-up          4 + 4 + 2     10
+Total                                                             102
 ==================================================  ============  ============
 
 The first row is ``INPUT_DELAY`` of the trigger stream. The fourth is the
 sampling phase. The engine and port clocks are locked 4:1, but their phase is
 set anew on every lock, so a write pointer can change just after an engine
 edge and wait up to one engine cycle for the next. ``L`` is 128, which leaves
-30 port cycles of margin, so the FIFO fill and the pipeline can vary without
+26 port cycles of margin, so the FIFO fill and the pipeline can vary without
 moving a sample.
 
 The engine row of the table is a budget of 16 engine cycles. The path it
@@ -430,8 +454,8 @@ Total, engine cycles                        12           15
 
 The I/Q pairs add the issue register, the row register and a second mixer
 stage. Unpaired channels have them too, and 15 engine cycles fit the 16
-of the table, so the total of 98 stands and ``L`` stays 128. The worst path is
-then 94 port cycles. The trigger latency at the pins stays 133 port cycles,
+of the table, so the total of 102 stands and ``L`` stays 128. The worst path
+is then 98 port cycles. The trigger latency at the pins stays 133 port cycles,
 and the feedback latency 139 to 142, in both modes, because the samples leave
 by their times and not by the pipeline.
 
@@ -573,6 +597,14 @@ engine          power-on, host register             channels idle, registers to 
 port            synchronization only                time base held at zero, ports send zero, trigger entries stop
 rgmii receive   host reset, loss of ``rgmii_rxc``   frames in flight are dropped
 ==============  ==================================  ===============================================================
+
+An asynchronous reset assertion never leaves a partly written request, row,
+trace record or count that logic outside that reset goes on to use, because one
+flip-flop decides whether such a word is passed on, or the word is dropped or
+rewritten before it is read. The bus crossing announces a request through one
+flip-flop of its sequence, the row and trace record registers of the engine and
+the bridge have no reset, and a trace record taken at the edge of an engine
+reset is dropped before the trace FIFO.
 
 A port-domain reset outside a synchronization (for example by a fault in its
 own synchronizer) restarts the time base at zero, so the trigger stream jumps

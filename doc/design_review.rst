@@ -174,8 +174,8 @@ Findings
      - Paths between a clock and its DCCA copy are reported only as unconstrained
        cross-domain delays, so a gated channel's paths would go unchecked.
      - medium
-     - The ECP5 clock-gate wrapper passes the clock through, and the gated
-       registers hold on the same enable, which the prototype times as one domain.
+     - The engine gates its channels with flip-flop enables on the engine clock,
+       which the prototype times as one domain. No RTL instantiates the gate cell.
      - ``make proof-clocktree`` (``runs/clocktree-timing.md``), wrapper test
        ``make test-cells``
    * - C3
@@ -271,7 +271,8 @@ Findings
      - The latency table left out the trigger input register and one engine
        cycle of sampling phase, which gave 37 port cycles of margin instead of 30.
      - low
-     - Both are counted. The worst case is 98 port cycles, 30 below the lead.
+     - Both are counted. With the bridge's row register the worst case is 102
+       port cycles, 26 below the lead.
      - Top-level ``latency`` tests, 133 reference cycles from the launching
        edge over resets and relocks
    * - B1

@@ -248,12 +248,13 @@ entry after an arm or hold on, including the entry at which it faults or its
 sequence ends. The decision at entry ``t``, and the jump target it lands on,
 use the state of the last strobe that the channel took at stream cycle
 ``t + p - 4`` or before, or 0 if it took none since its arm or hold. Here
-``p`` is the anchor phase of the channel's run, or 3 while it waits. An entry
-with two or more strobes counts as one strobe at its highest strobe bit, with
-the entry's state. ``S`` is cleared by an arm of an idle channel, by a hold
-that re-arms the channel, by a stop and by an engine reset. It keeps its value
-while the channel is idle, faulted or disabled, so the status register still
-shows the last state taken after a sequence ends through ``last`` or faults.
+``p`` is the anchor phase of the channel's run, or 3 while it waits. For this
+rule an entry with two or more strobes counts as one strobe at its highest
+strobe bit, with the entry's state. ``S`` is cleared by an arm of an idle
+channel, by a hold that re-arms the channel, by a stop and by an engine reset.
+It keeps its value while the channel is idle, faulted or disabled, so the
+status register still shows the last state taken after a sequence ends through
+``last`` or faults.
 
 The rule is built with a second register per channel, the *pending state*,
 which holds a state with a valid bit. After the channel has decided the word
@@ -383,11 +384,7 @@ requests meet").
 The last word issued before a stop, a fault or a missing entry still fills its
 lanes of the next row. Hold clears it. Hold re-arms a channel exactly as the arm
 command does: the frequency is reloaded from its register, and done, fault
-cause, the words count and the loop stack are cleared. The words count of a
-channel that the hold re-arms stays at zero for as long as hold is high, so the
-words still in the pipeline when hold rises are never counted. That needs hold
-to stay high for two cycles or more, and in the prototype it stays high through
-a whole port synchronization.
+cause, the words count and the loop stack are cleared.
 
 Counts and status
 ~~~~~~~~~~~~~~~~~
@@ -427,15 +424,14 @@ bit 9 and the partner's view of its lead after a   status              ``w + 2``
 The primary and the continuation word of a channel share one count pulse per
 cycle. When both have an error in the same cycle, the second one is counted
 in the next cycle in which neither has one, so a run of such pairs delays the
-later waveform counts of that channel by a cycle each. An arm clears the words
-count once, in the cycle it is accepted, so a word of the old run that is
-still in the pipeline then is lost if it would be seen from the next cycle and
-counted if later. Only the word issued for the entry of the cycle that accepts
-a stop can be that late, and it is counted when the arm follows the stop by
-exactly two cycles. For example, a start record with two
-flipped bits whose first entry after a hold is taken in cycle 82 gives an
-uncorrected count that rises by two for a read accepted in cycle 85 and not
-before, and the status shows the fault from cycle 84.
+later waveform counts of that channel by a cycle each. A read sees the words
+count cleared from the cycle after an arm is accepted, and from the second
+cycle after a re-arming hold rises, as it sees the status. The words of the old
+run that are still in the pipeline then are not counted after the clear. For
+example, a start record with two flipped bits whose first entry after a hold is
+taken in cycle 82 gives an uncorrected count that rises by two for a read
+accepted in cycle 85 and not before, and the status shows the fault from cycle
+84.
 
 Crossfade
 ---------
@@ -597,10 +593,13 @@ The NCO keeps a 32-bit phase per channel and advances it by the current
 frequency word at every sample, in port-cycle time. It runs through waits and
 through entries in which the channel's enable bit is clear, so its phase is a
 function of the trigger times and the frequency words alone.
-When a channel is armed, its frequency is set from the ``frequency`` register,
-and at the first run's anchor its phase is 0. A descriptor with the hop flag
-loads its frequency word at its first sample, so the phase at that sample is
-still the old phase advanced by the old frequency, and only the slope changes.
+A channel takes its frequency from the ``frequency`` register in the start
+fetch that follows its arm or a hold that re-arms it, and a paired partner
+takes its lead's. A later write of the register does not reach a run in
+progress. At the first run's anchor the phase is 0. A descriptor with the hop
+flag loads its frequency word at its first sample, so the phase at that sample
+is still the old phase advanced by the old frequency, and only the slope
+changes.
 Formally, with ``f(x)`` the frequency in force at sample ``x``::
 
    phase(A0) = 0,   phase(x + 1) = phase(x) + f(x)   (mod 2^32)
@@ -790,7 +789,7 @@ channel passes its own sample, which plays baseband I and Q in lock step.
 Arm, stop and hold act on the pair through the lead. A fault, stop, hold or
 relock of the lead acts on both outputs as it would on the lead's alone, and
 the readout branch is taken by the lead, so both outputs follow it. The
-partner's clock gate follows the lead's enable bit. The register view of a
+partner's gate follows the lead's enable bit. The register view of a
 pair, and what happens when requests meet it, are given in the interface
 document, "Channel pairs".
 
@@ -876,12 +875,13 @@ every later row must match while the engine runs.
 In every engine cycle without a row, the write side writes an invalid row at
 the address after the last one written, and moves on by one address a cycle.
 Rows left in the memory after the engine stops therefore never match their
-tags again a lap of the time base (65,536 port cycles) later. A hold moves that
-address back to ``L / 4`` (row 32), in its first cycle and after every row
-still in flight, so the invalidation runs ahead of the port's first reads
-after a synchronization and a run never reads a row written before its hold.
-While
-``local_clock`` is high the port checks no row and sends zero. The conditions
+tags again a lap of the time base (65,536 port cycles) later. The bridge
+registers each row, its label and the hold before the memory, with no reset.
+While hold is high that address stays at ``L / 4`` (row 32), and it sets off
+from there when hold falls, so the invalidation runs ahead of the port's first
+reads after a synchronization and a run never reads a row written before its
+hold. While ``local_clock`` is high the port checks no row and sends
+zero. The conditions
 under which an old row can still match are given in ``doc/clocking.rst``.
 
 The generic set models the bridge memory as a dual-clock SRAM of 512 words of
