@@ -3,12 +3,12 @@
 // make one entry, written with the time base of the first into an 8-entry
 // dual-clock FIFO with gray pointers. The engine side restarts from the write
 // pointer after an engine reset or a hold, waits for a fill of 2 and then takes
-// one entry per engine cycle, which the 4:1 clock ratio keeps level. An entry
-// whose time does not follow the last one by 4 stops the stream and asks the
-// clocking unit for a synchronization. The readout pins are captured beside the
-// trigger, with the strobe two port cycles later than the state so that the
-// state is taken two cycles after its strobe, and their fields ride in the same
-// entry.
+// one entry per engine cycle, which the 4:1 clock ratio keeps level, and passes
+// it to the engine through an output register. An entry whose time does not
+// follow the last one by 4 stops the stream and asks the clocking unit for a
+// synchronization. The readout pins are captured beside the trigger, with the
+// strobe two port cycles later than the state so that the state is taken two
+// cycles after its strobe, and their fields ride in the same entry.
 module awg_trigger_stream (
   // port A side
   input  logic        port_clk,
@@ -191,8 +191,8 @@ module awg_trigger_stream (
 
   read_state_t read_state;
   logic [3:0]  read_pointer, read_gray, write_gray_sync, write_pointer_seen;
-  logic [29:0] head;
-  logic        first_entry;
+  logic [29:0] head, taken_entry;
+  logic        first_entry, taken_valid;
 
   assign head = storage[read_pointer[2:0]];
 
@@ -211,28 +211,18 @@ module awg_trigger_stream (
       read_gray      <= '0;
       first_entry    <= 1'b1;
       resync_request <= 1'b0;
-      tick_valid     <= 1'b0;
-      tick_time      <= '0;
-      tick_epoch     <= '0;
-      tick_trigger   <= '0;
-      tick_strobe    <= '0;
-      tick_state     <= '0;
-      tick_overrun   <= 1'b0;
+      taken_valid    <= 1'b0;
+      taken_entry    <= '0;
     end else if (engine_hold) begin
       read_state     <= TRACK;
       read_pointer   <= '0;
       read_gray      <= '0;
       first_entry    <= 1'b1;
       resync_request <= 1'b0;
-      tick_valid     <= 1'b0;
-      tick_time      <= '0;
-      tick_epoch     <= '0;
-      tick_trigger   <= '0;
-      tick_strobe    <= '0;
-      tick_state     <= '0;
-      tick_overrun   <= 1'b0;
+      taken_valid    <= 1'b0;
+      taken_entry    <= '0;
     end else begin
-      tick_valid <= 1'b0;
+      taken_valid <= 1'b0;
       case (read_state)
         TRACK: begin
           read_pointer <= write_pointer_seen;
@@ -245,13 +235,12 @@ module awg_trigger_stream (
 
         STREAM:
           if (write_pointer_seen != read_pointer) begin
-            if (!first_entry && head[22:7] != tick_time + 16'd4) begin
+            if (!first_entry && head[22:7] != taken_entry[22:7] + 16'd4) begin
               resync_request <= 1'b1;
               read_state     <= STOPPED;
             end else begin
-              {tick_time, tick_epoch, tick_trigger} <= head[22:0];
-              {tick_overrun, tick_state, tick_strobe} <= head[29:23];
-              tick_valid   <= 1'b1;
+              taken_entry  <= head;
+              taken_valid  <= 1'b1;
               first_entry  <= 1'b0;
               read_pointer <= read_pointer + 1'b1;
               read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
@@ -263,6 +252,24 @@ module awg_trigger_stream (
 
         default: read_state <= TRACK;
       endcase
+    end
+
+  // Output register. A reference loss can stop the engine clock before the
+  // hold has crossed, while the port side, reset and moved to PLL_LOC, writes
+  // over every slot of the FIFO. The first engine edge after the clock returns
+  // may then read an overwritten slot. This register keeps that read two edges
+  // from the engine, and the hold, which was already high at that edge, is in
+  // the engine by then.
+  always_ff @(posedge engine_clk or negedge engine_rst_n)
+    if (!engine_rst_n) begin
+      tick_valid <= 1'b0;
+      {tick_overrun, tick_state, tick_strobe, tick_time, tick_epoch, tick_trigger} <= '0;
+    end else if (engine_hold) begin
+      tick_valid <= 1'b0;
+      {tick_overrun, tick_state, tick_strobe, tick_time, tick_epoch, tick_trigger} <= '0;
+    end else begin
+      tick_valid <= taken_valid;
+      {tick_overrun, tick_state, tick_strobe, tick_time, tick_epoch, tick_trigger} <= taken_entry;
     end
 
 endmodule
