@@ -673,6 +673,7 @@ module tb_top;
   `TOP_TEST("phase_sweep", test_phase_sweep())
   `TOP_TEST("hold_overtake", test_hold_overtake())
   `TOP_TEST("hold_relock", test_hold_relock(load_path, expect_path))
+  `TOP_TEST("reference_stops", test_reference_stops(load_path, expect_path))
   `TOP_TEST("readout_driver", test_readout_driver(load_path, expect_path))
   `TOP_TEST("readout_case", test_readout_case(load_path, expect_path))
   `TOP_TEST("readout_latency", test_readout_latency(load_path, expect_path))

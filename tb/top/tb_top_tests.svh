@@ -1705,3 +1705,174 @@
     end
     check(bus_requests == bus_responses, "one response per request");
   endtask
+
+  // 14: reference losses that stop the engine clock. PLL_REF stops its
+  // outputs when its coast ends, which can come before the hold has crossed
+  // into the engine, and the port side meanwhile runs on PLL_LOC and fills the
+  // trigger-stream FIFO from a cleared write pointer. Without +placed, the
+  // model's own coast ends each loss. With it, each loss in turn stops the
+  // engine clock at one of six placements along the hold's crossing. PLL_REF's
+  // LOCK then falls with the reference, as the model allows after four missing
+  // edges, the coast is lengthened to 4 us, and the loss is timed so that the
+  // FIFO slot that the engine reads first after the restart has been written
+  // on PLL_LOC (the read pointer below 8 at the stop, or 8 and above with
+  // +read_half=1). Either way a hold counts no missing entry and faults no
+  // channel (the interface document, "Hold and entries").
+  realtime engine_edge_last = 0;
+  realtime engine_period = 26666.667;
+  longint  engine_edges = 0;
+
+  always @(posedge dut.engine_clk) begin
+    if (engine_edge_last > 0 && $realtime - engine_edge_last < 30000) engine_period = $realtime - engine_edge_last;
+    engine_edge_last = $realtime;
+    engine_edges++;
+  end
+
+  // Placements, each with the hold's state at the stop as hold at the
+  // clocking unit, hold_sync's first stage and the engine's hold input
+  localparam int PLACEMENTS = 6;
+  localparam string PLACEMENT_NAME [PLACEMENTS] = '{
+    "before hold rises", "as hold rises", "just before hold_sync takes hold",
+    "after hold_sync takes hold", "just before the engine's hold rises", "after the engine's hold rises"};
+  localparam logic [2:0] PLACEMENT_STATE [PLACEMENTS] = '{3'b000, 3'b100, 3'b100, 3'b110, 3'b110, 3'b111};
+
+  // 3 ns ahead of the next engine edge, or at once when that is closer. The
+  // first picosecond lets the edge watch above take an edge of this step.
+  task automatic before_next_engine_edge();
+    realtime wait_time;
+    #1;
+    wait_time = engine_edge_last + engine_period - 3000.0 - $realtime;
+    if (wait_time > 0) #(wait_time);
+  endtask
+
+  // The reference goes in the engine cycle after the read pointer reaches
+  // start_pointer, and the PLL stops at the placement.
+  task automatic place_clock_stop(input int placement, input logic [3:0] start_pointer, output longint last_edge);
+    do begin
+      @(posedge dut.engine_clk);
+      #1;
+    end while (dut.trigger_stream.read_pointer !== start_pointer);
+    before_next_engine_edge();
+    force dut.clock_unit.tree.pll_ref.coast_limit = 4.0e6;
+    force dut.clock_unit.tree.pll_ref.locked = 1'b0;
+    reference_on = 1'b0;
+    case (placement)
+      0: ;
+      1: @(posedge dut.hold);
+      2: begin
+        @(posedge dut.hold);
+        before_next_engine_edge();
+      end
+      3: begin
+        @(posedge dut.hold);
+        @(posedge dut.engine_clk);
+        #(REFERENCE_PERIOD);
+      end
+      4: begin
+        @(posedge dut.hold);
+        @(posedge dut.engine_clk);
+        before_next_engine_edge();
+      end
+      default: begin
+        @(posedge dut.engine_hold);
+        #(REFERENCE_PERIOD);
+      end
+    endcase
+    force dut.clock_unit.tree.pll_ref.clocks = 4'b0000;
+    last_edge = reference_last_edge;
+  endtask
+
+  // Channel status, and tick_misses and led[3] unchanged since the marks, so
+  // that each loss is judged alone
+  task automatic read_loss_state(input logic [63:0] want_status [4], input logic [63:0] misses_mark,
+                                 input int unsigned rises_mark, input string what, output logic [63:0] misses);
+    logic [63:0] rdata;
+    logic [1:0] status;
+    bus_read(global_register(5), misses, status);
+    $display("%s: tick_misses %0d", what, misses);
+    check(status === STATUS_OK && misses === misses_mark,
+          $sformatf("%s: tick_misses reads %0d (status %0d), %0d before", what, misses, status, misses_mark));
+    for (int channel = 0; channel < 4; channel++) begin
+      bus_read(channel_register(channel, 1), rdata, status);
+      check(status === STATUS_OK && rdata === want_status[channel],
+            $sformatf("%s: channel %0d status %03h, expected %03h", what, channel, rdata, want_status[channel]));
+    end
+    check(fault_led_rises == rises_mark && led[3] === 1'b0,
+          $sformatf("%s: led[3] did not rise (%0d rises)", what, fault_led_rises - rises_mark));
+  endtask
+
+  task automatic test_reference_stops(input string load_path, input string expect_path);
+    bit ok, placed;
+    longint base, last_edge, edges_at_stop;
+    logic [1:0] status;
+    logic [2:0] state;
+    logic [3:0] read_pointer;
+    logic [63:0] misses;
+    int unsigned rises;
+    int losses, read_half, in_flight;
+    realtime stopped_at, off_time;
+    placed = $test$plusargs("placed");
+    if (!$value$plusargs("losses=%d", losses)) losses = placed ? PLACEMENTS : 6;
+    if (!$value$plusargs("read_half=%d", read_half)) read_half = 0;
+    read_case(load_path, expect_path, ok);
+    if (!ok) return;
+    power_up(ok);
+    if (!ok) return;
+    misses = '0;
+    in_flight = 0;
+
+    for (int loss = 0; loss < losses; loss++) begin
+      string what;
+      int placement;
+      placement = loss % PLACEMENTS;
+      what = placed ? $sformatf("loss %0d, %s", loss, PLACEMENT_NAME[placement]) : $sformatf("loss %0d", loss);
+      if (loss > 0)
+        for (int channel = 0; channel < 4; channel++) bus_write(channel_register(channel, 0), 64'd2, status);
+      load_case(ok);
+      check(write_refusals == 0, {what, ": set-up written"});
+      start_case(base);
+      finish_case(base, what);
+      rises = fault_led_rises;
+      read_loss_state('{64'h002, 64'h002, 64'h002, 64'h002}, misses, rises, {what, ", before"}, misses);
+
+      off_time = 8.0e6 + 8.0e6 * fraction("tb.reference_stops", loss);
+      if (placed) begin
+        place_clock_stop(placement, read_half ? 4'd9 : 4'd1, last_edge);
+        stopped_at = $realtime;
+        edges_at_stop = engine_edges;
+        state = {dut.hold, dut.hold_sync.meta, dut.engine_hold};
+        read_pointer = dut.trigger_stream.read_pointer;
+        $display("%0t %s: engine clock stopped %0.1f ns after its last edge, state %03b, read pointer %0d",
+                 stopped_at, what, (stopped_at - engine_edge_last) / 1000.0, state, read_pointer);
+        check(state === PLACEMENT_STATE[placement],
+              $sformatf("%s: hold, hold_sync and the engine's hold read %03b at the stop, %03b placed", what, state,
+                        PLACEMENT_STATE[placement]));
+        check(read_pointer[3] == 1'(read_half), $sformatf("%s: read pointer %0d at the stop", what, read_pointer));
+
+        // The model has ended the coast by now and holds its outputs and LOCK low
+        #(realtime'(last_edge) + 4.5e6 - $realtime);
+        release dut.clock_unit.tree.pll_ref.coast_limit;
+        release dut.clock_unit.tree.pll_ref.clocks;
+        release dut.clock_unit.tree.pll_ref.locked;
+        #(realtime'(last_edge) + off_time - $realtime);
+        check(engine_edges == edges_at_stop, $sformatf("%s: no engine edge while stopped (%0d)", what,
+                                                       engine_edges - edges_at_stop));
+      end else begin
+        remove_reference(last_edge);
+        #(realtime'(last_edge) + off_time - $realtime);
+      end
+      reference_on = 1'b1;
+      if (dut.engine_hold !== 1'b1) in_flight++;
+      $display("%0t %s: reference back after %0.1f us, engine clock stopped %0.1f us before with the engine's hold at %b",
+               $realtime, what, ($realtime - realtime'(last_edge)) / 1.0e6, ($realtime - engine_edge_last) / 1.0e6,
+               dut.engine_hold);
+      wait_on_reference(400.0e6, ok);
+      check(ok, {what, ": back on the reference"});
+      if (!ok) return;
+      wait_engine_ready(ok);
+      read_loss_state('{64'h001, 64'h001, 64'h001, 64'h001}, misses, rises, {what, ", after"}, misses);
+    end
+    $display("%0d of %0d losses stopped the engine clock before the hold had crossed", in_flight, losses);
+    check(misses === 64'd0, $sformatf("tick_misses %0d after %0d losses", misses, losses));
+    check(bus_requests == bus_responses, "one response per request");
+  endtask
