@@ -89,11 +89,19 @@ synchronization or a reference loss raises them. The engine, the trigger
 stream's engine side and the bus crossing's engine side all take ``hold``
 through one two-flop synchronizer (``hold_sync``), so they see it in the same
 engine cycle. From that cycle the engine ignores entries and the crossing
-starts no request, and from the next one the stream is cleared. The port reset
-stops the entries and clears the FIFO's write pointer as hold rises, but that
-change passes a synchronizer of the same depth and then the stream's output
-register, so the first missing entry reaches the engine at least one cycle
-after its hold. A hold therefore counts no missing entry and faults no channel.
+starts no request, and from the next one the stream is cleared. The stream
+reads each entry into a register and passes it to the engine through an
+output register, so an entry that the engine takes was read two edges
+earlier. The port reset stops the entries and clears the FIFO's write pointer
+as hold rises, and that change passes a synchronizer of the same depth and both
+registers, so the first missing entry reaches the engine two cycles after its
+hold. A reference loss can stop PLL_REF, and the engine clock with it, before
+the hold has crossed. The port side then leaves its reset on PLL_LOC and writes
+over the FIFO against the engine side's frozen read pointer. A slot read after
+that was read with the hold already high, so ``hold_sync`` has taken it by then
+and the engine sees the hold at the edge that would take the entry. A hold
+therefore counts no missing entry and faults no channel, wherever the engine
+clock stops.
 The stream stays cleared until the engine sees ``hold`` fall, and it leaves its
 clear in the same cycle as the engine, so no entry from before the hold is
 taken after it. It then restarts from the write pointer with a fill of 2, and
@@ -425,16 +433,17 @@ Entry completes (trigger in its first port cycle)   3 + 1         4
 FIFO write and pointer synchronization (2 engine)   1 + 8         9
 Engine clock edge after the pointer moves           0 to 4        4
 Engine side fill of 2 entries                       8             8
+Stream output register                              4             4
 Engine pipeline to the row (16 engine cycles max)   64            64
 Bridge row register, write and read set-up          4 + 4 + 2     10
-Total                                                             102
+Total                                                             106
 ==================================================  ============  ============
 
 The first row is ``INPUT_DELAY`` of the trigger stream. The fourth is the
 sampling phase. The engine and port clocks are locked 4:1, but their phase is
 set anew on every lock, so a write pointer can change just after an engine
 edge and wait up to one engine cycle for the next. ``L`` is 128, which leaves
-26 port cycles of margin, so the FIFO fill and the pipeline can vary without
+22 port cycles of margin, so the FIFO fill and the pipeline can vary without
 moving a sample.
 
 The engine row of the table is a budget of 16 engine cycles. The path it
@@ -454,8 +463,8 @@ Total, engine cycles                        12           15
 
 The I/Q pairs add the issue register, the row register and a second mixer
 stage. Unpaired channels have them too, and 15 engine cycles fit the 16
-of the table, so the total of 102 stands and ``L`` stays 128. The worst path
-is then 98 port cycles. The trigger latency at the pins stays 133 port cycles,
+of the table, so the total of 106 stands and ``L`` stays 128. The worst path
+is then 102 port cycles. The trigger latency at the pins stays 133 port cycles,
 and the feedback latency 139 to 142, in both modes, because the samples leave
 by their times and not by the pipeline.
 

@@ -271,8 +271,9 @@ Findings
      - The latency table left out the trigger input register and one engine
        cycle of sampling phase, which gave 37 port cycles of margin instead of 30.
      - low
-     - Both are counted. With the bridge's row register the worst case is 102
-       port cycles, 26 below the lead.
+     - Both are counted. With the bridge's row register and the trigger
+       stream's output register the worst case is 106 port cycles, 22 below
+       the lead.
      - Top-level ``latency`` tests, 133 reference cycles from the launching
        edge over resets and relocks
    * - B1
