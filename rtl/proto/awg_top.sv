@@ -170,10 +170,10 @@ module awg_top (
     .trace_valid, .trace_record, .channel_state
   );
 
-  // The engine reset clears trace_valid and trace_record between engine
-  // edges, so a record taken at the edge of a reset can be partly cleared.
-  // Records are retimed twice, and one goes on only if the engine reset is
-  // still released an edge after it was taken.
+  // The engine reset clears trace_valid between engine edges. Records are
+  // retimed twice, and one goes on only if the engine reset is still
+  // released an edge after it was taken, so no record taken at the edge of a
+  // reset reaches the FIFO.
   logic        trace_taken, trace_kept;
   logic [67:0] trace_record_taken, trace_record_kept;
 
