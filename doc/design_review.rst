@@ -243,7 +243,7 @@ Findings
        bridge fails on any row taken on the local clock.
      - Top-level test ``epoch_wrap`` (seed 101 in CI, 102 and 103 in the long
        group), ``runs/top-clock-1.md``. Rows from eight releases ago with the
-       engine late are refused since each hold restarts the invalidation
+       engine late are refused since each hold parks the invalidation
        (clocking document, "When an old row can still match"), unit bench
        ``make test-bridge-release``, ``runs/bridge-phase-1.md``
    * - P4

@@ -3,9 +3,10 @@
 This repository holds the four-channel segment waveform engine of the Weald
 waveform generator ASIC and its prototype on an LFE5U-85F-8 in the 756-ball
 package. The engine (`rtl/engine/`) is ASIC source in SystemVerilog. Its
-memories, clock gates and divider are generic cells (`rtl/cells/generic/`),
-which the prototype maps to block RAM, flip-flop clock enables and PLL outputs
-through its own wrapper set (`rtl/cells/ecp5/`). The prototype (`rtl/proto/`)
+memories and divider are generic cells (`rtl/cells/generic/`), which the
+prototype maps to block RAM and PLL outputs through its own wrapper set
+(`rtl/cells/ecp5/`). The engine gates its channels with flip-flop enables and
+does not instantiate the clock gate cell, which is listed under known issues. The prototype (`rtl/proto/`)
 adds the LVDS DAC ports, clocking with reference-loss handling and trigger
 capture, and carries the host port (`rtl/host/`) and the SDRAM trace store
 (`rtl/trace/`).
@@ -160,24 +161,26 @@ Each item is open, with its cause or reason. Figures name their run.
    counts the duty-cycle distortion of the two host clocks, on whose falling
    edges the SDRAM clock rises and read data is taken (`doc/io_timing.rst`,
    `doc/trace.rst`).
-5. **Hold order rests on synchronizer depths.** The engine sees a hold at
-   least one cycle before the first missing entry that the port reset causes,
-   by the depths of the two synchronizers only (`runs/hold-1.md`). No bench
-   makes them resolve a cycle apart. A reference loss can stop PLL_REF, and
-   with it the engine clock, before the hold has crossed. The first engine
-   edge after the reference returns then takes an empty stream ahead of the
-   hold, so running channels fault for a cycle, `tick_misses` counts one and
-   `led[3]` flashes, against the interface document's rule for a hold. The
-   samples and the latency after the re-arm are unaffected. In
-   `pair_latency` 2 of 22 losses failed this way, with and without pairs,
-   among them seed 182 of `pair_latency_seeds` (`runs/pairs-top-1.md`).
+5. **Hold order rests on register counts.** The engine sees a hold two
+   cycles before the first missing entry that the port reset causes, and an
+   entry read from a slot that the port side rewrote after a reference loss
+   reaches it in the edge at which it sees the hold, with no edge to spare
+   (clocking document, "Time base and synchronization", `runs/hold-2.md`).
+   Both follow from the number of registers on each path, wherever the engine
+   clock stops. No bench makes the two synchronizers resolve a cycle apart,
+   and the placed test `hold_clock_stop` forces the PLL model's coast and lock
+   and reads the stream's read pointer. After a loss the port side still
+   writes over unread slots against the stale read pointer, which is harmless
+   only because of that order.
 6. **Requests in the first cycle of a hold.** The bus crossing takes hold from
    the engine's synchronizer and finishes a presented access, so no request is
    dropped between engine clock edges (`make test-bus-crossing`,
-   `runs/hold-1.md`). The engine can now take a request in the first cycle of
-   its hold, so a descriptor write to a faulted channel then leaves the
-   re-armed channel's start descriptor undecided, and the host must stop and
-   re-arm. The crossing relies on a hold of about 80 host cycles or more, which
+   `runs/hold-1.md`). The engine can take a request in the first cycle of its
+   hold. A descriptor write to a faulted channel's start descriptor accepted
+   in the cycle before, of or after the hold's rise is executed, and the
+   re-armed channel waits at the new descriptor with either wrapper set,
+   because the start fetch waits for the write. A write refused with busy
+   leaves the old one, and the host must stop and re-arm. The crossing relies on a hold of about 80 host cycles or more, which
    the sequencer gives. The stuck bus that the old crossing could cause between
    engine clock edges cannot be shown in a zero-delay simulation.
 7. **Frames at a host reset's end.** The bench checks a frame in the first
@@ -209,10 +212,15 @@ Each item is open, with its cause or reason. Figures name their run.
 9. **Engine case gaps.** The case format has relocks and missing entries but
     no hold that lets the time base run on, because the bridges would miss
     rows. The model tool's own answers to timed reads around a relock are not
-    checked. Status is compared only in the cycles the cases read it, and an
-    arm or busy refusal within two cycles of a channel's own state change is
-    untested. An arm accepted exactly two cycles after a stop counts one word
-    of the stopped run, as `doc/engine.rst` documents (`runs/engine-hold-1.md`).
+    checked. Status is compared through `channel_state` in every cycle in
+    which a read could be accepted, and an arm or busy refusal within two
+    cycles of a channel's own state change is untested. The model does not
+    make its start fetch wait for a descriptor write in flight, which no case
+    can show, because every hold of the harness lasts 32 engine cycles or
+    more. It shows an arm's new state two cycles after the arm where the RTL
+    takes three, and the harness skips those cycles, in which no read can be
+    accepted. Start or frequency writes to a paired channel around a hold are
+    not run (`runs/engine-defects-1.md`).
     The drain cases end runs on channel 0 only. No case places a waveform
     read, or a write of `gain`, `mix` or `phase_offset`, in a drain at an
     anchor phase above 0 or after a missing entry, and none has consecutive
@@ -222,7 +230,7 @@ Each item is open, with its cause or reason. Figures name their run.
     `last` at phase 2 or 3, are checked on the model alone (`runs/drain-cases-2.md`,
     `runs/drain-cases-3.md`). Each case runs on one harness seed.
 10. **Bridge rows.** Rows of an earlier release no longer match, because each
-    hold restarts the bridge's invalidation (clocking document, "When an old
+    hold parks the bridge's invalidation (clocking document, "When an old
     row can still match", `make test-bridge-release`). That rests on the hold
     reaching the bridge within `L` port cycles of the time base restarting, and
     on the trigger stream resuming at the same fill after an engine reset, and
@@ -248,7 +256,10 @@ Each item is open, with its cause or reason. Figures name their run.
     drift are not in the bench (`runs/pairs-full-length-1.md`).
 13. **Flow report details.** Synchronizer delays include a fixed 0.40 ns
     clock-to-output, because nextpnr's Python API gives no cell delays. Planted
-    flow fault 7 is tied to a line number of `flow/full_report.py`.
+    flow fault 7 is tied to a line number of `flow/full_report.py`. The
+    netlist checks of `make synth-checks` run on `awg_top`, which uses
+    `awg_engine` without `awg_core`, so the core's own reset synchronizer is
+    checked by lint only.
 14. **Two hosts in one session.** A second host that sends the same number and
     command gets the first host's saved response, so a port serves one host
     (`doc/interface.rst`).
@@ -296,3 +307,26 @@ Each item is open, with its cause or reason. Figures name their run.
     lower, so 7.39 of its 8.32 ns are routing. The seed rule holds on seeds
     2, 1 and 4, and release 2.0 met the host clock on seed 3 at 143.25 MHz.
     Nothing was changed for it.
+22. **Clock gate cells not instantiated.** The requirements ask for an RTL
+    that instantiates its clock gates as generic cells, which the prototype
+    maps to clock enables. The engine gates its channels with flip-flop
+    enables, and no RTL instantiates `awg_cell_clock_gate`. Its two wrappers,
+    a latch gate and a DCCA with CE, are exercised only by `make test-cells`
+    (clocking document, "Clock tree"). A gate per channel needs the gated
+    registers split from the ones that every channel shares, and on the
+    prototype a DCCA output is a clock of its own, which nextpnr does not time
+    against the ungated clock. Not attempted yet, so this requirement is not
+    met.
+23. **Reset assertion checked by structure and reading.** A torn capture at
+    an asynchronous reset edge cannot be shown in a zero-delay simulation, so
+    the structural check `flow/check_reset_hazard.py` is the evidence for the
+    bus crossing, bridge row and trace record. It evaluates no LUT function,
+    assumes that a consumer whose own enable depends on the reset does not
+    load before the word is reloaded, and takes same-clock reset sources as
+    asserting in time. Its 20 hits are waived with a reason each
+    (`flow/reset_waivers.txt`), judged by reading the RTL. After a host reset,
+    an engine reset can be granted while the engine side finishes a request
+    that the host has forgotten. The waivers of the waveform banks and the
+    response registers rest on no request being outstanding, which is then
+    true by timing only (about 0.6 µs before a new session can ask for the
+    reset, against about 0.3 µs for the access to end).
