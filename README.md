@@ -65,65 +65,68 @@ one target, `make full`, outside CI. Other targets:
 
 ## Status
 
-Release 3.0 is commit 643e6ba. It adds the I/Q channel pairs to release 2.0
-(3fb6d71), with the busy-until-drained rule, the stop fixes and the routed
-clock insertion at the interface registers. The figures below come from the
-run named in the last column. `runs/release-3.0.md` is the full-size run of
-that commit from a clean checkout with an empty build folder. Rows that name a
-make target pass in CI on 72b9afa, which changes only documents and run
-records from the release, and on 5d1ae2a. The commits after the
-release change no RTL. They add engine cases, timed descriptor requests in
-the case format and a faster build of the top-level bench, besides documents
-and run records.
+Release 3.1 is commit b3261a7. It mends the engine and prototype defects
+found in release 3.0 (643e6ba): requests that meet at a stop, a hold or a
+gated channel, the NCO start frequency, `channel_state`, the words count, a
+descriptor write that meets the hold's start fetch on the prototype's block
+RAM, SDRAM CKE in the netlist, words torn by an asynchronous reset, PLL_LOC's
+lock without a synchronizer, and the hold order when a reference loss stops
+the engine clock. The figures below come from the run named in the last
+column. `runs/release-3.1.md` is the full-size run of that commit from a clean
+checkout with an empty build folder. Rows that name a make target pass in
+CI on the commit that this README states in "Build and test".
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock, hold included, on the committed seed and one other, all four seeds reported, no allow-fail option | seeds 2, 1 and 4 meet every clock with no hold violation: host clock 138.35 to 151.40 MHz against 125, port clock 183.55 to 210.44 against 150, engine clock 50.66 to 51.85 against 37.5, RGMII receive 159.52 to 177.43 against 125. Seed 3 misses the host clock at 120.19 MHz, listed under known issues | `runs/release-3.0.md` |
-| Bitstream packs | on all four seeds | `runs/release-3.0.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | longest synchronizer 1.58 to 1.95 ns against its bound of 6.67 or 8 ns on the four seeds, each crossing's bound in the clocking document | `runs/release-3.0.md` |
-| Phase check's sample point keeps its margin | 4.755 to 4.865 ns after the reference edge, 1.422 to 1.532 ns from the nearer edge against 0.80 ns | `runs/release-3.0.md` |
-| Routed clock insertion at the trigger, readout, RGMII receive and SDRAM registers in their budgets | reported on every seed, a missing line fails the run; port clock 0.104 ns, `rgmii_rxc` 0.250 ns, host clocks -0.296 ns, all seeds alike | `runs/release-3.0.md`, `doc/io_timing.rst` |
+| Every clock, hold included, on the committed seed and one other, all four seeds reported, no allow-fail option | all four seeds meet every clock with no hold violation: host clock 135.21 to 143.68 MHz against 125, port clock 159.69 to 199.20 against 150, engine clock 50.54 to 52.22 against 37.5, RGMII receive 178.51 to 191.09 against 125 | `runs/release-3.1.md` |
+| Bitstream packs | on all four seeds | `runs/release-3.1.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | synchronizers found by their `async_reg` attribute or module, longest 1.46 to 1.61 ns against its bound of 6.67 or 8 ns on the four seeds; every other flip-flop that reads another clock is a listed held-stable word, or the run fails | `runs/release-3.1.md`, `make synth-checks` |
+| Phase check's sample point keeps its margin | 4.722 to 4.865 ns after the reference edge, 1.389 to 1.532 ns from the nearer edge against 0.80 ns | `runs/release-3.1.md` |
+| Routed clock insertion at the trigger, readout, RGMII receive and SDRAM registers in their budgets | reported on every seed, a missing line fails the run; port clock 0.104 ns, `rgmii_rxc` 0.250 ns, host clocks -0.296 ns, all seeds alike | `runs/release-3.1.md`, `doc/io_timing.rst` |
+| No cell input undefined in the synthesized netlist | every cell input and top-level output driven and defined, SDRAM CKE included; a register written only by its reset is caught | `make synth-checks` |
+| No asynchronous reset assertion leaves a request, row or trace record partly written where it is used | bus request taken in two steps, rows and trace records carry their data without reset; 20 structural hits, each waived with its reason, and host resets 0 to 12 cycles after a write in the bus crossing bench (17,540 checks) | `make synth-checks`, `make test-bus-crossing` |
 | Every port has its pin and I/O standard | 103 ports of `awg_top`, the readout pairs in bank 6 at 2.5 V, plan checked against the device database and every port against the constraints | `make pinplan`, `make synth-pack`, `doc/pinplan.rst` |
-| Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps, hops, holds, readout branches, stops, drains and I/Q pairs | 123 cases (116 at the release), every row, trace record, register and port sample compared, counts and timed answers in the cycle the documents give | `make test-engine` |
+| Bit-exact model agrees with the RTL on one-word segments, nested loops, back-to-back triggered jumps, hops, holds, readout branches, stops, drains and I/Q pairs | 131 cases on the generic and on the prototype cells, every row, trace record, register and port sample compared, counts and timed answers in the cycle the documents give, `channel_state` in every cycle a read could be accepted | `make test-engine` |
+| Requests that meet at a stop, a hold, a gate or a missing entry as the interface document gives them | an arm in the response cycle of a stop, a frequency write after a short run, a crossfade across a gated cycle, trigger bits without an entry, `channel_state` at a late fault, a stop with a hold, start and frequency writes after a hold's rise, and a descriptor write at a hold on the prototype cells; each case fails on release 3.0 | `make test-engine`, `runs/engine-defects-1.md` |
 | Model and RTL agree at a stop after a failed record check and at a missing entry | `stop_after_bad_record` and `stop_at_missing_entry` pass, the first seen failing on release 2.0 and before the fix | `make test-engine`, `runs/stop-drain-1.md` |
 | No host word meets a draining word at bank port B | waveform writes and reads and `gain`, `offset` and `mix` writes at every cycle from a stop, `last`, a fault and a missing entry, at anchor phases 0 to 3, refused with busy until the last word has left the gain stage | `make test-engine`, `runs/stop-drain-1.md`, `runs/drain-cases-2.md` |
 | I/Q pairs: Q1 to Q5 of the design review, each with a passing named test | every row's test passes (`doc/design_review.rst`) | `make test-engine`, `make test-top` |
 | Pair trigger latency unchanged, both outputs of a pair and both pairs in one port cycle | 133 reference cycles on both ports, over a relock and a reference loss, idle level back after each re-arm | `make test-top` (`pair_latency`), `runs/pairs-top-1.md` |
-| Pair image sideband 70 dB below the wanted one at every spur-test frequency | -371.21 dB at worst over 64 words, the FFT's own rounding | `runs/release-3.0.md` |
-| Image with the partner one degree from quadrature, -41.2 dB within 0.5 dB | -41.476 to -41.185 dB | `runs/release-3.0.md` |
-| Phase error across hops, quoted from the model, on one channel and on both outputs of a pair | pi/8192 rad (0.500 of pi/4096) on each, 0.541 of pi/4096 for `lead + j partner` | `runs/release-3.0.md` |
-| Worst NCO spur | -74.35 dBc against -70 dBc | `runs/release-3.0.md` |
-| Pairs add no EBR and 16 MULT18 | engine of four channels: LUT4 +13.7%, flip-flops +23.2%, EBR 144 unchanged, MULT18 48 to 64; 159 EBR on the device | `make size-engine`, `runs/release-3.0.md` |
+| Pair image sideband 70 dB below the wanted one at every spur-test frequency | -371.21 dB at worst over 64 words, the FFT's own rounding | `runs/release-3.1.md` |
+| Image with the partner one degree from quadrature, -41.2 dB within 0.5 dB | -41.476 to -41.185 dB | `runs/release-3.1.md` |
+| Phase error across hops, quoted from the model, on one channel and on both outputs of a pair | pi/8192 rad (0.500 of pi/4096) on each, 0.541 of pi/4096 for `lead + j partner` | `runs/release-3.1.md` |
+| Worst NCO spur | -74.35 dBc against -70 dBc | `runs/release-3.1.md` |
+| Pairs add no EBR and 16 MULT18 | engine of four channels against release 2.0: LUT4 +13.5%, flip-flops +25.0%, EBR 144 unchanged, MULT18 48 to 64; 159 EBR on the device | `make size-engine`, `runs/release-3.1.md` |
 | Readout branch within a tenth of the sequencer, no EBR added | LUT4 +8.0% against release 1.0, EBR unchanged, for four channels | `make size-sequencer` |
-| No lane or bridge underflow at 150 MS/s on four channels, full memories, with branches at every word | 1,897,183 engine cycles unpaired and 1,885,170 with both pairs, 0 underflows, 0 missing entries, 313,226 to 357,258 branch jumps per channel | `runs/release-3.0.md` |
+| No lane or bridge underflow at 150 MS/s on four channels, full memories, with branches at every word | 1,897,183 engine cycles unpaired and 1,885,170 with both pairs, 0 underflows, 0 missing entries, 313,226 to 357,258 branch jumps per channel | `runs/release-3.1.md` |
 | Trigger-to-first-sample latency fixed over resets and relocks, both ports in the same cycle | 133 reference cycles from the edge that launches the trigger, over engine resets and relocks | `make test-top` |
 | Feedback latency fixed over resets and relocks, both ports in the same cycle | strobe to the branch target's first sample 139 port cycles with no wait for a word boundary and 142 with three, over engine resets, reference losses and relocks | `make test-top`, `runs/readout-top-1.md` |
 | Mid-scale within 1 µs of reference loss, host port running | 357 to 456 ns after the last reference edge | `runs/top-1.md`, `make test-top` |
-| Trace readback matches the model sample for sample | the whole 64 MB with a partner traced, 16,777,216 words in 65,536 packets over UDP, with refresh and every bank and row, and the RTL's trace of the same case against the model | `runs/release-3.0.md` |
+| Trace readback matches the model sample for sample | the whole 64 MB with a partner traced, 16,777,216 words in 65,536 packets over UDP, with refresh and every bank and row, and the RTL's trace of the same case against the model | `runs/release-3.1.md` |
 | Trace bandwidth inside 70% of the SDRAM's 4.0 Gb/s | 2.550 Gb/s capture (63.75% of the bus) with readback running | `doc/trace.rst`, `make test-trace` |
 | Unchanged ASIC source elaborates with both wrapper sets | `awg_engine` and `awg_core` with the generic and ECP5 cells, the folded ROM cell in both | `make lint-engine`, `make synth-pack` |
 | Top-level bench through the real host port and readout pins, with short frames, errors, resets and drifting clocks | every CI case over UDP frames on the RGMII pins, lost, duplicated, reordered and stale commands, with no build switch | `make test-top`, `runs/top-3.md` |
 | Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | host (pin and command), engine, port, RGMII receive, reference monitor and clock select, and a frame in the first receive cycle after each host reset on 24 seeds | `make test-top`, `runs/first-frame-1.md` |
-| A hold counts no miss and faults no channel, and the bus crossing answers every request at a hold | `tick_misses` 0 and every channel as documented over two relocks; 780 accesses with hold at every offset | `make test-top`, `make test-bus-crossing`, `runs/hold-1.md` |
+| A hold counts no miss and faults no channel, and the bus crossing answers every request at a hold | `tick_misses` 0 and every channel as documented over two relocks, over six stops of PLL_REF placed along the hold's crossing, and over 48 reference losses on the PLL model's own coast; 780 accesses with hold at every offset | `make test-top` (`hold_clock_stop`), `make test-bus-crossing`, `runs/hold-1.md`, `runs/hold-2.md` |
 | Command protocol model-checked | 195,008 states, no double execution, misorder or deadlock | `runs/model-host-protocol.md` |
 | No unknown control output after reset, four-state | every control output watched from each reset's release and the PHY reset's, every Icarus warning counted and none after the first release, and copies without the LED reset, with a wrong PHY count or with a warning after the release are caught | `make test-xstate`, `runs/xstate-warnings-1.md` |
-| Line coverage of the RTL by the testbenches, 90% | 97.5% of 3,045 lines, every run passing | `runs/release-3.0.md` |
-| Smoke test on the synthesized netlist | locks, answers over RGMII, loads a case, every sample matches | `runs/release-3.0.md` |
+| Line coverage of the RTL by the testbenches, 90% | 97.7% of 3,074 lines, every run passing | `runs/release-3.1.md` |
+| Smoke test on the synthesized netlist | locks, answers over RGMII, loads a case, every sample matches | `runs/release-3.1.md` |
 | Lint ends with no warning outside the waivers, each with its reason | 0 warnings in `lint-top`, `lint-engine`, `lint-host`, `lint-trace`, `lint-samplepath` | `make ci` |
 | Planted faults caught, one in the constraints or flow | 4 of 4 rows, one in the constraints and one in the run report's crossing rule | `make mutants` |
-| Engine out of context, 50 MHz or better | 53.16 MHz | `runs/stop-drain-1.md` |
-| Port logic out of context, 200 MHz | 254.32 MHz, `rtl/proto` unchanged since | `runs/release-2.0.md` |
-| Host clock's logic out of context, 166 MHz | 177.56, 169.26, 174.31 and 170.71 MHz on seeds 1 to 4, `rtl/host` and `rtl/trace` unchanged since | `runs/ooc-host-3.md` |
+| Engine out of context, 50 MHz or better | 54.81 MHz | `runs/release-3.1.md` |
+| Port logic out of context, 200 MHz | 245.16 MHz | `runs/release-3.1.md` |
+| Host clock's logic out of context, 166 MHz | 180.83, 170.85, 166.47 and 168.24 MHz on seeds 1 to 4 | `runs/release-3.1.md` |
 | Timing budget for each external interface, assumed figures marked | DAC ports, reference, trigger, readout, RGMII, SDRAM | `doc/io_timing.rst`, `doc/trace.rst` |
 
 ### Open
 
 Everything in the known-issues list below is open. The largest items are the
-gearbox window at the far DAC port, which no timing data here can show, the
-I/O budgets that rest on assumed figures, the hold order at a reference loss,
-which fails one seed of the long group, and seed 3's host clock.
+clock gate cells, which the engine does not instantiate, the gearbox window at
+the far DAC port, which no timing data here can show, and the I/O budgets that
+rest on assumed figures.
 
 ## Known issues
 
@@ -147,7 +150,7 @@ Each item is open, with its cause or reason. Figures name their run.
    ordinary true-LVDS pairs for ten (`doc/pinplan.rst`).
 4. **I/O budgets that rest on assumptions.** Every full-size seed now
    reports the routed clock insertion at the trigger, readout, RGMII receive
-   and SDRAM registers (`runs/release-3.0.md`), but nextpnr counts no delay
+   and SDRAM registers (`runs/release-3.1.md`), but nextpnr counts no delay
    in the DCCA and primary network, so each budget carries that delay as an
    assumed zero. The RGMII receive budget closes with the PHY's receive delay
    strapped on only while that delay stays below 704 ps. The DAC pairs close
@@ -300,14 +303,7 @@ Each item is open, with its cause or reason. Figures name their run.
     found its run start, within `PATH_DEPTH + 2` cycles of a run-start row
     may start recording a row earlier or later than the RTL. No case covers
     this.
-21. **Seed 3 misses the host clock.** In the release run seed 3 reaches
-    120.19 MHz against 125 (`runs/release-3.0.md`). Its worst path runs from
-    a loader state register to a clock enable of the SDRAM controller, both
-    near the top of the die, through three LUTs that the placer put 38 rows
-    lower, so 7.39 of its 8.32 ns are routing. The seed rule holds on seeds
-    2, 1 and 4, and release 2.0 met the host clock on seed 3 at 143.25 MHz.
-    Nothing was changed for it.
-22. **Clock gate cells not instantiated.** The requirements ask for an RTL
+21. **Clock gate cells not instantiated.** The requirements ask for an RTL
     that instantiates its clock gates as generic cells, which the prototype
     maps to clock enables. The engine gates its channels with flip-flop
     enables, and no RTL instantiates `awg_cell_clock_gate`. Its two wrappers,
@@ -317,7 +313,7 @@ Each item is open, with its cause or reason. Figures name their run.
     prototype a DCCA output is a clock of its own, which nextpnr does not time
     against the ungated clock. Not attempted yet, so this requirement is not
     met.
-23. **Reset assertion checked by structure and reading.** A torn capture at
+22. **Reset assertion checked by structure and reading.** A torn capture at
     an asynchronous reset edge cannot be shown in a zero-delay simulation, so
     the structural check `flow/check_reset_hazard.py` is the evidence for the
     bus crossing, bridge row and trace record. It evaluates no LUT function,
