@@ -75,6 +75,16 @@ test-samplepath: $(SAMPLEPATH_SOURCES) $(BRIDGE_SOURCES) $(CELLS_GENERIC) tb/sam
 		+log=$(SAMPLEPATH_OUT)/unit/rows_disabled.log > /dev/null
 	python3 tb/samplepath/check_sample_path.py check --seed 7 --enable 0 --log $(SAMPLEPATH_OUT)/unit/rows_disabled.log
 
+# A planted bridge copy must differ from the source and fail the bench with
+# the given line.
+define planted_bridge
+	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/$(1)/awg_bridge.sv
+	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/$(1).vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \
+		$(SAMPLEPATH_OUT)/release/$(1)/awg_bridge.sv tb/samplepath/tb_bridge_release.sv
+	! vvp -n $(SAMPLEPATH_OUT)/release/$(1).vvp > $(SAMPLEPATH_OUT)/release/$(1).log 2>&1
+	grep '$(2)' $(SAMPLEPATH_OUT)/release/$(1).log
+endef
+
 # Rows left from eight and sixteen releases ago in the same epoch, with the
 # engine late with the first rows of the later runs, then holds long enough to
 # bring a sweep that runs through them onto the row the port reads. A copy of
@@ -91,19 +101,11 @@ test-bridge-release: $(BRIDGE_SOURCES) $(CELLS_GENERIC) $(CELLS_ECP5) $(CELLS_MO
 	grep -q ' 0 old samples, 33 underflow pulses, 0 errors' $(SAMPLEPATH_OUT)/release/ecp5.log
 	sed 's/scrub_address <= hold_taken ? FIRST_ROW : write_address + 1'"'"'b1;/scrub_address <= write_address + 1'"'"'b1;/' \
 		rtl/engine/awg_bridge.sv > $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
-	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv
-	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/planted.vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \
-		$(SAMPLEPATH_OUT)/release/planted/awg_bridge.sv tb/samplepath/tb_bridge_release.sv
-	! vvp -n $(SAMPLEPATH_OUT)/release/planted.vvp > $(SAMPLEPATH_OUT)/release/planted.log 2>&1
-	grep 'tb_bridge_release: run 8 epoch 3 time 128 channel 0' $(SAMPLEPATH_OUT)/release/planted.log
+	$(call planted_bridge,planted,tb_bridge_release: run 8 epoch 3 time 128 channel 0)
 	@echo "test-bridge-release: planted bridge without the restart caught"
 	sed 's/scrub_address <= hold_taken ? FIRST_ROW/scrub_address <= hold_taken \&\& row_taken ? FIRST_ROW/' \
 		rtl/engine/awg_bridge.sv > $(SAMPLEPATH_OUT)/release/running/awg_bridge.sv
-	! cmp -s rtl/engine/awg_bridge.sv $(SAMPLEPATH_OUT)/release/running/awg_bridge.sv
-	iverilog -g2012 -Itb/samplepath -o $(SAMPLEPATH_OUT)/release/running.vvp $(CELLS_GENERIC) rtl/engine/awg_pkg.sv \
-		$(SAMPLEPATH_OUT)/release/running/awg_bridge.sv tb/samplepath/tb_bridge_release.sv
-	! vvp -n $(SAMPLEPATH_OUT)/release/running.vvp > $(SAMPLEPATH_OUT)/release/running.log 2>&1
-	grep 'tb_bridge_release: run [0-9]* row [0-9]* written and read' $(SAMPLEPATH_OUT)/release/running.log
+	$(call planted_bridge,running,tb_bridge_release: run [0-9]* row [0-9]* written and read)
 	@echo "test-bridge-release: planted bridge sweeping through the hold caught"
 
 # out of context with the prototype cells
