@@ -42,8 +42,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator, Icarus
 Verilog, g++ and Python 3. A clean-clone `.ci/run` with an empty HOME on commit
-5d1ae2a took 9 min 48 s on 15 cores with the machine otherwise idle, and passed
-all 27 checks. `flow/ci.sh` runs the checks side by side within the machine's
+741eb8c took 7 min 49 s on 15 cores with the machine otherwise idle, and passed
+all 27 checks (`runs/release-3.1.md`). The commits after it change only a
+make recipe of `test-bridge-release` and this README. `flow/ci.sh` runs the checks side by side within the machine's
 cores. The full-size runs are
 one target, `make full`, outside CI. Other targets:
 
@@ -281,8 +282,9 @@ Each item is open, with its cause or reason. Figures name their run.
     configuration by the flow and read back from the bitstream, but its effect,
     the ODDRX2F handover and every I/O delay are unchecked without a board.
 18. **CI time on a shared machine.** With the machine otherwise idle a
-    clean-clone `.ci/run` takes 9 min 48 s (commit 5d1ae2a, `runs/ci-time-2.md`),
-    but it took 21 min 48 s on 3fb6d71 beside the release run and 35 minutes
+    clean-clone `.ci/run` takes 7 min 49 s (commit 741eb8c,
+    `runs/release-3.1.md`), but it took 18 min 54 s on b3261a7 beside the
+    release run, 21 min 48 s on 3fb6d71 beside an earlier one and 35 minutes
     at a load of 75 to 100 (`runs/ci-time-1.md`), because the kernel shares
     the cores among sessions and the top-level bench's build and its longest
     run set the length.

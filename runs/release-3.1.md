@@ -143,6 +143,15 @@ host-reset cases on release 3.0's crossing and passes 17,540 checks on this
 one. The bridge bench fails on the bridge before its invalidation was parked,
 after holds of 484 to 499 engine cycles.
 
+## CI
+
+A clean-clone `.ci/run` with an empty HOME passed 27 of 27 checks in 7 min
+49 s on 741eb8c, whose RTL is the release's, with the machine otherwise idle.
+The same run on b3261a7 beside the release run took 18 min 54 s and failed
+one check, `mutants`, because planted flow fault 7 pointed at a line of
+`flow/full_report.py` that the crossing check had moved. The row was pointed
+at the moved line in 32933e5, and `make mutants` then caught 4 of 4.
+
 ## Not run
 
 `make model` (the protocol model) was not repeated, because the host command
