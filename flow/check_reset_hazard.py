@@ -12,7 +12,6 @@ from netlist import MAPPED, Netlist, NetlistError, parameter, register_name
 sys.setrecursionlimit(100000)
 
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "MULT18X18D", "ALU54B"}
-CLOCK_BUFFERS = {"DCCA": "CLKI", "DCSC": "CLK0"}
 
 # write-side pins of the block RAMs, per port
 MEMORY_WRITE_PINS = {
@@ -32,14 +31,6 @@ class Analysis:
     def driver_cell(self, bit):
         driver = self.netlist.driver.get(bit) if isinstance(bit, int) else None
         return driver if driver and driver[0] != "port" else None
-
-    def clock(self, cell, port="CLK"):
-        bit = cell.bits(port)[0] if cell.bits(port) else None
-        while True:
-            driver = self.driver_cell(bit)
-            if driver is None or driver[0].type not in CLOCK_BUFFERS:
-                return bit
-            bit = driver[0].bits(CLOCK_BUFFERS[driver[0].type])[0]
 
     def async_reset(self, flop):
         bit = flop.bits("LSR")[0] if flop.bits("LSR") else "0"
@@ -64,7 +55,7 @@ class Analysis:
         else:
             cell = driver[0]
             if cell.type == "TRELLIS_FF":
-                found = frozenset([("flop", self.clock(cell), cell.name)])
+                found = frozenset([("flop", self.netlist.clock(cell), cell.name)])
                 reset = self.async_reset(cell)
                 if reset is not None:
                     found |= self.roots(reset)
@@ -161,7 +152,7 @@ class Analysis:
                 if cell.type == "TRELLIS_FF":
                     if self.cleared(reset, clock, cell) or not self.loads_without(reset, self.enable_of(cell, port)):
                         continue
-                    if self.async_reset(cell) is None and self.clock(cell) == clock:
+                    if self.async_reset(cell) is None and self.netlist.clock(cell) == clock:
                         stack.extend(cell.bits("Q"))
                         continue
                     return f"{register_name(self.netlist, cell)} ({cell.source()})"
@@ -174,7 +165,7 @@ class Analysis:
                     if enable is None:
                         # a read port
                         side = "R" if cell.type == "PDPW16KD" else port[2] if len(port) > 2 else "A"
-                        read_clock = self.clock(cell, "CLKR" if cell.type == "PDPW16KD" else "CLK" + side)
+                        read_clock = self.netlist.clock(cell, "CLKR" if cell.type == "PDPW16KD" else "CLK" + side)
                         if read_clock == clock:
                             stack.extend(bit for out, _, bit in cell.outputs() if out.startswith("DO"))
                             continue
@@ -228,7 +219,7 @@ def main():
     # that R clears, grouped by that enable
     groups = {}
     for flop in analysis.flops.values():
-        clock = analysis.clock(flop)
+        clock = analysis.netlist.clock(flop)
         conditions = flop.bits("CE")
         if parameter(flop, "SRMODE", "LSR_OVER_CE") != "ASYNC":
             conditions = conditions + flop.bits("LSR")
@@ -260,7 +251,7 @@ def main():
     memories = {}
     for cell in netlist.cells.values():
         for side, prefixes in MEMORY_WRITE_PINS.get(cell.type, []):
-            clock = analysis.clock(cell, {"PDPW16KD": "CLKW", "TRELLIS_DPR16X4": "WCK"}.get(cell.type, f"CLK{side}"))
+            clock = analysis.netlist.clock(cell, {"PDPW16KD": "CLKW", "TRELLIS_DPR16X4": "WCK"}.get(cell.type, f"CLK{side}"))
             if cell.type == "DP16KD" and cell.bits(f"WE{side}") in ([], ["0"]):
                 continue
             for port, _, bit in cell.inputs():

@@ -15,7 +15,6 @@ SYNCHRONIZER_ATTRIBUTE = "async_reg"
 SYNCHRONIZER_MODULES = ("awg_sync_bit.sv", "awg_reset_sync.sv")
 
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_DPR16X4"}
-CLOCK_BUFFERS = {"DCCA": "CLKI"}
 
 # asynchronous primitive outputs that count as a clock of their own
 ASYNCHRONOUS_OUTPUTS = {("EHXPLLL", "LOCK")}
@@ -34,17 +33,8 @@ class Crossings:
         self.flops = {cell.name: cell for cell in netlist.cells.values() if cell.type == "TRELLIS_FF"}
         self.memo = {}
 
-    def clock(self, cell):
-        bit = cell.bits("CLK")[0]
-        while isinstance(bit, int):
-            driver = self.netlist.driver.get(bit)
-            if driver is None or driver[0] == "port" or driver[0].type not in CLOCK_BUFFERS:
-                break
-            bit = driver[0].bits(CLOCK_BUFFERS[driver[0].type])[0]
-        return bit
-
     def clock_name(self, cell):
-        return self.netlist.name(self.clock(cell))
+        return self.netlist.name(self.netlist.clock(cell))
 
     def stage(self, cell):
         if attribute_true(self.netlist.attribute(cell.bits("Q")[0], SYNCHRONIZER_ATTRIBUTE)):
@@ -67,7 +57,7 @@ class Crossings:
         if driver is not None and driver[0] != "port":
             cell, port = driver[0], driver[1]
             if cell.type == "TRELLIS_FF":
-                found = frozenset([(self.clock(cell), self.clock_name(cell), cell.name)])
+                found = frozenset([(self.netlist.clock(cell), self.clock_name(cell), cell.name)])
             elif (cell.type, port) in ASYNCHRONOUS_OUTPUTS:
                 found = frozenset([(f"{cell.name}.{port}", f"{cell.name}.{port}", cell.name)])
             elif cell.type in COMBINATIONAL:
@@ -106,7 +96,7 @@ class Crossings:
             bit = cell.bits("DI")[0]
             driver = self.netlist.driver.get(bit) if isinstance(bit, int) else None
             if driver and driver[0] != "port" and driver[0].type == "TRELLIS_FF" and self.stage(driver[0]) \
-                    and self.clock(driver[0]) == self.clock(cell):
+                    and self.netlist.clock(driver[0]) == self.netlist.clock(cell):
                 continue
             name = self.netlist.name(cell.bits("Q")[0])
             stages[cell.name] = {"register": name, "instance": re.sub(r"\.meta$", "", base_name(name)),
@@ -120,7 +110,7 @@ class Crossings:
         for cell in self.flops.values():
             if cell.name in stages:
                 continue
-            clock = self.clock(cell)
+            clock = self.netlist.clock(cell)
             for bit in self.data_bits(cell):
                 for key, name, source in self.sources(bit):
                     if key == clock:

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Summarize a full-size run: utilization, clocks against targets, hold, synchronizers, clock pairs, the phase-check sample point, gearbox clocks and the clocks at the interface registers."""
-import fnmatch
 import json
 import re
 import sys
 from pathlib import Path
+
+from crossings import held_stable_entry, load_held_stable
 
 UTILIZATION = [
     ("LUT", "TRELLIS_COMB"),
@@ -27,21 +28,6 @@ INTERFACE_REGISTERS = {
 
 MAX_FREQUENCY = re.compile(r"^Info: Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 MAX_DELAY = re.compile(r"^Info: Max delay (<async>|(?:posedge|negedge) \S+) +-> (<async>|(?:posedge|negedge) \S+) *: ([0-9.]+) ns$")
-
-
-def load_held_stable():
-    entries = []
-    path = Path(__file__).resolve().parent / "held_stable.txt"
-    if not path.is_file():
-        fail(f"missing {path}")
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        fields = line.split(None, 1)
-        if not fields or fields[0].startswith("#"):
-            continue
-        if len(fields) != 2:
-            fail(f"{path}:{number}: expected a register pattern and a reason")
-        entries.append(fields)
-    return entries
 
 
 def fail(message):
@@ -163,13 +149,14 @@ def main():
     # A flop fed from another clock's flop is either a synchronizer's first
     # stage, recognized by attribute or module in post_route.py, or reads a word
     # that the committed list says is held stable while it is read.
-    held_stable = load_held_stable()
+    try:
+        held_stable = load_held_stable(Path(__file__).resolve().parent / "held_stable.txt")
+    except (OSError, ValueError) as error:
+        fail(f"held-stable list: {error}")
     print()
     print("Read by another clock without a synchronizer          Launch -> capture                   Held stable")
     for row in checks["crossings"]:
-        found = [next((entry for entry in held_stable if fnmatch.fnmatchcase(name, entry[0])), None)
-                 for name in row.get("registers", [])]
-        entry = found[0] if found and all(found) else None
+        entry = held_stable_entry(held_stable, {"registers": row.get("registers", [])})
         pair = f"{row.get('launch')} -> {', '.join(row.get('captures', []))}"
         print(f"{', '.join(row.get('registers', [])):<52} {pair:<36} {'listed' if entry else 'NOT LISTED'}")
         if entry is None:

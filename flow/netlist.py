@@ -7,6 +7,9 @@ from pathlib import Path
 # name parts that techmapping appends to an RTL name
 MAPPED = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|PDPW16KD|MULT18X18D)_")
 
+# clock buffers and the input their clock comes through
+CLOCK_BUFFERS = {"DCCA": "CLKI", "DCSC": "CLK0"}
+
 
 class NetlistError(Exception):
     pass
@@ -124,6 +127,16 @@ class Netlist:
         if not chosen:
             return f"bit {bit}"
         return sorted(chosen, key=lambda label: (len(MAPPED.findall(label)), len(label), label))[0]
+
+    def clock(self, cell, port="CLK"):
+        # the clock bit behind any buffers, or None for an unconnected port
+        bit = cell.bits(port)[0] if cell.bits(port) else None
+        while isinstance(bit, int):
+            driver = self.driver.get(bit)
+            if driver is None or driver[0] == "port" or driver[0].type not in CLOCK_BUFFERS:
+                break
+            bit = driver[0].bits(CLOCK_BUFFERS[driver[0].type])[0]
+        return bit
 
     def attribute(self, bit, key):
         for _, attributes, _ in self.names.get(bit, []):
