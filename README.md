@@ -43,8 +43,8 @@ The test command, which CI runs through `.ci/run`, is
 It needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator, Icarus
 Verilog, g++ and Python 3. A clean-clone `.ci/run` with an empty HOME on commit
 741eb8c took 7 min 49 s on 15 cores with the machine otherwise idle, and passed
-all 27 checks (`runs/release-3.1.md`). The commits after it change only a
-make recipe of `test-bridge-release` and this README. `flow/ci.sh` runs the checks side by side within the machine's
+all 27 checks (`runs/release-3.1.md`). On 4f5ad20, which shares code between
+the flow's netlist checks and report, it passed all 27 in 8 min 40 s. `flow/ci.sh` runs the checks side by side within the machine's
 cores. The full-size runs are
 one target, `make full`, outside CI. Other targets:
 
